@@ -1,0 +1,344 @@
+# ============================================================================
+# cfr_model.py : bit-exact reference model of the slice
+# ============================================================================
+
+import math
+
+import numpy as np
+
+POINTS = 1024
+STAGES = 10
+TAPS = 256
+KERNEL_WORDS = 128
+LATENCY = 80
+PULSE_PAIRS = 128
+PULSE_LEAD = 64
+
+
+# ============================================================================
+# Words and fields
+# ============================================================================
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def pack_complex(real, imag):
+    return ((imag & 0xFFFF) << 16) | (real & 0xFFFF)
+
+
+def unpack_complex(word):
+    return signed(word, 16), signed(word >> 16, 16)
+
+
+def pack_pair(lane0, lane1):
+    return (pack_complex(*lane1) << 32) | pack_complex(*lane0)
+
+
+def unpack_pair(word):
+    return unpack_complex(word & 0xFFFFFFFF), unpack_complex(word >> 32)
+
+
+def bitrev10(n):
+    return int(format(n, "010b")[::-1], 2)
+
+
+# ============================================================================
+# Host tables
+# ============================================================================
+
+def twiddle_table():
+    words = []
+    for k in range(256):
+        angle = 2.0 * math.pi * k / POINTS
+        real = int(math.floor(32767.0 * math.cos(angle) + 0.5))
+        imag = int(math.floor(32767.0 * math.sin(angle) + 0.5))
+        words.append(pack_complex(real, imag))
+    return words
+
+
+def gain_interval_middle(index):
+    position = index >> 3
+    fraction = index & 7
+    return (2.0 ** position) * (1.0 + (fraction + 0.5) / 8.0)
+
+
+def gain_table(threshold):
+    words = []
+    for index in range(256):
+        middle = gain_interval_middle(index)
+        if middle <= threshold:
+            words.append(0)
+            continue
+        gain = 1.0 - math.sqrt(threshold / middle)
+        words.append(max(0, min(65535, int(math.floor(gain * 65536.0 + 0.5)))))
+    return words
+
+
+# ============================================================================
+# Peak detector
+# ============================================================================
+
+def magnitude(sample):
+    real, imag = sample
+    return real * real + imag * imag
+
+
+def gain_index(m):
+    if m == 0:
+        return 0
+    position = m.bit_length() - 1
+    if position >= 3:
+        fraction = (m >> (position - 3)) & 7
+    else:
+        fraction = (m << (3 - position)) & 7
+    return 8 * position + fraction
+
+
+def complex_error(gain, sample):
+    real, imag = sample
+    return (gain * real + (1 << 15)) >> 16, (gain * imag + (1 << 15)) >> 16
+
+
+def samples_of(pairs):
+    samples = []
+    for valid, word in pairs:
+        lane0, lane1 = unpack_pair(word) if valid else ((0, 0), (0, 0))
+        samples.append(lane0)
+        samples.append(lane1)
+    return samples
+
+
+def detect(samples, threshold):
+    # Samples outside the stream are zero, as pairs with in_valid low.
+    m = [magnitude(sample) for sample in samples]
+    peaks = {}
+    for s, value in enumerate(m):
+        before = m[s - 1] if s > 0 else 0
+        after = m[s + 1] if s + 1 < len(m) else 0
+        if value > threshold and value > before and value >= after:
+            peaks[s >> 1] = s
+    return peaks, m
+
+
+def gain_access_pair(peaks, request_pair):
+    for pair in range(request_pair, request_pair + PULSE_PAIRS):
+        if pair not in peaks:
+            return pair
+    return request_pair + PULSE_PAIRS
+
+
+# ============================================================================
+# Kernel words
+# ============================================================================
+
+def kernel_taps(words):
+    taps = []
+    for word in words:
+        taps.append(unpack_complex(word & 0xFFFFFFFF))
+        taps.append(unpack_complex(word >> 32))
+    taps.append((0, 0))
+    return taps
+
+
+def kernel_words(taps):
+    return [(pack_complex(*taps[2 * k + 1]) << 32) | pack_complex(*taps[2 * k])
+            for k in range(KERNEL_WORDS)]
+
+
+# ============================================================================
+# Sample path
+# ============================================================================
+
+def product(error, tap):
+    error_i, error_q = error
+    tap_i, tap_q = tap
+    q_i = error_i * tap_i - error_q * tap_q
+    q_q = error_i * tap_q + error_q * tap_i
+    return (q_i + (1 << 14)) >> 15, (q_q + (1 << 14)) >> 15
+
+
+def run_samples(pairs, threshold, gain_words, swaps, generators,
+                gain_accesses=None):
+    """Output pairs, counters and the peak log for one stream.
+
+    pairs          list of (in_valid, in_data)
+    swaps          list of (pair, kernel words), kernel in service from pair on
+    gain_accesses  dict pair -> (index, word or None), ring access in that
+                   pair's lookup cycle (None reads)
+    """
+    gain_accesses = gain_accesses or {}
+    samples = samples_of(pairs)
+    peaks, m = detect(samples, threshold)
+    gains = list(gain_words)
+    swap_at = dict(swaps)
+
+    counters = {"cancelled": 0, "dropped": 0, "blocked": 0}
+    free_from = [0] * generators
+    kernel = None
+    log = []
+    correction = [[0, 0] for _ in samples]
+
+    for pair in range(len(pairs)):
+        if pair in swap_at:
+            kernel = kernel_taps(swap_at[pair])
+
+        # Lookup cycle
+        access = gain_accesses.get(pair)
+        s0 = peaks.get(pair)
+        if s0 is not None and kernel is not None:
+            free = [g for g in range(generators) if free_from[g] <= pair]
+
+            # A peak that meets a ring access counts as blocked, even when
+            # every generator is busy as well.
+            if access is not None:
+                counters["blocked"] += 1
+                log.append((pair, s0 & 1, None, "blocked"))
+            elif not free:
+                counters["dropped"] += 1
+                log.append((pair, s0 & 1, None, "dropped"))
+            else:
+                generator = free[0]
+                free_from[generator] = pair + PULSE_PAIRS
+                counters["cancelled"] += 1
+                gain = gains[gain_index(m[s0])] & 0xFFFF
+                error = complex_error(gain, samples[s0])
+                log.append((pair, s0 & 1, generator, "cancelled"))
+
+                # Pulse
+                for index in range(1, TAPS):
+                    s = s0 - 128 + index
+                    if 0 <= s < len(samples):
+                        c_i, c_q = product(error, kernel[index])
+                        correction[s][0] += c_i
+                        correction[s][1] += c_q
+
+        # Ring write after the lookup
+        if access is not None and access[1] is not None:
+            gains[access[0]] = access[1] & 0xFFFFFFFF
+
+    outputs = []
+    for pair, (valid, _) in enumerate(pairs):
+        if not valid:
+            outputs.append((0, 0))
+            continue
+        lanes = []
+        for s in (2 * pair, 2 * pair + 1):
+            x_i, x_q = samples[s]
+            lanes.append((sat16(x_i - correction[s][0]),
+                          sat16(x_q - correction[s][1])))
+        outputs.append((1, pack_pair(*lanes)))
+    return outputs, counters, log
+
+
+def run_ports(pairs, threshold, gain_words, swaps, generators,
+              gain_accesses=None):
+    """Port values after each rising edge, input pair n sampled at edge n.
+
+    Returns a list of (out_valid, out_data) for edges 0 to len(pairs) + 79.
+    """
+    outputs, counters, log = run_samples(pairs, threshold, gain_words, swaps,
+                                         generators, gain_accesses)
+    return [(0, 0)] * LATENCY + outputs, counters, log
+
+
+# ============================================================================
+# Kernel engine
+# ============================================================================
+
+def twiddle_arrays(twiddle_words):
+    parts = [unpack_complex(word) for word in twiddle_words]
+    cos = np.array([part[0] for part in parts], dtype=np.int64)
+    sin = np.array([part[1] for part in parts], dtype=np.int64)
+    return cos, sin
+
+
+def ifft(spectrum_words, twiddle_words, fault=None, saturations=None):
+    """Buffer B after stage 9, indexed by point, as (real, imag) int64 arrays.
+
+    fault "twiddle" gives the second butterfly of each last-stage cycle the
+    exponent 256 instead of 0.
+    """
+    parts = [unpack_complex(word) for word in spectrum_words]
+    real = np.array([part[0] for part in parts], dtype=np.int64)
+    imag = np.array([part[1] for part in parts], dtype=np.int64)
+    cos, sin = twiddle_arrays(twiddle_words)
+    points = np.arange(POINTS)
+
+    for s in range(STAGES):
+        half = 512 >> s
+        a = points[(points & half) == 0]
+        b = a + half
+        k = (a % half) << s
+        if s == STAGES - 1 and fault == "twiddle":
+            k = np.where(a & 2, 256, k)
+
+        # Sum half
+        sum_real = (real[a] + real[b] + 1) >> 1
+        sum_imag = (imag[a] + imag[b] + 1) >> 1
+
+        # Difference half
+        d_real = real[a] - real[b]
+        d_imag = imag[a] - imag[b]
+        low = k < 256
+        c = cos[np.where(low, k, k - 256)]
+        s_ = sin[np.where(low, k, k - 256)]
+        rot_real = np.where(low, d_real * c - d_imag * s_, -d_real * s_ - d_imag * c)
+        rot_imag = np.where(low, d_real * s_ + d_imag * c, d_real * c - d_imag * s_)
+        rot_real = (rot_real + (1 << 15)) >> 16
+        rot_imag = (rot_imag + (1 << 15)) >> 16
+        if saturations is not None:
+            over = (rot_real > 32767) | (rot_real < -32768)
+            over |= (rot_imag > 32767) | (rot_imag < -32768)
+            saturations.append(int(np.count_nonzero(over)))
+
+        real[a], imag[a] = sum_real, sum_imag
+        real[b] = np.clip(rot_real, -32768, 32767)
+        imag[b] = np.clip(rot_imag, -32768, 32767)
+    return real, imag
+
+
+def ifft_output(buffer_b):
+    """Output x[n] in natural order from buffer B."""
+    real, imag = buffer_b
+    order = np.array([bitrev10(n) for n in range(POINTS)])
+    return real[order], imag[order]
+
+
+def window_coefficient(a0, a1, t, twiddle_words, fault=None):
+    index = (4 * t) % 256
+    quadrant = ((4 * t) >> 8) % 4
+    if fault == "window":
+        quadrant = 0
+    c, s = unpack_complex(twiddle_words[index])
+    cos = (c, -s, -c, s)[quadrant]
+    return ((a0 << 15) - a1 * cos + (1 << 14)) >> 15
+
+
+def window_pass(buffer_b, twiddle_words, window, out_shift, fault=None):
+    """Kernel taps h[0..255] from buffer B. window = {a1, a0} as one word."""
+    a0 = window & 0xFFFF
+    a1 = (window >> 16) & 0xFFFF
+    sh = out_shift & 0xF
+    rounding = 1 << (14 - sh) if sh < 15 else 0
+    real, imag = buffer_b
+    taps = [(0, 0)]
+    for t in range(1, TAPS):
+        n = (t - 128) % POINTS
+        point = bitrev10(n)
+        v_real, v_imag = int(real[point]), int(imag[point])
+        w = window_coefficient(a0, a1, t, twiddle_words, fault)
+        taps.append((sat16((v_real * w + rounding) >> (15 - sh)),
+                     sat16((v_imag * w + rounding) >> (15 - sh))))
+    return taps
+
+
+def build_kernel(spectrum_words, twiddle_words, window, out_shift, fault=None):
+    buffer_b = ifft(spectrum_words, twiddle_words, fault)
+    return kernel_words(window_pass(buffer_b, twiddle_words, window, out_shift,
+                                    fault))
