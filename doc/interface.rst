@@ -1,0 +1,186 @@
+.. ============================================================================
+.. interface.rst : ports, ring protocol and registers of Evansite-CFR
+.. ============================================================================
+
+==========================
+Evansite-CFR interface
+==========================
+
+1. Ports
+========
+
+Evansite-CFR has two clock domains, ``clk`` for the sample path and the
+kernel engine, and ``ring_clk`` for the configuration ring. Every output is
+driven from a register. Table 1 lists the ports. A budget is the external
+delay given to the port, counted from the mean clock arrival at the
+registers. Every input is assumed driven by ``BUFx2_ASAP7_75t_L`` and every
+output loaded with 5 fF.
+
+==================  =====  =====  ==========  =======================  ============
+Port                Dir    Width  Clock       Edge                     Budget
+==================  =====  =====  ==========  =======================  ============
+``clk``             in     1                  north, beside keep-out
+``rst_n``           in     1      async       south
+``in_valid``        in     1      clk         west                     376 ps
+``in_data``         in     64     clk         west                     376 ps
+``out_valid``       out    1      clk         east, below keep-out     423 ps
+``out_data``        out    64     clk         east, below keep-out     423 ps
+``frame_sync``      in     1      clk         south                    518 ps
+``ring_clk``        in     1                  south
+``ring_rst_n``      in     1      async       south
+``ring_in_valid``   in     1      ring_clk    south                    4.0 ns
+``ring_in_sop``     in     1      ring_clk    south                    4.0 ns
+``ring_in_data``    in     32     ring_clk    south                    4.0 ns
+``ring_out_valid``  out    1      ring_clk    south                    4.0 ns
+``ring_out_sop``    out    1      ring_clk    south                    4.0 ns
+``ring_out_data``   out    32     ring_clk    south                    4.0 ns
+``scan_en``         in     1      static      north                    0 in function
+``scan_in``         in     8      clk (scan)  north, west of ``clk``   50% of period
+``scan_out``        out    8      clk (scan)  north, west of ``clk``   50% of period
+==================  =====  =====  ==========  =======================  ============
+
+The sample format, the latency of 80 cycles and the behaviour of
+``frame_sync`` are given in the specification (Evansite-CFR specification,
+section 2). ``scan_en`` is held low in functional operation.
+
+2. Configuration ring
+=====================
+
+2.1 Packets
+-----------
+
+The ring carries two-word packets, one word a ``ring_clk`` cycle. The first
+word is the header and has ``sop`` high. The second is the data word. A word
+with ``valid`` low is idle. Table 2 gives the header fields.
+
+=======  =========  ===========================================================
+Bits     Field      Meaning
+=======  =========  ===========================================================
+31:28    hop        0 for a command addressed to this slice
+27:24    opcode     0x1 write, 0x2 read, 0x8 acknowledge, 0x9 read data,
+                    0xA not accepted
+23:16    tag        chosen by the host, returned in the answer
+15:0     address    word address (section 3)
+=======  =========  ===========================================================
+
+A command is a write or a read. Its data word carries the write data, and is
+ignored for a read.
+
+2.2 Forwarding and answers
+--------------------------
+
+A packet whose hop field is zero and whose opcode is write or read is for
+this slice and is taken off the ring. Its two slots leave as idle words.
+Every other word is forwarded exactly two ``ring_clk`` cycles after it
+arrived, with the hop field of a header decremented modulo 16.
+
+Every command for this slice is answered exactly once, by one answer packet:
+
+==================  ============  ============================================
+Command             Answer        Data word
+==================  ============  ============================================
+write, executed     0x8           zero
+read, executed      0x9           the word read
+refused             0xA           zero
+==================  ============  ============================================
+
+The answer header carries hop 0xF, the opcode above, and the tag and address
+of the command. Answers leave in the order of their commands. An answer goes
+into two consecutive output slots whose input words two cycles earlier were
+both idle (or taken off the ring), so an answer never collides with a
+forwarded packet, and it leaves at the first such pair of slots.
+
+The host keeps at most four commands outstanding for one slice. A command
+that finds four outstanding is answered as not accepted. While the core is
+in reset every command for this slice is answered as not accepted.
+
+3. Address map
+==============
+
+Table 3 lists the address space. Addresses not listed answer not accepted.
+
+===============  ======  ========================================================
+Address          Access  Contents
+===============  ======  ========================================================
+0x0000           W       ``PLAN_CHANGE``
+0x0001           RW      ``THRESHOLD``
+0x0002           RW      ``WINDOW``
+0x0003           RW      ``OUT_SHIFT``
+0x0004           R, W1C  ``STATUS``
+0x0005           R       ``PEAKS_CANCELLED``
+0x0006           R       ``PEAKS_DROPPED``
+0x0007           R       ``PEAKS_BLOCKED``
+0x0008           R       ``REGEN_CYCLES``
+0x0009           R       ``CONFIG``
+0x1000 - 0x13FF  RW      kernel spectrum X[f], f = address - 0x1000
+0x1400 - 0x14FF  RW      twiddle table T_k, k = address - 0x1400
+0x1800 - 0x18FF  RW      gain table, index = address - 0x1800
+===============  ======  ========================================================
+
+4. Registers
+============
+
+Table 4 gives every register field and its value after ``rst_n``. A write to
+a read-only register or field is acknowledged and has no effect. A read of
+``PLAN_CHANGE`` returns zero and starts nothing.
+
+=================  ======  ============  ======================================================
+Register           Bits    Reset         Meaning
+=================  ======  ============  ======================================================
+PLAN_CHANGE        31:0    (none)        any write is a plan-change command
+THRESHOLD          31:0    0xFFFFFFFF    T, compared with the magnitude squared
+WINDOW             15:0    0x4000        a0, unsigned 1.15
+WINDOW             31:16   0x4000        a1, unsigned 1.15
+OUT_SHIFT          3:0     0             sh, left shift of the window pass (0 to 15)
+STATUS             0       0             kernel in service (a swap since reset)
+STATUS             1       0             kernel-ready, a complete kernel waits for frame_sync
+STATUS             2       0             engine busy (IFFT, WAIT or WINDOW)
+STATUS             3       0             table refused, sticky, write 1 to clear
+STATUS             15:8    0             swap count, modulo 256
+PEAKS_CANCELLED    31:0    0             granted peaks, modulo 2^32
+PEAKS_DROPPED      31:0    0             peaks with every generator busy, modulo 2^32
+PEAKS_BLOCKED      31:0    0             peaks blocked by a gain-table access, modulo 2^32
+REGEN_CYCLES       31:0    0             ``clk`` cycles from the latest command to kernel-ready
+CONFIG             3:0     G             ``NUM_GENERATORS``
+CONFIG             15:8    80            latency in cycles
+=================  ======  ============  ======================================================
+
+Unused bits read as zero. Counters advance in the cycle of the event and
+keep counting while they are read.
+
+5. Access rules
+===============
+
+Commands to this slice execute one at a time in their order of arrival.
+Table 5 gives the outcome wherever a command meets another request on one
+register, table or resource.
+
+=====================================================  ===========================================================
+Case                                                   Outcome
+=====================================================  ===========================================================
+Spectrum or twiddle access while the engine is in      Not accepted, no effect, ``STATUS`` bit 3 set
+IFFT, WAIT or WINDOW
+Spectrum or twiddle access in IDLE or READY            Executed. A later plan-change command runs the full IFFT
+                                                       on the new contents.
+Gain-table access against peak lookups                 Waits for a pair with no qualified peak, at most 128
+                                                       pairs, then takes the next lookup cycle. A peak in that
+                                                       pair is not cancelled and is counted in PEAKS_BLOCKED.
+Gain-table write against a peak in the same cycle      The peak whose lookup follows the write uses the new entry
+Plan change in each engine state                       As the specification's command table (section 3.4)
+``WINDOW`` or ``OUT_SHIFT`` written while a run is     Used only by a later command. The run in progress keeps the
+in progress                                            settings copied when its command executed.
+``frame_sync`` against pulses in flight                Each pulse finishes on the kernel it started with. New
+                                                       peaks from the swapping pair on use the new kernel.
+``frame_sync`` during a window pass                    No swap. Kernel-ready is clear until the pass, and any
+                                                       repeat, is complete.
+Plan change and ``frame_sync`` in one cycle in READY   The waiting kernel is swapped in, then a full run starts
+Read and write of one register in consecutive          In command order. A read after a write returns the new
+commands                                               value.
+Counter read while the counter advances                The value before or after the event, never a mixture
+Command while ``rst_n`` is asserted                    Not accepted
+Command in flight when ``rst_n`` asserts               Answered exactly once, as not accepted. A command so
+                                                       answered may have taken effect.
+Command in flight when ``ring_rst_n`` asserts          No answer. The core cancels it. A gain-table access waiting
+                                                       for a free lookup is dropped. A command that has already
+                                                       executed keeps its effect.
+=====================================================  ===========================================================

@@ -1,0 +1,536 @@
+.. ============================================================================
+.. specification.rst : Evansite-CFR block specification
+.. ============================================================================
+
+==============================
+Evansite-CFR specification
+==============================
+
+1. Design
+=========
+
+Evansite-CFR is one crest factor reduction slice of a cable remote-PHY node.
+It takes two complex 16-bit samples every cycle of ``clk`` (1.0625 GHz, so
+2.125 GS/s), finds peaks above a programmable threshold, and subtracts from
+the delayed signal a 255-tap cancellation kernel scaled by each peak's complex
+error. The result leaves for the DAC interface a fixed 80 cycles after it
+entered. A kernel engine rebuilds the kernel from a stored spectrum when the
+carrier plan changes, and a 125 MHz configuration ring loads the tables and
+reads status. The node carries four slices, one per downstream port.
+
+The block is flat in ASAP7, about 50,000 standard cells and 19 SRAM macros
+with two pulse generators, under one balanced ``clk`` tree. The ports, the
+ring protocol and the registers are specified in the interface document
+(Evansite-CFR interface). This document fixes the arithmetic, the kernel
+engine, resets, scan, clocks and the floorplan. Where a number below is
+needed by verification it is given here once.
+
+Table 1 lists the units.
+
+======================  ==========  ============================================  =========================
+Unit                    Clock       Function                                      Macros
+======================  ==========  ============================================  =========================
+``cfr_ring_if``         ring_clk    receive, forward and answer ring packets
+``cfr_async_fifo`` (2)  both        command and response crossings
+``cfr_config``          clk         registers, counters, table access, commands
+``cfr_peak_detect``     clk         magnitude, qualification, gain, error         gain table, 256x32
+``cfr_allocator``       clk         generator allocation in the qualifying cycle
+``cfr_pulse_gen`` (G)   clk, gated  kernel read, lane alignment, products         active and shadow kernel,
+                                                                                  2 x 128x64
+``cfr_delay_line``      clk         circular buffer at a fixed offset             delay line, 128x64
+                                                                                  two-port
+``cfr_output``          clk         sum of pulses, subtract, saturate
+``cfr_kernel_engine``   clk, gated  IFFT, window, shadow write, swap              spectrum 4, ping-pong 8,
+                                                                                  twiddles 1, all 256x32
+======================  ==========  ============================================  =========================
+
+G is the parameter ``NUM_GENERATORS`` (1 to 3). It is 2 in this release.
+
+2. Sample path
+==============
+
+2.1 Samples and latency
+-----------------------
+
+A sample pair enters on ``in_data`` with ``in_valid``. Lane 0 holds the
+earlier sample (I in bits 15:0, Q in 31:16) and lane 1 the later one (I in
+47:32, Q in 63:48), all two's complement. Sample s = 2P + l is lane l of pair
+P. A pair with ``in_valid`` low enters the detector and the delay line as
+zeros.
+
+The latency is exactly L = 80 cycles. A pair sampled at a rising edge n of
+``clk`` is driven on ``out_data`` after rising edge n + 80, and ``out_valid``
+after edge n + 80 equals ``in_valid`` sampled at edge n. ``out_data`` is zero
+whenever ``out_valid`` is low. Nothing stalls, so two samples leave every
+cycle.
+
+Table 2 derives the latency from the peak pipeline. Stages count rising edges
+after the edge that samples the peak's pair P.
+
+=======  ==================================================================
+Stage    Step
+=======  ==================================================================
+0        input register
+1 to 3   I² + Q² for both lanes (two-stage multipliers), magnitudes held
+4        local maximum, threshold, gain index, qualification, allocation
+5 to 6   gain table read, gain registered, kernel address to the macros
+7 to 8   error = gain x peak sample, kernel word registered, lane alignment
+9 to 11  tap x error (8 multipliers over two stages), generator output
+12 to 14 transport registers towards the output stage
+15       sum of generators subtracted from the delayed pair
+16       saturate, output register
+=======  ==================================================================
+
+A pulse starts 64 pairs ahead of its peak, so its first product must reach
+the output register 16 edges after the peak's pair was sampled. That gives
+64 + 16 = 80 cycles. The limit is 86. Stage assignment inside the pipeline is
+the RTL's choice, but the latency at the ports is fixed at 80 and is the
+same in every mode of operation.
+
+2.2 Peak detection
+------------------
+
+For every sample the magnitude squared is
+
+    m = I² + Q²    (32 bits, unsigned)
+
+Sample s is a peak when all three hold:
+
+* m[s] > T, where T is the ``THRESHOLD`` register (32 bits, unsigned),
+* m[s] > m[s-1],
+* m[s] >= m[s+1].
+
+Two samples of one pair can never both qualify, so at most one peak a pair
+is found and the gain table is read once a cycle. Qualification does not
+depend on whether a kernel is in service. A pair that enters while the core
+is in reset, like one with ``in_valid`` low, enters the detector as zeros.
+
+The gain index is formed from m without a divider. With p the position of
+the leading one of m (0 to 31), the index is 8·p + f, where f is the three
+bits of m below the leading one (bits p-1 to p-3, with bits below bit 0 read
+as zero). An m of zero gives index 0. Gain table entry i holds the real gain
+g in bits 15:0 as an unsigned fraction (g / 65536). Bits 31:16 are stored and
+read back but not used. The host fills the table, typically with
+g = 1 - sqrt(T / m) at the middle of each index interval divided by the
+kernel's centre tap, so that a peak is brought down to the threshold.
+
+The complex error of a peak with sample x = (I, Q) is
+
+    e_I = (g·I + 2^15) >> 16
+    e_Q = (g·Q + 2^15) >> 16
+
+with arithmetic shifts, so each error component fits 16 bits.
+
+2.3 Allocation
+--------------
+
+A qualified peak is given, in the cycle it qualifies, to the lowest-numbered
+free generator. A generator granted the peak of pair P is busy for the peaks
+of pairs P+1 to P+127 and free again for pair P+128.
+
+No generator is granted while no kernel is in service (after reset, until
+the first swap). A qualified peak found while a kernel is in service and
+not granted is counted:
+
+* in ``PEAKS_DROPPED`` when every generator is busy,
+* in ``PEAKS_BLOCKED`` when a ring access holds the gain table in its lookup
+  cycle (section 2.6), whether or not a generator is free.
+
+Every granted peak is counted in ``PEAKS_CANCELLED``.
+
+2.4 Kernel format and pulses
+----------------------------
+
+The kernel has taps h[0] to h[255], each complex with I in bits 15:0 and Q in
+bits 31:16 (two's complement, 1.15 fixed point). Tap 0 is always zero, so
+the kernel is 255 taps centred on tap 128. Kernel word k (0 to 127) holds tap
+2k in bits 31:0 and tap 2k+1 in bits 63:32. Tap 256 reads as zero.
+
+A peak at sample s0 with error e adds the pulse
+
+    p[s] = e · h[s - s0 + 128]    for s - s0 + 128 in 1 .. 255
+
+to the samples around it. In pairs, a lane-0 peak at pair P uses word k for
+pair P - 64 + k as stored. A lane-1 peak at pair P uses tap 2k - 1 in lane 0
+and tap 2k in lane 1 of pair P - 64 + k, for k = 0 to 128, so the generator
+holds the previous word and selects across the two. Its last pair (k = 128)
+uses only lane 0, with tap 255 of the held word. The first pair of any pulse
+uses only lane 1. A generator freed by a lane-1 pulse can therefore start a
+new pulse in the same cycle that the old pulse applies tap 255, and each
+lane keeps its own error register so that both pulses are served in that
+cycle. Tap 255 of a lane-1 pulse is applied exactly once, whether or not a
+new pulse starts on its generator.
+
+Each complex product is
+
+    q_I = e_I·h_I - e_Q·h_Q
+    q_Q = e_I·h_Q + e_Q·h_I
+
+and is rounded to 18 bits as c = (q + 2^14) >> 15 (arithmetic shift).
+
+2.5 Output
+----------
+
+Each output sample is the delayed input sample less the sum of the rounded
+products of all pulses that cover it, saturated to 16 bits:
+
+    y_I = sat16(x_I - Σ c_I)
+    y_Q = sat16(x_Q - Σ c_Q)
+
+Saturation clips to -32768 and 32767. The reference model computes exactly
+this, pulse by pulse, from the definitions of sections 2.2 to 2.5.
+
+2.6 Gain table access
+---------------------
+
+The gain table has one port. A ring access to it (read or write) waits for a
+pair whose detection finds no qualified peak, and takes the lookup cycle
+that pair leaves unused. If 128 pairs in a row all hold a qualified peak, the
+access takes the lookup cycle of the next pair anyway. That pair's peak, if
+it qualifies, is not granted and is counted in ``PEAKS_BLOCKED``. So one
+access blocks at most one peak, and never a peak that found the port free of
+a ring access. A write takes effect for peaks whose lookup follows it.
+
+2.7 Kernel swap
+---------------
+
+Every generator owns two kernel macros. At any time one is active (read by
+new pulses) and the other is the shadow (written by the engine). A pulse
+reads the macro that was active when it was granted, to its end.
+
+``frame_sync`` is sampled with the pairs. When it is high with pair P and a
+complete kernel is waiting (kernel-ready), every generator swaps its active
+and shadow macros, kernel-ready clears and the swap counter in ``STATUS``
+advances. The peaks of pair P and of every later pair use the new kernel.
+``frame_sync`` without kernel-ready does nothing, and holding it high swaps
+once. Kernel-ready is tested when the ``frame_sync`` of pair P reaches the
+swap logic, three cycles after P's input register, so a ``frame_sync`` within
+a few cycles of the end of a regeneration may or may not swap, but it never
+swaps an incomplete kernel.
+
+3. Kernel engine
+================
+
+3.1 Tables
+----------
+
+The engine holds the 1,024-point kernel spectrum X[f] in four 256x32 banks,
+two 1,024-point ping-pong buffers A and B of four banks each, and the
+256-entry twiddle table. Spectrum, buffer and twiddle words hold the real
+part in bits 15:0 and the imaginary part in bits 31:16 (two's complement,
+1.15).
+
+A point p (0 to 1,023) lies in bank (p[1:0] + p[3:2] + p[5:4] + p[7:6] +
+p[9:8]) mod 4, at row p[9:2]. The host writes spectrum word f at ring
+address 0x1000 + f, and the engine places it so.
+
+Twiddle entry k (0 to 255) is T_k = W^k with W = exp(+j·2π/1024), written by
+the host as round(32767·cos) + j·round(32767·sin). The engine uses the table
+as loaded and does not check it.
+
+3.2 IFFT
+--------
+
+The engine runs a 1,024-point radix-2 decimation-in-frequency inverse FFT,
+two butterflies a cycle, in ten stages s = 0 to 9 with half-size S = 512 >>
+s. Stage 0 reads the spectrum and writes buffer A, and the stages alternate
+after that, so stage 9 writes buffer B. A butterfly of stage s takes points
+a and a + S, where bit 9 - s of a is zero, with twiddle exponent
+k = (a mod S) · 2^s (0 to 511):
+
+    A' = (A + B + 1) >> 1
+    B' = sat16(((A - B) · W^k + 2^15) >> 16)
+
+per component, with arithmetic shifts. W^k is T_k for k < 256 and j·T_(k-256)
+otherwise, so with d = A - B (17 bits) and T = c + j·s:
+
+============  ====================  ====================
+k             real part before >>   imaginary part
+============  ====================  ====================
+k < 256       d_re·c - d_im·s       d_re·s + d_im·c
+k >= 256      -d_re·s - d_im·c      d_re·c - d_im·s
+============  ====================  ====================
+
+In the last stage (S = 1) k is zero, so every butterfly uses T_0 and none
+uses j·T_0. The sum half needs no saturation. Its rounding is half up, which
+adds a bias of about a quarter of an LSB a stage (about 2.5 LSB at the
+centre tap, within the model's check against floating point). After stage 9, output index n lies at point bitrev10(n) of buffer
+B. The result is (1/1024)·Σ X[f]·W^(fn) to within rounding, each stage
+scaling by one half.
+
+The order of butterflies within a stage does not change any result, so it is
+the RTL's choice. The plan's pairing (points a, a + S, a + S/2 and a + 3S/2,
+or a to a + 3 in the last stage) always falls in four different banks.
+
+3.3 Window pass
+---------------
+
+The window pass builds taps 1 to 255 from the IFFT output, centred on output
+index 0:
+
+    n   = (t - 128) mod 1024
+    v   = x[n]                                    from buffer B
+    i   = 4t mod 256,  q = (4t >> 8) mod 4
+    cos = c_i, -s_i, -c_i or s_i for q = 0, 1, 2, 3   from twiddle entry i
+    w   = (a0·2^15 - a1·cos + 2^14) >> 15         (19 bits, signed)
+    h_I = sat16((v_re·w + r) >> (15 - sh))
+    h_Q = sat16((v_im·w + r) >> (15 - sh))
+
+where a0 and a1 are the window coefficients (unsigned, 1.15, so a Hann window
+is a0 = a1 = 0x4000 and a Hamming window a0 = 0x451F, a1 = 0x3AE1), sh is
+the output shift (0 to 15), and r = 2^(14 - sh) for sh < 15 and 0 for sh = 15.
+Tap 0 is written as zero. The pass writes two taps a word into the shadow
+macro of every generator at once, one tap a cycle, since the twiddle table
+gives one read a cycle.
+
+3.4 Commands and regeneration
+-----------------------------
+
+A write to ``PLAN_CHANGE`` is a plan-change command. The engine is in one of
+five states.
+
+=========  ==================================================================
+State      Meaning
+=========  ==================================================================
+IDLE       no kernel under construction
+IFFT       the ten stages are running
+WAIT       the IFFT is done, waiting until 130 cycles have passed since the
+           last swap, so that no pulse still reads the shadow macros
+WINDOW     the window pass is writing the shadow macros
+READY      a complete kernel waits in the shadow macros (kernel-ready), the
+           engine's clock is stopped
+=========  ==================================================================
+
+Every command copies ``WINDOW`` and ``OUT_SHIFT`` into the engine's command
+set when it executes, so a pass never mixes old and new settings written
+around it. A window pass copies the command set into its pass set when it
+starts and uses only that.
+
+=========  ==================================================================
+Command    Effect
+in state
+=========  ==================================================================
+IDLE       start a full run (IFFT, WAIT, WINDOW)
+READY      clear kernel-ready and start a full run, so that tables loaded
+           after the last run are used. If ``frame_sync`` swaps in the same
+           cycle, the swap happens first.
+IFFT       the run continues, and its window pass uses the new command set
+WAIT       as for IFFT
+WINDOW     the pass continues with its own set, then repeats (WAIT, WINDOW)
+           with the new command set. Kernel-ready is not set between the
+           two passes.
+=========  ==================================================================
+
+When a window pass ends with no repeat pending, kernel-ready is set, the
+engine enters READY and ``REGEN_CYCLES`` records the cycles from the most
+recent command to that moment. ``frame_sync`` in READY swaps (section 2.7)
+and returns the engine to IDLE. A command is complete when kernel-ready is
+set by a pass that started after it executed.
+
+Spectrum and twiddle accesses are refused while the engine is in IFFT, WAIT
+or WINDOW (interface document, section on access rules). The engine keeps no
+copy of the tables between runs, so every run uses the tables as they stand
+when it starts.
+
+Table 3 budgets one regeneration. Every command completes within 6,000 cycles
+of its execution.
+
+=====================================================  ========
+Step                                                   Cycles
+=====================================================  ========
+command crossing and start                             40
+butterflies, 10 x 256                                  2,560
+pipeline drain between stages, 10 x 12                 120
+wait for pulses still reading the shadow macros        130
+window pass and shadow write                           260
+total for a command that finds the engine idle         3,110
+worst case, a command just after a window pass starts  3,110 + 260 + 130
+=====================================================  ========
+
+4. Resets
+=========
+
+Both resets are synchronous inside the block. Each port enters a two-flop
+synchronizer, then one distribution register at the top and one local
+register in each unit, so a reset reaches every flop exactly four edges
+after the port is sampled. A reset clears control and valid state only.
+Data registers and memory contents keep their values.
+
+Table 4 gives the effect of each reset.
+
+==============  ================================================================
+Reset           Effect
+==============  ================================================================
+``rst_n``       ``out_valid`` low, ``in_data`` ignored, peaks not cancelled,
+                every pulse ended, registers and counters at their reset
+                values, engine IDLE with no kernel in service. The ring side
+                answers every command of this slice not yet answered as not
+                accepted, and answers new ones so until the core is out of
+                reset. Both crossings are emptied.
+``ring_rst_n``  ``ring_out_valid`` low, ring input ignored, every stored
+                header dropped. The core side empties both crossings and
+                cancels a command in progress, whose answer is discarded
+                (a write so cancelled may have taken effect).
+==============  ================================================================
+
+After ``rst_n`` is sampled high at an edge of ``clk`` (edge 0), the pair
+sampled at edge 4 is the first one accepted. Pairs sampled at edges 1 to 3
+are ignored. Likewise after ``ring_rst_n``, the ring word sampled at edge 4
+of ``ring_clk`` is the first one taken. A kernel must be built and swapped in
+again after a core reset before any peak is cancelled. The table memories
+keep their contents, so a plan-change command alone rebuilds it.
+
+The minimum lengths follow from the paths each reset must clear.
+
+* ``rst_n``: the core side needs four ``clk`` cycles. The ring side sees the
+  core reset through a two-flop synchronizer and one local register, three
+  ``ring_clk`` edges, and must sample it at least once, so the pulse must
+  last two ``ring_clk`` periods (17 ``clk`` cycles) plus that delay. The
+  minimum is set at 64 ``clk`` cycles (60.2 ns, 7.5 ``ring_clk`` periods).
+* ``ring_rst_n``: the ring side needs four ``ring_clk`` cycles, and the core
+  side sees it within four ``clk`` cycles of the ring side's reset. The
+  minimum is set at 8 ``ring_clk`` cycles (64 ns).
+
+The two resets may be applied in any order or together.
+
+5. Scan and clock gating
+========================
+
+Every flop is a scan flop, in eight chains balanced to within one flop, from
+``scan_in[i]`` to ``scan_out[i]``. In scan shift both clock ports run at
+100 MHz and ``scan_en`` is high. A chain that passes between the ``clk`` and
+``ring_clk`` trees has a lockup latch there, and no chain ends on the first
+stage of a synchronizer. The kit's scan flop has only an inverted output, so
+the data inverts at every flop of a chain, and a chain of N flops returns
+its input inverted when N is odd. The SRAM wrappers hold the chip enable low
+while ``scan_en`` is high, and the delay-line wrapper holds both its read and
+write enables low.
+
+Each generator has one clock gate and the engine has its own, each an
+``ICGx*`` cell with ``scan_en`` on its test enable. A gated clock drives only
+state that stays idle while its gate is closed. The macros' clock pins and
+their input registers, kernel-ready, the active selects and the swap logic
+are on ungated branches, so the engine can write an idle generator's shadow
+macro, the ring can load an idle engine's tables and ``frame_sync`` can swap
+kernels while every gate is closed. Every gate's enable includes the
+synchronized reset, so the synchronous reset reaches the flops behind it. A
+generator's gate opens at the grant and closes once its pipeline has
+drained. Its contribution is masked by the pipeline's valid bit, so a value
+left in a stopped register never reaches the output.
+
+6. Clocks and timing
+====================
+
+Table 5 lists the clocks.
+
+============  =============  ===========  ===================================
+Clock         Period         Mode         Source
+============  =============  ===========  ===================================
+``clk``       941.176 ps     functional   north edge, beside the keep-out
+``ring_clk``  8.0 ns         functional   south edge, asynchronous to ``clk``
+both          10.0 ns        scan shift   as above
+============  =============  ===========  ===================================
+
+The slow corner is SS at 0.63 V and 100 C. Setup uncertainty is 28 ps and
+hold uncertainty 8 ps on every clock, with 5% on-chip variation on cells and
+nets and 10% on the macros, whose views are typical only.
+
+A stage of ``clk`` leaves about 740 ps of logic. That is the period less the
+scan flop's clock-to-output (about 94 ps), its setup (23 ps), the 28 ps
+uncertainty, the variation on the unshared clock path and the data derate.
+Every macro output goes straight to a register, and every macro input comes
+straight from one. Each 16 x 16 multiplier is split over two stages.
+
+The ``clk`` tree is one tree over every flop and all 19 macro clock pins,
+rooted at the north-edge pin beside the keep-out. Skew is at most 80 ps and
+insertion delay at most 350 ps at SS. The macros need 50 ps of hold at their
+inputs, so their clock pins are aimed 30 to 40 ps ahead of the flop mean,
+inside the 80 ps, to keep hold repair small. ``ring_clk`` has its own small
+tree from the south edge. LVT is the base Vt, SLVT is used only where a path
+needs it (at most 35% of cells), and hold repair uses the HB delay cells,
+whose area stays under 10% of standard-cell area.
+
+Crossings between ``clk`` and ``ring_clk`` are two asynchronous FIFOs with
+Gray pointers and two-flop synchronizers, and reset copies through two-flop
+synchronizers. Each is bounded in the constraints by a maximum delay that
+ignores clock latency, with no hold check.
+
+7. Floorplan and power
+======================
+
+The outline is a 2:1 rectangle set at RTL freeze by a starting utilization of
+52%, taken as the standard-cell area after scan insertion plus the macro
+area, over the core area less the keep-out. The die is the core plus its
+margin, and both are 2:1. The keep-out sits in the north-east corner of the
+die, a quarter of its width by a third of its height, reserved for the DAC's
+sample-clock PLL. It holds no cell, no macro and no shape on M1 to M7.
+
+The planning figures are 7,000 µm² of cells (50,000 at 0.14 µm²) and
+6,641 µm² of macros (fourteen 256x32 at 351 µm², four 128x64 at 361 µm² and
+the two-port 128x64 at 281 µm²), which give a die of about 240 x 120 µm and a
+keep-out of 60 x 40 µm. The outline measured at RTL freeze is recorded in the
+README and the run records.
+
+Table 6 places the units along the sample flow, with W and H the die width
+and height.
+
+===================  =================================  =================================================
+Region               Extent                             Contents
+===================  =================================  =================================================
+Input and detect     x < 0.15 W                         input pins and registers, detector, gain table
+Engine               0.15 W to 0.5 W                    13 macros two high in the south, engine logic
+                                                        above them
+Generator macros     0.5 W to 0.75 W, north             kernel macros two high in facing columns,
+                                                        west of the keep-out
+Generator logic      0.5 W to 0.92 W, y < 2H/3          multipliers and pulse control
+Output               x > 0.92 W, y < 2H/3               delay line, output stage, output pins
+Ring and config      south edge, 0.6 W to 0.8 W         ring pins, ring interface, FIFOs, configuration
+===================  =================================  =================================================
+
+Macros are placed R0 or MY, because their pins sit on M4 along one vertical
+edge. Two macros whose pins face each other share a channel at least 15 µm
+wide where cells are placed in it, or one blocked to cells. Macro backs abut,
+and macros sit flush with the core edge or with each other. The floorplan
+script derives the arrangement from the macro list, so it holds for one, two
+or three generators.
+
+The grid has M1 and M2 followpins, M5 and M6 straps (M5 also over the macros,
+down to their M4 supply pins), via stacks through M7, and an M8 and M9 mesh,
+with the block's supply pins on M9. Signals use M1 to M7. Static IR drop is
+held to 3% of the supply on each rail. The specification budgets 2.5 mW for
+each single-port macro and 4 mW for the delay line. Sign-off's IR analysis
+takes the macros' own Liberty power instead, with their clock pins ungated,
+which is higher for the single-port macros (1.345 pJ an edge on the clock
+pin, about 2.9 mW at 1.0625 GHz). The IR figures are therefore estimates
+resting on the abstract SRAM views.
+
+8. Size
+=======
+
+Table 7 gives the planned cell counts. The first synthesis counts them, and
+``NUM_GENERATORS`` is set within 1 to 3 to come nearest 50,000. The count is
+recorded in the run records.
+
+=======================================  ========
+Unit                                     Cells
+=======================================  ========
+Peak detector                            6,000
+Allocator                                300
+Pulse generator, each                    14,000
+Delay line control and output stage      2,500
+Kernel engine                            14,000
+Ring, crossings and configuration        3,000
+Total with G = 2                         53,800
+=======================================  ========
+
+9. Verification
+===============
+
+The bit-exact reference model (``model/``) computes sections 2 and 3 from
+these definitions and is checked once against a floating-point IFFT and
+window. The self-checking testbench is written from this specification and
+the interface document, not from the RTL. Its runs and what each covers are
+listed in the testbench plan (``tb/README.rst``). The sustained workload
+carries a live plan change and prints ``FIGURE samples_per_cycle``,
+``FIGURE latency_cycles`` and ``FIGURE regen_cycles``. Every run prints
+``FIGURE latency_cycles``, which must be 80 in all of them.
