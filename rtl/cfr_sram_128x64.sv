@@ -1,0 +1,28 @@
+// ============================================================================
+// cfr_sram_128x64.sv : single-port 128x64 SRAM wrapper
+// ============================================================================
+module cfr_sram_128x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // macro held idle during scan shift
+  logic ce_func;
+
+  assign ce_func = ce & ~scan_en;
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce_func),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
