@@ -1,0 +1,124 @@
+# ============================================================================
+# Makefile : synthesis, layout stages and flow checks of evansite_cfr
+# ============================================================================
+
+TOP            := evansite_cfr
+NUM_GENERATORS ?= 2
+THREADS        ?= 6
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+
+FLOW_DIR       ?= build/flow
+SYNTH_DIR      ?= $(FLOW_DIR)/synth
+RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
+
+SDC_FUNC       ?= constraints/$(TOP).func.sdc
+SDC_SHIFT      ?= constraints/$(TOP).scan_shift.sdc
+SDC_FILES      := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP).common.sdc
+
+export PLATFORM_DIR FLOW_DIR SYNTH_DIR SDC_FUNC THREADS NUM_GENERATORS RTL_FILES
+
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place \
+        check-floorplan check-faults early-def ci-flow picture FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hashes of a stage's inputs and settings, and is written
+# again only when they change, so stages redo on content and not on dates.
+settings = generators=$(NUM_GENERATORS) threads=$(THREADS) platform=$(PLATFORM_DIR) rtl=$(RTL_FILES)
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(settings)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+stages = floorplan pdn scan_swap global_place scan_stitch place
+
+inputs_floorplan    = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl
+inputs_pdn          = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/pdn.tcl
+inputs_scan_swap    = $(FLOW_DIR)/pdn.odb flow/settings.tcl flow/scan_swap.tcl
+inputs_global_place = $(FLOW_DIR)/scan_swap.odb $(SDC_FILES) flow/settings.tcl flow/global_place.tcl
+inputs_scan_stitch  = $(FLOW_DIR)/global_place.odb flow/settings.tcl flow/scan_stitch.tcl
+inputs_place        = $(FLOW_DIR)/scan_stitch.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl
+
+define stage_rule
+$(FLOW_DIR)/$(1).stamp: $$(inputs_$(1)) FORCE
+	$$(call stamp,$$(inputs_$(1)))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	$$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(FLOW_DIR)/$(1).seconds
+
+$(1): $(FLOW_DIR)/$(1).odb
+endef
+$(foreach stage,$(stages),$(eval $(call stage_rule,$(stage))))
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# The placed design's DEF, as signoff run --early takes it
+early-def: $(FLOW_DIR)/place.odb
+	@echo $(FLOW_DIR)/place.def
+
+# A picture of the placed design, drawn by OpenROAD from the DEF
+picture: $(FLOW_DIR)/place.odb
+	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	@echo $(FLOW_DIR)/place.png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_floorplan = CHECK_START_DEF=$(FLOW_DIR)/scan_swap.def $(LAYOUT) flow/check_floorplan.tcl
+check_stage     = $(LAYOUT) flow/check_stage.tcl
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	CHECK_STAGE=place CHECK_DB=$(FLOW_DIR)/place.odb $(check_floorplan) > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	  || { grep -v '^read ' $(FLOW_DIR)/check_floorplan.log | tail -30; exit 1; }
+	@tail -1 $(FLOW_DIR)/check_floorplan.log
+
+# The checks must fail on a layout and constraints with known faults.
+fault_dir = $(FLOW_DIR)/faults
+
+check-faults: $(FLOW_DIR)/scan_stitch.odb
+	@mkdir -p $(fault_dir)
+	FAULT_DIR=$(fault_dir) $(LAYOUT) flow/inject_faults.tcl > $(fault_dir)/inject.log 2>&1 \
+	  || { tail -20 $(fault_dir)/inject.log; exit 1; }
+	sed -e 's/get_ports frame_sync\]/get_ports frame_sync_missing]/' constraints/$(TOP).common.sdc \
+	  > $(fault_dir)/$(TOP).common.sdc
+	cp $(SDC_FUNC) $(fault_dir)/
+	! CHECK_STAGE=scan_stitch CHECK_DB=$(fault_dir)/faulty.odb $(check_floorplan) > $(fault_dir)/check_floorplan.log 2>&1
+	grep -q 'is placed MX' $(fault_dir)/check_floorplan.log
+	grep -q 'lies in the keep-out' $(fault_dir)/check_floorplan.log
+	grep -q 'chain 0 does not end at scan_out' $(fault_dir)/check_floorplan.log
+	! CHECK_STAGE=scan_stitch CHECK_DB=$(fault_dir)/faulty.odb CHECK_SDC=$(fault_dir)/$(notdir $(SDC_FUNC)) \
+	  $(check_stage) > $(fault_dir)/check_stage.log 2>&1
+	grep -q 'frame_sync_missing matches nothing' $(fault_dir)/check_stage.log
+	grep -q 'missing set_input_delay' $(fault_dir)/check_stage.log
+	grep -q 'is placed MX' $(fault_dir)/check_stage.log
+	@echo "check-faults: both checks failed on the faulty layout and constraints"
+
+# Flow through global placement and scan stitching, as CI runs it
+ci-flow: $(FLOW_DIR)/scan_stitch.odb
+	CHECK_STAGE=scan_stitch CHECK_DB=$(FLOW_DIR)/scan_stitch.odb CHECK_SDC=$(SDC_FUNC) \
+	  $(check_stage) > $(FLOW_DIR)/check_stage.func.log 2>&1 \
+	  || { grep -v '^read ' $(FLOW_DIR)/check_stage.func.log | tail -30; exit 1; }
+	CHECK_STAGE=scan_stitch CHECK_DB=$(FLOW_DIR)/scan_stitch.odb CHECK_SDC=$(SDC_SHIFT) \
+	  $(check_stage) > $(FLOW_DIR)/check_stage.scan_shift.log 2>&1 \
+	  || { grep -v '^read ' $(FLOW_DIR)/check_stage.scan_shift.log | tail -30; exit 1; }
+	CHECK_STAGE=scan_stitch CHECK_DB=$(FLOW_DIR)/scan_stitch.odb $(check_floorplan) \
+	  > $(FLOW_DIR)/check_floorplan.scan_stitch.log 2>&1 \
+	  || { grep -v '^read ' $(FLOW_DIR)/check_floorplan.scan_stitch.log | tail -30; exit 1; }
+	$(MAKE) --no-print-directory check-faults
+	@echo "ci-flow: passed"

@@ -1,0 +1,296 @@
+# ============================================================================
+# floorplan.tcl : outline, keep-out, macros, pins and taps
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach file $lef_files { read_lef $file }
+read_libraries
+read_verilog $synth_dir/$top.v
+link_design $top
+read_constraints
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+foreach lib [$db getLibs] {
+  if {[$lib findSite $site] ne "NULL"} { set site_master [$lib findSite $site] }
+}
+set site_width  [expr {[$site_master getWidth] / double($dbu)}]
+set row_height  [expr {[$site_master getHeight] / double($dbu)}]
+
+# The SRAM pins sit on the M4 track pitch from the macro's origin, so macros
+# stand on that pitch to keep their pins on track.
+set pin_pitch [expr {[[[$db getTech] findLayer M4] getPitch] / double($dbu)}]
+
+proc um {value} { expr {round($value * $::dbu)} }
+proc snap_down {value origin step} { expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step} }
+proc master_area {master} { expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)} }
+
+# ----------------------------------------------------------------------------
+# Area after scan insertion
+# ----------------------------------------------------------------------------
+# Each DFFHQN is counted as the SDFH of the same drive that replaces it.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive suffix]} {
+    set master [$db findMaster SDFHx${drive}_$suffix]
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Core and die are both 2:1, so the side margins are twice the top and bottom
+# ones. The keep-out is cut from the die; only its part inside the core is
+# taken off the free area. Rows come ten sites wide per row high, which keeps
+# the core at exactly 2:1.
+proc outline {rows} {
+  global site_width row_height core_margin_x core_margin_y keepout_width keepout_height
+  set core_h [expr {$rows * $row_height}]
+  set core_w [expr {2 * $core_h}]
+  set die_w  [expr {$core_w + 2 * $core_margin_x}]
+  set die_h  [expr {$core_h + 2 * $core_margin_y}]
+  set core_ux [expr {$core_margin_x + $core_w}]
+  set core_uy [expr {$core_margin_y + $core_h}]
+  set keepout_x [snap_down [expr {(1.0 - $keepout_width) * $die_w}] $core_margin_x $site_width]
+  set keepout_y [snap_down [expr {(1.0 - $keepout_height) * $die_h}] $core_margin_y $row_height]
+  set free [expr {$core_w * $core_h - ($core_ux - $keepout_x) * ($core_uy - $keepout_y)}]
+  dict create rows $rows core_w $core_w core_h $core_h die_w $die_w die_h $die_h \
+    keepout [list $keepout_x $keepout_y $die_w $die_h] free $free
+}
+
+set needed [expr {($cell_area + $macro_area) / $target_utilization}]
+set a [expr {2.0 - 1.0 / 6.0}]
+set b [expr {($core_margin_x + $core_margin_y) / 6.0}]
+set c [expr {-$core_margin_x * $core_margin_y / 6.0 - $needed}]
+set core_h_exact [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+
+set best {}
+foreach rows [list [expr {int(floor($core_h_exact / $row_height))}] [expr {int(ceil($core_h_exact / $row_height))}]] {
+  set plan [outline $rows]
+  set utilization [expr {($cell_area + $macro_area) / [dict get $plan free]}]
+  dict set plan utilization $utilization
+  if {$best eq "" || abs($utilization - $target_utilization) < abs([dict get $best utilization] - $target_utilization)} {
+    set best $plan
+  }
+}
+set rows        [dict get $best rows]
+set utilization [dict get $best utilization]
+if {abs($utilization - $target_utilization) > $utilization_margin} {
+  error "starting utilization [format %.4f $utilization] is off the target $target_utilization"
+}
+
+initialize_floorplan -site $site -rows $rows -sites [expr {10 * $rows}] \
+  -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set die      [$block getDieArea]
+set core     [$block getCoreArea]
+set die_w    [expr {[$die dx] / double($dbu)}]
+set die_h    [expr {[$die dy] / double($dbu)}]
+set core_lx  [expr {[$core xMin] / double($dbu)}]
+set core_ly  [expr {[$core yMin] / double($dbu)}]
+set core_ux  [expr {[$core xMax] / double($dbu)}]
+set core_uy  [expr {[$core yMax] / double($dbu)}]
+lassign [dict get $best keepout] keepout_lx keepout_ly keepout_ux keepout_uy
+
+# ----------------------------------------------------------------------------
+# Keep-out for the sample-clock PLL
+# ----------------------------------------------------------------------------
+proc cut_rows_in {box} {
+  lassign $box lx ly ux uy
+  foreach row [[ord::get_db_block] getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMin] >= [um $uy] || [$bbox yMax] <= [um $ly]} continue
+    if {[$bbox xMin] >= [um $ux] || [$bbox xMax] <= [um $lx]} continue
+    set site    [$row getSite]
+    set step    [$site getWidth]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    lassign [$row getOrigin] x y
+    set count   [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set left  [expr {int(floor(([um $lx] - $x) / double($step)))}]
+    set right [expr {int(ceil(([um $ux] - $x) / double($step)))}]
+    if {$left > 0} {
+      odb::dbRow_create [ord::get_db_block] ${name}_w $site $x $y $orient HORIZONTAL $left $step
+    }
+    if {$right < $count} {
+      odb::dbRow_create [ord::get_db_block] ${name}_e $site [expr {$x + $right * $step}] $y $orient HORIZONTAL \
+        [expr {$count - $right}] $step
+    }
+  }
+}
+
+set keepout [list $keepout_lx $keepout_ly $keepout_ux $keepout_uy]
+create_blockage -region $keepout
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  create_obstruction -region $keepout -layer $layer
+}
+# The row just below the keep-out is cut too, since its upper rail would lie
+# on the keep-out's edge.
+cut_rows_in [list $keepout_lx [expr {$keepout_ly - $row_height}] $keepout_ux $keepout_uy]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+proc macros_of {master_name pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
+}
+
+proc place_at {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+}
+
+# Columns of macros stacked two high, eastmost column facing west. Going west,
+# a column faces its eastern neighbour across a channel, and the next one
+# stands back to back with it. A channel wide enough for tapped rows takes
+# cells, a narrower one is blocked to cells and carries routes only.
+set cell_channel [expr {14.0 + 2 * $macro_halo}]
+set least_channel 4.0
+proc place_columns {insts per_column west east anchor top} {
+  global cell_channel least_channel core_ly core_uy pin_pitch
+  set master  [[lindex $insts 0] getMaster]
+  set width   [expr {[$master getWidth] / double($::dbu)}]
+  set height  [expr {[$master getHeight] / double($::dbu)}]
+  set columns [expr {([llength $insts] + $per_column - 1) / $per_column}]
+  set channels [expr {$columns / 2}]
+  set spare [expr {$east - $west - $columns * $width}]
+  set blocked 0
+  set channel 0.0
+  if {$channels > 0} {
+    if {$spare >= $channels * $cell_channel} {
+      set channel $cell_channel
+    } else {
+      set channel [expr {min($cell_channel, floor(10.0 * $spare / $channels) / 10.0)}]
+      set blocked 1
+    }
+    if {$channel < $least_channel} { error "no room for [llength $insts] macros between $west and $east" }
+  }
+  set span [expr {$columns * $width + $channels * $channel}]
+  set x [expr {$anchor eq "west" ? $west : $east - $span}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set orient [expr {($columns - 1 - $column) % 2 == 0 ? "R0" : "MY"}]
+    for {set level 0} {$level < $per_column} {incr level} {
+      set index [expr {$column * $per_column + $level}]
+      if {$index >= [llength $insts]} break
+      if {$top} {
+        set y [expr {floor(($core_uy - ($level + 1) * $height) / $pin_pitch) * $pin_pitch}]
+      } else {
+        set y [expr {$core_ly + $level * $height}]
+      }
+      place_at [lindex $insts $index] $x $y $orient
+    }
+    set x [expr {$x + $width}]
+    if {$orient eq "MY" && $column < $columns - 1} {
+      if {$blocked} {
+        set channel_box [list $x $core_ly [expr {$x + $channel}] $core_uy]
+        if {$top} { lset channel_box 1 [expr {$core_uy - $per_column * $height}] }
+        if {!$top} { lset channel_box 3 [expr {$core_ly + $per_column * $height}] }
+        create_blockage -region $channel_box
+        cut_rows_in $channel_box
+      }
+      set x [expr {$x + $channel}]
+    }
+  }
+}
+
+set engine_macros [macros_of fakeram7_256x32 {^u_engine\.}]
+set gain_macros   [macros_of fakeram7_256x32 {^u_detect\.}]
+set kernel_macros [macros_of fakeram7_128x64 {^gen_pulse}]
+set delay_macros  [macros_of fakeregfile_128x64 {^u_delay\.}]
+
+set placed [concat $engine_macros $gain_macros $kernel_macros $delay_macros]
+set all_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend all_macros $inst }
+}
+if {[llength $placed] != [llength $all_macros] || [llength $gain_macros] != 1 || [llength $delay_macros] != 1} {
+  error "the macro list does not match the floorplan's regions"
+}
+
+# Engine banks: spectrum, buffer A and buffer B of one bank sit together.
+proc engine_order {inst} {
+  set name [$inst getName]
+  if {[regexp {u_(spectrum|buffer_a|buffer_b)_(\d+)\.} $name -> kind bank]} {
+    return [format %d%d $bank [lsearch {spectrum buffer_a buffer_b} $kind]]
+  }
+  return 99
+}
+set engine_macros [lsort -command {apply {{a b} {expr {[engine_order $a] - [engine_order $b]}}}} $engine_macros]
+
+place_columns $engine_macros 2 [snap_down [expr {0.15 * $die_w}] $core_lx $site_width] [expr {0.5 * $die_w}] west 0
+place_columns $kernel_macros 2 [expr {0.5 * $die_w}] $keepout_lx east 1
+
+# Gain table in the south-west corner, pins east towards the detector
+set gain [lindex $gain_macros 0]
+place_at $gain $core_lx $core_ly MY
+
+# Delay line in the south-east corner, pins west towards the output stage
+set delay [lindex $delay_macros 0]
+place_at $delay [expr {$core_ux - [[$delay getMaster] getWidth] / double($dbu)}] $core_ly R0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc ports_matching {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp $pattern [$bterm getName]]} { lappend found [$bterm getName] }
+  }
+  lsort -dictionary $found
+}
+
+set gain_top  [expr {[[$gain getBBox] yMax] / double($dbu) + 2.0}]
+set delay_top [expr {[[$delay getBBox] yMax] / double($dbu) + 2.0}]
+set clk_x     [expr {$keepout_lx - 4.0}]
+
+set_io_pin_constraint -region left:$gain_top-[expr {$die_h - 2.0}] -group -order \
+  -pin_names [ports_matching {^in_}]
+set_io_pin_constraint -region right:$delay_top-[expr {$keepout_ly - 2.0}] -group -order \
+  -pin_names [ports_matching {^out_}]
+set_io_pin_constraint -region top:[expr {$clk_x - 1.0}]-[expr {$clk_x + 1.0}] -pin_names clk
+set_io_pin_constraint -region top:[expr {0.55 * $die_w}]-[expr {$clk_x - 4.0}] -group -order \
+  -pin_names [concat scan_en [ports_matching {^scan_(in|out)}]]
+set_io_pin_constraint -region bottom:[expr {0.5 * $die_w}]-[expr {0.6 * $die_w}] \
+  -pin_names {rst_n frame_sync}
+set_io_pin_constraint -region bottom:[expr {0.6 * $die_w}]-[expr {0.8 * $die_w}] -group -order \
+  -pin_names [ports_matching {^ring_}]
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+set record [open $flow_dir/floorplan.rpt w]
+puts $record [format "cell_area_um2         %.1f" $cell_area]
+puts $record [format "macro_area_um2        %.1f" $macro_area]
+puts $record [format "starting_utilization  %.4f" $utilization]
+puts $record [format "die_um                %.3f x %.3f" $die_w $die_h]
+puts $record [format "core_um               %.3f x %.3f" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
+puts $record [format "keepout_um            %.3f %.3f %.3f %.3f" {*}$keepout]
+close $record
+
+write_stage floorplan

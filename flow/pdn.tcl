@@ -1,0 +1,62 @@
+# ============================================================================
+# pdn.tcl : power grid from M1 rails to M9 supply pins
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage floorplan
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# M5 and M6 straps stop at the keep-out, whose routing obstructions also keep
+# the via stacks out. M8 and M9 run over it and carry the block's pins on M9.
+# M6 and M8 both run east-west, so M8 takes via stacks from the M5 straps
+# through M6 and M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 9.2   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 9.2   -pitch 21.6 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default V6 array stands too close for the deck's V6 spacing rule.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Likewise for the V8 cuts between the two top layers.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+# The SRAM supply pins run along M4 over the whole macro. M5 straps cross
+# them and join the core grid's M6.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage pdn

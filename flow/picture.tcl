@@ -1,0 +1,16 @@
+# ============================================================================
+# picture.tcl : layout picture of a stage's DEF
+# ============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64} {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 0.1 $::env(PICTURE_PNG)

@@ -1,0 +1,94 @@
+# ============================================================================
+# settings.tcl : kit files and settings common to the flow stages
+# ============================================================================
+
+set top          evansite_cfr
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir     $::env(FLOW_DIR)
+set synth_dir    $::env(SYNTH_DIR)
+set sdc_func     $::env(SDC_FUNC)
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Kit files
+# ----------------------------------------------------------------------------
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+set macro_cells {fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64}
+
+set lef_files [list \
+  $lef_dir/asap7_tech_1x_201209.lef \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+foreach macro $macro_cells { lappend lef_files $lef_dir/$macro.lef }
+
+# Slow corner: LVT first, then SLVT, macros last
+set lib_files {}
+foreach vt {LVT SLVT} {
+  lappend lib_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+foreach macro $macro_cells { lappend lib_files $lib_dir/$macro.lib }
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site               asap7sc7p5t
+set target_utilization 0.52
+set utilization_margin 0.005
+set core_margin_y      2.16
+set core_margin_x      [expr {2 * $core_margin_y}]
+set keepout_width      0.25
+set keepout_height     [expr {1.0 / 3.0}]
+
+set tap_cell           TAPCELL_ASAP7_75t_L
+set tap_distance       25
+set macro_halo         2.0
+set pin_layer_h        M4
+set pin_layer_v        M5
+
+# ----------------------------------------------------------------------------
+# Routing and repair
+# ----------------------------------------------------------------------------
+set place_density      0.62
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set max_signal_layer   M7
+
+# The platform bars every *xp* and *x1p* cell to ease congestion. Hold repair
+# gets the HB delay cells back, and scan_stitch takes DLLx1 for lockups.
+set layout_dont_use {*x1p*_ASAP7_* *xp*_ASAP7_* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* ICG* SDFL*}
+set hold_cells      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+set setup_margin    0.0
+set hold_margin     0.0
+
+# ----------------------------------------------------------------------------
+# Steps common to the stages
+# ----------------------------------------------------------------------------
+proc read_libraries {} {
+  foreach file $::lib_files { read_liberty $file }
+}
+
+proc read_stage {stage} {
+  read_libraries
+  read_db $::flow_dir/$stage.odb
+}
+
+proc read_constraints {} {
+  read_sdc $::sdc_func
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::layout_dont_use
+  unset_dont_use $::hold_cells
+}
+
+proc write_stage {stage} {
+  write_db  $::flow_dir/$stage.odb
+  write_def $::flow_dir/$stage.def
+}
