@@ -271,7 +271,7 @@ index 0:
     n   = (t - 128) mod 1024
     v   = x[n]                                    from buffer B
     i   = 4t mod 256,  q = (4t >> 8) mod 4
-    cos = c_i, -s_i, -c_i or s_i for q = 0, 1, 2, 3   from twiddle entry i
+    cos = c_i, -s_i, -c_i or s_i for q = 0, 1, 2, 3   (exact, 17 bits)
     w   = (a0·2^15 - a1·cos + 2^14) >> 15         (19 bits, signed)
     h_I = sat16((v_re·w + r) >> (15 - sh))
     h_Q = sat16((v_im·w + r) >> (15 - sh))
@@ -321,6 +321,10 @@ WINDOW     the pass continues with its own set, then repeats (WAIT, WINDOW)
            two passes.
 =========  ==================================================================
 
+A command in the cycle in which a pass would start counts as a command in
+WAIT, and the pass starts one cycle later with the new set. A command in the
+last cycle of a pass counts as a command in WINDOW.
+
 When a window pass ends with no repeat pending, kernel-ready is set, the
 engine enters READY and ``REGEN_CYCLES`` records the cycles from the most
 recent command to that moment. ``frame_sync`` in READY swaps (section 2.7)
@@ -332,8 +336,15 @@ or WINDOW (interface document, section on access rules). The engine keeps no
 copy of the tables between runs, so every run uses the tables as they stand
 when it starts.
 
+WAIT is a guard. Under the rules above a swap is always followed by a full
+IFFT before the next window pass, so WAIT lasts one cycle in every sequence
+the commands can make.
+
 Table 3 budgets one regeneration. Every command completes within 6,000 cycles
-of its execution.
+of its execution, provided the host leaves at least 3,000 cycles between
+plan-change commands. Commands closer together are each completed, but only
+once no command has arrived for the length of one window pass, because each
+one repeats the pass in progress.
 
 =====================================================  ========
 Step                                                   Cycles
