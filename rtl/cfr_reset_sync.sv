@@ -11,14 +11,14 @@ module cfr_reset_sync (
   // synchronized as data and applied synchronously everywhere.
   logic stage1;
   logic stage2;
-  logic dist;
+  logic distributed;
 
   always_ff @(posedge clk) begin
     stage1 <= rst_n_async;
     stage2 <= stage1;
-    dist   <= ~stage2;
+    distributed   <= ~stage2;
   end
 
-  assign rst = dist;
+  assign rst = distributed;
 
 endmodule
