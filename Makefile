@@ -3,7 +3,7 @@
 # ============================================================================
 
 TOP            := evansite_cfr
-NUM_GENERATORS ?= 2
+NUM_GENERATORS ?= 3
 THREADS        ?= 6
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 

@@ -18,8 +18,8 @@ entered. A kernel engine rebuilds the kernel from a stored spectrum when the
 carrier plan changes, and a 125 MHz configuration ring loads the tables and
 reads status. The node carries four slices, one per downstream port.
 
-The block is flat in ASAP7, about 50,000 standard cells and 19 SRAM macros
-with two pulse generators, under one balanced ``clk`` tree. The ports, the
+The block is flat in ASAP7, about 50,000 standard cells and 21 SRAM macros
+with three pulse generators, under one balanced ``clk`` tree. The ports, the
 ring protocol and the registers are specified in the interface document
 (Evansite-CFR interface). This document fixes the arithmetic, the kernel
 engine, resets, scan, clocks and the floorplan. Where a number below is
@@ -44,7 +44,8 @@ Unit                    Clock       Function                                    
                                                                                   twiddles 1, all 256x32
 ======================  ==========  ============================================  =========================
 
-G is the parameter ``NUM_GENERATORS`` (1 to 3). It is 2 in this release.
+G is the parameter ``NUM_GENERATORS`` (1 to 3). It is 3 in this release,
+the count that brings the first synthesis nearest 50,000 cells (section 8).
 
 2. Sample path
 ==============
@@ -452,7 +453,7 @@ uncertainty, the variation on the unshared clock path and the data derate.
 Every macro output goes straight to a register, and every macro input comes
 straight from one. Each 16 x 16 multiplier is split over two stages.
 
-The ``clk`` tree is one tree over every flop and all 19 macro clock pins,
+The ``clk`` tree is one tree over every flop and all 21 macro clock pins,
 rooted at the north-edge pin beside the keep-out. Skew is at most 80 ps and
 insertion delay at most 350 ps at SS. The macros need 50 ps of hold at their
 inputs, so their clock pins are aimed 30 to 40 ps ahead of the flop mean,
@@ -519,8 +520,26 @@ resting on the abstract SRAM views.
 =======
 
 Table 7 gives the planned cell counts. The first synthesis counts them, and
-``NUM_GENERATORS`` is set within 1 to 3 to come nearest 50,000. The count is
-recorded in the run records.
+``NUM_GENERATORS`` is set within 1 to 3 to come nearest 50,000. Each
+generator brings its own two kernel macros, so the block holds 17, 19 or 21
+macros.
+
+The first synthesis of the whole block gave 36,493 cells with two generators
+and 43,161 with three, a generator taking about 6,400 cells against the
+planned 14,000. Three generators come nearest 50,000, so ``NUM_GENERATORS`` is
+3 and the block holds 21 macros. Table 8 gives that count by unit.
+
+=======================================  =========  ========
+Unit                                     Planned    Synthesis
+=======================================  =========  ========
+Peak detector and allocator              6,300      4,699
+Pulse generators, each                   14,000     6,408
+Delay line and output stage              2,500      1,303
+Kernel engine                            14,000     13,621
+Ring, crossings and configuration        3,000      3,737
+Top-level glue                                      578
+Total                                    53,800     43,161
+=======================================  =========  ========
 
 =======================================  ========
 Unit                                     Cells

@@ -241,7 +241,7 @@ def generate(folder, generators, verbose):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--generators", type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument("--generators", type=int, default=3, choices=(1, 2, 3))
     parser.add_argument("--output", default=CASES_FOLDER)
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare")

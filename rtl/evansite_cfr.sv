@@ -2,7 +2,7 @@
 // evansite_cfr.sv : crest factor reduction slice, top level
 // ============================================================================
 module evansite_cfr #(
-  parameter int NUM_GENERATORS = 2
+  parameter int NUM_GENERATORS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
