@@ -102,7 +102,7 @@ check-faults: $(FLOW_DIR)/scan_stitch.odb
 	grep -q 'is placed MX' $(fault_dir)/check_floorplan.log
 	grep -q 'lies in the keep-out' $(fault_dir)/check_floorplan.log
 	grep -q 'chain 0 does not end at scan_out' $(fault_dir)/check_floorplan.log
-	! CHECK_STAGE=scan_stitch CHECK_DB=$(fault_dir)/faulty.odb CHECK_SDC=$(fault_dir)/$(notdir $(SDC_FUNC)) \
+	! CHECK_DB=$(fault_dir)/faulty.odb CHECK_SDC=$(fault_dir)/$(notdir $(SDC_FUNC)) \
 	  $(check_stage) > $(fault_dir)/check_stage.log 2>&1
 	grep -q 'frame_sync_missing matches nothing' $(fault_dir)/check_stage.log
 	grep -q 'missing set_input_delay' $(fault_dir)/check_stage.log
@@ -111,10 +111,10 @@ check-faults: $(FLOW_DIR)/scan_stitch.odb
 
 # Flow through global placement and scan stitching, as CI runs it
 ci-flow: $(FLOW_DIR)/scan_stitch.odb
-	CHECK_STAGE=scan_stitch CHECK_DB=$(FLOW_DIR)/scan_stitch.odb CHECK_SDC=$(SDC_FUNC) \
+	CHECK_DB=$(FLOW_DIR)/scan_stitch.odb CHECK_SDC=$(SDC_FUNC) \
 	  $(check_stage) > $(FLOW_DIR)/check_stage.func.log 2>&1 \
 	  || { grep -v '^read ' $(FLOW_DIR)/check_stage.func.log | tail -30; exit 1; }
-	CHECK_STAGE=scan_stitch CHECK_DB=$(FLOW_DIR)/scan_stitch.odb CHECK_SDC=$(SDC_SHIFT) \
+	CHECK_DB=$(FLOW_DIR)/scan_stitch.odb CHECK_SDC=$(SDC_SHIFT) \
 	  $(check_stage) > $(FLOW_DIR)/check_stage.scan_shift.log 2>&1 \
 	  || { grep -v '^read ' $(FLOW_DIR)/check_stage.scan_shift.log | tail -30; exit 1; }
 	CHECK_STAGE=scan_stitch CHECK_DB=$(FLOW_DIR)/scan_stitch.odb $(check_floorplan) \

@@ -291,6 +291,13 @@ if {[llength $sizes] && [tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}
 }
 if {$seen != $scan_flops} { fail "chains hold $seen of $scan_flops scan flops" }
 
+# The scan enable reaches every flop, so the placed design must have built
+# a buffer tree behind its port.
+if {$stage eq "place"} {
+  set direct [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+  if {$direct > 16} { fail "scan_en drives $direct pins without a buffer tree" }
+}
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
@@ -314,7 +321,7 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
-if {$stage eq "place" && [catch {check_placement -verbose} message]} {
+if {[catch {check_placement -verbose} message]} {
   fail "illegal placement: $message"
 }
 

@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] settings.tcl]
 set database $::env(CHECK_DB)
 set sdc      $::env(CHECK_SDC)
 set mode     [lindex [split [file rootname [file tail $sdc]] .] end]
-set legal    [expr {$::env(CHECK_STAGE) eq "place"}]
 
 read_libraries
 read_db $database
@@ -77,11 +76,8 @@ foreach inst $macros {
 # ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
-# Cells of a global placement are off their rows, so the grid alone is
-# checked there.
-set grid_check [expr {$legal ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net {*}$grid_check} message]} { fail "supply $net: $message" }
+  if {[catch {check_power_grid -net $net} message]} { fail "supply $net: $message" }
 }
 set open 0
 foreach inst [$block getInsts] {

@@ -15,6 +15,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density
 
+# Legal sites already here, so that the chains are stitched by the cells'
+# real places and the checks can hold this stage to the keep-out.
+detailed_placement
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -233,6 +233,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
 close $report
 global_connect
 
+# The lockup latches stand on their flops until they get sites of their own.
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

@@ -61,8 +61,9 @@ set signal_layers      M2-M7
 set clock_layers       M4-M7
 set max_signal_layer   M7
 
-# The platform bars every *xp* and *x1p* cell to ease congestion. Hold repair
-# gets the HB delay cells back, and scan_stitch takes DLLx1 for lockups.
+# Every *xp* and *x1p* cell is barred to ease congestion, as the platform
+# does. Only hold repair takes the HB delay cells back, so that no other
+# repair uses them as buffers.
 set layout_dont_use {*x1p*_ASAP7_* *xp*_ASAP7_* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* ICG* SDFL*}
 set hold_cells      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -85,7 +86,6 @@ proc read_constraints {} {
   read_sdc $::sdc_func
   source $::platform_dir/setRC.tcl
   set_dont_use $::layout_dont_use
-  unset_dont_use $::hold_cells
 }
 
 proc write_stage {stage} {
