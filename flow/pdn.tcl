@@ -44,7 +44,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # The SRAM supply pins run along M4 over the whole macro. M5 straps cross
 # them and join the core grid's M6.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [expr {$macro_halo / 2}]
 
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
