@@ -5,7 +5,7 @@
 TOP            := evansite_cfr
 NUM_GENERATORS ?= 3
 THREADS        ?= 6
-PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR   ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 FLOW_DIR       ?= build/flow
 SYNTH_DIR      ?= $(FLOW_DIR)/synth

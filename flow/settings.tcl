@@ -85,10 +85,15 @@ proc read_stage {stage} {
 proc read_constraints {} {
   read_sdc $::sdc_func
   source $::platform_dir/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops any drop
+  # analysis of the mesh; these are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::layout_dont_use
 }
 
 proc write_stage {stage} {
-  write_db  $::flow_dir/$stage.odb
-  write_def $::flow_dir/$stage.def
+  write_db      $::flow_dir/$stage.odb
+  write_def     $::flow_dir/$stage.def
+  write_verilog $::flow_dir/$stage.v
 }

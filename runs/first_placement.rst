@@ -70,6 +70,11 @@ through the generators meets with more room.
 SIGNOFF PARTIAL with lock, placement (taps), constrained, exceptions and sdc
 all passing.
 
+The floorplan derives the macro arrangement from the macro list. With one
+and with two generators ``make ci-flow`` passes as well, on dies of
+220.320 x 110.160 um and 237.060 x 118.530 um at 51.95% and 52.06% starting
+utilization.
+
 Not yet checked
 ---------------
 
