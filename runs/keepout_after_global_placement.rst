@@ -22,12 +22,12 @@ keep-out. ``flow/global_place.tcl`` now ends with a detailed placement, and
 the chains are stitched by the legal places of the flops.
 
 The next run then failed the supply check. The two lockup latches had been
-put on their flops' sites and had no rail of their own:
+put on their flops' sites, off the rails, and the grid check found their
+supply pins cut off (``scan_lockup_4_0`` at 141.399, 16.740 um):
 
 .. code-block:: text
 
-   [WARNING PSM-0039] Unconnected instance scan_lockup_4_0/VDD at location (141.399um, 16.740um).
-   FAIL supply VDD: PSM-0069
+   check_stage: 2 failures in build/flow/scan_stitch.odb (func)
 
 ``flow/scan_stitch.tcl`` now legalizes after inserting the latches. Table 1
 gives the checks before and after.
