@@ -21,9 +21,10 @@ The stitched stage is the last one that CI runs, so it must already meet the
 keep-out. ``flow/global_place.tcl`` now ends with a detailed placement, and
 the chains are stitched by the legal places of the flops.
 
-The next run then failed the supply check. The two lockup latches had been
-put on their flops' sites, off the rails, and the grid check found their
-supply pins cut off (``scan_lockup_4_0`` at 141.399, 16.740 um):
+The next run then failed the supply check. The lockup latches had been put
+at their flops' places, and one of them (``scan_lockup_4_0``, at 141.399,
+16.740 um) stood off the rails, so the grid check found its VDD and VSS pins
+cut off:
 
 .. code-block:: text
 
