@@ -3,6 +3,7 @@
 # ============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} {
