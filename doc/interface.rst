@@ -50,8 +50,9 @@ section 2). ``scan_en`` is held low in functional operation.
 -----------
 
 The ring carries two-word packets, one word a ``ring_clk`` cycle. The first
-word is the header and has ``sop`` high. The second is the data word. A word
-with ``valid`` low is idle. Table 2 gives the header fields.
+word is the header and has ``sop`` high. The second is the data word, in the
+next cycle. A word with ``valid`` low is idle, and no idle word falls inside
+a packet. Table 2 gives the header fields.
 
 =======  =========  ===========================================================
 Bits     Field      Meaning
@@ -72,7 +73,8 @@ ignored for a read.
 A packet whose hop field is zero and whose opcode is write or read is for
 this slice and is taken off the ring. Its two slots leave as idle words.
 Every other word is forwarded exactly two ``ring_clk`` cycles after it
-arrived, with the hop field of a header decremented modulo 16.
+arrived (sampled at edge n, driven after edge n + 2), with the hop field of a
+header decremented modulo 16.
 
 Every command for this slice is answered exactly once, by one answer packet:
 
@@ -91,8 +93,11 @@ both idle (or taken off the ring), so an answer never collides with a
 forwarded packet, and it leaves at the first such pair of slots.
 
 The host keeps at most four commands outstanding for one slice. A command
-that finds four outstanding is answered as not accepted. While the core is
-in reset every command for this slice is answered as not accepted.
+that finds four outstanding is answered as not accepted. The slice holds the
+headers of eight commands. A host more than four over its limit loses the
+commands that find eight held: they are taken off and never answered. While
+the core is in reset every command for this slice is answered as not
+accepted.
 
 3. Address map
 ==============
@@ -178,8 +183,10 @@ Read and write of one register in consecutive          In command order. A read 
 commands                                               value.
 Counter read while the counter advances                The value before or after the event, never a mixture
 Command while ``rst_n`` is asserted                    Not accepted
-Command in flight when ``rst_n`` asserts               Answered exactly once, as not accepted. A command so
-                                                       answered may have taken effect.
+Command in flight when ``rst_n`` asserts               Answered exactly once. The answer is not accepted,
+                                                       unless the real answer had already left the response
+                                                       crossing when the reset reached the ring side. A command
+                                                       answered as not accepted may have taken effect.
 Command in flight when ``ring_rst_n`` asserts          No answer. The core cancels it. A gain-table access waiting
                                                        for a free lookup is dropped. A command that has already
                                                        executed keeps its effect.

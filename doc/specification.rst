@@ -327,8 +327,9 @@ WAIT, and the pass starts one cycle later with the new set. A command in the
 last cycle of a pass counts as a command in WINDOW.
 
 When a window pass ends with no repeat pending, kernel-ready is set, the
-engine enters READY and ``REGEN_CYCLES`` records the cycles from the most
-recent command to that moment. ``frame_sync`` in READY swaps (section 2.7)
+engine enters READY and ``REGEN_CYCLES`` records the cycles from the
+execution of the most recent command (the engine's start pulse) to that
+moment. ``frame_sync`` in READY swaps (section 2.7)
 and returns the engine to IDLE. A command is complete when kernel-ready is
 set by a pass that started after it executed.
 
