@@ -68,19 +68,19 @@ cycle.
 Table 2 derives the latency from the peak pipeline. Stages count rising edges
 after the edge that samples the peak's pair P.
 
-=======  ==================================================================
-Stage    Step
-=======  ==================================================================
-0        input register
-1 to 3   I² + Q² for both lanes (two-stage multipliers), magnitudes held
-4        local maximum, threshold, gain index, qualification, allocation
-5 to 6   gain table read, gain registered, kernel address to the macros
-7 to 8   error = gain x peak sample, kernel word registered, lane alignment
-9 to 11  tap x error (8 multipliers over two stages), generator output
-12 to 14 transport registers towards the output stage
-15       sum of generators subtracted from the delayed pair
-16       saturate, output register
-=======  ==================================================================
+========  ==================================================================
+Stage     Step
+========  ==================================================================
+0         input register
+1 to 3    I² + Q² for both lanes (two-stage multipliers), magnitudes held
+4         local maximum, threshold, gain index, qualification, allocation
+5 to 6    gain table read, gain registered, kernel address to the macros
+7 to 8    error = gain x peak sample, kernel word registered, lane alignment
+9 to 11   tap x error (8 multipliers over two stages), generator output
+12 to 14  transport registers towards the output stage
+15        sum of generators subtracted from the delayed pair
+16        saturate, output register
+========  ==================================================================
 
 A pulse starts 64 pairs ahead of its peak, so its first product must reach
 the output register 16 edges after the peak's pair was sampled. That gives
