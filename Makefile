@@ -4,7 +4,7 @@
 
 TOP            := evansite_cfr
 NUM_GENERATORS ?= 3
-THREADS        ?= 6
+THREADS        ?= 8
 PLATFORM_DIR   ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 FLOW_DIR       ?= build/flow
@@ -18,6 +18,7 @@ SDC_FILES      := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP).common.sdc
 export PLATFORM_DIR FLOW_DIR SYNTH_DIR SDC_FUNC THREADS NUM_GENERATORS RTL_FILES
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place \
+        cts global_route detailed_route final layout views \
         check-floorplan check-faults early-def ci-flow picture FORCE
 .DELETE_ON_ERROR:
 
@@ -41,7 +42,7 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-stages = floorplan pdn scan_swap global_place scan_stitch place
+stages = floorplan pdn scan_swap global_place scan_stitch place cts global_route detailed_route final
 
 inputs_floorplan    = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl
 inputs_pdn          = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/pdn.tcl
@@ -49,6 +50,10 @@ inputs_scan_swap    = $(FLOW_DIR)/pdn.odb flow/settings.tcl flow/scan_swap.tcl
 inputs_global_place = $(FLOW_DIR)/scan_swap.odb $(SDC_FILES) flow/settings.tcl flow/global_place.tcl
 inputs_scan_stitch  = $(FLOW_DIR)/global_place.odb flow/settings.tcl flow/scan_stitch.tcl
 inputs_place        = $(FLOW_DIR)/scan_stitch.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl
+inputs_cts          = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/settings.tcl flow/clock_report.tcl flow/cts.tcl
+inputs_global_route = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/clock_report.tcl flow/global_route.tcl
+inputs_detailed_route = $(FLOW_DIR)/global_route.odb $(SDC_FILES) flow/settings.tcl flow/detailed_route.tcl
+inputs_final        = $(FLOW_DIR)/detailed_route.odb $(SDC_FILES) flow/settings.tcl flow/clock_report.tcl flow/final.tcl
 
 define stage_rule
 $(FLOW_DIR)/$(1).stamp: $$(inputs_$(1)) FORCE

@@ -36,6 +36,10 @@ foreach vt {LVT SLVT} {
 }
 foreach macro $macro_cells { lappend lib_files $lib_dir/$macro.lib }
 
+# Fast corner: the same cells at FF. The SRAMs have one typical view, which
+# serves both corners under their wider derate.
+set fast_lib_files [lmap file $lib_files { string map {_SS_ _FF_} $file }]
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -79,6 +83,18 @@ proc read_libraries {} {
 
 proc read_stage {stage} {
   read_libraries
+  read_db $::flow_dir/$stage.odb
+}
+
+# From the clock tree on, repair and reports see both corners.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach file $::lib_files      { read_liberty -corner slow $file }
+  foreach file $::fast_lib_files { read_liberty -corner fast $file }
+}
+
+proc read_corner_stage {stage} {
+  read_corner_libraries
   read_db $::flow_dir/$stage.odb
 }
 

@@ -1,0 +1,77 @@
+# ============================================================================
+# clock_report.tcl : clock arrivals at flops, gates and macros
+# ============================================================================
+
+# Each sink of clk is read at both corners: late arrival at the slow corner,
+# early at the fast one. Skew is the spread over flops and macro clock pins
+# together, insertion the latest arrival at the slow corner.
+proc clock_sinks {clock} {
+  set flops  {}
+  set macros {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $pin
+    } else {
+      lappend flops $pin
+    }
+  }
+  list $flops $macros
+}
+
+proc arrival_stats {pins property} {
+  set values [lmap pin $pins { get_property $pin $property }]
+  if {![llength $values]} { return {count 0} }
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  dict create count [llength $values] mean [expr {$sum / [llength $values]}] \
+    min [tcl::mathfunc::min {*}$values] max [tcl::mathfunc::max {*}$values]
+}
+
+proc clock_figures {clock} {
+  lassign [clock_sinks $clock] flops macros
+  set figures {}
+  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    set flop_stats  [arrival_stats $flops $property]
+    set macro_stats [arrival_stats $macros $property]
+    set all_stats   [arrival_stats [concat $flops $macros] $property]
+    dict set figures $corner flops  $flop_stats
+    dict set figures $corner macros $macro_stats
+    dict set figures $corner skew   [expr {[dict get $all_stats max] - [dict get $all_stats min]}]
+    dict set figures $corner insertion [dict get $all_stats max]
+    if {[dict get $macro_stats count]} {
+      dict set figures $corner macro_lead \
+        [expr {[dict get $flop_stats mean] - [dict get $macro_stats mean]}]
+    }
+  }
+  return $figures
+}
+
+proc write_clock_report {clock file} {
+  set figures [clock_figures $clock]
+  set channel [open $file w]
+  puts $channel [format "%-6s %-7s %6s %8s %8s %8s" corner sinks count mean min max]
+  foreach corner {slow fast} {
+    foreach kind {flops macros} {
+      set stats [dict get $figures $corner $kind]
+      if {![dict get $stats count]} continue
+      puts $channel [format "%-6s %-7s %6d %8.1f %8.1f %8.1f" $corner $kind \
+        [dict get $stats count] [dict get $stats mean] [dict get $stats min] [dict get $stats max]]
+    }
+  }
+  foreach corner {slow fast} {
+    puts $channel [format "%-6s skew %.1f insertion %.1f" $corner \
+      [dict get $figures $corner skew] [dict get $figures $corner insertion]]
+    if {[dict exists $figures $corner macro_lead]} {
+      puts $channel [format "%-6s macros ahead of the flop mean by %.1f" $corner \
+        [dict get $figures $corner macro_lead]]
+    }
+  }
+  lassign [clock_sinks $clock] flops macros
+  foreach pin $macros {
+    puts $channel [format "macro %-50s slow %7.1f fast %7.1f" [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  close $channel
+  return $figures
+}
