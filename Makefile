@@ -50,10 +50,10 @@ inputs_scan_swap    = $(FLOW_DIR)/pdn.odb flow/settings.tcl flow/scan_swap.tcl
 inputs_global_place = $(FLOW_DIR)/scan_swap.odb $(SDC_FILES) flow/settings.tcl flow/global_place.tcl
 inputs_scan_stitch  = $(FLOW_DIR)/global_place.odb flow/settings.tcl flow/scan_stitch.tcl
 inputs_place        = $(FLOW_DIR)/scan_stitch.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl
-inputs_cts          = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/settings.tcl flow/clock_report.tcl flow/cts.tcl
-inputs_global_route = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/clock_report.tcl flow/global_route.tcl
+inputs_cts          = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/cts.tcl
+inputs_global_route = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/global_route.tcl
 inputs_detailed_route = $(FLOW_DIR)/global_route.odb $(SDC_FILES) flow/settings.tcl flow/detailed_route.tcl
-inputs_final        = $(FLOW_DIR)/detailed_route.odb $(SDC_FILES) flow/settings.tcl flow/clock_report.tcl flow/final.tcl
+inputs_final        = $(FLOW_DIR)/detailed_route.odb $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/final.tcl
 
 define stage_rule
 $(FLOW_DIR)/$(1).stamp: $$(inputs_$(1)) FORCE

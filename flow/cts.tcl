@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 read_corner_stage place
 read_constraints

@@ -64,6 +64,10 @@ set place_density      0.62
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set max_signal_layer   M7
+# With no adjustment, global routing filled the gcells at the pins of the
+# engine's west column to 121% of what detailed routing can use. A quarter
+# off every layer spreads the routes to 99% at most.
+set route_adjustments  {M2-M7 0.25}
 
 # Every *xp* and *x1p* cell is barred to ease congestion, as the platform
 # does. Only hold repair takes the HB delay cells back, so that no other

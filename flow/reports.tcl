@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl : clock arrivals at flops, gates and macros
+# reports.tcl : slacks by corner and clock arrivals of a stage
 # ============================================================================
 
 # Each sink of clk is read at both corners: late arrival at the slow corner,
@@ -74,4 +74,25 @@ proc write_clock_report {clock file} {
   }
   close $channel
   return $figures
+}
+
+# Worst setup and hold slack and setup TNS of each corner, in ps
+proc corner_slacks {} {
+  set figures {}
+  foreach scene [sta::scenes] {
+    dict set figures [sta::Scene_name $scene] [dict create \
+      setup_wns [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      setup_tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      hold_wns  [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      hold_tns  [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  return $figures
+}
+
+proc write_slacks {channel {label ""}} {
+  dict for {corner figures} [corner_slacks] {
+    puts $channel [format "%-12s %-6s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %8.1f hold_tns_ps %10.1f" \
+      $label $corner [dict get $figures setup_wns] [dict get $figures setup_tns] \
+      [dict get $figures hold_wns] [dict get $figures hold_tns]]
+  }
 }
