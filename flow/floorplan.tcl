@@ -165,8 +165,13 @@ proc place_at {inst x y orient} {
 # cells, a narrower one is blocked to cells and carries routes only.
 set cell_channel [expr {14.0 + 2 * $macro_halo}]
 set least_channel 4.0
+
+# Macros stacked flush left the lower one's top pin a track from the upper
+# one's metal, which the router could not space. A gap of ten M4 tracks
+# keeps the pins on track.
+set stack_gap [expr {10 * $pin_pitch}]
 proc place_columns {insts per_column west east anchor top} {
-  global cell_channel least_channel core_ly core_uy pin_pitch
+  global cell_channel least_channel core_ly core_uy pin_pitch stack_gap
   set master  [[lindex $insts 0] getMaster]
   set width   [expr {[$master getWidth] / double($::dbu)}]
   set height  [expr {[$master getHeight] / double($::dbu)}]
@@ -192,9 +197,9 @@ proc place_columns {insts per_column west east anchor top} {
       set index [expr {$column * $per_column + $level}]
       if {$index >= [llength $insts]} break
       if {$top} {
-        set y [expr {floor(($core_uy - ($level + 1) * $height) / $pin_pitch) * $pin_pitch}]
+        set y [expr {floor(($core_uy - ($level + 1) * $height - $level * $stack_gap) / $pin_pitch) * $pin_pitch}]
       } else {
-        set y [expr {$core_ly + $level * $height}]
+        set y [expr {$core_ly + $level * ($height + $stack_gap)}]
       }
       place_at [lindex $insts $index] $x $y $orient
     }
@@ -202,8 +207,9 @@ proc place_columns {insts per_column west east anchor top} {
     if {$orient eq "MY" && $column < $columns - 1} {
       if {$blocked} {
         set channel_box [list $x $core_ly [expr {$x + $channel}] $core_uy]
-        if {$top} { lset channel_box 1 [expr {$core_uy - $per_column * $height}] }
-        if {!$top} { lset channel_box 3 [expr {$core_ly + $per_column * $height}] }
+        set stack [expr {$per_column * $height + ($per_column - 1) * $stack_gap}]
+        if {$top} { lset channel_box 1 [expr {$core_uy - $stack}] }
+        if {!$top} { lset channel_box 3 [expr {$core_ly + $stack}] }
         create_blockage -region $channel_box
         cut_rows_in $channel_box
       }
@@ -243,9 +249,15 @@ place_columns $kernel_macros 2 [expr {0.5 * $die_w}] $keepout_lx east 1
 set gain [lindex $gain_macros 0]
 place_at $gain $core_lx $core_ly MY
 
-# Delay line in the south-east corner, pins west towards the output stage
+# Delay line in the south-east corner, pins west towards the output stage.
+# Flush with the core its pins stood 4 nm past an M5 track, and the router
+# left 251 violations at them. The other macros' pins stand 34 nm past one
+# and route clean, so the delay line takes that phase too.
 set delay [lindex $delay_macros 0]
-place_at $delay [expr {$core_ux - [[$delay getMaster] getWidth] / double($dbu)}] $core_ly R0
+set m5_pitch  [expr {[[[$db getTech] findLayer M5] getPitch] / double($dbu)}]
+set delay_x   [expr {$core_ux - [[$delay getMaster] getWidth] / double($dbu)}]
+set delay_x   [expr {floor(($delay_x - 0.034) / $m5_pitch) * $m5_pitch + 0.034}]
+place_at $delay $delay_x $core_ly R0
 
 # ----------------------------------------------------------------------------
 # Pins
