@@ -83,6 +83,58 @@ picture: $(FLOW_DIR)/place.odb
 	@echo $(FLOW_DIR)/place.png
 
 # ----------------------------------------------------------------------------
+# Final timing, GDS and picture
+# ----------------------------------------------------------------------------
+FINAL_DIR  ?= $(FLOW_DIR)/final
+VIEWS_DIR  ?= $(FLOW_DIR)/views
+PYTHON_EXE ?= python3
+modes       = func scan_shift
+
+$(FINAL_DIR)/timing_%.rpt: $(FLOW_DIR)/final.odb constraints/$(TOP).%.sdc $(SDC_FILES) \
+                           flow/settings.tcl flow/reports.tcl flow/final_timing.tcl
+	@echo "timing: $*"
+	TIMING_MODE=$* TIMING_SDC=constraints/$(TOP).$*.sdc $(LAYOUT) flow/final_timing.tcl \
+	  > $(FINAL_DIR)/timing_$*.log 2>&1 || { tail -20 $(FINAL_DIR)/timing_$*.log; exit 1; }
+	@cat $@
+
+# The cells' layouts go in by KLayout; the SRAM models have none.
+$(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
+	@echo "gds: $@"
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) flow/merge_gds.py $(FINAL_DIR)/$(TOP).def $@ $(TOP) > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(FLOW_DIR)/gds.seconds
+
+$(FINAL_DIR)/$(TOP).png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+layout: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).png $(foreach mode,$(modes),$(FINAL_DIR)/timing_$(mode).rpt)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The views' SDC is the committed one without set_driving_cell.
+view_corners = SS TT FF
+view_sdc     = $(VIEWS_DIR)/sdc/$(TOP).func.sdc
+
+$(view_sdc): $(SDC_FILES)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' constraints/$(TOP).common.sdc > $(@D)/$(TOP).common.sdc
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(@D)/
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(view_sdc) flow/settings.tcl flow/views.tcl
+	@echo "views: $*"
+	VIEW_CORNER=$* VIEW_SDC=$(view_sdc) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl \
+	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+views: $(foreach corner,$(view_corners),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+	cp $(FINAL_DIR)/$(TOP).v $(VIEWS_DIR)/
+	cp $(SDC_FILES) $(VIEWS_DIR)/
+	for corner in $(view_corners); do cp $(FINAL_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; done
+	@ls $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check_floorplan = CHECK_START_DEF=$(FLOW_DIR)/scan_swap.def $(LAYOUT) flow/check_floorplan.tcl

@@ -14,4 +14,6 @@ foreach macro {fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution $::env(PICTURE_PNG)

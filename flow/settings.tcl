@@ -75,6 +75,9 @@ set route_adjustments  {M2-M7 0.25}
 set layout_dont_use {*x1p*_ASAP7_* *xp*_ASAP7_* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* ICG* SDFL*}
 set hold_cells      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Each threshold voltage is filled with its own fillers, so implants stay whole.
+set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 set setup_margin    0.0
 set hold_margin     0.0
 
