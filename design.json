@@ -64,7 +64,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=peaks",
+      "+test=gain",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=engine_states",
+      "+test=engine_swap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -161,9 +161,11 @@ module cfr_pulse_gen (
     .rdata   (kernel_rdata[1])
   );
 
-  // The engine writes a shadow macro only once no pulse reads it.
+  // The engine writes a shadow macro only once no pulse reads it. The check
+  // is off until the local reset has been seen low after a known value, so
+  // that an unknown start state does not trip it.
   shadow_write_apart : assert property (
-    @(posedge clk) disable iff (rst_q) (read_kernel & write_kernel) == 2'b00
+    @(posedge clk) disable iff (rst_q !== 1'b0) (read_kernel & write_kernel) == 2'b00
   );
 
   // ==========================================================================
