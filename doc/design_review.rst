@@ -1,0 +1,94 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and how each is covered
+.. ============================================================================
+
+=============================
+Evansite-CFR design review
+=============================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later by reading the plan against the
+requirements. Each finding below is a concrete case that failed on the plan,
+with the fix now in the specification and the test or run that covers it.
+Bench runs are named by their ``+test`` argument (testbench test plan,
+section 3). A second-review case is marked SR.
+
+2. Findings
+===========
+
+Table 1 lists every finding.
+
+=====  ============================================  ========  ===============================================  ====================================
+ID     Failing case                                  Severity  Fix                                              Covered by
+=====  ============================================  ========  ===============================================  ====================================
+DR-1   A lane-1 pulse held its generator 129         serious   Tap 0 is zero, every pulse covers 128 pairs,     bench ``peaks`` (64- and 128-pair
+       cycles, so with two generators a peak 128               lane-1 pulses straddle words, and each lane      spacing on every generator, all lane
+       pairs later was dropped, and a lane-1 then              has its own error register                       orders), bench ``workload`` streams
+       lane-0 pulse needed lane 0 twice
+DR-2   The last IFFT stage rotated outputs 768 to    serious   The last stage uses T_0, and the window reads    model float check and its two fault
+       1023 by W^256, and the window read the                  index 4n mod 256 with the quadrant from bits     runs, bench ``workload`` (built kernel
+       twiddle table past its end                              9:8                                              through the output)
+DR-3   State that must change while a gate is        serious   Macro input registers, kernel-ready, active      bench ``engine_swap`` (first kernel
+       closed sat behind it, and reset did not                 selects and swap logic are ungated, every gate   with every gate closed),
+       reach flops behind a closed gate                        enable includes the reset                        ``reset_core`` (reset with a kernel
+                                                                                                                waiting), signoff gatesim
+DR-4   A read answer placed one ring cycle after     serious   Forwarding after two ring cycles, and an         bench ``ring`` (foreign packets at
+       an idle slot collided with the next                     answer only into two idle slots                  0 to 3 idle words)
+       packet's header
+DR-5   A command accepted just before a core         serious   Every command is answered, and the ring side     bench ``reset_core`` (reset in each
+       reset was lost in the cleared FIFO and                  answers each stored header as not accepted when  ring cycle of a command in flight)
+       never answered                                          its copy of the core reset asserts
+DR-6   Regions put most logic in 40% of the area,    serious   Regions re-cut by area (specification,           ``runs/first_placement.rst``,
+       generator logic at 74%                                  section 7)                                       layout picture
+DR-7   Six kernel macros side by side did not fit    serious   Kernel macros stand two high in facing columns,  floorplan run with three generators,
+       the generator span                                      derived from the macro list                      CI floorplan check
+DR-8   Restarting the engine on every command left   serious   A later command joins the run or repeats the     bench ``engine_states`` (commands in
+       an early command without a kernel at 6,000              window pass, never restarts it                   each state, each timed)
+       cycles
+DR-9   A gain-table write could cost two peaks, and  minor     The access waits for a free lookup, at most 128  bench ``gain``
+       dropped one with every generator free                   pairs, and is announced a cycle ahead
+DR-10  The delay line has no chip enable, so scan    minor     Its wrapper holds both enables low in scan       scan shift simulation
+       shift did not stop it                                   shift                                            (``checks/``)
+DR-11  The stage budget ignored the scan flop's      minor     740 ps of logic a stage                          ``runs/first_placement.rst``
+       clock-to-output and the data derate
+DR-12  ``utilisation_pct`` divides by the whole      minor     The floorplan script computes utilization over   CI floorplan check
+       core, so a 52% check of it fails                        the core less the keep-out, and the die is the
+                                                               core plus its margin
+DR-13  The size rule can pick one or three           minor     None needed: each count brings its own two       ``runs/first_synthesis.rst``
+       generators, changing the macro count                    kernel macros. Three were chosen.
+DR-14  A lane-1 pulse's held word carried the        minor     Superseded by SR-4: the held word is kept, and   bench ``peaks``, ``workload``
+       previous pulse's last word                              tap 255 is applied once
+SR-1   A new spectrum loaded while a kernel waited   serious   A command in READY clears kernel-ready and runs  bench ``engine_swap`` (new spectrum
+       for ``frame_sync``, then a plan change,                 the full IFFT                                    loaded in READY)
+       built the old plan's kernel
+SR-2   ``frame_sync`` during a repeated window pass  serious   Kernel-ready is cleared by a command in READY    bench ``engine_states`` (frame_sync
+       swapped in a half-written kernel                        and is set only when no repeat is pending        during repeated passes)
+SR-3   After a ring reset, an old command's answer   serious   The ring reset's copy in the core cancels the    bench ``reset_ring`` (ring reset while
+       was matched to a new command                            command in progress and drops its answer         a gain write waits)
+SR-4   Clearing the held word at a pulse's start     serious   The held word is kept, and lane 0 of a new       bench ``peaks`` (Hamming kernel,
+       lost tap 255 of a lane-1 pulse when its                 pulse's first pair applies the old tap 255 with  generator reused at exactly 128)
+       generator was reused at once                            the old error
+SR-5   A window pass sampled live settings, so it    minor     Each command copies the window settings, and a   bench ``engine_states`` (settings
+       could mix old coefficients with a new shift             pass uses only its copy                          written around a run)
+=====  ============================================  ========  ===============================================  ====================================
+
+3. Findings during implementation
+=================================
+
+Table 2 lists faults found in the specification while the design was built.
+Each was settled in the specification or the interface description.
+
+=====  ============================================  ========  ===============================================  ====================================
+ID     Failing case                                  Severity  Fix                                              Covered by
+=====  ============================================  ========  ===============================================  ====================================
+IR-1   Commands closer than one window pass keep     minor     Host rule of 3,000 cycles between commands for   bench ``engine_states`` (commands
+       repeating the pass, so no kernel completes              the 6,000-cycle bound                            3,000 and 2,500 cycles apart)
+IR-2   A response already past the crossing when a   minor     Stated: such a command gets its real answer,     bench ``reset_core``
+       core reset reaches the ring side still                  still exactly one
+       leaves as its real answer
+IR-3   WAIT can never hold, since a full IFFT        none      Kept as a guard, documented                      bench ``engine_swap``
+       always follows a swap
+=====  ============================================  ========  ===============================================  ====================================
