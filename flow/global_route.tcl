@@ -45,6 +45,10 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set_dont_use $hold_cells
+
+# Hold cells are weak: one drove 330 ps of slew against the limit of 320
+# once extracted. Slew and load keep a tenth of their limits in hand here.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion_final.rpt
 check_placement -verbose

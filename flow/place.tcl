@@ -16,6 +16,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Design repair
 # ----------------------------------------------------------------------------
+# Every port that switches meets a buffer of its own, so that the block's
+# pins see one known load and drive.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
