@@ -454,7 +454,8 @@ uncertainty, the variation on the unshared clock path and the data derate.
 Every macro output goes straight to a register, and every macro input comes
 straight from one. Each 16 x 16 multiplier is split over two stages.
 
-The ``clk`` tree is one tree over every flop and all 21 macro clock pins,
+The ``clk`` tree is one tree over every flop and all 22 macro clock pins
+(the delay line has two, both on ``clk``),
 rooted at the north-edge pin beside the keep-out. Skew is at most 80 ps and
 insertion delay at most 350 ps at SS. The macros need 50 ps of hold at their
 inputs, so their clock pins are aimed 30 to 40 ps ahead of the flop mean,
