@@ -18,7 +18,7 @@ SDC_FILES      := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP).common.sdc
 export PLATFORM_DIR FLOW_DIR SYNTH_DIR SDC_FUNC THREADS NUM_GENERATORS RTL_FILES
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place \
-        cts global_route detailed_route final layout views \
+        cts global_route detailed_route final layout eco views \
         check-floorplan check-faults early-def ci-flow picture FORCE
 .DELETE_ON_ERROR:
 
@@ -110,6 +110,25 @@ $(FINAL_DIR)/$(TOP).png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	  openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 layout: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).png $(foreach mode,$(modes),$(FINAL_DIR)/timing_$(mode).rpt)
+
+# ----------------------------------------------------------------------------
+# ECO on sign-off's parasitics
+# ----------------------------------------------------------------------------
+# The ECO repairs the routed block on the parasitics of the last sign-off run
+# and writes the final files anew; GDS, picture and timing then follow them.
+ECO_PARASITICS ?= build/signoff_timing/parasitics
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/final.odb $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef \
+                     $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/eco.tcl
+	@echo "layout: eco"
+	@start=$$(date +%s); \
+	ECO_PARASITICS=$(ECO_PARASITICS) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/eco.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(FLOW_DIR)/eco.seconds
+	@cat $(FLOW_DIR)/eco.rpt
+	$(MAKE) --no-print-directory -W $(FLOW_DIR)/final.odb layout
+
+eco: $(FLOW_DIR)/eco.odb
 
 # ----------------------------------------------------------------------------
 # Hand-off views
