@@ -63,6 +63,29 @@ package cfr_stimulus_pkg;
       if (q < -32768) q = -32768;
     endfunction
 
+    // A sample above the threshold whose magnitude squared has its leading
+    // one at the given bit. Only (-32768, -32768) reaches bit 31.
+    function bit sized_sample(int position, longint unsigned threshold, output int i, output int q);
+      real             radius;
+      real             angle;
+      longint unsigned m;
+      if (position == 31) begin
+        i = -32768;
+        q = -32768;
+        return 1;
+      end
+      repeat (200) begin
+        radius = $sqrt((2.0 ** position) * (1.0 + real'($urandom_range(999)) / 1000.0));
+        angle  = real'($urandom_range(36000)) * 3.14159265358979 / 18000.0;
+        i = int'(radius * $cos(angle));
+        q = int'(radius * $sin(angle));
+        if (i > 32767 || i < -32768 || q > 32767 || q < -32768) continue;
+        m = magnitude(i, q);
+        if (m > threshold && (gain_index(m) >> 3) == position) return 1;
+      end
+      return 0;
+    endfunction
+
     function logic [63:0] pack(int i0, int q0, int i1, int q1);
       return {16'(q1), 16'(i1), 16'(q0), 16'(i0)};
     endfunction
@@ -168,6 +191,14 @@ package cfr_stimulus_pkg;
       peak_t peak;
       peak.lane = lane;
       big_sample(peak.i, peak.q);
+      scheduled[edge_of_pair] = peak;
+    endfunction
+
+    function void schedule_sample(longint edge_of_pair, int lane, int i, int q);
+      peak_t peak;
+      peak.lane = lane;
+      peak.i    = i;
+      peak.q    = q;
       scheduled[edge_of_pair] = peak;
     endfunction
 

@@ -651,6 +651,65 @@ package cfr_tests_pkg;
       return gain_index(low) + $urandom_range(255 - gain_index(low));
     endfunction
 
+    // Distinct gains, with entries 128 apart (leading-one positions 16 apart)
+    // about half the scale apart, so that a wrong top bit of the index
+    // changes the error even of a small peak.
+    function logic [31:0] synthetic_gain(int index);
+      return {8'h00, 8'(index), 16'(65535 - 255 * index)};
+    endfunction
+
+    task load_synthetic_gains();
+      int ids [$];
+      int id;
+      int seq;
+      for (int i = 0; i < 256; i++) begin
+        seq = model.gain_access_begin(1, i, synthetic_gain(i));
+        ring.send(1, ADDR_GAIN + 16'(i), synthetic_gain(i), EXPECT_ACCEPT, KIND_GAIN, seq, id);
+        ids.push_back(id);
+      end
+      foreach (ids[n]) ring.wait_done(ids[n]);
+      dispatch_pending();
+    endtask
+
+    // One peak at every leading-one position from 2 to 31 in each lane, on a
+    // zero background, spaced so that a generator is always free. A sample
+    // equal to the threshold goes first and must not qualify.
+    task low_threshold_peaks(input longint unsigned threshold);
+      longint base;
+      longint start_cancelled;
+      longint start_dropped;
+      int     spacing;
+      int     count;
+      int     i;
+      int     q;
+      spacing = 128 / model.num_generators + 4;
+      start_cancelled = model.count_of(CNT_CANCELLED);
+      start_dropped = model.count_of(CNT_DROPPED);
+      base = stim.next_edge() + 20;
+      stim.schedule_sample(base, 1, 2, 0);
+      count = 0;
+      for (int round = 0; round < 2; round++) begin
+        for (int position = 2; position < 32; position++) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            if (!stim.sized_sample(position, threshold, i, q)) begin
+              fail($sformatf("testbench: no sample found with its leading one at bit %0d", position));
+              continue;
+            end
+            count++;
+            stim.schedule_sample(base + spacing * count, lane ^ round, i, q);
+          end
+        end
+      end
+      until_cycle(base + spacing * count + 220);
+      if (model.count_of(CNT_CANCELLED) - start_cancelled != count ||
+          model.count_of(CNT_DROPPED) != start_dropped) begin
+        fail($sformatf("low threshold: %0d cancelled and %0d dropped, the sequence is built for %0d and none",
+                       model.count_of(CNT_CANCELLED) - start_cancelled,
+                       model.count_of(CNT_DROPPED) - start_dropped, count));
+      end
+      check_counters();
+    endtask
+
     task test_gain();
       longint      upper;
       logic [31:0] value;
@@ -711,6 +770,14 @@ package cfr_tests_pkg;
       stim.dense_gap_period = 0;
       cycles(300);
       check_counters();
+
+      // low threshold and a table of distinct gains: small peaks reach the
+      // low entries, and every leading-one position selects its own gains
+      stim.mode = MODE_ZERO;
+      write_threshold(32'd4);
+      load_synthetic_gains();
+      cycles(100);
+      low_threshold_peaks(4);
       finish_run();
     endtask
 
