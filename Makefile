@@ -126,7 +126,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/final.odb $(ECO_PARASITICS)/SS.spef $(ECO_PARAS
 	  || { tail -30 $(FLOW_DIR)/eco.log; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(FLOW_DIR)/eco.seconds
 	@cat $(FLOW_DIR)/eco.rpt
-	$(MAKE) --no-print-directory -W $(FLOW_DIR)/final.odb layout
+	$(MAKE) --no-print-directory -W $(FLOW_DIR)/final.odb layout views
 
 eco: $(FLOW_DIR)/eco.odb
 

@@ -1,3 +1,9 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 keepout_after_global_placement,scan_stitch,,,,,,
 first_placement,place,44.4,0,,,,14667
+clock_tree_macro_branch,cts,28.0,0,0.3,,,14767
+routing_macro_pins,detailed_route,,,,0,262,
+routing_macro_pins,detailed_route,27.4,0,1.7,0,0,14865
+signoff_timing_eco,final,36.4,0,2.4,0,0,14865
+signoff_timing_eco,final,39.8,0,-0.3,0,0,14785
+signoff_timing_eco,eco,39.8,0,3.5,0,0,14785
