@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock trees, macro clock taps and timing repair
+# cts.tcl : clock trees, SRAM clock branch and timing repair
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -11,7 +11,8 @@ unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The platform's clock wire value is M1-like; the tree is routed on M4 to M7.
+# The platform prices clock wires at 51 ohm/um, near M2's; the trees are
+# routed on M4 to M7, and M5 has 19.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
