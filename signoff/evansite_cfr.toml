@@ -45,6 +45,41 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched in the layout; the RTL ties scan_out low"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk and ring_clk trees"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_fifo.rd_gray", "u_cmd_fifo.wr_gray", "u_rsp_fifo.rd_gray", "u_rsp_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes a cycle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clk_reset.stage1"]
+reason = "asynchronous core reset port into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage1"]
+reason = "asynchronous ring reset port into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clk_reset.distributed", "u_ring_reset.distributed"]
+reason = "each domain's synchronized reset copied into the other domain through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_fifo.storage", "u_rsp_fifo.storage"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
