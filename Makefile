@@ -38,6 +38,8 @@ define stamp
 endef
 
 include tools/tools.mk
+include tools/eqcheck.mk
+include checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -198,3 +200,45 @@ ci-flow: $(FLOW_DIR)/scan_stitch.odb
 	  || { grep -v '^read ' $(FLOW_DIR)/check_floorplan.scan_stitch.log | tail -30; exit 1; }
 	$(MAKE) --no-print-directory check-faults
 	@echo "ci-flow: passed"
+
+# ----------------------------------------------------------------------------
+# CI and sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_JOBS   ?= 8
+CI_DIR         ?= build/ci
+
+.PHONY: ci signoff signoff-timing signoff-run checks-final
+
+# The test command: design, bench and mutants, the model's checks, the flow
+# through global placement and stitching with its checks, the equivalence of
+# that netlist with the RTL, and the constraints on the placed DEF.
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	$(MAKE) --no-print-directory -C model check fault cases-check
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equiv-place equiv-fault
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def --out $(CI_DIR)/early
+
+# Timing groups alone, whose parasitics the ECO reads
+signoff-timing: layout
+	-signoff run $(SIGNOFF_CONFIG) --only slack,clocks,electrical,parasitics,corners,sdc,constrained,exceptions \
+	  -j $(SIGNOFF_JOBS) --out build/signoff_timing
+
+# Own checks on the final layout and its netlist
+checks-final:
+	$(MAKE) --no-print-directory -k checks \
+	  CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(TOP).def \
+	  CHECK_SPEF_SS=build/signoff/$(TOP)/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/$(TOP)/parasitics/FF.spef
+
+# Whole rebuild: layout, ECO on sign-off's parasitics, views, the whole
+# sign-off run, then the project's own checks.
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff: signoff-timing
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views
+	-$(MAKE) --no-print-directory signoff-run; echo $$? > build/signoff.status
+	$(MAKE) --no-print-directory checks-final
+	test "$$(cat build/signoff.status)" = 0
