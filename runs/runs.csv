@@ -7,3 +7,6 @@ routing_macro_pins,detailed_route,27.4,0,1.7,0,0,14865
 signoff_timing_eco,final,36.4,0,2.4,0,0,14865
 signoff_timing_eco,final,39.8,0,-0.3,0,0,14785
 signoff_timing_eco,eco,39.8,0,3.5,0,0,14785
+power_grid_layers,eco,39.8,0,3.5,0,142,14785
+power_grid_layers,final,30.9,0,2.0,0,0,
+power_grid_layers,eco,30.9,0,3.9,0,0,14823
