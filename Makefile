@@ -234,8 +234,10 @@ checks-final:
 
 # Whole rebuild: layout, ECO on sign-off's parasitics, views, the whole
 # sign-off run, then the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-timing
 	$(MAKE) --no-print-directory eco
