@@ -111,6 +111,12 @@ $(FINAL_DIR)/$(TOP).png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
+# The README's picture, committed after a release run
+doc-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.4 PICTURE_SIGNALS_ONLY=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FINAL_DIR)/doc_picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/doc_picture.log; exit 1; }
+
 layout: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).png $(foreach mode,$(modes),$(FINAL_DIR)/timing_$(mode).rpt)
 
 # ----------------------------------------------------------------------------
@@ -208,7 +214,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
 CI_DIR         ?= build/ci
 
-.PHONY: ci signoff signoff-timing signoff-run checks-final
+.PHONY: ci signoff signoff-timing signoff-run checks-final doc-picture
 
 # The test command: design, bench and mutants, the model's checks, the flow
 # through global placement and stitching with its checks, the equivalence of

@@ -16,4 +16,9 @@ read_def $::env(PICTURE_DEF)
 
 set resolution 0.1
 if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
-save_image -resolution $resolution $::env(PICTURE_PNG)
+# The document picture leaves out the supply grid, which hides the cells.
+set options {}
+if {[info exists ::env(PICTURE_SIGNALS_ONLY)]} {
+  set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
