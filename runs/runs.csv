@@ -10,3 +10,4 @@ signoff_timing_eco,eco,39.8,0,3.5,0,0,14785
 power_grid_layers,eco,39.8,0,3.5,0,142,14785
 power_grid_layers,final,30.9,0,2.0,0,0,
 power_grid_layers,eco,30.9,0,3.9,0,0,14823
+clean_rebuild_signoff,signoff,30.9,0,3.9,0,0,14823
