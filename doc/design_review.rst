@@ -41,7 +41,7 @@ DR-4   A read answer placed one ring cycle after     serious   Forwarding after 
 DR-5   A command accepted just before a core         serious   Every command is answered, and the ring side     bench ``reset_core`` (reset in each
        reset was lost in the cleared FIFO and                  answers each stored header as not accepted when  ring cycle of a command in flight)
        never answered                                          its copy of the core reset asserts
-DR-6   Regions put most logic in 40% of the area,    serious   Regions re-cut by area (specification,           ``runs/first_placement.rst``,
+DR-6   Regions put most logic in 40% of the area,    serious   Regions re-cut by area (specification,           run ``first_placement``,
        generator logic at 74%                                  section 7)                                       layout picture
 DR-7   Six kernel macros side by side did not fit    serious   Kernel macros stand two high in facing columns,  floorplan run with three generators,
        the generator span                                      derived from the macro list                      CI floorplan check
@@ -52,12 +52,12 @@ DR-9   A gain-table write could cost two peaks, and  minor     The access waits 
        dropped one with every generator free                   pairs, and is announced a cycle ahead
 DR-10  The delay line has no chip enable, so scan    minor     Its wrapper holds both enables low in scan       scan shift simulation
        shift did not stop it                                   shift                                            (``checks/``)
-DR-11  The stage budget ignored the scan flop's      minor     740 ps of logic a stage                          ``runs/first_placement.rst``
+DR-11  The stage budget ignored the scan flop's      minor     740 ps of logic a stage                          run ``first_placement``
        clock-to-output and the data derate
 DR-12  ``utilisation_pct`` divides by the whole      minor     The floorplan script computes utilization over   CI floorplan check
        core, so a 52% check of it fails                        the core less the keep-out, and the die is the
                                                                core plus its margin
-DR-13  The size rule can pick one or three           minor     None needed: each count brings its own two       ``runs/first_synthesis.rst``
+DR-13  The size rule can pick one or three           minor     None needed: each count brings its own two       run ``first_synthesis``
        generators, changing the macro count                    kernel macros. Three were chosen.
 DR-14  A lane-1 pulse's held word carried the        minor     Superseded by SR-4: the held word is kept, and   bench ``peaks``, ``workload``
        previous pulse's last word                              tap 255 is applied once

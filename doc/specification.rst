@@ -562,7 +562,7 @@ The bit-exact reference model (``model/``) computes sections 2 and 3 from
 these definitions and is checked once against a floating-point IFFT and
 window. The self-checking testbench is written from this specification and
 the interface document, not from the RTL. Its runs and what each covers are
-listed in the testbench plan (``tb/README.rst``). The sustained workload
+listed in the Evansite-CFR testbench test plan. The sustained workload
 carries a live plan change and prints ``FIGURE samples_per_cycle``,
 ``FIGURE latency_cycles`` and ``FIGURE regen_cycles``. Every run prints
 ``FIGURE latency_cycles``, which must be 80 in all of them.

@@ -10,7 +10,7 @@ Whole sign-off on a clean rebuild
 to GDS, ran the timing groups, applied the ECO on their parasitics (three
 hold buffers), wrote the views, ran the whole sign-off and then the
 project's own checks. It took 33 minutes on 8 threads. The run is the first
-after the power-grid fix of ``power_grid_layers.rst`` and the crossing and
+after the power-grid fix of run ``power_grid_layers`` and the crossing and
 latch entries of the sign-off configuration.
 
 Sign-off

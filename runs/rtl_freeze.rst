@@ -6,7 +6,7 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit cc91194, the last change to ``rtl/``, and the
-clean rebuild of ``clean_rebuild_signoff.rst`` (commit 672a0f8) is its
+clean rebuild of run ``clean_rebuild_signoff`` (commit 672a0f8) is its
 reference run. A later RTL change needs a reason from a report, a review or a
 failing test, and the review of the design review document when it changes
 the architecture.
