@@ -526,9 +526,9 @@ Table 7 gives the planned cell counts. The first synthesis counts them, and
 generator brings its own two kernel macros, so the block holds 17, 19 or 21
 macros.
 
-The first synthesis of the whole block gave 36,493 cells with two generators
-and 43,161 with three, a generator taking about 6,400 cells against the
-planned 14,000. Three generators come nearest 50,000, so ``NUM_GENERATORS`` is
+The first synthesis of the whole block (run ``first_synthesis``) gave 36,493
+cells with two generators and 43,161 with three, a generator taking about
+6,400 cells against the planned 14,000. Three generators come nearest 50,000, so ``NUM_GENERATORS`` is
 3 and the block holds 21 macros. Table 8 gives that count by unit.
 
 =======================================  =========  ========
