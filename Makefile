@@ -216,11 +216,11 @@ CI_DIR         ?= build/ci
 
 .PHONY: ci signoff signoff-timing signoff-run checks-final doc-picture
 
-# The test command: design, bench and mutants, the model's checks, the flow
+# The test command: design, bench, mutants and coverage, the model's checks, the flow
 # through global placement and stitching with its checks, the equivalence of
 # that netlist with the RTL, and the constraints on the placed DEF.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 	$(MAKE) --no-print-directory -C model check fault cases-check
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv-place equiv-fault
