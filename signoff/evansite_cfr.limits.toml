@@ -90,3 +90,9 @@ max    = 0
 [[goal]]
 figure = "bench_max_regen_cycles"
 max    = 6000
+
+# Outline fixed at RTL freeze by 52% starting utilization: die 253.260 x 126.630 um
+[[goal]]
+figure = "die_area_um2"
+min    = 32065
+max    = 32075
