@@ -191,7 +191,12 @@ check-faults: $(FLOW_DIR)/scan_stitch.odb
 	grep -q 'frame_sync_missing matches nothing' $(fault_dir)/check_stage.log
 	grep -q 'missing set_input_delay' $(fault_dir)/check_stage.log
 	grep -q 'is placed MX' $(fault_dir)/check_stage.log
-	@echo "check-faults: both checks failed on the faulty layout and constraints"
+	awk '/^COMPONENTS /{inside=1} /^END COMPONENTS/{inside=0} {print} inside && / SDFH/ {sub(/- /, "- grown_"); print}' \
+	  $(FLOW_DIR)/scan_swap.def > $(fault_dir)/grown.def
+	! CHECK_START_DEF=$(fault_dir)/grown.def CHECK_STAGE=scan_stitch CHECK_DB=$(FLOW_DIR)/scan_stitch.odb \
+	  $(LAYOUT) flow/check_floorplan.tcl > $(fault_dir)/check_utilization.log 2>&1
+	grep -q 'starting utilization .* is outside' $(fault_dir)/check_utilization.log
+	@echo "check-faults: both checks failed on the faulty layout, netlist and constraints"
 
 # Flow through global placement and scan stitching, as CI runs it
 ci-flow: $(FLOW_DIR)/scan_stitch.odb

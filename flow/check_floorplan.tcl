@@ -35,6 +35,14 @@ set core_h  [expr {$core_uy - $core_ly}]
 if {$die_lx != 0 || $die_ly != 0} { fail "die does not start at the origin" }
 if {abs($die_w / $die_h - 2.0) > 0.005}   { fail "die is [format %.3f $die_w] x [format %.3f $die_h], not 2:1" }
 if {abs($core_w / $core_h - 2.0) > 0.005} { fail "core is [format %.3f $core_w] x [format %.3f $core_h], not 2:1" }
+lassign $die_size  frozen_die_w  frozen_die_h
+lassign $core_size frozen_core_w frozen_core_h
+if {abs($die_w - $frozen_die_w) > 0.0005 || abs($die_h - $frozen_die_h) > 0.0005} {
+  fail [format "die is %.3f x %.3f, not the frozen %.3f x %.3f" $die_w $die_h $frozen_die_w $frozen_die_h]
+}
+if {abs($core_w - $frozen_core_w) > 0.0005 || abs($core_h - $frozen_core_h) > 0.0005} {
+  fail [format "core is %.3f x %.3f, not the frozen %.3f x %.3f" $core_w $core_h $frozen_core_w $frozen_core_h]
+}
 
 # ----------------------------------------------------------------------------
 # Keep-out

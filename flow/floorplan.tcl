@@ -49,47 +49,28 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Core and die are both 2:1, so the side margins are twice the top and bottom
-# ones. The keep-out is cut from the die; only its part inside the core is
-# taken off the free area. Rows come ten sites wide per row high, which keeps
-# the core at exactly 2:1.
-proc outline {rows} {
-  global site_width row_height core_margin_x core_margin_y keepout_width keepout_height
-  set core_h [expr {$rows * $row_height}]
-  set core_w [expr {2 * $core_h}]
-  set die_w  [expr {$core_w + 2 * $core_margin_x}]
-  set die_h  [expr {$core_h + 2 * $core_margin_y}]
-  set core_ux [expr {$core_margin_x + $core_w}]
-  set core_uy [expr {$core_margin_y + $core_h}]
-  set keepout_x [snap_down [expr {(1.0 - $keepout_width) * $die_w}] $core_margin_x $site_width]
-  set keepout_y [snap_down [expr {(1.0 - $keepout_height) * $die_h}] $core_margin_y $row_height]
-  set free [expr {$core_w * $core_h - ($core_ux - $keepout_x) * ($core_uy - $keepout_y)}]
-  dict create rows $rows core_w $core_w core_h $core_h die_w $die_w die_h $die_h \
-    keepout [list $keepout_x $keepout_y $die_w $die_h] free $free
+# The outline was fixed at RTL freeze from 52% starting utilization and is an
+# input from then on. The keep-out is cut from the die; only its part inside
+# the core is taken off the free area.
+lassign $core_size core_w core_h
+lassign $die_size  die_w  die_h
+set rows  [expr {int(round($core_h / $row_height))}]
+set sites [expr {int(round($core_w / $site_width))}]
+if {abs($rows * $row_height - $core_h) > 1e-6 || abs($sites * $site_width - $core_w) > 1e-6} {
+  error "core $core_w x $core_h um is not a whole number of rows and sites"
 }
+set core_margin_x [expr {($die_w - $core_w) / 2.0}]
+set core_margin_y [expr {($die_h - $core_h) / 2.0}]
 
-set needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set a [expr {2.0 - 1.0 / 6.0}]
-set b [expr {($core_margin_x + $core_margin_y) / 6.0}]
-set c [expr {-$core_margin_x * $core_margin_y / 6.0 - $needed}]
-set core_h_exact [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set core_ux   [expr {$core_margin_x + $core_w}]
+set core_uy   [expr {$core_margin_y + $core_h}]
+set keepout_x [snap_down [expr {(1.0 - $keepout_width) * $die_w}] $core_margin_x $site_width]
+set keepout_y [snap_down [expr {(1.0 - $keepout_height) * $die_h}] $core_margin_y $row_height]
+set free      [expr {$core_w * $core_h - ($core_ux - $keepout_x) * ($core_uy - $keepout_y)}]
+set utilization [expr {($cell_area + $macro_area) / $free}]
+puts [format "starting utilization %.4f on the frozen outline" $utilization]
 
-set best {}
-foreach rows [list [expr {int(floor($core_h_exact / $row_height))}] [expr {int(ceil($core_h_exact / $row_height))}]] {
-  set plan [outline $rows]
-  set utilization [expr {($cell_area + $macro_area) / [dict get $plan free]}]
-  dict set plan utilization $utilization
-  if {$best eq "" || abs($utilization - $target_utilization) < abs([dict get $best utilization] - $target_utilization)} {
-    set best $plan
-  }
-}
-set rows        [dict get $best rows]
-set utilization [dict get $best utilization]
-if {abs($utilization - $target_utilization) > $utilization_margin} {
-  error "starting utilization [format %.4f $utilization] is off the target $target_utilization"
-}
-
-initialize_floorplan -site $site -rows $rows -sites [expr {10 * $rows}] \
+initialize_floorplan -site $site -rows $rows -sites $sites \
   -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -101,7 +82,10 @@ set core_lx  [expr {[$core xMin] / double($dbu)}]
 set core_ly  [expr {[$core yMin] / double($dbu)}]
 set core_ux  [expr {[$core xMax] / double($dbu)}]
 set core_uy  [expr {[$core yMax] / double($dbu)}]
-lassign [dict get $best keepout] keepout_lx keepout_ly keepout_ux keepout_uy
+set keepout_lx $keepout_x
+set keepout_ly $keepout_y
+set keepout_ux $die_w
+set keepout_uy $die_h
 
 # ----------------------------------------------------------------------------
 # Keep-out for the sample-clock PLL

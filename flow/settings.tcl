@@ -44,10 +44,12 @@ set fast_lib_files [lmap file $lib_files { string map {_SS_ _FF_} $file }]
 # Floorplan
 # ----------------------------------------------------------------------------
 set site               asap7sc7p5t
+# Outline frozen at RTL freeze (run rtl_freeze). The floorplan check holds
+# the starting utilization on it to the target.
+set die_size           {253.260 126.630}
+set core_size          {244.620 122.310}
 set target_utilization 0.52
 set utilization_margin 0.005
-set core_margin_y      2.16
-set core_margin_x      [expr {2 * $core_margin_y}]
 set keepout_width      0.25
 set keepout_height     [expr {1.0 / 3.0}]
 
