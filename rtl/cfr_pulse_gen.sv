@@ -162,11 +162,28 @@ module cfr_pulse_gen (
   );
 
   // The engine writes a shadow macro only once no pulse reads it. The check
-  // is off until the local reset has been seen low after a known value, so
-  // that an unknown start state does not trip it.
+  // arms at the fifth edge in a row with rst_q high. The four reset flops up
+  // to rst_q hold a start value for at most four edges, so only an applied
+  // rst_n gets there, and the reset has then reached every flop.
+`ifndef SYNTHESIS
+  int unsigned reset_edges   = 0;
+  bit          reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_q === 1'b1) begin
+      reset_edges <= (reset_edges < 5) ? reset_edges + 1 : reset_edges;
+      if (reset_edges >= 4) begin
+        reset_applied <= 1'b1;
+      end
+    end else begin
+      reset_edges <= 0;
+    end
+  end
+
   shadow_write_apart : assert property (
-    @(posedge clk) disable iff (rst_q !== 1'b0) (read_kernel & write_kernel) == 2'b00
+    @(posedge clk) disable iff (!reset_applied || rst_q !== 1'b0) (read_kernel & write_kernel) == 2'b00
   );
+`endif
 
   // ==========================================================================
   // Slot controls
