@@ -72,7 +72,9 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=engine_states",
-      "+test=engine_swap"
+      "+test=engine_swap",
+      "+test=engine_access",
+      "+test=reset_tables"
     ]
   },
   "spec": "doc/specification.rst",

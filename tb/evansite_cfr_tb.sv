@@ -1520,6 +1520,296 @@ package cfr_tests_pkg;
     endtask
 
     // =========================================================================
+    // Run: spectrum and twiddle access behind a plan-change command
+    // =========================================================================
+    logic [31:0] table_known [int];
+
+    function void note_tables();
+      table_known.delete();
+      for (int f = 0; f < 1024; f++) table_known[int'(ADDR_SPECTRUM) + f] = spectrum_a[f];
+      for (int k = 0; k < 256; k++) table_known[int'(ADDR_TWIDDLE) + k] = twiddles[k];
+    endfunction
+
+    // Spectrum write, spectrum read, twiddle write, twiddle read in turn
+    function void access_of(int turn, output bit write, output logic [15:0] addr, output logic [31:0] data);
+      write = (turn % 2 == 0);
+      if ((turn / 2) % 2 == 0) addr = ADDR_SPECTRUM + 16'($urandom_range(1023));
+      else addr = ADDR_TWIDDLE + 16'($urandom_range(255));
+      data = $urandom();
+    endfunction
+
+    // An accepted access must return or leave the word the bench knows of
+    function void access_taken(int id);
+      int addr;
+      addr = int'(ring.commands[id].addr);
+      if (ring.commands[id].write) begin
+        table_known[addr] = ring.commands[id].wdata;
+      end else if (ring.commands[id].rdata !== table_known[addr]) begin
+        fail($sformatf("table address %04h read %08h, expected %08h", addr, ring.commands[id].rdata, table_known[addr]));
+      end
+    endfunction
+
+    task check_tables_touched(input int addrs [$]);
+      logic [31:0] value;
+      foreach (addrs[a]) begin
+        read_reg(16'(addrs[a]), value);
+        if (value !== table_known[addrs[a]]) begin
+          fail($sformatf("table address %04h read %08h after the accesses, expected %08h",
+                         addrs[a], value, table_known[addrs[a]]));
+        end
+      end
+    endtask
+
+    // The command and the access in one packet stream, gap idle words apart
+    task access_behind(input int gap, input int turn, output int plan_id, output int id);
+      bit          write;
+      logic [15:0] addr;
+      logic [31:0] data;
+      access_of(turn, write, addr, data);
+      ring.drain();
+      while (ring.in_flight > 2) @(ring_tick);
+      plan_change_send(plan_id);
+      ring.queue_idle(gap);
+      id = ring.queue_command(write, addr, data, EXPECT_REFUSE, KIND_PLAIN, 0);
+    endtask
+
+    // An access whose order against kernel-ready is free, with a STATUS
+    // read right behind it. Returns whether it was executed.
+    task access_judged(input int turn, input int plan_id, output bit accepted, output int addr);
+      bit          write;
+      logic [15:0] access_addr;
+      logic [31:0] data;
+      int          id;
+      int          status_id;
+      logic [31:0] status;
+      access_of(turn, write, access_addr, data);
+      addr = int'(access_addr);
+      if (refused_sticky) begin
+        ring.send(1, ADDR_STATUS, 32'h0000_0008, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+        refused_sticky = 0;
+      end
+      ring.send(write, access_addr, data, EXPECT_EITHER, KIND_PLAIN, 0, id);
+      ring.send(0, ADDR_STATUS, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, status_id);
+      ring.wait_done(id);
+      ring.wait_done(status_id);
+      dispatch_pending();
+      status = ring.commands[status_id].rdata;
+      model.status_observed(status);
+      accepted = (ring.commands[id].op != OP_NACK);
+      if (accepted) begin
+        access_taken(id);
+        if (!status[1] || status[2] || status[3]) begin
+          fail($sformatf("STATUS %08h right behind an executed table access, expected kernel-ready set, busy and refused clear", status));
+        end
+        if (ring.commands[id].answer_clk < ring.commands[plan_id].send_clk + cfr_scoreboard::REGEN_MINIMUM) begin
+          fail($sformatf("table access executed %0d cycles after a plan-change command, before the run can end",
+                         ring.commands[id].answer_clk - ring.commands[plan_id].send_clk));
+        end
+      end else begin
+        if (!status[3]) fail($sformatf("STATUS %08h right behind a refused table access, expected bit 3 set", status));
+        refused_sticky = 1;
+      end
+    endtask
+
+    task test_engine_access();
+      logic [31:0] value;
+      longint      upper;
+      longint      lower;
+      longint      baseline;
+      int          plan_id;
+      int          second_id;
+      int          id;
+      int          gaps [10];
+      int          touched [$];
+      int          refused_count;
+      int          accepted_count;
+      start_run();
+      load_twiddles();
+      load_spectrum(0);
+      note_tables();
+      stim.mode = MODE_NOISE;
+
+      // behind the command at 0 to 250 idle ring words, from IDLE and then
+      // from READY: refused, no effect, the engine busy
+      gaps = '{0, 1, 2, 3, 5, 8, 16, 40, 120, 250};
+      foreach (gaps[g]) begin
+        access_behind(gaps[g], g, plan_id, id);
+        ring.wait_done(id);
+        dispatch_pending();
+        touched.push_back(int'(ring.commands[id].addr));
+        if (ring.commands[id].answer_clk >= ring.commands[plan_id].send_clk + cfr_scoreboard::REGEN_MINIMUM) begin
+          fail("testbench: an access behind the command was answered too late to be judged");
+        end
+        refused_sticky = 1;
+        read_status(value);
+        if (!value[2]) fail($sformatf("STATUS %08h behind a plan-change command and a table access: engine not busy", value));
+        wait_ready(plan_id, upper, lower);
+        if (g == 0) baseline = upper;
+        clear_refused();
+      end
+      check_tables_touched(touched);
+
+      // behind a second command while the IFFT runs
+      plan_change(plan_id);
+      cycles(500);
+      access_behind(0, 1, second_id, id);
+      ring.wait_done(id);
+      dispatch_pending();
+      touched.push_back(int'(ring.commands[id].addr));
+      refused_sticky = 1;
+      wait_ready(second_id, upper, lower);
+      clear_refused();
+
+      // towards the end of a run, at shifted starts: each access refused
+      // or executed, never refused after one was executed
+      refused_count = 0;
+      accepted_count = 0;
+      for (int k = 0; k < 6; k++) begin
+        bit     accepted;
+        bit     seen_accepted;
+        int     addr;
+        int     turn;
+        longint start;
+        plan_change(plan_id);
+        start = ring.commands[plan_id].send_clk;
+        until_cycle(start + baseline - 250 + 37 * k);
+        seen_accepted = 0;
+        turn = k;
+        forever begin
+          access_judged(turn, plan_id, accepted, addr);
+          touched.push_back(addr);
+          turn++;
+          if (accepted) accepted_count++;
+          else refused_count++;
+          if (seen_accepted && !accepted) fail("table access refused after an earlier one was executed");
+          $display("run end %0d: table access answered %0d cycles after the command, %s", k,
+                   ring.commands[ring.next_command - 2].answer_clk - start, accepted ? "executed" : "refused");
+          if (seen_accepted && accepted) break;
+          seen_accepted = seen_accepted | accepted;
+          if (clk_cycle - start > REGEN_LIMIT + 1000) begin
+            fail("table accesses still refused long after a plan-change command");
+            break;
+          end
+        end
+        cycles(200);
+      end
+      $display("table accesses near the end of a run: %0d refused, %0d executed", refused_count, accepted_count);
+      if (refused_count == 0 || accepted_count == 0) fail("the accesses near the end of a run did not meet both outcomes");
+      check_tables_touched(touched);
+      read_status(value);
+      finish_run();
+    endtask
+
+    // =========================================================================
+    // Run: resets around table writes and busy generators
+    // =========================================================================
+    // Spectrum entries for even steps, twiddle entries for odd ones
+    function logic [15:0] table_address(int step);
+      if (step % 2 == 0) return ADDR_SPECTRUM + 16'(17 * step % 1024);
+      return ADDR_TWIDDLE + 16'(29 * step % 256);
+    endfunction
+
+    int write_outcomes [string];
+
+    task expect_old_or_new(input int id, input logic [15:0] addr, input logic [31:0] old_value,
+                           input logic [31:0] new_value, input string reset_name);
+      logic [31:0] value;
+      string       outcome;
+      read_reg(addr, value);
+      outcome = $sformatf("%s: %s, %s", reset_name,
+                          ring.commands[id].dropped ? "no answer" : ring.commands[id].op == OP_ACK ? "acknowledged" : "not accepted",
+                          value === new_value ? "new word" : "old word");
+      if (write_outcomes.exists(outcome)) write_outcomes[outcome]++;
+      else write_outcomes[outcome] = 1;
+      if (!ring.commands[id].dropped && ring.commands[id].op == OP_ACK && value !== new_value) begin
+        fail($sformatf("table address %04h read %08h after a write acknowledged around a %s, expected %08h",
+                       addr, value, reset_name, new_value));
+      end else if (value !== new_value && value !== old_value) begin
+        fail($sformatf("table address %04h read %08h after a %s, neither the old %08h nor the new %08h",
+                       addr, value, reset_name, old_value, new_value));
+      end
+    endtask
+
+    task test_reset_tables();
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [15:0] addr;
+      int          id;
+      int          first_id;
+      longint      upper;
+      longint      base;
+      int          generators;
+      int          offsets [$];
+      int          lanes [$];
+      start_run();
+
+      // ring reset in each ring cycle of a table write in flight, from four
+      // cycles before the slice samples its header
+      for (int d = 0; d < 18; d++) begin
+        addr = table_address(d);
+        read_reg(addr, old_value);
+        new_value = ~old_value ^ $urandom();
+        ring.queue_idle(4);
+        ring.send(1, addr, new_value, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+        while (ring.commands[id].send_edge > ring_cycle + 4) @(ring_tick);
+        ring_cycles(d);
+        after_ring_reset(first_id);
+        ring_reset_now(RING_RESET_MIN);
+        ring.wait_done(first_id);
+        expect_old_or_new(id, addr, old_value, new_value, "ring reset");
+      end
+
+      // core reset at each clk cycle of a table write's passage, from the
+      // send of its header to its answer
+      for (int c = 0; c < 128; c++) begin
+        addr = table_address(c + 18);
+        read_reg(addr, old_value);
+        new_value = ~old_value ^ $urandom();
+        ring.send(1, addr, new_value, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+        while (ring.commands[id].send_edge > ring_cycle) @(ring_tick);
+        until_cycle(ring.commands[id].send_clk + c);
+        core_reset_now(CORE_RESET_MIN);
+        ring.wait_done(id);
+        ring_cycles(8);
+        expect_old_or_new(id, addr, old_value, new_value, "core reset");
+      end
+
+      foreach (write_outcomes[o]) $display("table write around a %s in %0d cases", o, write_outcomes[o]);
+
+      // every generator busy when the core reset comes, then the first peaks
+      // from the pair that swaps the rebuilt kernel in
+      load_case(0);
+      build_and_swap(upper);
+      generators = model.num_generators;
+      stim.mode = MODE_NOISE;
+      cycles(200);
+      base = stim.next_edge() + 20;
+      for (int k = 0; k <= generators; k++) stim.schedule_peak(base + 3 * k, $urandom_range(1));
+      until_cycle(base + 3 * generators + 40);
+      if (model.count_of(CNT_CANCELLED) != generators || model.count_of(CNT_DROPPED) != 1) begin
+        fail($sformatf("before the core reset: %0d cancelled and %0d dropped, the sequence is built for %0d and 1",
+                       model.count_of(CNT_CANCELLED), model.count_of(CNT_DROPPED), generators));
+      end
+      core_reset_now(CORE_RESET_MIN);
+      ring_cycles(8);
+      write_threshold(case_threshold[0]);
+      set_case_settings(0);
+      plan_change(id);
+      wait_ready(id, upper, upper);
+      base = stim.next_edge();
+      stim.pulse_sync(1);
+      for (int k = 0; k <= generators; k++) stim.schedule_peak(base + 3 * k, $urandom_range(1));
+      until_cycle(base + 3 * generators + 220);
+      if (model.kernel_in_service() != 0) fail("the kernel rebuilt after the core reset is not in service");
+      if (model.count_of(CNT_CANCELLED) != generators || model.count_of(CNT_DROPPED) != 1) begin
+        fail($sformatf("first peaks after the core reset: %0d cancelled and %0d dropped, the sequence is built for %0d and 1",
+                       model.count_of(CNT_CANCELLED), model.count_of(CNT_DROPPED), generators));
+      end
+      check_counters();
+      finish_run();
+    endtask
+
+    // =========================================================================
     // Run selection
     // =========================================================================
     task run(string name);
@@ -1534,6 +1824,8 @@ package cfr_tests_pkg;
         "reset_both":    test_reset_both();
         "engine_states": test_engine_states();
         "engine_swap":   test_engine_swap();
+        "engine_access": test_engine_access();
+        "reset_tables":  test_reset_tables();
         default: begin
           fail({"unknown run ", name});
           $display("BENCH FAIL");
