@@ -167,6 +167,11 @@ Spectrum or twiddle access while the engine is in      Not accepted, no effect, 
 IFFT, WAIT or WINDOW
 Spectrum or twiddle access in IDLE or READY            Executed. A later plan-change command runs the full IFFT
                                                        on the new contents.
+Spectrum or twiddle access behind a plan-change        Not accepted, no effect, ``STATUS`` bit 3 set, however
+command                                                close it follows (also in the very next packet), until
+                                                       the run sets kernel-ready
+Spectrum or twiddle access as the run ends             Free order: not accepted as above, or executed after
+                                                       kernel-ready (section 5.1)
 Gain-table access against peak lookups                 Waits for a pair with no qualified peak, at most 128
                                                        pairs, then takes the next lookup cycle. A peak in that
                                                        pair is not cancelled and is counted in PEAKS_BLOCKED.
@@ -191,3 +196,32 @@ Command in flight when ``ring_rst_n`` asserts          No answer. The core cance
                                                        for a free lookup is dropped. A command that has already
                                                        executed keeps its effect.
 =====================================================  ===========================================================
+
+5.1 Table port after a plan-change command
+------------------------------------------
+
+A plan-change command sets engine busy (``STATUS`` bit 2) two ``clk`` cycles
+after it executes, and the next command executes four cycles after it at the
+earliest. Every spectrum or twiddle access behind the command therefore finds
+the engine busy, even one whose packet follows the command's with no idle
+word between. This holds whatever state the command finds, READY included.
+The port opens again in the cycle in which the run sets kernel-ready, and
+engine busy clears in that same cycle.
+
+The host sees kernel-ready only through ``STATUS`` and cannot place a command
+on a given ``clk`` cycle, so an access sent near the end of a run may execute
+before or after kernel-ready. Both outcomes are correct. Table 6 gives what
+the ports show for each.
+
+=================  ==================  ====================================================
+Access executes    Answer              ``STATUS`` read right behind the access
+=================  ==================  ====================================================
+before             0xA, data zero      bit 3 set, table entry unchanged
+kernel-ready
+after              0x8, or 0x9 with    bit 1 set, bit 2 clear, bit 3 as before the access
+kernel-ready       the word            (unless a ``frame_sync`` has swapped in between)
+=================  ==================  ====================================================
+
+Once one access has been executed, every later one is, until the next
+plan-change command. A host that needs an access to take effect polls
+``STATUS`` for kernel-ready first, or repeats an access answered 0xA.

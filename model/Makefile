@@ -10,11 +10,12 @@ export PYTHONDONTWRITEBYTECODE = 1
 
 .PHONY: check fault cases cases-check
 
-# Fixed point against floating point
+# Fixed point against floating point, and the table access rules
 check:
 	$(PYTHON) check_float.py
+	$(PYTHON) check_access.py
 
-# Each known wrong rule must make the float check fail
+# Each known wrong rule must make its check fail
 fault:
 	@for rule in twiddle window; do \
 	  if $(PYTHON) check_float.py --fault $$rule > /dev/null; then \
@@ -23,6 +24,11 @@ fault:
 	    echo "PASS  float check fails with the $$rule fault"; \
 	  fi; \
 	done
+	@if $(PYTHON) check_access.py --fault open_port > /dev/null; then \
+	  echo "FAIL  access check passed with the open_port fault"; exit 1; \
+	else \
+	  echo "PASS  access check fails with the open_port fault"; \
+	fi
 
 # Test case files
 cases:

@@ -2,6 +2,7 @@
 # cfr_model.py : bit-exact reference model of the slice
 # ============================================================================
 
+import copy
 import math
 
 import numpy as np
@@ -342,3 +343,98 @@ def build_kernel(spectrum_words, twiddle_words, window, out_shift, fault=None):
     buffer_b = ifft(spectrum_words, twiddle_words, fault)
     return kernel_words(window_pass(buffer_b, twiddle_words, window, out_shift,
                                     fault))
+
+
+# ============================================================================
+# Ring commands and engine state
+# ============================================================================
+
+OPCODE_ACK = 0x8
+OPCODE_READ_DATA = 0x9
+OPCODE_REFUSED = 0xA
+
+ENGINE_IDLE = "IDLE"
+ENGINE_BUSY = "BUSY"
+ENGINE_READY = "READY"
+
+SPECTRUM_BASE = 0x1000
+TWIDDLE_BASE = 0x1400
+
+
+class EngineCommands:
+    """Answers and STATUS of ring commands, one command at a time in order.
+
+    BUSY stands for IFFT, WAIT and WINDOW. A plan-change command makes the
+    engine busy before the next command executes, whatever state it finds,
+    and only run_complete() (kernel-ready) ends a run.
+
+    fault "open_port" lets the first table access behind a plan-change
+    command through, as if busy rose after it.
+    """
+
+    def __init__(self, spectrum_words, twiddle_words, fault=None):
+        self.spectrum = list(spectrum_words)
+        self.twiddles = list(twiddle_words)
+        self.state = ENGINE_IDLE
+        self.kernel_valid = False
+        self.swaps = 0
+        self.refused = False
+        self.fault = fault
+        self.port_open_once = False
+
+    def plan_change(self):
+        self.state = ENGINE_BUSY
+        self.port_open_once = self.fault == "open_port"
+
+    def run_complete(self):
+        if self.state == ENGINE_BUSY:
+            self.state = ENGINE_READY
+
+    def frame_sync(self):
+        if self.state == ENGINE_READY:
+            self.state = ENGINE_IDLE
+            self.kernel_valid = True
+            self.swaps = (self.swaps + 1) % 256
+
+    def status(self):
+        return ((self.swaps << 8) | (int(self.refused) << 3)
+                | (int(self.state == ENGINE_BUSY) << 2)
+                | (int(self.state == ENGINE_READY) << 1) | int(self.kernel_valid))
+
+    def write_status(self, data):
+        if data & 0x8:
+            self.refused = False
+
+    def table_access(self, write, address, data=0):
+        """(opcode, answer data) of a spectrum or twiddle access."""
+        if address >> 10 == SPECTRUM_BASE >> 10:
+            words, index = self.spectrum, address - SPECTRUM_BASE
+        elif address >> 8 == TWIDDLE_BASE >> 8:
+            words, index = self.twiddles, address - TWIDDLE_BASE
+        else:
+            raise ValueError("0x%04X is not a spectrum or twiddle address" % address)
+        open_once, self.port_open_once = self.port_open_once, False
+        if self.state == ENGINE_BUSY and not open_once:
+            self.refused = True
+            return OPCODE_REFUSED, 0
+        if write:
+            words[index] = data & 0xFFFFFFFF
+            return OPCODE_ACK, 0
+        return OPCODE_READ_DATA, words[index]
+
+
+def table_access_near_end(commands, write, address, data=0):
+    """Both allowed outcomes of an access sent as a run may end.
+
+    Returns [(opcode, answer data, STATUS right behind, model after)] for the
+    access executing before and after kernel-ready. The order is free because
+    the host cannot place a command on a given clk cycle.
+    """
+    outcomes = []
+    for ended in (False, True):
+        trial = copy.deepcopy(commands)
+        if ended:
+            trial.run_complete()
+        opcode, word = trial.table_access(write, address, data)
+        outcomes.append((opcode, word, trial.status(), trial))
+    return outcomes
