@@ -508,6 +508,21 @@ and macros sit flush with the core edge or with each other. The floorplan
 script derives the arrangement from the macro list, so it holds for one, two
 or three generators.
 
+Figure 1 shows the placed block. Standard cells are tinted by their
+top-level unit, and cells outside every unit (mostly buffers, hold cells and
+the clock tree added in layout) are grey. Each macro carries a light tint of
+its unit and a short form of its instance name. The blocked channels are
+hatched in grey and the keep-out in red. The input bus enters on the west
+edge and the output bus leaves on the east edge. The ring, ``rst_n`` and
+``frame_sync`` pins sit on the south edge, and ``clk`` and the scan pins on
+the north edge, ``clk`` beside the keep-out.
+
+.. figure:: floorplan.png
+   :width: 100%
+   :alt: placed evansite_cfr with its macros, keep-out, blocked channels, pins and cells tinted by unit
+
+   Figure 1. Placed block, run ``clean_rebuild_signoff``
+
 The grid has M1 and M2 followpins, M5 and M6 straps (M5 also over the macros,
 down to their M4 supply pins), via stacks through M7, and an M8 and M9 mesh,
 with the block's supply pins on M9. Signals use M1 to M7. Static IR drop is
