@@ -204,7 +204,9 @@ A plan-change command sets engine busy (``STATUS`` bit 2) two ``clk`` cycles
 after it executes, and the next command executes four cycles after it at the
 earliest. Every spectrum or twiddle access behind the command therefore finds
 the engine busy, even one whose packet follows the command's with no idle
-word between. This holds whatever state the command finds, READY included.
+word between, or one that waited in the command crossing behind it and
+executes right after it. This holds whatever state the command finds, READY
+included.
 The port opens again in the cycle in which the run sets kernel-ready, and
 engine busy clears in that same cycle.
 

@@ -20,7 +20,7 @@ model_files = $(sort $(wildcard $(ROOT)/tb/macros/*.v)) $(ROOT)/tb/cfr_icg_model
 bench_files = $(addprefix $(ROOT)/tb/,cfr_tb_pkg.sv cfr_ring_host.sv cfr_stimulus.sv cfr_scoreboard.sv \
               evansite_cfr_tb.sv)
 
-.PHONY: runs random-start assert-fault
+.PHONY: runs random-start assert-fault bench-fault
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -87,3 +87,26 @@ assert-fault: $(fault_dir)/obj/sim
 	@test "$$(grep -c 'shadow_write_apart' $(fault_dir)/after_reset.log)" -eq 1 \
 	  || { tail -5 $(fault_dir)/after_reset.log; echo "FAIL assert-fault: shadow_write_apart did not fail once"; exit 1; }
 	@echo "assert-fault: quiet before the first reset, failed once on the overlap after it"
+
+# ----------------------------------------------------------------------------
+# Bench fault
+# ----------------------------------------------------------------------------
+# The table port of a faulty copy of the RTL sees engine busy only from the
+# third cycle after the plan-change pulse, so an access right behind the
+# command gets through. engine_access must fail on it and ring must not.
+bench_fault_dir = $(BENCH_DIR)/bench_fault
+
+bench-fault:
+	@rm -rf $(bench_fault_dir)/rtl && mkdir -p $(bench_fault_dir)/rtl && cp $(rtl_files) $(bench_fault_dir)/rtl/
+	@sed -i -e '/assign table_issue /s/~engine_busy/~(engine_busy \& (regen_count > 32'"'"'d3))/' \
+	  -e '/assign table_refuse /s/& engine_busy/\& (engine_busy \& (regen_count > 32'"'"'d3))/' \
+	  $(bench_fault_dir)/rtl/cfr_config.sv
+	@test "$$(diff $(RTL_DIR)/cfr_config.sv $(bench_fault_dir)/rtl/cfr_config.sv | grep -c '^>')" -eq 2
+	@$(MAKE) --no-print-directory -f $(ROOT)/tb/Makefile BENCH_DIR=$(bench_fault_dir) RTL_DIR=$(bench_fault_dir)/rtl \
+	  $(bench_fault_dir)/plain/obj/sim
+	@! ( $(call bench_run,$(bench_fault_dir)/plain,engine_access,zero,+verilator+seed+1) ) > /dev/null
+	@grep -Eq 'ring: (write|read) of address 1[0-4][0-9A-Fa-f]{2} .* answered with opcode [89]' \
+	  $(bench_fault_dir)/plain/engine_access.zero.log
+	@( $(call bench_run,$(bench_fault_dir)/plain,ring,zero,+verilator+seed+1) ) > /dev/null
+	@echo "bench-fault: engine_access failed on the late-busy table port, ring passed"
+

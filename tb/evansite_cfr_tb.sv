@@ -1538,6 +1538,11 @@ package cfr_tests_pkg;
       data = $urandom();
     endfunction
 
+    function string outcome_name(bit accepted);
+      if (accepted) return "executed";
+      return "refused";
+    endfunction
+
     // An accepted access must return or leave the word the bench knows of
     function void access_taken(int id);
       int addr;
@@ -1575,15 +1580,13 @@ package cfr_tests_pkg;
 
     // An access whose order against kernel-ready is free, with a STATUS
     // read right behind it. Returns whether it was executed.
-    task access_judged(input int turn, input int plan_id, output bit accepted, output int addr);
+    task access_judged(input int turn, input int plan_id, output bit accepted, output int id);
       bit          write;
       logic [15:0] access_addr;
       logic [31:0] data;
-      int          id;
       int          status_id;
       logic [31:0] status;
       access_of(turn, write, access_addr, data);
-      addr = int'(access_addr);
       if (refused_sticky) begin
         ring.send(1, ADDR_STATUS, 32'h0000_0008, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
         refused_sticky = 0;
@@ -1649,6 +1652,32 @@ package cfr_tests_pkg;
       end
       check_tables_touched(touched);
 
+      // the command and the access wait in the command crossing behind a
+      // gain read that holds the core, so they execute back to back
+      write_threshold(case_threshold[0]);
+      stim.dense_gap_period = 0;
+      for (int k = 0; k < 4; k++) begin
+        int seq;
+        int gain_id;
+        stim.mode = MODE_DENSE_LANE1;
+        cycles(40);
+        seq = model.gain_access_begin(0, 100 + k, 0);
+        ring.send(0, ADDR_GAIN + 16'(100 + k), 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+        access_behind(0, k, plan_id, id);
+        ring.wait_done(id);
+        dispatch_pending();
+        touched.push_back(int'(ring.commands[id].addr));
+        if (ring.commands[gain_id].answer_clk < ring.commands[id].send_clk + 60) begin
+          fail("testbench: the gain read did not hold the core until the access had arrived");
+        end
+        stim.mode = MODE_NOISE;
+        refused_sticky = 1;
+        read_status(value);
+        wait_ready(plan_id, upper, lower);
+        clear_refused();
+      end
+      check_tables_touched(touched);
+
       // behind a second command while the IFFT runs
       plan_change(plan_id);
       cycles(500);
@@ -1667,7 +1696,7 @@ package cfr_tests_pkg;
       for (int k = 0; k < 6; k++) begin
         bit     accepted;
         bit     seen_accepted;
-        int     addr;
+        int     access_id;
         int     turn;
         longint start;
         plan_change(plan_id);
@@ -1676,14 +1705,14 @@ package cfr_tests_pkg;
         seen_accepted = 0;
         turn = k;
         forever begin
-          access_judged(turn, plan_id, accepted, addr);
-          touched.push_back(addr);
+          access_judged(turn, plan_id, accepted, access_id);
+          touched.push_back(int'(ring.commands[access_id].addr));
           turn++;
           if (accepted) accepted_count++;
           else refused_count++;
           if (seen_accepted && !accepted) fail("table access refused after an earlier one was executed");
           $display("run end %0d: table access answered %0d cycles after the command, %s", k,
-                   ring.commands[ring.next_command - 2].answer_clk - start, accepted ? "executed" : "refused");
+                   ring.commands[access_id].answer_clk - start, outcome_name(accepted));
           if (seen_accepted && accepted) break;
           seen_accepted = seen_accepted | accepted;
           if (clk_cycle - start > REGEN_LIMIT + 1000) begin
@@ -1716,9 +1745,10 @@ package cfr_tests_pkg;
       logic [31:0] value;
       string       outcome;
       read_reg(addr, value);
-      outcome = $sformatf("%s: %s, %s", reset_name,
-                          ring.commands[id].dropped ? "no answer" : ring.commands[id].op == OP_ACK ? "acknowledged" : "not accepted",
-                          value === new_value ? "new word" : "old word");
+      if (ring.commands[id].dropped) outcome = "no answer";
+      else if (ring.commands[id].op == OP_ACK) outcome = "acknowledged";
+      else outcome = "not accepted";
+      outcome = $sformatf("%s: %s, %s word", reset_name, outcome, (value === new_value) ? "new" : "old");
       if (write_outcomes.exists(outcome)) write_outcomes[outcome]++;
       else write_outcomes[outcome] = 1;
       if (!ring.commands[id].dropped && ring.commands[id].op == OP_ACK && value !== new_value) begin
