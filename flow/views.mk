@@ -1,0 +1,165 @@
+# ============================================================================
+# views.mk : hand-off views of the final database and their checks
+# ============================================================================
+
+VIEWS_DIR       ?= $(FLOW_DIR)/views
+VIEWS_COMMITTED ?= views
+VIEWS_RUN       ?= clean_rebuild_signoff
+
+view_corners     = SS TT FF
+view_modes       = func scan_shift
+view_work        = $(VIEWS_DIR)/work
+view_layout      = $(FLOW_DIR)/final.odb
+view_files       = $(TOP).gds $(TOP).v $(TOP).spef $(TOP).lef $(TOP).clock.rpt \
+                   $(foreach mode,$(view_modes),$(TOP).$(mode).sdc) \
+                   $(foreach corner,$(view_corners),$(TOP)_$(corner).lib)
+view_committed   = $(TOP).lef $(foreach corner,$(view_corners),$(TOP)_$(corner).lib)
+
+.PHONY: views check-views check-views-faults check-views-repeat views-commit doc-ports
+
+# $(call view_session,SCRIPT,LOG,VARIABLES)
+view_session = $(3) $(LAYOUT) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout, netlist and parasitics
+# ----------------------------------------------------------------------------
+# ASAP7 has one set of RC rules, so the one extraction serves every corner.
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).%: $(view_layout)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP).$* $@
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------------
+# Each corner's session records the register that the committed constraints
+# pick and the arrivals at every register; the mode's file then names each
+# corner's pick, with every value resolved.
+define arrival_rule
+$(view_work)/arrivals.$(1).$(2).txt: $(view_layout) $(SDC_FILES) flow/settings.tcl flow/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	@echo "views: reference registers, $(1) at $(2)"
+	@$$(call view_session,flow/handoff_sdc.tcl,$$(@:.txt=.log),VIEW_CORNER=$(2) VIEW_SDC=constraints/$(TOP).$(1).sdc VIEW_OUT=$$@)
+endef
+$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(eval $(call arrival_rule,$(mode),$(corner)))))
+
+$(VIEWS_DIR)/$(TOP).%.sdc $(view_work)/$(TOP).%.no_driver.sdc: $(foreach corner,$(view_corners),$(view_work)/arrivals.%.$(corner).txt) \
+                                                               $(SDC_FILES) flow/resolve_sdc.tcl
+	tclsh flow/resolve_sdc.tcl constraints/$(TOP).$*.sdc $(VIEWS_DIR)/$(TOP).$*.sdc $(view_work)/$(TOP).$*.no_driver.sdc \
+	  $(foreach corner,$(view_corners),$(view_work)/arrivals.$*.$(corner).txt)
+
+# ----------------------------------------------------------------------------
+# Timing views and abstract
+# ----------------------------------------------------------------------------
+$(VIEWS_DIR)/$(TOP)_%.lib: $(view_layout) $(view_work)/$(TOP).func.no_driver.sdc flow/settings.tcl flow/views.tcl
+	@echo "views: timing view at $*"
+	@$(call view_session,flow/views.tcl,$(view_work)/views_$*.log,VIEW_CORNER=$* VIEW_SDC=$(view_work)/$(TOP).func.no_driver.sdc VIEWS_DIR=$(VIEWS_DIR))
+
+$(VIEWS_DIR)/$(TOP).lef: $(view_layout) flow/settings.tcl flow/abstract_lef.tcl
+	@mkdir -p $(view_work)
+	@echo "views: abstract"
+	@$(call view_session,flow/abstract_lef.tcl,$(view_work)/abstract.log,VIEWS_DIR=$(VIEWS_DIR))
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+$(view_work)/clock.%.txt: $(view_layout) $(SDC_FILES) flow/settings.tcl flow/clock_arrivals.tcl
+	@mkdir -p $(@D)
+	@echo "views: clock arrivals at $*"
+	@$(call view_session,flow/clock_arrivals.tcl,$(view_work)/clock.$*.log,CLOCK_CORNER=$* CLOCK_OUT=$@)
+
+$(VIEWS_DIR)/$(TOP).clock.rpt: $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt flow/clock_report.tcl
+	tclsh flow/clock_report.tcl $@ $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Every port path is timed with the committed and with the hand-off
+# constraints, one corner a session, and the slacks must agree.
+slack_dir = $(view_work)/slacks
+slack_sdc_committed = constraints/$(TOP).$(1).sdc
+slack_sdc_handoff   = $(VIEWS_DIR)/$(TOP).$(1).sdc
+slack_sdc_faulty    = $(view_work)/faults/$(TOP).$(1).sdc
+
+# $(eval $(call slack_rule,MODE,CORNER,KIND))
+define slack_rule
+$(slack_dir)/$(1).$(2).$(3).txt: $(view_layout) $$(call slack_sdc_$(3),$(1)) $(SDC_FILES) flow/settings.tcl flow/port_slacks.tcl
+	@mkdir -p $$(@D)
+	@$$(call view_session,flow/port_slacks.tcl,$$(@:.txt=.log),SLACK_CORNER=$(2) SLACK_SDC=$$(call slack_sdc_$(3),$(1)) SLACK_OUT=$$@)
+endef
+$(foreach mode,$(view_modes),$(foreach corner,SS FF,$(foreach kind,committed handoff faulty,\
+  $(eval $(call slack_rule,$(mode),$(corner),$(kind))))))
+
+slack_pairs = $(foreach mode,$(view_modes),$(foreach corner,SS FF,\
+  $(mode)/$(corner) $(slack_dir)/$(mode).$(corner).committed.txt $(slack_dir)/$(mode).$(corner).handoff.txt))
+
+$(VIEWS_DIR)/port_slacks.rpt: $(filter %.txt,$(slack_pairs)) flow/check_port_slacks.py
+	$(PYTHON_EXE) flow/check_port_slacks.py $@ $(slack_pairs)
+
+$(VIEWS_DIR)/abstract.rpt: $(VIEWS_DIR)/$(TOP).lef $(view_layout) flow/check_abstract.py
+	$(PYTHON_EXE) flow/check_abstract.py $< $(FINAL_DIR)/$(TOP).def $(FLOW_DIR)/floorplan.rpt $@
+
+check-views: $(VIEWS_DIR)/port_slacks.rpt $(VIEWS_DIR)/abstract.rpt
+
+views: $(addprefix $(VIEWS_DIR)/,$(view_files)) check-views
+	@ls $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
+# Fault tests
+# ----------------------------------------------------------------------------
+# The slack check must fail on a hand-off file with one budget changed by a
+# picosecond and on a table with one port missing; the abstract check on an
+# abstract with a pin on another layer, a pin missing, an M3 obstruction in
+# the keep-out and no M6 obstruction.
+fault_view_dir = $(view_work)/faults
+
+$(fault_view_dir)/$(TOP).func.sdc: $(VIEWS_DIR)/$(TOP).func.sdc
+	@mkdir -p $(@D)
+	sed 's/-max 518.0 \[get_ports frame_sync\]/-max 519.0 [get_ports frame_sync]/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^<')" -eq 1
+
+check-views-faults: $(foreach corner,SS FF,$(slack_dir)/func.$(corner).committed.txt $(slack_dir)/func.$(corner).faulty.txt) \
+                    $(VIEWS_DIR)/$(TOP).lef flow/check_port_slacks.py flow/check_abstract.py
+	@mkdir -p $(fault_view_dir)
+	@! $(PYTHON_EXE) flow/check_port_slacks.py $(fault_view_dir)/budget.rpt \
+	  $(foreach corner,SS FF,func/$(corner) $(slack_dir)/func.$(corner).committed.txt $(slack_dir)/func.$(corner).faulty.txt) \
+	  > $(fault_view_dir)/budget.log
+	@test "$$(grep -c '^FAIL func/[SF][SF]: frame_sync setup' $(fault_view_dir)/budget.rpt)" -eq 4
+	@! grep '^FAIL func/[SF][SF]: [^f2]' $(fault_view_dir)/budget.rpt
+	@grep -v '^port scan_en ' $(slack_dir)/func.SS.committed.txt | awk '$$1 == "ports" { $$2 = $$2 - 1 } 1' \
+	  > $(fault_view_dir)/missing_port.txt
+	@! $(PYTHON_EXE) flow/check_port_slacks.py $(fault_view_dir)/missing_port.rpt \
+	  func/SS $(slack_dir)/func.SS.committed.txt $(fault_view_dir)/missing_port.txt > $(fault_view_dir)/missing_port.log
+	@grep -q 'port scan_en is missing with the hand-off constraints' $(fault_view_dir)/missing_port.rpt
+	@sed -e '/^  PIN clk$$/,/^  END clk$$/ s/LAYER M5/LAYER M4/' -e '/^  PIN scan_en$$/,/^  END scan_en$$/d' \
+	  -e '/^    LAYER M3 ;$$/a\      RECT  200 100 210 110 ;' -e '/^    LAYER M6 ;$$/,/^    LAYER M7 ;$$/{/RECT/d}' \
+	  $(VIEWS_DIR)/$(TOP).lef > $(fault_view_dir)/$(TOP).lef
+	@! $(PYTHON_EXE) flow/check_abstract.py $(fault_view_dir)/$(TOP).lef $(FINAL_DIR)/$(TOP).def $(FLOW_DIR)/floorplan.rpt \
+	  $(fault_view_dir)/abstract.rpt > $(fault_view_dir)/abstract.log
+	@grep -q 'pin clk is on M4' $(fault_view_dir)/abstract.rpt
+	@grep -q 'pin scan_en of the DEF is missing' $(fault_view_dir)/abstract.rpt
+	@grep -q 'on M3 overlaps the keep-out' $(fault_view_dir)/abstract.rpt
+	@grep -q 'obstructions on M6 cover 0.0' $(fault_view_dir)/abstract.rpt
+	@echo "check-views-faults: the slack check failed on the changed budget and the missing port, the abstract check on each fault"
+
+# Two builds of the views from one database must be identical.
+check-views-repeat: views
+	rm -rf $(VIEWS_DIR)/repeat
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(addprefix $(VIEWS_DIR)/repeat/,$(filter-out $(TOP).gds $(TOP).v $(TOP).spef,$(view_files))) \
+	  VIEWS_DIR=$(VIEWS_DIR)/repeat
+	@for file in $(filter-out $(TOP).gds $(TOP).v $(TOP).spef,$(view_files)); do \
+	  cmp $(VIEWS_DIR)/$$file $(VIEWS_DIR)/repeat/$$file || exit 1; done
+	@echo "check-views-repeat: every generated view is identical in two builds"
+
+# ----------------------------------------------------------------------------
+# Committed views and the integration notes' pin table
+# ----------------------------------------------------------------------------
+views-commit: views
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS_DIR)/,$(view_committed)) $(VIEWS_COMMITTED)/
+
+doc-ports: $(view_layout) flow/port_table.py flow/check_abstract.py
+	$(PYTHON_EXE) flow/port_table.py $(FINAL_DIR)/$(TOP).def $(VIEWS_RUN) doc/ports.rst
