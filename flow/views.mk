@@ -10,6 +10,7 @@ view_corners     = SS TT FF
 view_modes       = func scan_shift
 view_work        = $(VIEWS_DIR)/work
 view_layout      = $(FLOW_DIR)/final.odb
+view_parasitics  = $(FINAL_DIR)/$(TOP).spef
 view_files       = $(TOP).gds $(TOP).v $(TOP).spef $(TOP).lef $(TOP).clock.rpt \
                    $(foreach mode,$(view_modes),$(TOP).$(mode).sdc) \
                    $(foreach corner,$(view_corners),$(TOP)_$(corner).lib)
@@ -28,7 +29,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).%: $(view_layout)
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).%: $(view_layout) $(view_parasitics)
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/$(TOP).$* $@
 
@@ -39,7 +40,7 @@ $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).%: $(view_la
 # pick and the arrivals at every register; the mode's file then names each
 # corner's pick, with every value resolved.
 define arrival_rule
-$(view_work)/arrivals.$(1).$(2).txt: $(view_layout) $(SDC_FILES) flow/settings.tcl flow/handoff_sdc.tcl
+$(view_work)/arrivals.$(1).$(2).txt: $(view_layout) $(view_parasitics) $(SDC_FILES) flow/settings.tcl flow/handoff_sdc.tcl
 	@mkdir -p $$(@D)
 	@echo "views: reference registers, $(1) at $(2)"
 	@$$(call view_session,flow/handoff_sdc.tcl,$$(@:.txt=.log),VIEW_CORNER=$(2) VIEW_SDC=constraints/$(TOP).$(1).sdc VIEW_OUT=$$@)
@@ -54,7 +55,7 @@ $(VIEWS_DIR)/$(TOP).%.sdc $(view_work)/$(TOP).%.no_driver.sdc: $(foreach corner,
 # ----------------------------------------------------------------------------
 # Timing views and abstract
 # ----------------------------------------------------------------------------
-$(VIEWS_DIR)/$(TOP)_%.lib: $(view_layout) $(view_work)/$(TOP).func.no_driver.sdc flow/settings.tcl flow/views.tcl
+$(VIEWS_DIR)/$(TOP)_%.lib: $(view_layout) $(view_parasitics) $(view_work)/$(TOP).func.no_driver.sdc flow/settings.tcl flow/views.tcl
 	@echo "views: timing view at $*"
 	@$(call view_session,flow/views.tcl,$(view_work)/views_$*.log,VIEW_CORNER=$* VIEW_SDC=$(view_work)/$(TOP).func.no_driver.sdc VIEWS_DIR=$(VIEWS_DIR))
 
@@ -66,7 +67,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(view_layout) flow/settings.tcl flow/abstract_lef.tcl
 # ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
-$(view_work)/clock.%.txt: $(view_layout) $(SDC_FILES) flow/settings.tcl flow/clock_arrivals.tcl
+$(view_work)/clock.%.txt: $(view_layout) $(view_parasitics) $(SDC_FILES) flow/settings.tcl flow/clock_arrivals.tcl
 	@mkdir -p $(@D)
 	@echo "views: clock arrivals at $*"
 	@$(call view_session,flow/clock_arrivals.tcl,$(view_work)/clock.$*.log,CLOCK_CORNER=$* CLOCK_OUT=$@)
@@ -86,7 +87,7 @@ slack_sdc_faulty    = $(view_work)/faults/$(TOP).$(1).sdc
 
 # $(eval $(call slack_rule,MODE,CORNER,KIND))
 define slack_rule
-$(slack_dir)/$(1).$(2).$(3).txt: $(view_layout) $$(call slack_sdc_$(3),$(1)) $(SDC_FILES) flow/settings.tcl flow/port_slacks.tcl
+$(slack_dir)/$(1).$(2).$(3).txt: $(view_layout) $(view_parasitics) $$(call slack_sdc_$(3),$(1)) $(SDC_FILES) flow/settings.tcl flow/port_slacks.tcl
 	@mkdir -p $$(@D)
 	@$$(call view_session,flow/port_slacks.tcl,$$(@:.txt=.log),SLACK_CORNER=$(2) SLACK_SDC=$$(call slack_sdc_$(3),$(1)) SLACK_OUT=$$@)
 endef
