@@ -24,13 +24,13 @@ set macro_insts {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_insts $inst }
 }
-set macro_names [lmap inst $macro_insts { $inst getName }]
 
 set record [open $::env(CLOCK_OUT) w]
 puts $record "corner $corner"
 foreach clock {clk ring_clk} {
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[get_full_name [get_cells -of_objects $pin]] in $macro_names} continue
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     puts $record [format "flop %s %s %.3f %.3f" $clock [get_full_name $pin] \
       [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }

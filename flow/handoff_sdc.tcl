@@ -48,17 +48,13 @@ if {![dict size $reference_pins]} { error "$::env(VIEW_SDC) picked no reference 
 # ----------------------------------------------------------------------------
 # Early and late arrival at every rising-edge register
 # ----------------------------------------------------------------------------
-set macro_names {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_names [$inst getName] }
-}
-
 set record [open $::env(VIEW_OUT) w]
 puts $record "corner $corner"
 dict for {clock pin} $reference_pins {
   puts $record "pick $clock $pin"
   foreach sink [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[get_full_name [get_cells -of_objects $sink]] in $macro_names} continue
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $sink]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     puts $record [format "sink %s %s %.6f %.6f" $clock [get_full_name $sink] \
       [get_property $sink arrival_min_rise] [get_property $sink arrival_max_rise]]
   }

@@ -24,6 +24,11 @@ read_sdc $::env(SLACK_SDC)
 # ----------------------------------------------------------------------------
 # A port's slack is the worst of the paths that start or end at it; INF
 # stands for a port with no timed path.
+# Pin slacks read right after the constraints were stale at the clock port
+# where the SDC's helper had queried arrivals first; a full update of both
+# checks goes ahead of them.
+worst_slack -max
+worst_slack -min
 set ports [lsort -dictionary [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]]
 set record [open $::env(SLACK_OUT) w]
 puts $record "corner $corner"

@@ -16,7 +16,7 @@ view_files       = $(TOP).gds $(TOP).v $(TOP).spef $(TOP).lef $(TOP).clock.rpt \
                    $(foreach corner,$(view_corners),$(TOP)_$(corner).lib)
 view_committed   = $(TOP).lef $(foreach corner,$(view_corners),$(TOP)_$(corner).lib)
 
-.PHONY: views check-views check-views-faults check-views-repeat views-commit doc-ports
+.PHONY: views check-views check-views-faults check-views-repeat views-commit doc-ports doc-clocks
 
 # $(call view_session,SCRIPT,LOG,VARIABLES)
 view_session = $(3) $(LAYOUT) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -146,10 +146,11 @@ check-views-faults: $(foreach corner,SS FF,$(slack_dir)/func.$(corner).committed
 	@grep -q 'obstructions on M6 cover 0.0' $(fault_view_dir)/abstract.rpt
 	@echo "check-views-faults: the slack check failed on the changed budget and the missing port, the abstract check on each fault"
 
-# Two builds of the views from one database must be identical.
+# Two builds of the views from one database must be identical. The second
+# build takes the layout as it stands, since make passes no -o down.
 check-views-repeat: views
 	rm -rf $(VIEWS_DIR)/repeat
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(addprefix $(VIEWS_DIR)/repeat/,$(filter-out $(TOP).gds $(TOP).v $(TOP).spef,$(view_files))) \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(view_layout) -o $(view_parasitics) $(addprefix $(VIEWS_DIR)/repeat/,$(filter-out $(TOP).gds $(TOP).v $(TOP).spef,$(view_files))) \
 	  VIEWS_DIR=$(VIEWS_DIR)/repeat
 	@for file in $(filter-out $(TOP).gds $(TOP).v $(TOP).spef,$(view_files)); do \
 	  cmp $(VIEWS_DIR)/$$file $(VIEWS_DIR)/repeat/$$file || exit 1; done
@@ -164,3 +165,6 @@ views-commit: views
 
 doc-ports: $(view_layout) flow/port_table.py flow/check_abstract.py
 	$(PYTHON_EXE) flow/port_table.py $(FINAL_DIR)/$(TOP).def $(VIEWS_RUN) doc/ports.rst
+
+doc-clocks: $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt flow/clock_report.tcl
+	CLOCK_RUN=$(VIEWS_RUN) tclsh flow/clock_report.tcl doc/clocks.rst $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt
