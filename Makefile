@@ -19,7 +19,7 @@ export PLATFORM_DIR FLOW_DIR SYNTH_DIR SDC_FUNC THREADS NUM_GENERATORS RTL_FILES
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place \
         cts global_route detailed_route final layout eco views \
-        check-floorplan check-faults early-def ci-flow picture FORCE
+        check-floorplan check-faults early-def ci-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -66,6 +66,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	@start=$$$$(date +%s); \
 	$$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }; \
+	test $(FLOW_DIR)/$(1).odb -nt $(FLOW_DIR)/$(1).stamp || { echo "layout: $(1) wrote no database"; exit 1; }; \
 	echo $$$$(( $$$$(date +%s) - start )) > $(FLOW_DIR)/$(1).seconds
 
 $(1): $(FLOW_DIR)/$(1).odb
@@ -78,12 +79,6 @@ synth: $(SYNTH_DIR)/$(TOP).v
 early-def: $(FLOW_DIR)/place.odb
 	@echo $(FLOW_DIR)/place.def
 
-# A picture of the placed design, drawn by OpenROAD from the DEF
-picture: $(FLOW_DIR)/place.odb
-	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
-	@echo $(FLOW_DIR)/place.png
-
 # ----------------------------------------------------------------------------
 # Final timing, GDS and picture
 # ----------------------------------------------------------------------------
@@ -92,12 +87,24 @@ VIEWS_DIR  ?= $(FLOW_DIR)/views
 PYTHON_EXE ?= python3
 modes       = func scan_shift
 
-$(FINAL_DIR)/timing_%.rpt: $(FLOW_DIR)/final.odb constraints/$(TOP).%.sdc $(SDC_FILES) \
-                           flow/settings.tcl flow/reports.tcl flow/final_timing.tcl
-	@echo "timing: $*"
-	TIMING_MODE=$* TIMING_SDC=constraints/$(TOP).$*.sdc $(LAYOUT) flow/final_timing.tcl \
-	  > $(FINAL_DIR)/timing_$*.log 2>&1 || { tail -20 $(FINAL_DIR)/timing_$*.log; exit 1; }
-	@cat $@
+# The final SPEF comes from OpenROAD's extraction of the final DEF.
+$(FINAL_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb flow/extract.tcl
+	@echo "extraction: $@"
+	EXTRACT_DEF=$(FINAL_DIR)/$(TOP).def EXTRACT_SPEF=$@ openroad -no_splash -no_init -threads $(THREADS) \
+	  -exit flow/extract.tcl > $(FINAL_DIR)/extract.log 2>&1 || { tail -20 $(FINAL_DIR)/extract.log; exit 1; }
+
+# Each mode is timed at each corner in a session of its own.
+timing_corners = SS TT FF
+timing_reports = $(foreach mode,$(modes),$(foreach corner,$(timing_corners),$(FINAL_DIR)/timing_$(mode)_$(corner).rpt))
+
+define timing_rule
+$(FINAL_DIR)/timing_$(1)_$(2).rpt: $(FINAL_DIR)/$(TOP).spef $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/final_timing.tcl
+	@echo "timing: $(1) $(2)"
+	TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=constraints/$(TOP).$(1).sdc $$(LAYOUT) flow/final_timing.tcl \
+	  > $(FINAL_DIR)/timing_$(1)_$(2).log 2>&1 || { tail -20 $(FINAL_DIR)/timing_$(1)_$(2).log; exit 1; }
+	@cat $$@
+endef
+$(foreach mode,$(modes),$(foreach corner,$(timing_corners),$(eval $(call timing_rule,$(mode),$(corner)))))
 
 # The cells' layouts go in by KLayout; the SRAM models have none.
 $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
@@ -107,17 +114,10 @@ $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
 	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(FLOW_DIR)/gds.seconds
 
-$(FINAL_DIR)/$(TOP).png: $(FLOW_DIR)/final.odb flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+# Pictures of the placed and routed block, and the documents' pictures
+include flow/picture.mk
 
-# The README's picture, committed after a release run
-doc-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.4 PICTURE_SIGNALS_ONLY=1 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FINAL_DIR)/doc_picture.log 2>&1 \
-	  || { tail -20 $(FINAL_DIR)/doc_picture.log; exit 1; }
-
-layout: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).png $(foreach mode,$(modes),$(FINAL_DIR)/timing_$(mode).rpt)
+layout: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).png $(timing_reports)
 
 # ----------------------------------------------------------------------------
 # ECO on sign-off's parasitics
@@ -137,6 +137,30 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/final.odb $(ECO_PARASITICS)/SS.spef $(ECO_PARAS
 	$(MAKE) --no-print-directory -W $(FLOW_DIR)/final.odb layout views
 
 eco: $(FLOW_DIR)/eco.odb
+
+# ----------------------------------------------------------------------------
+# Worst path of each class on sign-off's parasitics
+# ----------------------------------------------------------------------------
+# classes-routed reads the timing groups' run on the routed block before the
+# ECO, classes-final the whole run on the final block.
+class_corners = SS FF
+
+# $(call class_run,NAME,DATABASE,SIGN-OFF FOLDER)
+class_run = for mode in $(modes); do for corner in $(class_corners); do \
+  CLASS_CORNER=$$corner CLASS_MODE=$$mode CLASS_DIR=build/classes/$(1) CLASS_DB=$(2) \
+  CLASS_SPEF=$(3)/parasitics/$$corner.spef CLASS_SIGNOFF=$(3)/timing/$$mode/$$corner/sta.tsv \
+  $(LAYOUT) flow/path_classes.tcl > build/classes/$(1).$$mode.$$corner.log 2>&1 \
+  || { tail -20 build/classes/$(1).$$mode.$$corner.log; exit 1; }; done; done; \
+  cat build/classes/$(1)/*.classes
+
+.PHONY: classes-routed classes-final
+classes-routed:
+	@mkdir -p build/classes
+	@$(call class_run,routed,$(FLOW_DIR)/final.odb,build/signoff_timing)
+
+classes-final:
+	@mkdir -p build/classes
+	@$(call class_run,final,$(FINAL_DIR)/$(TOP).odb,build/signoff/$(TOP))
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -173,29 +197,29 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	@tail -1 $(FLOW_DIR)/check_floorplan.log
 
 # The checks must fail on a layout and constraints with known faults.
-fault_dir = $(FLOW_DIR)/faults
+flow_fault_dir = $(FLOW_DIR)/faults
 
 check-faults: $(FLOW_DIR)/scan_stitch.odb
-	@mkdir -p $(fault_dir)
-	FAULT_DIR=$(fault_dir) $(LAYOUT) flow/inject_faults.tcl > $(fault_dir)/inject.log 2>&1 \
-	  || { tail -20 $(fault_dir)/inject.log; exit 1; }
+	@mkdir -p $(flow_fault_dir)
+	FAULT_DIR=$(flow_fault_dir) $(LAYOUT) flow/inject_faults.tcl > $(flow_fault_dir)/inject.log 2>&1 \
+	  || { tail -20 $(flow_fault_dir)/inject.log; exit 1; }
 	sed -e 's/get_ports frame_sync\]/get_ports frame_sync_missing]/' constraints/$(TOP).common.sdc \
-	  > $(fault_dir)/$(TOP).common.sdc
-	cp $(SDC_FUNC) $(fault_dir)/
-	! CHECK_STAGE=scan_stitch CHECK_DB=$(fault_dir)/faulty.odb $(check_floorplan) > $(fault_dir)/check_floorplan.log 2>&1
-	grep -q 'is placed MX' $(fault_dir)/check_floorplan.log
-	grep -q 'lies in the keep-out' $(fault_dir)/check_floorplan.log
-	grep -q 'chain 0 does not end at scan_out' $(fault_dir)/check_floorplan.log
-	! CHECK_DB=$(fault_dir)/faulty.odb CHECK_SDC=$(fault_dir)/$(notdir $(SDC_FUNC)) \
-	  $(check_stage) > $(fault_dir)/check_stage.log 2>&1
-	grep -q 'frame_sync_missing matches nothing' $(fault_dir)/check_stage.log
-	grep -q 'missing set_input_delay' $(fault_dir)/check_stage.log
-	grep -q 'is placed MX' $(fault_dir)/check_stage.log
+	  > $(flow_fault_dir)/$(TOP).common.sdc
+	cp $(SDC_FUNC) $(flow_fault_dir)/
+	! CHECK_STAGE=scan_stitch CHECK_DB=$(flow_fault_dir)/faulty.odb $(check_floorplan) > $(flow_fault_dir)/check_floorplan.log 2>&1
+	grep -q 'is placed MX' $(flow_fault_dir)/check_floorplan.log
+	grep -q 'lies in the keep-out' $(flow_fault_dir)/check_floorplan.log
+	grep -q 'chain 0 does not end at scan_out' $(flow_fault_dir)/check_floorplan.log
+	! CHECK_DB=$(flow_fault_dir)/faulty.odb CHECK_SDC=$(flow_fault_dir)/$(notdir $(SDC_FUNC)) \
+	  $(check_stage) > $(flow_fault_dir)/check_stage.log 2>&1
+	grep -q 'frame_sync_missing matches nothing' $(flow_fault_dir)/check_stage.log
+	grep -q 'missing set_input_delay' $(flow_fault_dir)/check_stage.log
+	grep -q 'is placed MX' $(flow_fault_dir)/check_stage.log
 	awk '/^COMPONENTS /{inside=1} /^END COMPONENTS/{inside=0} {print} inside && / SDFH/ {sub(/- /, "- grown_"); print}' \
-	  $(FLOW_DIR)/scan_swap.def > $(fault_dir)/grown.def
-	! CHECK_START_DEF=$(fault_dir)/grown.def CHECK_STAGE=scan_stitch CHECK_DB=$(FLOW_DIR)/scan_stitch.odb \
-	  $(LAYOUT) flow/check_floorplan.tcl > $(fault_dir)/check_utilization.log 2>&1
-	grep -q 'starting utilization .* is outside' $(fault_dir)/check_utilization.log
+	  $(FLOW_DIR)/scan_swap.def > $(flow_fault_dir)/grown.def
+	! CHECK_START_DEF=$(flow_fault_dir)/grown.def CHECK_STAGE=scan_stitch CHECK_DB=$(FLOW_DIR)/scan_stitch.odb \
+	  $(LAYOUT) flow/check_floorplan.tcl > $(flow_fault_dir)/check_utilization.log 2>&1
+	grep -q 'starting utilization .* is outside' $(flow_fault_dir)/check_utilization.log
 	@echo "check-faults: both checks failed on the faulty layout, netlist and constraints"
 
 # Flow through global placement and scan stitching, as CI runs it

@@ -26,16 +26,7 @@ check_power_grid -net VSS
 # ----------------------------------------------------------------------------
 # Final files
 # ----------------------------------------------------------------------------
-# Extraction drops the router's patches, so the database and DEF are written
-# first.
 write_db      $final_dir/$top.odb
 write_def     $final_dir/$top.def
 write_verilog $final_dir/$top.v
 write_db      $flow_dir/final.odb
-
-# ----------------------------------------------------------------------------
-# Extraction
-# ----------------------------------------------------------------------------
-# ASAP7 has one set of RC rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/$top.spef

@@ -1,45 +1,40 @@
 # ============================================================================
-# final_timing.tcl : extracted timing of one mode at both corners
+# final_timing.tcl : extracted timing of one mode at one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set mode      $::env(TIMING_MODE)
+set corner    $::env(TIMING_CORNER)
 set final_dir $flow_dir/final
-set report    $final_dir/timing_$mode
+set report    $final_dir/timing_${mode}_$corner
 
-read_corner_libraries
+# One corner a session, as sign-off times them
+foreach file $lib_files {
+  read_liberty [string map [list _SS_ _${corner}_] $file]
+}
 read_db $final_dir/$top.odb
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-foreach corner {slow fast} {
-  read_spef -corner $corner $final_dir/$top.spef
-}
+read_spef $final_dir/$top.spef
 
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
 set record [open $report.rpt w]
-write_slacks $record $mode
+puts $record [format "%-10s %-3s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %8.1f hold_tns_ps %10.1f" \
+  $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 close $record
 
-foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $report.$corner.setup.rpt
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $report.$corner.hold.rpt
-}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report.setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.rpt
 
 # ----------------------------------------------------------------------------
-# Clocks and cells
+# Cells
 # ----------------------------------------------------------------------------
-if {$mode eq "func"} {
-  write_clock_report clk      $final_dir/clock_clk.rpt
-  write_clock_report ring_clk $final_dir/clock_ring_clk.rpt
-  report_clock_skew > $final_dir/clock_skew.rpt
-
+if {$mode eq "func" && $corner eq "SS"} {
   set dbu        [[ord::get_db_block] getDbUnitsPerMicron]
   set cells      0
   set slvt       0
