@@ -195,6 +195,7 @@ proc standard_cell_area {} {
 }
 
 set area_before_hold [standard_cell_area]
+set_sram_hold_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set_dont_use $hold_cells

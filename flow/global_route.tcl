@@ -42,13 +42,20 @@ write_slacks stdout before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set_sram_hold_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set_dont_use $hold_cells
 
 # Hold cells are weak: one drove 330 ps of slew against the limit of 320
 # once extracted. Slew and load keep a tenth of their limits in hand here.
+# Resized, a hold cell became a fast buffer and gave its delay back, so the
+# hold cells are held and their loads buffered instead.
+set hold_instances [get_cells -quiet hold*]
+set_dont_touch $hold_instances
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_touch $hold_instances
+report_check_types -max_slew -max_capacitance -violators
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion_final.rpt
 check_placement -verbose

@@ -80,8 +80,18 @@ set hold_cells      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 # Each threshold voltage is filled with its own fillers, so implants stay whole.
 set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-set setup_margin    0.0
-set hold_margin     0.0
+# Repair margins over the global-route estimates. Against sign-off's
+# extraction of the same layout (run timing_correlation), estimates read
+# near-critical setup 7 ps or more pessimistic, so setup needs no margin.
+# They read hold at FF up to 11.3 ps optimistic at flops and scan inputs
+# and 22.2 ps at SRAM inputs, where pin access wires are estimated long.
+# The margins cover those gaps with about 3.5 ps to spare.
+set setup_margin     0.0
+set hold_margin      15.0
+set sram_hold_margin 26.0
+
+# The SDC's hold uncertainty, which a pin's own uncertainty replaces
+set hold_uncertainty 8.0
 
 # ----------------------------------------------------------------------------
 # Steps common to the stages
@@ -115,6 +125,21 @@ proc read_constraints {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::layout_dont_use
+}
+
+# SRAM inputs get their larger hold margin as extra hold uncertainty at the
+# SRAM clock pins, in repair sessions only.
+proc set_sram_hold_margin {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $pins
 }
 
 proc write_stage {stage} {
