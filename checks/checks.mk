@@ -176,7 +176,7 @@ $(foreach corner,SS FF,$(foreach mode,func scan_shift,$(eval $(call fault_clock_
 
 fault-clock-tree: $(foreach session,$(clock_sessions),$(fault_clock_dir)/$(session).txt) checks/clock_report.tcl
 	@! tclsh checks/clock_report.tcl $(fault_clock_dir) $(fault_clock_dir)/clock_tree.rpt > $(fault_clock_dir)/report.log
-	@for item in clock_skew_SS clock_skew_FF clock_insertion_SS hold_buffer_share slvt_share \
+	@for item in clock_skew_SS clock_skew_FF clock_insertion_SS macro_lead_SS macro_lead_FF hold_buffer_share slvt_share \
 	  clock_slew_SS_func clock_slew_FF_func clock_slew_SS_scan_shift clock_slew_FF_scan_shift; do \
 	  grep -q "^FAIL $$item:" $(fault_clock_dir)/report.log || { echo "fault clock_tree: $$item did not fail"; exit 1; }; \
 	done

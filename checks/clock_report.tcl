@@ -9,6 +9,9 @@ set insertion_limit  350.0
 set hold_share_limit 10.0
 set slvt_share_limit 35.0
 
+# Window of each macro clock pin's lead over the flop mean, by corner
+set lead_window {SS {25.0 70.0} FF {10.0 60.0}}
+
 set corners {SS FF}
 set modes   {func scan_shift}
 set verdicts {}
@@ -93,6 +96,22 @@ foreach corner $corners {
     $corner $skew [llength $flops] [llength $macro_pins] $skew_limit]
   verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] $text
 
+  lassign [dict get $lead_window $corner] lead_low lead_high
+  set flop_mean [mean $flops]
+  set outside {}
+  set leads {}
+  foreach sink $sinks {
+    lassign $sink kind pin arrival
+    if {$kind ne "macro"} continue
+    set lead [expr {$flop_mean - $arrival}]
+    lappend leads $lead
+    if {$lead < $lead_low || $lead > $lead_high} { lappend outside [format "%s %.1f" $pin $lead] }
+  }
+  set text [format "macro_lead_%s: %d macro clock pins lead the flop mean by %.1f to %.1f ps (window %.0f to %.0f ps)" \
+    $corner [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $lead_low $lead_high]
+  if {[llength $outside]} { append text ", outside: [join $outside {, }]" }
+  verdict [expr {[llength $outside] == 0 ? "PASS" : "FAIL"}] $text
+
   if {$corner eq "SS"} {
     set text [format "clock_insertion_SS: %.1f ps from the clk port (limit %.0f ps)" $high $insertion_limit]
     verdict [expr {$high <= $insertion_limit ? "PASS" : "FAIL"}] $text
@@ -166,22 +185,26 @@ foreach corner $corners {
   }
 }
 puts $report ""
-puts $report [format "%-52s %10s %10s" "Macro clock pin" "SS (ps)" "FF (ps)"]
-puts $report [string repeat - 74]
+puts $report [format "%-52s %10s %10s %10s %10s" "Macro clock pin" "SS (ps)" "FF (ps)" "SS lead" "FF lead"]
+puts $report [string repeat - 96]
 set pins {}
 foreach corner $corners {
   if {[dict exists $arrivals $corner macro]} { lappend pins {*}[dict keys [dict get $arrivals $corner macro]] }
 }
 foreach pin [lsort -unique $pins] {
   set row [list $pin]
+  set lead_row {}
   foreach corner $corners {
-    if {[dict exists $arrivals $corner macro $pin]} {
-      lappend row [format %.1f [dict get $arrivals $corner macro $pin]]
+    if {[dict exists $arrivals $corner macro $pin] && [dict exists $arrivals $corner flops]} {
+      set arrival [dict get $arrivals $corner macro $pin]
+      lappend row [format %.1f $arrival]
+      lappend lead_row [format %.1f [expr {[lindex [dict get $arrivals $corner flops] 0] - $arrival}]]
     } else {
       lappend row -
+      lappend lead_row -
     }
   }
-  puts $report [format "%-52s %10s %10s" {*}$row]
+  puts $report [format "%-52s %10s %10s %10s %10s" {*}$row {*}$lead_row]
 }
 puts $report ""
 puts $report "Skew counts the macro clock pins with the flops."

@@ -458,9 +458,24 @@ The ``clk`` tree is one tree over every flop and all 22 macro clock pins
 (the delay line has two, both on ``clk``),
 rooted at the north-edge pin beside the keep-out. Skew is at most 80 ps and
 insertion delay at most 350 ps at SS. The macros need 50 ps of hold at their
-inputs, so their clock pins are aimed 30 to 40 ps ahead of the flop mean,
-inside the 80 ps, to keep hold repair small. ``ring_clk`` has its own small
-tree from the south edge. LVT is the base Vt, SLVT is used only where a path
+inputs, so their clock pins are placed ahead of the flop mean, inside the
+80 ps, to keep hold repair small. The tree builder aims the mean of the macro
+clock pins 35 ps ahead at SS, and each pin must lead the flop mean by 25 to
+70 ps at SS and by 10 to 60 ps at FF, where the leads are about half as
+large.
+
+A lead adds to the hold slack into a macro, and takes from the setup slack
+into it and from the hold slack out of it. The worst of those slacks on the
+block at sign-off are 394 ps of setup into the macros at SS and 139 ps of
+hold out of them at FF (run ``timing_correlation``), so neither limits the
+lead. The upper ends come from the skew limit instead: the latest flop lies
+less than 10 ps after the flop mean, so a lead of 70 ps keeps the skew under
+80 ps. The lower ends come from the macro input hold. A flop-to-macro path
+has about 45 ps of clock-to-output and wire at FF against 58 ps of hold and
+uncertainty, so a lead under 10 ps at FF would put delay cells on nearly
+every one of the 1,104 macro inputs.
+
+``ring_clk`` has its own small tree from the south edge. LVT is the base Vt, SLVT is used only where a path
 needs it (at most 35% of cells), and hold repair uses the HB delay cells,
 whose area stays under 10% of standard-cell area.
 
