@@ -6,60 +6,161 @@
 Evansite-CFR integration notes
 ================================
 
-1. Hand-off
+1. Block
+========
+
+Evansite-CFR is delivered as one hard macro, ``evansite_cfr``, of
+253.26 x 126.63 µm in ASAP7. It has one supply pair (``VDD``, ``VSS``) on M9
+straps, signal pins on M4 and M5 at the die edge, and a keep-out in its
+north-east corner that is left to the chip for the DAC's sample-clock PLL.
+Signals inside the block use M1 to M7, and M8 and M9 carry the supply mesh.
+
+The figures below come from run ``clean_rebuild_signoff`` (the whole
+sign-off on a clean rebuild). The pin and clock tables of appendices A and B
+are generated from the final database and are renewed with every release.
+Every figure that involves the SRAMs (their timing arcs, the arrival at
+their clock pins and their power) rests on the kit's abstract, typical-only
+SRAM views and is an estimate.
+
+2. Views
+========
+
+``make views`` writes the hand-off views from the final database, after the
+ECO, into ``build/flow/views/``. ``make views-commit`` copies the LEF
+abstract and the timing views into ``views/``, where they are committed and
+compared with each rebuild. Table 1 lists the views.
+
+======================  ==========================================  ==============================================
+View                    File                                        Notes
+======================  ==========================================  ==============================================
+GDS                     ``evansite_cfr.gds``                        standard cells merged from the kit's layouts;
+                                                                    each SRAM is the kit's abstract block, an
+                                                                    empty cell with its LEF pins only
+Netlist                 ``evansite_cfr.v``                          scan-inserted, after the ECO
+LEF abstract            ``evansite_cfr.lef``, also in ``views/``    pins as placed, obstructions of section 4
+Liberty                 ``evansite_cfr_SS.lib``, ``_TT.lib``,       one corner a session, library named after its
+                        ``_FF.lib``, also in ``views/``             corner (``evansite_cfr_SS``), functional mode
+Parasitics              ``evansite_cfr.spef``                       one extraction, which serves every corner,
+                                                                    since ASAP7 has one set of RC rules
+Constraints             ``evansite_cfr.func.sdc``,                  self-contained, one file a mode (section 5)
+                        ``evansite_cfr.scan_shift.sdc``
+Clock report            ``evansite_cfr.clock.rpt``                  arrivals at every macro clock pin, flops and
+                                                                    both trees, at SS and FF (appendix B)
+======================  ==========================================  ==============================================
+
+The timing views are written with the functional constraints less
+``set_driving_cell``, so that no port driver is counted into their arcs. Their
+cell area is the block's footprint, 32,070.3 µm². The SRAM arcs inside them
+come from the typical SRAM views with a 10% derate at every corner.
+
+``make views`` also runs the views' own checks. Every port path, setup and
+hold, rising and falling, is timed once with the committed constraints and
+once with the hand-off constraints, at SS and at FF, each corner in a
+session of its own on the extracted parasitics, and the check fails on any
+difference over 0.1 ps or on a port that is missing from either. The LEF
+abstract is compared with the DEF pin by pin (name, direction, layer,
+rectangle and side) and its M1 to M7 obstructions with the keep-out.
+``make check-views-faults`` shows both checks failing on a hand-off file
+with one budget changed by 1 ps, on a table with one port left out and on
+an abstract with a moved, a missing and an obstructing fault.
+``make check-views-repeat`` builds the views twice and requires identical
+files.
+
+3. Pins
+=======
+
+Samples enter on the west edge on M4 and leave on the east edge on M4,
+below the keep-out. ``clk`` is on the north edge on M5, about 5 µm west of the
+keep-out, with ``scan_en`` and the scan ports further west. The ring,
+``ring_clk``, the resets and ``frame_sync`` are on the south edge on M5. Each
+signal pin is a shape 0.024 µm wide and 0.084 µm deep at the die edge. Table A.1 in
+appendix A gives the side, layer and position of every pin, and Table A.2
+the supply straps.
+
+The supply pins are 22 ``VDD`` and 23 ``VSS`` straps on M9, 1.6 µm wide,
+running north and south from y = 2.151 to 124.479 µm. Straps of one net
+stand 10.8 µm apart, and the two nets alternate 5.4 µm apart. The chip's
+grid must join every strap.
+
+4. Keep-out
 ===========
 
-The block is delivered as one hard macro, ``evansite_cfr``, built by
-``make signoff`` from this repository. Table 1 lists the views and where the
-build leaves them.
+The keep-out spans x = 189.918 to 253.26 µm and y = 84.24 to 126.63 µm in
+the block's coordinates (63.34 x 42.39 µm), flush with the north and east
+edges. The block places no cell there and draws no shape on M1 to M7, and
+its abstract has no obstruction there on M1 to M7 nor on the implant
+layers. The chip may place the PLL in it and route on M1 to M7 over it.
 
-========================  ===========================================  =================================
-View                      File                                         Notes
-========================  ===========================================  =================================
-GDS                       ``build/flow/final/evansite_cfr.gds``        kit cells merged, SRAMs as
-                                                                       black boxes
-LEF abstract              ``build/flow/views/evansite_cfr.lef``        pins and obstructions
-Liberty                   ``build/flow/views/evansite_cfr_SS.lib``,    each corner written in a session
-                          ``_TT.lib``, ``_FF.lib``                     of its own, from constraints
-                                                                       without the port driver
-Netlist                   ``build/flow/views/evansite_cfr.v``          scan-inserted, after the ECO
-SPEF                      ``build/flow/views/evansite_cfr_*.spef``     one extraction, ASAP7 has one
-                                                                       RC rule set
-Constraints               ``constraints/evansite_cfr.*.sdc``           functional and scan shift modes
-Clock report              ``build/checks/clock_tree.rpt``              arrival of every macro clock pin
-========================  ===========================================  =================================
+The block's M8 straps (``VDD`` and ``VSS``, 1.6 µm wide) and its M9 supply
+pins run over the keep-out. The abstract lists the M8 straps as obstructions
+and the M9 straps as pins, so the chip can route on M8 only between the
+straps, and on M9 only to join the supply pins. A PLL that needs its supply
+from above takes it from these straps or from its own M7 and below.
 
-Figures that depend on the SRAMs (their timing arcs, their clock pins'
-arrival and their power) rest on the kit's abstract, typical-only views and
-are estimates.
+The kit's technology LEF defines no OVERLAP layer, so the abstract's outline
+is the whole rectangle. The chip's placer must be told that the PLL may
+overlap the block's outline inside the keep-out, for example by placing the
+PLL fixed and waiving the overlap check there.
 
-2. Placement and pins
-=====================
+5. Clocks and constraints
+=========================
 
-The outline is a 2:1 rectangle whose north-east corner, a quarter of the
-width by a third of the height, is kept free for the DAC's sample-clock PLL.
-The block draws nothing on M1 to M7 there. Samples enter on the west edge
-and leave on the east edge below the keep-out. The ring, the resets and
-``frame_sync`` are on the south edge, ``clk`` on the north edge beside the
-keep-out, and the scan ports on the north edge west of ``clk``. The supply
-pins ``VDD`` and ``VSS`` are straps on M9. Signals use M1 to M7.
+Table 2 gives the clocks. ``clk`` and ``ring_clk`` are asynchronous to each
+other. Every crossing between them is a two-flop synchronizer, bounded in
+the constraints by the shorter period with no hold check.
 
-3. Clocks and resets
-====================
+============  ==============  ==================  ====================
+Clock         Port            Function            Scan shift
+============  ==============  ==================  ====================
+``clk``       north, M5       941.176 ps          10 ns
+``ring_clk``  south, M5       8 ns                10 ns
+============  ==============  ==================  ====================
 
-``clk`` runs at 1.0625 GHz and ``ring_clk`` at 125 MHz, asynchronous to each
-other. In scan shift both run at 100 MHz. The port budgets of the interface
-description (Evansite-CFR interface, section 1) count from the mean arrival
-of the clock at the block's registers, so the top must deliver each port
-within its budget of that arrival. The clock report gives the insertion
-delay of both trees.
+The ``clk`` tree reaches 7,238 flops and the 22 macro clock pins from the
+``clk`` port. At SS its insertion delay is 272.5 ps and its skew over flops
+and macro clock pins 54.7 ps, and at FF the skew is 30.3 ps (run
+``clean_rebuild_signoff``). The macro clock pins are aimed ahead of the flop
+mean. At SS they lead it by 33 to 48.5 ps and at FF by 16 to 26 ps, which
+is an estimate. Table B.1 gives both trees at SS and FF from the final
+database, and Table B.2 every macro clock pin with its lead.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each must stay
-low at least its minimum length (64 ``clk`` cycles, 8 ``ring_clk`` cycles),
-and the first pair or ring word is taken at the fourth clock edge after the
-reset is sampled high (Evansite-CFR specification, section 4).
+The port budgets of the interface description (Evansite-CFR interface,
+section 1) count from the mean clock arrival at the block's registers. The
+constraints take that arrival at the register nearest the mean, which is
+the budget mean of Table B.1 (about 248 ps at SS and 146 ps at FF for
+``clk``). The top must therefore deliver
 
-4. Operation
+* each input no later than its budget after the clock edge reaches that
+  register, and no earlier than the same edge (a hold budget of zero),
+* and capture each output from the block's register, launched at that
+  edge, within the output budget, with a hold budget of zero.
+
+The chip's ``clk`` tree must reach the block's ``clk`` pin early by the
+block's mean latency (Table B.1), so that the block's registers see the edge
+together with the chip's own.
+
+The hand-off constraints stand alone. They hold every command of the
+committed ones with periods and budgets as numbers and name the reference
+registers. The register nearest the mean differs between corners, so each
+file names one for SS, TT and FF: set ``handoff_corner`` to ``SS``, ``TT`` or
+``FF`` before reading it. Without it, each clock takes the register whose
+arrivals lie nearest both the SS and FF registers (within 0.25 ps in the
+current build). The constraints also hold the block's input driver
+(``BUFx2_ASAP7_75t_L``) and a 5 fF output load, which the chip replaces with
+its own when it times the block in place.
+
+6. Resets
+=========
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the ports and active low.
+Each enters a two-flop synchronizer, so the top needs no relation between a
+reset and its clock. Each must stay low at least its minimum length (64
+``clk`` cycles, 8 ``ring_clk`` cycles), and the first pair or ring word is
+taken at the fourth clock edge after the reset is sampled high (Evansite-CFR
+specification, section 4). The path from each reset port to its
+synchronizer is bounded by one period of its clock, outside delay included.
+
+7. Operation
 ============
 
 After a core reset no kernel is in service and the output equals the
@@ -70,11 +171,55 @@ table, ``THRESHOLD``, ``WINDOW`` and ``OUT_SHIFT`` over the ring, writes
 outstanding for the slice and leaves at least 3,000 ``clk`` cycles between
 plan-change commands, or the 6,000-cycle regeneration bound does not hold.
 
-5. Test
+8. Power and supply drop
+========================
+
+On the workload of the testbench the block draws 77.8 mW at TT, 111 mA from
+its one supply at 0.7 V. The 21 SRAMs take 65.6 mW of it (84%), which rests
+on their typical views and is an estimate (run ``clean_rebuild_signoff``).
+
+The static drop is 1.40% on ``VDD``, the worse rail, with ideal sources on
+all 22 ``VDD`` and 23 ``VSS`` straps of M9 at the positions of Table A.2
+(``VSS`` read 1.09% in run ``power_grid_layers``). It rests on the SRAM
+power above and is an estimate. Because the drops of the chip's grid and of
+the block add, the block takes 1.40 of the 3% that each rail may drop, and
+the chip's bumps, package and grid down to the block's M9 straps must stay
+within the remaining 1.6% (11 mV at 0.7 V). Real bump positions in place of
+ideal sources on every strap raise the block's own share.
+
+9. Test
 =======
 
-``scan_en`` is held low in functional operation. The eight scan chains run
-from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop. Each
-scan flop has only an inverted output, so a chain of odd length returns its
-input inverted. The chain lengths are in the flow's scan report
-(``build/flow/scan_chains.txt``).
+``scan_en`` is held low in functional operation and high in scan shift,
+where both clocks run at 100 MHz. The eight scan chains run from
+``scan_in[i]`` to ``scan_out[i]``, with the lengths of Table 3. The scan
+ports are timed against ``clk`` with half the period on each side. Each scan
+flop has only an inverted output, so the data inverts at every flop and a
+chain of odd length returns its input inverted.
+
+=========  =========  =================================  ================
+Chain      Flops      Trees                              Output
+=========  =========  =================================  ================
+0, 1       979        ``clk``                            inverted
+2, 3       978        ``clk``                            as shifted in
+4          978        ``clk``, ``ring_clk``, ``clk``     as shifted in
+5 to 7     978        ``clk``                            as shifted in
+=========  =========  =================================  ================
+
+Chain 4 passes from the ``clk`` tree to the ``ring_clk`` tree after 293
+flops and back after 588 more, with a lockup latch at each change
+(``scan_lockup_4_0`` and ``scan_lockup_4_1``, ``DLLx1``). The chain order is
+in the flow's scan report (``build/flow/scan_chains.txt``), which marks the
+flops that see ``scan_in`` inverted. The SRAM wrappers hold their enables
+low while ``scan_en`` is high, so shifting leaves the memory contents as
+they were.
+
+Appendix A. Pin positions
+=========================
+
+.. include:: ports.rst
+
+Appendix B. Clock arrivals
+==========================
+
+.. include:: clocks.rst
