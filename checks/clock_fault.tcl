@@ -24,7 +24,7 @@ while {[gets $source line] >= 0} {
     set line "${lead}hold_$name$gap$master$rest"
     incr renamed
   } elseif {$section eq "NETS"} {
-    set line [regsub -all {\( (?!PIN )(\S+) } $line {( hold_\1 }]
+    set line [regsub -all {\( (?!PIN )(?![-0-9*])(\S+) } $line {( hold_\1 }]
   }
   puts $target $line
 }
