@@ -165,25 +165,7 @@ classes-final:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The views' SDC is the committed one without set_driving_cell.
-view_corners = SS TT FF
-view_sdc     = $(VIEWS_DIR)/sdc/$(TOP).func.sdc
-
-$(view_sdc): $(SDC_FILES)
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' constraints/$(TOP).common.sdc > $(@D)/$(TOP).common.sdc
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(@D)/
-
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(view_sdc) flow/settings.tcl flow/views.tcl
-	@echo "views: $*"
-	VIEW_CORNER=$* VIEW_SDC=$(view_sdc) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl \
-	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
-
-views: $(foreach corner,$(view_corners),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-	cp $(FINAL_DIR)/$(TOP).v $(VIEWS_DIR)/
-	cp $(SDC_FILES) $(VIEWS_DIR)/
-	for corner in $(view_corners); do cp $(FINAL_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; done
-	@ls $(VIEWS_DIR)
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Checks

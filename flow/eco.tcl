@@ -15,14 +15,15 @@ set eco_hold_margin 1.0
 
 read_corner_libraries
 read_db $flow_dir/final.odb
+
+# Sign-off's own extraction of this layout, one file a corner, read ahead of
+# the constraints as at sign-off
+read_spef -corner slow $parasitics/SS.spef
+read_spef -corner fast $parasitics/FF.spef
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Sign-off's own extraction of this layout, one file a corner
-read_spef -corner slow $parasitics/SS.spef
-read_spef -corner fast $parasitics/FF.spef
 write_slacks stdout before_eco
 set record [open $flow_dir/eco.rpt w]
 write_slacks $record before_eco

@@ -15,9 +15,11 @@ foreach file $lib_files {
   read_liberty [string map [list _SS_ _${corner}_] $file]
 }
 read_db $final_dir/$top.odb
+# Parasitics come before the constraints, whose port budgets count from the
+# mean clock arrival, as at sign-off.
+read_spef $final_dir/$top.spef
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-read_spef $final_dir/$top.spef
 
 # ----------------------------------------------------------------------------
 # Slack

@@ -14,9 +14,9 @@ foreach file $lib_files {
   read_liberty [string map [list _SS_ _${corner}_] $file]
 }
 read_db $::env(CLASS_DB)
+read_spef $::env(CLASS_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/$top.$mode.sdc
-read_spef $::env(CLASS_SPEF)
 
 
 # Sign-off's own slack of each end, where its facts file is given
