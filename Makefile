@@ -225,29 +225,33 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
 CI_DIR         ?= build/ci
 
-.PHONY: ci signoff signoff-timing signoff-run checks-final doc-picture
+.PHONY: ci signoff release signoff-timing signoff-run checks-final
 
-# The test command: design, bench, mutants and coverage, the model's checks, the flow
-# through global placement and stitching with its checks, the equivalence of
-# that netlist with the RTL, and the constraints on the placed DEF.
+# The test command: design, bench, mutants and coverage, the model's checks,
+# the bench from random starts with its fault tests, the flow through global
+# placement and stitching with its checks, the equivalence of that netlist
+# with the RTL, and the constraints on the placed DEF.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 	$(MAKE) --no-print-directory -C model check fault cases-check
+	$(MAKE) --no-print-directory -C tb random-start assert-fault bench-fault
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv-place equiv-fault
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def --out $(CI_DIR)/early
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # Timing groups alone, whose parasitics the ECO reads
 signoff-timing: layout
 	-signoff run $(SIGNOFF_CONFIG) --only slack,clocks,electrical,parasitics,corners,sdc,constrained,exceptions \
 	  -j $(SIGNOFF_JOBS) --out build/signoff_timing
 
-# Own checks on the final layout and its netlist
+# Own checks on the final layout and its netlist, and their fault tests
+final_checks = CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(TOP).def \
+  CHECK_SPEF_SS=build/signoff/$(TOP)/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/$(TOP)/parasitics/FF.spef
+
 checks-final:
-	$(MAKE) --no-print-directory -k checks \
-	  CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(TOP).def \
-	  CHECK_SPEF_SS=build/signoff/$(TOP)/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/$(TOP)/parasitics/FF.spef
+	$(MAKE) --no-print-directory -k checks $(final_checks)
+	$(MAKE) --no-print-directory check-faults-own check-views-faults picture-fault $(final_checks)
 
 # Whole rebuild: layout, ECO on sign-off's parasitics, views, the whole
 # sign-off run, then the project's own checks.
@@ -257,8 +261,14 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-timing
+	$(MAKE) --no-print-directory classes-routed
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
 	-$(MAKE) --no-print-directory signoff-run; echo $$? > build/signoff.status
+	$(MAKE) --no-print-directory classes-final
 	$(MAKE) --no-print-directory checks-final
 	test "$$(cat build/signoff.status)" = 0
+
+# Release: the whole rebuild under the release bars, with nothing open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

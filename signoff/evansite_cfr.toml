@@ -81,6 +81,17 @@ from   = ["u_cmd_fifo.storage", "u_rsp_fifo.storage"]
 reason = "FIFO words, read only where the synchronized write pointer shows them written"
 
 # ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/evansite_cfr.lef"
+built     = "build/flow/views/evansite_cfr.lef"
+
+[[rebuilt]]
+committed = "views/evansite_cfr_*.lib"
+built     = "build/flow/views/evansite_cfr_*.lib"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
