@@ -466,7 +466,7 @@ large.
 
 A lead adds to the hold slack into a macro, and takes from the setup slack
 into it and from the hold slack out of it. The worst of those slacks on the
-block at sign-off are 394 ps of setup into the macros at SS and 139 ps of
+block at sign-off are 420 ps of setup into the macros at SS and 137 ps of
 hold out of them at FF (run ``timing_correlation``), so neither limits the
 lead. The upper ends come from the skew limit instead: the latest flop lies
 less than 10 ps after the flop mean, so a lead of 70 ps keeps the skew under
@@ -500,21 +500,44 @@ the two-port 128x64 at 281 µm²), which give a die of about 240 x 120 µm and a
 keep-out of 60 x 40 µm. The outline measured at RTL freeze is recorded in the
 README and the run records.
 
-Table 6 places the units along the sample flow, with W and H the die width
-and height.
+Table 6 places the macros and pins along the sample flow, with W and H the
+die width and height. The floorplan script fixes these; the placer sets the
+logic around them.
 
 ===================  =================================  =================================================
 Region               Extent                             Contents
 ===================  =================================  =================================================
-Input and detect     x < 0.15 W                         input pins and registers, detector, gain table
-Engine               0.15 W to 0.5 W                    13 macros two high in the south, engine logic
-                                                        above them
+Input                west edge, above the gain table    input pins
+Gain table           south-west corner                  the detector's gain table, pins east
+Engine macros        0.15 W to 0.5 W, south             13 macros two high in facing columns
 Generator macros     0.5 W to 0.75 W, north             kernel macros two high in facing columns,
                                                         west of the keep-out
-Generator logic      0.5 W to 0.92 W, y < 2H/3          multipliers and pulse control
-Output               x > 0.92 W, y < 2H/3               delay line, output stage, output pins
-Ring and config      south edge, 0.6 W to 0.8 W         ring pins, ring interface, FIFOs, configuration
+Output               x > 0.92 W, y < 2H/3               delay line in the south-east corner, output pins
+Ring and config      south edge, 0.6 W to 0.8 W         ring pins, ``rst_n`` and ``frame_sync``
+Clock and scan       north edge, west of the keep-out   ``clk`` beside the keep-out, scan pins
 ===================  =================================  =================================================
+
+Table 7 gives where the placer put each unit's logic on the final block, as
+the span of the middle 80% of its cells (run ``release_1_0``).
+
+=====================  =========  ===============  ===============
+Unit                   Cells      x                y
+=====================  =========  ===============  ===============
+Kernel engine          13,644     0.04 to 0.47 W   0.18 to 0.87 H
+Generator 0            6,358      0.37 to 0.60 W   0.45 to 0.87 H
+Generator 1            6,427      0.65 to 0.83 W   0.36 to 0.61 H
+Generator 2            6,394      0.74 to 0.92 W   0.27 to 0.61 H
+Peak detector          4,552      0.53 to 0.77 W   0.13 to 0.36 H
+Configuration          1,446      0.56 to 0.63 W   0.08 to 0.22 H
+Ring interface         1,087      0.65 to 0.75 W   0.03 to 0.11 H
+Output stage           896        0.88 to 0.95 W   0.25 to 0.39 H
+Delay line logic       470        0.82 to 0.94 W   0.14 to 0.24 H
+=====================  =========  ===============  ===============
+
+The detector sits between the engine and the generators rather than at the
+west edge, so the input bus crosses the engine region and the gain table
+read path runs about 130 µm east. Both have more than 150 ps of setup slack
+at SS.
 
 Macros are placed R0 or MY, because their pins sit on M4 along one vertical
 edge. Two macros whose pins face each other share a channel at least 15 µm
@@ -551,7 +574,7 @@ resting on the abstract SRAM views.
 8. Size
 =======
 
-Table 7 gives the planned cell counts. The first synthesis counts them, and
+Table 8 gives the planned cell counts. The first synthesis counts them, and
 ``NUM_GENERATORS`` is set within 1 to 3 to come nearest 50,000. Each
 generator brings its own two kernel macros, so the block holds 17, 19 or 21
 macros.
@@ -559,7 +582,7 @@ macros.
 The first synthesis of the whole block (run ``first_synthesis``) gave 36,493
 cells with two generators and 43,161 with three, a generator taking about
 6,400 cells against the planned 14,000. Three generators come nearest 50,000, so ``NUM_GENERATORS`` is
-3 and the block holds 21 macros. Table 8 gives that count by unit.
+3 and the block holds 21 macros. Table 9 gives that count by unit.
 
 =======================================  =========  ========
 Unit                                     Planned    Synthesis
