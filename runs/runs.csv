@@ -11,3 +11,6 @@ power_grid_layers,eco,39.8,0,3.5,0,142,14785
 power_grid_layers,final,30.9,0,2.0,0,0,
 power_grid_layers,eco,30.9,0,3.9,0,0,14823
 clean_rebuild_signoff,signoff,30.9,0,3.9,0,0,14823
+timing_correlation,global_route,20.4,0,15.0,0,,14984
+timing_correlation,final,30.6,0,10.9,0,0,14984
+closure_rebuild,signoff,30.6,0,10.9,0,0,14987
