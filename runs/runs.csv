@@ -14,3 +14,4 @@ clean_rebuild_signoff,signoff,30.9,0,3.9,0,0,14823
 timing_correlation,global_route,20.4,0,15.0,0,,14984
 timing_correlation,final,30.6,0,10.9,0,0,14984
 closure_rebuild,signoff,30.6,0,10.9,0,0,14987
+release_1_0,signoff,30.6,0,10.9,0,0,14987
