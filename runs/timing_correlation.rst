@@ -67,11 +67,21 @@ Fixes
   differs from sign-off only by the timers, at most 0.1 ps on every class.
 
 Remaining differences are the output ports, whose hold the flow reads 11 to
-18 ps worse than sign-off (not traced further, and on the safe side), and
-the crossing bounds, where sign-off's worst path into an end can be another
+18 ps worse than sign-off, and the crossing bounds, where sign-off's worst path into an end can be another
 one than the flow's. The SEQ library that sign-off reads drops the ``when``
 conditions of the clock gate's arcs; the flow reads the kit's own, and the
 clock gate paths agree within 0.7 ps.
+
+The output hold gap comes from the timers, seen on ``out_data[29]`` at FF.
+The port budgets count from a reference register near the mean clock
+arrival. The layout tool takes that register's late arrival, less the
+reconvergence pessimism, as the hold reference (154.6 ps), where OpenSTA,
+which sign-off uses, takes its early arrival (135.2 ps). The two also pick
+different registers, since in the layout tool the sign-off command's helper
+counts the SRAM clock pins into the mean
+(``gen_pulse[1].u_pulse_gen.partial_high[0][3][16]`` against
+``u_engine.u_butterfly_1.imag_high_q[7]``), but with either register
+OpenSTA reads 45.5 ps. The flow reads 34.2 ps, on the safe side.
 
 Results
 -------
