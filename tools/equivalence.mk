@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk : equivalence of the flow's netlists with the RTL
+# equivalence.mk : equivalence of the flow's netlists with the RTL
 # ============================================================================
 
 TOP            ?= evansite_cfr
