@@ -38,7 +38,7 @@ define stamp
 endef
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include checks/checks.mk
 
 # ----------------------------------------------------------------------------
