@@ -99,10 +99,65 @@ commands that find eight held: they are taken off and never answered. While
 the core is in reset every command for this slice is answered as not
 accepted.
 
+2.3 Answer timing
+-----------------
+
+A command that the ring side refuses by itself (four outstanding, or the
+core in reset) is answered from its stored header, and its answer is ready
+as soon as every older answer has left. Every other command crosses to the
+core and back. Table 3 gives that path, counted from ring edge n, which
+samples the command's data word. Each two-flop synchronizer is counted with
+one edge more than it needs, because its first stage may resolve late.
+
+==========================  ============  ====================================================
+Step                        Clock         Edges
+==========================  ============  ====================================================
+command into the crossing   ``ring_clk``  n + 1
+write pointer synchronized  ``clk``       2, and 1 for the crossing's uncertainty
+pop, decode, execute        ``clk``       3
+response into the crossing  ``clk``       1 for a register, an unmapped address or a refused
+                                          access, 7 for an executed spectrum or twiddle
+                                          access, 5 for a gain-table access and its wait for
+                                          a lookup cycle (at most 128, specification
+                                          section 2.6)
+read pointer synchronized   ``ring_clk``  2, and 1 for the crossing's uncertainty
+==========================  ============  ====================================================
+
+At the clock periods of the specification (section 6) the 7, 13 or 11
+``clk`` edges end before ring edge n + 2, n + 3 or n + 3. A response
+written before ring edge m is seen by the ring side after edge m + 2 at the
+latest, in time for the pair of slots whose input words are sampled at
+edges m + 1 and m + 2. The wait of a gain-table access, 128 ``clk`` cycles
+or 120.5 ns, moves its pair by 16 ring edges at most.
+
+A command that waits in the crossing while the core executes the one ahead
+is taken in the cycle after that command's response is written, and its own
+response follows 4, 10 or 8 ``clk`` edges later. The previous response was written before edge w, the
+edge that sampled the input word of the previous answer's header slot,
+because the answer could not start before the ring side had seen it.
+
+Table 4 gives the resulting bound, the latest edge that samples the first
+input word of the pair an answer is ready for. From the later of its two
+edges on, the answer takes the first free pair, and no free pair passes
+while it waits. It may leave earlier.
+
+=============================================  ========================  ==========================
+Command                                        After its data word (n)   After the previous
+                                                                         answer's header (w)
+=============================================  ========================  ==========================
+register, unmapped address or refused access   n + 3                     w + 2
+executed spectrum or twiddle access            n + 4                     w + 3
+gain-table access                              n + 20                    w + 18
+=============================================  ========================  ==========================
+
+The bound does not hold for a command in flight when ``rst_n`` asserts. Its
+answer is not accepted and leaves once the ring side has seen the core
+reset (section 5).
+
 3. Address map
 ==============
 
-Table 3 lists the address space. Addresses not listed answer not accepted.
+Table 5 lists the address space. Addresses not listed answer not accepted.
 
 ===============  ======  ========================================================
 Address          Access  Contents
@@ -125,7 +180,7 @@ Address          Access  Contents
 4. Registers
 ============
 
-Table 4 gives every register field and its value after ``rst_n``. A write to
+Table 6 gives every register field and its value after ``rst_n``. A write to
 a read-only register or field is acknowledged and has no effect. A read of
 ``PLAN_CHANGE`` returns zero and starts nothing.
 
@@ -157,7 +212,7 @@ keep counting while they are read.
 ===============
 
 Commands to this slice execute one at a time in their order of arrival.
-Table 5 gives the outcome wherever a command meets another request on one
+Table 7 gives the outcome wherever a command meets another request on one
 register, table or resource.
 
 =====================================================  ===========================================================
@@ -212,7 +267,7 @@ engine busy clears in that same cycle.
 
 The host sees kernel-ready only through ``STATUS`` and cannot place a command
 on a given ``clk`` cycle, so an access sent near the end of a run may execute
-before or after kernel-ready. Both outcomes are correct. Table 6 gives what
+before or after kernel-ready. Both outcomes are correct. Table 8 gives what
 the ports show for each.
 
 =================  ==================  ====================================================
