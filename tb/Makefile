@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : testbench builds, runs, random starts and assertion fault
+# Makefile : testbench builds, runs, random starts and fault tests
 # ============================================================================
 # Run from the repository root as make -C tb TARGET, or with -f tb/Makefile.
 
@@ -20,14 +20,17 @@ model_files = $(sort $(wildcard $(ROOT)/tb/macros/*.v)) $(ROOT)/tb/cfr_icg_model
 bench_files = $(addprefix $(ROOT)/tb/,cfr_tb_pkg.sv cfr_ring_host.sv cfr_stimulus.sv cfr_scoreboard.sv \
               evansite_cfr_tb.sv)
 
-.PHONY: runs random-start assert-fault bench-fault
+.PHONY: runs random-start assert-fault bench-fault bench-fault-busy bench-fault-slot
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
 # Builds
 # ----------------------------------------------------------------------------
-# plain: the RTL's assertions left out; assert: with them. Both start every
-# variable without an initial value from +verilator+rand+reset at run time.
+# plain: as sign-off builds it; assert: with --assert; bench: with
+# --no-assert. The simulator evaluates the RTL's assertions unless told not
+# to, so plain and assert both check them, and only the bench faults leave
+# them out. Every build starts each variable without an initial value from
+# +verilator+rand+reset at run time.
 # $(call build_bench,DIR,FLAGS,TOP,FILES)
 build_bench = mkdir -p $(1) && timeout 1200 verilator --binary --timing -j $(THREADS) --build-jobs $(THREADS) \
   -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique $(2) \
@@ -40,11 +43,20 @@ $(BENCH_DIR)/plain/obj/sim: $(rtl_files) $(model_files) $(bench_files)
 $(BENCH_DIR)/assert/obj/sim: $(rtl_files) $(model_files) $(bench_files)
 	@$(call build_bench,$(BENCH_DIR)/assert,--assert,evansite_cfr_tb,$(model_files) $(rtl_files) $(bench_files))
 
+$(BENCH_DIR)/bench/obj/sim: $(rtl_files) $(model_files) $(bench_files)
+	@$(call build_bench,$(BENCH_DIR)/bench,--no-assert,evansite_cfr_tb,$(model_files) $(rtl_files) $(bench_files))
+
 fault_files = $(ROOT)/tb/macros/fakeram7_128x64.v $(ROOT)/tb/cfr_icg_model.sv $(RTL_DIR)/cfr_clock_gate.sv \
               $(RTL_DIR)/cfr_sram_128x64.sv $(RTL_DIR)/cfr_pulse_gen.sv $(ROOT)/tb/shadow_fault_tb.sv
 
 $(BENCH_DIR)/fault/obj/sim: $(fault_files)
 	@$(call build_bench,$(BENCH_DIR)/fault,--assert,shadow_fault_tb,$(fault_files))
+
+# A copy of cfr_config whose table port sees engine busy only from the third
+# cycle after the plan-change pulse
+late_busy = sed -e '/assign table_issue /s/~engine_busy/~(engine_busy \& (regen_count > 32'"'"'d3))/' \
+  -e '/assign table_refuse /s/& engine_busy/\& (engine_busy \& (regen_count > 32'"'"'d3))/' \
+  $(RTL_DIR)/cfr_config.sv > $(1)/cfr_config.sv && test "$$(diff $(RTL_DIR)/cfr_config.sv $(1)/cfr_config.sv | grep -c '^>')" -eq 2
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -89,24 +101,43 @@ assert-fault: $(fault_dir)/obj/sim
 	@echo "assert-fault: quiet before the first reset, failed once on the overlap after it"
 
 # ----------------------------------------------------------------------------
-# Bench fault
+# Bench faults
 # ----------------------------------------------------------------------------
-# The table port of a faulty copy of the RTL sees engine busy only from the
-# third cycle after the plan-change pulse, so an access right behind the
-# command gets through. engine_access must fail on it and ring must not.
-bench_fault_dir = $(BENCH_DIR)/bench_fault
+# Each builds the bench without the RTL's assertions on a faulty copy of the
+# RTL, so only the bench's own checks can fail, and one run must fail on it
+# with the expected message while another passes.
+# $(call fault_build,DIR)
+fault_build = $(MAKE) --no-print-directory -f $(ROOT)/tb/Makefile BENCH_DIR=$(1) RTL_DIR=$(1)/rtl $(1)/bench/obj/sim
 
-bench-fault:
-	@rm -rf $(bench_fault_dir)/rtl && mkdir -p $(bench_fault_dir)/rtl && cp $(rtl_files) $(bench_fault_dir)/rtl/
-	@sed -i -e '/assign table_issue /s/~engine_busy/~(engine_busy \& (regen_count > 32'"'"'d3))/' \
-	  -e '/assign table_refuse /s/& engine_busy/\& (engine_busy \& (regen_count > 32'"'"'d3))/' \
-	  $(bench_fault_dir)/rtl/cfr_config.sv
-	@test "$$(diff $(RTL_DIR)/cfr_config.sv $(bench_fault_dir)/rtl/cfr_config.sv | grep -c '^>')" -eq 2
-	@$(MAKE) --no-print-directory -f $(ROOT)/tb/Makefile BENCH_DIR=$(bench_fault_dir) RTL_DIR=$(bench_fault_dir)/rtl \
-	  $(bench_fault_dir)/plain/obj/sim
-	@! ( $(call bench_run,$(bench_fault_dir)/plain,engine_access,zero,+verilator+seed+1) ) > /dev/null
+bench-fault: bench-fault-busy bench-fault-slot
+
+# The table port of the copy sees engine busy only from the third cycle
+# after the plan-change pulse, so an access right behind the command gets
+# through. engine_access must fail on it and ring must not.
+busy_fault_dir = $(BENCH_DIR)/bench_fault
+
+bench-fault-busy:
+	@rm -rf $(busy_fault_dir)/rtl && mkdir -p $(busy_fault_dir)/rtl && cp $(rtl_files) $(busy_fault_dir)/rtl/
+	@$(call late_busy,$(busy_fault_dir)/rtl)
+	@$(call fault_build,$(busy_fault_dir))
+	@! ( $(call bench_run,$(busy_fault_dir)/bench,engine_access,zero,+verilator+seed+1) ) > /dev/null
 	@grep -Eq 'ring: (write|read) of address 1[0-4][0-9A-Fa-f]{2} .* answered with opcode [89]' \
-	  $(bench_fault_dir)/plain/engine_access.zero.log
-	@( $(call bench_run,$(bench_fault_dir)/plain,ring,zero,+verilator+seed+1) ) > /dev/null
+	  $(busy_fault_dir)/bench/engine_access.zero.log
+	@( $(call bench_run,$(busy_fault_dir)/bench,ring,zero,+verilator+seed+1) ) > /dev/null
 	@echo "bench-fault: engine_access failed on the late-busy table port, ring passed"
 
+# The ring side of the copy starts an answer only after an idle output slot,
+# so it lets the free pair behind every forwarded word pass. ring must fail
+# on it with an answer late for its pair, and reset_both must not.
+slot_fault_dir = $(BENCH_DIR)/slot_fault
+
+bench-fault-slot:
+	@rm -rf $(slot_fault_dir)/rtl && mkdir -p $(slot_fault_dir)/rtl && cp $(rtl_files) $(slot_fault_dir)/rtl/
+	@sed -i '/assign answer_start /s/& ~sending_data/\& ~sending_data \& ~ring_out_valid/' $(slot_fault_dir)/rtl/cfr_ring_if.sv
+	@test "$$(diff $(RTL_DIR)/cfr_ring_if.sv $(slot_fault_dir)/rtl/cfr_ring_if.sv | grep -c '^>')" -eq 1
+	@$(call fault_build,$(slot_fault_dir))
+	@! ( $(call bench_run,$(slot_fault_dir)/bench,ring,zero,+verilator+seed+1) ) > /dev/null
+	@grep -Eq 'ring: answer to address [0-9A-Fa-f]{4} .* due by the pair at ring edge [0-9]+, the free pair at edge [0-9]+ passed' \
+	  $(slot_fault_dir)/bench/ring.zero.log
+	@( $(call bench_run,$(slot_fault_dir)/bench,reset_both,zero,+verilator+seed+1) ) > /dev/null
+	@echo "bench-fault: ring failed on the answer that skips a free pair, reset_both passed"

@@ -17,6 +17,16 @@ package cfr_ring_pkg;
     // core in reset may still be refused
     localparam int CORE_RESET_GRACE = 6;
 
+    // Latest first input word of the pair an answer must take, in ring edges
+    // after its command's data word or after the input word of the previous
+    // answer's header
+    localparam int DUE_REGISTER        = 3;
+    localparam int DUE_TABLE           = 4;
+    localparam int DUE_GAIN            = 20;
+    localparam int DUE_BEHIND_REGISTER = 2;
+    localparam int DUE_BEHIND_TABLE    = 3;
+    localparam int DUE_BEHIND_GAIN     = 18;
+
     typedef enum int {SLOT_IDLE, SLOT_IGNORED, SLOT_TAKEN, SLOT_FORWARD} slot_kind_t;
 
     typedef struct {
@@ -40,6 +50,7 @@ package cfr_ring_pkg;
       longint      answer_edge;
       bit          done;
       bit          dropped;
+      bit          late;
       logic [3:0]  op;
       logic [31:0] rdata;
     } command_t;
@@ -64,6 +75,10 @@ package cfr_ring_pkg;
     logic [31:0] answer_header;
     longint     answer_words = 0;
     longint     forwarded_words = 0;
+    longint     last_answer_word = -1000;
+    longint     unused_word = -1000;
+    longint     pairs_checked = 0;
+    longint     closest_due [3] = '{1000, 1000, 1000};
     int         reset_left = RING_RESET_MIN - 1;
     int         reset_elapsed = 4;
     bit         releasing = 0;
@@ -124,6 +139,72 @@ package cfr_ring_pkg;
         completed.push_back(id);
       end
       answer_open = 0;
+      last_answer_word = -1000;
+    endfunction
+
+    // =========================================================================
+    // First free pair
+    // =========================================================================
+    // 0 register or unmapped, 1 spectrum or twiddle, 2 gain table
+    function int due_class(logic [15:0] addr);
+      if (addr[15:8] == 8'h18) return 2;
+      if (addr[15:10] == 6'b000100 || addr[15:8] == 8'h14) return 1;
+      return 0;
+    endfunction
+
+    function longint answer_due(int id);
+      longint after_data;
+      longint after_answer;
+      case (due_class(commands[id].addr))
+        2: begin
+          after_data   = DUE_GAIN;
+          after_answer = DUE_BEHIND_GAIN;
+        end
+        1: begin
+          after_data   = DUE_TABLE;
+          after_answer = DUE_BEHIND_TABLE;
+        end
+        default: begin
+          after_data   = DUE_REGISTER;
+          after_answer = DUE_BEHIND_REGISTER;
+        end
+      endcase
+      after_data   = commands[id].send_edge + 1 + after_data;
+      after_answer = last_answer_word + after_answer;
+      return (after_data > after_answer) ? after_data : after_answer;
+    endfunction
+
+    function string closest_text(int due_kind);
+      if (closest_due[due_kind] == 1000) return "none";
+      return $sformatf("%0d", closest_due[due_kind]);
+    endfunction
+
+    // Output slot of input word a, idle and with a free input word. Two such
+    // slots in a row are a pair that the oldest answer must not let pass once
+    // it is due. Commands that a core reset may have cut short are left out.
+    function void unused_slot(longint a);
+      int     id;
+      longint due;
+      if (!(slot_kind[a % DEPTH] inside {SLOT_IDLE, SLOT_TAKEN})) begin
+        unused_word = -1000;
+        return;
+      end
+      if (unused_word == a - 1 && outstanding.size() > 0) begin
+        id = outstanding[0];
+        due = answer_due(id);
+        if (core_low_edge < commands[id].send_edge - CORE_RESET_GRACE && !commands[id].dropped) begin
+          pairs_checked++;
+          if (a - 1 < due && due - (a - 1) < closest_due[due_class(commands[id].addr)]) begin
+            closest_due[due_class(commands[id].addr)] = due - (a - 1);
+          end
+          if (a - 1 >= due && !commands[id].late) begin
+            commands[id].late = 1;
+            fail($sformatf("ring: answer to address %04h (tag %02h) due by the pair at ring edge %0d, the free pair at edge %0d passed",
+                           commands[id].addr, commands[id].tag, due, a - 1));
+          end
+        end
+      end
+      unused_word = a;
     endfunction
 
     // =========================================================================
@@ -137,6 +218,7 @@ package cfr_ring_pkg;
       if (reset_effect[t % DEPTH]) begin
         if (ring_out_valid !== 1'b0) fail($sformatf("ring: ring_out_valid high after edge %0d, inside the ring reset", t));
         answer_open = 0;
+        unused_word = -1000;
         return;
       end
       source = t - 2;
@@ -153,6 +235,7 @@ package cfr_ring_pkg;
                          source, t, input_word.sop, expected, ring_out_valid, ring_out_sop, ring_out_data));
         end
         forwarded_words++;
+        unused_word = -1000;
         return;
       end
 
@@ -162,13 +245,16 @@ package cfr_ring_pkg;
           fail($sformatf("ring: answer header %08h not followed by its data word", answer_header));
           answer_open = 0;
         end
+        unused_slot(source);
         return;
       end
+      unused_word = -1000;
       if (ring_out_sop) begin
         if (answer_open) fail($sformatf("ring: answer header %08h followed by another header", answer_header));
         answer_open = 1;
         answer_header = ring_out_data;
         answer_words++;
+        last_answer_word = source;
         if (outstanding.size() == 0) begin
           fail($sformatf("ring: answer %08h with no command outstanding", ring_out_data));
           answer_open = 0;
@@ -332,6 +418,7 @@ package cfr_ring_pkg;
       command.answer_edge   = -1;
       command.done          = 0;
       command.dropped       = 0;
+      command.late          = 0;
       command.op            = 4'h0;
       command.rdata         = 32'h0;
       commands[id] = command;

@@ -452,6 +452,8 @@ package cfr_tests_pkg;
       if (regen_figure >= 0) $display("FIGURE regen_cycles %0d", regen_figure);
       $display("run %s: %0d output pairs checked, %0d grants modelled, %0d ring answers, %0d words forwarded",
                test_name, model.checked_pairs, model.grants_seen, ring.answer_words, ring.forwarded_words);
+      $display("ring: %0d free pairs passed an answer not yet due, the closest %s, %s and %s edges before due (register, table, gain)",
+               ring.pairs_checked, ring.closest_text(0), ring.closest_text(1), ring.closest_text(2));
       $display("model counters: %0d cancelled, %0d dropped, %0d blocked; at most %0d open hypotheses",
                model.count_of(CNT_CANCELLED), model.count_of(CNT_DROPPED), model.count_of(CNT_BLOCKED),
                model.most_hypotheses);
