@@ -193,6 +193,45 @@ module cfr_config #(
     end
   end
 
+  // The table port is open outside a run: from the cycle in which the run
+  // sets kernel-ready, with engine busy clearing in that cycle, until two
+  // cycles after the next plan-change command executes. The check arms as
+  // the pulse generator's does, at the fifth edge in a row with rst_q high.
+`ifndef SYNTHESIS
+  int unsigned reset_edges   = 0;
+  bit          reset_applied = 1'b0;
+  bit          plan_change_seen;
+  bit          kernel_ready_seen;
+  bit          port_open_q;
+  logic        port_open;
+  logic        port_decision;
+
+  always @(posedge clk) begin
+    if (rst_q === 1'b1) begin
+      reset_edges <= (reset_edges < 5) ? reset_edges + 1 : reset_edges;
+      if (reset_edges >= 4) begin
+        reset_applied <= 1'b1;
+      end
+    end else begin
+      reset_edges <= 0;
+    end
+  end
+
+  assign port_open     = (port_open_q | (kernel_ready & ~kernel_ready_seen)) & ~plan_change_seen;
+  assign port_decision = (state == STATE_EXECUTE) & table_access & ~cancel;
+
+  always @(posedge clk) begin
+    plan_change_seen  <= plan_change;
+    kernel_ready_seen <= kernel_ready;
+    port_open_q       <= (rst_q === 1'b1) | port_open;
+  end
+
+  table_port_opens_with_ready : assert property (
+    @(posedge clk) disable iff (!reset_applied || rst_q !== 1'b0)
+      (engine_busy == ~port_open) && (!port_decision || (table_issue == port_open))
+  );
+`endif
+
   always_ff @(posedge clk) begin
     if (cancel) begin
       gain_req <= 1'b0;

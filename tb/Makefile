@@ -20,7 +20,8 @@ model_files = $(sort $(wildcard $(ROOT)/tb/macros/*.v)) $(ROOT)/tb/cfr_icg_model
 bench_files = $(addprefix $(ROOT)/tb/,cfr_tb_pkg.sv cfr_ring_host.sv cfr_stimulus.sv cfr_scoreboard.sv \
               evansite_cfr_tb.sv)
 
-.PHONY: runs random-start assert-fault bench-fault bench-fault-busy bench-fault-slot
+.PHONY: runs random-start assert-fault assert-fault-shadow assert-fault-port bench-fault bench-fault-busy \
+        bench-fault-slot
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -52,11 +53,19 @@ fault_files = $(ROOT)/tb/macros/fakeram7_128x64.v $(ROOT)/tb/cfr_icg_model.sv $(
 $(BENCH_DIR)/fault/obj/sim: $(fault_files)
 	@$(call build_bench,$(BENCH_DIR)/fault,--assert,shadow_fault_tb,$(fault_files))
 
+$(BENCH_DIR)/port_fault/obj/sim: $(RTL_DIR)/cfr_config.sv $(ROOT)/tb/table_port_fault_tb.sv
+	@$(call build_bench,$(BENCH_DIR)/port_fault,--assert,table_port_fault_tb,$^)
+
 # A copy of cfr_config whose table port sees engine busy only from the third
-# cycle after the plan-change pulse
+# cycle after the plan-change pulse, for an assertion fault and a bench fault
 late_busy = sed -e '/assign table_issue /s/~engine_busy/~(engine_busy \& (regen_count > 32'"'"'d3))/' \
   -e '/assign table_refuse /s/& engine_busy/\& (engine_busy \& (regen_count > 32'"'"'d3))/' \
   $(RTL_DIR)/cfr_config.sv > $(1)/cfr_config.sv && test "$$(diff $(RTL_DIR)/cfr_config.sv $(1)/cfr_config.sv | grep -c '^>')" -eq 2
+
+$(BENCH_DIR)/port_fault_early/obj/sim: $(RTL_DIR)/cfr_config.sv $(ROOT)/tb/table_port_fault_tb.sv
+	@mkdir -p $(BENCH_DIR)/port_fault_early && $(call late_busy,$(BENCH_DIR)/port_fault_early)
+	@$(call build_bench,$(BENCH_DIR)/port_fault_early,--assert,table_port_fault_tb,\
+	  $(BENCH_DIR)/port_fault_early/cfr_config.sv $(ROOT)/tb/table_port_fault_tb.sv)
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -84,21 +93,43 @@ random-start: $(BENCH_DIR)/assert/obj/sim
 	done; echo "random-start: $$failed failed"; test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
-# Assertion fault
+# Assertion faults
 # ----------------------------------------------------------------------------
-# shadow_write_apart must stay quiet on an overlap before the first applied
-# reset and fail exactly once on an overlap after it.
+# Each assertion must stay quiet before the first applied reset and fail
+# exactly once on its fault after it.
+# $(call fails_once,SIM,PLUSARGS,LOG,ASSERTION,TARGET,WHAT)
+fails_once = cd $(ROOT) && ! timeout 60 $(1) $(2) +verilator+rand+reset+2 +verilator+seed+1 > $(3) 2>&1 \
+  || { echo "FAIL $(5): $(6) passed"; exit 1; }; \
+  test "$$(grep -c '$(4)' $(3))" -eq 1 || { tail -5 $(3); echo "FAIL $(5): $(4) did not fail once"; exit 1; }
+# $(call passes,SIM,PLUSARGS,LOG,TARGET,WHAT)
+passes = cd $(ROOT) && timeout 60 $(1) $(2) +verilator+rand+reset+2 +verilator+seed+1 > $(3) 2>&1 \
+  || { tail -5 $(3); echo "FAIL $(4): $(5)"; exit 1; }
+
+assert-fault: assert-fault-shadow assert-fault-port
+
+# shadow_write_apart on an overlap of a pulse read and a shadow write
 fault_dir = $(BENCH_DIR)/fault
 
-assert-fault: $(fault_dir)/obj/sim
-	@cd $(ROOT) && timeout 60 $(fault_dir)/obj/sim +fault=before_reset +verilator+rand+reset+2 +verilator+seed+1 \
-	  > $(fault_dir)/before_reset.log 2>&1 || { tail -5 $(fault_dir)/before_reset.log; \
-	  echo "FAIL assert-fault: the assertion failed before the first applied reset"; exit 1; }
-	@cd $(ROOT) && ! timeout 60 $(fault_dir)/obj/sim +fault=after_reset +verilator+rand+reset+2 +verilator+seed+1 \
-	  > $(fault_dir)/after_reset.log 2>&1 || { echo "FAIL assert-fault: the overlap after reset passed"; exit 1; }
-	@test "$$(grep -c 'shadow_write_apart' $(fault_dir)/after_reset.log)" -eq 1 \
-	  || { tail -5 $(fault_dir)/after_reset.log; echo "FAIL assert-fault: shadow_write_apart did not fail once"; exit 1; }
-	@echo "assert-fault: quiet before the first reset, failed once on the overlap after it"
+assert-fault-shadow: $(fault_dir)/obj/sim
+	@$(call passes,$(fault_dir)/obj/sim,+fault=before_reset,$(fault_dir)/before_reset.log,assert-fault,\
+	  the assertion failed before the first applied reset)
+	@$(call fails_once,$(fault_dir)/obj/sim,+fault=after_reset,$(fault_dir)/after_reset.log,shadow_write_apart,\
+	  assert-fault,the overlap after reset)
+	@echo "assert-fault: shadow_write_apart quiet before the first reset, failed once on the overlap after it"
+
+# table_port_opens_with_ready on engine busy clearing a cycle after
+# kernel-ready, and on a copy of cfr_config whose port opens early
+port_fault_dir = $(BENCH_DIR)/port_fault
+port_assertion = table_port_opens_with_ready
+
+assert-fault-port: $(port_fault_dir)/obj/sim $(port_fault_dir)_early/obj/sim
+	@$(call passes,$(port_fault_dir)/obj/sim,+fault=before_reset,$(port_fault_dir)/before_reset.log,assert-fault,\
+	  the assertion failed before the first applied reset or the clean sequence failed)
+	@$(call fails_once,$(port_fault_dir)/obj/sim,+fault=busy_late,$(port_fault_dir)/busy_late.log,$(port_assertion),\
+	  assert-fault,engine busy clearing late)
+	@$(call fails_once,$(port_fault_dir)_early/obj/sim,+fault=clean,$(port_fault_dir)_early/clean.log,$(port_assertion),\
+	  assert-fault,the port opening early)
+	@echo "assert-fault: table_port_opens_with_ready quiet before the first reset, failed once on late busy and once on the early port"
 
 # ----------------------------------------------------------------------------
 # Bench faults
