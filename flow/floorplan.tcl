@@ -200,6 +200,7 @@ proc place_columns {insts per_column west east anchor top} {
       set x [expr {$x + $channel}]
     }
   }
+  return $x
 }
 
 set engine_macros [macros_of fakeram7_256x32 {^u_engine\.}]
@@ -226,12 +227,16 @@ proc engine_order {inst} {
 }
 set engine_macros [lsort -command {apply {{a b} {expr {[engine_order $a] - [engine_order $b]}}}} $engine_macros]
 
-place_columns $engine_macros 2 [snap_down [expr {0.15 * $die_w}] $core_lx $site_width] [expr {0.5 * $die_w}] west 0
+set engine_east [place_columns $engine_macros 2 [snap_down [expr {0.15 * $die_w}] $core_lx $site_width] \
+  [expr {0.5 * $die_w}] west 0]
 place_columns $kernel_macros 2 [expr {0.5 * $die_w}] $keepout_lx east 1
 
-# Gain table in the south-west corner, pins east towards the detector
+# The detector reads the gain table, and the configuration unit and ring
+# interface write it. All three are placed east of the engine on the south
+# side, so the table stands back to back with the engine's east column, its
+# pins facing them.
 set gain [lindex $gain_macros 0]
-place_at $gain $core_lx $core_ly MY
+place_at $gain $engine_east $core_ly MY
 
 # Delay line in the south-east corner, pins west towards the output stage.
 # Flush with the core its pins stood 4 nm past an M5 track, and the router
@@ -254,11 +259,16 @@ proc ports_matching {pattern} {
   lsort -dictionary $found
 }
 
-set gain_top  [expr {[[$gain getBBox] yMax] / double($dbu) + 2.0}]
+set engine_top 0.0
+foreach inst $engine_macros {
+  set engine_top [expr {max($engine_top, [[$inst getBBox] yMax] / double($dbu))}]
+}
 set delay_top [expr {[[$delay getBBox] yMax] / double($dbu) + 2.0}]
 set clk_x     [expr {$keepout_lx - 4.0}]
 
-set_io_pin_constraint -region left:$gain_top-[expr {$die_h - 2.0}] -group -order \
+# The input bus enters north of the engine's macros and reaches the detector
+# along the gap between the engine and the generators.
+set_io_pin_constraint -region left:[expr {$engine_top + 2.0}]-[expr {$die_h - 2.0}] -group -order \
   -pin_names [ports_matching {^in_}]
 set_io_pin_constraint -region right:$delay_top-[expr {$keepout_ly - 2.0}] -group -order \
   -pin_names [ports_matching {^out_}]
