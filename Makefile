@@ -17,9 +17,9 @@ SDC_FILES      := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP).common.sdc
 
 export PLATFORM_DIR FLOW_DIR SYNTH_DIR SDC_FUNC THREADS NUM_GENERATORS RTL_FILES
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place \
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch spares place \
         cts global_route detailed_route final layout eco views \
-        check-floorplan check-faults early-def ci-flow FORCE
+        check-floorplan check-spares-final check-faults early-def ci-flow placement-nets FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -44,14 +44,15 @@ include checks/checks.mk
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-stages = floorplan pdn scan_swap global_place scan_stitch place cts global_route detailed_route final
+stages = floorplan pdn scan_swap global_place scan_stitch spares place cts global_route detailed_route final
 
 inputs_floorplan    = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl
 inputs_pdn          = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/pdn.tcl
 inputs_scan_swap    = $(FLOW_DIR)/pdn.odb flow/settings.tcl flow/scan_swap.tcl
 inputs_global_place = $(FLOW_DIR)/scan_swap.odb $(SDC_FILES) flow/settings.tcl flow/global_place.tcl
 inputs_scan_stitch  = $(FLOW_DIR)/global_place.odb flow/settings.tcl flow/scan_stitch.tcl
-inputs_place        = $(FLOW_DIR)/scan_stitch.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl
+inputs_spares       = $(FLOW_DIR)/scan_stitch.odb flow/settings.tcl flow/spares.tcl
+inputs_place        = $(FLOW_DIR)/spares.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl
 inputs_cts          = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/cts.tcl
 inputs_global_route = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/global_route.tcl
 inputs_detailed_route = $(FLOW_DIR)/global_route.odb $(SDC_FILES) flow/settings.tcl flow/detailed_route.tcl
@@ -78,6 +79,15 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # The placed design's DEF, as signoff run --early takes it
 early-def: $(FLOW_DIR)/place.odb
 	@echo $(FLOW_DIR)/place.def
+
+# Gain table and input bus nets of a placed stage
+NETS_STAGE ?= global_place
+
+placement-nets: $(FLOW_DIR)/$(NETS_STAGE).odb flow/placement_nets.tcl
+	NETS_DB=$(FLOW_DIR)/$(NETS_STAGE).odb NETS_REPORT=$(FLOW_DIR)/placement_nets.$(NETS_STAGE).rpt \
+	  $(LAYOUT) flow/placement_nets.tcl > $(FLOW_DIR)/placement_nets.$(NETS_STAGE).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/placement_nets.$(NETS_STAGE).log; exit 1; }
+	@cat $(FLOW_DIR)/placement_nets.$(NETS_STAGE).rpt
 
 # ----------------------------------------------------------------------------
 # Final timing, GDS and picture
@@ -163,6 +173,19 @@ classes-final:
 	@$(call class_run,final,$(FINAL_DIR)/$(TOP).odb,build/signoff/$(TOP))
 
 # ----------------------------------------------------------------------------
+# Hold estimates at global route against sign-off
+# ----------------------------------------------------------------------------
+# Each end's hold slack at FF in the repair session's view, against
+# sign-off's on the finished block, for the ends within 40 ps at sign-off.
+GAP_SIGNOFF ?= build/signoff/$(TOP)/timing/func/FF/sta.tsv
+
+.PHONY: hold-gap
+hold-gap: $(FLOW_DIR)/global_route.odb flow/hold_gap.tcl
+	GAP_SIGNOFF=$(GAP_SIGNOFF) GAP_REPORT=$(FLOW_DIR)/hold_gap.rpt $(LAYOUT) flow/hold_gap.tcl \
+	  > $(FLOW_DIR)/hold_gap.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_gap.log; exit 1; }
+	@cat $(FLOW_DIR)/hold_gap.rpt
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 include flow/views.mk
@@ -172,26 +195,45 @@ include flow/views.mk
 # ----------------------------------------------------------------------------
 check_floorplan = CHECK_START_DEF=$(FLOW_DIR)/scan_swap.def $(LAYOUT) flow/check_floorplan.tcl
 check_stage     = $(LAYOUT) flow/check_stage.tcl
+check_spares    = $(LAYOUT) flow/check_spares.tcl
 
 check-floorplan: $(FLOW_DIR)/place.odb
 	CHECK_STAGE=place CHECK_DB=$(FLOW_DIR)/place.odb $(check_floorplan) > $(FLOW_DIR)/check_floorplan.log 2>&1 \
 	  || { grep -v '^read ' $(FLOW_DIR)/check_floorplan.log | tail -30; exit 1; }
 	@tail -1 $(FLOW_DIR)/check_floorplan.log
+	CHECK_DB=$(FLOW_DIR)/place.odb CHECK_SPARES_REF=$(FLOW_DIR)/spares.def \
+	  $(check_spares) > $(FLOW_DIR)/check_spares.log 2>&1 \
+	  || { grep -v '^read ' $(FLOW_DIR)/check_spares.log | tail -30; exit 1; }
+	@grep '^spares: [0-9]' $(FLOW_DIR)/check_spares.log
+	@tail -1 $(FLOW_DIR)/check_spares.log
+
+# The final block's spares against the spares stage
+check-spares-final: $(FINAL_DIR)/$(TOP).odb
+	CHECK_DB=$(FINAL_DIR)/$(TOP).odb CHECK_SPARES_REF=$(FLOW_DIR)/spares.def \
+	  $(check_spares) > $(FLOW_DIR)/check_spares_final.log 2>&1 \
+	  || { grep -v '^read ' $(FLOW_DIR)/check_spares_final.log | tail -30; exit 1; }
+	@grep '^spares: [0-9]' $(FLOW_DIR)/check_spares_final.log
+	@tail -1 $(FLOW_DIR)/check_spares_final.log
 
 # The checks must fail on a layout and constraints with known faults.
 flow_fault_dir = $(FLOW_DIR)/faults
 
-check-faults: $(FLOW_DIR)/scan_stitch.odb
+check-faults: $(FLOW_DIR)/spares.odb
 	@mkdir -p $(flow_fault_dir)
 	FAULT_DIR=$(flow_fault_dir) $(LAYOUT) flow/inject_faults.tcl > $(flow_fault_dir)/inject.log 2>&1 \
 	  || { tail -20 $(flow_fault_dir)/inject.log; exit 1; }
 	sed -e 's/get_ports frame_sync\]/get_ports frame_sync_missing]/' constraints/$(TOP).common.sdc \
 	  > $(flow_fault_dir)/$(TOP).common.sdc
 	cp $(SDC_FUNC) $(flow_fault_dir)/
-	! CHECK_STAGE=scan_stitch CHECK_DB=$(flow_fault_dir)/faulty.odb $(check_floorplan) > $(flow_fault_dir)/check_floorplan.log 2>&1
+	! CHECK_STAGE=spares CHECK_DB=$(flow_fault_dir)/faulty.odb $(check_floorplan) > $(flow_fault_dir)/check_floorplan.log 2>&1
 	grep -q 'is placed MX' $(flow_fault_dir)/check_floorplan.log
 	grep -q 'lies in the keep-out' $(flow_fault_dir)/check_floorplan.log
 	grep -q 'chain 0 does not end at scan_out' $(flow_fault_dir)/check_floorplan.log
+	! CHECK_DB=$(flow_fault_dir)/faulty.odb CHECK_SPARES_REF=$(FLOW_DIR)/spares.def \
+	  $(check_spares) > $(flow_fault_dir)/check_spares.log 2>&1
+	grep -q 'has a floating input' $(flow_fault_dir)/check_spares.log
+	grep -q 'unit ring has no cluster within' $(flow_fault_dir)/check_spares.log
+	grep -q 'spare .* was moved' $(flow_fault_dir)/check_spares.log
 	! CHECK_DB=$(flow_fault_dir)/faulty.odb CHECK_SDC=$(flow_fault_dir)/$(notdir $(SDC_FUNC)) \
 	  $(check_stage) > $(flow_fault_dir)/check_stage.log 2>&1
 	grep -q 'frame_sync_missing matches nothing' $(flow_fault_dir)/check_stage.log
@@ -199,22 +241,24 @@ check-faults: $(FLOW_DIR)/scan_stitch.odb
 	grep -q 'is placed MX' $(flow_fault_dir)/check_stage.log
 	awk '/^COMPONENTS /{inside=1} /^END COMPONENTS/{inside=0} {print} inside && / SDFH/ {sub(/- /, "- grown_"); print}' \
 	  $(FLOW_DIR)/scan_swap.def > $(flow_fault_dir)/grown.def
-	! CHECK_START_DEF=$(flow_fault_dir)/grown.def CHECK_STAGE=scan_stitch CHECK_DB=$(FLOW_DIR)/scan_stitch.odb \
+	! CHECK_START_DEF=$(flow_fault_dir)/grown.def CHECK_STAGE=spares CHECK_DB=$(FLOW_DIR)/spares.odb \
 	  $(LAYOUT) flow/check_floorplan.tcl > $(flow_fault_dir)/check_utilization.log 2>&1
 	grep -q 'starting utilization .* is outside' $(flow_fault_dir)/check_utilization.log
-	@echo "check-faults: both checks failed on the faulty layout, netlist and constraints"
+	@echo "check-faults: the checks failed on the faulty layout, netlist and constraints"
 
-# Flow through global placement and scan stitching, as CI runs it
-ci-flow: $(FLOW_DIR)/scan_stitch.odb
-	CHECK_DB=$(FLOW_DIR)/scan_stitch.odb CHECK_SDC=$(SDC_FUNC) \
+# Flow through global placement, scan stitching and spares, as CI runs it
+ci-flow: $(FLOW_DIR)/spares.odb
+	CHECK_DB=$(FLOW_DIR)/spares.odb CHECK_SDC=$(SDC_FUNC) \
 	  $(check_stage) > $(FLOW_DIR)/check_stage.func.log 2>&1 \
 	  || { grep -v '^read ' $(FLOW_DIR)/check_stage.func.log | tail -30; exit 1; }
-	CHECK_DB=$(FLOW_DIR)/scan_stitch.odb CHECK_SDC=$(SDC_SHIFT) \
+	CHECK_DB=$(FLOW_DIR)/spares.odb CHECK_SDC=$(SDC_SHIFT) \
 	  $(check_stage) > $(FLOW_DIR)/check_stage.scan_shift.log 2>&1 \
 	  || { grep -v '^read ' $(FLOW_DIR)/check_stage.scan_shift.log | tail -30; exit 1; }
-	CHECK_STAGE=scan_stitch CHECK_DB=$(FLOW_DIR)/scan_stitch.odb $(check_floorplan) \
-	  > $(FLOW_DIR)/check_floorplan.scan_stitch.log 2>&1 \
-	  || { grep -v '^read ' $(FLOW_DIR)/check_floorplan.scan_stitch.log | tail -30; exit 1; }
+	CHECK_STAGE=spares CHECK_DB=$(FLOW_DIR)/spares.odb $(check_floorplan) \
+	  > $(FLOW_DIR)/check_floorplan.spares.log 2>&1 \
+	  || { grep -v '^read ' $(FLOW_DIR)/check_floorplan.spares.log | tail -30; exit 1; }
+	CHECK_DB=$(FLOW_DIR)/spares.odb $(check_spares) > $(FLOW_DIR)/check_spares.spares.log 2>&1 \
+	  || { grep -v '^read ' $(FLOW_DIR)/check_spares.spares.log | tail -30; exit 1; }
 	$(MAKE) --no-print-directory check-faults
 	@echo "ci-flow: passed"
 
@@ -229,15 +273,15 @@ CI_DIR         ?= build/ci
 
 # The test command: design, bench, mutants and coverage, the model's checks,
 # the bench from random starts with its fault tests, the flow through global
-# placement and stitching with its checks, the equivalence of that netlist
-# with the RTL, and the constraints on the placed DEF.
+# placement, stitching and spares with its checks, the equivalence of that
+# netlist with the RTL, and the constraints on the placed DEF.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 	$(MAKE) --no-print-directory -C model check fault cases-check
 	$(MAKE) --no-print-directory -C tb random-start assert-fault bench-fault
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv-place equiv-fault
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def --out $(CI_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/spares.def --out $(CI_DIR)/early
 	@echo "ci: 6 passed, 0 failed"
 
 # Timing groups alone, whose parasitics the ECO reads
@@ -250,7 +294,7 @@ final_checks = CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(TOP)
   CHECK_SPEF_SS=build/signoff/$(TOP)/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/$(TOP)/parasitics/FF.spef
 
 checks-final:
-	$(MAKE) --no-print-directory -k checks $(final_checks)
+	$(MAKE) --no-print-directory -k checks check-spares-final $(final_checks)
 	$(MAKE) --no-print-directory check-faults-own check-views-faults picture-fault $(final_checks)
 
 # Whole rebuild: layout, ECO on sign-off's parasitics, views, the whole
@@ -265,7 +309,7 @@ signoff: signoff-timing
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
 	-$(MAKE) --no-print-directory signoff-run; echo $$? > build/signoff.status
-	$(MAKE) --no-print-directory classes-final
+	$(MAKE) --no-print-directory classes-final hold-gap
 	$(MAKE) --no-print-directory checks-final
 	test "$$(cat build/signoff.status)" = 0
 

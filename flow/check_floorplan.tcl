@@ -164,6 +164,13 @@ proc side {x y} {
   return inside
 }
 
+set engine_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_engine.* [$inst getName]]} {
+    set engine_top [expr {max($engine_top, [um [[$inst getBBox] yMax]])}]
+  }
+}
+
 set clk_place [pin_place [$block findBTerm clk]]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -174,7 +181,7 @@ foreach bterm [$block getBTerms] {
   set where [side $x $y]
   if {$layer ni $low_layers} { fail "port $name is on $layer" }
   switch -regexp -- $name {
-    {^in_}        { set want west;  set ok 1 }
+    {^in_}        { set want west;  set ok [expr {$y > $engine_top}] }
     {^out_}       { set want east;  set ok [expr {$y < [lindex $keepout 1]}] }
     {^clk$}       { set want north; set ok [expr {$x < [lindex $keepout 0] && $x > [lindex $keepout 0] - 10.0}] }
     {^scan_}      { set want north; set ok [expr {$x < [lindex $clk_place 0]}] }
@@ -209,7 +216,7 @@ foreach inst $macros {
   set master [[$inst getMaster] getName]
   switch -regexp -- $name {
     {^u_engine\.}  { set ok [expr {$lx >= 0.15 * $die_w - 0.06 && $ux <= 0.5 * $die_w}] }
-    {^u_detect\.}  { set ok [expr {$ux <= 0.15 * $die_w}] }
+    {^u_detect\.}  { set ok [expr {$lx >= 0.45 * $die_w && $ux <= 0.6 * $die_w && $ly < $core_ly + 0.01}] }
     {^gen_pulse}   { set ok [expr {$lx >= 0.5 * $die_w && $ux <= 0.75 * $die_w + 0.01 && $ly >= $die_h / 2}] }
     {^u_delay\.}   { set ok [expr {$lx >= 0.92 * $die_w && $uy <= 2.0 * $die_h / 3}] }
     default        { set ok 0 }
@@ -256,7 +263,7 @@ proc scan_loads {net} {
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} { incr scan_flops }
+  if {[string match SDFH* $master] && ![string match spare_* [$inst getName]]} { incr scan_flops }
   if {[regexp {^(DFF|DHL|SDFL)} $master]} { fail "flop [$inst getName] ($master) has no scan" }
 }
 

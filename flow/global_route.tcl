@@ -55,6 +55,13 @@ set hold_instances [get_cells -quiet hold*]
 set_dont_touch $hold_instances
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_touch $hold_instances
+
+# The slew repair also resizes other cells on hold paths. It once made the
+# buffer behind scan_in[4] SLVT, which left that port's hold at 4.6 ps at
+# SS, so hold is repaired once more behind it.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set_dont_use $hold_cells
 report_check_types -max_slew -max_capacitance -violators
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion_final.rpt

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_stage scan_stitch
+read_stage spares
 read_constraints
 
 # scan_en stays free here as in global placement, so it gets a buffer tree

@@ -104,6 +104,9 @@ foreach inst $flops {
 
 # The ring_clk flops form one block, spliced into the core order where the
 # serpentine passes their centre, so a chain changes trees at most twice.
+# The block is never split, so no chain ends on it: scan_out is timed
+# against clk, and a ring_clk flop there would be a crossing in functional
+# mode.
 set order [unit_order [dict get $units clk]]
 set ring_units [unit_order [dict get $units ring_clk]]
 if {[llength $ring_units]} {
@@ -123,7 +126,7 @@ if {[llength $ring_units]} {
         ([lindex $key 0] == [lindex $centre 0] && [lindex $key 1] >= [lindex $centre 1])} break
     incr at
   }
-  set order [concat [lrange $order 0 [expr {$at - 1}]] $ring_units [lrange $order $at end]]
+  set order [concat [lrange $order 0 [expr {$at - 1}]] [list [concat {*}$ring_units]] [lrange $order $at end]]
 }
 
 # ----------------------------------------------------------------------------
@@ -246,6 +249,9 @@ if {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes] > 1} {
 foreach chain $chains {
   if {[dict exists $second_of [lindex $chain end]]} {
     error "a chain ends on the synchronizer stage [[lindex $chain end] getName]"
+  }
+  if {[dict get $domain [lindex $chain end]] ne "clk"} {
+    error "a chain ends on the ring_clk flop [[lindex $chain end] getName]"
   }
 }
 puts "scan_stitch: $chain_count chains of $sizes flops, $lockups lockup latches"

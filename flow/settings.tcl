@@ -60,6 +60,56 @@ set pin_layer_h        M4
 set pin_layer_v        M5
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Units that get clusters of their own, with the clock of their spare flops
+set spare_units {
+  engine        clk
+  generator_0   clk
+  generator_1   clk
+  generator_2   clk
+  detector      clk
+  output        clk
+  delay_line    clk
+  configuration clk
+  ring          ring_clk
+}
+
+proc spare_unit_of {name} {
+  switch -regexp -matchvar found -- $name {
+    {^u_engine\.}                  { return engine }
+    {^gen_pulse\\?\[(\d)\\?\]\.} { return generator_[lindex $found 1] }
+    {^u_(detect|alloc)\.}          { return detector }
+    {^u_output\.}                  { return output }
+    {^u_delay\.}                   { return delay_line }
+    {^u_(config|cmd_fifo|rsp_fifo)\.} { return configuration }
+    {^u_ring_if\.}                 { return ring }
+  }
+  return ""
+}
+
+# One cluster, as the specification derives it
+set spare_cluster_cells {
+  SDFHx1_ASAP7_75t_L  2
+  INVx1_ASAP7_75t_L   2
+  INVx3_ASAP7_75t_L   1
+  BUFx4f_ASAP7_75t_L  1
+  AND2x2_ASAP7_75t_L  1
+  OR2x2_ASAP7_75t_L   1
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L  1
+  XOR2x1_ASAP7_75t_L  1
+  XNOR2x1_ASAP7_75t_L 1
+  AO21x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L  1
+}
+set spare_tie_cell   TIELOx1_ASAP7_75t_L
+set spare_tile       35.0
+set spare_tile_cells 100
+set spare_reach      40.0
+
+# ----------------------------------------------------------------------------
 # Routing and repair
 # ----------------------------------------------------------------------------
 set place_density      0.62
@@ -81,11 +131,16 @@ set hold_cells      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Repair margins over the global-route estimates. Against sign-off's
-# extraction of the same layout (run timing_correlation), estimates read
-# near-critical setup 7 ps or more pessimistic, so setup needs no margin.
-# They read hold at FF up to 11.3 ps optimistic at flops and scan inputs
-# and 22.2 ps at SRAM inputs, where pin access wires are estimated long.
-# The margins cover those gaps with about 3.5 ps to spare.
+# extraction of the same layout, estimates read near-critical setup 7 ps or
+# more pessimistic (run timing_correlation), so setup needs no margin. They
+# read hold at FF optimistic by up to 11.3 ps at flop and scan inputs and
+# 22.2 ps at SRAM inputs on the release 1.0 layout (run timing_correlation),
+# where pin access wires are estimated long. On the 1.1 layout (make
+# hold-gap, run release_1_1) the worst gaps are 16.6 and 23.1 ps, on ends
+# estimated at 34 and 52 ps, and at most 6.2 and 12.7 ps on the ends that
+# repair left within 10 ps of its margin. An end left at the margin so
+# keeps at least 8.8 ps (SRAM 13.3), and one 10 ps above it at least 8.4 ps
+# (SRAM 12.9).
 set setup_margin     0.0
 set hold_margin      15.0
 set sram_hold_margin 26.0
