@@ -17,7 +17,7 @@ EQUIV_TOOL     ?= eqcheck
 EQUIV_DIR      ?= build/equiv
 EQUIV_THREADS  ?= 4
 EQUIV_BUDGET   ?= 1800
-EQUIV_STAGE    ?= scan_stitch
+EQUIV_STAGE    ?= spares
 EQUIV_FAULT_AT ?= u_output.out_valid*
 
 export EQUIV_TOOL
