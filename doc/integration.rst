@@ -69,8 +69,8 @@ files.
 3. Pins
 =======
 
-Samples enter on the west edge on M4 and leave on the east edge on M4,
-below the keep-out. ``clk`` is on the north edge on M5, about 5 µm west of the
+Samples enter on the west edge on M4, north of the engine's macros, and
+leave on the east edge on M4, below the keep-out. ``clk`` is on the north edge on M5, about 5 µm west of the
 keep-out, with ``scan_en`` and the scan ports further west. The ring,
 ``ring_clk``, the resets and ``frame_sync`` are on the south edge on M5. Each
 signal pin is a shape 0.024 µm wide and 0.084 µm deep at the die edge. Table A.1 in
@@ -207,18 +207,34 @@ chain of odd length returns its input inverted.
 Chain      Flops      Trees                              Output
 =========  =========  =================================  ================
 0, 1       979        ``clk``                            inverted
-2, 3       978        ``clk``                            as shifted in
-4          978        ``clk``, ``ring_clk``, ``clk``     as shifted in
-5 to 7     978        ``clk``                            as shifted in
+2 to 4     978        ``clk``                            as shifted in
+5          978        ``ring_clk``, ``clk``              as shifted in
+6, 7       978        ``clk``                            as shifted in
 =========  =========  =================================  ================
 
-Chain 4 passes from the ``clk`` tree to the ``ring_clk`` tree after 293
-flops and back after 588 more, with a lockup latch at each change
-(``scan_lockup_4_0`` and ``scan_lockup_4_1``, ``DLLx1``). The chain order is
-in the flow's scan report (``build/flow/scan_chains.txt``), which marks the
-flops that see ``scan_in`` inverted. The SRAM wrappers hold their enables
-low while ``scan_en`` is high, so shifting leaves the memory contents as
-they were.
+Chain 5 starts with the 588 ``ring_clk`` flops and passes to the ``clk``
+tree through one lockup latch (``scan_lockup_5_0``, ``DLLx1``). The chain
+order is in the flow's scan report (``build/flow/scan_chains.txt``), which
+marks the flops that see ``scan_in`` inverted. The SRAM wrappers hold their
+enables low while ``scan_en`` is high, so shifting leaves the memory
+contents as they were.
+
+10. Spare cells
+===============
+
+The block holds 46 clusters of spare cells (782 cells) for metal-only
+fixes, spread over every unit so that each cell of a unit lies within
+40 µm, along x and y, of a cluster. A cluster is two ``SDFHx1`` flops,
+``INVx1`` (2), ``INVx3``, ``BUFx4f``, ``AND2x2``, ``OR2x2``, ``NAND2x1`` (2),
+``NOR2x1``, ``XOR2x1``, ``XNOR2x1``, ``AO21x1``, ``OAI21x1``, ``AO22x1`` and
+one ``TIELOx1``, all LVT. Every input but a flop clock is tied to the
+cluster's tie cell, and the outputs are open. Spare flops are on the
+ungated clock of their unit (``ring_clk`` in the ring interface's two
+clusters, ``clk`` in the rest), are not on a scan chain and have no reset
+pin. Instances are named ``spare_UNIT_N_CELL_K``, and the flow's spare
+report (``build/flow/spares.rpt``) lists the clusters by unit and the cells
+by type. The mix and its derivation are in the specification's spare cell
+section.
 
 Appendix A. Pin positions
 =========================

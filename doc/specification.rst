@@ -45,7 +45,7 @@ Unit                    Clock       Function                                    
 ======================  ==========  ============================================  =========================
 
 G is the parameter ``NUM_GENERATORS`` (1 to 3). It is 3 in this release,
-the count that brings the first synthesis nearest 50,000 cells (section 8).
+the count that brings the first synthesis nearest 50,000 cells (section 9).
 
 2. Sample path
 ==============
@@ -409,11 +409,13 @@ The two resets may be applied in any order or together.
 5. Scan and clock gating
 ========================
 
-Every flop is a scan flop, in eight chains balanced to within one flop, from
-``scan_in[i]`` to ``scan_out[i]``. In scan shift both clock ports run at
-100 MHz and ``scan_en`` is high. A chain that passes between the ``clk`` and
-``ring_clk`` trees has a lockup latch there, and no chain ends on the first
-stage of a synchronizer. The kit's scan flop has only an inverted output, so
+Every flop is a scan flop, and every flop of the design is in one of eight
+chains balanced to within one flop, from ``scan_in[i]`` to ``scan_out[i]``.
+The spare flops stay off the chains (section 8). In scan shift both clock
+ports run at 100 MHz and ``scan_en`` is high. A chain that passes between
+the ``clk`` and ``ring_clk`` trees has a lockup latch there, and no chain
+ends on the first stage of a synchronizer or on a ``ring_clk`` flop, since
+``scan_out`` is timed against ``clk``. The kit's scan flop has only an inverted output, so
 the data inverts at every flop of a chain, and a chain of N flops returns
 its input inverted when N is odd. The SRAM wrappers hold the chip enable low
 while ``scan_en`` is high, and the delay-line wrapper holds both its read and
@@ -507,15 +509,27 @@ logic around them.
 ===================  =================================  =================================================
 Region               Extent                             Contents
 ===================  =================================  =================================================
-Input                west edge, above the gain table    input pins
-Gain table           south-west corner                  the detector's gain table, pins east
+Input                west edge, north of the engine     input pins
+                     macros
 Engine macros        0.15 W to 0.5 W, south             13 macros two high in facing columns
+Gain table           south, back to back with the       the detector's gain table, pins east
+                     engine's east column
 Generator macros     0.5 W to 0.75 W, north             kernel macros two high in facing columns,
                                                         west of the keep-out
 Output               x > 0.92 W, y < 2H/3               delay line in the south-east corner, output pins
 Ring and config      south edge, 0.6 W to 0.8 W         ring pins, ``rst_n`` and ``frame_sync``
 Clock and scan       north edge, west of the keep-out   ``clk`` beside the keep-out, scan pins
 ===================  =================================  =================================================
+
+The gain table is read by the detector and written by the configuration
+unit, which the ring interface serves. The placer puts all three east of
+the engine, so the table stands at the engine's east end with its pins
+towards them. In release 1.0 it stood in the south-west corner, and its
+read path ran about 130 µm east across the engine region. At global
+placement the new place shortens the table's nets from 6,586 µm to
+1,328 µm, and the input bus, which now enters north of the engine's macros
+and no longer crosses their channels, from 14,052 µm to 6,003 µm (run
+``gain_table_place``).
 
 Table 7 gives where the placer put each unit's logic on the final block, as
 the span of the middle 80% of its cells (run ``release_1_0``).
@@ -571,10 +585,95 @@ which is higher for the single-port macros (1.345 pJ an edge on the clock
 pin, about 2.9 mW at 1.0625 GHz). The IR figures are therefore estimates
 resting on the abstract SRAM views.
 
-8. Size
+8. Spare cells
+==============
+
+The block carries clusters of spare cells, so that a small logic fix after
+tape-out is a change of the metal layers only. The cluster's mix is set by
+the fixes that are likely in this design, as Table 8 gives. The flops have
+only an inverted output, so a flag held in one needs an inverter to be read
+true.
+
+=================================================  ================================================
+Fix                                                Cells used
+=================================================  ================================================
+Sticky status flag with its clear                  flop, AO21 (set or flag and not clear), INVx1
+Extra enable or qualifier term                     AND2, NAND2 or NOR2, with an INVx1 for polarity
+Changed comparison                                 XOR2 or XNOR2 per bit, NAND2 and NOR2 to join,
+                                                   OAI21 for a bound
+Mux into a read path                               AO22 with an INVx1 on the select
+Buffer or inverter on a long net                   BUFx4f or INVx3
+Added register stage or second flag                second flop
+=================================================  ================================================
+
+Table 9 gives one cluster, all LVT: 17 cells and 2.17 µm².
+
+==================  =====  ==================================================
+Cell                Count  Use
+==================  =====  ==================================================
+SDFHx1              2      flags and register stages
+INVx1               2      polarity, select and flag output
+INVx3               1      long net
+BUFx4f              1      long net
+AND2x2, OR2x2       1 + 1  enables and qualifiers
+NAND2x1             2      enables, comparisons
+NOR2x1              1      comparisons, active-low terms
+XOR2x1, XNOR2x1     1 + 1  comparisons
+AO21x1, OAI21x1     1 + 1  sticky flags, bounds
+AO22x1              1      two-way mux
+TIELOx1             1      the cluster's tie
+==================  =====  ==================================================
+
+Every input but a flop's clock is tied low by the cluster's own tie cell,
+which holds each output constant and keeps a fix's tie changes inside the
+cluster. The spare flops are clocked from the tree by their unit's clock
+(``ring_clk`` in the ring interface, ``clk`` elsewhere, ungated), so a fix
+that uses one needs no clock wiring and the tree is already balanced with
+it. The kit's scan flops have no reset pin and the design resets
+synchronously, so a spare flop takes its reset through a spare gate. Spare
+flops are off the scan chains. Unused, a spare flop holds a constant and
+would test only itself, and a chain through it would have to be cut when it
+is used. A used spare flop can join a chain in the same metal change, since
+its SI and SE pins are there, tied low.
+
+Clusters are inserted after scan stitching, among each unit's placed cells.
+The core is cut into 35 µm tiles, and every tile that holds at least 100
+cells of a unit gets a cluster of that unit, at the unit's cell nearest the
+centroid of those cells. A unit with no such tile gets one cluster. Clusters
+so land among logic and never on a macro, in the keep-out or in a blocked
+channel, which have no rows. Every cell of a unit must lie within 40 µm,
+counted along x and y, of a cluster whose flops run on the unit's clock.
+The units are the kernel engine, each generator, the detector with the
+allocator, the output stage, the delay line logic, the configuration unit
+with the FIFOs, and the ring interface. From insertion on, spares are
+fixed in place, and spare gates and tie nets are held from repair. Spare
+flops are only fixed, because the tree builder must connect their clock
+pins. Table 10 gives the clusters of the final block (run
+``release_1_1``).
+
+====================  ========  ======================
+Unit                  Clusters  Farthest cell (µm)
+====================  ========  ======================
+Kernel engine         10        35.0
+Generator 0           7         19.1
+Generator 1           7         21.1
+Generator 2           8         21.1
+Peak detector         4         34.6
+Output stage          2         14.4
+Delay line logic      2         20.0
+Configuration         4         23.0
+Ring interface        2         27.8
+Total                 46
+====================  ========  ======================
+
+The 46 clusters hold 782 cells, 1.5% of the block's standard cells and
+1.0% of their area, and 92 flops, which add 1.3% to the ``clk`` and
+``ring_clk`` sinks.
+
+9. Size
 =======
 
-Table 8 gives the planned cell counts. The first synthesis counts them, and
+Table 11 gives the planned cell counts. The first synthesis counts them, and
 ``NUM_GENERATORS`` is set within 1 to 3 to come nearest 50,000. Each
 generator brings its own two kernel macros, so the block holds 17, 19 or 21
 macros.
@@ -582,7 +681,7 @@ macros.
 The first synthesis of the whole block (run ``first_synthesis``) gave 36,493
 cells with two generators and 43,161 with three, a generator taking about
 6,400 cells against the planned 14,000. Three generators come nearest 50,000, so ``NUM_GENERATORS`` is
-3 and the block holds 21 macros. Table 9 gives that count by unit.
+3 and the block holds 21 macros. Table 12 gives that count by unit.
 
 =======================================  =========  ========
 Unit                                     Planned    Synthesis
@@ -608,8 +707,8 @@ Ring, crossings and configuration        3,000
 Total with G = 2                         53,800
 =======================================  ========
 
-9. Verification
-===============
+10. Verification
+================
 
 The bit-exact reference model (``model/``) computes sections 2 and 3 from
 these definitions and is checked once against a floating-point IFFT and
