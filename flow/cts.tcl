@@ -179,6 +179,33 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
 
+# Synthesis maps about a sixth of the cells to SLVT, and setup repair's
+# resizing of the whole design, which moved most of them back to LVT, can
+# be taken back by the repair itself. An SLVT cell whose worst path keeps
+# the recovery slack goes back to LVT here, and setup repair then mends
+# any path that the swaps took too far, so SLVT stays where a path needs it.
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} lvt_name]} continue
+  if {[$inst isDoNotTouch]} continue
+  set lvt [$db findMaster $lvt_name]
+  if {$lvt eq "NULL"} continue
+  set slack inf
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  if {$slack < $power_recovery_slack} continue
+  $inst swapMaster $lvt
+  incr swapped
+}
+puts "SLVT cells back to LVT: $swapped"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------

@@ -136,14 +136,17 @@ set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_S
 # read hold at FF optimistic by up to 11.3 ps at flop and scan inputs and
 # 22.2 ps at SRAM inputs on the release 1.0 layout (run timing_correlation),
 # where pin access wires are estimated long. On the 1.1 layout (make
-# hold-gap, run release_1_1) the worst gaps are 16.6 and 23.1 ps, on ends
-# estimated at 34 and 52 ps, and at most 6.2 and 12.7 ps on the ends that
+# hold-gap, run release_1_1) the worst gaps are 20.2 and 23.9 ps, on ends
+# estimated at 39.6 and 54.3 ps, and at most 7.3 and 7.8 ps on the ends that
 # repair left within 10 ps of its margin. An end left at the margin so
-# keeps at least 8.8 ps (SRAM 13.3), and one 10 ps above it at least 8.4 ps
-# (SRAM 12.9).
+# keeps at least 7.7 ps (SRAM 18.2), and one 10 ps above it at least 4.8 ps
+# (SRAM 12.1).
 set setup_margin     0.0
 set hold_margin      15.0
 set sram_hold_margin 26.0
+
+# SLVT cells with this much setup slack go back to LVT after the tree
+set power_recovery_slack 60.0
 
 # The SDC's hold uncertainty, which a pin's own uncertainty replaces
 set hold_uncertainty 8.0

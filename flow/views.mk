@@ -16,7 +16,7 @@ view_files       = $(TOP).gds $(TOP).v $(TOP).spef $(TOP).lef $(TOP).clock.rpt \
                    $(foreach corner,$(view_corners),$(TOP)_$(corner).lib)
 view_committed   = $(TOP).lef $(foreach corner,$(view_corners),$(TOP)_$(corner).lib)
 
-.PHONY: views check-views check-views-faults check-views-repeat views-commit doc-ports doc-clocks
+.PHONY: views check-views check-views-faults check-views-repeat views-commit doc-ports doc-clocks doc-units
 
 # $(call view_session,SCRIPT,LOG,VARIABLES)
 view_session = $(3) $(LAYOUT) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -165,6 +165,9 @@ views-commit: views
 
 doc-ports: $(view_layout) flow/port_table.py flow/check_abstract.py
 	$(PYTHON_EXE) flow/port_table.py $(FINAL_DIR)/$(TOP).def $(VIEWS_RUN) doc/ports.rst
+
+doc-units: $(FINAL_DIR)/$(TOP).def flow/unit_spans.py
+	$(PYTHON_EXE) flow/unit_spans.py $(FINAL_DIR)/$(TOP).def $(VIEWS_RUN) doc/units.rst
 
 doc-clocks: $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt flow/clock_report.tcl
 	CLOCK_RUN=$(VIEWS_RUN) tclsh flow/clock_report.tcl doc/clocks.rst $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt
