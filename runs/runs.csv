@@ -15,3 +15,5 @@ timing_correlation,global_route,20.4,0,15.0,0,,14984
 timing_correlation,final,30.6,0,10.9,0,0,14984
 closure_rebuild,signoff,30.6,0,10.9,0,0,14987
 release_1_0,signoff,30.6,0,10.9,0,0,14987
+gain_table_place,place,59.0,0,,2,,
+release_1_1,signoff,42.3,0,11.1,0,0,15083
