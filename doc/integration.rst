@@ -15,8 +15,8 @@ straps, signal pins on M4 and M5 at the die edge, and a keep-out in its
 north-east corner that is left to the chip for the DAC's sample-clock PLL.
 Signals inside the block use M1 to M7, and M8 and M9 carry the supply mesh.
 
-The figures below come from run ``release_1_0``, the release rebuild of
-commit 2ee466b. The pin and clock tables of appendices A and B
+The figures below come from run ``release_1_1``, the release rebuild of
+commit 1cd0436. The pin and clock tables of appendices A and B
 are generated from the final database and are renewed with every release.
 Every figure that involves the SRAMs (their timing arcs, the arrival at
 their clock pins and their power) rests on the kit's abstract, typical-only
@@ -116,11 +116,11 @@ Clock         Port            Function            Scan shift
 ``ring_clk``  south, M5       8 ns                10 ns
 ============  ==============  ==================  ====================
 
-The ``clk`` tree reaches 7,238 flops and the 22 macro clock pins from the
-``clk`` port. At SS its insertion delay is 274.5 ps and its skew over flops
-and macro clock pins 55.3 ps, and at FF the skew is 31.9 ps (run
-``release_1_0``). The macro clock pins are placed ahead of the flop mean.
-At SS they lead it by 34.3 to 48.6 ps and at FF by 16.8 to 27.3 ps, inside
+The ``clk`` tree reaches 7,326 flops (88 of them spare) and the 22 macro
+clock pins from the ``clk`` port. At SS its insertion delay is 281.1 ps and
+its skew over flops and macro clock pins 57.7 ps, and at FF the skew is
+33.9 ps (run ``release_1_1``). The macro clock pins are placed ahead of the
+flop mean. At SS they lead it by 32.5 to 50.8 ps and at FF by 16.2 to 27.6 ps, inside
 the specification's windows of 25 to 70 ps and 10 to 60 ps, which is an
 estimate. Table B.1 gives both trees at SS and FF from the final
 database, and Table B.2 every macro clock pin with its lead.
@@ -128,7 +128,7 @@ database, and Table B.2 every macro clock pin with its lead.
 The port budgets of the interface description (Evansite-CFR interface,
 section 1) count from the mean clock arrival at the block's registers. The
 constraints take that arrival at the register nearest the mean, which is
-the budget mean of Table B.1 (about 248 ps at SS and 146 ps at FF for
+the budget mean of Table B.1 (about 254 ps at SS and 151 ps at FF for
 ``clk``). The top must therefore deliver
 
 * each input no later than its budget after the clock edge reaches that
@@ -145,8 +145,8 @@ committed ones with periods and budgets as numbers and name the reference
 registers. The register nearest the mean differs between corners, so each
 file names one for SS, TT and FF: set ``handoff_corner`` to ``SS``, ``TT`` or
 ``FF`` before reading it. Without it, each clock takes the register whose
-arrivals lie nearest both the SS and FF registers (within 0.25 ps in run
-``release_1_0``). The picks are made by the layout tool's timer. OpenSTA,
+arrivals lie nearest both the SS and FF registers (within 0.3 ps in run
+``release_1_1``). The picks are made by the layout tool's timer. OpenSTA,
 which sign-off uses, takes the reference register's early arrival as the
 hold reference, where the layout tool takes its late arrival less the
 reconvergence pessimism. With these same files OpenSTA therefore reads the
@@ -180,13 +180,13 @@ plan-change commands, or the 6,000-cycle regeneration bound does not hold.
 8. Power and supply drop
 ========================
 
-On the workload of the testbench the block draws 77.9 mW at TT, 111 mA from
+On the workload of the testbench the block draws 78.0 mW at TT, 111 mA from
 its one supply at 0.7 V. The 21 SRAMs take 65.6 mW of it (84%), which rests
-on their typical views and is an estimate (run ``release_1_0``).
+on their typical views and is an estimate (run ``release_1_1``).
 
 The static drop is 1.40% on ``VDD``, the worse rail, with ideal sources on
 all 22 ``VDD`` and 23 ``VSS`` straps of M9 at the positions of Table A.2
-(``VSS`` reads 1.09%). It rests on the SRAM
+(``VSS`` reads 0.97%). It rests on the SRAM
 power above and is an estimate. Because the drops of the chip's grid and of
 the block add, the block takes 1.40 of the 3% that each rail may drop, and
 the chip's bumps, package and grid down to the block's M9 straps must stay

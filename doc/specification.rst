@@ -531,27 +531,14 @@ placement the new place shortens the table's nets from 6,586 µm to
 and no longer crosses their channels, from 14,052 µm to 6,003 µm (run
 ``gain_table_place``).
 
-Table 7 gives where the placer put each unit's logic on the final block, as
-the span of the middle 80% of its cells (run ``release_1_0``).
+.. include:: units.rst
 
-=====================  =========  ===============  ===============
-Unit                   Cells      x                y
-=====================  =========  ===============  ===============
-Kernel engine          13,644     0.04 to 0.47 W   0.18 to 0.87 H
-Generator 0            6,358      0.37 to 0.60 W   0.45 to 0.87 H
-Generator 1            6,427      0.65 to 0.83 W   0.36 to 0.61 H
-Generator 2            6,394      0.74 to 0.92 W   0.27 to 0.61 H
-Peak detector          4,552      0.53 to 0.77 W   0.13 to 0.36 H
-Configuration          1,446      0.56 to 0.63 W   0.08 to 0.22 H
-Ring interface         1,087      0.65 to 0.75 W   0.03 to 0.11 H
-Output stage           896        0.88 to 0.95 W   0.25 to 0.39 H
-Delay line logic       470        0.82 to 0.94 W   0.14 to 0.24 H
-=====================  =========  ===============  ===============
-
-The detector sits between the engine and the generators rather than at the
-west edge, so the input bus crosses the engine region and the gain table
-read path runs about 130 µm east. Both have more than 150 ps of setup slack
-at SS.
+The detector's logic sits north of the engine's east columns, beside its
+input pins and the generators, and only its table registers stand beside
+the gain table. The delay line's write side follows the detector, so the
+delay line logic spans most of the die's width. The paths out of and into
+the gain table and into the delay line have more than 500 ps of setup
+slack at SS (run ``release_1_1``).
 
 Macros are placed R0 or MY, because their pins sit on M4 along one vertical
 edge. Two macros whose pins face each other share a channel at least 15 µm
@@ -561,8 +548,8 @@ script derives the arrangement from the macro list, so it holds for one, two
 or three generators.
 
 Figure 1 shows the placed block. Standard cells are tinted by their
-top-level unit, and cells outside every unit (mostly buffers, hold cells and
-the clock tree added in layout) are grey. Each macro carries a light tint of
+top-level unit, and cells outside every unit (mostly buffers, hold cells,
+the clock tree and the spare cells added in layout) are grey. Each macro carries a light tint of
 its unit and a short form of its instance name. The blocked channels are
 hatched in grey and the keep-out in red. The input bus enters on the west
 edge and the output bus leaves on the east edge. The ring, ``rst_n`` and
@@ -573,7 +560,7 @@ the north edge, ``clk`` beside the keep-out.
    :width: 100%
    :alt: placed evansite_cfr with its macros, keep-out, blocked channels, pins and cells tinted by unit
 
-   Figure 1. Placed block, run ``release_1_0``
+   Figure 1. Placed block, run ``release_1_1``
 
 The grid has M1 and M2 followpins, M5 and M6 straps (M5 also over the macros,
 down to their M4 supply pins), via stacks through M7, and an M8 and M9 mesh,
@@ -662,12 +649,12 @@ Peak detector         4         34.6
 Output stage          2         14.4
 Delay line logic      2         20.0
 Configuration         4         23.0
-Ring interface        2         27.8
+Ring interface        2         28.2
 Total                 46
 ====================  ========  ======================
 
-The 46 clusters hold 782 cells, 1.5% of the block's standard cells and
-1.0% of their area, and 92 flops, which add 1.3% to the ``clk`` and
+The 46 clusters hold 782 cells, 1.5% of the block's 51,633 standard cells
+and 1.3% of their area, and 92 flops, which add 1.3% to the ``clk`` and
 ``ring_clk`` sinks.
 
 9. Size
