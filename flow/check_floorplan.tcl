@@ -260,6 +260,7 @@ proc scan_loads {net} {
   return $found
 }
 
+# Spare flops are scan flops but stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
