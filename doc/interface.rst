@@ -196,6 +196,7 @@ STATUS             0       0             kernel in service (a swap since reset)
 STATUS             1       0             kernel-ready, a complete kernel waits for frame_sync
 STATUS             2       0             engine busy (IFFT, WAIT or WINDOW)
 STATUS             3       0             table refused, sticky, write 1 to clear
+STATUS             4       0             peak missed, sticky, write 1 to clear (release 1.2)
 STATUS             15:8    0             swap count, modulo 256
 PEAKS_CANCELLED    31:0    0             granted peaks, modulo 2^32
 PEAKS_DROPPED      31:0    0             peaks with every generator busy, modulo 2^32
@@ -207,6 +208,34 @@ CONFIG             15:8    80            latency in cycles
 
 Unused bits read as zero. Counters advance in the cycle of the event and
 keep counting while they are read.
+
+4.1 Peak-missed flag
+--------------------
+
+``STATUS`` bit 4 shows in a single poll that a peak has escaped
+cancellation. A missed peak, one counted in ``PEAKS_DROPPED`` or
+``PEAKS_BLOCKED``, sets the flag at the ``clk`` edge at which the counter
+advances, and the flag stays set until it is cleared. A read does not clear
+it. A write to ``STATUS`` clears bit 3 if its data bit 3 is one and bit 4 if
+its data bit 4 is one, and changes nothing else, so a write of 0x8 leaves
+bit 4 set and a write of 0x10 leaves bit 3 set.
+
+A register command takes effect at the ``clk`` edge that ends its execute
+cycle. A write changes the register at that edge, and the word a read
+returns is sampled into the answer at that edge. A missed peak counted in
+the same cycle acts at the same edge, so it is not yet in a read's answer
+and it overrides a clearing write (Table 7). After a clearing write, the
+flag is therefore set exactly when one of the two counters has advanced at
+or after the clearing edge. A host that clears the flag before it reads the
+counters misses no event, because every peak counted at or after the
+clearing edge sets the flag again.
+
+``rst_n`` clears the flag, as it does every field of Table 6.
+``ring_rst_n`` alone leaves the flag and both counters as they were, and a
+peak missed while the ring is in reset still sets the flag.
+
+Bit 4 was added in release 1.2. In releases 1.0 and 1.1 it reads as zero
+and a write to it has no effect.
 
 5. Access rules
 ===============
@@ -242,6 +271,10 @@ Plan change and ``frame_sync`` in one cycle in READY   The waiting kernel is swa
 Read and write of one register in consecutive          In command order. A read after a write returns the new
 commands                                               value.
 Counter read while the counter advances                The value before or after the event, never a mixture
+``STATUS`` read in the cycle a missed peak is counted  Bit 4 as it was before the event, because the answer
+                                                       samples it at the edge that sets it. The next read shows
+                                                       it set.
+Clearing write in the cycle a missed peak is counted   Bit 4 stays set, so the event is not lost
 Command while ``rst_n`` is asserted                    Not accepted
 Command in flight when ``rst_n`` asserts               Answered exactly once. The answer is not accepted,
                                                        unless the real answer had already left the response

@@ -137,7 +137,9 @@ not granted is counted:
 * in ``PEAKS_BLOCKED`` when a ring access holds the gain table in its lookup
   cycle (section 2.6), whether or not a generator is free.
 
-Every granted peak is counted in ``PEAKS_CANCELLED``.
+Every granted peak is counted in ``PEAKS_CANCELLED``. A peak counted in
+``PEAKS_DROPPED`` or ``PEAKS_BLOCKED`` also sets the sticky peak-missed flag,
+``STATUS`` bit 4 (interface document, section 4.1).
 
 2.4 Kernel format and pulses
 ----------------------------
@@ -376,14 +378,17 @@ Reset           Effect
 ==============  ================================================================
 ``rst_n``       ``out_valid`` low, ``in_data`` ignored, peaks not cancelled,
                 every pulse ended, registers and counters at their reset
-                values, engine IDLE with no kernel in service. The ring side
-                answers every command of this slice not yet answered as not
-                accepted, and answers new ones so until the core is out of
-                reset. Both crossings are emptied.
+                values (the sticky ``STATUS`` bits 3 and 4 clear), engine IDLE
+                with no kernel in service. The ring side answers every command
+                of this slice not yet answered as not accepted, and answers new
+                ones so until the core is out of reset. Both crossings are
+                emptied.
 ``ring_rst_n``  ``ring_out_valid`` low, ring input ignored, every stored
                 header dropped. The core side empties both crossings and
                 cancels a command in progress, whose answer is discarded
-                (a write so cancelled may have taken effect).
+                (a write so cancelled may have taken effect). The core's
+                registers and counters keep their values, the sticky
+                ``STATUS`` bits 3 and 4 included.
 ==============  ================================================================
 
 After ``rst_n`` is sampled high at an edge of ``clk`` (edge 0), the pair
@@ -656,6 +661,10 @@ Total                 46
 The 46 clusters hold 782 cells, 1.5% of the block's 51,633 standard cells
 and 1.3% of their area, and 92 flops, which add 1.3% to the ``clk`` and
 ``ring_clk`` sinks.
+
+Release 1.2 adds the peak-missed flag (``STATUS`` bit 4, interface document,
+section 4.1) with these spare cells, by a change of the metal layers of the
+release 1.1 layout alone.
 
 9. Size
 =======
