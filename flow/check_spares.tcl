@@ -58,6 +58,18 @@ proc clock_source {net} {
   return ""
 }
 
+# Spares that a metal-only change put to use, from its record: their inputs
+# must be driven but need not be tied.
+set used {}
+if {[info exists ::env(CHECK_SPARES_USED)]} {
+  set channel [open $::env(CHECK_SPARES_USED)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^spare \S+\s+\S+\s+(spare_\S+)} $line -> name]} { dict set used $name 1 }
+  }
+  close $channel
+  if {![dict size $used]} { fail "no used spare listed in $::env(CHECK_SPARES_USED)" }
+}
+
 set clusters {}
 set spare_count 0
 foreach inst [$block getInsts] {
@@ -86,7 +98,7 @@ foreach inst [$block getInsts] {
       set want [dict get $spare_units [lindex $cluster 0]]
       set source [clock_source $net]
       if {$source ne $want} { fail "spare $name is clocked from '$source', not $want" }
-    } else {
+    } elseif {![dict exists $used $name]} {
       set driver [net_driver $net]
       if {[string match port:* $driver] || [[$driver getMaster] getName] ne $spare_tie_cell} {
         fail "spare $name input $pin is not tied"
@@ -145,7 +157,10 @@ foreach unit [dict keys $spare_units] {
     fail [format "unit %s has no cluster within %.0f um of %s (%.1f um)" $unit $spare_reach $name $distance]
   }
 }
-puts "spares: $spare_count cells in [dict size $clusters] clusters"
+puts "spares: $spare_count cells in [dict size $clusters] clusters, [dict size $used] in use"
+dict for {name -} $used {
+  if {[$block findInst $name] eq "NULL" || [spare_cluster_of $name] eq ""} { fail "used spare $name is no spare of the block" }
+}
 
 # ----------------------------------------------------------------------------
 # Kept since the spares stage
