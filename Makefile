@@ -172,7 +172,7 @@ eco_make = $(MAKE) --no-print-directory -o $(ECO_FLOW)/final.odb FLOW_DIR=$(ECO_
 include eco/eco.mk
 
 .PHONY: eco-synth metal-eco eco-layout eco-paths eco-views eco-checks-final eco-signoff-run eco-signoff \
-        eco-plan-fault eco-spares-fault eco-views-commit
+        eco-plan-fault eco-spares-fault eco-views-commit eco-doc-picture
 
 eco-synth: eco-tree
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(eco_rtl)"
@@ -243,6 +243,11 @@ eco-views:
 	$(eco_make) views
 	cmp $(ECO_FLOW)/views/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef
 	@echo "eco-views: the abstract equals release 1.1's"
+	for corner in SS TT FF; do \
+	  $(PYTHON_EXE) flow/liberty_change.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $(ECO_FLOW)/views/$(TOP)_$$corner.lib \
+	    $(ECO_FLOW)/views/liberty_change_$$corner.rpt > /dev/null || exit 1; \
+	  echo "$$corner: $$(sed -n 2p $(ECO_FLOW)/views/liberty_change_$$corner.rpt), largest $$(sed -n 4p $(ECO_FLOW)/views/liberty_change_$$corner.rpt)"; \
+	done
 
 # Own checks of the changed block: scan shift through its chains, reset
 # state on the patched RTL and its synthesis, clock tree, the shares of hold
@@ -278,6 +283,10 @@ eco-spares-fault:
 	  $(check_spares) > build/eco/spares_fault.log 2>&1
 	grep -q 'input D is not tied' build/eco/spares_fault.log
 	@echo "eco-spares-fault: the spare check failed on the used spares when they were not listed"
+
+# The README's picture of the changed block, its used spares ringed
+eco-doc-picture:
+	$(eco_make) doc-picture PICTURE_MARK=$(ECO_FLOW)/metal_eco.rpt PICTURE_TITLE="$(TOP) 1.2, routed"
 
 # Views of the changed block into views/, the hand-off of release 1.2
 eco-views-commit:

@@ -13,7 +13,11 @@ DOC_FLOORPLAN ?= doc/floorplan.png
 picture_script  = flow/picture.py
 picture_inputs  = $(picture_script) flow/picture.mk
 placed_options  = --width 1400 --labels --title "$(TOP), placed"
-routed_options  = --width 1000 --wires --title "$(TOP), routed"
+# PICTURE_MARK names a metal change's record, whose spares get rings
+PICTURE_MARK  ?=
+PICTURE_TITLE ?= $(TOP), routed
+mark_options    = $(if $(PICTURE_MARK),--mark $(PICTURE_MARK) --mark-label "spares used by the change")
+routed_options  = --width 1000 --wires --title "$(PICTURE_TITLE)" $(mark_options)
 detail_options  = --width 1600 --wires --labels --title "$(TOP), routed"
 
 .PHONY: picture doc-picture doc-floorplan picture-fault

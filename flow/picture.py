@@ -37,6 +37,7 @@ UNITS = [
 RESET_UNITS = ("u_clk_reset", "u_ring_reset", "u_ring_reset_to_core", "u_core_reset_to_ring")
 PHYSICAL    = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+MARK        = "#d000d0"
 MACRO_FRAME = "#202020"
 KEEPOUT     = "#c00000"
 CHANNEL     = "#404040"
@@ -74,6 +75,9 @@ parser.add_argument("--width",  type=int, default=1000)
 parser.add_argument("--wires",  action="store_true")
 parser.add_argument("--labels", action="store_true")
 parser.add_argument("--title",  default="")
+parser.add_argument("--mark",   default="",
+                    help="record whose 'spare ROLE CELL NAME' lines name cells to ring, with --mark-label")
+parser.add_argument("--mark-label", default="marked cells")
 args = parser.parse_args()
 
 if not os.path.isfile(args.def_file):
@@ -170,6 +174,23 @@ for instance in top.each_inst():
     else:
         unit_boxes[unit].append(box)
 
+# Cells to ring, by name from a metal change's record
+marked_names = set()
+if args.mark:
+    with open(args.mark) as handle:
+        for line in handle:
+            found = re.match(r"^spare\s+\S+\s+\S+\s+(\S+)", line)
+            if found:
+                marked_names.add(found.group(1))
+    if not marked_names:
+        sys.exit("picture: no cells to mark in " + args.mark)
+marked = []
+for instance in top.each_inst():
+    if instance.property("name") in marked_names:
+        marked.append(instance.bbox())
+if len(marked) != len(marked_names):
+    sys.exit("picture: %d of the %d cells to mark are in %s" % (len(marked), len(marked_names), args.def_file))
+
 if placed != declared:
     sys.exit("picture: read %d of the %d components" % (placed, declared))
 if not macros:
@@ -214,7 +235,7 @@ if not pin_groups:
 # ----------------------------------------------------------------------------
 # Sizes are set in pixels of a picture 1000 wide and scale with the width.
 # The legend's column and the pin labels take the room beside the die.
-extras = ["macro", "blocked channel", "keep-out", "pin"]
+extras = ["macro", "blocked channel", "keep-out", "pin"] + ([args.mark_label] if marked else [])
 legend_labels = [unit for unit, _ in UNITS if unit_boxes[unit]] + extras
 legend_pixels = 12 * (3.5 + 0.85 * max(len(label) for label in legend_labels))
 scale = die.width() * dbu / (1000 - legend_pixels - 100)
@@ -282,6 +303,12 @@ die_layer = new_layer(TEXT, TEXT, dither=1, width=1)
 canvas.shapes(die_layer).insert(die)
 
 pin_layer = new_layer(PIN, PIN)
+# Each marked cell gets a ring a few microns out, so that it shows at the
+# picture's scale.
+mark_layer = new_layer(MARK, MARK, dither=1, width=3)
+for box in marked:
+    ring = db.Region(box.enlarged(um(3 * scale), um(3 * scale))) - db.Region(box.enlarged(um(2 * scale), um(2 * scale)))
+    canvas.shapes(mark_layer).insert(ring)
 text_layer = new_layer(BACKGROUND, BACKGROUND)
 
 # ----------------------------------------------------------------------------
@@ -367,7 +394,7 @@ text(note, box.center().x, box.center().y - um(note_size), note_size, anchor="ce
 # Legend
 # ----------------------------------------------------------------------------
 # One column east of the die, the scale bar and title below it
-extra_layers = [macro_layer["top level"], channel_layer, keepout_layer, pin_layer]
+extra_layers = [macro_layer["top level"], channel_layer, keepout_layer, pin_layer] + ([mark_layer] if marked else [])
 layers = [unit_layer[unit] for unit, _ in UNITS if unit_boxes[unit]] + extra_layers
 legend_size = 12 * scale
 swatch = um(legend_size)

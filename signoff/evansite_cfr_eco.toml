@@ -19,6 +19,42 @@ keep   = ["base_layers", "pins", "pin_order", "outline"]
 reason = "release 1.2 is a metal-only change of release 1.1 made with its spare cells"
 
 # ----------------------------------------------------------------------------
+# Targets of the change
+# ----------------------------------------------------------------------------
+# Metal only: no cell added, removed, resized or moved, and no net rerouted
+# beyond the 20 that the plan touches (9 new, 6 tapped signals, 2 tie nets,
+# the read term's net, the scan link and the scan enable).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
+
+# Worst slack no more than 1 ps below release 1.1's (+42.3 ps setup at SS,
+# +11.1 ps hold at FF, run release_1_1)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0413
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0101
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
