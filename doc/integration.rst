@@ -25,10 +25,14 @@ SRAM views and is an estimate.
 2. Views
 ========
 
-``make views`` writes the hand-off views from the final database, after the
-ECO, into ``build/flow/views/``. ``make views-commit`` copies the LEF
-abstract and the timing views into ``views/``, where they are committed and
-compared with each rebuild. Table 1 lists the views.
+The hand-off of release 1.2 is the block after its metal-only change
+(section 11). ``make eco-views`` writes its views from the changed
+database into ``build/eco/flow/views/``, and ``make eco-views-commit``
+copies the LEF abstract and the timing views into ``views/``, where they are
+committed and compared with each rebuild. ``make views`` writes release
+1.1's views into ``build/flow/views/``; its timing views stay committed in
+``views/release_1_1/``, and its abstract is the same file. Table 1 lists the
+views.
 
 ======================  ==========================================  ==============================================
 View                    File                                        Notes
@@ -36,7 +40,7 @@ View                    File                                        Notes
 GDS                     ``evansite_cfr.gds``                        standard cells merged from the kit's layouts;
                                                                     each SRAM is the kit's abstract block, an
                                                                     empty cell with its LEF pins only
-Netlist                 ``evansite_cfr.v``                          scan-inserted, after the ECO
+Netlist                 ``evansite_cfr.v``                          scan-inserted, after the metal-only change
 LEF abstract            ``evansite_cfr.lef``, also in ``views/``    pins as placed, obstructions of section 4
 Liberty                 ``evansite_cfr_SS.lib``, ``_TT.lib``,       one corner a session, library named after its
                         ``_FF.lib``, also in ``views/``             corner (``evansite_cfr_SS``), functional mode
@@ -207,14 +211,19 @@ chain of odd length returns its input inverted.
 Chain      Flops      Trees                              Output
 =========  =========  =================================  ================
 0, 1       979        ``clk``                            inverted
-2 to 4     978        ``clk``                            as shifted in
+2, 3       978        ``clk``                            as shifted in
+4          979        ``clk``                            inverted
 5          978        ``ring_clk``, ``clk``              as shifted in
 6, 7       978        ``clk``                            as shifted in
 =========  =========  =================================  ================
 
+In release 1.1 chain 4 held 978 flops and returned its input as shifted in;
+release 1.2 adds the peak-missed flag's flop to it (section 11).
+
 Chain 5 starts with the 588 ``ring_clk`` flops and passes to the ``clk``
 tree through one lockup latch (``scan_lockup_5_0``, ``DLLx1``). The chain
-order is in the flow's scan report (``build/flow/scan_chains.txt``), which
+order is in the flow's scan report (``build/flow/scan_chains.txt``, and for
+release 1.2 ``build/eco/flow/scan_chains.txt``, traced from its netlist), which
 marks the flops that see ``scan_in`` inverted. The SRAM wrappers hold their
 enables low while ``scan_en`` is high, so shifting leaves the memory
 contents as they were.
@@ -222,7 +231,8 @@ contents as they were.
 10. Spare cells
 ===============
 
-The block holds 46 clusters of spare cells (782 cells) for metal-only
+The block holds 46 clusters of spare cells (782 cells, nine of them in use
+since release 1.2, section 11) for metal-only
 fixes, spread over every unit so that each cell of a unit lies within
 40 µm, along x and y, of a cluster. A cluster is two ``SDFHx1`` flops,
 ``INVx1`` (2), ``INVx3``, ``BUFx4f``, ``AND2x2``, ``OR2x2``, ``NAND2x1`` (2),
@@ -235,6 +245,33 @@ pin. Instances are named ``spare_UNIT_N_CELL_K``, and the flow's spare
 report (``build/flow/spares.rpt``) lists the clusters by unit and the cells
 by type. The mix and its derivation are in the specification's spare cell
 section.
+
+11. Release 1.2
+===============
+
+Release 1.2 adds one register field, ``STATUS`` bit 4, peak missed: a
+sticky flag that a missed peak sets and a write of one to the bit clears
+(interface description, section 4.1). In releases 1.0 and 1.1 the bit reads
+zero. Nothing else changes for the chip: pins, their places, the abstract,
+the supply, the clocks, the latency and the constraints are those of
+release 1.1.
+
+The change was made on release 1.1's base layers with nine of its spare
+cells, by wiring alone (specification, section 8.1): no cell was added,
+removed, moved or resized, and only the 20 nets whose pins changed were
+routed again, on M2 to M7. The views differ from release 1.1's as follows:
+
+* GDS: metal and via shapes of those 20 nets.
+* Netlist and SPEF: nine spares connected (``spare_configuration_4_sdfhx1_0``
+  holds the flag) and nine new nets named ``eco_peak_missed_*``.
+* LEF abstract: the same file, byte for byte.
+* Liberty: the same arcs; 4 to 6 tables a corner differ, by at most 0.03 ps,
+  in scan and clock arcs whose paths pass the rerouted nets.
+* Constraints and clock report: written anew from the changed block.
+* Scan: chain 4 has 979 flops and returns its input inverted (section 9).
+
+The other 773 spare cells stay as placed and tied. Release 1.1's timing
+views are kept in ``views/release_1_1/``.
 
 Appendix A. Pin positions
 =========================

@@ -662,9 +662,44 @@ The 46 clusters hold 782 cells, 1.5% of the block's 51,633 standard cells
 and 1.3% of their area, and 92 flops, which add 1.3% to the ``clk`` and
 ``ring_clk`` sinks.
 
+8.1 Release 1.2 change
+----------------------
+
 Release 1.2 adds the peak-missed flag (``STATUS`` bit 4, interface document,
 section 4.1) with these spare cells, by a change of the metal layers of the
-release 1.1 layout alone.
+release 1.1 layout alone. The frozen RTL stays as it is: the change stands
+as a patch (``eco/peak_missed``) that the build applies to a copy of the
+tree, and release 1.1 is rebuilt first in every run.
+
+The new logic comes from the patched RTL's synthesis. Both netlists are
+simulated on random register states, with registers matched by name; the
+patch changes the next state of the new register and of the answer's bit 4
+and of no other register. The flag's next state is
+``~rst_q & (dropped | blocked | flag & ~(execute & select & data4))``, where
+``execute`` is the write-execute term that the existing bit-3 clear already
+computes. The read term enters the answer's read-value product as
+``~(select & flag)``. Nine spares of the configuration unit carry it:
+``SDFHx1`` for the flag, ``NOR2x1``, ``NAND2x1`` (2), ``INVx1`` (2),
+``AO21x1``, ``AND2x2`` and ``OAI21x1``, all in the two clusters nearest the
+registers concerned. Taps are taken from the nearest copy of each signal in
+the routed block (a register output or a buffer behind it), found by its
+function, not by its name. The plan is accepted only if it gives the
+synthesis's next states on every simulated vector; sign-off's equivalence
+check then proves the routed netlist against the patched synthesis and the
+patched RTL.
+
+The flag's flop joins scan chain 4 (978 to 979 flops, so the eight chains
+stay within one flop) between two ``PEAKS_BLOCKED`` bits 1.6 µm from it: it
+takes the successor's scan input and the successor takes its output, with
+the scan enable from the successor's own net. Chain 4 then returns its
+input inverted (integration notes, section 9).
+
+The router draws only the nets whose pins changed, 20 in all, keeping what
+serves of their old wires: 166 µm of wire on M2 to M7, no cell added,
+removed, moved or resized, fill and taps as they were. Through the touched
+nets the worst slack is +303.3 ps of setup at SS and +22.5 ps of hold at FF,
+and the block's worst slacks stay at release 1.1's (run
+``eco_peak_missed``).
 
 9. Size
 =======
