@@ -15,8 +15,10 @@ straps, signal pins on M4 and M5 at the die edge, and a keep-out in its
 north-east corner that is left to the chip for the DAC's sample-clock PLL.
 Signals inside the block use M1 to M7, and M8 and M9 carry the supply mesh.
 
-The figures below come from run ``release_1_1``, the release rebuild of
-commit 1cd0436. The pin and clock tables of appendices A and B
+The figures below come from run ``release_1_2``, the release rebuild of
+commit cadf8e9, which rebuilt release 1.1 (commit 1cd0436's layout) and made
+the metal-only change of release 1.2 on it (section 11); where both blocks
+were measured, their figures agree to the digits given. The pin and clock tables of appendices A and B
 are generated from the final database and are renewed with every release.
 Every figure that involves the SRAMs (their timing arcs, the arrival at
 their clock pins and their power) rests on the kit's abstract, typical-only
@@ -123,7 +125,7 @@ Clock         Port            Function            Scan shift
 The ``clk`` tree reaches 7,326 flops (88 of them spare) and the 22 macro
 clock pins from the ``clk`` port. At SS its insertion delay is 281.1 ps and
 its skew over flops and macro clock pins 57.7 ps, and at FF the skew is
-33.9 ps (run ``release_1_1``). The macro clock pins are placed ahead of the
+33.9 ps (run ``release_1_2``). The macro clock pins are placed ahead of the
 flop mean. At SS they lead it by 32.5 to 50.8 ps and at FF by 16.2 to 27.6 ps, inside
 the specification's windows of 25 to 70 ps and 10 to 60 ps, which is an
 estimate. Table B.1 gives both trees at SS and FF from the final
@@ -186,7 +188,7 @@ plan-change commands, or the 6,000-cycle regeneration bound does not hold.
 
 On the workload of the testbench the block draws 78.0 mW at TT, 111 mA from
 its one supply at 0.7 V. The 21 SRAMs take 65.6 mW of it (84%), which rests
-on their typical views and is an estimate (run ``release_1_1``).
+on their typical views and is an estimate (run ``release_1_2``).
 
 The static drop is 1.40% on ``VDD``, the worse rail, with ideal sources on
 all 22 ``VDD`` and 23 ``VSS`` straps of M9 at the positions of Table A.2
@@ -267,7 +269,12 @@ routed again, on M2 to M7. The views differ from release 1.1's as follows:
 * LEF abstract: the same file, byte for byte.
 * Liberty: the same arcs; 4 to 6 tables a corner differ, by at most 0.03 ps,
   in scan and clock arcs whose paths pass the rerouted nets.
-* Constraints and clock report: written anew from the changed block.
+* Constraints: written anew from the changed block, with the same
+  commands, periods and budgets. At SS the register nearest the mean
+  ``clk`` arrival is now ``u_engine.pass_a0_q[7]`` (release 1.1:
+  ``u_config.command_data[21]``); the port slacks with the hand-off files
+  equal those with the committed ones to 0.000 ps.
+* Clock report: the same as release 1.1's.
 * Scan: chain 4 has 979 flops and returns its input inverted (section 9).
 
 The other 773 spare cells stay as placed and tied. Release 1.1's timing

@@ -54,6 +54,11 @@ changed the held answer, and the search refused it.
    flag next state equals the synthesis on 4096 vectors
    answer bit 4 next state equals the synthesis on 4096 vectors
 
+The flag's flop is ``spare_configuration_4_sdfhx1_0`` at (145.53,
+42.39) µm; the eight gates stand in cluster 2, between x = 141.37 and
+145.64 µm on the rows at y = 45.36 and 45.63 µm, 3 µm north of it and
+next to the configuration unit's command and status registers.
+
 The gates: ``select_data = NOR2(~select, ~data4)``,
 ``clear_n = NAND2(execute, select_data)``, ``flag_true = INV(~flag)``,
 ``set = NAND2(~dropped, ~blocked)``, ``hold = AO21(flag_true, clear_n,

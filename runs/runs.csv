@@ -17,3 +17,5 @@ closure_rebuild,signoff,30.6,0,10.9,0,0,14987
 release_1_0,signoff,30.6,0,10.9,0,0,14987
 gain_table_place,place,59.0,0,,2,,
 release_1_1,signoff,42.3,0,11.1,0,0,15083
+eco_peak_missed,metal_eco,42.3,0,11.1,,0,15083
+release_1_2,signoff,42.3,0,11.1,0,0,15083
