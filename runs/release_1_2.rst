@@ -46,10 +46,11 @@ frozen check compared it with release 1.1's final DEF:
             cells_moved 0 (at most 0), nets_rerouted 20 (at most 20),
             setup_slack_ns 0.042342 (at least 0.0413), hold_slack_ns 0.011055 (at least 0.0101)
 
-Both files' figures were then renewed from the same build by ``signoff run
---record`` over the checks that give them (bench, size, placement, slack,
-constrained, exceptions, routing and power, with frozen for the changed
-block).
+Both configurations' figures were then renewed from the same build by
+``signoff run --record`` over the checks that give them (bench, size,
+placement, slack, constrained, exceptions, routing and power, with frozen
+for the changed block). Every figure came out as already recorded, to the
+last digit, so ``runs/signoff.csv`` did not change.
 
 The change
 ----------
