@@ -149,160 +149,9 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/final.odb $(ECO_PARASITICS)/SS.spef $(ECO_PARAS
 eco: $(FLOW_DIR)/eco.odb
 
 # ----------------------------------------------------------------------------
-# Release 1.2: metal-only change of the release 1.1 block
+# Peak-missed flag: fault tests and mutants
 # ----------------------------------------------------------------------------
-# The patched RTL is synthesized by the release's own rule; flow/eco_plan.py
-# maps its new logic onto the spare cells of the final database of release
-# 1.1 (after its timing ECO), and flow/metal_eco.tcl rewires and reroutes
-# them. Timing, GDS, picture and views then follow by the release's rules,
-# run on the ECO's folder.
-ECO_TREE   ?= build/eco/tree
-ECO_SYNTH  ?= build/eco/synth
-ECO_FLOW   ?= build/eco/flow
-ECO_FINAL  ?= $(ECO_FLOW)/final
-ECO_START  ?= $(FINAL_DIR)/$(TOP).odb
-ECO_CONFIG ?= signoff/$(TOP)_eco.toml
-
-eco_rtl  = $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(RTL_FILES))
-eco_libs = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
-           $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-eco_make = $(MAKE) --no-print-directory -o $(ECO_FLOW)/final.odb FLOW_DIR=$(ECO_FLOW) FINAL_DIR=$(ECO_FINAL) \
-           PICTURE_DIR=build/eco/picture
-
-include eco/eco.mk
-
-.PHONY: eco-synth metal-eco eco-layout eco-paths eco-views eco-checks-final eco-signoff-run eco-signoff \
-        eco-plan-fault eco-spares-fault eco-views-commit eco-doc-picture
-
-eco-synth: eco-tree
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(eco_rtl)"
-
-# The release's rules run again on the ECO's folder, where its own stage
-# rule names the ECO's database; the rules below then stand aside.
-ifneq ($(FLOW_DIR),$(ECO_FLOW))
-$(ECO_FLOW)/plan.tcl: $(ECO_START) $(ECO_SYNTH)/$(TOP).v flow/eco_plan.py
-	@mkdir -p $(@D)
-	@echo "metal ECO: plan"
-	@$(PYTHON_EXE) flow/eco_plan.py $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(ECO_SYNTH)/$(TOP).v \
-	  $@ $(ECO_FLOW)/plan.rpt $(eco_libs) > $(ECO_FLOW)/plan.log 2>&1 || { tail -20 $(ECO_FLOW)/plan.log; exit 1; }
-	@cat $(ECO_FLOW)/plan.rpt
-
-# The release's spares and floorplan reports serve the checks of the ECO's
-# block; the chain report is traced from its netlist.
-$(ECO_FLOW)/final.odb: $(ECO_FLOW)/plan.tcl $(ECO_START) flow/settings.tcl flow/metal_eco.tcl
-	@echo "metal ECO: rewiring and routing"
-	@start=$$(date +%s); \
-	ECO_START_DB=$(ECO_START) ECO_DIR=$(ECO_FLOW) ECO_PLAN=$(ECO_FLOW)/plan.tcl $(LAYOUT) flow/metal_eco.tcl \
-	  > $(ECO_FLOW)/metal_eco.log 2>&1 || { tail -30 $(ECO_FLOW)/metal_eco.log; exit 1; }; \
-	echo $$(( $$(date +%s) - start )) > $(ECO_FLOW)/metal_eco.seconds
-	cp $(FLOW_DIR)/spares.def $(FLOW_DIR)/floorplan.rpt $(ECO_FLOW)/
-	$(PYTHON_EXE) flow/eco_plan.py --chains $(ECO_FINAL)/$(TOP).v $(FLOW_DIR)/scan_chains.txt \
-	  $(ECO_FLOW)/scan_chains.txt $(eco_libs)
-	$(PYTHON_EXE) flow/eco_wires.py $(FINAL_DIR)/$(TOP).def $(ECO_FINAL)/$(TOP).def $(ECO_FLOW)/metal_eco_wires.rpt
-	@cat $(ECO_FLOW)/metal_eco.rpt $(ECO_FLOW)/metal_eco_wires.rpt
-
-endif
-
-metal-eco: eco-synth
-	$(MAKE) --no-print-directory $(ECO_FLOW)/final.odb
-
-# Extraction, timing at every corner and mode, GDS and picture of the block
-eco-layout: metal-eco
-	$(eco_make) layout
-
-# Worst setup and hold slack through each touched net, before the change on
-# the release's layout and after it, each mode at each corner in a session of
-# its own
-eco_path_dir = $(ECO_FLOW)/paths
-eco_path_db_before   = $(FINAL_DIR)/$(TOP).odb
-eco_path_spef_before = $(FINAL_DIR)/$(TOP).spef
-eco_path_db_after    = $(ECO_FINAL)/$(TOP).odb
-eco_path_spef_after  = $(ECO_FINAL)/$(TOP).spef
-
-define eco_path_rule
-$(eco_path_dir)/$(1).$(2).$(3).txt: $$(eco_path_db_$(1)) $$(eco_path_spef_$(1)) $(ECO_FLOW)/final.odb $(SDC_FILES) flow/eco_paths.tcl
-	@mkdir -p $$(@D)
-	@PATHS_MODE=$(2) PATHS_CORNER=$(3) PATHS_DB=$$(eco_path_db_$(1)) PATHS_SPEF=$$(eco_path_spef_$(1)) \
-	  PATHS_NETS=$(ECO_FLOW)/metal_eco.rpt PATHS_OUT=$$@ $$(LAYOUT) flow/eco_paths.tcl > $$(@:.txt=.log) 2>&1 \
-	  || { tail -20 $$(@:.txt=.log); exit 1; }
-endef
-$(foreach when,before after,$(foreach mode,$(modes),$(foreach corner,SS FF,\
-  $(eval $(call eco_path_rule,$(when),$(mode),$(corner))))))
-
-eco_path_files = $(foreach mode,$(modes),$(foreach corner,SS FF,\
-  $(eco_path_dir)/before.$(mode).$(corner).txt $(eco_path_dir)/after.$(mode).$(corner).txt))
-
-$(ECO_FLOW)/metal_eco_paths.rpt: $(eco_path_files) flow/eco_wires.py
-	$(PYTHON_EXE) flow/eco_wires.py --paths $@ $(eco_path_files)
-
-eco-paths: $(ECO_FLOW)/metal_eco_paths.rpt
-	@cat $<
-
-# Hand-off views of the changed block; its abstract must equal the release's
-eco-views:
-	$(eco_make) views
-	cmp $(ECO_FLOW)/views/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef
-	@echo "eco-views: the abstract equals release 1.1's"
-	for corner in SS TT FF; do \
-	  $(PYTHON_EXE) flow/liberty_change.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $(ECO_FLOW)/views/$(TOP)_$$corner.lib \
-	    $(ECO_FLOW)/views/liberty_change_$$corner.rpt > /dev/null || exit 1; \
-	  echo "$$corner: $$(sed -n 2p $(ECO_FLOW)/views/liberty_change_$$corner.rpt), largest $$(sed -n 4p $(ECO_FLOW)/views/liberty_change_$$corner.rpt)"; \
-	done
-
-# Own checks of the changed block: scan shift through its chains, reset
-# state on the patched RTL and its synthesis, clock tree, the shares of hold
-# buffers and SLVT, and the spares left unused
-ECO_SIGNOFF_DIR ?= build/signoff/$(TOP)_eco
-eco_checks = RTL_FILES="$(eco_rtl)" CHECKS_DIR=build/eco/checks CHECK_SYNTH=$(ECO_SYNTH)/$(TOP).v \
-  CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v CHECK_DEF=$(ECO_FINAL)/$(TOP).def \
-  CHECK_SPEF_SS=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef CHECK_SPEF_FF=$(ECO_SIGNOFF_DIR)/parasitics/FF.spef \
-  CHECK_SPARES_USED=$(ECO_FLOW)/metal_eco.rpt
-
-eco-checks-final:
-	$(eco_make) -k checks-rtl checks-layout check-spares-final $(eco_checks)
-	$(MAKE) --no-print-directory eco-faults eco-mutants eco-plan-fault eco-spares-fault
-
-# The plan must refuse a patched synthesis whose flag the spares' logic does
-# not give: here the clear taken from data bit 3, a fault of the bench's set.
-eco_plan_fault_dir = build/eco/plan_fault
-
-eco-plan-fault: eco-tree
-	@rm -rf $(eco_plan_fault_dir) && mkdir -p $(eco_plan_fault_dir)/tree
-	cp -r $(ECO_TREE)/rtl $(eco_plan_fault_dir)/tree/
-	patch -p1 -F0 -N -s -d $(eco_plan_fault_dir)/tree < $(ECO_CHANGE)/faults/bit3_clears.patch
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(eco_plan_fault_dir)/synth \
-	  RTL_FILES="$(patsubst rtl/%,$(eco_plan_fault_dir)/tree/rtl/%,$(RTL_FILES))" > $(eco_plan_fault_dir)/synth.log
-	! $(PYTHON_EXE) flow/eco_plan.py $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(eco_plan_fault_dir)/synth/$(TOP).v \
-	  $(eco_plan_fault_dir)/plan.tcl $(eco_plan_fault_dir)/plan.rpt $(eco_libs) > $(eco_plan_fault_dir)/plan.log 2>&1
-	grep -q 'no net of the STATUS clear gives the flag' $(eco_plan_fault_dir)/plan.log
-	@echo "eco-plan-fault: the plan refused the synthesis of a flag cleared by data bit 3"
-
-# Without the list of used spares, the spare check must fail on their inputs.
-eco-spares-fault:
-	! CHECK_DB=$(ECO_FINAL)/$(TOP).odb CHECK_SPARES_REF=$(ECO_FLOW)/spares.def \
-	  $(check_spares) > build/eco/spares_fault.log 2>&1
-	grep -q 'input D is not tied' build/eco/spares_fault.log
-	@echo "eco-spares-fault: the spare check failed on the used spares when they were not listed"
-
-# The README's picture of the changed block, its used spares ringed
-eco-doc-picture:
-	$(eco_make) doc-picture PICTURE_MARK=$(ECO_FLOW)/metal_eco.rpt PICTURE_TITLE="$(TOP) 1.2, routed"
-
-# Views of the changed block into views/, the hand-off of release 1.2
-eco-views-commit:
-	$(eco_make) views-commit
-
-eco-signoff-run:
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# The metal-only change after the release's own sign-off: layout, paths,
-# views, the whole sign-off run and the own checks
-eco-signoff: eco-layout
-	$(MAKE) --no-print-directory eco-paths
-	$(MAKE) --no-print-directory eco-views
-	-$(MAKE) --no-print-directory eco-signoff-run; echo $$? > build/eco/signoff.status
-	$(MAKE) --no-print-directory eco-checks-final
-	test "$$(cat build/eco/signoff.status)" = 0
+include tb/peak_missed.mk
 
 # ----------------------------------------------------------------------------
 # Worst path of each class on sign-off's parasitics
@@ -429,15 +278,15 @@ CI_DIR         ?= build/ci
 .PHONY: ci signoff release signoff-timing signoff-run checks-final
 
 # The test command: design, bench, mutants and coverage, the model's checks,
-# the bench from random starts with its fault tests, the release 1.2 patch's
-# bench (short) and fault tests on the patched RTL, the flow through global
+# the bench from random starts with its fault tests, the peak-missed flag's
+# fault tests, the flow through global
 # placement, stitching and spares with its checks, the equivalence of that
 # netlist with the RTL, and the constraints on the placed DEF.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 	$(MAKE) --no-print-directory -C model check fault cases-check
 	$(MAKE) --no-print-directory -C tb random-start assert-fault bench-fault
-	$(MAKE) --no-print-directory eco-bench-short eco-faults
+	$(MAKE) --no-print-directory peak-missed-faults
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv-place equiv-fault
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/spares.def --out $(CI_DIR)/early
@@ -455,6 +304,7 @@ final_checks = CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(TOP)
 checks-final:
 	$(MAKE) --no-print-directory -k checks check-spares-final $(final_checks)
 	$(MAKE) --no-print-directory check-faults-own check-views-faults picture-fault $(final_checks)
+	$(MAKE) --no-print-directory peak-missed-faults peak-missed-mutants
 
 # Whole rebuild: layout, ECO on sign-off's parasitics, views, the whole
 # sign-off run, then the project's own checks.
@@ -470,7 +320,6 @@ signoff: signoff-timing
 	-$(MAKE) --no-print-directory signoff-run; echo $$? > build/signoff.status
 	$(MAKE) --no-print-directory classes-final hold-gap
 	$(MAKE) --no-print-directory checks-final
-	$(MAKE) --no-print-directory eco-signoff
 	test "$$(cat build/signoff.status)" = 0
 
 # Release: the whole rebuild under the release bars, with nothing open

@@ -74,7 +74,8 @@
       "+test=engine_states",
       "+test=engine_swap",
       "+test=engine_access",
-      "+test=reset_tables"
+      "+test=reset_tables",
+      "+test=peak_missed"
     ]
   },
   "spec": "doc/specification.rst",

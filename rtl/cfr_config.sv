@@ -94,6 +94,7 @@ module cfr_config #(
   logic [31:0]               read_value;
 
   logic                      table_refused;
+  logic                      peak_missed;
   logic [31:0]               status_value;
   logic                      peak_cancelled_q;
   logic                      peak_dropped_q;
@@ -284,6 +285,53 @@ module cfr_config #(
     end
   end
 
+  // Peak missed (STATUS bit 4, added in release 1.2): set in each cycle in
+  // which PEAKS_DROPPED or PEAKS_BLOCKED advances, cleared by a STATUS write
+  // with bit 4 set; an event in the clearing write's cycle leaves it set.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      peak_missed <= 1'b0;
+    end else if (peak_dropped_q | peak_blocked_q) begin
+      peak_missed <= 1'b1;
+    end else if ((state == STATE_EXECUTE) & command_write & register_select[STATUS] & command_data[4] & ~cancel) begin
+      peak_missed <= 1'b0;
+    end
+  end
+
+  // The flag is checked here against the counters it reports on, because the
+  // ports can't place a clearing write and an event in one cycle. The check
+  // arms as table_port_opens_with_ready does.
+`ifndef SYNTHESIS
+  logic [31:0] dropped_seen;
+  logic [31:0] blocked_seen;
+  logic        missed_seen;
+  logic        clear_seen;
+  logic        rst_seen;
+  logic        missed_event;
+  logic        missed_expected;
+
+  always @(posedge clk) begin
+    dropped_seen <= peaks_dropped;
+    blocked_seen <= peaks_blocked;
+    missed_seen  <= peak_missed;
+    clear_seen   <= (state == STATE_EXECUTE) & command_write & register_select[STATUS] & command_data[4] & ~cancel;
+    rst_seen     <= rst_q;
+  end
+
+  assign missed_event    = (peaks_dropped != dropped_seen) | (peaks_blocked != blocked_seen);
+  assign missed_expected = missed_event | (missed_seen & ~clear_seen);
+
+  peak_missed_event_wins : assert property (
+    @(posedge clk) disable iff (!reset_applied || rst_q !== 1'b0 || rst_seen !== 1'b0)
+      !(missed_event && clear_seen) || peak_missed
+  );
+
+  peak_missed_follows_rule : assert property (
+    @(posedge clk) disable iff (!reset_applied || rst_q !== 1'b0 || rst_seen !== 1'b0)
+      peak_missed == missed_expected
+  );
+`endif
+
   // ==========================================================================
   // Counters
   // ==========================================================================
@@ -350,7 +398,7 @@ module cfr_config #(
   // Register read
   // ==========================================================================
 
-  assign status_value = {16'd0, swap_count, 4'd0, table_refused, engine_busy, kernel_ready, kernel_valid};
+  assign status_value = {16'd0, swap_count, 3'd0, peak_missed, table_refused, engine_busy, kernel_ready, kernel_valid};
 
   always_comb begin
     read_value = '0;

@@ -9,7 +9,7 @@ RTL_DIR   ?= $(ROOT)/rtl
 THREADS   ?= 4
 SEEDS     ?= 1 2 3
 RUNS      ?= workload peaks gain ring reset_core reset_ring reset_both engine_states engine_swap \
-             engine_access reset_tables
+             engine_access reset_tables peak_missed
 
 rtl_names   = cfr_sync cfr_reset_sync cfr_clock_gate cfr_sram_256x32 cfr_sram_128x64 cfr_sram_2clk_128x64 \
               cfr_async_fifo cfr_ring_if cfr_config cfr_engine_bank cfr_engine_group cfr_engine_sequencer \

@@ -63,6 +63,7 @@ package cfr_ring_pkg;
     logic [7:0] next_tag = 8'h00;
     int         outstanding [$];
     int         completed [$];
+    int         queued [$];
 
     word_t      sampled [DEPTH];
     slot_kind_t slot_kind [DEPTH];
@@ -422,6 +423,7 @@ package cfr_ring_pkg;
       command.op            = 4'h0;
       command.rdata         = 32'h0;
       commands[id] = command;
+      queued.push_back(id);
       next_tag++;
       in_flight++;
       word.valid   = 1;

@@ -59,6 +59,7 @@ package cfr_scoreboard_pkg;
     longint  regen_earliest = 0;
 
     int      next_read = 0;
+    int      next_missed = 0;
 
     // =========================================================================
     // Figures and reference stream
@@ -77,6 +78,8 @@ package cfr_scoreboard_pkg;
     longint checked_pairs = 0;
     int     grants_seen = 0;
     int     most_hypotheses = 1;
+    int     missed_reads = 0;
+    int     missed_reads_set = 0;
 
     function new();
       for (int i = 0; i < 8; i++) rst_sampled[i] = 0;
@@ -301,6 +304,18 @@ package cfr_scoreboard_pkg;
                 if (hyps[kept].snapshot.exists(id) && next_hyps[n].snapshot[id] < hyps[kept].snapshot[id]) begin
                   hyps[kept].snapshot[id] = next_hyps[n].snapshot[id];
                 end
+              end
+              foreach (next_hyps[n].missed_snapshot[id]) begin
+                if (hyps[kept].missed_snapshot.exists(id) &&
+                    next_hyps[n].missed_snapshot[id] < hyps[kept].missed_snapshot[id]) begin
+                  hyps[kept].missed_snapshot[id] = next_hyps[n].missed_snapshot[id];
+                end
+              end
+              if (next_hyps[n].clear_count_low < hyps[kept].clear_count_low) begin
+                hyps[kept].clear_count_low = next_hyps[n].clear_count_low;
+              end
+              if (next_hyps[n].clear_count_high > hyps[kept].clear_count_high) begin
+                hyps[kept].clear_count_high = next_hyps[n].clear_count_high;
               end
             end
           end
@@ -679,7 +694,7 @@ package cfr_scoreboard_pkg;
       string seen;
       seen = "";
       if (value[1] && value[2]) fail($sformatf("STATUS %08h shows kernel-ready and busy together", value));
-      if (value[7:4] != 0 || value[31:16] != 0) fail($sformatf("STATUS %08h has unused bits set", value));
+      if (value[7:5] != 0 || value[31:16] != 0) fail($sformatf("STATUS %08h has unused bits set", value));
       foreach (hyps[h]) begin
         ok = (value[0] == hyps[h].kernel_valid) && (value[15:8] == 8'(hyps[h].swaps));
         if (hyps[h].ready) begin
@@ -705,6 +720,82 @@ package cfr_scoreboard_pkg;
         fail($sformatf("STATUS read %08h, the model allows%s", value, seen));
       end else begin
         hyps = kept;
+      end
+    endfunction
+
+    // =========================================================================
+    // Peak-missed flag
+    // =========================================================================
+    // The flag read at edge s is set exactly when the missed peaks counted
+    // before s outnumber those counted before the last clearing edge (or the
+    // last core reset, when both were zero). A read or a clear is placed
+    // between its send and its answer, so the count at its edge lies between
+    // the model's counts at those two times.
+    function int missed_begin();
+      int id;
+      id = next_missed;
+      next_missed++;
+      foreach (hyps[h]) hyps[h].missed_snapshot[id] = hyps[h].missed();
+      return id;
+    endfunction
+
+    function void missed_read_end(int id, logic [31:0] value);
+      cfr_hypothesis kept [$];
+      longint low;
+      longint high;
+      bit ok;
+      string seen;
+      seen = "";
+      missed_reads++;
+      if (value[4]) missed_reads_set++;
+      foreach (hyps[h]) begin
+        // a read sent before a core reset is not judged
+        if (!hyps[h].missed_snapshot.exists(id)) begin
+          kept.push_back(hyps[h]);
+          continue;
+        end
+        low  = hyps[h].missed_snapshot[id];
+        high = hyps[h].missed();
+        hyps[h].missed_snapshot.delete(id);
+        if (value[4]) begin
+          ok = high > hyps[h].clear_count_low;
+          if (ok && high - 1 < hyps[h].clear_count_high) hyps[h].clear_count_high = high - 1;
+        end else begin
+          ok = hyps[h].clear_count_high >= low;
+          if (ok && low > hyps[h].clear_count_low) hyps[h].clear_count_low = low;
+        end
+        if (ok) kept.push_back(hyps[h]);
+        else if (seen.len() < 160) seen = {seen, $sformatf(" [missed %0d..%0d, before the clear %0d..%0d]", low, high,
+                                                      hyps[h].clear_count_low, hyps[h].clear_count_high)};
+      end
+      if (kept.size() == 0) begin
+        fail($sformatf("STATUS read %08h: peak-missed bit %0d, the model allows%s", value, value[4], seen));
+      end else begin
+        hyps = kept;
+      end
+    endfunction
+
+    // A write answered with an acknowledgement has cleared the flag. One
+    // answered otherwise or not at all may have cleared it at any edge from
+    // its send, including one after the bench learnt of its end.
+    function void missed_clear_end(int id, bit acknowledged);
+      longint low;
+      foreach (hyps[h]) begin
+        low = hyps[h].missed_snapshot.exists(id) ? hyps[h].missed_snapshot[id] : 0;
+        hyps[h].missed_snapshot.delete(id);
+        if (acknowledged) begin
+          hyps[h].clear_count_low  = low;
+          hyps[h].clear_count_high = hyps[h].missed();
+        end else begin
+          if (low < hyps[h].clear_count_low) hyps[h].clear_count_low = low;
+          hyps[h].clear_count_high = MISSED_UNBOUNDED;
+        end
+      end
+    endfunction
+
+    function void missed_cancel(int id);
+      foreach (hyps[h]) begin
+        if (hyps[h].missed_snapshot.exists(id)) hyps[h].missed_snapshot.delete(id);
       end
     endfunction
 

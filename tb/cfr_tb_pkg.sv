@@ -253,6 +253,11 @@ package cfr_tb_pkg;
     int     kernel;
   } pulse_t;
 
+  // Missed peaks (dropped and blocked) counted before the peak-missed flag's
+  // last clearing edge are known only within bounds, because the ports place
+  // a clearing write only between its send and its answer.
+  localparam longint MISSED_UNBOUNDED = 64'h0000_7FFF_FFFF_FFFF;
+
   // One consistent account of the state the specification leaves open
   // (whether a gain access has taken its lookup yet, whether a frame_sync
   // near the end of a regeneration swapped).
@@ -271,6 +276,9 @@ package cfr_tb_pkg;
     bit     arrived;
     int     waited;
     longint snapshot [int];
+    longint clear_count_low;
+    longint clear_count_high;
+    longint missed_snapshot [int];
 
     function new();
       kernel       = KERNEL_NONE;
@@ -285,6 +293,8 @@ package cfr_tb_pkg;
       done_upto    = 0;
       arrived      = 0;
       waited       = 0;
+      clear_count_low  = 0;
+      clear_count_high = 0;
     endfunction
 
     function cfr_hypothesis copy();
@@ -304,7 +314,14 @@ package cfr_tb_pkg;
       other.arrived      = arrived;
       other.waited       = waited;
       foreach (snapshot[id]) other.snapshot[id] = snapshot[id];
+      other.clear_count_low  = clear_count_low;
+      other.clear_count_high = clear_count_high;
+      foreach (missed_snapshot[id]) other.missed_snapshot[id] = missed_snapshot[id];
       return other;
+    endfunction
+
+    function longint missed();
+      return count[CNT_DROPPED] + count[CNT_BLOCKED];
     endfunction
 
     function void swap_in(int new_kernel);

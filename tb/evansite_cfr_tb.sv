@@ -37,6 +37,7 @@ package cfr_tests_pkg;
     longint      heartbeat_next = 0;
     int          states_hit [string];
     string       test_name = "workload";
+    int          missed_watch [int];
 
     cfr_scoreboard model;
     cfr_stimulus   stim;
@@ -62,6 +63,12 @@ package cfr_tests_pkg;
       dropped = ring.commands[id].dropped;
       op      = ring.commands[id].op;
       rdata   = ring.commands[id].rdata;
+      if (missed_watch.exists(id)) begin
+        if (ring.commands[id].write) model.missed_clear_end(missed_watch[id], !dropped && op == OP_ACK);
+        else if (!dropped && op == OP_RDATA) model.missed_read_end(missed_watch[id], rdata);
+        else model.missed_cancel(missed_watch[id]);
+        missed_watch.delete(id);
+      end
       case (kind)
         KIND_GAIN: begin
           if (dropped) model.gain_access_dropped(aux);
@@ -88,7 +95,15 @@ package cfr_tests_pkg;
       endcase
     endfunction
 
+    // Every STATUS read, and every STATUS write with data bit 4 set, is
+    // placed against the model's missed peaks from the time it is queued
+    function void note_queued(int id);
+      if (ring.commands[id].addr != ADDR_STATUS) return;
+      if (!ring.commands[id].write || ring.commands[id].wdata[4]) missed_watch[id] = model.missed_begin();
+    endfunction
+
     function void dispatch_pending();
+      while (ring.queued.size() > 0) note_queued(ring.queued.pop_front());
       while (ring.completed.size() > 0) begin
         int id;
         id = ring.completed.pop_front();
@@ -208,6 +223,16 @@ package cfr_tests_pkg;
     task clear_refused();
       write_reg(ADDR_STATUS, 32'h0000_0008);
       refused_sticky = 0;
+    endtask
+
+    task expect_missed(input bit expected, input string when);
+      logic [31:0] value;
+      read_reg(ADDR_STATUS, value);
+      if (value[4] !== expected) fail($sformatf("STATUS %08h %s: peak-missed bit should be %0d", value, when, expected));
+    endtask
+
+    task clear_missed();
+      write_reg(ADDR_STATUS, 32'h0000_0010);
     endtask
 
     task read_counter(input int counter, output logic [31:0] value);
@@ -457,6 +482,7 @@ package cfr_tests_pkg;
       $display("model counters: %0d cancelled, %0d dropped, %0d blocked; at most %0d open hypotheses",
                model.count_of(CNT_CANCELLED), model.count_of(CNT_DROPPED), model.count_of(CNT_BLOCKED),
                model.most_hypotheses);
+      $display("peak missed: %0d STATUS reads judged, %0d with the flag set", model.missed_reads, model.missed_reads_set);
       foreach (states_hit[s]) $display("engine state %s reached by %0d commands", s, states_hit[s]);
       if (error_count == 0) $display("BENCH PASS");
       else $display("BENCH FAIL");
@@ -618,7 +644,13 @@ package cfr_tests_pkg;
         end
         offsets.push_back(128 * 2 - 1);
         lanes.push_back($urandom_range(1));
+        if (round == 0) expect_missed(0, "before the first dropped peak");
         peak_sequence(offsets, lanes, 2 * generators, 3);
+        if (round == 0) begin
+          expect_missed(1, "after dropped peaks");
+          clear_missed();
+          expect_missed(0, "after its own clear");
+        end
 
         // spacings around a span shared out between the generators
         offsets.delete(); lanes.delete();
@@ -779,7 +811,10 @@ package cfr_tests_pkg;
       write_threshold(32'd4);
       load_synthetic_gains();
       cycles(100);
+      expect_missed(1, "after blocked and dropped peaks");
+      clear_missed();
       low_threshold_peaks(4);
+      expect_missed(0, "after peaks that were all granted");
       finish_run();
     endtask
 
@@ -1842,6 +1877,138 @@ package cfr_tests_pkg;
     endtask
 
     // =========================================================================
+    // Run: peak missed
+    // =========================================================================
+    // One peak more than there are generators, 3 pairs apart: the last one is
+    // dropped. Every generator must be free.
+    task drop_one_peak();
+      longint base;
+      base = stim.next_edge() + 20;
+      for (int k = 0; k <= model.num_generators; k++) stim.schedule_peak(base + 3 * k, $urandom_range(1));
+      until_cycle(base + 3 * model.num_generators + 40);
+    endtask
+
+    // A kernel waits with none in service, a lane-1 peak fills every pair and
+    // a gain read waits for a pair without one. frame_sync swaps the kernel in
+    // at pair P and the peaks end with pair P + 2, so only those three can be
+    // counted, and all are granted unless the read takes its lookup among
+    // them after 128 peak pairs. Each trial starts from a core reset and moves
+    // P three pairs later, until the counters show one blocked peak and no
+    // dropped one.
+    task blocked_peak_alone();
+      int          plan_id;
+      int          gain_id;
+      int          seq;
+      int          offset;
+      longint      upper;
+      longint      lower;
+      longint      swap_pair;
+      logic [31:0] blocked;
+      logic [31:0] dropped;
+      bit          found;
+      found = 0;
+      offset = SPAN - 1;
+      for (int trial = 0; trial < 40 && !found; trial++) begin
+        if (trial > 0) begin
+          core_reset_now(CORE_RESET_MIN);
+          ring_cycles(8);
+          write_threshold(case_threshold[0]);
+          set_case_settings(0);
+        end
+        stim.mode = MODE_ZERO;
+        plan_change(plan_id);
+        wait_ready(plan_id, upper, lower);
+
+        stim.dense_gap_period = 0;
+        stim.mode = MODE_DENSE_LANE1;
+        cycles(20);
+        seq = model.gain_access_begin(0, 255, 0);
+        ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+        while (ring.commands[gain_id].send_edge > ring_cycle) @(ring_tick);
+        swap_pair = ring.commands[gain_id].send_clk + offset;
+        while (stim.next_edge() < swap_pair) @(clk_tick);
+        stim.pulse_sync(1);
+        while (stim.next_edge() < swap_pair + 3) @(clk_tick);
+        stim.mode = MODE_ZERO;
+        ring.wait_done(gain_id);
+        dispatch_pending();
+        if (ring.commands[gain_id].op == OP_RDATA && !model.gain_read_ok(255, ring.commands[gain_id].rdata)) begin
+          fail($sformatf("gain entry 255 read %08h, expected %08h", ring.commands[gain_id].rdata, model.gain_base[255]));
+        end
+        cycles(150);
+
+        read_counter(CNT_BLOCKED, blocked);
+        read_counter(CNT_DROPPED, dropped);
+        found = (blocked == 1 && dropped == 0);
+        if (found) begin
+          $display("peak missed: trial %0d swapped %0d pairs after the gain read's send and met a blocked peak alone",
+                   trial, offset);
+          expect_missed(1, "after a blocked peak alone");
+        end else begin
+          expect_missed(blocked != 0 || dropped != 0, $sformatf("after trial %0d with %0d blocked and %0d dropped",
+                                                                trial, blocked, dropped));
+        end
+        offset += 3;
+      end
+      if (!found) fail("peak missed: no trial met a blocked peak without a dropped one");
+    endtask
+
+    task test_peak_missed();
+      start_run();
+      load_case(0);
+      expect_missed(0, "after rst_n");
+
+      // set by a blocked peak alone, then held until its own clear
+      blocked_peak_alone();
+      expect_missed(1, "read a second time");
+      write_reg(ADDR_PEAKS_DROPPED, 32'hFFFF_FFFF);
+      expect_missed(1, "after a write of all ones to PEAKS_DROPPED");
+      clear_refused();
+      expect_missed(1, "after a write of bit 3 alone");
+      clear_missed();
+      expect_missed(0, "after its own clear");
+
+      // a dropped peak right behind a clear, with no command between
+      stim.mode = MODE_NOISE;
+      cycles(150);
+      clear_missed();
+      drop_one_peak();
+      expect_missed(1, "after a dropped peak");
+
+      // clears among peaks dropped in every cycle
+      stim.mode = MODE_DENSE_LANE1;
+      cycles(150);
+      for (int k = 0; k < 3; k++) begin
+        clear_missed();
+        cycles(20);
+      end
+      stim.mode = MODE_NOISE;
+      cycles(150);
+      check_counters();
+      expect_missed(1, "after clears among dropped peaks");
+
+      // kept through a ring reset alone, and set by a peak dropped during one
+      ring_reset_now(RING_RESET_MIN);
+      ring_cycles(8);
+      expect_missed(1, "after a ring reset");
+      clear_missed();
+      expect_missed(0, "after its own clear");
+      cycles(150);
+      ring.ring_reset(RING_RESET_MIN);
+      drop_one_peak();
+      while (ring.in_reset()) @(ring_tick);
+      ring_cycles(8);
+      expect_missed(1, "after a peak dropped during a ring reset");
+
+      // cleared by rst_n
+      core_reset_now(CORE_RESET_MIN);
+      ring_cycles(8);
+      expect_missed(0, "after rst_n");
+      expect_core_defaults();
+      finish_run();
+    endtask
+
+    // =========================================================================
     // Run selection
     // =========================================================================
     task run(string name);
@@ -1858,6 +2025,7 @@ package cfr_tests_pkg;
         "engine_swap":   test_engine_swap();
         "engine_access": test_engine_access();
         "reset_tables":  test_reset_tables();
+        "peak_missed":   test_peak_missed();
         default: begin
           fail({"unknown run ", name});
           $display("BENCH FAIL");
