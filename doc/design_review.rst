@@ -92,3 +92,41 @@ IR-2   A response already past the crossing when a   minor     Stated: such a co
 IR-3   WAIT can never hold, since a full IFFT        none      Kept as a guard, documented                      bench ``engine_swap``
        always follows a swap
 =====  ============================================  ========  ===============================================  ====================================
+
+4. Release 2.0
+==============
+
+Release 2.0 gates the clock of every single-port SRAM. Its plan was reviewed
+in the same way before design work, against the released implementation as
+well. Table 3 lists the faults it showed, marked GR, with the fix now in the
+specification and the run that covers each.
+
+=====  ============================================  ========  ===============================================  ====================================
+ID     Failing case                                  Severity  Fix                                              Covered by
+=====  ============================================  ========  ===============================================  ====================================
+GR-1   The SRAM branch was balanced at the gates'    serious   The branch is balanced at the 22 macro clock     own skew and macro-lead checks over
+       clock inputs, with the delay line's ungated             pins through the gates, and the delay line's     all 22 macro clock pins at SS and FF
+       pins on it. Those arrived a gate delay                  pins are driven through a buffer sized to        on the final layout (``make checks``,
+       early, 72 to 91 ps ahead of the flop mean,              arrive with the gated pins (specification,       ``checks/clock_report.tcl``), the
+       outside the 25 to 70 ps window and with 79              section 6.3)                                     clock report listing each gate and
+       to 98 ps of skew                                                                                         pin, run ``release_2_0``
+GR-2   The planned ``ICGx2`` takes about 84 ps with  serious   The macro gates are ``ICGx8DC``, 37 to 50 ps     the ``macro_clock_gate`` path class
+       a 148 ps transition into a 25 fF macro pin              with their leaf at SS, and the lead and the      at SS (setup) and FF (hold)
+       at SS. Even from the port the macro lead                enable budget are derived from its Liberty       (``make classes-final``,
+       fell to about 6 ps, and the enable budget               figures (specification, sections 6.1 and 6.2)    ``flow/path_classes.tcl``), clock
+       was about 590 ps, not the stated 650 ps                                                                  slew at every gate and macro pin at
+                                                                                                                SS (own clock slew check), run
+                                                                                                                ``release_2_0``
+GR-3   15 of the 20 macro pins face channels         serious   Each gate is fixed at the legal site nearest     macro-lead check at SS and FF, the
+       blocked to cells, 25 to 45 µm from a legal              its macro's pin before global placement, its     placement report of each gate's
+       row. Balanced only at the gates, their                  leaf carries the double width and spacing        distance to its macro pin
+       leaves widened the macro lead spread from               rule, and the branch is balanced at the macro    (``macro_gates.rpt``), run
+       18.3 ps to about 55 ps, wider than the                  pins with each gate's delay and leaf counted     ``sram_clock_gating``
+       45 ps window
+GR-4   Sign-off's IR check runs at the workload's    minor     A second sign-off configuration with the same    SIGNOFF PASS of
+       power, in which the engine's macros are                 limits adds those figures to each macro's own    ``signoff/evansite_cfr_ir.toml``
+       clocked only during regenerations, so no                power (an upper bound), and the main             with its IR figure in the README,
+       check gave the drop at 2.5 mW a                         configuration's IR figure is stated as the       run ``release_2_0``
+       single-port macro and 4 mW for the delay                workload's (specification, section 7.2)
+       line
+=====  ============================================  ========  ===============================================  ====================================

@@ -427,16 +427,37 @@ while ``scan_en`` is high, and the delay-line wrapper holds both its read and
 write enables low.
 
 Each generator has one clock gate and the engine has its own, each an
-``ICGx*`` cell with ``scan_en`` on its test enable. A gated clock drives only
-state that stays idle while its gate is closed. The macros' clock pins and
-their input registers, kernel-ready, the active selects and the swap logic
-are on ungated branches, so the engine can write an idle generator's shadow
-macro, the ring can load an idle engine's tables and ``frame_sync`` can swap
-kernels while every gate is closed. Every gate's enable includes the
-synchronized reset, so the synchronous reset reaches the flops behind it. A
+``ICGx2`` cell with ``scan_en`` on its test enable. A gated clock drives only
+state that stays idle while its gate is closed. The macros' input registers,
+kernel-ready, the active selects and the swap logic are on ungated branches,
+and a macro's clock passes only the macro's own gate (section 5.1), so the
+engine can write an idle generator's shadow macro, the ring can load an idle
+engine's tables and ``frame_sync`` can swap kernels while the engine and
+generator gates are closed. The enables of those gates include the
+synchronized reset, so the synchronous reset reaches the flops behind them. A
 generator's gate opens at the grant and closes once its pipeline has
 drained. Its contribution is masked by the pipeline's valid bit, so a value
 left in a stopped register never reaches the output.
+
+5.1 SRAM clock gating
+---------------------
+
+Every single-port SRAM macro is clocked through its own clock gate, a
+``cfr_clock_gate`` inside the macro's wrapper (``u_clock_gate``). The gate's
+enable is the wrapper's chip enable ``ce`` and its test enable is
+``scan_en``. The chip enable is a register output, as every macro input is,
+so the enable needs no logic of its own, and the macro sees a rising clock
+edge in exactly the cycles in which its chip enable is high. The macro's
+``ce_in`` stays ``ce & ~scan_en``, so in scan shift the gate is open and the
+macro stays idle. While its clock is stopped the macro holds its read data,
+as it does with ``ce_in`` low, so no read path changes.
+
+The delay line is read and written every cycle, so a gate in front of it
+would never close. Both of its clock pins stay ungated. The engine and
+generator gates are unchanged. A macro's gate opens for exactly the accesses
+that its chip enable already marks, so shadow writes, ring table accesses and
+swaps are served as before while the engine and generator gates are closed.
+No port, register, latency, throughput or answer timing changes.
 
 6. Clocks and timing
 ====================
@@ -461,15 +482,28 @@ uncertainty, the variation on the unshared clock path and the data derate.
 Every macro output goes straight to a register, and every macro input comes
 straight from one. Each 16 x 16 multiplier is split over two stages.
 
-The ``clk`` tree is one tree over every flop and all 22 macro clock pins
-(the delay line has two, both on ``clk``),
-rooted at the north-edge pin beside the keep-out. Skew is at most 80 ps and
-insertion delay at most 350 ps at SS. The macros need 50 ps of hold at their
-inputs, so their clock pins are placed ahead of the flop mean, inside the
-80 ps, to keep hold repair small. The tree builder aims the mean of the macro
-clock pins 35 ps ahead at SS, and each pin must lead the flop mean by 25 to
-70 ps at SS and by 10 to 60 ps at FF, where the leads are about half as
-large.
+The ``clk`` tree is one tree over every flop and all 22 macro clock pins (the
+delay line has two), rooted at the north-edge pin beside the keep-out. The
+single-port macros are reached through their own gates (section 6.3). Skew is
+at most 80 ps and insertion delay at most 350 ps at SS, both taken over the
+flops and the macro clock pins themselves, behind their gates. The macros
+need 50 ps of hold at their inputs, so their clock pins are placed ahead of
+the flop mean, inside the 80 ps, to keep hold repair small. The tree builder
+aims the mean of the macro clock pins 35 ps ahead at SS, and each pin must
+lead the flop mean by 25 to 70 ps at SS and by 10 to 60 ps at FF, where the
+leads are about half as large.
+
+Table 13 gives the sinks of the ``clk`` tree.
+
+============================  ===========  ================================================
+Sinks                         Count        Reached through
+============================  ===========  ================================================
+Flops                         about 7,300  the register tree, some behind the engine and
+                                           generator gates
+Single-port macro clock pins  20           the SRAM branch, then each macro's own gate
+Delay line clock pins         2            the SRAM branch and the delay line's buffer,
+                                           ungated
+============================  ===========  ================================================
 
 A lead adds to the hold slack into a macro, and takes from the setup slack
 into it and from the hold slack out of it. The worst of those slacks on the
@@ -490,6 +524,147 @@ Crossings between ``clk`` and ``ring_clk`` are two asynchronous FIFOs with
 Gray pointers and two-flop synchronizers, and reset copies through two-flop
 synchronizers. Each is bounded in the constraints by a maximum delay that
 ignores clock latency, with no hold check.
+
+6.1 Macro clock gates
+---------------------
+
+A single-port macro's gate is ``cfr_clock_gate`` with ``MACRO_LEAF`` set,
+which selects an ``ICGx8DC`` cell. The engine and generator gates keep
+``ICGx2``. A macro gate drives the macro's clock pin (25 fF) through a leaf
+wire. It is fixed before global placement at the legal site nearest that
+pin, found through its wrapper, and the placement report
+(``macro_gates.rpt``) gives each gate's distance to its pin. Many pins face a
+channel blocked to cells, so their nearest site lies across it. In run
+``sram_clock_gating`` the gates stood 2.7 to 45.8 µm from their pins
+(Manhattan), 12 of them within 5 µm and 8 between 14 and 46 µm
+(design review, GR-3). The release run's distances are given in its run
+record.
+
+A leaf adds about its wire capacitance to the pin's 25 fF. The tree builder
+estimates clock wires on M5, at 0.172 fF and 19.3 Ω a micrometre (the kit
+platform's layer RC), so the load is 25.5 fF on the shortest leaf and
+32.9 fF on the longest.
+
+Table 14 compares the kit's gate cells into a macro pin alone, at SS and a
+40 ps clock transition (SEQ LVT Liberty).
+
+============  ==========  ==============  ==========  ===============
+Cell          Area (µm²)  CLK input (fF)  Delay (ps)  Transition (ps)
+============  ==========  ==============  ==========  ===============
+ICGx2         0.277       2.13            83.8        148.0
+ICGx4         0.306       2.13            58.5        77.8
+ICGx5p33DC    0.700       5.75            42.6        58.3
+ICGx6p67DC    0.700       5.75            38.7        47.8
+ICGx8DC       0.700       5.75            36.2        40.9
+============  ==========  ==============  ==========  ===============
+
+The ``ICGx2`` of the unit gates takes 83.8 ps into a bare pin and 101.6 ps
+with a 188.4 ps transition at 32 fF. The whole register tree would have to be
+delayed by some 50 to 60 ps more to keep the macro lead, and the transition
+is three to four times the 45 ps slew to which the branch is built (design
+review, GR-2). ``ICGx8DC`` is the fastest cell and the only one within that
+slew into a bare pin. It has the area and clock input of the x5p33 and x6p67
+cells, so its drive costs nothing against them. The 20 gates take 14.0 µm²,
+0.2% of the cell area, and the branch drives 20 gate inputs of 5.75 fF in
+place of 20 macro pins of 25 fF.
+
+Table 15 gives ``ICGx8DC`` over the leaf loads.
+
+=========  ===============  ====================  ===============  ====================
+Load (fF)  SS delay (ps)    SS transition (ps)    FF delay (ps)    FF transition (ps)
+=========  ===============  ====================  ===============  ====================
+25         36.2             40.9                  19.2             19.4
+30         39.4             47.9                  20.7             22.7
+35         42.7             55.0                  22.2             26.0
+40         45.9             62.1                  23.6             29.2
+=========  ===============  ====================  ===============  ====================
+
+Over the placed leaves (25.5 to 32.9 fF) the gate takes 36.5 to 41.3 ps with
+a 42 to 52 ps transition at SS, and 19.4 to 21.6 ps at FF. Every macro leaf
+carries a double width and spacing rule, which about halves its resistance,
+so the longest leaf has about 0.44 kΩ and adds some 9 ps at the pin. Gate and
+leaf therefore take about 37 to 50 ps at SS and 20 to 30 ps at FF. The
+difference between short and long leaves is taken up by the branch, which
+is balanced at the macro pins (section 6.3).
+
+6.2 Gate enable timing
+----------------------
+
+The gate's latch passes ``ce`` while the clock is low, so the enable must
+settle a setup time before the gate's rising clock edge. That edge reaches
+the gate ahead of the flop mean by the macro's lead plus the gate and leaf,
+from 25 + 37 = 62 ps to 70 + 50 = 120 ps at SS, and the path from the
+chip-enable register is a stage less that lead. The gate's enable setup is
+87 to 92 ps for a rising enable and 60 to 67 ps for a falling one at SS
+(45 to 48 ps and 39 to 40 ps at FF). Table 16 budgets the path at SS with the
+largest lead and a rising enable.
+
+==========================================================  =========
+Term                                                        ps
+==========================================================  =========
+Period                                                      941.2
+Gate clock ahead of the flop mean, at most                  -120
+Register clock-to-output (``SDFHx1``, CLK to QN, 3 fF)      -78
+Gate setup, rising enable                                   -92
+Setup uncertainty                                           -28
+5% OCV on the unshared clock paths                          -27
+Left for the enable's wire                                  596
+==========================================================  =========
+
+The register's figure is taken at a 40 ps clock transition, and the OCV term
+is 5% of the unshared clock paths, under 300 ps to the register and under
+250 ps to the gate. The chip enable is wired straight from its register to
+the gate, so about 600 ps is left for a wire. A register among the latest
+flops, under 10 ps after the mean, leaves at least 586 ps. The flow reports
+these paths as a class of their own (``macro_clock_gate``).
+
+The hold check is eased by the same lead. At FF the gate's clock leads the
+flop mean by at least 30 ps (10 ps of macro lead and 20 ps of gate), the
+register's clock-to-output is about 39 ps and the gate's enable hold time is
+-19 to -23 ps (-30 to -36 ps at SS). After the 8 ps hold uncertainty and
+5% OCV on about 260 ps of unshared clock path, about 65 ps of hold slack
+remains without delay cells.
+
+6.3 SRAM branch
+---------------
+
+The 20 gates and the delay line hang on one SRAM branch. Its root buffer
+(``macro_clock_root``) stands by the tree's root and is tapped on one of the
+trunk nets. Its sinks are the clock inputs of the 20 gates and the input of a
+buffer (``delay_line_clock_buffer``) placed beside the delay line's clock
+pins, which drives both ``rclk`` and ``wclk``. The tree builder balances the
+branch at the macro clock pins through the gates, counting each gate's delay
+and leaf. The delay line's buffer stands in for a gate, and its size is
+chosen so that the delay line's pins arrive nearest the mean of the gated
+pins. Without it the delay line would arrive a gate delay early, 72 to 91 ps
+ahead of the flop mean, outside the lead window and over the skew limit
+(design review, GR-1). The leaf nets from each gate and from the delay line's
+buffer carry a double width and spacing rule.
+
+Gate and leaf put 37 to 50 ps between the branch and the macro pins at SS.
+Even with the branch on the port's own net and the largest root buffer, the
+macro pins then lead the flop mean by less than 25 ps (22.2 ps at SS in the
+first trial of run ``sram_clock_gating``). The register tree is therefore
+delayed by one buffer (``clock_register_delay``) between the ``clk`` port and
+its root. The size of that buffer, the trunk net of the tap and the root
+buffer's size are chosen together to put the mean macro lead at 35 ps at SS.
+The root, the delay line's buffer and the register tree's delay are kept
+from repair.
+
+Table 17 gives the tree-stage estimates of run ``sram_clock_gating``, on
+placement parasitics before routing. The final figures follow in the release
+run's record.
+
+================================  ==========================  ============  =================
+Figure                            SS                          FF            Limit
+================================  ==========================  ============  =================
+Flop mean arrival                 295.6 ps
+Macro clock pin arrivals          249.8 to 265.1 ps
+Macro lead over the flop mean     30.5 to 45.8 ps, mean 35.6  mean 18.4 ps  25 to 70 ps at SS,
+                                                                            10 to 60 ps at FF
+Skew, flops and macro pins        52.7 ps                                   at most 80 ps
+Insertion delay                   302 ps                                    at most 350 ps
+================================  ==========================  ============  =================
 
 7. Floorplan and power
 ======================
@@ -569,13 +744,67 @@ the north edge, ``clk`` beside the keep-out.
 
 The grid has M1 and M2 followpins, M5 and M6 straps (M5 also over the macros,
 down to their M4 supply pins), via stacks through M7, and an M8 and M9 mesh,
-with the block's supply pins on M9. Signals use M1 to M7. Static IR drop is
-held to 3% of the supply on each rail. The specification budgets 2.5 mW for
-each single-port macro and 4 mW for the delay line. Sign-off's IR analysis
-takes the macros' own Liberty power instead, with their clock pins ungated,
-which is higher for the single-port macros (1.345 pJ an edge on the clock
-pin, about 2.9 mW at 1.0625 GHz). The IR figures are therefore estimates
-resting on the abstract SRAM views.
+with the block's supply pins on M9. Signals use M1 to M7.
+
+7.1 Power
+---------
+
+The power target is at most 35 mW on the testbench's sustained workload at
+TT. Release 1.2, whose macro clocks ran every cycle, drew 78.0 mW there,
+65.6 mW of it in the macros (run ``release_1_2``). The macro views charge
+1.345 pJ for each clock edge, 2.69 pJ for a clocked cycle, which is 2.86 mW
+for a macro clocked every cycle, and every macro leaks 0.129 mW. A gated
+macro draws clock power only in the cycles in which it is accessed.
+
+The workload lasts 66,135 ns (70,269 cycles). A macro's access count is the
+number of cycles with its chip enable high, taken from the workload's
+activity in run ``release_1_2``, and the chip enables do not change in this
+release. The kernel macros count 4,228 and 20,370 accesses in generator 0
+(``kernel_0`` and ``kernel_1``), 3,715 and 17,295 in generator 1 and 1,922
+and 10,505 in generator 2. The macros of every other kind have equal counts.
+The delay line keeps the 5.73 mW that release 1.2 measured (5.711 mW internal
+and 0.016 mW switching), since both its pins are clocked every cycle.
+
+Table 18 gives the expected macro power by kind. A kind's clock power is its
+accesses times 2.69 pJ over 66,135 ns.
+
+==========================  =====  ============  ==============  ================
+Macros                      Count  Accesses      Clocked cycles  Clock power (mW)
+==========================  =====  ============  ==============  ================
+Kernel, active and shadow   6      58,035        13.8%           2.36
+Ping-pong, A                4      4 x 5,124     7.3%            0.83
+Ping-pong, B                4      4 x 4,740     6.7%            0.77
+Spectrum                    4      4 x 1,025     1.5%            0.17
+Twiddles                    1      5,893         8.4%            0.24
+Gain table                  1      649           0.9%            0.03
+Delay line, both pins       1      every cycle   100%            5.73
+Leakage, all macros         21                                   2.71
+Total                       21                                   12.84
+==========================  =====  ============  ==============  ================
+
+The 20 gated macros draw 4.40 mW of clock power, and the macros about 12.8 mW
+in all, against 65.6 mW in release 1.2. The rest of the block drew 12.4 mW in
+release 1.2 and changes little. The 20 gates add about 0.1 mW (each about
+4.4 fJ a cycle at TT, most of it on its 6.2 fF clock input), and the macro
+clock nets, which switched every cycle, now switch only with their accesses.
+The block is therefore expected at about 25 mW, against the target of at most
+35 mW. The measured macro power must lie within 20% of the 12.84 mW estimate
+(10.3 to 15.4 mW), or the difference must be explained from sign-off's
+per-instance power report. The figures rest on the kit's typical, abstract
+SRAM views.
+
+7.2 Static IR drop
+------------------
+
+Static IR drop is held to 3% of the supply on each rail. For this analysis
+2.5 mW is taken for each single-port macro and 4 mW for the delay line. With
+the clocks gated the workload's power no longer covers those figures, because
+the engine's macros are clocked only during a regeneration. Sign-off
+therefore runs in two configurations with the same limits. The main one takes
+the workload's power, and its IR figure is stated as the workload's. The
+second (``evansite_cfr_ir``) adds those figures to each macro's own power, an
+upper bound on the stated case, and is signed off whole (design review,
+GR-4). The IR figures rest on the abstract SRAM views and are estimates.
 
 8. Spare cells
 ==============
