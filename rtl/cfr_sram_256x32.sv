@@ -16,8 +16,21 @@ module cfr_sram_256x32 (
 
   assign ce_func = ce & ~scan_en;
 
-  fakeram7_256x32 u_macro (
+  // The macro's clock runs only in a cycle that accesses it, and during
+  // scan shift. It holds its read data while the clock is stopped.
+  logic macro_clk;
+
+  cfr_clock_gate #(
+    .MACRO_LEAF (1'b1)
+  ) u_clock_gate (
     .clk     (clk),
+    .enable  (ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk     (macro_clk),
     .ce_in   (ce_func),
     .we_in   (we),
     .addr_in (addr),

@@ -16,7 +16,7 @@ rtl_names   = cfr_sync cfr_reset_sync cfr_clock_gate cfr_sram_256x32 cfr_sram_12
               cfr_engine_butterfly cfr_engine_window cfr_kernel_engine cfr_peak_detect cfr_allocator \
               cfr_pulse_gen cfr_delay_line cfr_output evansite_cfr
 rtl_files   = $(foreach name,$(rtl_names),$(RTL_DIR)/$(name).sv)
-model_files = $(sort $(wildcard $(ROOT)/tb/macros/*.v)) $(ROOT)/tb/cfr_icg_model.sv
+model_files = $(sort $(wildcard $(ROOT)/tb/macros/*.v)) $(ROOT)/tb/cfr_icg_model.sv $(ROOT)/tb/cfr_icg_macro_model.sv
 bench_files = $(addprefix $(ROOT)/tb/,cfr_tb_pkg.sv cfr_ring_host.sv cfr_stimulus.sv cfr_scoreboard.sv \
               evansite_cfr_tb.sv)
 
@@ -47,7 +47,7 @@ $(BENCH_DIR)/assert/obj/sim: $(rtl_files) $(model_files) $(bench_files)
 $(BENCH_DIR)/bench/obj/sim: $(rtl_files) $(model_files) $(bench_files)
 	@$(call build_bench,$(BENCH_DIR)/bench,--no-assert,evansite_cfr_tb,$(model_files) $(rtl_files) $(bench_files))
 
-fault_files = $(ROOT)/tb/macros/fakeram7_128x64.v $(ROOT)/tb/cfr_icg_model.sv $(RTL_DIR)/cfr_clock_gate.sv \
+fault_files = $(ROOT)/tb/macros/fakeram7_128x64.v $(ROOT)/tb/cfr_icg_model.sv $(ROOT)/tb/cfr_icg_macro_model.sv $(RTL_DIR)/cfr_clock_gate.sv \
               $(RTL_DIR)/cfr_sram_128x64.sv $(RTL_DIR)/cfr_pulse_gen.sv $(ROOT)/tb/shadow_fault_tb.sv
 
 $(BENCH_DIR)/fault/obj/sim: $(fault_files)
