@@ -15,6 +15,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# An SRAM's gate drives a leaf of up to 46 um into the macro's 25 fF pin,
+# where even the largest gate cell gives about 62 ps at SS, and the tree's
+# trunk runs at about 67 ps. Every clock pin is held to 75 ps.
+set_max_transition 75.0 -clock_path [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

@@ -45,6 +45,7 @@ proc kind_of {pin} {
   set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} { return sram }
+  if {[string match ICGx8DC* $master]} { return macro_gate }
   if {[string match ICG* $master]} { return gate }
   if {[string match DLL* $master] || [string match DHL* $master]} { return latch }
   return flop
@@ -55,6 +56,7 @@ proc class_of {start end launch capture} {
   set from [kind_of $start]
   set to   [kind_of $end]
   if {$to eq "gate"} { return clock_gate }
+  if {$to eq "macro_gate"} { return macro_clock_gate }
   if {$from eq "port"} { set from input }
   if {$to eq "port"} { set to output }
   if {$from in {flop latch}} { set from flop }

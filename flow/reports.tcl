@@ -10,6 +10,7 @@ proc clock_sinks {clock} {
   set macros {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
     if {[[$inst getMaster] isBlock]} {
       lappend macros $pin
     } else {
@@ -67,10 +68,19 @@ proc write_clock_report {clock file} {
         [dict get $figures $corner macro_lead]]
     }
   }
+  # Each macro pin with its clock gate, if any, and the gate's own arrival
   lassign [clock_sinks $clock] flops macros
   foreach pin $macros {
-    puts $channel [format "macro %-50s slow %7.1f fast %7.1f" [get_full_name $pin] \
+    set line [format "macro %-50s slow %7.1f fast %7.1f" [get_full_name $pin] \
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set gate [get_cells -of_objects $driver]
+      if {![string match ICG* [get_property $gate ref_name]]} continue
+      set gate_clock [get_pins [get_full_name $gate]/CLK]
+      append line [format " gate %s slow %7.1f fast %7.1f" [get_full_name $gate] \
+        [get_property $gate_clock arrival_max_rise] [get_property $gate_clock arrival_min_rise]]
+    }
+    puts $channel $line
   }
   close $channel
   return $figures
