@@ -275,7 +275,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
 CI_DIR         ?= build/ci
 
-.PHONY: ci signoff release signoff-timing signoff-run checks-final
+.PHONY: ci signoff release signoff-timing signoff-run signoff-run-ir checks-final
 
 # The test command: design, bench, mutants and coverage, the model's checks,
 # the bench from random starts with its fault tests, the peak-missed flag's
@@ -313,14 +313,22 @@ checks-final:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# The same block with the requirements' IR figures added to every macro
+SIGNOFF_IR_CONFIG ?= signoff/$(TOP)_ir.toml
+
+signoff-run-ir:
+	signoff run $(SIGNOFF_IR_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 signoff: signoff-timing
 	$(MAKE) --no-print-directory classes-routed
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
 	-$(MAKE) --no-print-directory signoff-run; echo $$? > build/signoff.status
+	-$(MAKE) --no-print-directory signoff-run-ir; echo $$? > build/signoff_ir.status
 	$(MAKE) --no-print-directory classes-final hold-gap
 	$(MAKE) --no-print-directory checks-final
 	test "$$(cat build/signoff.status)" = 0
+	test "$$(cat build/signoff_ir.status)" = 0
 
 # Release: the whole rebuild under the release bars, with nothing open
 release:

@@ -1,5 +1,5 @@
 # ============================================================================
-# evansite_cfr.toml : sign-off configuration of the evansite_cfr block
+# evansite_cfr.common.toml : sign-off settings shared by both configurations
 # ============================================================================
 include = "signoff/evansite_cfr.limits.toml"
 design  = "design.json"
