@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# mutants.sh : peak-missed mutants against the patched bench
+# mutants.sh : peak-missed mutants against the bench
 # ============================================================================
 # mutants.sh LIST TREE OUT JOBS THREADS RUN... from the repository root.
 # A mutant is killed when one run fails on it. A survivor is run again with
@@ -147,7 +147,7 @@ printf '\n%d mutants: %d killed, %d survived, %d could not run, %d not as expect
   "$(wc -l < "$out/list")" "$killed" "$survived" "$errors" "$unexpected" "$seconds" >> "$table"
 cat "$table"
 if [ "$errors" -ne 0 ] || [ "$unexpected" -ne 0 ]; then
-  echo "FAIL eco-mutants: see $table"
+  echo "FAIL peak-missed-mutants: see $table"
   exit 1
 fi
-echo "eco-mutants: passed, verdicts in $table"
+echo "peak-missed-mutants: passed, verdicts in $table"
