@@ -14,14 +14,14 @@ CHECK_JOBS    ?= 3
 include tools/checks_sim.mk
 
 .PHONY: checks checks-rtl checks-layout check-faults-own \
-        check-scan-shift check-reset-rtl check-reset-synth check-clock-tree \
-        fault-scan-shift fault-reset-state fault-clock-tree
+        check-scan-shift check-reset-rtl check-reset-synth check-clock-tree check-macro-power \
+        fault-scan-shift fault-reset-state fault-clock-tree fault-macro-power
 
 checks: checks-rtl checks-layout check-floorplan
 
 checks-rtl: check-scan-shift check-reset-rtl check-reset-synth
 
-checks-layout: check-clock-tree
+checks-layout: check-clock-tree check-macro-power
 
 # A check passes only when its tool ended cleanly and printed its PASS line.
 # $(call verdict,NAME,REPORT), after status=$$? in the same shell
@@ -128,13 +128,29 @@ check-clock-tree: $(foreach session,$(clock_sessions),$(clock_dir)/$(session).tx
 	@tclsh checks/clock_report.tcl $(clock_dir) $(CHECKS_DIR)/clock_tree.rpt
 
 # ----------------------------------------------------------------------------
+# Macro power
+# ----------------------------------------------------------------------------
+# Sign-off's macro power on the workload against the estimate that the
+# specification derives from each macro's access count (section 7.1)
+CHECK_POWER             ?= build/signoff/$(TOP)/power/instances.tsv
+MACRO_POWER_ESTIMATE_MW ?= 12.84
+MACRO_POWER_TOLERANCE   ?= 20
+
+check-macro-power: checks/power_report.py
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) checks/power_report.py check $(CHECK_POWER) $(MACRO_POWER_ESTIMATE_MW) \
+	  $(MACRO_POWER_TOLERANCE) $(CHECKS_DIR)/macro_power.rpt > $(CHECKS_DIR)/macro_power.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/macro_power.log >> $(CHECKS_DIR)/macro_power.rpt; \
+	$(call verdict,macro_power,$(CHECKS_DIR)/macro_power.rpt)
+
+# ----------------------------------------------------------------------------
 # Fault tests
 # ----------------------------------------------------------------------------
 # Each check must fail on a copy of its input with a known fault, and fail
 # for that fault's reason.
 fault_dir = $(CHECKS_DIR)/faults
 
-check-faults-own: fault-scan-shift fault-reset-state fault-clock-tree
+check-faults-own: fault-scan-shift fault-reset-state fault-clock-tree fault-macro-power
 	@echo "check-faults-own: every own check failed on its faulty input"
 
 fault-scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS) checks/scan_fault.tcl checks/scan_shift_tb.sv $(cell_models)
@@ -181,3 +197,13 @@ fault-clock-tree: $(foreach session,$(clock_sessions),$(fault_clock_dir)/$(sessi
 	  grep -q "^FAIL $$item:" $(fault_clock_dir)/report.log || { echo "fault clock_tree: $$item did not fail"; exit 1; }; \
 	done
 	@echo "fault clock_tree: every target failed on the renamed SLVT layout with a loaded macro clock net"
+
+# Every macro drawing twice what sign-off measured
+fault-macro-power: checks/power_report.py
+	@mkdir -p $(fault_dir)
+	@awk -F '\t' 'BEGIN { OFS = "\t" } $$2 ~ /^fake/ { $$6 = $$6 * 2 } { print }' $(CHECK_POWER) \
+	  > $(fault_dir)/instances.tsv
+	@! $(PYTHON_EXE) checks/power_report.py check $(fault_dir)/instances.tsv $(MACRO_POWER_ESTIMATE_MW) \
+	  $(MACRO_POWER_TOLERANCE) $(fault_dir)/macro_power.rpt > $(fault_dir)/macro_power.log 2>&1
+	@grep -q '^FAIL macro_power:' $(fault_dir)/macro_power.log
+	@echo "fault macro_power: failed with every macro at twice sign-off's figure"

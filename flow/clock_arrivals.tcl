@@ -40,6 +40,13 @@ foreach inst $macro_insts {
     if {![get_property $pin is_clock]} continue
     puts $record [format "macro clk %s %.3f %.3f" [get_full_name $pin] \
       [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set gate [get_cells -of_objects $driver]
+      if {![string match ICG* [get_property $gate ref_name]]} continue
+      set gate_clock [get_pins [get_full_name $gate]/CLK]
+      puts $record [format "gate clk %s %s %.3f %.3f" [get_full_name $pin] [get_full_name $gate] \
+        [get_property $gate_clock arrival_min_rise] [get_property $gate_clock arrival_max_rise]]
+    }
   }
 }
 close $record

@@ -11,6 +11,7 @@ proc mean {values} { expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]} 
 # Session data
 # ----------------------------------------------------------------------------
 set corners {}
+set gates {}
 foreach path $data_files {
   set channel [open $path]
   set corner ""
@@ -22,6 +23,7 @@ foreach path $data_files {
         dict lappend middles $corner,[lindex $line 1] [expr {([lindex $line 3] + [lindex $line 4]) / 2.0}]
       }
       macro   { dict set macros $corner [lindex $line 2] [lindex $line 4] }
+      gate    { dict set gates $corner [lindex $line 2] [list [lindex $line 3] [lindex $line 5]] }
       default { error "$path: unreadable line: $line" }
     }
   }
@@ -146,6 +148,28 @@ foreach pin [lsort [dict keys [dict get $macros [lindex $corners 0]]]] {
     lappend row [format %.1f $arrival] [format %.1f [expr {$flop_mean - $arrival}]]
   }
   puts $out [format "%-52s[string repeat { %9s} [expr {2 * [llength $corners]}]]" {*}$row]
+}
+puts $out ""
+
+# Each single-port macro's own clock gate, with the gate's arrival and its
+# delay to the macro pin; the delay line's pins have no gate.
+puts $out "Macro clock gates, with the arrival at each gate's clock input and its delay to the pin"
+set header [list "Macro clock pin" "Gate"]
+foreach corner $corners { lappend header "$corner (ps)" "Delay $corner" }
+puts $out [format "%-52s %-54s[string repeat { %9s} [expr {2 * [llength $corners]}]]" {*}$header]
+puts $out [string repeat - [expr {52 + 55 + 10 * 2 * [llength $corners]}]]
+foreach pin [lsort [dict keys [dict get $macros [lindex $corners 0]]]] {
+  if {![dict exists $gates [lindex $corners 0] $pin]} {
+    set row [list $pin "none (ungated)"]
+    foreach corner $corners { lappend row - - }
+  } else {
+    set row [list $pin [lindex [dict get $gates [lindex $corners 0] $pin] 0]]
+    foreach corner $corners {
+      set gate_arrival [lindex [dict get $gates $corner $pin] 1]
+      lappend row [format %.1f $gate_arrival] [format %.1f [expr {[dict get $macros $corner $pin] - $gate_arrival}]]
+    }
+  }
+  puts $out [format "%-52s %-54s[string repeat { %9s} [expr {2 * [llength $corners]}]]" {*}$row]
 }
 close $out
 puts "clock report: [llength $corners] corners written to $report_file"
