@@ -894,13 +894,21 @@ and 1.3% of their area, and 92 flops, which add 1.3% to the ``clk`` and
 8.1 Release 1.2 change
 ----------------------
 
-Release 1.2 adds the peak-missed flag (``STATUS`` bit 4, interface document,
+Release 1.2 added the peak-missed flag (``STATUS`` bit 4, interface document,
 section 4.1) with these spare cells, by a change of the metal layers of the
-release 1.1 layout alone. The frozen RTL stays as it is: the change stands
-as a patch (``eco/peak_missed``) that the build applies to a copy of the
-tree, and release 1.1 is rebuilt first in every run.
+release 1.1 layout alone. The RTL stayed frozen, so the change stood as a
+patch that the build applied to a copy of the tree. Release 2.0 carries the
+flag in the RTL as ordinary logic, places and routes it with the rest of the
+block and lays the spares out afresh; release 1.2 is rebuilt from its own
+commit. The scripts of the metal-only change (``flow/eco_plan.py``,
+``flow/metal_eco.tcl``, ``flow/eco_paths.tcl``, ``flow/eco_wires.py`` and
+``flow/liberty_change.py``) stay for the next such change, as this section
+describes them. They last ran on release 1.1's final routed database, in run
+``eco_peak_missed``. The plan's derivation of the new logic, its mapping
+check and the routing script are general, and its gate recipe is written
+for this flag.
 
-The new logic comes from the patched RTL's synthesis. Both netlists are
+The new logic came from the patched RTL's synthesis. Both netlists are
 simulated on random register states, with registers matched by name; the
 patch changes the next state of the new register and of the answer's bit 4
 and of no other register. The flag's next state is
@@ -920,8 +928,8 @@ patched RTL.
 The flag's flop joins scan chain 4 (978 to 979 flops, so the eight chains
 stay within one flop) between two ``PEAKS_BLOCKED`` bits 1.6 µm from it: it
 takes the successor's scan input and the successor takes its output, with
-the scan enable from the successor's own net. Chain 4 then returns its
-input inverted (integration notes, section 9).
+the scan enable from the successor's own net, and chain 4 then returned its
+input inverted.
 
 The router draws only the nets whose pins changed, 20 in all, keeping what
 serves of their old wires: 166 µm of wire on M2 to M7, no cell added,

@@ -16,7 +16,7 @@ view_files       = $(TOP).gds $(TOP).v $(TOP).spef $(TOP).lef $(TOP).clock.rpt \
                    $(foreach corner,$(view_corners),$(TOP)_$(corner).lib)
 view_committed   = $(TOP).lef $(foreach corner,$(view_corners),$(TOP)_$(corner).lib)
 
-.PHONY: views check-views check-views-faults check-views-repeat views-commit doc-ports doc-clocks doc-units
+.PHONY: views check-views check-views-faults check-views-repeat views-commit views-change doc-ports doc-clocks doc-units
 
 # $(call view_session,SCRIPT,LOG,VARIABLES)
 view_session = $(3) $(LAYOUT) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -162,6 +162,17 @@ check-views-repeat: views
 views-commit: views
 	@mkdir -p $(VIEWS_COMMITTED)
 	cp $(addprefix $(VIEWS_DIR)/,$(view_committed)) $(VIEWS_COMMITTED)/
+
+# How the built timing views differ from the committed ones, for the record
+# of a release that keeps the ports; the abstract must be the same file.
+views-change: views
+	cmp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_COMMITTED)/$(TOP).lef
+	@echo "views-change: the abstract equals the committed one"
+	@for corner in SS TT FF; do \
+	  $(PYTHON_EXE) flow/liberty_change.py $(VIEWS_COMMITTED)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.lib \
+	    $(VIEWS_DIR)/liberty_change_$$corner.rpt > /dev/null || exit 1; \
+	  echo "$$corner: $$(sed -n 2p $(VIEWS_DIR)/liberty_change_$$corner.rpt), largest $$(sed -n 4p $(VIEWS_DIR)/liberty_change_$$corner.rpt)"; \
+	done
 
 doc-ports: $(view_layout) flow/port_table.py flow/check_abstract.py
 	$(PYTHON_EXE) flow/port_table.py $(FINAL_DIR)/$(TOP).def $(VIEWS_RUN) doc/ports.rst

@@ -81,15 +81,14 @@ from   = ["u_cmd_fifo.storage", "u_rsp_fifo.storage"]
 reason = "FIFO words, read only where the synchronized write pointer shows them written"
 
 # ----------------------------------------------------------------------------
-# Committed hand-off views: the abstract serves releases 1.1 and 1.2 alike,
-# release 1.1's timing views stand in views/release_1_1
+# Committed hand-off views: the abstract serves releases 1.1 to 2.0 alike
 # ----------------------------------------------------------------------------
 [[rebuilt]]
 committed = "views/evansite_cfr.lef"
 built     = "build/flow/views/evansite_cfr.lef"
 
 [[rebuilt]]
-committed = "views/release_1_1/evansite_cfr_*.lib"
+committed = "views/evansite_cfr_*.lib"
 built     = "build/flow/views/evansite_cfr_*.lib"
 
 # ----------------------------------------------------------------------------
