@@ -13,10 +13,12 @@ DOC_FLOORPLAN ?= doc/floorplan.png
 picture_script  = flow/picture.py
 picture_inputs  = $(picture_script) flow/picture.mk
 placed_options  = --width 1400 --labels --title "$(TOP), placed"
-# PICTURE_MARK names a metal change's record, whose spares get rings
-PICTURE_MARK  ?=
-PICTURE_TITLE ?= $(TOP), routed
-mark_options    = $(if $(PICTURE_MARK),--mark $(PICTURE_MARK) --mark-label "spares used by the change")
+# PICTURE_MARK names a record whose cells get rings: the macro gates of the
+# placement by default, or a metal change's used spares
+PICTURE_MARK       ?= $(FLOW_DIR)/macro_gates.rpt
+PICTURE_MARK_LABEL ?= SRAM clock gate
+PICTURE_TITLE      ?= $(TOP), routed
+mark_options    = $(if $(PICTURE_MARK),--mark $(PICTURE_MARK) --mark-label "$(PICTURE_MARK_LABEL)")
 routed_options  = --width 1000 --wires --title "$(PICTURE_TITLE)" $(mark_options)
 detail_options  = --width 1600 --wires --labels --title "$(TOP), routed"
 

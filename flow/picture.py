@@ -76,7 +76,7 @@ parser.add_argument("--wires",  action="store_true")
 parser.add_argument("--labels", action="store_true")
 parser.add_argument("--title",  default="")
 parser.add_argument("--mark",   default="",
-                    help="record whose 'spare ROLE CELL NAME' lines name cells to ring, with --mark-label")
+                    help="record whose 'spare ROLE CELL NAME' lines, or a macro gate report, name cells to ring")
 parser.add_argument("--mark-label", default="marked cells")
 args = parser.parse_args()
 
@@ -174,19 +174,22 @@ for instance in top.each_inst():
     else:
         unit_boxes[unit].append(box)
 
-# Cells to ring, by name from a metal change's record
+# Cells to ring, by name: the used spares of a metal change's record, or the
+# gates of the placement's macro gate report
 marked_names = set()
 if args.mark:
     with open(args.mark) as handle:
         for line in handle:
-            found = re.match(r"^spare\s+\S+\s+\S+\s+(\S+)", line)
+            found = (re.match(r"^spare\s+\S+\s+\S+\s+(\S+)", line)
+                     or re.match(r"^\S+\s+(\S+\.u_clock_gate\.\S+)\s", line))
             if found:
-                marked_names.add(found.group(1))
+                marked_names.add(found.group(1).replace("\\", ""))
     if not marked_names:
         sys.exit("picture: no cells to mark in " + args.mark)
 marked = []
 for instance in top.each_inst():
-    if instance.property("name") in marked_names:
+    # Names are compared without their escapes, which the reader may drop
+    if str(instance.property("name")).replace("\\", "") in marked_names:
         marked.append(instance.bbox())
 if len(marked) != len(marked_names):
     sys.exit("picture: %d of the %d cells to mark are in %s" % (len(marked), len(marked_names), args.def_file))

@@ -72,6 +72,39 @@ foreach unit [dict keys $spare_units] {
     set places [dict get $units $unit]
     lappend anchors [lindex $places [expr {[llength $places] / 2}]]
   }
+
+  # Cells left beyond reach get clusters of their own: each at the stray
+  # cell that has the most strays within reach. The reach is shortened by
+  # the width of a cluster's row and its legalization.
+  set cover [expr {$spare_reach - 8.0}]
+  while 1 {
+    set strays {}
+    foreach place [dict get $units $unit] {
+      lassign $place x y
+      set near 0
+      foreach anchor $anchors {
+        if {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1]) <= $cover} { set near 1; break }
+      }
+      if {!$near} { lappend strays $place }
+    }
+    if {![llength $strays]} break
+    set best ""
+    set best_count 0
+    foreach candidate $strays {
+      lassign $candidate cx cy
+      set count 0
+      foreach place $strays {
+        if {abs([lindex $place 0] - $cx) + abs([lindex $place 1] - $cy) <= $cover} { incr count }
+      }
+      if {$count > $best_count} {
+        set best $candidate
+        set best_count $count
+      }
+    }
+    lappend anchors $best
+    puts [format "spares: %s gets a cluster at (%.1f, %.1f) for %d cells beyond reach" \
+      $unit {*}$best $best_count]
+  }
   foreach anchor $anchors { lappend clusters [list $unit $anchor] }
 }
 
