@@ -281,6 +281,44 @@ set_io_pin_constraint -region bottom:[expr {0.6 * $die_w}]-[expr {0.8 * $die_w}]
   -pin_names [ports_matching {^ring_}]
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
 
+# Since release 1.1 the pins are an input of the block: every pin is moved
+# to the rectangle that the committed abstract gives it, so that a new
+# netlist, which place_pins would weigh afresh, leaves them where they were.
+# place_pins above still chose them once from the data flow.
+set abstract [file join [file dirname [info script]] .. views $top.lef]
+set pin_shapes {}
+set channel [open $abstract]
+set pin_name ""
+while {[gets $channel line] >= 0} {
+  set fields [regexp -all -inline {\S+} $line]
+  switch -- [lindex $fields 0] {
+    PIN   { set pin_name [lindex $fields 1] }
+    USE   { if {[lindex $fields 1] in {POWER GROUND}} { set pin_name "" } }
+    LAYER { set pin_layer [lindex $fields 1] }
+    RECT  {
+      if {$pin_name eq ""} continue
+      if {[dict exists $pin_shapes $pin_name]} { error "pin $pin_name has more than one rectangle in $abstract" }
+      dict set pin_shapes $pin_name [list $pin_layer {*}[lrange $fields 1 4]]
+    }
+    END   { if {[lindex $fields 1] eq $pin_name} { set pin_name "" } }
+    OBS   { break }
+  }
+}
+close $channel
+set tech [$db getTech]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![dict exists $pin_shapes $name]} { error "pin $name has no rectangle in $abstract" }
+  lassign [dict get $pin_shapes $name] layer_name low_x low_y high_x high_y
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer_name] [um $low_x] [um $low_y] [um $high_x] [um $high_y]
+  $bpin setPlacementStatus PLACED
+}
+if {[dict size $pin_shapes] != [llength [$block getBTerms]]} {
+  error "the abstract has [dict size $pin_shapes] pins, the netlist [llength [$block getBTerms]]"
+}
+
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
