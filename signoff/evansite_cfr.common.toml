@@ -51,6 +51,13 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the clk and ring_clk trees"
 
 # ----------------------------------------------------------------------------
+# Register matching of the RTL check
+# ----------------------------------------------------------------------------
+[[retimed]]
+registers = ["gen_pulse*.u_pulse_gen.partial_high", "gen_pulse*.u_pulse_gen.partial_low"]
+reason    = "the RTL check's reader names each generator's product registers partial_high[l][24p+bit], with lane and product index run together, where the netlist keeps partial_high[l][p][bit], so neither side finds its partner; the equivalence check proves them against the synthesized netlist and make equiv-place against the RTL"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
