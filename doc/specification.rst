@@ -488,10 +488,13 @@ single-port macros are reached through their own gates (section 6.3). Skew is
 at most 80 ps and insertion delay at most 350 ps at SS, both taken over the
 flops and the macro clock pins themselves, behind their gates. The macros
 need 50 ps of hold at their inputs, so their clock pins are placed ahead of
-the flop mean, inside the 80 ps, to keep hold repair small. The tree builder
-aims the mean of the macro clock pins 35 ps ahead at SS, and each pin must
+the flop mean, inside the 80 ps, to keep hold repair small. The tree stage
+aims the mean of the macro clock pins 45 ps ahead at SS, and each pin must
 lead the flop mean by 25 to 70 ps at SS and by 10 to 60 ps at FF, where the
-leads are about half as large.
+leads are about half as large. The constraints hold the transition at every
+clock pin to 75 ps. The trunk runs at about 67 ps and a gate on the longest
+leaf gives about 62 ps at SS (section 6.1), while the register tree's leaves
+are built for about 33 ps and the SRAM branch for 45 ps.
 
 Table 13 gives the sinks of the ``clk`` tree.
 
@@ -501,8 +504,8 @@ Sinks                         Count        Reached through
 Flops                         about 7,300  the register tree, some behind the engine and
                                            generator gates
 Single-port macro clock pins  20           the SRAM branch, then each macro's own gate
-Delay line clock pins         2            the SRAM branch and the delay line's buffer,
-                                           ungated
+Delay line clock pins         2            the SRAM branch and the delay line's two
+                                           buffers, ungated
 ============================  ===========  ================================================
 
 A lead adds to the hold slack into a macro, and takes from the setup slack
@@ -536,7 +539,7 @@ pin, found through its wrapper, and the placement report
 (``macro_gates.rpt``) gives each gate's distance to its pin. Many pins face a
 channel blocked to cells, so their nearest site lies across it. In run
 ``sram_clock_gating`` the gates stood 2.7 to 45.8 µm from their pins
-(Manhattan), 12 of them within 5 µm and 8 between 14 and 46 µm
+(Manhattan), 11 of them within 5 µm and 9 between 14.2 and 45.8 µm
 (design review, GR-3). The release run's distances are given in its run
 record.
 
@@ -631,15 +634,18 @@ remains without delay cells.
 The 20 gates and the delay line hang on one SRAM branch. Its root buffer
 (``macro_clock_root``) stands by the tree's root and is tapped on one of the
 trunk nets. Its sinks are the clock inputs of the 20 gates and the input of a
-buffer (``delay_line_clock_buffer``) placed beside the delay line's clock
-pins, which drives both ``rclk`` and ``wclk``. The tree builder balances the
-branch at the macro clock pins through the gates, counting each gate's delay
-and leaf. The delay line's buffer stands in for a gate, and its size is
-chosen so that the delay line's pins arrive nearest the mean of the gated
-pins. Without it the delay line would arrive a gate delay early, 72 to 91 ps
+pair of buffers placed beside the delay line's clock pins: a small one
+(``delay_line_clock_delay``) feeds a strong one (``delay_line_clock_buffer``),
+which drives both ``rclk`` and ``wclk``. The tree builder balances the branch
+at the macro clock pins through the gates, counting each gate's delay and
+leaf. The pair stands in for a gate. Their sizes are chosen so that the delay
+line's pins arrive nearest the mean of the gated pins with at most 45 ps of
+transition there; a single buffer small enough to match a gate's delay drove
+the two pins with 120.7 ps in the second trial of run ``sram_clock_gating``.
+Without the pair the delay line would arrive a gate delay early, 72 to 91 ps
 ahead of the flop mean, outside the lead window and over the skew limit
 (design review, GR-1). The leaf nets from each gate and from the delay line's
-buffer carry a double width and spacing rule.
+strong buffer carry a double width and spacing rule.
 
 Gate and leaf put 37 to 50 ps between the branch and the macro pins at SS.
 Even with the branch on the port's own net and the largest root buffer, the
@@ -647,9 +653,11 @@ macro pins then lead the flop mean by less than 25 ps (22.2 ps at SS in the
 first trial of run ``sram_clock_gating``). The register tree is therefore
 delayed by one buffer (``clock_register_delay``) between the ``clk`` port and
 its root. The size of that buffer, the trunk net of the tap and the root
-buffer's size are chosen together to put the mean macro lead at 35 ps at SS.
-The root, the delay line's buffer and the register tree's delay are kept
-from repair.
+buffer's size are chosen together to put the mean macro lead at 45 ps at SS,
+on the placement's parasitics. The routed lead comes out lower: aimed at
+35 ps and at 40 ps, the trials of run ``sram_clock_gating`` left the pin
+with the smallest lead only 1.6 ps and 1.3 ps inside the window. The root, the delay
+line's buffers and the register tree's delay are kept from repair.
 
 Table 17 gives the tree-stage estimates of run ``sram_clock_gating``, on
 placement parasitics before routing. The final figures follow in the release

@@ -100,8 +100,10 @@ estimate_parasitics -placement
 # which stands by the tree's root, and the register tree's delay then take
 # the trunk net and sizes that put the mean of the 22 macro clock pins
 # macro_lead ahead of the flops' mean. The lead gives the SRAMs' 50 ps input
-# hold room at the fast corner.
-set macro_lead    40.0
+# hold room at the fast corner. It is aimed 20 ps above the window's floor
+# of 25 ps, since the routed lead came out up to 8 ps below the placement
+# estimate aimed here.
+set macro_lead    45.0
 set branch_skew   10
 set branch_slew   45
 set root_sizes    {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
