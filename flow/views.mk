@@ -171,7 +171,7 @@ views-change: views
 	@for corner in SS TT FF; do \
 	  $(PYTHON_EXE) flow/liberty_change.py $(VIEWS_COMMITTED)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.lib \
 	    $(VIEWS_DIR)/liberty_change_$$corner.rpt > /dev/null || exit 1; \
-	  echo "$$corner: $$(sed -n 2p $(VIEWS_DIR)/liberty_change_$$corner.rpt), largest $$(sed -n 4p $(VIEWS_DIR)/liberty_change_$$corner.rpt)"; \
+	  echo "$$corner: $$(sed -n 2,3p $(VIEWS_DIR)/liberty_change_$$corner.rpt | tr '\n' ' ')largest $$(sed -n 5p $(VIEWS_DIR)/liberty_change_$$corner.rpt)"; \
 	done
 
 doc-ports: $(view_layout) flow/port_table.py flow/check_abstract.py
