@@ -659,20 +659,21 @@ on the placement's parasitics. The routed lead comes out lower: aimed at
 with the smallest lead only 1.6 ps and 1.3 ps inside the window. The root, the delay
 line's buffers and the register tree's delay are kept from repair.
 
-Table 17 gives the tree-stage estimates of run ``sram_clock_gating``, on
-placement parasitics before routing. The final figures follow in the release
+Table 17 gives the branch of run ``sram_clock_gating`` (trial 5, the
+release's flow) at the tree stage and at global route, on estimated
+parasitics before routing. The figures on the routed block follow in that
 run's record.
 
-================================  ==========================  ============  =================
-Figure                            SS                          FF            Limit
-================================  ==========================  ============  =================
-Flop mean arrival                 295.6 ps
-Macro clock pin arrivals          249.8 to 265.1 ps
-Macro lead over the flop mean     30.5 to 45.8 ps, mean 35.6  mean 18.4 ps  25 to 70 ps at SS,
-                                                                            10 to 60 ps at FF
-Skew, flops and macro pins        52.7 ps                                   at most 80 ps
-Insertion delay                   302 ps                                    at most 350 ps
-================================  ==========================  ============  =================
+================================  ===========================  ===========================  =================
+Figure                            Tree stage                   Global route                 Limit
+================================  ===========================  ===========================  =================
+Flop mean arrival, SS             310.8 ps                     316.8 ps
+Macro clock pin arrivals, SS      251.7 to 269.5 ps            261.3 to 284.4 ps
+Mean macro lead, SS / FF          45.7 / 23.9 ps               40.5 / 21.2 ps               25 to 70 ps at SS,
+                                                                                            10 to 60 ps at FF
+Skew, flops and macro pins, SS    67.6 ps                      65.7 ps                      at most 80 ps
+Insertion delay, SS               319.2 ps                     327.0 ps                     at most 350 ps
+================================  ===========================  ===========================  =================
 
 7. Floorplan and power
 ======================
@@ -748,7 +749,7 @@ the north edge, ``clk`` beside the keep-out.
    :width: 100%
    :alt: placed evansite_cfr with its macros, keep-out, blocked channels, pins and cells tinted by unit
 
-   Figure 1. Placed block, run ``release_1_1``
+   Figure 1. Placed block, run ``release_2_0``
 
 The grid has M1 and M2 followpins, M5 and M6 straps (M5 also over the macros,
 down to their M4 supply pins), via stacks through M7, and an M8 and M9 mesh,
@@ -868,7 +869,11 @@ its SI and SE pins are there, tied low.
 Clusters are inserted after scan stitching, among each unit's placed cells.
 The core is cut into 35 µm tiles, and every tile that holds at least 100
 cells of a unit gets a cluster of that unit, at the unit's cell nearest the
-centroid of those cells. A unit with no such tile gets one cluster. Clusters
+centroid of those cells. A unit with no such tile gets one cluster. A cell
+of the unit still beyond 32 µm of every cluster so placed is a stray: the
+stray with the most strays within that distance gets a cluster of its own,
+until none is left. The 8 µm kept back from the 40 µm below covers the width
+of a cluster's row and its legalization. Clusters
 so land among logic and never on a macro, in the keep-out or in a blocked
 channel, which have no rows. Every cell of a unit must lie within 40 µm,
 counted along x and y, of a cluster whose flops run on the unit's clock.
@@ -878,26 +883,29 @@ with the FIFOs, and the ring interface. From insertion on, spares are
 fixed in place, and spare gates and tie nets are held from repair. Spare
 flops are only fixed, because the tree builder must connect their clock
 pins. Table 10 gives the clusters of the final block (run
-``release_1_1``).
+``release_2_0``).
 
 ====================  ========  ======================
 Unit                  Clusters  Farthest cell (µm)
 ====================  ========  ======================
-Kernel engine         10        35.0
-Generator 0           7         19.1
-Generator 1           7         21.1
-Generator 2           8         21.1
-Peak detector         4         34.6
-Output stage          2         14.4
-Delay line logic      2         20.0
-Configuration         4         23.0
-Ring interface        2         28.2
-Total                 46
+Kernel engine         12        34.3
+Generator 0           9         19.9
+Generator 1           8         19.6
+Generator 2           7         20.6
+Peak detector         8         18.7
+Output stage          2         10.5
+Delay line logic      5         21.4
+Configuration         6         21.2
+Ring interface        6         28.3
+Total                 63
 ====================  ========  ======================
 
-The 46 clusters hold 782 cells, 1.5% of the block's 51,633 standard cells
-and 1.3% of their area, and 92 flops, which add 1.3% to the ``clk`` and
-``ring_clk`` sinks.
+The 63 clusters hold 1,071 cells, 2.0% of the block's 52,586 standard cells
+and 1.8% of their area, and 126 flops, which add 1.6% to the ``clk`` and
+``ring_clk`` sinks. Release 1.1 had 46 clusters by the tile rule alone; on
+release 2.0's placement that rule left a ring interface cell 78.8 µm from
+the nearest ring cluster. The tile rule gives 49 clusters on the release's
+placement, and the strays take 14 more (run ``release_2_0``).
 
 8.1 Release 1.2 change
 ----------------------

@@ -19,3 +19,5 @@ gain_table_place,place,59.0,0,,2,,
 release_1_1,signoff,42.3,0,11.1,0,0,15083
 eco_peak_missed,metal_eco,42.3,0,11.1,,0,15083
 release_1_2,signoff,42.3,0,11.1,0,0,15083
+sram_clock_gating,signoff,39.8,0,12.5,0,0,15152
+release_2_0,signoff,39.8,0,12.5,0,0,15152
