@@ -15,10 +15,8 @@ straps, signal pins on M4 and M5 at the die edge, and a keep-out in its
 north-east corner that is left to the chip for the DAC's sample-clock PLL.
 Signals inside the block use M1 to M7, and M8 and M9 carry the supply mesh.
 
-The figures below come from run ``release_1_2``, the release rebuild of
-commit cadf8e9, which rebuilt release 1.1 (commit 1cd0436's layout) and made
-the metal-only change of release 1.2 on it (section 11); where both blocks
-were measured, their figures agree to the digits given. The pin and clock tables of appendices A and B
+The figures below come from run ``release_2_0``, the release rebuild of
+commit 76e0f51 (section 11). The pin and clock tables of appendices A and B
 are generated from the final database and are renewed with every release.
 Every figure that involves the SRAMs (their timing arcs, the arrival at
 their clock pins and their power) rests on the kit's abstract, typical-only
@@ -27,14 +25,10 @@ SRAM views and is an estimate.
 2. Views
 ========
 
-The hand-off of release 1.2 is the block after its metal-only change
-(section 11). ``make eco-views`` writes its views from the changed
-database into ``build/eco/flow/views/``, and ``make eco-views-commit``
-copies the LEF abstract and the timing views into ``views/``, where they are
-committed and compared with each rebuild. ``make views`` writes release
-1.1's views into ``build/flow/views/``; its timing views stay committed in
-``views/release_1_1/``, and its abstract is the same file. Table 1 lists the
-views.
+``make views`` writes the views of release 2.0 into ``build/flow/views/``,
+and ``make views-commit`` copies the LEF abstract and the timing views into
+``views/``, where they are committed and compared with each rebuild. The
+abstract is the file of releases 1.1 and 1.2. Table 1 lists the views.
 
 ======================  ==========================================  ==============================================
 View                    File                                        Notes
@@ -42,7 +36,7 @@ View                    File                                        Notes
 GDS                     ``evansite_cfr.gds``                        standard cells merged from the kit's layouts;
                                                                     each SRAM is the kit's abstract block, an
                                                                     empty cell with its LEF pins only
-Netlist                 ``evansite_cfr.v``                          scan-inserted, after the metal-only change
+Netlist                 ``evansite_cfr.v``                          scan-inserted
 LEF abstract            ``evansite_cfr.lef``, also in ``views/``    pins as placed, obstructions of section 4
 Liberty                 ``evansite_cfr_SS.lib``, ``_TT.lib``,       one corner a session, library named after its
                         ``_FF.lib``, also in ``views/``             corner (``evansite_cfr_SS``), functional mode
@@ -50,8 +44,10 @@ Parasitics              ``evansite_cfr.spef``                       one extracti
                                                                     since ASAP7 has one set of RC rules
 Constraints             ``evansite_cfr.func.sdc``,                  self-contained, one file a mode (section 5)
                         ``evansite_cfr.scan_shift.sdc``
-Clock report            ``evansite_cfr.clock.rpt``                  arrivals at every macro clock pin, flops and
-                                                                    both trees, at SS and FF (appendix B)
+Clock report            ``evansite_cfr.clock.rpt``                  arrivals at every macro clock pin, each
+                                                                    macro's gate with its arrival and delay,
+                                                                    flops and both trees, at SS and FF
+                                                                    (appendix B)
 ======================  ==========================================  ==============================================
 
 The timing views are written with the functional constraints less
@@ -122,19 +118,26 @@ Clock         Port            Function            Scan shift
 ``ring_clk``  south, M5       8 ns                10 ns
 ============  ==============  ==================  ====================
 
-The ``clk`` tree reaches 7,326 flops (88 of them spare) and the 22 macro
-clock pins from the ``clk`` port. At SS its insertion delay is 281.1 ps and
-its skew over flops and macro clock pins 57.7 ps, and at FF the skew is
-33.9 ps (run ``release_1_2``). The macro clock pins are placed ahead of the
-flop mean. At SS they lead it by 32.5 to 50.8 ps and at FF by 16.2 to 27.6 ps, inside
-the specification's windows of 25 to 70 ps and 10 to 60 ps, which is an
-estimate. Table B.1 gives both trees at SS and FF from the final
-database, and Table B.2 every macro clock pin with its lead.
+The ``clk`` tree reaches 7,353 flops (114 of them spare) and the 22 macro
+clock pins from the ``clk`` port. Each of the 20 single-port macros is
+clocked through its own clock gate (an ``ICGx8DC`` cell at the legal site
+nearest its pin), opened only in the cycles in which the macro is accessed;
+the delay line's two pins are ungated, behind two buffers that stand in for
+a gate's delay. At SS the insertion delay is 310.2 ps and the skew over
+flops and macro clock pins 70.2 ps, and at FF the skew is 33.5 ps (run
+``release_2_0``). The macro clock pins are placed ahead of the flop mean. At
+SS they lead it by 34.5 to 56.8 ps and at FF by 22.5 to 27.2 ps, inside the
+specification's windows of 25 to 70 ps and 10 to 60 ps, which is an
+estimate. Table B.1 gives both trees at SS and FF from the final database,
+and Table B.2 every macro clock pin with its lead. The hand-off clock report
+also lists each macro's gate, the arrival at the gate's clock input and its
+delay to the pin. Every clock pin is held to 75 ps of transition; the worst
+at SS is 63.0 ps, at the clock pin of the macro with the longest leaf.
 
 The port budgets of the interface description (Evansite-CFR interface,
 section 1) count from the mean clock arrival at the block's registers. The
 constraints take that arrival at the register nearest the mean, which is
-the budget mean of Table B.1 (about 254 ps at SS and 151 ps at FF for
+the budget mean of Table B.1 (about 276 ps at SS and 162 ps at FF for
 ``clk``). The top must therefore deliver
 
 * each input no later than its budget after the clock edge reaches that
@@ -186,18 +189,28 @@ plan-change commands, or the 6,000-cycle regeneration bound does not hold.
 8. Power and supply drop
 ========================
 
-On the workload of the testbench the block draws 78.0 mW at TT, 111 mA from
-its one supply at 0.7 V. The 21 SRAMs take 65.6 mW of it (84%), which rests
-on their typical views and is an estimate (run ``release_1_2``).
+On the workload of the testbench the block draws 24.6 mW at TT, 35 mA from
+its one supply at 0.7 V, against 78.0 mW in release 1.2. The 21 SRAMs take
+12.9 mW of it, 5.9 mW in the ungated delay line, which rests on their
+typical views and is an estimate (run ``release_2_0``). The current now
+follows the macros' accesses: it rises while a regeneration clocks the
+engine's 13 macros and while the generators' pulses clock their kernel
+macros, so the workload's mean is not the block's peak. The chip's supply
+should be planned with the requirements' per-macro figures below rather
+than with the workload's mean.
 
-The static drop is 1.40% on ``VDD``, the worse rail, with ideal sources on
-all 22 ``VDD`` and 23 ``VSS`` straps of M9 at the positions of Table A.2
-(``VSS`` reads 0.97%). It rests on the SRAM
-power above and is an estimate. Because the drops of the chip's grid and of
-the block add, the block takes 1.40 of the 3% that each rail may drop, and
+The static drop on the workload is 1.40% on ``VDD``, the worse rail, with
+ideal sources on all 22 ``VDD`` and 23 ``VSS`` straps of M9 at the
+positions of Table A.2 (``VSS`` reads 0.88%); its worst point lies at the
+delay line, whose clocks still run every cycle. With the requirements'
+figures for IR analysis added to each macro's own power (2.5 mW a
+single-port macro, 4 mW the delay line, 78.6 mW in all), the drop is
+2.35% on ``VDD``. Both rest on the SRAM power above and are estimates.
+Because the drops of the chip's grid and of the block add, the block takes
+2.35% of the 3% that each rail may drop at the requirements' figures, and
 the chip's bumps, package and grid down to the block's M9 straps must stay
-within the remaining 1.6% (11 mV at 0.7 V). Real bump positions in place of
-ideal sources on every strap raise the block's own share.
+within the rest (0.65%, 4.5 mV at 0.7 V). Real bump positions in place of ideal
+sources on every strap raise the block's own share.
 
 9. Test
 =======
@@ -209,76 +222,68 @@ ports are timed against ``clk`` with half the period on each side. Each scan
 flop has only an inverted output, so the data inverts at every flop and a
 chain of odd length returns its input inverted.
 
-=========  =========  =================================  ================
-Chain      Flops      Trees                              Output
-=========  =========  =================================  ================
-0, 1       979        ``clk``                            inverted
-2, 3       978        ``clk``                            as shifted in
-4          979        ``clk``                            inverted
-5          978        ``ring_clk``, ``clk``              as shifted in
-6, 7       978        ``clk``                            as shifted in
-=========  =========  =================================  ================
+=========  =========  ====================================  ================
+Chain      Flops      Trees                                 Output
+=========  =========  ====================================  ================
+0, 1, 2    979        ``clk``                               inverted
+3          978        ``clk``, ``ring_clk``, ``clk``        as shifted in
+4 to 7     978        ``clk``                               as shifted in
+=========  =========  ====================================  ================
 
-In release 1.1 chain 4 held 978 flops and returned its input as shifted in;
-release 1.2 adds the peak-missed flag's flop to it (section 11).
-
-Chain 5 starts with the 588 ``ring_clk`` flops and passes to the ``clk``
-tree through one lockup latch (``scan_lockup_5_0``, ``DLLx1``). The chain
-order is in the flow's scan report (``build/flow/scan_chains.txt``, and for
-release 1.2 ``build/eco/flow/scan_chains.txt``, traced from its netlist), which
+Chain 3 holds the 588 ``ring_clk`` flops between two stretches of ``clk``
+flops (177 before, 213 after), and passes between the trees through two
+lockup latches (``scan_lockup_3_0`` and ``scan_lockup_3_1``, ``DLLx1``). In
+release 1.2 the ``ring_clk`` flops stood at the start of chain 5. The chain
+order is in the flow's scan report (``build/flow/scan_chains.txt``), which
 marks the flops that see ``scan_in`` inverted. The SRAM wrappers hold their
 enables low while ``scan_en`` is high, so shifting leaves the memory
-contents as they were.
+contents as they were; the macros' clock gates are open then, through their
+test enables.
 
 10. Spare cells
 ===============
 
-The block holds 46 clusters of spare cells (782 cells, nine of them in use
-since release 1.2, section 11) for metal-only
-fixes, spread over every unit so that each cell of a unit lies within
-40 µm, along x and y, of a cluster. A cluster is two ``SDFHx1`` flops,
-``INVx1`` (2), ``INVx3``, ``BUFx4f``, ``AND2x2``, ``OR2x2``, ``NAND2x1`` (2),
-``NOR2x1``, ``XOR2x1``, ``XNOR2x1``, ``AO21x1``, ``OAI21x1``, ``AO22x1`` and
-one ``TIELOx1``, all LVT. Every input but a flop clock is tied to the
-cluster's tie cell, and the outputs are open. Spare flops are on the
-ungated clock of their unit (``ring_clk`` in the ring interface's two
-clusters, ``clk`` in the rest), are not on a scan chain and have no reset
-pin. Instances are named ``spare_UNIT_N_CELL_K``, and the flow's spare
-report (``build/flow/spares.rpt``) lists the clusters by unit and the cells
-by type. The mix and its derivation are in the specification's spare cell
-section.
+The block holds 63 clusters of spare cells (1,071 cells, none in use) for
+metal-only fixes, spread over every unit so that each cell of a unit lies
+within 40 µm, along x and y, of a cluster. A cluster is two ``SDFHx1``
+flops, ``INVx1`` (2), ``INVx3``, ``BUFx4f``, ``AND2x2``, ``OR2x2``,
+``NAND2x1`` (2), ``NOR2x1``, ``XOR2x1``, ``XNOR2x1``, ``AO21x1``,
+``OAI21x1``, ``AO22x1`` and one ``TIELOx1``, all LVT. Every input but a flop
+clock is tied to the cluster's tie cell, and the outputs are open. Spare
+flops are on the ungated clock of their unit (``ring_clk`` in the ring
+interface's six clusters, ``clk`` in the rest), are not on a scan chain and
+have no reset pin. Instances are named ``spare_UNIT_N_CELL_K``, and the
+flow's spare report (``build/flow/spares.rpt``) lists the clusters by unit
+and the cells by type. The mix and its derivation are in the
+specification's spare cell section.
 
-11. Release 1.2
+11. Release 2.0
 ===============
 
-Release 1.2 adds one register field, ``STATUS`` bit 4, peak missed: a
-sticky flag that a missed peak sets and a write of one to the bit clears
-(interface description, section 4.1). In releases 1.0 and 1.1 the bit reads
-zero. Nothing else changes for the chip: pins, their places, the abstract,
-the supply, the clocks, the latency and the constraints are those of
-release 1.1.
+Release 2.0 gates each single-port SRAM's clock by its own access and
+carries release 1.2's ``STATUS`` bit 4 (peak missed, interface description,
+section 4.1) in the RTL. It is a new layout of the same block on the same
+outline, pins, macro places, channels and supply grid. For the chip:
 
-The change was made on release 1.1's base layers with nine of its spare
-cells, by wiring alone (specification, section 8.1): no cell was added,
-removed, moved or resized, and only the 20 nets whose pins changed were
-routed again, on M2 to M7. The views differ from release 1.1's as follows:
-
-* GDS: metal and via shapes of those 20 nets.
-* Netlist and SPEF: nine spares connected (``spare_configuration_4_sdfhx1_0``
-  holds the flag) and nine new nets named ``eco_peak_missed_*``.
-* LEF abstract: the same file, byte for byte.
-* Liberty: the same arcs; 4 to 6 tables a corner differ, by at most 0.03 ps,
-  in scan and clock arcs whose paths pass the rerouted nets.
-* Constraints: written anew from the changed block, with the same
-  commands, periods and budgets. At SS the register nearest the mean
-  ``clk`` arrival is now ``u_engine.pass_a0_q[7]`` (release 1.1:
-  ``u_config.command_data[21]``); the port slacks with the hand-off files
-  equal those with the committed ones to 0.000 ps.
-* Clock report: the same as release 1.1's.
-* Scan: chain 4 has 979 flops and returns its input inverted (section 9).
-
-The other 773 spare cells stay as placed and tied. Release 1.1's timing
-views are kept in ``views/release_1_1/``.
+* Pins and abstract: unchanged; the LEF abstract is release 1.2's file,
+  byte for byte.
+* Function, registers, latency and answer timing: as in release 1.2.
+* Power and current: 24.6 mW on the workload at TT against 78.0 mW, and
+  the current now rises with the macros' accesses (section 8).
+* Supply drop: 1.40% on the workload, 2.35% with the requirements'
+  per-macro figures, which leaves the chip 0.65% of each rail (section 8).
+* Liberty: the same ports; the arcs' numbers differ from release 1.2's by up
+  to 90.5 ps at SS (``scan_out[3]`` from ``clk``; the ring outputs up to
+  143.7 ps at TT), the ``clk`` insertion being 310 ps against 281 ps, and
+  ``scan_in[5]`` is now timed against ``clk`` where it was timed against
+  ``ring_clk`` (section 9). Index points of about 200 tables a corner moved.
+* Constraints: the same commands, periods and budgets, with new reference
+  registers (``handoff_corner``).
+* Clock report: the macro clock pins behind their gates, and a table of
+  the 20 gates with the arrival at each gate and its delay to the pin.
+* Scan: the chains are stitched afresh (section 9).
+* Spares: laid out afresh, 63 clusters (section 10); release 1.2's used
+  spares are gone, since the flag is ordinary logic.
 
 Appendix A. Pin positions
 =========================

@@ -722,12 +722,14 @@ and no longer crosses their channels, from 14,052 µm to 6,003 µm (run
 
 .. include:: units.rst
 
-The detector's logic sits north of the engine's east columns, beside its
-input pins and the generators, and only its table registers stand beside
-the gain table. The delay line's write side follows the detector, so the
-delay line logic spans most of the die's width. The paths out of and into
-the gain table and into the delay line have more than 500 ps of setup
-slack at SS (run ``release_1_1``).
+On the release 2.0 placement the detector's logic spans from beside the
+gain table on the south edge to north of the engine's east columns, and the
+delay line logic stays beside the delay line in the south-east. The
+configuration unit, its FIFOs and the ring interface sit north of the
+engine's east columns: the middle 80% of the ring interface's cells lie
+57 to 110 µm north of the south edge, where the ring pins are. Every port path keeps at least 128.7 ps of setup slack at SS and
+every crossing 526.2 ps (run ``release_2_0``), and the ring's budgets are
+4.0 ns each way.
 
 Macros are placed R0 or MY, because their pins sit on M4 along one vertical
 edge. Two macros whose pins face each other share a channel at least 15 µm
