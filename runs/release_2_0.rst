@@ -11,10 +11,11 @@ the RTL (synthesis, layout, sign-off's timing groups, the ECO on their
 parasitics and the views), ran the whole sign-off with ``--release`` in the
 main configuration and in the configuration at the requirements' IR
 figures, and then every own check and fault test, the peak-missed flag's
-fault tests and mutants included. It took 3,866 s (64 minutes), with CI (``.ci/run`` on a fresh clone of
-the same commit) running beside it for its first 12 minutes, and ended with
-status 0. The layout, timing groups, ECO and views took about 11 minutes,
-the two whole sign-off runs 23 and 16, and the own checks about 14.
+fault tests and mutants included. It took 3,866 s (64 minutes) and ended
+with status 0, with CI (``.ci/run`` on a fresh clone of the same commit)
+running beside it for its first 12 minutes; CI passed in 728 s. The layout,
+timing groups, ECO and views took about 11 minutes, the two whole sign-off
+runs 23 and 16, and the own checks about 14.
 
 Release 2.0 gates each single-port SRAM's clock by its own access
 (specification, sections 5.1 and 6.1 to 6.3; run ``sram_clock_gating``) and
