@@ -89,7 +89,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/evansite_cfr.func.sdc"
+      "constraints/evansite_cfr_1200.func.sdc"
     ]
   },
   "goal": {

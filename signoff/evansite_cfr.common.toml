@@ -1,25 +1,12 @@
 # ============================================================================
-# evansite_cfr.common.toml : sign-off settings shared by both configurations
+# evansite_cfr.common.toml : sign-off settings shared by every configuration
 # ============================================================================
-include = "signoff/evansite_cfr.limits.toml"
-design  = "design.json"
 patience = 3
 
 [files]
 synth = "build/flow/synth/evansite_cfr.v"
 def   = "build/flow/final/evansite_cfr.def"
 gds   = "build/flow/final/evansite_cfr.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/evansite_cfr.func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc  = ["constraints/evansite_cfr.scan_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -88,7 +75,7 @@ from   = ["u_cmd_fifo.storage", "u_rsp_fifo.storage"]
 reason = "FIFO words, read only where the synchronized write pointer shows them written"
 
 # ----------------------------------------------------------------------------
-# Committed hand-off views: the abstract serves releases 1.1 to 2.0 alike
+# Committed hand-off views: the abstract serves releases 1.1 to 3.0 alike
 # ----------------------------------------------------------------------------
 [[rebuilt]]
 committed = "views/evansite_cfr.lef"

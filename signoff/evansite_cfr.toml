@@ -1,9 +1,18 @@
 # ============================================================================
-# evansite_cfr.toml : sign-off configuration of the evansite_cfr block
+# evansite_cfr.toml : sign-off of the 1.0625 GHz base part
 # ============================================================================
-include = "signoff/evansite_cfr.common.toml"
+include = ["signoff/evansite_cfr.limits.toml", "signoff/evansite_cfr.common.toml"]
+design  = "design.json"
 
-# Power on the workload at TT, the project's own target for release 2.0
+[[mode]]
+name = "func"
+sdc  = ["constraints/evansite_cfr.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/evansite_cfr.scan_shift.sdc"]
+
+# Power on the workload at TT, the project's own target since release 2.0
 [[goal]]
 figure = "power_mw"
 max    = 35.0
