@@ -7,7 +7,7 @@ NUM_GENERATORS ?= 3
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR       ?= build/flow
 SYNTH_DIR      ?= $(FLOW_DIR)/synth
-SDC_FUNC       ?= constraints/$(TOP).func.sdc
+SDC_FUNC       ?= constraints/$(TOP)_1200.func.sdc
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 
 SYNTH_TOOL     ?= gatesyn
