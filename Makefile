@@ -11,9 +11,11 @@ FLOW_DIR       ?= build/flow
 SYNTH_DIR      ?= $(FLOW_DIR)/synth
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 
-SDC_FUNC       ?= constraints/$(TOP).func.sdc
-SDC_SHIFT      ?= constraints/$(TOP).scan_shift.sdc
-SDC_FILES      := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP).common.sdc
+# The layout is built with the 1.2 GHz grade's constraints, which bind it
+# harder than the base part's; both are timed on the final block.
+SDC_FUNC       ?= constraints/$(TOP)_1200.func.sdc
+SDC_SHIFT      ?= constraints/$(TOP)_1200.scan_shift.sdc
+SDC_FILES      := $(sort $(wildcard constraints/*.sdc))
 
 export PLATFORM_DIR FLOW_DIR SYNTH_DIR SDC_FUNC THREADS NUM_GENERATORS RTL_FILES
 
@@ -103,18 +105,24 @@ $(FINAL_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb flow/extract.tcl
 	EXTRACT_DEF=$(FINAL_DIR)/$(TOP).def EXTRACT_SPEF=$@ openroad -no_splash -no_init -threads $(THREADS) \
 	  -exit flow/extract.tcl > $(FINAL_DIR)/extract.log 2>&1 || { tail -20 $(FINAL_DIR)/extract.log; exit 1; }
 
-# Each mode is timed at each corner in a session of its own.
+# Each grade's mode is timed at each corner in a session of its own: the
+# base part at 941.176 ps and the 1.2 GHz grade at 833.333 ps.
+grades         = base 1200
+grade_sdc_base = constraints/$(TOP).$(1).sdc
+grade_sdc_1200 = constraints/$(TOP)_1200.$(1).sdc
 timing_corners = SS TT FF
-timing_reports = $(foreach mode,$(modes),$(foreach corner,$(timing_corners),$(FINAL_DIR)/timing_$(mode)_$(corner).rpt))
+timing_reports = $(foreach grade,$(grades),$(foreach mode,$(modes),$(foreach corner,$(timing_corners),\
+  $(FINAL_DIR)/timing_$(grade)_$(mode)_$(corner).rpt)))
 
 define timing_rule
-$(FINAL_DIR)/timing_$(1)_$(2).rpt: $(FINAL_DIR)/$(TOP).spef $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/final_timing.tcl
-	@echo "timing: $(1) $(2)"
-	TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=constraints/$(TOP).$(1).sdc $$(LAYOUT) flow/final_timing.tcl \
-	  > $(FINAL_DIR)/timing_$(1)_$(2).log 2>&1 || { tail -20 $(FINAL_DIR)/timing_$(1)_$(2).log; exit 1; }
+$(FINAL_DIR)/timing_$(1)_$(2)_$(3).rpt: $(FINAL_DIR)/$(TOP).spef $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/final_timing.tcl
+	@echo "timing: $(1) $(2) $(3)"
+	TIMING_NAME=$(1)_$(2) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SDC=$$(call grade_sdc_$(1),$(2)) $$(LAYOUT) flow/final_timing.tcl \
+	  > $(FINAL_DIR)/timing_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(FINAL_DIR)/timing_$(1)_$(2)_$(3).log; exit 1; }
 	@cat $$@
 endef
-$(foreach mode,$(modes),$(foreach corner,$(timing_corners),$(eval $(call timing_rule,$(mode),$(corner)))))
+$(foreach grade,$(grades),$(foreach mode,$(modes),$(foreach corner,$(timing_corners),\
+  $(eval $(call timing_rule,$(grade),$(mode),$(corner))))))
 
 # The cells' layouts go in by KLayout; the SRAM models have none.
 $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
@@ -157,12 +165,14 @@ include tb/peak_missed.mk
 # Worst path of each class on sign-off's parasitics
 # ----------------------------------------------------------------------------
 # classes-routed reads the timing groups' run on the routed block before the
-# ECO, classes-final the whole run on the final block.
+# ECO, classes-final the grade's whole run on the final block, both with the
+# grade's constraints.
 class_corners = SS FF
 
 # $(call class_run,NAME,DATABASE,SIGN-OFF FOLDER)
 class_run = for mode in $(modes); do for corner in $(class_corners); do \
   CLASS_CORNER=$$corner CLASS_MODE=$$mode CLASS_DIR=build/classes/$(1) CLASS_DB=$(2) \
+  CLASS_SDC=$(call grade_sdc_1200,$$mode) \
   CLASS_SPEF=$(3)/parasitics/$$corner.spef CLASS_SIGNOFF=$(3)/timing/$$mode/$$corner/sta.tsv \
   $(LAYOUT) flow/path_classes.tcl > build/classes/$(1).$$mode.$$corner.log 2>&1 \
   || { tail -20 build/classes/$(1).$$mode.$$corner.log; exit 1; }; done; done; \
@@ -175,14 +185,14 @@ classes-routed:
 
 classes-final:
 	@mkdir -p build/classes
-	@$(call class_run,final,$(FINAL_DIR)/$(TOP).odb,build/signoff/$(TOP))
+	@$(call class_run,final,$(FINAL_DIR)/$(TOP).odb,build/signoff/$(TOP)_1200)
 
 # ----------------------------------------------------------------------------
 # Hold estimates at global route against sign-off
 # ----------------------------------------------------------------------------
 # Each end's hold slack at FF in the repair session's view, against
 # sign-off's on the finished block, for the ends within 40 ps at sign-off.
-GAP_SIGNOFF ?= build/signoff/$(TOP)/timing/func/FF/sta.tsv
+GAP_SIGNOFF ?= build/signoff/$(TOP)_1200/timing/func/FF/sta.tsv
 
 .PHONY: hold-gap
 hold-gap: $(FLOW_DIR)/global_route.odb flow/hold_gap.tcl
@@ -271,30 +281,51 @@ ci-flow: $(FLOW_DIR)/spares.odb
 # ----------------------------------------------------------------------------
 # CI and sign-off
 # ----------------------------------------------------------------------------
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-SIGNOFF_JOBS   ?= 8
-CI_DIR         ?= build/ci
+# Three configurations judge the one layout: the base part, the 1.2 GHz
+# grade, and the grade with the requirements' IR figures added to every
+# macro.
+SIGNOFF_CONFIG       ?= signoff/$(TOP).toml
+SIGNOFF_GRADE_CONFIG ?= signoff/$(TOP)_1200.toml
+SIGNOFF_IR_CONFIG    ?= signoff/$(TOP)_1200_ir.toml
+SIGNOFF_JOBS         ?= 8
+CI_DIR               ?= build/ci
 
-.PHONY: ci signoff release signoff-timing signoff-run signoff-run-ir checks-final
+.PHONY: ci signoff release signoff-timing signoff-run signoff-run-grade signoff-run-ir checks-final \
+        design-grade check-design-grade
 
-# The test command: design, bench, mutants and coverage, the model's checks,
-# the bench from random starts with its fault tests, the peak-missed flag's
-# fault tests, the flow through global
-# placement, stitching and spares with its checks, the equivalence of that
-# netlist with the RTL, and the constraints on the placed DEF.
+# The grade's design file is design.json with clk at 833.333 ps.
+design-grade: design.json flow/grade_design.py
+	$(PYTHON_EXE) flow/grade_design.py design.json design_1200.json
+
+check-design-grade: design.json design_1200.json flow/grade_design.py
+	$(PYTHON_EXE) flow/grade_design.py --check design.json design_1200.json
+	@mkdir -p $(CI_DIR)
+	@sed 's/"port": "ring_clk"/"port": "ring_clk_wrong"/' design_1200.json > $(CI_DIR)/design_1200.faulty.json
+	@! $(PYTHON_EXE) flow/grade_design.py --check design.json $(CI_DIR)/design_1200.faulty.json > $(CI_DIR)/design_grade_fault.log 2>&1
+	@grep -q 'is not design file design.json' $(CI_DIR)/design_grade_fault.log
+	@echo "check-design-grade: failed on a grade file that differs beyond the period"
+
+# The test command: design, bench, mutants and coverage, the grade's design
+# file and bench, the model's checks, the bench from random starts with its
+# fault tests, the peak-missed flag's fault tests, the flow through global
+# placement, stitching and spares on the grade's constraints with its
+# checks, the equivalence of that netlist with the RTL, and the grade's
+# constraints on the placed DEF.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	$(MAKE) --no-print-directory check-design-grade
+	signoff run $(SIGNOFF_GRADE_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_1200
 	$(MAKE) --no-print-directory -C model check fault cases-check
 	$(MAKE) --no-print-directory -C tb random-start assert-fault bench-fault
 	$(MAKE) --no-print-directory peak-missed-faults
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv-place equiv-fault
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/spares.def --out $(CI_DIR)/early
-	@echo "ci: 7 passed, 0 failed"
+	signoff run $(SIGNOFF_GRADE_CONFIG) --early $(FLOW_DIR)/spares.def --out $(CI_DIR)/early
+	@echo "ci: 9 passed, 0 failed"
 
-# Timing groups alone, whose parasitics the ECO reads
+# Timing groups alone, at the grade, whose parasitics the ECO reads
 signoff-timing: layout
-	-signoff run $(SIGNOFF_CONFIG) --only slack,clocks,electrical,parasitics,corners,sdc,constrained,exceptions \
+	-signoff run $(SIGNOFF_GRADE_CONFIG) --only slack,clocks,electrical,parasitics,corners,sdc,constrained,exceptions \
 	  -j $(SIGNOFF_JOBS) --out build/signoff_timing
 
 # Own checks on the final layout and its netlist, and their fault tests
@@ -306,15 +337,15 @@ checks-final:
 	$(MAKE) --no-print-directory check-faults-own check-views-faults picture-fault $(final_checks)
 	$(MAKE) --no-print-directory peak-missed-faults peak-missed-mutants
 
-# Whole rebuild: layout, ECO on sign-off's parasitics, views, the whole
-# sign-off run, then the project's own checks.
+# Whole rebuild: layout, ECO on sign-off's parasitics, views, the three
+# sign-off runs, then the project's own checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The same block with the requirements' IR figures added to every macro
-SIGNOFF_IR_CONFIG ?= signoff/$(TOP)_ir.toml
+signoff-run-grade:
+	signoff run $(SIGNOFF_GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-run-ir:
 	signoff run $(SIGNOFF_IR_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -324,10 +355,12 @@ signoff: signoff-timing
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
 	-$(MAKE) --no-print-directory signoff-run; echo $$? > build/signoff.status
+	-$(MAKE) --no-print-directory signoff-run-grade; echo $$? > build/signoff_grade.status
 	-$(MAKE) --no-print-directory signoff-run-ir; echo $$? > build/signoff_ir.status
 	$(MAKE) --no-print-directory classes-final hold-gap
 	$(MAKE) --no-print-directory checks-final
 	test "$$(cat build/signoff.status)" = 0
+	test "$$(cat build/signoff_grade.status)" = 0
 	test "$$(cat build/signoff_ir.status)" = 0
 
 # Release: the whole rebuild under the release bars, with nothing open

@@ -14,14 +14,14 @@ CHECK_JOBS    ?= 3
 include tools/checks_sim.mk
 
 .PHONY: checks checks-rtl checks-layout check-faults-own \
-        check-scan-shift check-reset-rtl check-reset-synth check-clock-tree check-macro-power \
+        check-scan-shift check-reset-rtl check-reset-synth check-clock-tree check-macro-power check-macro-power-1200 \
         fault-scan-shift fault-reset-state fault-clock-tree fault-macro-power
 
 checks: checks-rtl checks-layout check-floorplan
 
 checks-rtl: check-scan-shift check-reset-rtl check-reset-synth
 
-checks-layout: check-clock-tree check-macro-power
+checks-layout: check-clock-tree check-macro-power check-macro-power-1200
 
 # A check passes only when its tool ended cleanly and printed its PASS line.
 # $(call verdict,NAME,REPORT), after status=$$? in the same shell
@@ -131,17 +131,27 @@ check-clock-tree: $(foreach session,$(clock_sessions),$(clock_dir)/$(session).tx
 # Macro power
 # ----------------------------------------------------------------------------
 # Sign-off's macro power on the workload against the estimate that the
-# specification derives from each macro's access count (section 7.1)
-CHECK_POWER             ?= build/signoff/$(TOP)/power/instances.tsv
-MACRO_POWER_ESTIMATE_MW ?= 12.84
-MACRO_POWER_TOLERANCE   ?= 20
+# specification derives from each macro's access count (section 7.1), at
+# each grade's clock
+CHECK_POWER                  ?= build/signoff/$(TOP)/power/instances.tsv
+CHECK_POWER_1200             ?= build/signoff/$(TOP)_1200/power/instances.tsv
+MACRO_POWER_ESTIMATE_MW      ?= 12.84
+MACRO_POWER_ESTIMATE_1200_MW ?= 14.15
+MACRO_POWER_TOLERANCE        ?= 20
+
+# $(call macro_power,INSTANCES,ESTIMATE,NAME)
+macro_power = $(PYTHON_EXE) checks/power_report.py check $(1) $(2) \
+  $(MACRO_POWER_TOLERANCE) $(CHECKS_DIR)/$(3).rpt > $(CHECKS_DIR)/$(3).log 2>&1; status=$$?; \
+  cat $(CHECKS_DIR)/$(3).log >> $(CHECKS_DIR)/$(3).rpt; \
+  $(call verdict,macro_power,$(CHECKS_DIR)/$(3).rpt)
 
 check-macro-power: checks/power_report.py
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON_EXE) checks/power_report.py check $(CHECK_POWER) $(MACRO_POWER_ESTIMATE_MW) \
-	  $(MACRO_POWER_TOLERANCE) $(CHECKS_DIR)/macro_power.rpt > $(CHECKS_DIR)/macro_power.log 2>&1; status=$$?; \
-	cat $(CHECKS_DIR)/macro_power.log >> $(CHECKS_DIR)/macro_power.rpt; \
-	$(call verdict,macro_power,$(CHECKS_DIR)/macro_power.rpt)
+	@$(call macro_power,$(CHECK_POWER),$(MACRO_POWER_ESTIMATE_MW),macro_power)
+
+check-macro-power-1200: checks/power_report.py
+	@mkdir -p $(CHECKS_DIR)
+	@$(call macro_power,$(CHECK_POWER_1200),$(MACRO_POWER_ESTIMATE_1200_MW),macro_power_1200)
 
 # ----------------------------------------------------------------------------
 # Fault tests

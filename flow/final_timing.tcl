@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] reports.tcl]
 set mode      $::env(TIMING_MODE)
 set corner    $::env(TIMING_CORNER)
 set final_dir $flow_dir/final
-set report    $final_dir/timing_${mode}_$corner
+set report    $final_dir/timing_$::env(TIMING_NAME)_$corner
 
 # One corner a session, as sign-off times them
 foreach file $lib_files {
@@ -25,8 +25,8 @@ read_sdc $::env(TIMING_SDC)
 # Slack
 # ----------------------------------------------------------------------------
 set record [open $report.rpt w]
-puts $record [format "%-10s %-3s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %8.1f hold_tns_ps %10.1f" \
-  $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+puts $record [format "%-16s %-3s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %8.1f hold_tns_ps %10.1f" \
+  $::env(TIMING_NAME) $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 close $record
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report.setup.rpt

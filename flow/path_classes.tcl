@@ -16,7 +16,7 @@ foreach file $lib_files {
 read_db $::env(CLASS_DB)
 read_spef $::env(CLASS_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$top.$mode.sdc
+read_sdc $::env(CLASS_SDC)
 
 
 # Sign-off's own slack of each end, where its facts file is given

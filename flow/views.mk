@@ -6,15 +6,19 @@ VIEWS_DIR       ?= $(FLOW_DIR)/views
 VIEWS_COMMITTED ?= views
 VIEWS_RUN       ?= clean_rebuild_signoff
 
+# Each grade, the base part and the 1.2 GHz grade, gets its own constraints
+# and timing views of the one layout, named after its constraint files.
 view_corners     = SS TT FF
 view_modes       = func scan_shift
+view_parts       = $(TOP) $(TOP)_1200
 view_work        = $(VIEWS_DIR)/work
 view_layout      = $(FLOW_DIR)/final.odb
 view_parasitics  = $(FINAL_DIR)/$(TOP).spef
+view_libs        = $(foreach part,$(view_parts),$(foreach corner,$(view_corners),$(part)_$(corner).lib))
 view_files       = $(TOP).gds $(TOP).v $(TOP).spef $(TOP).lef $(TOP).clock.rpt \
-                   $(foreach mode,$(view_modes),$(TOP).$(mode).sdc) \
-                   $(foreach corner,$(view_corners),$(TOP)_$(corner).lib)
-view_committed   = $(TOP).lef $(foreach corner,$(view_corners),$(TOP)_$(corner).lib)
+                   $(foreach part,$(view_parts),$(foreach mode,$(view_modes),$(part).$(mode).sdc)) \
+                   $(view_libs)
+view_committed   = $(TOP).lef $(view_libs)
 
 .PHONY: views check-views check-views-faults check-views-repeat views-commit views-change doc-ports doc-clocks doc-units
 
@@ -39,25 +43,36 @@ $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).%: $(view_la
 # Each corner's session records the register that the committed constraints
 # pick and the arrivals at every register; the mode's file then names each
 # corner's pick, with every value resolved.
+# $(eval $(call arrival_rule,PART,MODE,CORNER))
 define arrival_rule
-$(view_work)/arrivals.$(1).$(2).txt: $(view_layout) $(view_parasitics) $(SDC_FILES) flow/settings.tcl flow/handoff_sdc.tcl
+$(view_work)/arrivals.$(1).$(2).$(3).txt: $(view_layout) $(view_parasitics) $(SDC_FILES) flow/settings.tcl flow/handoff_sdc.tcl
 	@mkdir -p $$(@D)
-	@echo "views: reference registers, $(1) at $(2)"
-	@$$(call view_session,flow/handoff_sdc.tcl,$$(@:.txt=.log),VIEW_CORNER=$(2) VIEW_SDC=constraints/$(TOP).$(1).sdc VIEW_OUT=$$@)
+	@echo "views: reference registers, $(1) $(2) at $(3)"
+	@$$(call view_session,flow/handoff_sdc.tcl,$$(@:.txt=.log),VIEW_CORNER=$(3) VIEW_SDC=constraints/$(1).$(2).sdc VIEW_OUT=$$@)
 endef
-$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(eval $(call arrival_rule,$(mode),$(corner)))))
+$(foreach part,$(view_parts),$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),\
+  $(eval $(call arrival_rule,$(part),$(mode),$(corner))))))
 
-$(VIEWS_DIR)/$(TOP).%.sdc $(view_work)/$(TOP).%.no_driver.sdc: $(foreach corner,$(view_corners),$(view_work)/arrivals.%.$(corner).txt) \
-                                                               $(SDC_FILES) flow/resolve_sdc.tcl
-	tclsh flow/resolve_sdc.tcl constraints/$(TOP).$*.sdc $(VIEWS_DIR)/$(TOP).$*.sdc $(view_work)/$(TOP).$*.no_driver.sdc \
-	  $(foreach corner,$(view_corners),$(view_work)/arrivals.$*.$(corner).txt)
+# $(eval $(call handoff_sdc_rule,PART,MODE))
+define handoff_sdc_rule
+$(VIEWS_DIR)/$(1).$(2).sdc $(view_work)/$(1).$(2).no_driver.sdc: \
+    $(foreach corner,$(view_corners),$(view_work)/arrivals.$(1).$(2).$(corner).txt) $(SDC_FILES) flow/resolve_sdc.tcl
+	tclsh flow/resolve_sdc.tcl constraints/$(1).$(2).sdc $(VIEWS_DIR)/$(1).$(2).sdc $(view_work)/$(1).$(2).no_driver.sdc \
+	  $(foreach corner,$(view_corners),$(view_work)/arrivals.$(1).$(2).$(corner).txt)
+endef
+$(foreach part,$(view_parts),$(foreach mode,$(view_modes),$(eval $(call handoff_sdc_rule,$(part),$(mode)))))
 
 # ----------------------------------------------------------------------------
 # Timing views and abstract
 # ----------------------------------------------------------------------------
-$(VIEWS_DIR)/$(TOP)_%.lib: $(view_layout) $(view_parasitics) $(view_work)/$(TOP).func.no_driver.sdc flow/settings.tcl flow/views.tcl
-	@echo "views: timing view at $*"
-	@$(call view_session,flow/views.tcl,$(view_work)/views_$*.log,VIEW_CORNER=$* VIEW_SDC=$(view_work)/$(TOP).func.no_driver.sdc VIEWS_DIR=$(VIEWS_DIR))
+# $(eval $(call timing_view_rule,PART,CORNER))
+define timing_view_rule
+$(VIEWS_DIR)/$(1)_$(2).lib: $(view_layout) $(view_parasitics) $(view_work)/$(1).func.no_driver.sdc flow/settings.tcl flow/views.tcl
+	@echo "views: timing view $(1) at $(2)"
+	@$$(call view_session,flow/views.tcl,$(view_work)/views_$(1)_$(2).log,VIEW_CORNER=$(2) VIEW_LIBRARY=$(1)_$(2) \
+	  VIEW_SDC=$(view_work)/$(1).func.no_driver.sdc VIEWS_DIR=$(VIEWS_DIR))
+endef
+$(foreach part,$(view_parts),$(foreach corner,$(view_corners),$(eval $(call timing_view_rule,$(part),$(corner)))))
 
 $(VIEWS_DIR)/$(TOP).lef: $(view_layout) flow/settings.tcl flow/abstract_lef.tcl
 	@mkdir -p $(view_work)
@@ -81,21 +96,23 @@ $(VIEWS_DIR)/$(TOP).clock.rpt: $(view_work)/clock.SS.txt $(view_work)/clock.FF.t
 # Every port path is timed with the committed and with the hand-off
 # constraints, one corner a session, and the slacks must agree.
 slack_dir = $(view_work)/slacks
-slack_sdc_committed = constraints/$(TOP).$(1).sdc
-slack_sdc_handoff   = $(VIEWS_DIR)/$(TOP).$(1).sdc
-slack_sdc_faulty    = $(view_work)/faults/$(TOP).$(1).sdc
+slack_sdc_committed = constraints/$(1).$(2).sdc
+slack_sdc_handoff   = $(VIEWS_DIR)/$(1).$(2).sdc
+slack_sdc_faulty    = $(view_work)/faults/$(1).$(2).sdc
 
-# $(eval $(call slack_rule,MODE,CORNER,KIND))
+# $(eval $(call slack_rule,PART,MODE,CORNER,KIND))
 define slack_rule
-$(slack_dir)/$(1).$(2).$(3).txt: $(view_layout) $(view_parasitics) $$(call slack_sdc_$(3),$(1)) $(SDC_FILES) flow/settings.tcl flow/port_slacks.tcl
+$(slack_dir)/$(1).$(2).$(3).$(4).txt: $(view_layout) $(view_parasitics) $$(call slack_sdc_$(4),$(1),$(2)) $(SDC_FILES) \
+    flow/settings.tcl flow/port_slacks.tcl
 	@mkdir -p $$(@D)
-	@$$(call view_session,flow/port_slacks.tcl,$$(@:.txt=.log),SLACK_CORNER=$(2) SLACK_SDC=$$(call slack_sdc_$(3),$(1)) SLACK_OUT=$$@)
+	@$$(call view_session,flow/port_slacks.tcl,$$(@:.txt=.log),SLACK_CORNER=$(3) SLACK_SDC=$$(call slack_sdc_$(4),$(1),$(2)) SLACK_OUT=$$@)
 endef
-$(foreach mode,$(view_modes),$(foreach corner,SS FF,$(foreach kind,committed handoff faulty,\
-  $(eval $(call slack_rule,$(mode),$(corner),$(kind))))))
+$(foreach part,$(view_parts),$(foreach mode,$(view_modes),$(foreach corner,SS FF,$(foreach kind,committed handoff,\
+  $(eval $(call slack_rule,$(part),$(mode),$(corner),$(kind)))))))
+$(foreach corner,SS FF,$(eval $(call slack_rule,$(TOP),func,$(corner),faulty)))
 
-slack_pairs = $(foreach mode,$(view_modes),$(foreach corner,SS FF,\
-  $(mode)/$(corner) $(slack_dir)/$(mode).$(corner).committed.txt $(slack_dir)/$(mode).$(corner).handoff.txt))
+slack_pairs = $(foreach part,$(view_parts),$(foreach mode,$(view_modes),$(foreach corner,SS FF,\
+  $(part)/$(mode)/$(corner) $(slack_dir)/$(part).$(mode).$(corner).committed.txt $(slack_dir)/$(part).$(mode).$(corner).handoff.txt)))
 
 $(VIEWS_DIR)/port_slacks.rpt: $(filter %.txt,$(slack_pairs)) flow/check_port_slacks.py
 	$(PYTHON_EXE) flow/check_port_slacks.py $@ $(slack_pairs)
@@ -122,18 +139,18 @@ $(fault_view_dir)/$(TOP).func.sdc: $(VIEWS_DIR)/$(TOP).func.sdc
 	sed 's/-max 518.0 \[get_ports frame_sync\]/-max 519.0 [get_ports frame_sync]/' $< > $@
 	@test "$$(diff $< $@ | grep -c '^<')" -eq 1
 
-check-views-faults: $(foreach corner,SS FF,$(slack_dir)/func.$(corner).committed.txt $(slack_dir)/func.$(corner).faulty.txt) \
+check-views-faults: $(foreach corner,SS FF,$(slack_dir)/$(TOP).func.$(corner).committed.txt $(slack_dir)/$(TOP).func.$(corner).faulty.txt) \
                     $(VIEWS_DIR)/$(TOP).lef flow/check_port_slacks.py flow/check_abstract.py
 	@mkdir -p $(fault_view_dir)
 	@! $(PYTHON_EXE) flow/check_port_slacks.py $(fault_view_dir)/budget.rpt \
-	  $(foreach corner,SS FF,func/$(corner) $(slack_dir)/func.$(corner).committed.txt $(slack_dir)/func.$(corner).faulty.txt) \
+	  $(foreach corner,SS FF,func/$(corner) $(slack_dir)/$(TOP).func.$(corner).committed.txt $(slack_dir)/$(TOP).func.$(corner).faulty.txt) \
 	  > $(fault_view_dir)/budget.log
 	@test "$$(grep -c '^FAIL func/[SF][SF]: frame_sync setup' $(fault_view_dir)/budget.rpt)" -eq 4
 	@! grep '^FAIL func/[SF][SF]: [^f2]' $(fault_view_dir)/budget.rpt
-	@grep -v '^port scan_en ' $(slack_dir)/func.SS.committed.txt | awk '$$1 == "ports" { $$2 = $$2 - 1 } 1' \
+	@grep -v '^port scan_en ' $(slack_dir)/$(TOP).func.SS.committed.txt | awk '$$1 == "ports" { $$2 = $$2 - 1 } 1' \
 	  > $(fault_view_dir)/missing_port.txt
 	@! $(PYTHON_EXE) flow/check_port_slacks.py $(fault_view_dir)/missing_port.rpt \
-	  func/SS $(slack_dir)/func.SS.committed.txt $(fault_view_dir)/missing_port.txt > $(fault_view_dir)/missing_port.log
+	  func/SS $(slack_dir)/$(TOP).func.SS.committed.txt $(fault_view_dir)/missing_port.txt > $(fault_view_dir)/missing_port.log
 	@grep -q 'port scan_en is missing with the hand-off constraints' $(fault_view_dir)/missing_port.rpt
 	@sed -e '/^  PIN clk$$/,/^  END clk$$/ s/LAYER M5/LAYER M4/' -e '/^  PIN scan_en$$/,/^  END scan_en$$/d' \
 	  -e '/^    LAYER M3 ;$$/a\      RECT  200 100 210 110 ;' -e '/^    LAYER M6 ;$$/,/^    LAYER M7 ;$$/{/RECT/d}' \

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set corner    $::env(VIEW_CORNER)
 set final_dir $flow_dir/final
 set views_dir $::env(VIEWS_DIR)
-set library   ${top}_$corner
+set library   $::env(VIEW_LIBRARY)
 
 # One corner a session: with several loaded, the fast view took the slow
 # clock-to-output and hid hold at the level above.
