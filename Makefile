@@ -188,6 +188,27 @@ classes-final:
 	@$(call class_run,final,$(FINAL_DIR)/$(TOP).odb,build/signoff/$(TOP)_1200)
 
 # ----------------------------------------------------------------------------
+# Ends at the grade grouped by path class
+# ----------------------------------------------------------------------------
+# Every end under GRADE_SLACK_MAX ps (failing ends by default) of a routed
+# database at the grade's clock, by unit, start and end, with count, WNS,
+# TNS, logic depth, SLVT share, wire share and cell kinds (run speed_grade).
+GRADE_NAME       ?= final
+GRADE_DB         ?= $(FINAL_DIR)/$(TOP).odb
+GRADE_PARASITICS ?= build/signoff/$(TOP)_1200/parasitics
+GRADE_SLACK_MAX  ?= 0.0
+
+.PHONY: grade-classes
+grade-classes: flow/grade_classes.tcl
+	@mkdir -p build/grade
+	@for run in "func SS max" "func FF min" "scan_shift SS max" "scan_shift FF min"; do set -- $$run; \
+	  CLASS_CORNER=$$2 CLASS_SIDE=$$3 CLASS_SLACK_MAX=$(GRADE_SLACK_MAX) CLASS_DB=$(GRADE_DB) \
+	  CLASS_SPEF=$(GRADE_PARASITICS)/$$2.spef CLASS_SDC=$(call grade_sdc_1200,$$1) \
+	  CLASS_OUT=build/grade/$(GRADE_NAME).$$1.$$2.$$3.classes $(LAYOUT) flow/grade_classes.tcl \
+	  > build/grade/$(GRADE_NAME).$$1.$$2.$$3.log 2>&1 || { tail -20 build/grade/$(GRADE_NAME).$$1.$$2.$$3.log; exit 1; }; \
+	  echo "$$1 $$2 $$3: $$(grep "ends under" build/grade/$(GRADE_NAME).$$1.$$2.$$3.log)"; done
+
+# ----------------------------------------------------------------------------
 # Hold estimates at global route against sign-off
 # ----------------------------------------------------------------------------
 # Each end's hold slack at FF in the repair session's view, against
