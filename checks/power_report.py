@@ -112,6 +112,28 @@ def unit_power(rows):
     return units
 
 
+def vt_leakage(rows):
+    """Leakage by Vt in mW and the SLVT share of the logic cells, fill and
+    taps left out."""
+    leakage = {"LVT cells": 0.0, "SLVT cells": 0.0, "macros": 0.0}
+    cells = slvt = 0
+    for name, cell, _, _, leak, _ in rows:
+        if is_macro(cell):
+            leakage["macros"] += 1e3 * leak
+            continue
+        if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
+            continue
+        cells += 1
+        if cell.endswith("_ASAP7_75t_SL"):
+            slvt += 1
+            leakage["SLVT cells"] += 1e3 * leak
+        elif cell.endswith("_ASAP7_75t_L"):
+            leakage["LVT cells"] += 1e3 * leak
+        else:
+            fail(f"cell {name} ({cell}) is of no known Vt")
+    return leakage, 100.0 * slvt / max(cells, 1)
+
+
 def check(instances, estimate_mw, tolerance_pct, report):
     rows = read_instances(instances)
     kinds = macro_power(rows)
@@ -156,12 +178,12 @@ def compare(before_dir, after_dir, report):
     runs = []
     for folder in (before_dir, after_dir):
         rows = read_instances(f"{folder}/power/instances.tsv")
-        runs.append((read_figures(folder), macro_power(rows), unit_power(rows)))
+        runs.append((read_figures(folder), macro_power(rows), unit_power(rows), *vt_leakage(rows)))
     width = 32
     lines = [f"{'Item (mW)':<{width}} {'Before':>8} {'After':>8} {'Change':>8}", "-" * (width + 27)]
 
-    def row(label, before, after):
-        lines.append(f"{label:<{width}} {before:>8.2f} {after:>8.2f} {after - before:>+8.2f}")
+    def row(label, before, after, digits=2):
+        lines.append(f"{label:<{width}} {before:>8.{digits}f} {after:>8.{digits}f} {after - before:>+8.{digits}f}")
 
     for kind, _ in MACRO_KINDS:
         row(f"macros: {kind} ({runs[1][1][kind][0]})", runs[0][1][kind][1], runs[1][1][kind][1])
@@ -171,6 +193,10 @@ def compare(before_dir, after_dir, report):
     for figure, label in (("macro_power_mw", "macros, sign-off"), ("clock_power_mw", "clock network, sign-off"),
                           ("leakage_power_mw", "leakage, sign-off"), ("power_mw", "total, sign-off")):
         row(label, runs[0][0][figure], runs[1][0][figure])
+    lines.append("-" * (width + 27))
+    for kind in runs[1][3]:
+        row(f"leakage: {kind}", runs[0][3][kind], runs[1][3][kind], 3)
+    row("SLVT share of cells (%)", runs[0][4], runs[1][4])
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
