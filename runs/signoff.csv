@@ -2,34 +2,51 @@ name,figure,value
 evansite_cfr,bench_latency_cycles,80
 evansite_cfr,bench_regen_cycles,2973
 evansite_cfr,bench_samples_per_cycle,2
-evansite_cfr,cell_area_um2,7788.55
+evansite_cfr,cell_area_um2,7907.04
 evansite_cfr,core_area_um2,29919.5
 evansite_cfr,die_area_um2,32070.3
 evansite_cfr,excepted_endpoints,416
 evansite_cfr,exceptions,9
-evansite_cfr,hold_slack_ns,0.012491
+evansite_cfr,hold_slack_ns,0.011182
 evansite_cfr,latency_spread_cycles,0
 evansite_cfr,max_delays_ns,18.9412
 evansite_cfr,period_ns,0.941176
-evansite_cfr,power_mw,24.579
-evansite_cfr,setup_slack_ns,0.039823
-evansite_cfr,synth_cells,43420
-evansite_cfr,timed_endpoints,33760
-evansite_cfr,wire_length_um,399387
-evansite_cfr_ir,bench_latency_cycles,80
-evansite_cfr_ir,bench_regen_cycles,2973
-evansite_cfr_ir,bench_samples_per_cycle,2
-evansite_cfr_ir,cell_area_um2,7788.55
-evansite_cfr_ir,core_area_um2,29919.5
-evansite_cfr_ir,die_area_um2,32070.3
-evansite_cfr_ir,excepted_endpoints,416
-evansite_cfr_ir,exceptions,9
-evansite_cfr_ir,hold_slack_ns,0.012491
-evansite_cfr_ir,latency_spread_cycles,0
-evansite_cfr_ir,max_delays_ns,18.9412
-evansite_cfr_ir,period_ns,0.941176
-evansite_cfr_ir,power_mw,78.579
-evansite_cfr_ir,setup_slack_ns,0.039823
-evansite_cfr_ir,synth_cells,43420
-evansite_cfr_ir,timed_endpoints,33760
-evansite_cfr_ir,wire_length_um,399387
+evansite_cfr,power_mw,24.8901
+evansite_cfr,setup_slack_ns,0.098824
+evansite_cfr,synth_cells,44720
+evansite_cfr,timed_endpoints,33758
+evansite_cfr,wire_length_um,408127
+evansite_cfr_1200,bench_latency_cycles,80
+evansite_cfr_1200,bench_regen_cycles,3012
+evansite_cfr_1200,bench_samples_per_cycle,2
+evansite_cfr_1200,cell_area_um2,7907.04
+evansite_cfr_1200,core_area_um2,29919.5
+evansite_cfr_1200,die_area_um2,32070.3
+evansite_cfr_1200,excepted_endpoints,416
+evansite_cfr_1200,exceptions,9
+evansite_cfr_1200,hold_slack_ns,0.011182
+evansite_cfr_1200,latency_spread_cycles,0
+evansite_cfr_1200,max_delays_ns,18.8333
+evansite_cfr_1200,period_ns,0.833333
+evansite_cfr_1200,power_mw,27.3015
+evansite_cfr_1200,setup_slack_ns,0.027705
+evansite_cfr_1200,synth_cells,44720
+evansite_cfr_1200,timed_endpoints,33758
+evansite_cfr_1200,wire_length_um,408127
+evansite_cfr_1200_ir,bench_latency_cycles,80
+evansite_cfr_1200_ir,bench_regen_cycles,3012
+evansite_cfr_1200_ir,bench_samples_per_cycle,2
+evansite_cfr_1200_ir,cell_area_um2,7907.04
+evansite_cfr_1200_ir,core_area_um2,29919.5
+evansite_cfr_1200_ir,die_area_um2,32070.3
+evansite_cfr_1200_ir,excepted_endpoints,416
+evansite_cfr_1200_ir,exceptions,9
+evansite_cfr_1200_ir,hold_slack_ns,0.011182
+evansite_cfr_1200_ir,latency_spread_cycles,0
+evansite_cfr_1200_ir,max_delays_ns,18.8333
+evansite_cfr_1200_ir,period_ns,0.833333
+evansite_cfr_1200_ir,power_mw,81.3015
+evansite_cfr_1200_ir,setup_slack_ns,0.027705
+evansite_cfr_1200_ir,synth_cells,44720
+evansite_cfr_1200_ir,timed_endpoints,33758
+evansite_cfr_1200_ir,wire_length_um,408127
