@@ -124,9 +124,57 @@ GR-3   15 of the 20 macro pins face channels         serious   Each gate is fixe
        18.3 ps to about 55 ps, wider than the                  pins with each gate's delay and leaf counted     ``sram_clock_gating``
        45 ps window
 GR-4   Sign-off's IR check runs at the workload's    minor     A second sign-off configuration with the same    SIGNOFF PASS of
-       power, in which the engine's macros are                 limits adds those figures to each macro's own    ``signoff/evansite_cfr_ir.toml``
+       power, in which the engine's macros are                 limits adds those figures to each macro's own    ``signoff/evansite_cfr_ir.toml``,
        clocked only during regenerations, so no                power (an upper bound), and the main             with its IR figure in the README,
        check gave the drop at 2.5 mW a                         configuration's IR figure is stated as the       run ``release_2_0``
        single-port macro and 4 mW for the delay                workload's (specification, section 7.2)
        line
+=====  ============================================  ========  ===============================================  ====================================
+
+Release 3.0 moves that configuration to the 1.2 GHz grade's clock as
+``evansite_cfr_1200_ir`` (SG-1).
+
+5. Release 3.0
+==============
+
+Release 3.0 adds a 1.2 GHz speed grade of the same block on the same
+layout. The grade was reviewed in the same way before design work, against
+the requirements, the plan of the grade and both sets of limits, and the
+grade's budgets were recomputed. Table 4 lists the faults it showed, marked
+SG, with the fix now in the specification or the sign-off set-up and the
+test or run that covers each.
+
+=====  ============================================  ========  ===============================================  ====================================
+ID     Failing case                                  Severity  Fix                                              Covered by
+=====  ============================================  ========  ===============================================  ====================================
+SG-1   A 35 mW power goal in the grade's locked      serious   The power goal stands in the grade's own         SIGNOFF PASS of
+       limits would bind the IR configuration too,             configuration (``evansite_cfr_1200``), not in    ``evansite_cfr_1200`` with
+       which includes them, and sign-off adds the              the locked limits. The IR configuration          ``power_mw`` at most 35 and of
+       requirements' macro figures into                        (``evansite_cfr_1200_ir``) runs the grade's      ``evansite_cfr_1200_ir`` at
+       ``power_mw`` (78.6 mW in release 2.0's IR               constraints and workload and carries no power    1.2 GHz, run ``release_3_0``
+       run, about 81 mW at 1.2 GHz), so it could               goal (specification, section 7.2)
+       never pass
+SG-2   Sign-off passes the testbench the period of   serious   The grade's configurations name                  the grade's sign-off bench and
+       the design file's first clock. A grade                  ``design_1200.json``, equal to ``design.json``   power items with the period in the
+       configuration on the common settings would              but for ``clk`` at 0.833333 ns, written and      report, ``make check-design-grade``
+       run all twelve runs and the power workload              checked by ``flow/grade_design.py``              with its fault, runs
+       at the base period, so the crossings and                                                                 ``speed_grade`` and ``release_3_0``
+       resets never ran at the grade's ratio of
+       9.6, and the power check's period item
+       would fail against the 833 ps mode
+SG-3   The plan called 27.8 mW the dynamic power     minor     Figures corrected: dynamic about 24.6 mW, total  the power table of releases 2.0
+       at 1.2 GHz, scaling the 2.81 mW of leakage              about 27.4 mW, with the SLVT leakage estimate    and 3.0 by unit and leakage in run
+       too, 2.71 mW of it in the macros                        (specification, section 7.1)                     ``release_3_0``
+SG-4   An added engine stage changes                 minor     "Cycle for cycle" covers the sample path, the    the locked testbench at both
+       ``REGEN_CYCLES`` and the cycle in which the             register map and the ring's answer bounds. The   periods (sign-off bench of
+       new kernel becomes ready, so a                          regeneration count and the ready cycle may       ``evansite_cfr`` and
+       ``frame_sync`` just after release 2.0's                 change within 6,000 cycles as far as the fixed   ``evansite_cfr_1200``); the
+       ready cycle would swap a frame later, in                testbench accepts. No engine stage was added     regeneration figures of section
+       both grades, since one RTL serves both                  (specification, sections 3.4 and 6)              3.4, run ``release_3_0``
+SG-5   A spectrum or twiddle access takes 13         minor     A stage added on the path that serves ring       the locked ring host's answer-bound
+       ``clk`` edges and must end before ring                  table accesses costs at most three ``clk``       checks at both periods (bench
+       edge n+3. Four added engine cycles reach                cycles. None was added                           ``engine_access`` and ``ring`` in
+       16.0 ns at 941.176 ps and miss, though six                                                               both configurations), run
+       would still fit at 833 ps, so a change that                                                              ``release_3_0``
+       passes at the grade would fail the base part
 =====  ============================================  ========  ===============================================  ====================================

@@ -18,6 +18,13 @@ entered. A kernel engine rebuilds the kernel from a stored spectrum when the
 carrier plan changes, and a 125 MHz configuration ring loads the tables and
 reads status. The node carries four slices, one per downstream port.
 
+The block is sold in two speed grades, made from one RTL and one layout and
+sorted by test. The base part runs ``clk`` at 1.0625 GHz. The 1.2 GHz grade
+(833.333 ps, 2.4 GS/s) is the same block cycle for cycle on the sample path,
+in the register map and in the ring's answer bounds. Only the cycles that a
+ring transfer takes, and with them the regeneration count, differ between
+the grades (section 3.4).
+
 The block is flat in ASAP7, about 50,000 standard cells and 21 SRAM macros
 with three pulse generators, under one balanced ``clk`` tree. The ports, the
 ring protocol and the registers are specified in the interface document
@@ -344,7 +351,7 @@ WAIT is a guard. Under the rules above a swap is always followed by a full
 IFFT before the next window pass, so WAIT lasts one cycle in every sequence
 the commands can make.
 
-Table 3 budgets one regeneration. Every command completes within 6,000 cycles
+Table 3 budgets one regeneration at the base part. Every command completes within 6,000 cycles
 of its execution, provided the host leaves at least 3,000 cycles between
 plan-change commands. Commands closer together are each completed, but only
 once no command has arrived for the length of one window pass, because each
@@ -361,6 +368,14 @@ window pass and shadow write                           260
 total for a command that finds the engine idle         3,110
 worst case, a command just after a window pass starts  3,110 + 260 + 130
 =====================================================  ========
+
+The command's crossing counts ``ring_clk`` edges, which are 8.5 ``clk``
+cycles apart at the base part and 9.6 at the 1.2 GHz grade, so a command
+takes a few more ``clk`` cycles at the grade. The engine's own steps are the
+same in both. The testbench counts from the command on the ring to
+kernel-ready. It measured 2,973 cycles on the workload and at most 3,125
+(``engine_states``) at the base part, and 3,012 and at most 3,185 at the
+grade, each within 6,000.
 
 4. Resets
 =========
@@ -462,25 +477,58 @@ No port, register, latency, throughput or answer timing changes.
 6. Clocks and timing
 ====================
 
-Table 5 lists the clocks.
+Table 5 lists the clocks. The two grades differ only in the period of
+``clk``.
 
-============  =============  ===========  ===================================
-Clock         Period         Mode         Source
-============  =============  ===========  ===================================
-``clk``       941.176 ps     functional   north edge, beside the keep-out
-``ring_clk``  8.0 ns         functional   south edge, asynchronous to ``clk``
-both          10.0 ns        scan shift   as above
-============  =============  ===========  ===================================
+============  ===================  ===================  ===========  ===================================
+Clock         Base part            1.2 GHz grade        Mode         Source
+============  ===================  ===================  ===========  ===================================
+``clk``       941.176 ps           833.333 ps           functional   north edge, beside the keep-out
+``ring_clk``  8.0 ns               8.0 ns               functional   south edge, asynchronous to ``clk``
+both          10.0 ns              10.0 ns              scan shift   as above
+============  ===================  ===================  ===========  ===================================
 
 The slow corner is SS at 0.63 V and 100 C. Setup uncertainty is 28 ps and
 hold uncertainty 8 ps on every clock, with 5% on-chip variation on cells and
 nets and 10% on the macros, whose views are typical only.
 
-A stage of ``clk`` leaves about 740 ps of logic. That is the period less the
-scan flop's clock-to-output (about 94 ps), its setup (23 ps), the 28 ps
-uncertainty, the variation on the unshared clock path and the data derate.
-Every macro output goes straight to a register, and every macro input comes
-straight from one. Each 16 x 16 multiplier is split over two stages.
+A stage of ``clk`` leaves about 745 ps of logic at the base part and about
+640 ps at the grade. Table 19 derives both. Every macro output goes straight
+to a register, and every macro input comes straight from one. Each 16 x 16
+multiplier is split over two stages.
+
+==============================================  ==========  =============
+Term (ps)                                       Base part   1.2 GHz grade
+==============================================  ==========  =============
+Period                                          941.2       833.3
+Scan flop clock-to-output                       -94         -94
+Scan flop setup                                 -23         -23
+Setup uncertainty                               -28         -28
+5% OCV on the unshared clock path, about        -15         -15
+5% derate on the logic, about                   -36         -31
+Logic, about                                    745         642
+==============================================  ==========  =============
+
+The layout is built with the grade's constraints and timed in both. Synthesis
+then shapes the late sums and products of the generators, the detector and
+the engine, and picks their cells and Vt, for 833.333 ps, and repair uses
+SLVT only where a path still needs it. No stage of the RTL moved for the
+grade (run ``speed_grade``).
+
+The blocks on either side of the sample ports do not get faster with the
+grade, so the port delays outside stay those of the base part in time, and
+the time left inside falls. Table 20 gives it for each port, counted from
+the mean clock arrival at the registers. The ring keeps 4.0 ns each way in
+both grades.
+
+====================  ============  ==========  =============
+Port                  Outside (ps)  Inside,     Inside,
+                                    base part   1.2 GHz grade
+====================  ============  ==========  =============
+Sample inputs         376           565.2       457.3
+Sample outputs        423           518.2       410.3
+``frame_sync``        518           423.2       315.3
+====================  ============  ==========  =============
 
 The ``clk`` tree is one tree over every flop and all 22 macro clock pins (the
 delay line has two), rooted at the north-edge pin beside the keep-out. The
@@ -600,25 +648,26 @@ from 25 + 37 = 62 ps to 70 + 50 = 120 ps at SS, and the path from the
 chip-enable register is a stage less that lead. The gate's enable setup is
 87 to 92 ps for a rising enable and 60 to 67 ps for a falling one at SS
 (45 to 48 ps and 39 to 40 ps at FF). Table 16 budgets the path at SS with the
-largest lead and a rising enable.
+largest lead and a rising enable, at each grade.
 
-==========================================================  =========
-Term                                                        ps
-==========================================================  =========
-Period                                                      941.2
-Gate clock ahead of the flop mean, at most                  -120
-Register clock-to-output (``SDFHx1``, CLK to QN, 3 fF)      -78
-Gate setup, rising enable                                   -92
-Setup uncertainty                                           -28
-5% OCV on the unshared clock paths                          -27
-Left for the enable's wire                                  596
-==========================================================  =========
+==========================================================  ==========  =============
+Term (ps)                                                   Base part   1.2 GHz grade
+==========================================================  ==========  =============
+Period                                                      941.2       833.3
+Gate clock ahead of the flop mean, at most                  -120        -120
+Register clock-to-output (``SDFHx1``, CLK to QN, 3 fF)      -78         -78
+Gate setup, rising enable                                   -92         -92
+Setup uncertainty                                           -28         -28
+5% OCV on the unshared clock paths                          -27         -27
+Left for the enable's wire                                  596         488
+==========================================================  ==========  =============
 
 The register's figure is taken at a 40 ps clock transition, and the OCV term
 is 5% of the unshared clock paths, under 300 ps to the register and under
 250 ps to the gate. The chip enable is wired straight from its register to
-the gate, so about 600 ps is left for a wire. A register among the latest
-flops, under 10 ps after the mean, leaves at least 586 ps. The flow reports
+the gate, so about 600 ps is left for a wire at the base part and 490 ps at
+the grade. A register among the latest flops, under 10 ps after the mean,
+leaves at least 586 and 478 ps. The flow reports
 these paths as a class of their own (``macro_clock_gate``).
 
 The hold check is eased by the same lead. At FF the gate's clock leads the
@@ -777,21 +826,24 @@ The delay line keeps the 5.73 mW that release 1.2 measured (5.711 mW internal
 and 0.016 mW switching), since both its pins are clocked every cycle.
 
 Table 18 gives the expected macro power by kind. A kind's clock power is its
-accesses times 2.69 pJ over 66,135 ns.
+accesses times 2.69 pJ over 66,135 ns. The 1.2 GHz grade runs the same
+workload in the same cycles, so each clock power grows with the frequency,
+by 941.176 / 833.333 = 1.129, and the leakage stays.
 
-==========================  =====  ============  ==============  ================
-Macros                      Count  Accesses      Clocked cycles  Clock power (mW)
-==========================  =====  ============  ==============  ================
-Kernel, active and shadow   6      58,035        13.8%           2.36
-Ping-pong, A                4      4 x 5,124     7.3%            0.83
-Ping-pong, B                4      4 x 4,740     6.7%            0.77
-Spectrum                    4      4 x 1,025     1.5%            0.17
-Twiddles                    1      5,893         8.4%            0.24
-Gain table                  1      649           0.9%            0.03
-Delay line, both pins       1      every cycle   100%            5.73
-Leakage, all macros         21                                   2.71
-Total                       21                                   12.84
-==========================  =====  ============  ==============  ================
+==========================  =====  ============  ==============  ==========  =============
+Macros                      Count  Accesses      Clocked cycles  Base part   1.2 GHz grade
+                                                                 (mW)        (mW)
+==========================  =====  ============  ==============  ==========  =============
+Kernel, active and shadow   6      58,035        13.8%           2.36        2.67
+Ping-pong, A                4      4 x 5,124     7.3%            0.83        0.94
+Ping-pong, B                4      4 x 4,740     6.7%            0.77        0.87
+Spectrum                    4      4 x 1,025     1.5%            0.17        0.19
+Twiddles                    1      5,893         8.4%            0.24        0.27
+Gain table                  1      649           0.9%            0.03        0.03
+Delay line, both pins       1      every cycle   100%            5.73        6.47
+Leakage, all macros         21                                   2.71        2.71
+Total                       21                                   12.84       14.15
+==========================  =====  ============  ==============  ==========  =============
 
 The 20 gated macros draw 4.40 mW of clock power, and the macros about 12.8 mW
 in all, against 65.6 mW in release 1.2. The rest of the block drew 12.4 mW in
@@ -804,6 +856,15 @@ The block is therefore expected at about 25 mW, against the target of at most
 per-instance power report. The figures rest on the kit's typical, abstract
 SRAM views.
 
+The 1.2 GHz grade has the same target of at most 35 mW on the workload at
+TT, leakage included. Release 2.0 drew 24.6 mW at 1.0625 GHz, of which
+2.81 mW was leakage, 2.71 mW of it in the macros and 0.10 mW in the cells
+(0.037 mW in its SLVT cells). The dynamic 21.8 mW grows to about 24.6 mW at
+1.2 GHz, so the grade is expected at about 27.4 mW. An SLVT cell leaks about
+ten times an LVT one at TT, and the cells leak so little that even 35% SLVT
+would add well under 1 mW. The grade's macro power must lie within 20% of
+14.15 mW (11.3 to 17.0 mW).
+
 7.2 Static IR drop
 ------------------
 
@@ -811,11 +872,16 @@ Static IR drop is held to 3% of the supply on each rail. For this analysis
 2.5 mW is taken for each single-port macro and 4 mW for the delay line. With
 the clocks gated the workload's power no longer covers those figures, because
 the engine's macros are clocked only during a regeneration. Sign-off
-therefore runs in two configurations with the same limits. The main one takes
-the workload's power, and its IR figure is stated as the workload's. The
-second (``evansite_cfr_ir``) adds those figures to each macro's own power, an
-upper bound on the stated case, and is signed off whole (design review,
-GR-4). The IR figures rest on the abstract SRAM views and are estimates.
+therefore runs in three configurations on the one layout. The base part's
+(``evansite_cfr``) and the grade's (``evansite_cfr_1200``) take the
+workload's power at their own clock, and their IR figures are stated as the
+workload's. The third (``evansite_cfr_1200_ir``) runs the grade's limits,
+constraints and workload, since the faster clock draws the larger current,
+and adds those figures to each macro's own power, an upper bound on the
+stated case. It is signed off whole and carries no power goal, because
+sign-off adds the macro figures into the block's power (design review, GR-4
+and SG-1). The IR figures rest on the abstract SRAM views and are
+estimates.
 
 8. Spare cells
 ==============
