@@ -136,7 +136,7 @@ check-clock-tree: $(foreach session,$(clock_sessions),$(clock_dir)/$(session).tx
 CHECK_POWER                  ?= build/signoff/$(TOP)/power/instances.tsv
 CHECK_POWER_1200             ?= build/signoff/$(TOP)_1200/power/instances.tsv
 MACRO_POWER_ESTIMATE_MW      ?= 12.84
-MACRO_POWER_ESTIMATE_1200_MW ?= 14.15
+MACRO_POWER_ESTIMATE_1200_MW ?= 13.94
 MACRO_POWER_TOLERANCE        ?= 20
 
 # $(call macro_power,INSTANCES,ESTIMATE,NAME)

@@ -826,23 +826,29 @@ The delay line keeps the 5.73 mW that release 1.2 measured (5.711 mW internal
 and 0.016 mW switching), since both its pins are clocked every cycle.
 
 Table 18 gives the expected macro power by kind. A kind's clock power is its
-accesses times 2.69 pJ over 66,135 ns. The 1.2 GHz grade runs the same
-workload in the same cycles, so each clock power grows with the frequency,
-by 941.176 / 833.333 = 1.129, and the leakage stays.
+accesses times 2.69 pJ over the workload's length. At the 1.2 GHz grade the
+workload lasts 64,295 ns (77,154 cycles), since its ring transfers and
+waits are timed in nanoseconds. The engine's macros and the gain table keep
+their access counts, which one regeneration and the ring's table loads set,
+so their clock power grows only by 66,135 / 64,295 = 1.029. The kernel
+macros are read for the pulses, whose count follows the samples, so their
+accesses grow with the cycles (to about 63,720) and their clock power with
+the frequency, by 941.176 / 833.333 = 1.129, as does the delay line's. The
+leakage stays.
 
 ==========================  =====  ============  ==============  ==========  =============
 Macros                      Count  Accesses      Clocked cycles  Base part   1.2 GHz grade
                                                                  (mW)        (mW)
 ==========================  =====  ============  ==============  ==========  =============
 Kernel, active and shadow   6      58,035        13.8%           2.36        2.67
-Ping-pong, A                4      4 x 5,124     7.3%            0.83        0.94
-Ping-pong, B                4      4 x 4,740     6.7%            0.77        0.87
-Spectrum                    4      4 x 1,025     1.5%            0.17        0.19
-Twiddles                    1      5,893         8.4%            0.24        0.27
+Ping-pong, A                4      4 x 5,124     7.3%            0.83        0.86
+Ping-pong, B                4      4 x 4,740     6.7%            0.77        0.79
+Spectrum                    4      4 x 1,025     1.5%            0.17        0.17
+Twiddles                    1      5,893         8.4%            0.24        0.25
 Gain table                  1      649           0.9%            0.03        0.03
 Delay line, both pins       1      every cycle   100%            5.73        6.47
 Leakage, all macros         21                                   2.71        2.71
-Total                       21                                   12.84       14.15
+Total                       21                                   12.84       13.94
 ==========================  =====  ============  ==============  ==========  =============
 
 The 20 gated macros draw 4.40 mW of clock power, and the macros about 12.8 mW
@@ -859,11 +865,15 @@ SRAM views.
 The 1.2 GHz grade has the same target of at most 35 mW on the workload at
 TT, leakage included. Release 2.0 drew 24.6 mW at 1.0625 GHz, of which
 2.81 mW was leakage, 2.71 mW of it in the macros and 0.10 mW in the cells
-(0.037 mW in its SLVT cells). The dynamic 21.8 mW grows to about 24.6 mW at
-1.2 GHz, so the grade is expected at about 27.4 mW. An SLVT cell leaks about
-ten times an LVT one at TT, and the cells leak so little that even 35% SLVT
-would add well under 1 mW. The grade's macro power must lie within 20% of
-14.15 mW (11.3 to 17.0 mW).
+(0.037 mW in its SLVT cells). Scaled whole with the frequency, the dynamic
+21.8 mW grows to about 24.6 mW at 1.2 GHz, so the grade is expected at
+about 27.4 mW at most, since the engine's share grows less. An SLVT cell
+leaks about ten times an LVT one at TT, and the cells leak so little that
+even 35% SLVT would add well under 1 mW. The grade's macro power must lie
+within 20% of 13.94 mW (11.2 to 16.7 mW). A first estimate of 14.15 mW had
+scaled every macro with the frequency. It was corrected once the grade's
+first whole sign-off run gave the workload's length, and that run's
+13.93 mW of macros lies within 2% of both.
 
 7.2 Static IR drop
 ------------------
