@@ -21,3 +21,7 @@ eco_peak_missed,metal_eco,42.3,0,11.1,,0,15083
 release_1_2,signoff,42.3,0,11.1,0,0,15083
 sram_clock_gating,signoff,39.8,0,12.5,0,0,15152
 release_2_0,signoff,39.8,0,12.5,0,0,15152
+speed_grade,place,46.3,0,,,,
+speed_grade,global_route,10.5,0,30.0,5,,
+speed_grade,signoff,27.7,0,11.2,0,0,15271
+release_3_0,signoff,27.7,0,11.2,0,0,15271

@@ -58,6 +58,25 @@ The worst path of each class, with its register groups:
   ``peak_cancelled``, the qualification and allocation of one cycle.
 * generator to output: ``transport_valid`` to ``difference``.
 
+The worst generator path, from ``flow/grade_classes.tcl``'s report of
+the class (launch clock and most of the logic left out):
+
+.. code-block:: text
+
+   Startpoint: gen_pulse[2].u_pulse_gen.tap[1][27]$_DFF_P_
+   Endpoint: gen_pulse[2].u_pulse_gen.partial_high[1][2][22]$_DFF_P_
+   Fanout    Cap   Slew  Delay   Time   Description
+                 33.0    1.3  293.7 ^ gen_pulse[2].u_pulse_gen.tap[1][27]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+      4    2.2   33.4   57.8  351.5 v gen_pulse[2].u_pulse_gen.tap[1][27]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+     30   25.6   72.0   50.3  536.7 v rebuffer3509/Y (BUFx3_ASAP7_75t_SL)
+      1    2.0   75.0   82.2  658.5 v gen_pulse[2].u_pulse_gen._12339_/SN (FAx1_ASAP7_75t_L)
+      4    4.7  166.7  153.7  812.2 v gen_pulse[2].u_pulse_gen._12340_/SN (FAx1_ASAP7_75t_L)
+      2    1.5   19.3   26.5 1002.8 ^ gen_pulse[2].u_pulse_gen._12391_/Y (MAJx2_ASAP7_75t_SL)
+      1    0.6   41.5   33.8 1127.4 ^ gen_pulse[2].u_pulse_gen._12822_/SN (FAx1_ASAP7_75t_SL)
+                             1127.4   data arrival time
+                             1059.4   data required time
+                              -68.0   slack (VIOLATED)
+
 Every class is logic. Wire takes 0.3 to 2% of the data delay, the depths are
 19 to 34 cells, most of them full adders of the products, squares and sums,
 and repair at 941.176 ps had already made 27 to 74% of those cells SLVT on
@@ -144,13 +163,19 @@ engine to butterfly 0                              -31.6      +119.0
 engine to butterfly 1                              -19.8      +74.8
 =================================================  =========  =========
 
-The new netlist holds 44,741 cells after synthesis against 43,441, and the
+The new netlist holds 44,720 cells after synthesis against 43,420, and the
 routed block 53,884 standard cells (7,901.6 µm²) against 52,586
 (7,782.9 µm²), 1.5% more area, with SLVT at 7.56% of cells against 5.36%
 and hold buffers at 4.05% of cell area against 3.96% (flow's cell report).
 The worst paths are still full-adder chains, now of 18 to 25 cells. The
 same layout at the base part's constraints has +98.8 ps of setup at SS and
 the same hold.
+
+Global routing left 5 tracks of overflow on 5 gcell edges (release 2.0:
+2), and its congestion report lists 42 edges one track over capacity (3 in
+release 2.0), all in a strip at x = 37.6 to 40.5 µm and y = 0 to 45 µm
+beside the engine's west macro column. Detailed routing cleared them with
+no violation, and sign-off's routing and DRC checks passed.
 
 Sign-off's timing groups on trial A at the grade (``make signoff-timing``)
 passed with setup +27.7 ps at SS and hold +11.2 ps at FF, and the ECO then
