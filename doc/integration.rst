@@ -14,9 +14,11 @@ Evansite-CFR is delivered as one hard macro, ``evansite_cfr``, of
 straps, signal pins on M4 and M5 at the die edge, and a keep-out in its
 north-east corner that is left to the chip for the DAC's sample-clock PLL.
 Signals inside the block use M1 to M7, and M8 and M9 carry the supply mesh.
+The block comes in two speed grades from the one layout: the base part with
+``clk`` at 1.0625 GHz and the 1.2 GHz grade (section 12).
 
-The figures below come from run ``release_2_0``, the release rebuild of
-commit 76e0f51 (section 11). The pin and clock tables of appendices A and B
+The figures below come from run ``release_3_0``, the release rebuild of
+commit d8e1172 (section 12). The pin and clock tables of appendices A and B
 are generated from the final database and are renewed with every release.
 Every figure that involves the SRAMs (their timing arcs, the arrival at
 their clock pins and their power) rests on the kit's abstract, typical-only
@@ -25,10 +27,10 @@ SRAM views and is an estimate.
 2. Views
 ========
 
-``make views`` writes the views of release 2.0 into ``build/flow/views/``,
+``make views`` writes the views of release 3.0 into ``build/flow/views/``,
 and ``make views-commit`` copies the LEF abstract and the timing views into
 ``views/``, where they are committed and compared with each rebuild. The
-abstract is the file of releases 1.1 and 1.2. Table 1 lists the views.
+abstract is the file of releases 1.1 to 2.0. Table 1 lists the views.
 
 ======================  ==========================================  ==============================================
 View                    File                                        Notes
@@ -40,10 +42,14 @@ Netlist                 ``evansite_cfr.v``                          scan-inserte
 LEF abstract            ``evansite_cfr.lef``, also in ``views/``    pins as placed, obstructions of section 4
 Liberty                 ``evansite_cfr_SS.lib``, ``_TT.lib``,       one corner a session, library named after its
                         ``_FF.lib``, also in ``views/``             corner (``evansite_cfr_SS``), functional mode
+Liberty, 1.2 GHz grade  ``evansite_cfr_1200_SS.lib``, ``_TT.lib``,  the same, written with the grade's constraints
+                        ``_FF.lib``, also in ``views/``             (library ``evansite_cfr_1200_SS``)
 Parasitics              ``evansite_cfr.spef``                       one extraction, which serves every corner,
                                                                     since ASAP7 has one set of RC rules
 Constraints             ``evansite_cfr.func.sdc``,                  self-contained, one file a mode (section 5)
                         ``evansite_cfr.scan_shift.sdc``
+Constraints, 1.2 GHz    ``evansite_cfr_1200.func.sdc``,             the same for the grade (section 12)
+grade                   ``evansite_cfr_1200.scan_shift.sdc``
 Clock report            ``evansite_cfr.clock.rpt``                  arrivals at every macro clock pin, each
                                                                     macro's gate with its arrival and delay,
                                                                     flops and both trees, at SS and FF
@@ -57,8 +63,8 @@ come from the typical SRAM views with a 10% derate at every corner.
 
 ``make views`` also runs the views' own checks. Every port path, setup and
 hold, rising and falling, is timed once with the committed constraints and
-once with the hand-off constraints, at SS and at FF, each corner in a
-session of its own on the extracted parasitics, and the check fails on any
+once with the hand-off constraints, at SS and at FF, for both grades, each
+corner in a session of its own on the extracted parasitics, and the check fails on any
 difference over 0.1 ps or on a port that is missing from either. The LEF
 abstract is compared with the DEF pin by pin (name, direction, layer,
 rectangle and side) and its M1 to M7 obstructions with the keep-out.
@@ -111,34 +117,37 @@ Table 2 gives the clocks. ``clk`` and ``ring_clk`` are asynchronous to each
 other. Every crossing between them is a two-flop synchronizer, bounded in
 the constraints by the shorter period with no hold check.
 
-============  ==============  ==================  ====================
-Clock         Port            Function            Scan shift
-============  ==============  ==================  ====================
-``clk``       north, M5       941.176 ps          10 ns
-``ring_clk``  south, M5       8 ns                10 ns
-============  ==============  ==================  ====================
+============  ==============  ==================  ==================  ====================
+Clock         Port            Function, base      Function, 1.2 GHz   Scan shift
+                              part                grade
+============  ==============  ==================  ==================  ====================
+``clk``       north, M5       941.176 ps          833.333 ps          10 ns
+``ring_clk``  south, M5       8 ns                8 ns                10 ns
+============  ==============  ==================  ==================  ====================
 
 The ``clk`` tree reaches 7,353 flops (114 of them spare) and the 22 macro
 clock pins from the ``clk`` port. Each of the 20 single-port macros is
 clocked through its own clock gate (an ``ICGx8DC`` cell at the legal site
 nearest its pin), opened only in the cycles in which the macro is accessed;
 the delay line's two pins are ungated, behind two buffers that stand in for
-a gate's delay. At SS the insertion delay is 310.2 ps and the skew over
-flops and macro clock pins 70.2 ps, and at FF the skew is 33.5 ps (run
-``release_2_0``). The macro clock pins are placed ahead of the flop mean. At
-SS they lead it by 34.5 to 56.8 ps and at FF by 22.5 to 27.2 ps, inside the
+a gate's delay. At SS the insertion delay is 297.6 ps and the skew over
+flops and macro clock pins 68.0 ps, and at FF the skew is 35.5 ps (run
+``release_3_0``). The macro clock pins are placed ahead of the flop mean. At
+SS they lead it by 38.5 to 61.0 ps and at FF by 18.7 to 26.4 ps, inside the
 specification's windows of 25 to 70 ps and 10 to 60 ps, which is an
-estimate. Table B.1 gives both trees at SS and FF from the final database,
+estimate. The tree is the same for both grades. Table B.1 gives both trees at SS and FF from the final database,
 and Table B.2 every macro clock pin with its lead. The hand-off clock report
 also lists each macro's gate, the arrival at the gate's clock input and its
 delay to the pin. Every clock pin is held to 75 ps of transition; the worst
-at SS is 63.0 ps, at the clock pin of the macro with the longest leaf.
+at SS is 61.4 ps, at the clock pin of the macro with the longest leaf.
 
 The port budgets of the interface description (Evansite-CFR interface,
 section 1) count from the mean clock arrival at the block's registers. The
 constraints take that arrival at the register nearest the mean, which is
-the budget mean of Table B.1 (about 276 ps at SS and 162 ps at FF for
-``clk``). The top must therefore deliver
+the budget mean of Table B.1 (about 269 ps at SS and 159 ps at FF for
+``clk``). The budgets are the same in time at both grades, so at the
+1.2 GHz grade the block keeps less of each period (section 12). The top must
+therefore deliver
 
 * each input no later than its budget after the clock edge reaches that
   register, and no earlier than the same edge (a hold budget of zero),
@@ -154,8 +163,9 @@ committed ones with periods and budgets as numbers and name the reference
 registers. The register nearest the mean differs between corners, so each
 file names one for SS, TT and FF: set ``handoff_corner`` to ``SS``, ``TT`` or
 ``FF`` before reading it. Without it, each clock takes the register whose
-arrivals lie nearest both the SS and FF registers (within 0.3 ps in run
-``release_1_1``). The picks are made by the layout tool's timer. OpenSTA,
+arrivals lie nearest both the SS and FF registers (within 0.2 ps in run
+``release_3_0``). Each grade has its own files, which differ only in the
+period of ``clk`` and the scan ports' budget of half that period. The picks are made by the layout tool's timer. OpenSTA,
 which sign-off uses, takes the reference register's early arrival as the
 hold reference, where the layout tool takes its late arrival less the
 reconvergence pessimism. With these same files OpenSTA therefore reads the
@@ -189,28 +199,30 @@ plan-change commands, or the 6,000-cycle regeneration bound does not hold.
 8. Power and supply drop
 ========================
 
-On the workload of the testbench the block draws 24.6 mW at TT, 35 mA from
-its one supply at 0.7 V, against 78.0 mW in release 1.2. The 21 SRAMs take
-12.9 mW of it, 5.9 mW in the ungated delay line, which rests on their
-typical views and is an estimate (run ``release_2_0``). The current now
-follows the macros' accesses: it rises while a regeneration clocks the
-engine's 13 macros and while the generators' pulses clock their kernel
-macros, so the workload's mean is not the block's peak. The chip's supply
-should be planned with the requirements' per-macro figures below rather
-than with the workload's mean.
+On the workload of the testbench the block draws 24.9 mW at TT at the base
+part, 35.6 mA from its one supply at 0.7 V, and 27.3 mW (39.0 mA) at the
+1.2 GHz grade. The 21 SRAMs take 12.9 and 13.9 mW of it, 5.9 and 6.6 mW in
+the ungated delay line, which rests on their typical views and is an
+estimate (run ``release_3_0``). The current follows the macros' accesses:
+it rises while a regeneration clocks the engine's 13 macros and while the
+generators' pulses clock their kernel macros, so the workload's mean is not
+the block's peak. The chip's supply should be planned with the
+requirements' per-macro figures below rather than with the workload's mean.
 
-The static drop on the workload is 1.40% on ``VDD``, the worse rail, with
-ideal sources on all 22 ``VDD`` and 23 ``VSS`` straps of M9 at the
-positions of Table A.2 (``VSS`` reads 0.88%); its worst point lies at the
-delay line, whose clocks still run every cycle. With the requirements'
-figures for IR analysis added to each macro's own power (2.5 mW a
-single-port macro, 4 mW the delay line, 78.6 mW in all), the drop is
-2.35% on ``VDD``. Both rest on the SRAM power above and are estimates.
-Because the drops of the chip's grid and of the block add, the block takes
-2.35% of the 3% that each rail may drop at the requirements' figures, and
-the chip's bumps, package and grid down to the block's M9 straps must stay
-within the rest (0.65%, 4.5 mV at 0.7 V). Real bump positions in place of ideal
-sources on every strap raise the block's own share.
+The static drop on the workload is 1.40% on ``VDD``, the worse rail, at the
+base part and 1.58% at the grade, with ideal sources on all 22 ``VDD`` and
+23 ``VSS`` straps of M9 at the positions of Table A.2 (``VSS`` reads 0.88%
+and 0.99%). Its worst point lies at the delay line, whose clocks still run
+every cycle. With the requirements' figures for IR analysis added to each
+macro's own power at the grade's clock (2.5 mW a single-port macro, 4 mW
+the delay line, 81.3 mW in all), the drop is 2.52% on ``VDD`` (1.59% on
+``VSS``). All rest on the SRAM power above and are estimates. Because the
+drops of the chip's grid and of the block add, the block takes 2.52% of the
+3% that each rail may drop at the requirements' figures, and the chip's
+bumps, package and grid down to the block's M9 straps must stay within the
+rest (0.48%, 3.4 mV at 0.7 V). The base part draws less and leaves more.
+Real bump positions in place of ideal sources on every strap raise the
+block's own share.
 
 9. Test
 =======
@@ -226,14 +238,16 @@ chain of odd length returns its input inverted.
 Chain      Flops      Trees                                 Output
 =========  =========  ====================================  ================
 0, 1, 2    979        ``clk``                               inverted
-3          978        ``clk``, ``ring_clk``, ``clk``        as shifted in
-4 to 7     978        ``clk``                               as shifted in
+3, 4       978        ``clk``                               as shifted in
+5          978        ``ring_clk``, ``clk``                 as shifted in
+6, 7       978        ``clk``                               as shifted in
 =========  =========  ====================================  ================
 
-Chain 3 holds the 588 ``ring_clk`` flops between two stretches of ``clk``
-flops (177 before, 213 after), and passes between the trees through two
-lockup latches (``scan_lockup_3_0`` and ``scan_lockup_3_1``, ``DLLx1``). In
-release 1.2 the ``ring_clk`` flops stood at the start of chain 5. The chain
+Chain 5 starts with the 588 ``ring_clk`` flops, the first of them in the
+command FIFO, and ends with 390 ``clk`` flops. It passes between the trees
+through one lockup latch (``scan_lockup_5_0``, ``DLLx1``). In release 2.0
+the ``ring_clk`` flops stood inside chain 3, between two stretches of
+``clk`` flops. The chain
 order is in the flow's scan report (``build/flow/scan_chains.txt``), which
 marks the flops that see ``scan_in`` inverted. The SRAM wrappers hold their
 enables low while ``scan_en`` is high, so shifting leaves the memory
@@ -243,7 +257,7 @@ test enables.
 10. Spare cells
 ===============
 
-The block holds 63 clusters of spare cells (1,071 cells, none in use) for
+The block holds 60 clusters of spare cells (1,020 cells, none in use) for
 metal-only fixes, spread over every unit so that each cell of a unit lies
 within 40 µm, along x and y, of a cluster. A cluster is two ``SDFHx1``
 flops, ``INVx1`` (2), ``INVx3``, ``BUFx4f``, ``AND2x2``, ``OR2x2``,
@@ -284,6 +298,58 @@ outline, pins, macro places, channels and supply grid. For the chip:
 * Scan: the chains are stitched afresh (section 9).
 * Spares: laid out afresh, 63 clusters (section 10); release 1.2's used
   spares are gone, since the flag is ordinary logic.
+
+12. Release 3.0
+===============
+
+Release 3.0 adds the 1.2 GHz speed grade. Parts from the one layout are
+sorted by test into the base part and the grade, and both are signed off
+whole on it. The RTL, the function, the registers, the latency of 80 cycles
+and the ring's answer bounds are those of release 2.0. Table 4 gives what
+differs between the grades for the chip.
+
+==========================  ==============================  ==============================
+Item                        Base part                       1.2 GHz grade
+==========================  ==============================  ==============================
+``clk``                     941.176 ps (1.0625 GHz)         833.333 ps (1.2 GHz)
+Sample rate                 2.125 GS/s                      2.4 GS/s
+Sample inputs, inside       565.2 ps (376 ps outside)       457.3 ps (376 ps outside)
+Sample outputs, inside      518.2 ps (423 ps outside)       410.3 ps (423 ps outside)
+``frame_sync``, inside      423.2 ps (518 ps outside)       315.3 ps (518 ps outside)
+Setup slack, SS             +98.8 ps                        +27.7 ps
+Power, workload at TT       24.9 mW, 35.6 mA                27.3 mW, 39.0 mA
+Static drop, workload       1.40%                           1.58%
+Static drop, requirements'  within the grade's figure       2.52%, 0.48% left to the chip
+figures
+Constraints                 ``evansite_cfr.*.sdc``          ``evansite_cfr_1200.*.sdc``
+Liberty                     ``evansite_cfr_*.lib``          ``evansite_cfr_1200_*.lib``
+Regeneration, workload      2,973 cycles                    3,012 cycles
+==========================  ==============================  ==============================
+
+The inside times count from the mean clock arrival at the registers. A ring
+transfer takes more ``clk`` cycles at the grade, since a ``ring_clk`` edge
+is 9.6 cycles rather than 8.5, so a plan-change command completes a few
+cycles later in ``clk`` terms. The host's rules of section 7 hold at both
+grades. The two grades' timing views have the same arcs, since the block's
+delays do not depend on the period, and differ in the library name. The one
+clock report and the one SPEF serve both grades.
+
+Against release 2.0, for the chip:
+
+* Pins and abstract: unchanged; the LEF abstract is release 2.0's file,
+  byte for byte.
+* Liberty of the base part: the same ports; the arcs' numbers differ from
+  release 2.0's by up to 119.2 ps at SS (the setup of ``in_data[15]``),
+  142.7 ps at TT and 94.0 ps at FF (``ring_out_data``), and 158 to 221
+  table kinds a corner have new index points. ``scan_in[5]`` is timed
+  against ``ring_clk`` again, since its chain now starts in the command
+  FIFO.
+* Constraints: the base part's files keep their commands, periods and
+  budgets, with new reference registers; the grade's files are new.
+* Power: 24.9 mW against 24.6 mW at the base part, from the grade's
+  netlist, which has 1.5% more cell area and 7.5% SLVT cells against 5.4%.
+* Scan: the chains are stitched afresh (section 9).
+* Spares: laid out afresh, 60 clusters of 17 cells (section 10).
 
 Appendix A. Pin positions
 =========================

@@ -771,14 +771,15 @@ and no longer crosses their channels, from 14,052 µm to 6,003 µm (run
 
 .. include:: units.rst
 
-On the release 2.0 placement the detector's logic spans from beside the
-gain table on the south edge to north of the engine's east columns, and the
-delay line logic stays beside the delay line in the south-east. The
-configuration unit, its FIFOs and the ring interface sit north of the
-engine's east columns: the middle 80% of the ring interface's cells lie
-57 to 110 µm north of the south edge, where the ring pins are. Every port path keeps at least 128.7 ps of setup slack at SS and
-every crossing 526.2 ps (run ``release_2_0``), and the ring's budgets are
-4.0 ns each way.
+On the release 3.0 placement the detector's logic sits north of the
+engine's middle columns, away from the gain table at the engine's east end,
+and the delay line's 470 cells of logic spread from 0.40 to 0.94 W. The
+configuration unit lies east of the engine, and the ring interface beside
+its pins: the middle 80% of its cells lie 3.8 to 15.2 µm north of the south
+edge. At the 1.2 GHz grade every port path keeps at least 57.3 ps of setup
+slack at SS (``frame_sync``) and every crossing 44.9 ps (``scan_in[5]``
+into the command FIFO in functional mode), and at the base part 135.0 and
+98.8 ps (run ``release_3_0``). The ring's budgets are 4.0 ns each way.
 
 Macros are placed R0 or MY, because their pins sit on M4 along one vertical
 edge. Two macros whose pins face each other share a channel at least 15 µm
@@ -800,7 +801,7 @@ the north edge, ``clk`` beside the keep-out.
    :width: 100%
    :alt: placed evansite_cfr with its macros, keep-out, blocked channels, pins and cells tinted by unit
 
-   Figure 1. Placed block, run ``release_2_0``
+   Figure 1. Placed block, run ``release_3_0``
 
 The grid has M1 and M2 followpins, M5 and M6 straps (M5 also over the macros,
 down to their M4 supply pins), via stacks through M7, and an M8 and M9 mesh,
@@ -961,29 +962,29 @@ with the FIFOs, and the ring interface. From insertion on, spares are
 fixed in place, and spare gates and tie nets are held from repair. Spare
 flops are only fixed, because the tree builder must connect their clock
 pins. Table 10 gives the clusters of the final block (run
-``release_2_0``).
+``release_3_0``).
 
 ====================  ========  ======================
 Unit                  Clusters  Farthest cell (µm)
 ====================  ========  ======================
-Kernel engine         12        34.3
-Generator 0           9         19.9
-Generator 1           8         19.6
-Generator 2           7         20.6
-Peak detector         8         18.7
-Output stage          2         10.5
-Delay line logic      5         21.4
-Configuration         6         21.2
-Ring interface        6         28.3
-Total                 63
+Kernel engine         13        35.4
+Generator 0           8         19.6
+Generator 1           9         20.2
+Generator 2           8         18.6
+Peak detector         8         21.0
+Output stage          3         16.3
+Delay line logic      4         16.8
+Configuration         4         23.3
+Ring interface        3         29.7
+Total                 60
 ====================  ========  ======================
 
-The 63 clusters hold 1,071 cells, 2.0% of the block's 52,586 standard cells
-and 1.8% of their area, and 126 flops, which add 1.6% to the ``clk`` and
+The 60 clusters hold 1,020 cells, 1.9% of the block's 53,884 standard cells
+and 1.6% of their area, and 120 flops, which add 1.5% to the ``clk`` and
 ``ring_clk`` sinks. Release 1.1 had 46 clusters by the tile rule alone; on
 release 2.0's placement that rule left a ring interface cell 78.8 µm from
-the nearest ring cluster. The tile rule gives 49 clusters on the release's
-placement, and the strays take 14 more (run ``release_2_0``).
+the nearest ring cluster. The tile rule gives 47 clusters on release 3.0's
+placement, and the strays take 13 more (run ``release_3_0``).
 
 8.1 Release 1.2 change
 ----------------------
@@ -1044,6 +1045,9 @@ The first synthesis of the whole block (run ``first_synthesis``) gave 36,493
 cells with two generators and 43,161 with three, a generator taking about
 6,400 cells against the planned 14,000. Three generators come nearest 50,000, so ``NUM_GENERATORS`` is
 3 and the block holds 21 macros. Table 12 gives that count by unit.
+Synthesized at the 1.2 GHz grade's period since release 3.0, the block
+counts 44,720 cells, against 43,420 at the base part's (run
+``speed_grade``).
 
 =======================================  =========  ========
 Unit                                     Planned    Synthesis
@@ -1079,4 +1083,6 @@ the interface document, not from the RTL. Its runs and what each covers are
 listed in the Evansite-CFR testbench test plan. The sustained workload
 carries a live plan change and prints ``FIGURE samples_per_cycle``,
 ``FIGURE latency_cycles`` and ``FIGURE regen_cycles``. Every run prints
-``FIGURE latency_cycles``, which must be 80 in all of them.
+``FIGURE latency_cycles``, which must be 80 in all of them. The bench takes
+the ``clk`` period as an argument, and sign-off runs all of it at each
+grade's period, from each grade's design file.
