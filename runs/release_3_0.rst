@@ -56,8 +56,8 @@ mode.
             evansite_cfr_1200     VDD 1.58% (11.0 mV), VSS 0.99%
             evansite_cfr_1200_ir  VDD 2.52% (17.7 mV), VSS 1.59%, at 81.30 mW with 2.5 mW added
                                   to each single-port macro and 4 mW to the delay line
-   rtl      1726 of 7847 registers' next states rest on 64 random runs of 20000 cycles
-            (the generators' result registers), in each configuration
+   rtl      1726 of 24792 compare points rest on 20000 random cycles (the generators'
+            result registers), in each configuration
 
 Own checks
 ----------
@@ -209,7 +209,8 @@ Sign-off's DRC deck ran on 68 of the die's 338 windows, in each
 configuration. The IR drop is static, with ideal sources on the M9 pins,
 and the IR configuration adds the requirements' figures to each macro's
 own workload power, an upper bound on the stated case. Sign-off's
-RTL-to-netlist check rests 1,726 registers' next states on random cycles.
+RTL-to-netlist check rests 1,726 of its 24,792 compare points on 20,000
+random cycles.
 An event in the peak-missed flag's clearing write's cycle is checked by an
 assertion that neither gate-level simulation nor sign-off's mutants run. No
 metal-only change was made on this layout.
