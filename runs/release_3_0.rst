@@ -19,7 +19,10 @@ three whole sign-off runs 16, 14 and 16, and the own checks about 19. Every
 file of the build that was compared (the synthesized netlist, the final
 DEF, the views and the clock report) and every sign-off figure but the
 bench's wall time equalled those of the whole runs with ``--record`` on the
-development tree, from which ``runs/signoff.csv`` was renewed.
+development tree at commit 034e4cb, which wrote ``runs/signoff.csv``. The
+committed record therefore holds this run's figures exactly, as its record
+check shows (every recorded figure equal), and ``runs.csv`` takes its row
+from this run.
 
 Release 3.0 adds the 1.2 GHz grade (specification, sections 1 and 6; run
 record ``speed_grade``) to release 2.0's RTL. It is a new layout on the
