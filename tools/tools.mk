@@ -14,7 +14,7 @@ LAYOUT = $(LAYOUT_TOOL) -exit
 synth_inputs = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 
 $(SYNTH_DIR)/synth.stamp: $(synth_inputs) FORCE
-	$(call stamp,$(synth_inputs))
+	$(call stamp,$(synth_inputs),$(synth_settings))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.stamp flow/unit_cells.tcl
 	@echo "synthesis: $(NUM_GENERATORS) generators"
