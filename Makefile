@@ -7,8 +7,26 @@ NUM_GENERATORS ?= 3
 THREADS        ?= 8
 PLATFORM_DIR   ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
-FLOW_DIR       ?= build/flow
-SYNTH_DIR      ?= $(FLOW_DIR)/synth
+# Two layouts of the one netlist: the 2:1 layout (OUTLINE=evansite_cfr, the
+# default) and the 3:1 derivative (OUTLINE=evansite_cfr_wide). The same
+# stage scripts build both; flow/outline_$(OUTLINE).tcl holds what differs.
+# Each layout has its own build folder; synthesis is shared.
+OUTLINES       := $(TOP) $(TOP)_wide
+OUTLINE        ?= $(TOP)
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE=$(OUTLINE) is none of $(OUTLINES))
+endif
+OUTLINE_FILE   := flow/outline_$(OUTLINE).tcl
+OUTLINE_BUILD  := $(if $(filter $(TOP),$(OUTLINE)),build,build/$(patsubst $(TOP)_%,%,$(OUTLINE)))
+# Set here, not taken from the environment, so that a make for the other
+# layout started from this one gets its own folder.
+FLOW_DIR       := $(OUTLINE_BUILD)/flow
+SYNTH_DIR      := build/flow/synth
+EQUIV_DIR      := $(OUTLINE_BUILD)/equiv
+CHECKS_DIR     := $(OUTLINE_BUILD)/checks
+PICTURE_DIR    := $(OUTLINE_BUILD)/picture
+# The layout's own name in its view and document files: "" or "_wide"
+OUTLINE_SUFFIX := $(patsubst $(TOP)%,%,$(OUTLINE))
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 
 # The layout is built with the 1.2 GHz grade's constraints, which bind it
@@ -17,7 +35,7 @@ SDC_FUNC       ?= constraints/$(TOP)_1200.func.sdc
 SDC_SHIFT      ?= constraints/$(TOP)_1200.scan_shift.sdc
 SDC_FILES      := $(sort $(wildcard constraints/*.sdc))
 
-export PLATFORM_DIR FLOW_DIR SYNTH_DIR SDC_FUNC THREADS NUM_GENERATORS RTL_FILES
+export PLATFORM_DIR FLOW_DIR SYNTH_DIR SDC_FUNC THREADS NUM_GENERATORS RTL_FILES OUTLINE ARRANGEMENT PINS_FROM_PLACER
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch spares place \
         cts global_route detailed_route final layout eco views \
@@ -31,11 +49,14 @@ all: place
 # ----------------------------------------------------------------------------
 # A stamp holds the hashes of a stage's inputs and settings, and is written
 # again only when they change, so stages redo on content and not on dates.
-settings = generators=$(NUM_GENERATORS) threads=$(THREADS) platform=$(PLATFORM_DIR) rtl=$(RTL_FILES)
+# Synthesis is shared by the layouts, so its stamp leaves the outline out.
+synth_settings = generators=$(NUM_GENERATORS) threads=$(THREADS) platform=$(PLATFORM_DIR) rtl=$(RTL_FILES)
+settings       = $(synth_settings) outline=$(OUTLINE) arrangement=$(ARRANGEMENT) pins_from_placer=$(PINS_FROM_PLACER)
 
+# $(call stamp,INPUTS[,SETTINGS])
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(settings)'; } > $@.new
+	@{ sha256sum $(1); echo '$(or $(2),$(settings))'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -46,19 +67,20 @@ include checks/checks.mk
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
+settings_files = flow/settings.tcl $(OUTLINE_FILE)
 stages = floorplan pdn scan_swap global_place scan_stitch spares place cts global_route detailed_route final
 
-inputs_floorplan    = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl
-inputs_pdn          = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/pdn.tcl
-inputs_scan_swap    = $(FLOW_DIR)/pdn.odb flow/settings.tcl flow/scan_swap.tcl
-inputs_global_place = $(FLOW_DIR)/scan_swap.odb $(SDC_FILES) flow/settings.tcl flow/global_place.tcl
-inputs_scan_stitch  = $(FLOW_DIR)/global_place.odb flow/settings.tcl flow/scan_stitch.tcl
-inputs_spares       = $(FLOW_DIR)/scan_stitch.odb flow/settings.tcl flow/spares.tcl
-inputs_place        = $(FLOW_DIR)/spares.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl
-inputs_cts          = $(FLOW_DIR)/place.odb $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/cts.tcl
-inputs_global_route = $(FLOW_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/global_route.tcl
-inputs_detailed_route = $(FLOW_DIR)/global_route.odb $(SDC_FILES) flow/settings.tcl flow/detailed_route.tcl
-inputs_final        = $(FLOW_DIR)/detailed_route.odb $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/final.tcl
+inputs_floorplan    = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(settings_files) flow/floorplan.tcl
+inputs_pdn          = $(FLOW_DIR)/floorplan.odb $(settings_files) flow/pdn.tcl
+inputs_scan_swap    = $(FLOW_DIR)/pdn.odb $(settings_files) flow/scan_swap.tcl
+inputs_global_place = $(FLOW_DIR)/scan_swap.odb $(SDC_FILES) $(settings_files) flow/global_place.tcl
+inputs_scan_stitch  = $(FLOW_DIR)/global_place.odb $(settings_files) flow/scan_stitch.tcl
+inputs_spares       = $(FLOW_DIR)/scan_stitch.odb $(settings_files) flow/spares.tcl
+inputs_place        = $(FLOW_DIR)/spares.odb $(SDC_FILES) $(settings_files) flow/place.tcl
+inputs_cts          = $(FLOW_DIR)/place.odb $(SDC_FILES) $(settings_files) flow/reports.tcl flow/cts.tcl
+inputs_global_route = $(FLOW_DIR)/cts.odb $(SDC_FILES) $(settings_files) flow/reports.tcl flow/global_route.tcl
+inputs_detailed_route = $(FLOW_DIR)/global_route.odb $(SDC_FILES) $(settings_files) flow/detailed_route.tcl
+inputs_final        = $(FLOW_DIR)/detailed_route.odb $(SDC_FILES) $(settings_files) flow/reports.tcl flow/final.tcl
 
 define stage_rule
 $(FLOW_DIR)/$(1).stamp: $$(inputs_$(1)) FORCE
@@ -115,7 +137,7 @@ timing_reports = $(foreach grade,$(grades),$(foreach mode,$(modes),$(foreach cor
   $(FINAL_DIR)/timing_$(grade)_$(mode)_$(corner).rpt)))
 
 define timing_rule
-$(FINAL_DIR)/timing_$(1)_$(2)_$(3).rpt: $(FINAL_DIR)/$(TOP).spef $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/final_timing.tcl
+$(FINAL_DIR)/timing_$(1)_$(2)_$(3).rpt: $(FINAL_DIR)/$(TOP).spef $(SDC_FILES) $(settings_files) flow/reports.tcl flow/final_timing.tcl
 	@echo "timing: $(1) $(2) $(3)"
 	TIMING_NAME=$(1)_$(2) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SDC=$$(call grade_sdc_$(1),$(2)) $$(LAYOUT) flow/final_timing.tcl \
 	  > $(FINAL_DIR)/timing_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(FINAL_DIR)/timing_$(1)_$(2)_$(3).log; exit 1; }
@@ -142,10 +164,10 @@ layout: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).png $(timing_reports)
 # ----------------------------------------------------------------------------
 # The ECO repairs the routed block on the parasitics of the last sign-off run
 # and writes the final files anew; GDS, picture and timing then follow them.
-ECO_PARASITICS ?= build/signoff_timing/parasitics
+ECO_PARASITICS ?= $(OUTLINE_BUILD)/signoff_timing/parasitics
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/final.odb $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef \
-                     $(SDC_FILES) flow/settings.tcl flow/reports.tcl flow/eco.tcl
+                     $(SDC_FILES) $(settings_files) flow/reports.tcl flow/eco.tcl
 	@echo "layout: eco"
 	@start=$$(date +%s); \
 	ECO_PARASITICS=$(ECO_PARASITICS) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 \
@@ -168,24 +190,25 @@ include tb/peak_missed.mk
 # ECO, classes-final the grade's whole run on the final block, both with the
 # grade's constraints.
 class_corners = SS FF
+class_dir     = $(OUTLINE_BUILD)/classes
 
 # $(call class_run,NAME,DATABASE,SIGN-OFF FOLDER)
 class_run = for mode in $(modes); do for corner in $(class_corners); do \
-  CLASS_CORNER=$$corner CLASS_MODE=$$mode CLASS_DIR=build/classes/$(1) CLASS_DB=$(2) \
+  CLASS_CORNER=$$corner CLASS_MODE=$$mode CLASS_DIR=$(class_dir)/$(1) CLASS_DB=$(2) \
   CLASS_SDC=$(call grade_sdc_1200,$$mode) \
   CLASS_SPEF=$(3)/parasitics/$$corner.spef CLASS_SIGNOFF=$(3)/timing/$$mode/$$corner/sta.tsv \
-  $(LAYOUT) flow/path_classes.tcl > build/classes/$(1).$$mode.$$corner.log 2>&1 \
-  || { tail -20 build/classes/$(1).$$mode.$$corner.log; exit 1; }; done; done; \
-  cat build/classes/$(1)/*.classes
+  $(LAYOUT) flow/path_classes.tcl > $(class_dir)/$(1).$$mode.$$corner.log 2>&1 \
+  || { tail -20 $(class_dir)/$(1).$$mode.$$corner.log; exit 1; }; done; done; \
+  cat $(class_dir)/$(1)/*.classes
 
 .PHONY: classes-routed classes-final
 classes-routed:
-	@mkdir -p build/classes
-	@$(call class_run,routed,$(FLOW_DIR)/final.odb,build/signoff_timing)
+	@mkdir -p $(class_dir)
+	@$(call class_run,routed,$(FLOW_DIR)/final.odb,$(OUTLINE_BUILD)/signoff_timing)
 
 classes-final:
-	@mkdir -p build/classes
-	@$(call class_run,final,$(FINAL_DIR)/$(TOP).odb,build/signoff/$(TOP)_1200)
+	@mkdir -p $(class_dir)
+	@$(call class_run,final,$(FINAL_DIR)/$(TOP).odb,build/signoff/$(OUTLINE)_1200)
 
 # ----------------------------------------------------------------------------
 # Ends at the grade grouped by path class
@@ -195,25 +218,26 @@ classes-final:
 # TNS, logic depth, SLVT share, wire share and cell kinds (run speed_grade).
 GRADE_NAME       ?= final
 GRADE_DB         ?= $(FINAL_DIR)/$(TOP).odb
-GRADE_PARASITICS ?= build/signoff/$(TOP)_1200/parasitics
+GRADE_PARASITICS ?= build/signoff/$(OUTLINE)_1200/parasitics
+grade_dir         = $(OUTLINE_BUILD)/grade
 GRADE_SLACK_MAX  ?= 0.0
 
 .PHONY: grade-classes
 grade-classes: flow/grade_classes.tcl
-	@mkdir -p build/grade
+	@mkdir -p $(grade_dir)
 	@for run in "func SS max" "func FF min" "scan_shift SS max" "scan_shift FF min"; do set -- $$run; \
 	  CLASS_CORNER=$$2 CLASS_SIDE=$$3 CLASS_SLACK_MAX=$(GRADE_SLACK_MAX) CLASS_DB=$(GRADE_DB) \
 	  CLASS_SPEF=$(GRADE_PARASITICS)/$$2.spef CLASS_SDC=$(call grade_sdc_1200,$$1) \
-	  CLASS_OUT=build/grade/$(GRADE_NAME).$$1.$$2.$$3.classes $(LAYOUT) flow/grade_classes.tcl \
-	  > build/grade/$(GRADE_NAME).$$1.$$2.$$3.log 2>&1 || { tail -20 build/grade/$(GRADE_NAME).$$1.$$2.$$3.log; exit 1; }; \
-	  echo "$$1 $$2 $$3: $$(grep "ends under" build/grade/$(GRADE_NAME).$$1.$$2.$$3.log)"; done
+	  CLASS_OUT=$(grade_dir)/$(GRADE_NAME).$$1.$$2.$$3.classes $(LAYOUT) flow/grade_classes.tcl \
+	  > $(grade_dir)/$(GRADE_NAME).$$1.$$2.$$3.log 2>&1 || { tail -20 $(grade_dir)/$(GRADE_NAME).$$1.$$2.$$3.log; exit 1; }; \
+	  echo "$$1 $$2 $$3: $$(grep "ends under" $(grade_dir)/$(GRADE_NAME).$$1.$$2.$$3.log)"; done
 
 # ----------------------------------------------------------------------------
 # Hold estimates at global route against sign-off
 # ----------------------------------------------------------------------------
 # Each end's hold slack at FF in the repair session's view, against
 # sign-off's on the finished block, for the ends within 40 ps at sign-off.
-GAP_SIGNOFF ?= build/signoff/$(TOP)_1200/timing/func/FF/sta.tsv
+GAP_SIGNOFF ?= build/signoff/$(OUTLINE)_1200/timing/func/FF/sta.tsv
 
 .PHONY: hold-gap
 hold-gap: $(FLOW_DIR)/global_route.odb flow/hold_gap.tcl
@@ -302,17 +326,17 @@ ci-flow: $(FLOW_DIR)/spares.odb
 # ----------------------------------------------------------------------------
 # CI and sign-off
 # ----------------------------------------------------------------------------
-# Three configurations judge the one layout: the base part, the 1.2 GHz
-# grade, and the grade with the requirements' IR figures added to every
-# macro.
-SIGNOFF_CONFIG       ?= signoff/$(TOP).toml
-SIGNOFF_GRADE_CONFIG ?= signoff/$(TOP)_1200.toml
-SIGNOFF_IR_CONFIG    ?= signoff/$(TOP)_1200_ir.toml
+# Three configurations judge each layout: the base part, the 1.2 GHz grade,
+# and the grade with the requirements' IR figures added to every macro.
+SIGNOFF_CONFIG       ?= signoff/$(OUTLINE).toml
+SIGNOFF_GRADE_CONFIG ?= signoff/$(OUTLINE)_1200.toml
+SIGNOFF_IR_CONFIG    ?= signoff/$(OUTLINE)_1200_ir.toml
 SIGNOFF_JOBS         ?= 8
 CI_DIR               ?= build/ci
+WIDE                 := $(TOP)_wide
 
-.PHONY: ci signoff release signoff-timing signoff-run signoff-run-grade signoff-run-ir checks-final \
-        design-grade check-design-grade
+.PHONY: ci signoff release signoff-layout signoff-timing signoff-run signoff-run-grade signoff-run-ir checks-final \
+        design-grade check-design-grade $(addprefix signoff-layout-,$(OUTLINES))
 
 # The grade's design file is design.json with clk at 833.333 ps.
 design-grade: design.json flow/grade_design.py
@@ -328,38 +352,38 @@ check-design-grade: design.json design_1200.json flow/grade_design.py
 
 # The test command: design, bench, mutants and coverage, the grade's design
 # file and bench, the model's checks, the bench from random starts with its
-# fault tests, the peak-missed flag's fault tests, the flow through global
-# placement, stitching and spares on the grade's constraints with its
-# checks, the equivalence of that netlist with the RTL, and the grade's
-# constraints on the placed DEF.
+# fault tests, the peak-missed flag's fault tests, and for each layout the
+# flow through global placement, stitching and spares on the grade's
+# constraints with its checks and their fault tests, the equivalence of that
+# netlist with the RTL, and the grade's constraints on the placed DEF.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 	$(MAKE) --no-print-directory check-design-grade
-	signoff run $(SIGNOFF_GRADE_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_1200
+	signoff run signoff/$(TOP)_1200.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_1200
 	$(MAKE) --no-print-directory -C model check fault cases-check
 	$(MAKE) --no-print-directory -C tb random-start assert-fault bench-fault
 	$(MAKE) --no-print-directory peak-missed-faults
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory equiv-place equiv-fault
-	signoff run $(SIGNOFF_GRADE_CONFIG) --early $(FLOW_DIR)/spares.def --out $(CI_DIR)/early
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) --no-print-directory ci-flow OUTLINE=$(TOP)
+	$(MAKE) --no-print-directory equiv-place equiv-fault OUTLINE=$(TOP)
+	signoff run signoff/$(TOP)_1200.toml --early build/flow/spares.def --out $(CI_DIR)/early
+	$(MAKE) --no-print-directory ci-flow OUTLINE=$(WIDE)
+	$(MAKE) --no-print-directory equiv-place OUTLINE=$(WIDE)
+	signoff run signoff/$(WIDE)_1200.toml --early build/wide/flow/spares.def --out $(CI_DIR)/early_wide
+	@echo "ci: 12 passed, 0 failed"
 
 # Timing groups alone, at the grade, whose parasitics the ECO reads
 signoff-timing: layout
 	-signoff run $(SIGNOFF_GRADE_CONFIG) --only slack,clocks,electrical,parasitics,corners,sdc,constrained,exceptions \
-	  -j $(SIGNOFF_JOBS) --out build/signoff_timing
+	  -j $(SIGNOFF_JOBS) --out $(OUTLINE_BUILD)/signoff_timing
 
 # Own checks on the final layout and its netlist, and their fault tests
 final_checks = CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(TOP).def \
-  CHECK_SPEF_SS=build/signoff/$(TOP)/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/$(TOP)/parasitics/FF.spef
+  CHECK_SPEF_SS=build/signoff/$(OUTLINE)/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/$(OUTLINE)/parasitics/FF.spef
 
 checks-final:
 	$(MAKE) --no-print-directory -k checks check-spares-final $(final_checks)
 	$(MAKE) --no-print-directory check-faults-own check-views-faults picture-fault $(final_checks)
-	$(MAKE) --no-print-directory peak-missed-faults peak-missed-mutants
 
-# Whole rebuild: layout, ECO on sign-off's parasitics, views, the three
-# sign-off runs, then the project's own checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 signoff-run:
@@ -371,18 +395,31 @@ signoff-run-grade:
 signoff-run-ir:
 	signoff run $(SIGNOFF_IR_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff: signoff-timing
+# One layout's whole rebuild: layout, ECO on sign-off's parasitics, views,
+# its three sign-off runs, then the project's own checks on it.
+signoff_status = $(OUTLINE_BUILD)/signoff$(1).status
+
+signoff-layout: signoff-timing
 	$(MAKE) --no-print-directory classes-routed
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
-	-$(MAKE) --no-print-directory signoff-run; echo $$? > build/signoff.status
-	-$(MAKE) --no-print-directory signoff-run-grade; echo $$? > build/signoff_grade.status
-	-$(MAKE) --no-print-directory signoff-run-ir; echo $$? > build/signoff_ir.status
+	-$(MAKE) --no-print-directory signoff-run; echo $$? > $(call signoff_status,)
+	-$(MAKE) --no-print-directory signoff-run-grade; echo $$? > $(call signoff_status,_grade)
+	-$(MAKE) --no-print-directory signoff-run-ir; echo $$? > $(call signoff_status,_ir)
 	$(MAKE) --no-print-directory classes-final hold-gap
 	$(MAKE) --no-print-directory checks-final
-	test "$$(cat build/signoff.status)" = 0
-	test "$$(cat build/signoff_grade.status)" = 0
-	test "$$(cat build/signoff_ir.status)" = 0
+	test "$$(cat $(call signoff_status,))" = 0
+	test "$$(cat $(call signoff_status,_grade))" = 0
+	test "$$(cat $(call signoff_status,_ir))" = 0
+
+$(addprefix signoff-layout-,$(OUTLINES)): signoff-layout-%:
+	$(MAKE) --no-print-directory signoff-layout OUTLINE=$*
+
+# Both layouts side by side from the one synthesized netlist, then the
+# flag's fault tests and mutants, which the RTL alone decides.
+signoff: synth
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-layout-,$(OUTLINES))
+	$(MAKE) --no-print-directory peak-missed-faults peak-missed-mutants
 
 # Release: the whole rebuild under the release bars, with nothing open
 release:

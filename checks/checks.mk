@@ -133,8 +133,8 @@ check-clock-tree: $(foreach session,$(clock_sessions),$(clock_dir)/$(session).tx
 # Sign-off's macro power on the workload against the estimate that the
 # specification derives from each macro's access count (section 7.1), at
 # each grade's clock
-CHECK_POWER                  ?= build/signoff/$(TOP)/power/instances.tsv
-CHECK_POWER_1200             ?= build/signoff/$(TOP)_1200/power/instances.tsv
+CHECK_POWER                  ?= build/signoff/$(OUTLINE)/power/instances.tsv
+CHECK_POWER_1200             ?= build/signoff/$(OUTLINE)_1200/power/instances.tsv
 MACRO_POWER_ESTIMATE_MW      ?= 12.84
 MACRO_POWER_ESTIMATE_1200_MW ?= 13.94
 MACRO_POWER_TOLERANCE        ?= 20

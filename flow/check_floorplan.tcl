@@ -33,25 +33,36 @@ set core_h  [expr {$core_uy - $core_ly}]
 # Outline
 # ----------------------------------------------------------------------------
 if {$die_lx != 0 || $die_ly != 0} { fail "die does not start at the origin" }
-if {abs($die_w / $die_h - 2.0) > 0.005}   { fail "die is [format %.3f $die_w] x [format %.3f $die_h], not 2:1" }
-if {abs($core_w / $core_h - 2.0) > 0.005} { fail "core is [format %.3f $core_w] x [format %.3f $core_h], not 2:1" }
+if {abs($die_w / $die_h - $die_ratio) > 0.005} {
+  fail "die is [format %.3f $die_w] x [format %.3f $die_h], not [format %g $die_ratio]:1"
+}
+if {abs($core_w / $core_h - $core_ratio) > 0.005} {
+  fail "core is [format %.3f $core_w] x [format %.3f $core_h], not [format %g $core_ratio]:1"
+}
 lassign $die_size  frozen_die_w  frozen_die_h
 lassign $core_size frozen_core_w frozen_core_h
 if {abs($die_w - $frozen_die_w) > 0.0005 || abs($die_h - $frozen_die_h) > 0.0005} {
-  fail [format "die is %.3f x %.3f, not the frozen %.3f x %.3f" $die_w $die_h $frozen_die_w $frozen_die_h]
+  fail [format "die is %.3f x %.3f, not the %s outline's %.3f x %.3f" $die_w $die_h $outline $frozen_die_w $frozen_die_h]
 }
 if {abs($core_w - $frozen_core_w) > 0.0005 || abs($core_h - $frozen_core_h) > 0.0005} {
-  fail [format "core is %.3f x %.3f, not the frozen %.3f x %.3f" $core_w $core_h $frozen_core_w $frozen_core_h]
+  fail [format "core is %.3f x %.3f, not the %s outline's %.3f x %.3f" $core_w $core_h $outline $frozen_core_w $frozen_core_h]
 }
 
 # ----------------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------------
-# The keep-out is at least a quarter of the die wide and a third high, with
-# its lower left corner snapped down by at most one site and one row.
-set keepout [list [expr {(1.0 - $keepout_width) * $die_w}] [expr {(1.0 - $keepout_height) * $die_h}] $die_w $die_h]
+# The keep-out is the outline's rectangle from its settings to the die's
+# north-east corner. It must hold the requirements' quarter of the die's
+# width by a third of its height.
+set keepout [list {*}$keepout_origin $die_w $die_h]
 set inner   [list [expr {[lindex $keepout 0] + 0.01}] [expr {[lindex $keepout 1] + 0.01}] $die_w $die_h]
+if {[lindex $keepout 0] > 0.75 * $die_w + 1e-6 || [lindex $keepout 1] > 2.0 * $die_h / 3.0 + 1e-6} {
+  fail [format "keep-out from (%.3f, %.3f) does not hold a quarter of the width by a third of the height" \
+    {*}$keepout_origin]
+}
 
+# A blockage or obstruction covers the keep-out when it holds the whole
+# rectangle and starts at most one site and one row outside it.
 proc covers {area box} {
   expr {[lindex $area 0] <= [lindex $box 0] + 0.001 && [lindex $area 1] <= [lindex $box 1] + 0.001 &&
         [lindex $area 0] >= [lindex $box 0] - 0.06 && [lindex $area 1] >= [lindex $box 1] - 0.28 &&
@@ -165,13 +176,23 @@ proc side {x y} {
 }
 
 set engine_top 0.0
+set delay_top  0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match u_engine.* [$inst getName]]} {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[string match u_engine.* [$inst getName]]} {
     set engine_top [expr {max($engine_top, [um [[$inst getBBox] yMax]])}]
   }
+  if {[string match u_delay.* [$inst getName]]} { set delay_top [expr {[um [[$inst getBBox] yMax]] + 2.0}] }
 }
+set W $die_w
+set H $die_h
+set keepout_lx [lindex $keepout 0]
+set keepout_ly [lindex $keepout 1]
+set clk_x      [expr {$keepout_lx - 4.0}]
 
-set clk_place [pin_place [$block findBTerm clk]]
+# Each port on its edge within the outline's stretch for it, less half a
+# micron of rounding at each end
+array set edge_name {left west right east top north bottom south}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -180,16 +201,17 @@ foreach bterm [$block getBTerms] {
   lassign $place x y layer
   set where [side $x $y]
   if {$layer ni $low_layers} { fail "port $name is on $layer" }
-  switch -regexp -- $name {
-    {^in_}        { set want west;  set ok [expr {$y > $engine_top}] }
-    {^out_}       { set want east;  set ok [expr {$y < [lindex $keepout 1]}] }
-    {^clk$}       { set want north; set ok [expr {$x < [lindex $keepout 0] && $x > [lindex $keepout 0] - 10.0}] }
-    {^scan_}      { set want north; set ok [expr {$x < [lindex $clk_place 0]}] }
-    {^ring_}      { set want south; set ok [expr {$x >= 0.6 * $die_w && $x <= 0.8 * $die_w}] }
-    {^(rst_n|frame_sync)$} { set want south; set ok 1 }
-    default       { set want any;   set ok 1 }
+  set found 0
+  foreach {pattern edge from to kind} $pin_stretches {
+    if {![regexp $pattern $name]} continue
+    set found 1
+    set want $edge_name($edge)
+    set along [expr {$edge in {left right} ? $y : $x}]
+    set ok [expr {$along >= [expr $from] - 0.5 && $along <= [expr $to] + 0.5}]
+    break
   }
-  if {$want ne "any" && $where ne $want} { fail "port $name is on the $where edge, not $want" }
+  if {!$found} { fail "port $name has no stretch in the $outline outline's settings"; continue }
+  if {$where ne $want} { fail "port $name is on the $where edge, not $want" }
   if {!$ok} { fail "port $name at ([format %.2f $x], [format %.2f $y]) is outside its stretch of the $want edge" }
 }
 
@@ -214,14 +236,11 @@ foreach inst $macros {
     if {$other ne $inst && [overlaps $area [box_of [$other getBBox]]]} { fail "macro $name overlaps [$other getName]" }
   }
   set master [[$inst getMaster] getName]
-  switch -regexp -- $name {
-    {^u_engine\.}  { set ok [expr {$lx >= 0.15 * $die_w - 0.06 && $ux <= 0.5 * $die_w}] }
-    {^u_detect\.}  { set ok [expr {$lx >= 0.45 * $die_w && $ux <= 0.6 * $die_w && $ly < $core_ly + 0.01}] }
-    {^gen_pulse}   { set ok [expr {$lx >= 0.5 * $die_w && $ux <= 0.75 * $die_w + 0.01 && $ly >= $die_h / 2}] }
-    {^u_delay\.}   { set ok [expr {$lx >= 0.92 * $die_w && $uy <= 2.0 * $die_h / 3}] }
-    default        { set ok 0 }
+  set ok 0
+  foreach {pattern region} $macro_regions {
+    if {[regexp $pattern $name]} { set ok [expr $region]; break }
   }
-  if {!$ok} { fail "macro $name ($master) lies outside its region" }
+  if {!$ok} { fail "macro $name ($master) lies outside its region of the $outline outline" }
 }
 
 # ----------------------------------------------------------------------------

@@ -64,11 +64,15 @@ set core_margin_y [expr {($die_h - $core_h) / 2.0}]
 
 set core_ux   [expr {$core_margin_x + $core_w}]
 set core_uy   [expr {$core_margin_y + $core_h}]
-set keepout_x [snap_down [expr {(1.0 - $keepout_width) * $die_w}] $core_margin_x $site_width]
-set keepout_y [snap_down [expr {(1.0 - $keepout_height) * $die_h}] $core_margin_y $row_height]
+# The keep-out's lower left corner stands on the site and row grid.
+lassign $keepout_origin keepout_x keepout_y
+if {abs([snap_down $keepout_x $core_margin_x $site_width] - $keepout_x) > 1e-6 ||
+    abs([snap_down $keepout_y $core_margin_y $row_height] - $keepout_y) > 1e-6} {
+  error "keep-out corner ($keepout_x, $keepout_y) is off the site and row grid"
+}
 set free      [expr {$core_w * $core_h - ($core_ux - $keepout_x) * ($core_uy - $keepout_y)}]
 set utilization [expr {($cell_area + $macro_area) / $free}]
-puts [format "starting utilization %.4f on the frozen outline" $utilization]
+puts [format "starting utilization %.4f on the %s outline" $utilization $outline]
 
 initialize_floorplan -site $site -rows $rows -sites $sites \
   -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
@@ -154,7 +158,9 @@ set least_channel 4.0
 # one's metal, which the router could not space. A gap of ten M4 tracks
 # keeps the pins on track.
 set stack_gap [expr {10 * $pin_pitch}]
-proc place_columns {insts per_column west east anchor top} {
+# lead east: the eastmost column faces west and pairs go west from it; lead
+# west: the westmost column faces east and pairs go east from it.
+proc place_columns {insts per_column west east anchor top {lead east}} {
   global cell_channel least_channel core_ly core_uy pin_pitch stack_gap
   set master  [[lindex $insts 0] getMaster]
   set width   [expr {[$master getWidth] / double($::dbu)}]
@@ -176,7 +182,11 @@ proc place_columns {insts per_column west east anchor top} {
   set span [expr {$columns * $width + $channels * $channel}]
   set x [expr {$anchor eq "west" ? $west : $east - $span}]
   for {set column 0} {$column < $columns} {incr column} {
-    set orient [expr {($columns - 1 - $column) % 2 == 0 ? "R0" : "MY"}]
+    if {$lead eq "east"} {
+      set orient [expr {($columns - 1 - $column) % 2 == 0 ? "R0" : "MY"}]
+    } else {
+      set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    }
     for {set level 0} {$level < $per_column} {incr level} {
       set index [expr {$column * $per_column + $level}]
       if {$index >= [llength $insts]} break
@@ -188,7 +198,8 @@ proc place_columns {insts per_column west east anchor top} {
       place_at [lindex $insts $index] $x $y $orient
     }
     set x [expr {$x + $width}]
-    if {$orient eq "MY" && $column < $columns - 1} {
+    set faces_next [expr {$lead eq "east" ? $orient eq "MY" : $column % 2 == 0}]
+    if {$faces_next && $column < $columns - 1} {
       if {$blocked} {
         set channel_box [list $x $core_ly [expr {$x + $channel}] $core_uy]
         set stack [expr {$per_column * $height + ($per_column - 1) * $stack_gap}]
@@ -227,16 +238,43 @@ proc engine_order {inst} {
 }
 set engine_macros [lsort -command {apply {{a b} {expr {[engine_order $a] - [engine_order $b]}}}} $engine_macros]
 
-set engine_east [place_columns $engine_macros 2 [snap_down [expr {0.15 * $die_w}] $core_lx $site_width] \
-  [expr {0.5 * $die_w}] west 0]
-place_columns $kernel_macros 2 [expr {0.5 * $die_w}] $keepout_lx east 1
-
-# The detector reads the gain table, and the configuration unit and ring
-# interface write it. All three are placed east of the engine on the south
-# side, so the table stands back to back with the engine's east column, its
-# pins facing them.
+# The arrangement comes from the outline's settings. West extents stand on
+# the site grid from the core's west edge.
+lassign $engine_extent engine_west_fraction engine_east_fraction
+set engine_west [expr {max($core_lx, [snap_down [expr {$engine_west_fraction * $die_w}] $core_lx $site_width])}]
+set engine_east_limit [expr {$engine_east_fraction * $die_w}]
+set kernel_west_x [expr {$kernel_west * $die_w}]
 set gain [lindex $gain_macros 0]
-place_at $gain $engine_east $core_ly MY
+switch -- $arrangement {
+  two_high_gain_east {
+    # The detector reads the gain table, and the configuration unit and
+    # ring interface write it. All three are placed east of the engine on
+    # the south side, so the table stands back to back with the engine's
+    # east column, its pins facing them.
+    set engine_east [place_columns $engine_macros $engine_levels $engine_west $engine_east_limit west 0]
+    place_at $gain $engine_east $core_ly MY
+  }
+  two_high_gain_west {
+    # The detector and the gain table stand west of the engine: the table on
+    # the core's west edge, its pins facing east across the detector's cells
+    # to the engine's west column, whose pins face west.
+    place_columns $engine_macros $engine_levels $engine_west $engine_east_limit west 0
+    place_at $gain $core_lx $core_ly MY
+  }
+  one_row {
+    # One row along the south edge from the core's west edge, the westmost
+    # column facing east, so that no pins face the core's edge. The gain
+    # table stands on the core's west edge north of the row, its pins facing
+    # east to the detector.
+    place_columns $engine_macros $engine_levels $engine_west $engine_east_limit west 0 west
+    set row_top 0.0
+    foreach inst $engine_macros { set row_top [expr {max($row_top, [[$inst getBBox] yMax] / double($dbu))}] }
+    set gain_y [expr {ceil(($row_top + $stack_gap) / $pin_pitch) * $pin_pitch}]
+    place_at $gain $core_lx $gain_y MY
+  }
+  default { error "arrangement $arrangement is unknown to the floorplan" }
+}
+place_columns $kernel_macros 2 $kernel_west_x $keepout_lx east 1
 
 # Delay line in the south-east corner, pins west towards the output stage.
 # Flush with the core its pins stood 4 nm past an M5 track, and the router
@@ -266,26 +304,30 @@ foreach inst $engine_macros {
 set delay_top [expr {[[$delay getBBox] yMax] / double($dbu) + 2.0}]
 set clk_x     [expr {$keepout_lx - 4.0}]
 
-# The input bus enters north of the engine's macros and reaches the detector
-# along the gap between the engine and the generators.
-set_io_pin_constraint -region left:[expr {$engine_top + 2.0}]-[expr {$die_h - 2.0}] -group -order \
-  -pin_names [ports_matching {^in_}]
-set_io_pin_constraint -region right:$delay_top-[expr {$keepout_ly - 2.0}] -group -order \
-  -pin_names [ports_matching {^out_}]
-set_io_pin_constraint -region top:[expr {$clk_x - 1.0}]-[expr {$clk_x + 1.0}] -pin_names clk
-set_io_pin_constraint -region top:[expr {0.55 * $die_w}]-[expr {$clk_x - 4.0}] -group -order \
-  -pin_names [concat scan_en [ports_matching {^scan_(in|out)}]]
-set_io_pin_constraint -region bottom:[expr {0.5 * $die_w}]-[expr {0.6 * $die_w}] \
-  -pin_names {rst_n frame_sync}
-set_io_pin_constraint -region bottom:[expr {0.6 * $die_w}]-[expr {0.8 * $die_w}] -group -order \
-  -pin_names [ports_matching {^ring_}]
+set W $die_w
+set H $die_h
+# The outline's stretches; buses keep their order as a group.
+foreach {pattern edge from to kind} $pin_stretches {
+  set low  [expr $from]
+  set high [expr $to]
+  set options [expr {$kind eq "group" ? {-group -order} : {}}]
+  set_io_pin_constraint -region $edge:$low-$high {*}$options -pin_names [ports_matching $pattern]
+}
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
 
 # Since release 1.1 the pins are an input of the block: every pin is moved
-# to the rectangle that the committed abstract gives it, so that a new
-# netlist, which place_pins would weigh afresh, leaves them where they were.
-# place_pins above still chose them once from the data flow.
-set abstract [file join [file dirname [info script]] .. views $top.lef]
+# to the rectangle that the layout's committed abstract gives it, so that a
+# new netlist, which place_pins would weigh afresh, leaves them where they
+# were. place_pins above chose them once from the data flow. Only a layout
+# whose abstract is not yet committed keeps the placer's pins, and only when
+# PINS_FROM_PLACER says so.
+set abstract [file join [file dirname [info script]] .. $pin_abstract]
+if {![file exists $abstract]} {
+  if {![info exists ::env(PINS_FROM_PLACER)] || $::env(PINS_FROM_PLACER) ne "1"} {
+    error "the abstract $pin_abstract that holds the pins is missing"
+  }
+  puts "pins: chosen by the pin placer, no abstract committed yet"
+} else {
 set pin_shapes {}
 set channel [open $abstract]
 set pin_name ""
@@ -318,6 +360,8 @@ foreach bterm [$block getBTerms] {
 if {[dict size $pin_shapes] != [llength [$block getBTerms]]} {
   error "the abstract has [dict size $pin_shapes] pins, the netlist [llength [$block getBTerms]]"
 }
+puts "pins: held to $pin_abstract"
+}
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -329,6 +373,8 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # Record
 # ----------------------------------------------------------------------------
 set record [open $flow_dir/floorplan.rpt w]
+puts $record [format "outline               %s" $outline]
+puts $record [format "arrangement           %s" $arrangement]
 puts $record [format "cell_area_um2         %.1f" $cell_area]
 puts $record [format "macro_area_um2        %.1f" $macro_area]
 puts $record [format "starting_utilization  %.4f" $utilization]

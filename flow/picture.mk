@@ -6,21 +6,24 @@ ifeq ($(and $(FLOW_DIR),$(FINAL_DIR),$(TOP)),)
 $(error flow/picture.mk needs FLOW_DIR, FINAL_DIR and TOP set before it is included)
 endif
 
-PICTURE_DIR   ?= build/picture
-DOC_LAYOUT    ?= doc/layout.png
-DOC_FLOORPLAN ?= doc/floorplan.png
+# The layout's name: the 2:1 layout's or the derivative's
+OUTLINE        ?= $(TOP)
+OUTLINE_SUFFIX ?= $(patsubst $(TOP)%,%,$(OUTLINE))
+PICTURE_DIR    ?= build/picture
+DOC_LAYOUT     ?= doc/layout$(OUTLINE_SUFFIX).png
+DOC_FLOORPLAN  ?= doc/floorplan$(OUTLINE_SUFFIX).png
 
 picture_script  = flow/picture.py
 picture_inputs  = $(picture_script) flow/picture.mk
-placed_options  = --width 1400 --labels --title "$(TOP), placed"
+placed_options  = --width 1400 --labels --title "$(OUTLINE), placed"
 # PICTURE_MARK names a record whose cells get rings: the macro gates of the
 # placement by default, or a metal change's used spares
 PICTURE_MARK       ?= $(FLOW_DIR)/macro_gates.rpt
 PICTURE_MARK_LABEL ?= SRAM clock gate
-PICTURE_TITLE      ?= $(TOP), routed
+PICTURE_TITLE      ?= $(OUTLINE), routed
 mark_options    = $(if $(PICTURE_MARK),--mark $(PICTURE_MARK) --mark-label "$(PICTURE_MARK_LABEL)")
 routed_options  = --width 1000 --wires --title "$(PICTURE_TITLE)" $(mark_options)
-detail_options  = --width 1600 --wires --labels --title "$(TOP), routed"
+detail_options  = --width 1600 --wires --labels --title "$(OUTLINE), routed"
 
 .PHONY: picture doc-picture doc-floorplan picture-fault
 

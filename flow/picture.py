@@ -40,6 +40,7 @@ PHYSICAL    = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MARK        = "#d000d0"
 MACRO_FRAME = "#202020"
 KEEPOUT     = "#c00000"
+CONGESTION  = "#ff00ff"
 CHANNEL     = "#404040"
 PIN         = "#000000"
 WIRE        = "#dcdcdc"
@@ -78,6 +79,10 @@ parser.add_argument("--title",  default="")
 parser.add_argument("--mark",   default="",
                     help="record whose 'spare ROLE CELL NAME' lines, or a macro gate report, name cells to ring")
 parser.add_argument("--mark-label", default="marked cells")
+parser.add_argument("--congestion", default="",
+                    help="global route congestion report whose overflowing gcell edges are drawn")
+parser.add_argument("--density", type=float, default=0.0,
+                    help="draw the cell density in square bins of this many um in place of the units")
 args = parser.parse_args()
 
 if not os.path.isfile(args.def_file):
@@ -194,6 +199,47 @@ for instance in top.each_inst():
 if len(marked) != len(marked_names):
     sys.exit("picture: %d of the %d cells to mark are in %s" % (len(marked), len(marked_names), args.def_file))
 
+# Overflowing gcell edges of a global route's congestion report, each with
+# its box in um
+congested = []
+if args.congestion:
+    if not os.path.isfile(args.congestion):
+        sys.exit("picture: no congestion report at " + args.congestion)
+    with open(args.congestion) as handle:
+        for line in handle:
+            found = re.match(r"^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+            if found:
+                lx, ly, ux, uy = (round(float(value) / dbu) for value in found.groups())
+                congested.append(db.Box(lx, ly, ux, uy))
+            elif line.startswith("violation type:") or not line.strip() or line.startswith("\t"):
+                continue
+            else:
+                sys.exit("picture: unread line in %s: %s" % (args.congestion, line.rstrip()))
+
+# Cell density: standard-cell area over the free area of each bin, cells
+# counted at their centres, macros taken off the free area
+DENSITY_CLASSES = [(0.0, "#e8f1fa", "under 40%"), (0.4, "#a6c8e6", "40 to 55%"), (0.55, "#5b9bd5", "55 to 70%"),
+                   (0.7, "#f0a030", "70 to 85%"), (0.85, "#c00000", "85% and over")]
+density_bins = {label: [] for _, _, label in DENSITY_CLASSES}
+if args.density > 0:
+    step_dbu = round(args.density / dbu)
+    cell_area = {}
+    for unit in unit_boxes:
+        for box in unit_boxes[unit]:
+            key = ((box.center().x - die.left) // step_dbu, (box.center().y - die.bottom) // step_dbu)
+            cell_area[key] = cell_area.get(key, 0.0) + box.area()
+    macro_region = db.Region([box for _, _, box in macros])
+    for ix in range((die.width() + step_dbu - 1) // step_dbu):
+        for iy in range((die.height() + step_dbu - 1) // step_dbu):
+            bin_box = db.Box(die.left + ix * step_dbu, die.bottom + iy * step_dbu,
+                             min(die.right, die.left + (ix + 1) * step_dbu), min(die.top, die.bottom + (iy + 1) * step_dbu))
+            free = bin_box.area() - (macro_region & db.Region(bin_box)).area()
+            if free < 0.25 * bin_box.area():
+                continue
+            share = cell_area.get((ix, iy), 0.0) / free
+            label = [label for low, _, label in DENSITY_CLASSES if share >= low][-1]
+            density_bins[label].append(bin_box)
+
 if placed != declared:
     sys.exit("picture: read %d of the %d components" % (placed, declared))
 if not macros:
@@ -238,8 +284,12 @@ if not pin_groups:
 # ----------------------------------------------------------------------------
 # Sizes are set in pixels of a picture 1000 wide and scale with the width.
 # The legend's column and the pin labels take the room beside the die.
-extras = ["macro", "blocked channel", "keep-out", "pin"] + ([args.mark_label] if marked else [])
-legend_labels = [unit for unit, _ in UNITS if unit_boxes[unit]] + extras
+extras = (["macro", "blocked channel", "keep-out", "pin"] + ([args.mark_label] if marked else [])
+          + (["overflow (%d gcell edges)" % len(congested)] if args.congestion else []))
+if args.density > 0:
+    legend_labels = ["cells " + label for _, _, label in DENSITY_CLASSES] + extras
+else:
+    legend_labels = [unit for unit, _ in UNITS if unit_boxes[unit]] + extras
 legend_pixels = 12 * (3.5 + 0.85 * max(len(label) for label in legend_labels))
 scale = die.width() * dbu / (1000 - legend_pixels - 100)
 size = 14 * scale
@@ -287,13 +337,19 @@ if args.wires:
             canvas.shapes(wire_layer).insert(db.Region(top.shapes(index)))
 
 unit_layer = {}
-for unit, colour in UNITS:
-    unit_layer[unit] = new_layer(colour, colour)
-    canvas.shapes(unit_layer[unit]).insert(db.Region(unit_boxes[unit]).merged())
+density_layer = {}
+if args.density > 0:
+    for _, colour, label in DENSITY_CLASSES:
+        density_layer[label] = new_layer(colour, colour)
+        canvas.shapes(density_layer[label]).insert(db.Region(density_bins[label]).merged())
+else:
+    for unit, colour in UNITS:
+        unit_layer[unit] = new_layer(colour, colour)
+        canvas.shapes(unit_layer[unit]).insert(db.Region(unit_boxes[unit]).merged())
 
 macro_layer = {}
 for unit, colour in UNITS:
-    macro_layer[unit] = new_layer(lighter(colour, 0.65), MACRO_FRAME, width=2)
+    macro_layer[unit] = new_layer(lighter(colour, 0.65) if args.density <= 0 else "#e0e0e0", MACRO_FRAME, width=2)
 for name, unit, box in macros:
     canvas.shapes(macro_layer[unit]).insert(box)
 
@@ -312,6 +368,10 @@ mark_layer = new_layer(MARK, MARK, dither=1, width=3)
 for box in marked:
     ring = db.Region(box.enlarged(um(3 * scale), um(3 * scale))) - db.Region(box.enlarged(um(2 * scale), um(2 * scale)))
     canvas.shapes(mark_layer).insert(ring)
+# Overflowing gcell edges, enlarged to show at the picture's scale
+congestion_layer = new_layer(CONGESTION, CONGESTION, width=2)
+for box in congested:
+    canvas.shapes(congestion_layer).insert(box.enlarged(um(1.5 * scale), um(1.5 * scale)))
 text_layer = new_layer(BACKGROUND, BACKGROUND)
 
 # ----------------------------------------------------------------------------
@@ -397,8 +457,12 @@ text(note, box.center().x, box.center().y - um(note_size), note_size, anchor="ce
 # Legend
 # ----------------------------------------------------------------------------
 # One column east of the die, the scale bar and title below it
-extra_layers = [macro_layer["top level"], channel_layer, keepout_layer, pin_layer] + ([mark_layer] if marked else [])
-layers = [unit_layer[unit] for unit, _ in UNITS if unit_boxes[unit]] + extra_layers
+extra_layers = ([macro_layer["top level"], channel_layer, keepout_layer, pin_layer] + ([mark_layer] if marked else [])
+                + ([congestion_layer] if args.congestion else []))
+if args.density > 0:
+    layers = [density_layer[label] for _, _, label in DENSITY_CLASSES] + extra_layers
+else:
+    layers = [unit_layer[unit] for unit, _ in UNITS if unit_boxes[unit]] + extra_layers
 legend_size = 12 * scale
 swatch = um(legend_size)
 step = um(legend_size * 1.6)

@@ -163,6 +163,64 @@ puts $record "input_regs     centroid_um [centroid $registers]"
 puts $record "detector       centroid_um [centroid $detector]"
 
 # ----------------------------------------------------------------------------
+# Detector-to-generator bus and the engine's shadow-write bus
+# ----------------------------------------------------------------------------
+# The detector and allocator's nets that reach a generator, and the nets from
+# the engine's shadow-write registers on through buffers and inverters to
+# the kernel macros and their wrappers. Registers drive through QN, so a
+# bus net is followed on through buffers and inverters.
+proc nets_ahead {net depth} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {$depth < 4 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[nets_ahead [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc reaches_generator {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^gen_pulse} [[$iterm getInst] getName]]} { return 1 }
+  }
+  return 0
+}
+set detector_bus {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set from_detector 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^u_(detect|alloc)\.} [[$iterm getInst] getName]]} { set from_detector 1 }
+  }
+  if {!$from_detector} continue
+  set cone [nets_ahead $net 0]
+  set hit 0
+  foreach member $cone { if {[reaches_generator $member]} { set hit 1 } }
+  if {$hit} { lappend detector_bus {*}$cone }
+}
+set detector_bus [lsort -unique $detector_bus]
+if {![llength $detector_bus]} { error "no net runs from the detector to a generator" }
+net_group detector_bus $detector_bus
+worst_setup detector_bus -from [get_cells {u_detect.* u_alloc.*}] -to [get_cells {gen_pulse*}]
+
+set shadow_bus {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_engine\.u_window\.shadow_(we|addr|wdata)_q} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend shadow_bus {*}[nets_ahead [$iterm getNet] 0] }
+  }
+}
+set shadow_bus [lsort -unique $shadow_bus]
+if {![llength $shadow_bus]} { error "no shadow-write register found in the engine" }
+net_group shadow_bus $shadow_bus
+worst_setup shadow_bus -from [get_cells {u_engine.u_window.shadow_*}]
+
+# ----------------------------------------------------------------------------
 # All signal nets
 # ----------------------------------------------------------------------------
 set signal_nets {}
@@ -219,4 +277,5 @@ worst_setup gain_read_grt  -from [get_cells $gain_name]
 worst_setup gain_write_grt -to [get_cells $gain_name]
 worst_setup input_bus_grt  -from [get_ports in_*]
 puts $record [format "design         setup_wns_grt_ps %.1f" [sta::worst_slack -max]]
+puts $record [format "design         setup_tns_grt_ps %.1f" [sta::total_negative_slack -max]]
 close $record

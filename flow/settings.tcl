@@ -44,14 +44,19 @@ set fast_lib_files [lmap file $lib_files { string map {_SS_ _FF_} $file }]
 # Floorplan
 # ----------------------------------------------------------------------------
 set site               asap7sc7p5t
-# Outline frozen at RTL freeze (run rtl_freeze). The floorplan check holds
-# the starting utilization on it to the target.
-set die_size           {253.260 126.630}
-set core_size          {244.620 122.310}
+# Starting utilization: cells after scan plus macros, over the core less the
+# keep-out. The floorplan check holds each outline's to the target.
 set target_utilization 0.52
 set utilization_margin 0.005
-set keepout_width      0.25
-set keepout_height     [expr {1.0 / 3.0}]
+
+# What differs between the 2:1 layout and the 3:1 derivative (outline,
+# keep-out, macro arrangement, pin stretches, the abstract that holds the
+# pins, view names) stands in one file for each, named by OUTLINE.
+if {![info exists ::env(OUTLINE)] || $::env(OUTLINE) eq ""} { error "OUTLINE names no layout" }
+set outline      $::env(OUTLINE)
+set outline_file [file join [file dirname [info script]] outline_$outline.tcl]
+if {![file exists $outline_file]} { error "outline $outline has no settings file $outline_file" }
+source $outline_file
 
 set tap_cell           TAPCELL_ASAP7_75t_L
 set tap_distance       25

@@ -1,12 +1,11 @@
 # ============================================================================
 # evansite_cfr.common.toml : sign-off settings shared by every configuration
 # ============================================================================
+# Nothing here follows an outline: each layout's build files and committed
+# views stand in its own file (evansite_cfr.layout.toml for the 2:1 layout,
+# evansite_cfr_wide.layout.toml for the 3:1 derivative), since included
+# files cannot override one another.
 patience = 3
-
-[files]
-synth = "build/flow/synth/evansite_cfr.v"
-def   = "build/flow/final/evansite_cfr.def"
-gds   = "build/flow/final/evansite_cfr.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -73,17 +72,6 @@ reason = "each domain's synchronized reset copied into the other domain through 
 scheme = "qualified"
 from   = ["u_cmd_fifo.storage", "u_rsp_fifo.storage"]
 reason = "FIFO words, read only where the synchronized write pointer shows them written"
-
-# ----------------------------------------------------------------------------
-# Committed hand-off views: the abstract serves releases 1.1 to 3.0 alike
-# ----------------------------------------------------------------------------
-[[rebuilt]]
-committed = "views/evansite_cfr.lef"
-built     = "build/flow/views/evansite_cfr.lef"
-
-[[rebuilt]]
-committed = "views/evansite_cfr_*.lib"
-built     = "build/flow/views/evansite_cfr_*.lib"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -1,7 +1,8 @@
 # ============================================================================
 # evansite_cfr.toml : sign-off of the 1.0625 GHz base part
 # ============================================================================
-include = ["signoff/evansite_cfr.limits.toml", "signoff/evansite_cfr.common.toml"]
+include = ["signoff/evansite_cfr.limits.toml", "signoff/evansite_cfr.common.toml",
+           "signoff/evansite_cfr.layout.toml"]
 design  = "design.json"
 
 [[mode]]

@@ -3,7 +3,8 @@
 # ============================================================================
 # The grade's design file differs from design.json only in the period of
 # clk, so that the bench and the power workload run at 833.333 ps.
-include = ["signoff/evansite_cfr_1200.limits.toml", "signoff/evansite_cfr.common.toml"]
+include = ["signoff/evansite_cfr_1200.limits.toml", "signoff/evansite_cfr.common.toml",
+           "signoff/evansite_cfr.layout.toml"]
 design  = "design_1200.json"
 
 [[mode]]

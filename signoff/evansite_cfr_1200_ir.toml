@@ -6,7 +6,8 @@
 # figures to each macro's own power, an upper bound on the stated case, at
 # the grade's clock, which draws the larger current. Sign-off adds these
 # figures into power_mw, so no power goal stands here.
-include = ["signoff/evansite_cfr_1200.limits.toml", "signoff/evansite_cfr.common.toml"]
+include = ["signoff/evansite_cfr_1200.limits.toml", "signoff/evansite_cfr.common.toml",
+           "signoff/evansite_cfr.layout.toml"]
 design  = "design_1200.json"
 
 [[mode]]
