@@ -996,12 +996,15 @@ patch that the build applied to a copy of the tree. Release 2.0 carries the
 flag in the RTL as ordinary logic, places and routes it with the rest of the
 block and lays the spares out afresh; release 1.2 is rebuilt from its own
 commit. The scripts of the metal-only change (``flow/eco_plan.py``,
-``flow/metal_eco.tcl``, ``flow/eco_paths.tcl``, ``flow/eco_wires.py`` and
-``flow/liberty_change.py``) stay for the next such change, as this section
-describes them. They last ran on release 1.1's final routed database, in run
-``eco_peak_missed``. The plan's derivation of the new logic, its mapping
-check and the routing script are general, and its gate recipe is written
-for this flag.
+``flow/metal_eco.tcl``, ``flow/eco_paths.tcl`` and ``flow/eco_wires.py``)
+left the tree in release 4.0: they ran only on release 1.1's final routed
+database (run ``eco_peak_missed``), make has not run them since release 2.0,
+and the plan's gate recipe is written for this flag, so at the head they
+would stand untested against two layouts they never read. They stay at
+release 1.2's commit ``cadf8e9``, from which that release and its
+metal-only flow rebuild, as this section describes them; a later metal-only
+change starts from there. ``flow/liberty_change.py`` stays, since make
+views-change uses it.
 
 The new logic came from the patched RTL's synthesis. Both netlists are
 simulated on random register states, with registers matched by name; the
