@@ -114,6 +114,34 @@ placement-nets: $(FLOW_DIR)/$(NETS_STAGE).odb flow/placement_nets.tcl
 	@cat $(FLOW_DIR)/placement_nets.$(NETS_STAGE).rpt
 
 # ----------------------------------------------------------------------------
+# Engine arrangements of the derivative (run wide_floorplan)
+# ----------------------------------------------------------------------------
+# Both arrangements of the 3:1 outline through global route, each in its own
+# folder with the pin placer's pins, their bus lengths and estimates, and a
+# picture of each: placed cells by unit, and the density at global placement
+# with the global route's overflowing gcell edges.
+ARRANGEMENTS_DIR ?= build/wide/arrangements
+arrangements     = A:two_high_gain_west B:one_row
+
+.PHONY: arrangements
+arrangements:
+	@for entry in $(arrangements); do label=$${entry%%:*}; name=$${entry#*:}; dir=$(ARRANGEMENTS_DIR)/$$label; \
+	  echo "arrangement $$label ($$name)"; \
+	  $(MAKE) --no-print-directory global_route placement-nets OUTLINE=$(TOP)_wide ARRANGEMENT=$$name PINS_FROM_PLACER=1 \
+	    FLOW_DIR=$$dir NETS_STAGE=global_place > $(ARRANGEMENTS_DIR).$$label.log 2>&1 \
+	    || { tail -20 $(ARRANGEMENTS_DIR).$$label.log; exit 1; }; \
+	  $(PYTHON_EXE) flow/picture.py --width 1400 --labels --title "$(TOP)_wide, arrangement $$label, globally placed" \
+	    $$dir/global_place.def doc/wide_arrangement_$$label.png > $$dir/picture.log 2>&1 \
+	    || { tail -5 $$dir/picture.log; exit 1; }; \
+	  $(PYTHON_EXE) flow/picture.py --width 1400 --labels --density 10 --congestion $$dir/global_route_congestion.rpt \
+	    --title "arrangement $$label: density at global placement, overflow at global route" \
+	    $$dir/global_place.def doc/wide_density_$$label.png > $$dir/density.log 2>&1 \
+	    || { tail -5 $$dir/density.log; exit 1; }; \
+	  grep -E 'bus|design|overflow|all_signals' $$dir/placement_nets.global_place.rpt; \
+	  grep -h '^global_route slow' $$dir/global_route.rpt; \
+	done
+
+# ----------------------------------------------------------------------------
 # Final timing, GDS and picture
 # ----------------------------------------------------------------------------
 FINAL_DIR  ?= $(FLOW_DIR)/final

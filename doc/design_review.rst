@@ -178,3 +178,52 @@ SG-5   A spectrum or twiddle access takes 13         minor     A stage added on 
        would still fit at 833 ps, so a change that                                                              ``release_3_0``
        passes at the grade would fail the base part
 =====  ============================================  ========  ===============================================  ====================================
+
+6. Release 4.0
+==============
+
+Release 4.0 adds a 3:1 derivative layout of the same block beside the 2:1
+layout. Its plan was reviewed before layout against the requirements, the
+plan with the derivative's outline, the locked limits and the released
+floorplan, grid, clock and sign-off settings, and the outline, the macro
+stacks and the clock reach were recomputed. Table 5 lists the faults it
+showed, marked WD, with the fix now in the specification (section 7.3), the
+flow or the sign-off set-up, and the test or run that covers each.
+
+=====  ============================================  ========  ===============================================  ====================================
+ID     Failing case                                  Severity  Fix                                              Covered by
+=====  ============================================  ========  ===============================================  ====================================
+WD-1   Arrangement B put the 13 engine macros in     serious   B runs from the core's west edge to 0.56 W       run ``wide_floorplan``: both
+       one row inside 0.1 W to 0.5 W (124.7 µm).               with six blocked channels of 10.5 µm (at least   arrangements placed and globally
+       The macros take 108.7 µm, leaving 2.6 µm                10), the westmost column facing east; the ring   routed on the derivative's outline,
+       for each of six facing channels, below the              and configuration pins sit east of it at 0.58    with bus lengths, overflow and
+       floorplan script's 4 µm floor, so the                   to 0.8 W. Each arrangement has its own extents   density maps and the setup
+       script stops; with 10 µm channels the row               in the derivative's settings file                estimate (``make arrangements``)
+       needs 168.7 µm and overran the ring,                    (specification, section 7.3, Table 22)
+       configuration and south pin stretches
+WD-2   The plan fixed the RTL yet allowed an RTL     serious   The RTL stays frozen at ``b09dadb``; the         CI's floorplan check on both layouts
+       change for a failing class, with the 2:1                derivative's timing is closed by cell choice,    (starting utilization in its band);
+       layout rebuilt on it. The 2:1 outline's                 sizing, placement and the floorplan. No file     ``make equiv-place`` for each
+       starting utilization is 52.4998% against                under ``rtl/`` changed in release 4.0            layout's netlist against the RTL in
+       the floorplan check's 52.5% edge, so one                                                                 CI; sign-off's equivalence check of
+       added scan flop (0.36 µm²) fails the check                                                               each layout, run ``release_4_0``
+       in CI, and the locked 2:1 die cannot move
+WD-3   The layout scripts and sign-off settings      minor     One settings file for each outline               CI's floorplan check and early
+       held more than the outline: the floorplan               (``flow/outline_evansite_cfr.tcl``,              sign-off on the derivative; the
+       moved every pin to the 2:1 abstract                     ``flow/outline_evansite_cfr_wide.tcl``) and one  whole sign-off of its three
+       (putting ``clk`` 22.7 µm above the                      make variable, ``OUTLINE``, select the layout;   configurations, run ``release_4_0``;
+       derivative's die and output pins inside its             the sign-off settings split into an              the 2:1 layout rebuilt by the same
+       keep-out), the floorplan check demanded a               outline-free part and each layout's files and    scripts equal to release 3.0's at
+       2:1 die and a keep-out of 0.25 W, and the               ``[[rebuilt]]`` views; the derivative's pins     every stage (run ``wide_floorplan``)
+       shared sign-off settings fixed the 2:1                  are chosen once and held to its own abstract
+       build files and views, which an including
+       file cannot override
+WD-4   The keep-out kept release 3.0's 63.342 x      minor     The keep-out is the union of both rectangles,    the floorplan check of the keep-out
+       42.390 µm, 0.20 W by 0.41 H of the                      78.786 x 42.390 µm on a die of 315.090 x         rectangle (it must hold a quarter of
+       derivative, against the requirements'                   105.030 µm (373 rows, 51.89% starting            the width by a third of the height)
+       quarter of the width by a third of the                  utilization), so it holds the requirements'      and its emptiness, with its fault (a
+       height (78.0 x 34.7 µm there), with no                  rectangle and the PLL's shape; the locked die    cell in the keep-out) on the
+       agreement recording the departure                       area follows                                     derivative in CI; sign-off's
+                                                                                                                ``die_area_um2`` goal; integration
+                                                                                                                notes, section 13
+=====  ============================================  ========  ===============================================  ====================================

@@ -894,6 +894,120 @@ sign-off adds the macro figures into the block's power (design review, GR-4
 and SG-1). The IR figures rest on the abstract SRAM views and are
 estimates.
 
+7.3 The 3:1 derivative
+----------------------
+
+Release 4.0 adds a second layout of the same netlist for a node ASIC that
+stacks its four slices in a column and needs each in a 3:1 outline. The RTL
+(frozen at ``b09dadb``), the synthesized netlist, both grades, the ports and
+their edges, the port budgets, the layers and every clock, cell, power and
+IR target are those of the 2:1 layout, which stays as it was and keeps its
+abstract. A chip takes one of the two outlines. The derivative's cell is
+``evansite_cfr`` too; its view files carry ``_wide`` in their names, and its
+sign-off configurations are ``evansite_cfr_wide``, ``evansite_cfr_wide_1200``
+and ``evansite_cfr_wide_1200_ir``. Its timing is closed by cell choice,
+sizing, placement and the floorplan alone, since the 2:1 outline's starting
+utilization of 52.4998% leaves no room for an added flop under the
+floorplan check's 52.5% edge (design review, WD-2).
+
+The outline follows the 2:1 layout's rule: 52% starting utilization over the
+core less the keep-out, on the frozen netlist (7,097.6 µm² of cells after
+scan and 7,363.5 µm² of macros), with the 2:1 layout's margins of 4.32 µm
+east and west and 2.16 µm north and south and a 3:1 die. 373 rows give
+51.89%, and 372 rows (a die of 314.280 x 104.760 µm) 52.18%, so the nearer,
+373, is taken. The die is 315.090 x 105.030 µm (33,093.9 µm²) and the core
+306.450 x 100.710 µm, 3.04:1.
+
+The keep-out holds two rectangles at the north-east corner: the
+requirements' quarter of the width by a third of the height of this die
+(78.8 x 35.0 µm) and the 63.342 x 42.390 µm that the 2:1 layout gives the
+same sample-clock PLL, which keeps its shape whatever the block's. It is
+their union, 78.786 x 42.390 µm from (236.304, 62.640) µm, on the site and
+row grid (design review, WD-4), and holds no cell, no macro and no shape on
+M1 to M7. Table 21 gives the outline.
+
+=========================  ==============================  ==============================
+Item                       2:1 layout                      3:1 derivative
+=========================  ==============================  ==============================
+Die                        253.260 x 126.630 µm            315.090 x 105.030 µm
+Core                       244.620 x 122.310 µm, 453 rows  306.450 x 100.710 µm, 373 rows
+Keep-out                   63.342 x 42.390 µm              78.786 x 42.390 µm
+                           from (189.918, 84.240)          from (236.304, 62.640)
+Starting utilization       52.50%                          51.89%
+Macro arrangement          engine two high, 0.15 to 0.5 W  engine in one row, core's west
+                                                           edge to 0.56 W (arrangement B)
+=========================  ==============================  ==============================
+
+Two engine macros stacked with their gap take 84.5 µm of the derivative's
+100.7 µm core and leave a 16 µm strip north of the engine, too narrow for
+the detector, which the 2:1 layout places there. Two arrangements were
+placed and globally routed on the derivative at the grade's constraints
+(run ``wide_floorplan``): (A) the engine two high from 0.1 to 0.46 W with
+the gain table and the detector west of it, and (B) the engine in one row
+along the south edge from the core's west edge to 0.56 W, six blocked
+channels of 10.5 µm between facing columns, with the gain table, the
+detector and the engine's logic north of it. B is kept: at global
+placement its estimated worst setup at SS is +27.0 ps against -3.3 ps for A
+(+18.2 against +14.3 ps after the repairs at global route), its global route
+overflows on 3 gcell edges against 13, and its signal nets are 2.4% shorter
+in all. A's input bus (4,151 against 5,616 µm) and detector-to-generator bus
+(1,626 against 2,599 µm) are shorter, but both hold over 185 and 550 ps of
+slack in either; the shadow-write buses are alike (4,151 and 4,256 µm). In
+A the placer pulled the detector east to the generators, away from the gain
+table on the west edge. Table 22 gives B's regions, with W and H the
+derivative's die width and height.
+
+===================  ==========================================  ==============================================
+Region               Extent                                      Contents
+===================  ==========================================  ==============================================
+Engine macros        core's west edge to 0.56 W, south, one      13 macros in one row, the westmost facing
+                     row                                         east, six blocked channels of 10.5 µm
+Gain table           core's west edge, north of the engine row   the detector's gain table, pins east
+Input and detector   west edge, north of the engine row          input pins and registers, detector,
+                                                                 allocator, the engine's logic
+Generator macros     0.5 W to the keep-out, north                kernel macros two high in facing columns
+Output               x > 0.9 W, below the keep-out               delay line in the south-east corner,
+                                                                 output pins
+Ring and config      south edge, 0.58 W to 0.8 W                 ring pins, ``rst_n`` and ``frame_sync``
+Clock and scan       north edge, west of the keep-out            ``clk`` beside the keep-out, scan pins
+===================  ==========================================  ==============================================
+
+The pin placer chose the derivative's pins once from the data flow, within
+the stretches of Table 23, and the floorplan holds them to the committed
+abstract from then on, as it holds the 2:1 layout's. The ports and their
+edges are the 2:1 layout's.
+
+==============================  ======  ==================================  ==================================
+Pins                            Edge    2:1 layout (µm along the edge)      3:1 derivative (µm along the edge)
+==============================  ======  ==================================  ==================================
+``in_*`` (65)                   west    88.7 to 94.9                        69.8 to 75.9, north of the engine
+``out_*`` (65)                  east    37.8 to 44.0                        37.8 to 44.0
+``clk``                         north   185.0, 4.9 west of the keep-out     231.4, 4.9 west of the keep-out
+scan (17)                       north   139.3 to 140.8                      173.4 to 174.9
+``rst_n`` and ``frame_sync``    south   126.6 to 137.6                      182.8 to 182.9
+ring (71)                       south   152.0 to 158.6                      195.4 to 202.0
+Supply                          M9      ``VDD`` and ``VSS`` straps          ``VDD`` and ``VSS`` straps
+==============================  ======  ==================================  ==================================
+
+The ``clk`` root stays on the north edge beside the keep-out, about 231 µm
+from the west edge, so the farthest sinks in the south-west corner lie about
+337 µm away in x plus y, against about 312 µm in the 2:1 layout, whose
+insertion delay is 297.6 ps at SS (run ``release_3_0``). Scaled by the
+reach, insertion is expected at about 320 ps, within the 350 ps limit. The
+tree, the SRAM branch and its lead aim are built afresh on the derivative's
+placement by the same scripts and must meet every clock target of section 6
+on their own. The grid keeps the 2:1 layout's layers, widths and pitches
+over the new outline, with the supply pins on M9.
+
+Figures expected to differ from the 2:1 layout: the die area
+(33,093.9 µm² against 32,070.3 µm²), the pin places of Table 23, the input
+bus (about 60 µm longer, since the die is 62 µm wider), the clock's reach
+and insertion, the spare clusters and scan chains, which are laid out afresh
+on the derivative's placement, and the worst slacks. Wire took 0.3 to 2% of
+the delay of the grade's failing classes of release 2.0, so wire is not
+expected to decide timing. Power and IR drop should stay within a few
+percent of the 2:1 layout's, since the netlist and workload are the same.
+
 8. Spare cells
 ==============
 
