@@ -220,7 +220,7 @@ WD-3   The layout scripts and sign-off settings      minor     One settings file
        file cannot override
 WD-4   The keep-out kept release 3.0's 63.342 x      minor     The keep-out is the union of both rectangles,    the floorplan check of the keep-out
        42.390 µm, 0.20 W by 0.41 H of the                      78.786 x 42.390 µm on a die of 315.090 x         rectangle (it must hold a quarter of
-       derivative, against the requirements'                   105.030 µm (373 rows, 51.89% starting            the width by a third of the height)
+       derivative, against the requirements'                   105.030 µm (373 rows, 51.91% starting            the width by a third of the height)
        quarter of the width by a third of the                  utilization), so it holds the requirements'      and its emptiness, with its fault (a
        height (78.0 x 34.7 µm there), with no                  rectangle and the PLL's shape; the locked die    cell in the keep-out) on the
        agreement recording the departure                       area follows                                     derivative in CI; sign-off's

@@ -911,12 +911,16 @@ utilization of 52.4998% leaves no room for an added flop under the
 floorplan check's 52.5% edge (design review, WD-2).
 
 The outline follows the 2:1 layout's rule: 52% starting utilization over the
-core less the keep-out, on the frozen netlist (7,097.6 µm² of cells after
-scan and 7,363.5 µm² of macros), with the 2:1 layout's margins of 4.32 µm
-east and west and 2.16 µm north and south and a 3:1 die. 373 rows give
-51.89%, and 372 rows (a die of 314.280 x 104.760 µm) 52.18%, so the nearer,
-373, is taken. The die is 315.090 x 105.030 µm (33,093.9 µm²) and the core
-306.450 x 100.710 µm, 3.04:1.
+core less the keep-out, on the frozen netlist (7,103.5 µm² of cells after
+scan and 7,363.5 µm² of macros, as the floorplan records them), with the
+2:1 layout's margins of 4.32 µm east and west and 2.16 µm north and south
+and a 3:1 die. 373 rows give 51.91%, and 372 rows (a die of 314.280 x
+104.760 µm) 52.21%, so the nearer, 373, is taken; the plan's figures, 51.89
+and 52.18%, took 7,097.6 µm² of cells. The die is 315.090 x 105.030 µm
+(33,093.9 µm²) and the core 306.450 x 100.710 µm, 3.04:1. The 2:1 layout's
+starting utilization is taken over the requirements' quarter by third of
+its die, as its outline was fixed at RTL freeze, and the derivative's over
+its drawn keep-out; each outline's settings name the rectangle.
 
 The keep-out holds two rectangles at the north-east corner: the
 requirements' quarter of the width by a third of the height of this die
@@ -933,7 +937,7 @@ Die                        253.260 x 126.630 µm            315.090 x 105.030 µ
 Core                       244.620 x 122.310 µm, 453 rows  306.450 x 100.710 µm, 373 rows
 Keep-out                   63.342 x 42.390 µm              78.786 x 42.390 µm
                            from (189.918, 84.240)          from (236.304, 62.640)
-Starting utilization       52.50%                          51.89%
+Starting utilization       52.50%                          51.91%
 Macro arrangement          engine two high, 0.15 to 0.5 W  engine in one row, core's west
                                                            edge to 0.56 W (arrangement B)
 =========================  ==============================  ==============================

@@ -25,3 +25,8 @@ speed_grade,place,46.3,0,,,,
 speed_grade,global_route,10.5,0,30.0,5,,
 speed_grade,signoff,27.7,0,11.2,0,0,15271
 release_3_0,signoff,27.7,0,11.2,0,0,15271
+wide_floorplan,global_place,-3.3,-3.3,,17,,
+wide_floorplan,global_route,14.3,0,15.0,8,,
+wide_floorplan,global_place,27.0,0,,2,,
+wide_floorplan,global_route,18.2,0,15.0,2,,
+wide_floorplan,detailed_route,29.9,0,6.2,0,0,
