@@ -54,10 +54,12 @@ synth_settings = generators=$(NUM_GENERATORS) threads=$(THREADS) platform=$(PLAT
 settings       = $(synth_settings) outline=$(OUTLINE) arrangement=$(ARRANGEMENT) pins_from_placer=$(PINS_FROM_PLACER)
 
 # $(call stamp,INPUTS[,SETTINGS])
+# The scratch file carries the shell's process number, since both layouts'
+# makes check the shared synthesis stamp at once in make signoff.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(or $(2),$(settings))'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@scratch=$@.$$$$; { sha256sum $(1); echo '$(or $(2),$(settings))'; } > $$scratch; \
+	if cmp -s $$scratch $@; then rm -f $$scratch; else mv $$scratch $@; fi
 endef
 
 include tools/tools.mk
