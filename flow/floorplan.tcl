@@ -318,15 +318,15 @@ place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
 # Since release 1.1 the pins are an input of the block: every pin is moved
 # to the rectangle that the layout's committed abstract gives it, so that a
 # new netlist, which place_pins would weigh afresh, leaves them where they
-# were. place_pins above chose them once from the data flow. Only a layout
-# whose abstract is not yet committed keeps the placer's pins, and only when
-# PINS_FROM_PLACER says so.
+# were. place_pins above chose them once from the data flow. PINS_FROM_PLACER
+# set to 1 keeps the placer's pins: for a layout whose abstract is not yet
+# committed, and for the derivative's arrangements, whose pin stretches
+# differ (make arrangements).
 set abstract [file join [file dirname [info script]] .. $pin_abstract]
-if {![file exists $abstract]} {
-  if {![info exists ::env(PINS_FROM_PLACER)] || $::env(PINS_FROM_PLACER) ne "1"} {
-    error "the abstract $pin_abstract that holds the pins is missing"
-  }
-  puts "pins: chosen by the pin placer, no abstract committed yet"
+if {[info exists ::env(PINS_FROM_PLACER)] && $::env(PINS_FROM_PLACER) eq "1"} {
+  puts "pins: chosen by the pin placer (PINS_FROM_PLACER)"
+} elseif {![file exists $abstract]} {
+  error "the abstract $pin_abstract that holds the pins is missing"
 } else {
 set pin_shapes {}
 set channel [open $abstract]
