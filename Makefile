@@ -125,6 +125,7 @@ arrangements     = A:two_high_gain_west B:one_row
 
 .PHONY: arrangements
 arrangements:
+	@mkdir -p $(ARRANGEMENTS_DIR)
 	@for entry in $(arrangements); do label=$${entry%%:*}; name=$${entry#*:}; dir=$(ARRANGEMENTS_DIR)/$$label; \
 	  echo "arrangement $$label ($$name)"; \
 	  $(MAKE) --no-print-directory global_route placement-nets OUTLINE=$(TOP)_wide ARRANGEMENT=$$name PINS_FROM_PLACER=1 \
