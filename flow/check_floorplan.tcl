@@ -146,7 +146,9 @@ while {[gets $components line] >= 0} {
   }
 }
 close $components
-set keepout_in_core [expr {($core_ux - [lindex $keepout 0]) * ($core_uy - [lindex $keepout 1])}]
+# Each outline names the keep-out rectangle its outline was chosen with.
+lassign $utilization_keepout_origin utilization_keepout_x utilization_keepout_y
+set keepout_in_core [expr {($core_ux - $utilization_keepout_x) * ($core_uy - $utilization_keepout_y)}]
 set utilization [expr {($cell_area + $macro_area) / ($core_w * $core_h - $keepout_in_core)}]
 puts [format "starting utilization %.4f over the core less the keep-out" $utilization]
 if {abs($utilization - $target_utilization) > $utilization_margin} {

@@ -70,7 +70,8 @@ if {abs([snap_down $keepout_x $core_margin_x $site_width] - $keepout_x) > 1e-6 |
     abs([snap_down $keepout_y $core_margin_y $row_height] - $keepout_y) > 1e-6} {
   error "keep-out corner ($keepout_x, $keepout_y) is off the site and row grid"
 }
-set free      [expr {$core_w * $core_h - ($core_ux - $keepout_x) * ($core_uy - $keepout_y)}]
+lassign $utilization_keepout_origin utilization_keepout_x utilization_keepout_y
+set free      [expr {$core_w * $core_h - ($core_ux - $utilization_keepout_x) * ($core_uy - $utilization_keepout_y)}]
 set utilization [expr {($cell_area + $macro_area) / $free}]
 puts [format "starting utilization %.4f on the %s outline" $utilization $outline]
 

@@ -22,6 +22,12 @@ set core_ratio  2.0
 # site and row grid; it reaches the die's north-east corner.
 set keepout_origin {189.918 84.240}
 
+# Starting utilization is taken over the core less the requirements'
+# quarter of the width by a third of the height (from 0.75 W and 2/3 H), as
+# the outline was fixed at RTL freeze; the drawn keep-out above is that
+# rectangle snapped down by part of a site and a row.
+set utilization_keepout_origin {189.945 84.420}
+
 # ----------------------------------------------------------------------------
 # Macro arrangement
 # ----------------------------------------------------------------------------

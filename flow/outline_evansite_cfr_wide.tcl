@@ -23,6 +23,10 @@ set core_ratio  3.043
 # a quarter of the width by 42.390 um, on the site and row grid.
 set keepout_origin {236.304 62.640}
 
+# Starting utilization is taken over the core less this drawn keep-out, as
+# the derivative's outline was chosen.
+set utilization_keepout_origin $keepout_origin
+
 # ----------------------------------------------------------------------------
 # Macro arrangement
 # ----------------------------------------------------------------------------
