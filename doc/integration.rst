@@ -10,16 +10,22 @@ Evansite-CFR integration notes
 ========
 
 Evansite-CFR is delivered as one hard macro, ``evansite_cfr``, of
-253.26 x 126.63 µm in ASAP7. It has one supply pair (``VDD``, ``VSS``) on M9
+253.26 x 126.63 µm in ASAP7, or, since release 4.0, as a 3:1 derivative of
+315.09 x 105.03 µm with the same ports and function (section 13); a chip
+takes one of the two. Sections 1 to 12 describe the 2:1 layout. It has one supply pair (``VDD``, ``VSS``) on M9
 straps, signal pins on M4 and M5 at the die edge, and a keep-out in its
 north-east corner that is left to the chip for the DAC's sample-clock PLL.
 Signals inside the block use M1 to M7, and M8 and M9 carry the supply mesh.
-The block comes in two speed grades from the one layout: the base part with
-``clk`` at 1.0625 GHz and the 1.2 GHz grade (section 12).
+Each layout comes in two speed grades: the base part with ``clk`` at
+1.0625 GHz and the 1.2 GHz grade (section 12).
 
-The figures below come from run ``release_3_0``, the release rebuild of
-commit d8e1172 (section 12). The pin and clock tables of appendices A and B
-are generated from the final database and are renewed with every release.
+The 2:1 layout of release 4.0 is release 3.0's, rebuilt by the same
+scripts to the same layout, and its figures below come from run
+``release_3_0``, the release rebuild of commit d8e1172 (section 12), which
+run ``release_4_0`` repeated. The derivative's come from run
+``release_4_0``, the release rebuild of commit 0137985 (section 13). The pin
+and clock tables of the appendices are generated from each final database
+and are renewed with every release.
 Every figure that involves the SRAMs (their timing arcs, the arrival at
 their clock pins and their power) rests on the kit's abstract, typical-only
 SRAM views and is an estimate.
@@ -27,10 +33,13 @@ SRAM views and is an estimate.
 2. Views
 ========
 
-``make views`` writes the views of release 3.0 into ``build/flow/views/``,
-and ``make views-commit`` copies the LEF abstract and the timing views into
-``views/``, where they are committed and compared with each rebuild. The
-abstract is the file of releases 1.1 to 2.0. Table 1 lists the views.
+``make views`` writes the 2:1 layout's views into ``build/flow/views/``
+(``make views OUTLINE=evansite_cfr_wide`` the derivative's into
+``build/wide/flow/views/``), and ``make views-commit`` copies the LEF
+abstract and the timing views into ``views/``, where they are committed and
+compared with each rebuild. The 2:1 abstract is the file of releases 1.1
+to 3.0. Table 1 lists the 2:1 layout's views, and section 13 the
+derivative's.
 
 ======================  ==========================================  ==============================================
 View                    File                                        Notes
@@ -351,6 +360,108 @@ Against release 2.0, for the chip:
 * Scan: the chains are stitched afresh (section 9).
 * Spares: laid out afresh, 60 clusters of 17 cells (section 10).
 
+13. Release 4.0: the 3:1 derivative
+===================================
+
+Release 4.0 adds a second layout of the same block for a chip that stacks
+its slices in a column: ``evansite_cfr`` on a 3:1 outline, from the same
+netlist, with the same ports on the same edges, the same budgets, layers,
+grades and function. A chip takes one of the two outlines; the 2:1 layout
+of sections 1 to 12 is unchanged, its abstract the file of releases 1.1 to
+3.0. The derivative is built by the same scripts (``make ...
+OUTLINE=evansite_cfr_wide``) into ``build/wide/flow/``, and its views carry
+``_wide`` in their file names (Table 5). Appendices C and D give its pins
+and clock arrivals. Its figures come from run ``release_4_0``.
+
+Outline and keep-out
+--------------------
+
+The derivative is 315.09 x 105.03 µm (33,093.9 µm²) against 253.26 x
+126.63 µm. Its keep-out spans x = 236.304 to 315.09 µm and y = 62.64 to
+105.03 µm (78.79 x 42.39 µm), flush with the north and east edges: a
+quarter of the width by 40% of the height, which holds both the
+requirements' quarter by third and the 63.34 x 42.39 µm of the 2:1 layout's
+keep-out, so the same PLL fits either. The rules of section 4 hold: no
+cell, no shape on M1 to M7 and no M1 to M7 obstruction there; the M8
+straps (obstructions in the abstract) and the M9 supply pins run over it,
+and there is no OVERLAP layer.
+
+Pins
+----
+
+Every port sits on the same edge and layer as in the 2:1 layout, but at
+other places along it (specification, Table 23): the samples enter on the
+west edge at y = 69.8 to 75.9 µm, north of the engine's macro row, and
+leave on the east edge at y = 37.8 to 44.0 µm; ``clk`` is on the north edge
+at x = 231.4 µm, 4.9 µm west of the keep-out, the scan ports at x = 173.4
+to 174.9 µm; ``rst_n`` and ``frame_sync`` at x = 182.8 to 182.9 µm and the
+ring at x = 195.4 to 202.0 µm on the south edge. The supply pins are 28
+``VDD`` and 29 ``VSS`` straps on M9, 1.6 µm wide, from y = 2.151 to
+102.879 µm, on the 2:1 layout's pitches. The abstract
+(``views/evansite_cfr_wide.lef``) is committed and holds the pins from one
+build to the next.
+
+Views
+-----
+
+======================  ==============================================  ==================================
+View                    Derivative's file                               As in the 2:1 layout
+======================  ==============================================  ==================================
+GDS                     ``evansite_cfr_wide.gds``                       cell ``evansite_cfr``
+Netlist                 ``evansite_cfr_wide.v``                         scan-inserted, chains stitched
+                                                                        afresh (below)
+LEF abstract            ``evansite_cfr_wide.lef``, also in ``views/``   section 2
+Liberty, base part      ``evansite_cfr_wide_SS.lib``, ``_TT.lib``,      library ``evansite_cfr_wide_SS``
+                        ``_FF.lib``, also in ``views/``                 and so on, cell ``evansite_cfr``
+Liberty, 1.2 GHz grade  ``evansite_cfr_wide_1200_SS.lib``,              the same with the grade's
+                        ``_TT.lib``, ``_FF.lib``, also in ``views/``    constraints
+Parasitics              ``evansite_cfr_wide.spef``                      one for every corner
+Constraints             ``evansite_cfr_wide.func.sdc``,                 the same commands and budgets,
+                        ``evansite_cfr_wide.scan_shift.sdc``,           the derivative's reference
+                        ``evansite_cfr_wide_1200.*.sdc``                registers
+Clock report            ``evansite_cfr_wide.clock.rpt``                 appendix D
+======================  ==============================================  ==================================
+
+Their cell area is the derivative's footprint, 33,093.9 µm². The views'
+checks of section 2 run on the derivative as on the 2:1 layout.
+
+Figures that differ
+-------------------
+
+Table 6 gives the figures of the two layouts that differ for the chip, on
+sign-off's parasitics, run ``release_4_0``.
+
+====================================  ============================  ============================
+Item                                  2:1 layout                    3:1 derivative
+====================================  ============================  ============================
+Setup slack at SS, base part          +98.8 ps                      +119.0 ps
+Setup slack at SS, 1.2 GHz grade      +27.7 ps                      +29.9 ps
+Hold slack at FF, both grades         +11.2 ps                      +5.9 ps (``in_data[25]``)
+Power, workload at TT, base part      24.9 mW, 35.6 mA              24.9 mW, 35.5 mA
+Power, workload at TT, grade          27.3 mW, 39.0 mA              27.3 mW, 39.0 mA
+Static drop, workload, base / grade   1.40% / 1.58% (VDD)           1.01% / 1.14% (VDD)
+Static drop, requirements' figures    2.52%, 0.48% left to the      1.82%, 1.18% left to the
+                                      chip                          chip
+Clock insertion at SS                 297.6 ps                      293.7 ps
+Clock skew, SS / FF                   68.0 / 35.5 ps                50.7 / 32.8 ps
+Macro clock leads, SS / FF            38.5-61.0 / 18.7-26.4 ps      38.8-43.6 / 18.6-24.3 ps
+Placed cells, SLVT share              54,009, 7.54%                 52,740, 8.83%
+Scan chain across the trees           5 (588 ``ring_clk`` flops     4 (588 ``ring_clk`` flops
+                                      then 390 ``clk`` flops)       then 390 ``clk`` flops)
+Scan input on ``ring_clk``            ``scan_in[5]``                ``scan_in[4]``
+Spare cells                           1,020 in 60 clusters          1,003 in 59 clusters
+====================================  ============================  ============================
+
+In the derivative, chain 4 starts with the 588 ``ring_clk`` flops, the
+first of them in the ring interface's answer register, and passes to its
+390 ``clk`` flops through the lockup latch ``scan_lockup_4_0``; the other
+chains are ``clk`` flops alone, three of 979 and four of 978 flops. The
+hand-off constraints therefore time ``scan_in[4]`` against ``ring_clk``.
+The rules of sections 5 to 10 hold for the derivative unchanged. The
+derivative's worst hold path is a sample input (``in_data[25]`` into the
+input register at FF, +5.9 ps), so the chip's input timing at the fast
+corner deserves the same care as in the 2:1 layout.
+
 Appendix A. Pin positions
 =========================
 
@@ -360,3 +471,13 @@ Appendix B. Clock arrivals
 ==========================
 
 .. include:: clocks.rst
+
+Appendix C. Derivative's pin positions
+======================================
+
+.. include:: ports_wide.rst
+
+Appendix D. Derivative's clock arrivals
+=======================================
+
+.. include:: clocks_wide.rst

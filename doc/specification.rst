@@ -19,7 +19,9 @@ carrier plan changes, and a 125 MHz configuration ring loads the tables and
 reads status. The node carries four slices, one per downstream port.
 
 The block is sold in two speed grades, made from one RTL and one layout and
-sorted by test. The base part runs ``clk`` at 1.0625 GHz. The 1.2 GHz grade
+sorted by test. Since release 4.0 the same netlist has a second layout, a
+3:1 derivative for chips that stack their slices in a column (section 7.3);
+each layout serves both grades. The base part runs ``clk`` at 1.0625 GHz. The 1.2 GHz grade
 (833.333 ps, 2.4 GS/s) is the same block cycle for cycle on the sample path,
 in the register map and in the ring's answer bounds. Only the cycles that a
 ring transfer takes, and with them the regeneration count, differ between
@@ -883,7 +885,7 @@ Static IR drop is held to 3% of the supply on each rail. For this analysis
 2.5 mW is taken for each single-port macro and 4 mW for the delay line. With
 the clocks gated the workload's power no longer covers those figures, because
 the engine's macros are clocked only during a regeneration. Sign-off
-therefore runs in three configurations on the one layout. The base part's
+therefore runs in three configurations on each layout. The base part's
 (``evansite_cfr``) and the grade's (``evansite_cfr_1200``) take the
 workload's power at their own clock, and their IR figures are stated as the
 workload's. The third (``evansite_cfr_1200_ir``) runs the grade's limits,
@@ -891,8 +893,9 @@ constraints and workload, since the faster clock draws the larger current,
 and adds those figures to each macro's own power, an upper bound on the
 stated case. It is signed off whole and carries no power goal, because
 sign-off adds the macro figures into the block's power (design review, GR-4
-and SG-1). The IR figures rest on the abstract SRAM views and are
-estimates.
+and SG-1). The derivative has the same three, named ``evansite_cfr_wide``,
+``evansite_cfr_wide_1200`` and ``evansite_cfr_wide_1200_ir``. The IR
+figures rest on the abstract SRAM views and are estimates.
 
 7.3 The 3:1 derivative
 ----------------------
