@@ -199,10 +199,11 @@ views-change: views
 	done
 
 doc-ports: $(view_layout) flow/port_table.py flow/check_abstract.py
-	$(PYTHON_EXE) flow/port_table.py $(FINAL_DIR)/$(TOP).def $(VIEWS_RUN) doc/ports$(OUTLINE_SUFFIX).rst
+	DOC_APPENDIX=$(if $(OUTLINE_SUFFIX),C,A) $(PYTHON_EXE) flow/port_table.py $(FINAL_DIR)/$(TOP).def $(VIEWS_RUN) \
+	  doc/ports$(OUTLINE_SUFFIX).rst
 
 doc-units: $(FINAL_DIR)/$(TOP).def flow/unit_spans.py
 	$(PYTHON_EXE) flow/unit_spans.py $(FINAL_DIR)/$(TOP).def $(VIEWS_RUN) doc/units$(OUTLINE_SUFFIX).rst
 
 doc-clocks: $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt flow/clock_report.tcl
-	CLOCK_RUN=$(VIEWS_RUN) tclsh flow/clock_report.tcl doc/clocks$(OUTLINE_SUFFIX).rst $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt
+	CLOCK_RUN=$(VIEWS_RUN) DOC_APPENDIX=$(if $(OUTLINE_SUFFIX),D,B) tclsh flow/clock_report.tcl doc/clocks$(OUTLINE_SUFFIX).rst $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt
