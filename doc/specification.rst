@@ -1006,6 +1006,14 @@ placement by the same scripts and must meet every clock target of section 6
 on their own. The grid keeps the 2:1 layout's layers, widths and pitches
 over the new outline, with the supply pins on M9.
 
+Figure 2 shows the derivative placed, tinted as Figure 1.
+
+.. figure:: floorplan_wide.png
+   :width: 100%
+   :alt: placed evansite_cfr_wide with its engine macro row, keep-out, blocked channels, pins and cells tinted by unit
+
+   Figure 2. Placed 3:1 derivative, run ``release_4_0``
+
 Figures expected to differ from the 2:1 layout: the die area
 (33,093.9 µm² against 32,070.3 µm²), the pin places of Table 23, the input
 bus (about 60 µm longer, since the die is 62 µm wider), the clock's reach
