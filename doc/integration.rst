@@ -23,7 +23,7 @@ The 2:1 layout of release 4.0 is release 3.0's, rebuilt by the same
 scripts to the same layout, and its figures below come from run
 ``release_3_0``, the release rebuild of commit d8e1172 (section 12), which
 run ``release_4_0`` repeated. The derivative's come from run
-``release_4_0``, the release rebuild of commit 0137985 (section 13). The pin
+``release_4_0``, the release rebuild of commit 5bb0fbb (section 13). The pin
 and clock tables of the appendices are generated from each final database
 and are renewed with every release.
 Every figure that involves the SRAMs (their timing arcs, the arrival at
