@@ -30,3 +30,5 @@ wide_floorplan,global_route,14.3,0,15.0,8,,
 wide_floorplan,global_place,27.0,0,,2,,
 wide_floorplan,global_route,18.2,0,15.0,2,,
 wide_floorplan,detailed_route,29.9,0,6.2,0,0,
+release_4_0,signoff,27.7,0,11.2,0,0,15271
+release_4_0,signoff,29.9,0,5.9,0,0,15166
