@@ -227,3 +227,66 @@ WD-4   The keep-out kept release 3.0's 63.342 x      minor     The keep-out is t
                                                                                                                 ``die_area_um2`` goal; integration
                                                                                                                 notes, section 13
 =====  ============================================  ========  ===============================================  ====================================
+
+7. Release 4.1
+==============
+
+Release 4.1 adds ``STATUS`` bit 5, output saturated, to both release 4.0
+layouts by a metal-only change with their spare cells. Its plan was reviewed
+before any gate was chosen, against the requirements, the plan with the
+change, the earlier review tables and the released output stage,
+configuration unit, spare cells, outline settings, interface description
+and release 1.2's metal-only change. The event's timing against the output
+register, the existing multiplexer on bit 5 of the answer word, the spare
+flops' clock connection before the tree is built and the chain balance
+(five chains of 978 flops on each layout) held. Table 6 lists the faults it
+showed, marked EC, with the fix now in the change's gate plan and flow,
+the interface description or the sign-off set-up, and the test or run that
+covers each.
+
+=====  ============================================  ========  ===============================================  ====================================
+ID     Failing case                                  Severity  Fix                                              Covered by
+=====  ============================================  ========  ===============================================  ====================================
+EC-1   The planned next state, the event or the      serious   The next state is ``~rst_q & (event | flag &     bench ``output_saturated``
+       flag held without a clear, had no reset                 ~clear)``, with ``rst_q`` tapped from the        (``rst_n`` in mid-traffic with the
+       term. While ``rst_n`` holds the core,                   nearest copy in the output or configuration      flag set, a ``STATUS`` read in the
+       ``out_valid`` is low and the clear is                   unit, and the tap counted in the gate plan and   first cycle after), the four-state
+       cancelled, so a flag set before a 64-cycle              in the change's rerouted-net target              reset simulation of each revised
+       core reset still read 1 after it, and the                                                                netlist, sign-off's equivalence of
+       spare flop stayed unknown from power-up                                                                  each revised netlist with the
+       until the first event or clear                                                                           patched RTL
+EC-2   Most spare cells are x1 drives. A new net     serious   A new net longer than about 120 µm is driven by  the gate plan's per-path budget from
+       of 200 µm on the derivative carries 35 to               a cluster's ``BUFx4f`` or ``INVx3`` (about       Liberty figures against the routed
+       38 fF, into which an x1 gate or the spare               74 ps with a 118 ps transition), or the flag     figures in run
+       flop takes 200 to 260 ps at SS with a 410               flop is placed so that no x1 driver sees such a  ``eco_output_saturated``; sign-off's
+       to 460 ps transition, over the 320 ps input             net. The gate plan budgets each new path from    electrical and timing checks in the
+       limit and ten times the plan's estimate. An             Liberty figures before routing, and the slew     six new configurations
+       x1 driver stays within the limit only up to             and capacitance of every new net are targets of
+       about 27 fF, about 135 µm of M4                         the change
+EC-3   The plan cleared bit 5 only on an             minor     Bit 5 clears at the edge that ends the write's   bench ``output_saturated`` (ring
+       acknowledged write. A ``STATUS`` write cut              execute cycle unless the write is cancelled,     reset in each cycle of a clearing
+       by ``ring_rst_n`` after it executed is                  and a write cut after it executed keeps its      ``STATUS`` write)
+       never acknowledged, yet the execute term                effect, as for bit 4 (interface description,
+       that clears bit 4 clears bit 5 at the same              section 4.2)
+       edge, so a bench written from the plan
+       would fail its ring-reset runs in each
+       cycle of a transfer
+EC-4   Each layout's sign-off file fixes release     minor     Each of the six new configurations includes the  the whole sign-off of the twelve
+       4.0's ``[files]`` and ``[[rebuilt]]``                   locked limits of its layout and grade and the    configurations, release 4.0's six
+       views, which an including file cannot                   shared settings but not the layout's file, and   unchanged, run ``release_4_1``
+       override, so a 4.1 configuration built on               names its own build files, the patch's design
+       it would judge release 4.0's DEF, which                 file for its grade (``clk`` at 0.833333 ns for
+       lacks bit 5, and fail equivalence. Views                the grade) and views under names of their own
+       of 4.1 committed under 4.0's names would
+       fail release 4.0's ``[[rebuilt]]`` items,
+       and the grade's configurations need a
+       patched design file at 0.833333 ns
+EC-5   The kit's scan flop has only an inverted      minor     The metal-only stage writes the scan report      scan shift simulation through every
+       output, so the chain that takes the flag                afresh from the revised netlist, the shift       chain of each revised netlist; the
+       grows to 979 flops and may return its data              simulation reads it, and the integration notes   integration notes' chain table of
+       inverted and one shift later. That changes              give each layout's changed chain with its        each layout
+       the integration notes' chain table, fails               length and polarity
+       release 4.0's patterns on a 4.1 part, and
+       fails a shift simulation that reads release
+       4.0's scan report
+=====  ============================================  ========  ===============================================  ====================================

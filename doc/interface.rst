@@ -197,6 +197,7 @@ STATUS             1       0             kernel-ready, a complete kernel waits f
 STATUS             2       0             engine busy (IFFT, WAIT or WINDOW)
 STATUS             3       0             table refused, sticky, write 1 to clear
 STATUS             4       0             peak missed, sticky, write 1 to clear (release 1.2)
+STATUS             5       0             output saturated, sticky, write 1 to clear (release 4.1)
 STATUS             15:8    0             swap count, modulo 256
 PEAKS_CANCELLED    31:0    0             granted peaks, modulo 2^32
 PEAKS_DROPPED      31:0    0             peaks with every generator busy, modulo 2^32
@@ -207,7 +208,9 @@ CONFIG             15:8    80            latency in cycles
 =================  ======  ============  ======================================================
 
 Unused bits read as zero. Counters advance in the cycle of the event and
-keep counting while they are read.
+keep counting while they are read. A field marked with a release in Table 6
+was added in that release, and every other field has been present since
+release 1.0.
 
 4.1 Peak-missed flag
 --------------------
@@ -217,8 +220,9 @@ cancellation. A missed peak, one counted in ``PEAKS_DROPPED`` or
 ``PEAKS_BLOCKED``, sets the flag at the ``clk`` edge at which the counter
 advances, and the flag stays set until it is cleared. A read does not clear
 it. A write to ``STATUS`` clears bit 3 if its data bit 3 is one and bit 4 if
-its data bit 4 is one, and changes nothing else, so a write of 0x8 leaves
-bit 4 set and a write of 0x10 leaves bit 3 set.
+its data bit 4 is one, and of the other fields it can clear only bit 5
+(section 4.2), so a write of 0x8 leaves bit 4 set and a write of 0x10 leaves
+bit 3 set.
 
 A register command takes effect at the ``clk`` edge that ends its execute
 cycle. A write changes the register at that edge, and the word a read
@@ -236,6 +240,41 @@ peak missed while the ring is in reset still sets the flag.
 
 Bit 4 was added in release 1.2. In releases 1.0 and 1.1 it reads as zero
 and a write to it has no effect.
+
+4.2 Output-saturated flag
+-------------------------
+
+``STATUS`` bit 5 shows in a single poll that a sample has reached the DAC
+interface clipped. Each output component is the delayed sample less the
+pulses that cover it, saturated to 16 bits (Evansite-CFR specification,
+section 2.5). A pair is saturated when the exact difference of any of its
+four components (I and Q of lanes 0 and 1) is above 32,767 or below
+-32,768. A difference of exactly 32,767 or -32,768 leaves the output
+unclipped and does not count. The flag is set at the ``clk`` edge at which
+``out_data`` takes a saturated pair with ``out_valid`` high, and it stays set
+until it is cleared. A read does not clear it.
+
+A write to ``STATUS`` with data bit 5 set clears the flag at the edge that
+ends its execute cycle, unless the write is cancelled. A write that has
+executed keeps its effect when ``ring_rst_n`` cuts it before its answer,
+although it is never answered, as for bit 4. Bits 3 and 4 are cleared only
+by their own data bits, so a write of 0x20 leaves them as they were and a
+write of 0x18 leaves bit 5 set.
+
+A saturated pair that leaves at the edge that ends a command's execute
+cycle acts at that edge as well. It is not yet in a read's answer, and it
+overrides a clearing write in the same cycle (Table 7). After a clearing
+write, the flag is therefore set exactly when a saturated pair has left at
+or after the clearing edge.
+
+``rst_n`` clears the flag, as it does every field of Table 6, and the flag
+reads zero after the first ``rst_n`` from power-up. No pair leaves with
+``out_valid`` high while the core is in reset, so nothing sets the flag
+then. ``ring_rst_n`` alone leaves the flag as it was, and a saturated pair
+that leaves while the ring is in reset still sets it.
+
+Bit 5 was added in release 4.1. In releases 1.0 to 4.0 it reads as zero and
+a write to it has no effect.
 
 5. Access rules
 ===============
@@ -275,6 +314,20 @@ Counter read while the counter advances                The value before or after
                                                        samples it at the edge that sets it. The next read shows
                                                        it set.
 Clearing write in the cycle a missed peak is counted   Bit 4 stays set, so the event is not lost
+``STATUS`` read in the cycle a saturated pair leaves   Bit 5 as it was before the event, because the answer
+                                                       samples it at the edge that sets it. The next read shows
+                                                       it set.
+Clearing write in the cycle a saturated pair leaves    Bit 5 stays set, so the event is not lost
+``ring_rst_n`` asserted in any cycle of a ``STATUS``   No answer. Bit 5 is clear after the reset if the write
+write that clears bit 5                                executed before the ring reset reached the core, and as
+                                                       it was if the write was dropped or cancelled. Which of
+                                                       the two occurs depends on where the reset meets the
+                                                       write and is free at the ports. A saturated pair that
+                                                       leaves meanwhile sets it.
+``rst_n`` with bit 5 set                               Bit 5 clears. With ``rst_n`` sampled high at edge 0, no
+                                                       pair leaves with ``out_valid`` high before edge 84
+                                                       (specification, section 4), so a ``STATUS`` read that
+                                                       executes before that edge returns bit 5 zero.
 Command while ``rst_n`` is asserted                    Not accepted
 Command in flight when ``rst_n`` asserts               Answered exactly once. The answer is not accepted,
                                                        unless the real answer had already left the response

@@ -1218,3 +1218,148 @@ carries a live plan change and prints ``FIGURE samples_per_cycle``,
 ``FIGURE latency_cycles``, which must be 80 in all of them. The bench takes
 the ``clk`` period as an argument, and sign-off runs all of it at each
 grade's period, from each grade's design file.
+
+11. Known weaknesses
+====================
+
+The weaknesses below were found by probes, runs and reasoning. Where a check
+covers an item, the weakness is its margin or what the check leaves out.
+Each figure names the run or report that gave it.
+
+11.1 Timing and clocks
+----------------------
+
+* The 1.2 GHz grade closes with +27.7 ps of setup at SS on the 2:1 layout,
+  on full-adder chains of the detector's squares, and +29.9 ps on the
+  derivative, on an engine butterfly. The hold margins of +11.2 and +5.9 ps
+  at FF are the same at both grades. All rest on one placement seed and one
+  floorplan each, and no RTL step of the grade's plan was tried, since none
+  was needed (runs ``speed_grade`` and ``release_4_0``).
+* The derivative's worst hold end is a sample input (``in_data[25]`` into
+  its input register, +5.9 ps at FF). Its estimate-to-sign-off hold gaps
+  reach -22.7 ps at flop data inputs and -14.1 ps on the data ends within
+  10 ps of the repair margin, against -17.8 and -9.0 ps on the 2:1 layout
+  (``make hold-gap``, run ``release_4_0``). The near-margin gap exceeds the
+  7.3 ps that the hold margin's derivation allows for (run ``release_1_1``).
+  Sign-off still reads every end positive.
+* The hold margins rest on the estimate-to-sign-off gaps of earlier layouts
+  (runs ``timing_correlation`` and ``release_1_1``), and a later netlist may
+  put a larger gap on an end at the margin. Release 3.0's worst SRAM input
+  gap, -27.4 ps, exceeds the 23.9 ps that the margins allow for, on an end
+  that sign-off puts 34.3 ps above zero. On the ends within 10 ps of the
+  margin the gaps stay inside it (run ``release_3_0``).
+* The flow reads output-port hold 11 to 18 ps worse than sign-off does on
+  the same parasitics, because the layout tool takes the late arrival of the
+  port budgets' reference register for hold (run ``timing_correlation``).
+  The error is on the safe side.
+* The macro clock leads rest on an aim taken on the placement's parasitics.
+  The routed lead came out 2 to 8 ps lower in release 2.0's trials (run
+  ``sram_clock_gating``), so the branch is aimed 20 ps above the window's
+  floor. At SS the 2:1 layout keeps 13.5 ps above the floor and 12.0 ps
+  under the skew limit, and the derivative 13.8 ps (8.6 ps at FF) and
+  29.3 ps (run ``release_4_0``). Another netlist can move both.
+* The delay line's buffers are sized on the placement's parasitics to meet
+  the gated pins' mean arrival. On the routed block their pins arrive 0.1 to
+  0.2 ps ahead of that mean at SS and 3.1 to 3.2 ps after it at FF (hand-off
+  clock report, flow's extraction).
+* The clock-path transition limit of 75 ps is the project's own, set from
+  the gates' leaves and the trunk. Sign-off's own clock check holds clock
+  pins to 60 ps at TT.
+
+11.2 Floorplan and placement
+----------------------------
+
+* The derivative's engine arrangement was chosen at global placement and
+  global route, on one seed, between two arrangements (run
+  ``wide_floorplan``). Arrangement A was not tuned further (for instance by
+  holding the detector west of the engine), and its longer input and
+  detector buses were not tried in B. B's input bus is 5.6 mm long in all
+  (longest net 103 µm) and holds over 185 ps of setup.
+* Starting utilization is taken over the requirements' quarter by third for
+  the 2:1 layout, as its outline was fixed at RTL freeze, and over the drawn
+  keep-out for the derivative, as its outline was chosen. Each outline's
+  settings name the rectangle. Over its drawn keep-out the 2:1 layout reads
+  52.52%, outside the check's band.
+* The grade's netlist brings the starting utilization on the frozen 2:1
+  outline to 52.499%, 0.001 point inside the floorplan check's half point
+  around 52%. Any growth of the netlist fails that check, which is why
+  release 4.0 changed no RTL (Evansite-CFR design review, WD-2).
+* On the 2:1 layout the placer puts the peak detector north of the engine's
+  middle columns, away from the gain table at the engine's east end, and
+  spreads the delay line's 470 cells of logic from 0.40 to 0.94 W
+  (Table 7). The ring interface now sits by its pins on the south edge. The
+  floorplan was compared with others on one netlist and one placement seed
+  (run ``gain_table_place``), not on release 3.0's.
+
+11.3 Power and supply drop
+--------------------------
+
+* The power estimate takes each macro's access count from release 1.2's
+  workload activity, and the grade's takes the workload's length at 1.2 GHz
+  from the grade's first sign-off run. The measured power rests on the
+  SRAMs' typical, abstract views. The IR configuration adds the
+  requirements' figures to each macro's own workload power at the grade's
+  clock, an upper bound, not the stated case. It leaves the chip 0.48% of
+  each rail on the 2:1 layout and 1.18% on the derivative (run
+  ``release_4_0``).
+* The IR drop is taken with ideal supplies on the M9 pins. Real bump
+  positions would raise it.
+
+11.4 Verification and sign-off
+------------------------------
+
+* Sign-off's RTL check matches the generators' product registers only as
+  moved registers (``[[retimed]]``), because its reader names them with lane
+  and product index run together. The equivalence checks prove them. The
+  RTL check rests the generators' result registers on 20,000 random cycles
+  instead of a proof: 1,726 of its 24,792 compare points on the 2:1 layout
+  (run ``release_3_0``) and 1,725 on the derivative (run ``release_4_0``).
+  The equivalence check proves the netlist after scan stitching and the
+  spares stage, not after global placement, because the scan inputs are
+  open before stitching.
+* Two mutants of the control logic survive: the write-data register of the
+  engine's table port loading outside a request (``cfr_kernel_engine.sv``
+  line 235) and the reset value of an allocator busy count
+  (``cfr_allocator.sv`` line 86). The testbench test plan gives the cycle
+  counts that mask each at the ports, resets in every cycle of a table write
+  included (Evansite-CFR testbench test plan, section 6.1).
+* Of 35 mutants of the peak-missed lines, 3 survive the bench. One is
+  equivalent, one is caught only by the simulation-only assertion
+  ``peak_missed_event_wins``, and one (the clear without ``~cancel``)
+  differs only when a ring reset cancels a clearing write in its execute
+  cycle, which no run does (Evansite-CFR testbench test plan, section 6.2).
+  An event in the cycle of the clearing write is checked by that assertion
+  alone, not at the ports, in gate-level simulation or on sign-off's
+  mutants.
+* After a clearing write of the peak-missed flag that is refused or cut by
+  a ring reset, the scoreboard accepts a zero in bit 4 until the next
+  acknowledged clear, and reads that span a core reset are not judged.
+* The testbench's answer bound keeps one ring edge and one ``clk`` edge of
+  crossing uncertainty, so an answer up to one ring edge late passes (more
+  for a refused table access, or a gain-table access that did not wait).
+  The cycle in which the table port opens after a plan change is checked by
+  a simulation-only assertion, not at the ports.
+* Sign-off's DRC samples 68 of the 2:1 die's 338 windows and 71 of the
+  derivative's 352 (run ``release_4_0``).
+
+11.5 Hand-off and spare cells
+-----------------------------
+
+* The hand-off constraints name a different reference register for each
+  corner, selected by ``handoff_corner`` (Evansite-CFR integration notes,
+  section 5).
+* The abstract has no OVERLAP layer, since the kit's technology LEF defines
+  none, so the chip must allow the PLL to overlap the block's outline inside
+  the keep-out.
+* Spare clusters cover every unit's strays, 60 clusters on the 2:1 layout
+  where the tile rule alone gives 47, and the spare cells are 1.9% of the
+  placed cells (run ``release_3_0``). One
+  metal-only change has been made with spares (release 1.2, configuration
+  unit). Other units' reach is untried, and the spare flops are fixed but
+  not held from resizing. The metal-only flow (``flow/eco_plan.py``,
+  ``flow/metal_eco.tcl``, ``flow/eco_paths.tcl``, ``flow/eco_wires.py``)
+  left the tree in release 4.0 and stays at release 1.2's commit
+  ``cadf8e9``. It last ran on release 1.1's final routed database (run
+  ``eco_peak_missed``), make had not run it since release 2.0, and its gate
+  recipe is written for the peak-missed flag. No metal-only change has been
+  tried on release 3.0's or 4.0's layouts.
