@@ -19,6 +19,9 @@ EQUIV_THREADS  ?= 4
 EQUIV_BUDGET   ?= 1800
 EQUIV_STAGE    ?= spares
 EQUIV_FAULT_AT ?= u_output.out_valid*
+# The design file whose RTL is the reference: a patched one for a
+# metal-only change
+EQUIV_DESIGN   ?= design.json
 
 export EQUIV_TOOL
 
@@ -62,7 +65,7 @@ equiv_place_libs = $(foreach lib,$(equiv_libs),$(if $(filter $(lib),$(equiv_seq_
 # ----------------------------------------------------------------------------
 # Reference
 # ----------------------------------------------------------------------------
-equiv_rtl       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+equiv_rtl       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))')
 equiv_reference  = $(EQUIV_DIR)/reference/$(TOP).v
 
 $(equiv_reference): FORCE
