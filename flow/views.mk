@@ -12,19 +12,21 @@ VIEWS_RUN       ?= clean_rebuild_signoff
 # evansite_cfr_wide_1200_SS.lib for the derivative.
 OUTLINE         ?= $(TOP)
 OUTLINE_SUFFIX  ?= $(patsubst $(TOP)%,%,$(OUTLINE))
+# The views' own name: the layout's, or a metal-only change's of it
+VIEW_NAME       ?= $(OUTLINE)
 view_corners     = SS TT FF
 view_modes       = func scan_shift
-view_parts       = $(OUTLINE) $(OUTLINE)_1200
+view_parts       = $(VIEW_NAME) $(VIEW_NAME)_1200
 # $(call part_sdc,PART,MODE): the committed constraints of a view part
-part_sdc         = constraints/$(patsubst $(OUTLINE)%,$(TOP)%,$(1)).$(2).sdc
+part_sdc         = constraints/$(patsubst $(VIEW_NAME)%,$(TOP)%,$(1)).$(2).sdc
 view_work        = $(VIEWS_DIR)/work
 view_layout      = $(FLOW_DIR)/final.odb
 view_parasitics  = $(FINAL_DIR)/$(TOP).spef
 view_libs        = $(foreach part,$(view_parts),$(foreach corner,$(view_corners),$(part)_$(corner).lib))
-view_files       = $(OUTLINE).gds $(OUTLINE).v $(OUTLINE).spef $(OUTLINE).lef $(OUTLINE).clock.rpt \
+view_files       = $(VIEW_NAME).gds $(VIEW_NAME).v $(VIEW_NAME).spef $(VIEW_NAME).lef $(VIEW_NAME).clock.rpt \
                    $(foreach part,$(view_parts),$(foreach mode,$(view_modes),$(part).$(mode).sdc)) \
                    $(view_libs)
-view_committed   = $(OUTLINE).lef $(view_libs)
+view_committed   = $(VIEW_NAME).lef $(view_libs)
 
 .PHONY: views check-views check-views-faults check-views-repeat views-commit views-change doc-ports doc-clocks doc-units
 
@@ -35,11 +37,11 @@ view_session = $(3) $(LAYOUT) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 # Layout, netlist and parasitics
 # ----------------------------------------------------------------------------
 # ASAP7 has one set of RC rules, so the one extraction serves every corner.
-$(VIEWS_DIR)/$(OUTLINE).gds: $(FINAL_DIR)/$(TOP).gds
+$(VIEWS_DIR)/$(VIEW_NAME).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(OUTLINE).v $(VIEWS_DIR)/$(OUTLINE).spef: $(VIEWS_DIR)/$(OUTLINE).%: $(view_layout) $(view_parasitics)
+$(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_DIR)/$(VIEW_NAME).spef: $(VIEWS_DIR)/$(VIEW_NAME).%: $(view_layout) $(view_parasitics)
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/$(TOP).$* $@
 
@@ -80,10 +82,11 @@ $(VIEWS_DIR)/$(1)_$(2).lib: $(view_layout) $(view_parasitics) $(view_work)/$(1).
 endef
 $(foreach part,$(view_parts),$(foreach corner,$(view_corners),$(eval $(call timing_view_rule,$(part),$(corner)))))
 
-$(VIEWS_DIR)/$(OUTLINE).lef: $(view_layout) flow/settings.tcl flow/abstract_lef.tcl
+$(VIEWS_DIR)/$(VIEW_NAME).lef: $(view_layout) flow/settings.tcl flow/abstract_lef.tcl
 	@mkdir -p $(view_work)
 	@echo "views: abstract"
 	@$(call view_session,flow/abstract_lef.tcl,$(view_work)/abstract.log,VIEWS_DIR=$(VIEWS_DIR))
+	@if [ $(VIEW_NAME) != $(OUTLINE) ]; then mv $(VIEWS_DIR)/$(OUTLINE).lef $@; fi
 
 # ----------------------------------------------------------------------------
 # Clock report
@@ -93,7 +96,7 @@ $(view_work)/clock.%.txt: $(view_layout) $(view_parasitics) $(SDC_FILES) flow/se
 	@echo "views: clock arrivals at $*"
 	@$(call view_session,flow/clock_arrivals.tcl,$(view_work)/clock.$*.log,CLOCK_CORNER=$* CLOCK_OUT=$@)
 
-$(VIEWS_DIR)/$(OUTLINE).clock.rpt: $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt flow/clock_report.tcl
+$(VIEWS_DIR)/$(VIEW_NAME).clock.rpt: $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt flow/clock_report.tcl
 	tclsh flow/clock_report.tcl $@ $(view_work)/clock.SS.txt $(view_work)/clock.FF.txt
 
 # ----------------------------------------------------------------------------
@@ -115,7 +118,7 @@ $(slack_dir)/$(1).$(2).$(3).$(4).txt: $(view_layout) $(view_parasitics) $$(call 
 endef
 $(foreach part,$(view_parts),$(foreach mode,$(view_modes),$(foreach corner,SS FF,$(foreach kind,committed handoff,\
   $(eval $(call slack_rule,$(part),$(mode),$(corner),$(kind)))))))
-$(foreach corner,SS FF,$(eval $(call slack_rule,$(OUTLINE),func,$(corner),faulty)))
+$(foreach corner,SS FF,$(eval $(call slack_rule,$(VIEW_NAME),func,$(corner),faulty)))
 
 slack_pairs = $(foreach part,$(view_parts),$(foreach mode,$(view_modes),$(foreach corner,SS FF,\
   $(part)/$(mode)/$(corner) $(slack_dir)/$(part).$(mode).$(corner).committed.txt $(slack_dir)/$(part).$(mode).$(corner).handoff.txt)))
@@ -123,7 +126,7 @@ slack_pairs = $(foreach part,$(view_parts),$(foreach mode,$(view_modes),$(foreac
 $(VIEWS_DIR)/port_slacks.rpt: $(filter %.txt,$(slack_pairs)) flow/check_port_slacks.py
 	$(PYTHON_EXE) flow/check_port_slacks.py $@ $(slack_pairs)
 
-$(VIEWS_DIR)/abstract.rpt: $(VIEWS_DIR)/$(OUTLINE).lef $(view_layout) flow/check_abstract.py
+$(VIEWS_DIR)/abstract.rpt: $(VIEWS_DIR)/$(VIEW_NAME).lef $(view_layout) flow/check_abstract.py
 	$(PYTHON_EXE) flow/check_abstract.py $< $(FINAL_DIR)/$(TOP).def $(FLOW_DIR)/floorplan.rpt $@
 
 check-views: $(VIEWS_DIR)/port_slacks.rpt $(VIEWS_DIR)/abstract.rpt
@@ -141,28 +144,28 @@ views: $(addprefix $(VIEWS_DIR)/,$(view_files)) check-views
 # obstruction.
 fault_view_dir = $(view_work)/faults
 
-$(fault_view_dir)/$(OUTLINE).func.sdc: $(VIEWS_DIR)/$(OUTLINE).func.sdc
+$(fault_view_dir)/$(VIEW_NAME).func.sdc: $(VIEWS_DIR)/$(VIEW_NAME).func.sdc
 	@mkdir -p $(@D)
 	sed 's/-max 518.0 \[get_ports frame_sync\]/-max 519.0 [get_ports frame_sync]/' $< > $@
 	@test "$$(diff $< $@ | grep -c '^<')" -eq 1
 
-check-views-faults: $(foreach corner,SS FF,$(slack_dir)/$(OUTLINE).func.$(corner).committed.txt $(slack_dir)/$(OUTLINE).func.$(corner).faulty.txt) \
-                    $(VIEWS_DIR)/$(OUTLINE).lef flow/check_port_slacks.py flow/check_abstract.py
+check-views-faults: $(foreach corner,SS FF,$(slack_dir)/$(VIEW_NAME).func.$(corner).committed.txt $(slack_dir)/$(VIEW_NAME).func.$(corner).faulty.txt) \
+                    $(VIEWS_DIR)/$(VIEW_NAME).lef flow/check_port_slacks.py flow/check_abstract.py
 	@mkdir -p $(fault_view_dir)
 	@! $(PYTHON_EXE) flow/check_port_slacks.py $(fault_view_dir)/budget.rpt \
-	  $(foreach corner,SS FF,func/$(corner) $(slack_dir)/$(OUTLINE).func.$(corner).committed.txt $(slack_dir)/$(OUTLINE).func.$(corner).faulty.txt) \
+	  $(foreach corner,SS FF,func/$(corner) $(slack_dir)/$(VIEW_NAME).func.$(corner).committed.txt $(slack_dir)/$(VIEW_NAME).func.$(corner).faulty.txt) \
 	  > $(fault_view_dir)/budget.log
 	@test "$$(grep -c '^FAIL func/[SF][SF]: frame_sync setup' $(fault_view_dir)/budget.rpt)" -eq 4
 	@! grep '^FAIL func/[SF][SF]: [^f2]' $(fault_view_dir)/budget.rpt
-	@grep -v '^port scan_en ' $(slack_dir)/$(OUTLINE).func.SS.committed.txt | awk '$$1 == "ports" { $$2 = $$2 - 1 } 1' \
+	@grep -v '^port scan_en ' $(slack_dir)/$(VIEW_NAME).func.SS.committed.txt | awk '$$1 == "ports" { $$2 = $$2 - 1 } 1' \
 	  > $(fault_view_dir)/missing_port.txt
 	@! $(PYTHON_EXE) flow/check_port_slacks.py $(fault_view_dir)/missing_port.rpt \
-	  func/SS $(slack_dir)/$(OUTLINE).func.SS.committed.txt $(fault_view_dir)/missing_port.txt > $(fault_view_dir)/missing_port.log
+	  func/SS $(slack_dir)/$(VIEW_NAME).func.SS.committed.txt $(fault_view_dir)/missing_port.txt > $(fault_view_dir)/missing_port.log
 	@grep -q 'port scan_en is missing with the hand-off constraints' $(fault_view_dir)/missing_port.rpt
 	@sed -e '/^  PIN clk$$/,/^  END clk$$/ s/LAYER M5/LAYER M4/' -e '/^  PIN scan_en$$/,/^  END scan_en$$/d' \
 	  -e '/^    LAYER M3 ;$$/a\      RECT  240 90 250 100 ;' -e '/^    LAYER M6 ;$$/,/^    LAYER M7 ;$$/{/RECT/d}' \
-	  $(VIEWS_DIR)/$(OUTLINE).lef > $(fault_view_dir)/$(OUTLINE).lef
-	@! $(PYTHON_EXE) flow/check_abstract.py $(fault_view_dir)/$(OUTLINE).lef $(FINAL_DIR)/$(TOP).def $(FLOW_DIR)/floorplan.rpt \
+	  $(VIEWS_DIR)/$(VIEW_NAME).lef > $(fault_view_dir)/$(VIEW_NAME).lef
+	@! $(PYTHON_EXE) flow/check_abstract.py $(fault_view_dir)/$(VIEW_NAME).lef $(FINAL_DIR)/$(TOP).def $(FLOW_DIR)/floorplan.rpt \
 	  $(fault_view_dir)/abstract.rpt > $(fault_view_dir)/abstract.log
 	@grep -q 'pin clk is on M4' $(fault_view_dir)/abstract.rpt
 	@grep -q 'pin scan_en of the DEF is missing' $(fault_view_dir)/abstract.rpt
@@ -174,9 +177,9 @@ check-views-faults: $(foreach corner,SS FF,$(slack_dir)/$(OUTLINE).func.$(corner
 # build takes the layout as it stands, since make passes no -o down.
 check-views-repeat: views
 	rm -rf $(VIEWS_DIR)/repeat
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(view_layout) -o $(view_parasitics) $(addprefix $(VIEWS_DIR)/repeat/,$(filter-out $(OUTLINE).gds $(OUTLINE).v $(OUTLINE).spef,$(view_files))) \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(view_layout) -o $(view_parasitics) $(addprefix $(VIEWS_DIR)/repeat/,$(filter-out $(VIEW_NAME).gds $(VIEW_NAME).v $(VIEW_NAME).spef,$(view_files))) \
 	  VIEWS_DIR=$(VIEWS_DIR)/repeat
-	@for file in $(filter-out $(OUTLINE).gds $(OUTLINE).v $(OUTLINE).spef,$(view_files)); do \
+	@for file in $(filter-out $(VIEW_NAME).gds $(VIEW_NAME).v $(VIEW_NAME).spef,$(view_files)); do \
 	  cmp $(VIEWS_DIR)/$$file $(VIEWS_DIR)/repeat/$$file || exit 1; done
 	@echo "check-views-repeat: every generated view is identical in two builds"
 
@@ -190,10 +193,10 @@ views-commit: views
 # How the built timing views differ from the committed ones, for the record
 # of a release that keeps the ports; the abstract must be the same file.
 views-change: views
-	cmp $(VIEWS_DIR)/$(OUTLINE).lef $(VIEWS_COMMITTED)/$(OUTLINE).lef
+	cmp $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_COMMITTED)/$(VIEW_NAME).lef
 	@echo "views-change: the abstract equals the committed one"
 	@for corner in SS TT FF; do \
-	  $(PYTHON_EXE) flow/liberty_change.py $(VIEWS_COMMITTED)/$(OUTLINE)_$$corner.lib $(VIEWS_DIR)/$(OUTLINE)_$$corner.lib \
+	  $(PYTHON_EXE) flow/liberty_change.py $(VIEWS_COMMITTED)/$(VIEW_NAME)_$$corner.lib $(VIEWS_DIR)/$(VIEW_NAME)_$$corner.lib \
 	    $(VIEWS_DIR)/liberty_change_$$corner.rpt > /dev/null || exit 1; \
 	  echo "$$corner: $$(sed -n 2,3p $(VIEWS_DIR)/liberty_change_$$corner.rpt | tr '\n' ' ')largest $$(sed -n 5p $(VIEWS_DIR)/liberty_change_$$corner.rpt)"; \
 	done
