@@ -50,6 +50,57 @@ evansite_cfr_1200_ir,setup_slack_ns,0.027705
 evansite_cfr_1200_ir,synth_cells,44720
 evansite_cfr_1200_ir,timed_endpoints,33758
 evansite_cfr_1200_ir,wire_length_um,408127
+evansite_cfr_eco,bench_latency_cycles,80
+evansite_cfr_eco,bench_regen_cycles,2973
+evansite_cfr_eco,bench_samples_per_cycle,2
+evansite_cfr_eco,cell_area_um2,7907.04
+evansite_cfr_eco,core_area_um2,29919.5
+evansite_cfr_eco,die_area_um2,32070.3
+evansite_cfr_eco,excepted_endpoints,416
+evansite_cfr_eco,exceptions,9
+evansite_cfr_eco,hold_slack_ns,0.011182
+evansite_cfr_eco,latency_spread_cycles,0
+evansite_cfr_eco,max_delays_ns,18.9412
+evansite_cfr_eco,period_ns,0.941176
+evansite_cfr_eco,power_mw,24.8903
+evansite_cfr_eco,setup_slack_ns,0.098772
+evansite_cfr_eco,synth_cells,44637
+evansite_cfr_eco,timed_endpoints,33762
+evansite_cfr_eco,wire_length_um,408355
+evansite_cfr_eco_1200,bench_latency_cycles,80
+evansite_cfr_eco_1200,bench_regen_cycles,3012
+evansite_cfr_eco_1200,bench_samples_per_cycle,2
+evansite_cfr_eco_1200,cell_area_um2,7907.04
+evansite_cfr_eco_1200,core_area_um2,29919.5
+evansite_cfr_eco_1200,die_area_um2,32070.3
+evansite_cfr_eco_1200,excepted_endpoints,416
+evansite_cfr_eco_1200,exceptions,9
+evansite_cfr_eco_1200,hold_slack_ns,0.011182
+evansite_cfr_eco_1200,latency_spread_cycles,0
+evansite_cfr_eco_1200,max_delays_ns,18.8333
+evansite_cfr_eco_1200,period_ns,0.833333
+evansite_cfr_eco_1200,power_mw,27.3017
+evansite_cfr_eco_1200,setup_slack_ns,0.027705
+evansite_cfr_eco_1200,synth_cells,44637
+evansite_cfr_eco_1200,timed_endpoints,33762
+evansite_cfr_eco_1200,wire_length_um,408355
+evansite_cfr_eco_1200_ir,bench_latency_cycles,80
+evansite_cfr_eco_1200_ir,bench_regen_cycles,3012
+evansite_cfr_eco_1200_ir,bench_samples_per_cycle,2
+evansite_cfr_eco_1200_ir,cell_area_um2,7907.04
+evansite_cfr_eco_1200_ir,core_area_um2,29919.5
+evansite_cfr_eco_1200_ir,die_area_um2,32070.3
+evansite_cfr_eco_1200_ir,excepted_endpoints,416
+evansite_cfr_eco_1200_ir,exceptions,9
+evansite_cfr_eco_1200_ir,hold_slack_ns,0.011182
+evansite_cfr_eco_1200_ir,latency_spread_cycles,0
+evansite_cfr_eco_1200_ir,max_delays_ns,18.8333
+evansite_cfr_eco_1200_ir,period_ns,0.833333
+evansite_cfr_eco_1200_ir,power_mw,81.3017
+evansite_cfr_eco_1200_ir,setup_slack_ns,0.027705
+evansite_cfr_eco_1200_ir,synth_cells,44637
+evansite_cfr_eco_1200_ir,timed_endpoints,33762
+evansite_cfr_eco_1200_ir,wire_length_um,408355
 evansite_cfr_wide,bench_latency_cycles,80
 evansite_cfr_wide,bench_regen_cycles,2973
 evansite_cfr_wide,bench_samples_per_cycle,2
@@ -101,3 +152,54 @@ evansite_cfr_wide_1200_ir,setup_slack_ns,0.029905
 evansite_cfr_wide_1200_ir,synth_cells,44720
 evansite_cfr_wide_1200_ir,timed_endpoints,33758
 evansite_cfr_wide_1200_ir,wire_length_um,383219
+evansite_cfr_wide_eco,bench_latency_cycles,80
+evansite_cfr_wide_eco,bench_regen_cycles,2973
+evansite_cfr_wide_eco,bench_samples_per_cycle,2
+evansite_cfr_wide_eco,cell_area_um2,7802.15
+evansite_cfr_wide_eco,core_area_um2,30862.6
+evansite_cfr_wide_eco,die_area_um2,33093.9
+evansite_cfr_wide_eco,excepted_endpoints,416
+evansite_cfr_wide_eco,exceptions,9
+evansite_cfr_wide_eco,hold_slack_ns,0.004954
+evansite_cfr_wide_eco,latency_spread_cycles,0
+evansite_cfr_wide_eco,max_delays_ns,18.9412
+evansite_cfr_wide_eco,period_ns,0.941176
+evansite_cfr_wide_eco,power_mw,24.8734
+evansite_cfr_wide_eco,setup_slack_ns,0.119003
+evansite_cfr_wide_eco,synth_cells,44637
+evansite_cfr_wide_eco,timed_endpoints,33762
+evansite_cfr_wide_eco,wire_length_um,383611
+evansite_cfr_wide_eco_1200,bench_latency_cycles,80
+evansite_cfr_wide_eco_1200,bench_regen_cycles,3012
+evansite_cfr_wide_eco_1200,bench_samples_per_cycle,2
+evansite_cfr_wide_eco_1200,cell_area_um2,7802.15
+evansite_cfr_wide_eco_1200,core_area_um2,30862.6
+evansite_cfr_wide_eco_1200,die_area_um2,33093.9
+evansite_cfr_wide_eco_1200,excepted_endpoints,416
+evansite_cfr_wide_eco_1200,exceptions,9
+evansite_cfr_wide_eco_1200,hold_slack_ns,0.004954
+evansite_cfr_wide_eco_1200,latency_spread_cycles,0
+evansite_cfr_wide_eco_1200,max_delays_ns,18.8333
+evansite_cfr_wide_eco_1200,period_ns,0.833333
+evansite_cfr_wide_eco_1200,power_mw,27.2838
+evansite_cfr_wide_eco_1200,setup_slack_ns,0.029905
+evansite_cfr_wide_eco_1200,synth_cells,44637
+evansite_cfr_wide_eco_1200,timed_endpoints,33762
+evansite_cfr_wide_eco_1200,wire_length_um,383611
+evansite_cfr_wide_eco_1200_ir,bench_latency_cycles,80
+evansite_cfr_wide_eco_1200_ir,bench_regen_cycles,3012
+evansite_cfr_wide_eco_1200_ir,bench_samples_per_cycle,2
+evansite_cfr_wide_eco_1200_ir,cell_area_um2,7802.15
+evansite_cfr_wide_eco_1200_ir,core_area_um2,30862.6
+evansite_cfr_wide_eco_1200_ir,die_area_um2,33093.9
+evansite_cfr_wide_eco_1200_ir,excepted_endpoints,416
+evansite_cfr_wide_eco_1200_ir,exceptions,9
+evansite_cfr_wide_eco_1200_ir,hold_slack_ns,0.004954
+evansite_cfr_wide_eco_1200_ir,latency_spread_cycles,0
+evansite_cfr_wide_eco_1200_ir,max_delays_ns,18.8333
+evansite_cfr_wide_eco_1200_ir,period_ns,0.833333
+evansite_cfr_wide_eco_1200_ir,power_mw,81.2838
+evansite_cfr_wide_eco_1200_ir,setup_slack_ns,0.029905
+evansite_cfr_wide_eco_1200_ir,synth_cells,44637
+evansite_cfr_wide_eco_1200_ir,timed_endpoints,33762
+evansite_cfr_wide_eco_1200_ir,wire_length_um,383611
