@@ -252,7 +252,7 @@ eco-check-reset-rtl: eco-tree
 
 .PHONY: eco-synth eco-plan eco-plan-commit metal-eco eco-layout eco-paths eco-views eco-checks-final \
         eco-signoff-run eco-signoff-run-grade eco-signoff-run-ir eco-signoff-layout eco-plan-fault eco-spares-fault \
-        eco-budget-fault eco-stage-fault eco-views-commit eco-doc-picture eco-equiv
+        eco-budget-fault eco-stage-fault eco-views-commit eco-doc-picture eco-equiv eco-build eco-judge
 
 eco-synth: eco-tree
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(eco_rtl)"
@@ -379,7 +379,6 @@ eco-checks-final:
 	$(eco_make) -k checks-rtl checks-layout check-spares-final $(eco_checks)
 	$(eco_make) check-faults-own $(eco_checks)
 	$(MAKE) --no-print-directory eco-check-reset-netlist ECO_RESET_NETLIST=$(ECO_FINAL)/$(TOP).v ECO_RESET_NAME=$(ECO_VIEW)
-	$(MAKE) --no-print-directory eco-equiv
 	$(MAKE) --no-print-directory eco-spares-fault eco-plan-fault eco-budget-fault eco-stage-fault
 
 # Without the list of used spares, the spare check must fail on their inputs.
@@ -455,12 +454,21 @@ eco-signoff-run-ir:
 # paths, views, the three sign-off runs and the own checks
 eco_status = $(OUTLINE_BUILD)/eco/signoff$(1).status
 
-eco-signoff-layout: eco-layout
+eco-signoff-layout: eco-build
+	$(MAKE) --no-print-directory eco-judge
+
+# The revised layout with its paths, views and equivalence; then its three
+# sign-off runs and the own checks
+eco-build: eco-layout
 	$(MAKE) --no-print-directory eco-paths
 	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory eco-equiv
+
+eco-judge:
 	-$(MAKE) --no-print-directory eco-signoff-run; echo $$? > $(call eco_status,)
 	-$(MAKE) --no-print-directory eco-signoff-run-grade; echo $$? > $(call eco_status,_grade)
 	-$(MAKE) --no-print-directory eco-signoff-run-ir; echo $$? > $(call eco_status,_ir)
+	$(MAKE) --no-print-directory eco-classes
 	$(MAKE) --no-print-directory eco-checks-final
 	test "$$(cat $(call eco_status,))" = 0
 	test "$$(cat $(call eco_status,_grade))" = 0
@@ -484,7 +492,7 @@ class_run = for mode in $(modes); do for corner in $(class_corners); do \
   || { tail -20 $(class_dir)/$(1).$$mode.$$corner.log; exit 1; }; done; done; \
   cat $(class_dir)/$(1)/*.classes
 
-.PHONY: classes-routed classes-final
+.PHONY: classes-routed classes-final eco-classes
 classes-routed:
 	@mkdir -p $(class_dir)
 	@$(call class_run,routed,$(FLOW_DIR)/final.odb,$(OUTLINE_BUILD)/signoff_timing)
@@ -492,6 +500,11 @@ classes-routed:
 classes-final:
 	@mkdir -p $(class_dir)
 	@$(call class_run,final,$(FINAL_DIR)/$(TOP).odb,build/signoff/$(OUTLINE)_1200)
+
+# The same on the metal-only change's revised layout
+eco-classes:
+	@mkdir -p $(class_dir)
+	@$(call class_run,eco_final,$(ECO_FINAL)/$(TOP).odb,build/signoff/$(ECO_VIEW)_1200)
 
 # ----------------------------------------------------------------------------
 # Ends at the grade grouped by path class
@@ -618,7 +631,8 @@ SIGNOFF_JOBS         ?= 8
 CI_DIR               ?= build/ci
 WIDE                 := $(TOP)_wide
 
-.PHONY: ci signoff release signoff-layout $(addprefix release-layout-,$(OUTLINES)) signoff-timing signoff-run signoff-run-grade signoff-run-ir checks-final \
+.PHONY: ci signoff release signoff-layout signoff-layout-build signoff-layout-judge release-function \
+        $(addprefix release-layout-,$(OUTLINES)) signoff-timing signoff-run signoff-run-grade signoff-run-ir checks-final \
         design-grade check-design-grade $(addprefix signoff-layout-,$(OUTLINES))
 
 # The grade's design file is design.json with clk at 833.333 ps.
@@ -687,10 +701,15 @@ signoff-run-ir:
 # its three sign-off runs, then the project's own checks on it.
 signoff_status = $(OUTLINE_BUILD)/signoff$(1).status
 
-signoff-layout: signoff-timing
+signoff-layout: signoff-layout-build
+	$(MAKE) --no-print-directory signoff-layout-judge
+
+signoff-layout-build: signoff-timing
 	$(MAKE) --no-print-directory classes-routed
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
+
+signoff-layout-judge:
 	-$(MAKE) --no-print-directory signoff-run; echo $$? > $(call signoff_status,)
 	-$(MAKE) --no-print-directory signoff-run-grade; echo $$? > $(call signoff_status,_grade)
 	-$(MAKE) --no-print-directory signoff-run-ir; echo $$? > $(call signoff_status,_ir)
@@ -704,18 +723,22 @@ $(addprefix signoff-layout-,$(OUTLINES)): signoff-layout-%:
 	$(MAKE) --no-print-directory signoff-layout OUTLINE=$*
 
 # Both layouts side by side from the one synthesized netlist, each with
-# release 4.0's sign-off and then release 4.1's metal-only change and its
-# sign-off; then the flags' benches, fault tests and mutants, which the RTL
-# and the patch alone decide.
+# release 4.0's sign-off and release 4.1's metal-only change, which is made
+# while release 4.0's sign-off runs and is signed off after it, so that a
+# layout has one sign-off run at a time. Beside them the flags' benches,
+# fault tests and mutants, which the RTL and the patch alone decide.
 $(addprefix release-layout-,$(OUTLINES)): release-layout-%:
-	$(MAKE) --no-print-directory signoff-layout OUTLINE=$*
-	$(MAKE) --no-print-directory eco-signoff-layout OUTLINE=$*
+	$(MAKE) --no-print-directory signoff-layout-build OUTLINE=$*
+	$(MAKE) --no-print-directory -j 2 signoff-layout-judge eco-build OUTLINE=$*
+	$(MAKE) --no-print-directory eco-judge OUTLINE=$*
+
+release-function:
+	$(MAKE) --no-print-directory peak-missed-faults peak-missed-mutants
+	$(MAKE) --no-print-directory eco-bench eco-bench-grade eco-faults eco-mutants eco-check-reset-rtl eco-fault-reset
 
 signoff: synth
 	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory -j 2 $(addprefix release-layout-,$(OUTLINES))
-	$(MAKE) --no-print-directory peak-missed-faults peak-missed-mutants
-	$(MAKE) --no-print-directory eco-bench eco-bench-grade eco-faults eco-mutants eco-check-reset-rtl eco-fault-reset
+	$(MAKE) --no-print-directory -j 3 $(addprefix release-layout-,$(OUTLINES)) release-function
 
 # Release: the whole rebuild under the release bars, with nothing open
 release:
