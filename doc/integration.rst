@@ -38,32 +38,32 @@ SRAM views and is an estimate.
 ``build/wide/flow/views/``), and ``make views-commit`` copies the LEF
 abstract and the timing views into ``views/``, where they are committed and
 compared with each rebuild. The 2:1 abstract is the file of releases 1.1
-to 3.0. Table 1 lists the 2:1 layout's views, and section 13 the
-derivative's.
+to 3.0. Table 1 lists the 2:1 layout's views, section 13 the
+derivative's and section 14 those of release 4.1.
 
-======================  ==========================================  ==============================================
-View                    File                                        Notes
-======================  ==========================================  ==============================================
-GDS                     ``evansite_cfr.gds``                        standard cells merged from the kit's layouts;
-                                                                    each SRAM is the kit's abstract block, an
-                                                                    empty cell with its LEF pins only
-Netlist                 ``evansite_cfr.v``                          scan-inserted
-LEF abstract            ``evansite_cfr.lef``, also in ``views/``    pins as placed, obstructions of section 4
-Liberty                 ``evansite_cfr_SS.lib``, ``_TT.lib``,       one corner a session, library named after its
-                        ``_FF.lib``, also in ``views/``             corner (``evansite_cfr_SS``), functional mode
-Liberty, 1.2 GHz grade  ``evansite_cfr_1200_SS.lib``, ``_TT.lib``,  the same, written with the grade's constraints
-                        ``_FF.lib``, also in ``views/``             (library ``evansite_cfr_1200_SS``)
-Parasitics              ``evansite_cfr.spef``                       one extraction, which serves every corner,
-                                                                    since ASAP7 has one set of RC rules
-Constraints             ``evansite_cfr.func.sdc``,                  self-contained, one file a mode (section 5)
-                        ``evansite_cfr.scan_shift.sdc``
-Constraints, 1.2 GHz    ``evansite_cfr_1200.func.sdc``,             the same for the grade (section 12)
-grade                   ``evansite_cfr_1200.scan_shift.sdc``
-Clock report            ``evansite_cfr.clock.rpt``                  arrivals at every macro clock pin, each
-                                                                    macro's gate with its arrival and delay,
-                                                                    flops and both trees, at SS and FF
-                                                                    (appendix B)
-======================  ==========================================  ==============================================
+==========================  ==========================================  ==============================================
+View                        File                                        Notes
+==========================  ==========================================  ==============================================
+GDS                         ``evansite_cfr.gds``                        standard cells merged from the kit's layouts;
+                                                                        each SRAM is the kit's abstract block, an
+                                                                        empty cell with its LEF pins only
+Netlist                     ``evansite_cfr.v``                          scan-inserted
+LEF abstract                ``evansite_cfr.lef``, also in ``views/``    pins as placed, obstructions of section 4
+Liberty                     ``evansite_cfr_SS.lib``, ``_TT.lib``,       one corner a session, library named after its
+                            ``_FF.lib``, also in ``views/``             corner (``evansite_cfr_SS``), functional mode
+Liberty, 1.2 GHz grade      ``evansite_cfr_1200_SS.lib``, ``_TT.lib``,  the same, written with the grade's constraints
+                            ``_FF.lib``, also in ``views/``             (library ``evansite_cfr_1200_SS``)
+Parasitics                  ``evansite_cfr.spef``                       one extraction, which serves every corner,
+                                                                        since ASAP7 has one set of RC rules
+Constraints                 ``evansite_cfr.func.sdc``,                  self-contained, one file a mode (section 5)
+                            ``evansite_cfr.scan_shift.sdc``
+Constraints, 1.2 GHz grade  ``evansite_cfr_1200.func.sdc``,             the same for the grade (section 12)
+                            ``evansite_cfr_1200.scan_shift.sdc``
+Clock report                ``evansite_cfr.clock.rpt``                  arrivals at every macro clock pin, each
+                                                                        macro's gate with its arrival and delay,
+                                                                        flops and both trees, at SS and FF
+                                                                        (appendix B)
+==========================  ==========================================  ==============================================
 
 The timing views are written with the functional constraints less
 ``set_driving_cell``, so that no port driver is counted into their arcs. Their
@@ -238,47 +238,55 @@ block's own share.
 
 ``scan_en`` is held low in functional operation and high in scan shift,
 where both clocks run at 100 MHz. The eight scan chains run from
-``scan_in[i]`` to ``scan_out[i]``, with the lengths of Table 3. The scan
-ports are timed against ``clk`` with half the period on each side. Each scan
-flop has only an inverted output, so the data inverts at every flop and a
-chain of odd length returns its input inverted.
+``scan_in[i]`` to ``scan_out[i]``, with the lengths of Table 3 in releases
+4.0 and 4.1. The scan ports are timed against ``clk`` with half the period
+on each side. Each scan flop has only an inverted output, so the data
+inverts at every flop and a chain of odd length returns its input inverted.
 
-=========  =========  ====================================  ================
-Chain      Flops      Trees                                 Output
-=========  =========  ====================================  ================
-0, 1, 2    979        ``clk``                               inverted
-3, 4       978        ``clk``                               as shifted in
-5          978        ``ring_clk``, ``clk``                 as shifted in
-6, 7       978        ``clk``                               as shifted in
-=========  =========  ====================================  ================
+=========  =====================  ==========  ==========  ================  ================
+Chain      Trees                  Flops,      Flops,      Output,           Output,
+                                  4.0         4.1         4.0               4.1
+=========  =====================  ==========  ==========  ================  ================
+0, 1, 2    ``clk``                979         979         inverted          inverted
+3          ``clk``                978         979         as shifted in     inverted
+4          ``clk``                978         978         as shifted in     as shifted in
+5          ``ring_clk``, ``clk``  978         978         as shifted in     as shifted in
+6, 7       ``clk``                978         978         as shifted in     as shifted in
+=========  =====================  ==========  ==========  ================  ================
 
 Chain 5 starts with the 588 ``ring_clk`` flops, the first of them in the
 command FIFO, and ends with 390 ``clk`` flops. It passes between the trees
 through one lockup latch (``scan_lockup_5_0``, ``DLLx1``). In release 2.0
 the ``ring_clk`` flops stood inside chain 3, between two stretches of
-``clk`` flops. The chain
-order is in the flow's scan report (``build/flow/scan_chains.txt``), which
-marks the flops that see ``scan_in`` inverted. The SRAM wrappers hold their
-enables low while ``scan_en`` is high, so shifting leaves the memory
-contents as they were; the macros' clock gates are open then, through their
-test enables.
+``clk`` flops. In release 4.1 chain 3 takes the output-saturated flag
+(section 14). The derivative's chains have the lengths of Table 3 in each
+release, and its chain 3 takes the flag too. Its chain across the trees is
+chain 4 (section 13). The chain order is in the flow's scan report
+(``build/flow/scan_chains.txt``, and ``build/eco/flow/scan_chains.txt`` for
+release 4.1), which marks the flops that see ``scan_in`` inverted. The SRAM
+wrappers hold their enables low while ``scan_en`` is high, so shifting
+leaves the memory contents as they were; the macros' clock gates are open
+then, through their test enables.
 
 10. Spare cells
 ===============
 
-The block holds 60 clusters of spare cells (1,020 cells, none in use) for
-metal-only fixes, spread over every unit so that each cell of a unit lies
-within 40 µm, along x and y, of a cluster. A cluster is two ``SDFHx1``
-flops, ``INVx1`` (2), ``INVx3``, ``BUFx4f``, ``AND2x2``, ``OR2x2``,
-``NAND2x1`` (2), ``NOR2x1``, ``XOR2x1``, ``XNOR2x1``, ``AO21x1``,
-``OAI21x1``, ``AO22x1`` and one ``TIELOx1``, all LVT. Every input but a flop
-clock is tied to the cluster's tie cell, and the outputs are open. Spare
-flops are on the ungated clock of their unit (``ring_clk`` in the ring
-interface's six clusters, ``clk`` in the rest), are not on a scan chain and
-have no reset pin. Instances are named ``spare_UNIT_N_CELL_K``, and the
-flow's spare report (``build/flow/spares.rpt``) lists the clusters by unit
-and the cells by type. The mix and its derivation are in the
-specification's spare cell section.
+The block holds 60 clusters of spare cells (1,020 cells) for metal-only
+fixes, spread over every unit so that each cell of a unit lies within 40 µm,
+along x and y, of a cluster. None is in use in release 4.0. Release 4.1 uses
+16 cells from four clusters of this layout, and 16 from five clusters of the
+derivative, for the output-saturated flag (section 14). A cluster is two
+``SDFHx1`` flops, ``INVx1`` (2), ``INVx3``, ``BUFx4f``, ``AND2x2``,
+``OR2x2``, ``NAND2x1`` (2), ``NOR2x1``, ``XOR2x1``, ``XNOR2x1``, ``AO21x1``,
+``OAI21x1``, ``AO22x1`` and one ``TIELOx1``, all LVT. In an unused spare
+every input but a flop clock is tied to the cluster's tie cell, and the
+outputs are open. Spare flops are on the ungated clock of their unit
+(``ring_clk`` in the ring interface's three clusters, ``clk`` in the rest)
+and have no reset pin. An unused spare flop is on no scan chain. Instances
+are named ``spare_UNIT_N_CELL_K``, and the flow's spare report
+(``build/flow/spares.rpt``) lists the clusters by unit and the cells by
+type. The mix and its derivation are in the specification's spare cell
+section.
 
 11. Release 2.0
 ===============
@@ -461,6 +469,176 @@ The rules of sections 5 to 10 hold for the derivative unchanged. The
 derivative's worst hold path is a sample input (``in_data[25]`` into the
 input register at FF, +5.9 ps), so the chip's input timing at the fast
 corner deserves the same care as in the 2:1 layout.
+
+14. Release 4.1
+===============
+
+Release 4.1 adds one register field to both release 4.0 layouts:
+``STATUS`` bit 5, output saturated, sticky and cleared by a write of 1
+(Evansite-CFR interface, section 4.2). It is set when a pair leaves on
+``out_data`` with a component clipped, so the host sees in one poll that a
+sample reached the DAC interface saturated. For the host nothing else
+changes. The ports, function, latency, answer timing and other registers
+are those of release 4.0, and bit 5 reads zero in earlier releases. A chip
+can take release 4.1 of either layout. The figures below come from run
+``eco_output_saturated``.
+
+Masks and abstract
+------------------
+
+The field is made by a change of the metal layers with each layout's own
+spare cells (Evansite-CFR specification, section 8.2). No cell is added,
+removed, moved or resized, and the outline, pins and pin order stay. On
+both layouts the changed wires lie on M2 to M7 and the changed vias on the
+via layers V1 to V6 (``VIA12`` to ``VIA67``), so a release 4.1 part is
+made on release 4.0's base masks of its layout, with new masks for M2 to
+M7 and V1 to V6. M1, M8, M9 and every base layer are unchanged.
+
+The wiring changed on the gate plan's nets alone: 36 on the 2:1 layout,
+with 348.7 µm of wire drawn and 121.0 µm removed, and 37 on the
+derivative, with 447.2 µm drawn and 55.5 µm removed. The longest new net
+carries the event to the configuration unit, 99.0 µm on the 2:1 layout
+and 147.0 µm on the derivative. On the 2:1 layout the first route, with
+every other net free, also moved two neighbouring nets, so the plan's nets
+were routed again with every other net held. The derivative's first route
+changed no other net and was kept.
+
+The abstract is unchanged byte for byte: ``views/evansite_cfr_eco.lef``
+equals ``views/evansite_cfr.lef``, and ``views/evansite_cfr_wide_eco.lef``
+equals ``views/evansite_cfr_wide.lef``. ``make eco-views`` compares them
+at each build. The keep-out and the rules of sections 3, 4 and 13 hold as
+in release 4.0.
+
+Views
+-----
+
+The views of release 4.1 carry names of their own, so that release 4.0's
+views stay those of release 4.0. ``make eco-views`` writes the 2:1
+layout's into ``build/eco/flow/views/`` and ``make eco-views
+OUTLINE=evansite_cfr_wide`` the derivative's into
+``build/wide/eco/flow/views/``, and ``make eco-views-commit`` copies the
+abstract and the timing views into ``views/``. Table 7 lists them. The
+cell is ``evansite_cfr`` in every view, and the libraries are named after
+their files (``evansite_cfr_eco_SS`` and so on). The views' checks of
+section 2 pass on both layouts: the abstract's 222 pins equal the DEF's,
+and the hand-off constraints give the same 867 port slacks as the
+committed ones at SS and FF in each grade and mode.
+
+==========================  ======================================  ===========================================
+View                        2:1 layout                              3:1 derivative
+==========================  ======================================  ===========================================
+GDS                         ``evansite_cfr_eco.gds``                ``evansite_cfr_wide_eco.gds``
+Netlist                     ``evansite_cfr_eco.v``                  ``evansite_cfr_wide_eco.v``
+Parasitics                  ``evansite_cfr_eco.spef``               ``evansite_cfr_wide_eco.spef``
+Constraints, base part      ``evansite_cfr_eco.func.sdc``,          ``evansite_cfr_wide_eco.func.sdc``,
+                            ``evansite_cfr_eco.scan_shift.sdc``     ``evansite_cfr_wide_eco.scan_shift.sdc``
+Constraints, 1.2 GHz grade  ``evansite_cfr_eco_1200.*.sdc``, the    ``evansite_cfr_wide_eco_1200.*.sdc``, the
+                            same two modes                          same two modes
+LEF abstract                ``evansite_cfr_eco.lef``, also in       ``evansite_cfr_wide_eco.lef``, also in
+                            ``views/``                              ``views/``
+Liberty, base part          ``evansite_cfr_eco_SS.lib``,            ``evansite_cfr_wide_eco_SS.lib``,
+                            ``_TT.lib``, ``_FF.lib``, also in       ``_TT.lib``, ``_FF.lib``, also in
+                            ``views/``                              ``views/``
+Liberty, 1.2 GHz grade      ``evansite_cfr_eco_1200_SS.lib``,       ``evansite_cfr_wide_eco_1200_SS.lib``,
+                            ``_TT.lib``, ``_FF.lib``, also in       ``_TT.lib``, ``_FF.lib``, also in
+                            ``views/``                              ``views/``
+Clock report                ``evansite_cfr_eco.clock.rpt``          ``evansite_cfr_wide_eco.clock.rpt``
+==========================  ======================================  ===========================================
+
+Scan
+----
+
+On each layout the flag's flop joins chain 3, which the chip's test
+program must take, since release 4.0's patterns fail on a release 4.1
+part. Table 8 gives the changed chain of each layout. Against release 4.0,
+each flop after the flag receives its data one shift later and inverted,
+and the chain, now 979 flops, returns its input inverted where it returned
+it as shifted in. The other seven chains of each layout are those of
+release 4.0. The scan report of each layout
+(``build/eco/flow/scan_chains.txt`` and
+``build/wide/eco/flow/scan_chains.txt``) gives the new order and marks the
+flops that see ``scan_in`` inverted.
+
+================================  ====================================  ====================================
+Chain 3                           2:1 layout                            3:1 derivative
+================================  ====================================  ====================================
+Flops, release 4.0 and 4.1        978, 979                              978, 979
+Flag's position (first flop 0)    602                                   409
+Flop before the flag              ``u_config.peaks_cancelled[12]``      ``u_detect.error_high[0][6]``
+Flop after the flag               ``u_config.peaks_cancelled[8]``       ``u_detect.gain_s6[10]``
+Flag sees ``scan_in[3]``          as shifted in                         inverted
+Flops after the flag              376, one shift later and inverted     569, one shift later and inverted
+``scan_out[3]``, 4.0 and 4.1      as shifted in, inverted               as shifted in, inverted
+================================  ====================================  ====================================
+
+Figures that differ
+-------------------
+
+Against release 4.0, for the chip:
+
+* Pins, abstract and base masks: unchanged (above).
+* Function: ``STATUS`` bit 5 added. The other registers, the latency of 80
+  cycles and the answer timing are those of release 4.0.
+* Scan: chain 3 of each layout (Table 8).
+* Constraints: the hand-off constraints of both layouts keep every
+  command, period and budget of release 4.0's and name some other reference
+  registers, which the layout tool picks afresh on the revised layout
+  (``handoff_corner``, section 5).
+* Clock report: the same flops, and every arrival, insertion delay, skew
+  and macro lead within 0.2 ps of release 4.0's on both layouts, on the
+  flow's extraction.
+* Spares: 16 cells in use on each layout (section 10).
+* Liberty: the same ports and arcs on both layouts, with numbers that move
+  by at most 2.08 ps on the 2:1 layout and 0.66 ps on the derivative
+  (Table 9).
+* Timing and power of the base part on sign-off's parasitics: Table 10.
+
+Table 9 compares the timing views of release 4.1 with release 4.0's
+committed views, corner by corner, on each layout (``liberty_change*.rpt``
+in ``build/eco/flow/views/`` and ``build/wide/eco/flow/views/``). A table
+kind is one pin, related pin and type of table (``cell_rise``, for
+example). No arc is added or removed. The base part's and the grade's views
+change alike, except that the derivative's grade has one changed table kind
+more at SS and one fewer at TT. The largest change is the clock-to-output
+delay of ``out_data[4]`` on the 2:1 layout and of ``scan_out[7]`` on the
+derivative. The one table kind with new index points is the rising
+clock-to-output delay of ``out_data[0]`` at TT on the derivative, in both
+grades.
+
+================================================  ======  ======  ======  ======  ======  ======
+Item                                              2:1,    2:1,    2:1,    3:1,    3:1,    3:1,
+                                                  SS      TT      FF      SS      TT      FF
+================================================  ======  ======  ======  ======  ======  ======
+Tables compared                                   1,308   1,308   1,308   1,308   1,308   1,308
+Table kinds with a changed number, base part      304     295     300     444     436     426
+Table kinds with a changed number, grade          304     295     300     445     435     426
+Table kinds with new index points                 0       0       0       0       1       0
+Arcs added or removed                             0       0       0       0       0       0
+Largest change (ps), ``out_data`` from ``clk``    2.08    1.28    0.93    0.06    0.04    0.03
+Largest change (ps), ``scan_out`` from ``clk``    0.02    0.02    0.02    0.66    0.45    0.31
+Largest change (ps), ``scan_in`` setup and hold   0.02    0.02    0.02    0.03    0.02    0.02
+Largest change (ps), ``in_data`` setup and hold   0.01    0.01    0.01    0.02    0.01    0.02
+Largest change (ps), any other table              0.01    0.01    0.01    0.27    0.17    0.14
+================================================  ======  ======  ======  ======  ======  ======
+
+Table 10 gives the base part's worst slacks and power of release 4.1 on
+sign-off's parasitics, where the whole runs of both layouts give SIGNOFF
+PASS (run ``eco_output_saturated``), with release 4.0's figures of Table 6
+in parentheses. The derivative's worst hold is still the sample input
+``in_data[25]`` into its input register, 0.9 ps lower than in release 4.0.
+The change does not touch that path, but the register from which the port
+budgets count moved with the new wiring (Evansite-CFR specification,
+section 11.1). The sign-off of the 1.2 GHz grade of release 4.1 is not
+finished, and its figures are not given.
+
+====================================  ========================  ================================
+Item, base part                       2:1 layout                3:1 derivative
+====================================  ========================  ================================
+Setup slack at SS                     +98.772 ps (+98.8 ps)     +119.0 ps (+119.0 ps)
+Hold slack at FF                      +11.182 ps (+11.2 ps)     +4.954 ps (+5.9 ps),
+                                                                ``in_data[25]``
+Power, workload at TT                 24.89 mW (24.9 mW)        24.873 mW (24.9 mW)
+====================================  ========================  ================================
 
 Appendix A. Pin positions
 =========================

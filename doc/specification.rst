@@ -395,18 +395,21 @@ Reset           Effect
 ==============  ================================================================
 ``rst_n``       ``out_valid`` low, ``in_data`` ignored, peaks not cancelled,
                 every pulse ended, registers and counters at their reset
-                values (the sticky ``STATUS`` bits 3 and 4 clear), engine IDLE
-                with no kernel in service. The ring side answers every command
-                of this slice not yet answered as not accepted, and answers new
-                ones so until the core is out of reset. Both crossings are
-                emptied.
+                values (the sticky ``STATUS`` bits 3, 4 and 5 clear), engine
+                IDLE with no kernel in service. The ring side answers every
+                command of this slice not yet answered as not accepted, and
+                answers new ones so until the core is out of reset. Both
+                crossings are emptied.
 ``ring_rst_n``  ``ring_out_valid`` low, ring input ignored, every stored
                 header dropped. The core side empties both crossings and
                 cancels a command in progress, whose answer is discarded
                 (a write so cancelled may have taken effect). The core's
                 registers and counters keep their values, the sticky
-                ``STATUS`` bits 3 and 4 included.
+                ``STATUS`` bits 3, 4 and 5 included.
 ==============  ================================================================
+
+``STATUS`` bit 5 (output saturated) exists from release 4.1. An event while
+the ring alone is in reset still sets it (interface document, section 4.2).
 
 After ``rst_n`` is sampled high at an edge of ``clk`` (edge 0), the pair
 sampled at edge 4 is the first one accepted. Pairs sampled at edges 1 to 3
@@ -433,11 +436,12 @@ The two resets may be applied in any order or together.
 
 Every flop is a scan flop, and every flop of the design is in one of eight
 chains balanced to within one flop, from ``scan_in[i]`` to ``scan_out[i]``.
-The spare flops stay off the chains (section 8). In scan shift both clock
-ports run at 100 MHz and ``scan_en`` is high. A chain that passes between
-the ``clk`` and ``ring_clk`` trees has a lockup latch there, and no chain
-ends on the first stage of a synchronizer or on a ``ring_clk`` flop, since
-``scan_out`` is timed against ``clk``. The kit's scan flop has only an inverted output, so
+Spare flops stay off the chains until a metal-only change uses one
+(section 8.2). In scan shift both clock ports run at 100 MHz and
+``scan_en`` is high. A chain that passes between the ``clk`` and
+``ring_clk`` trees has a lockup latch there, and no chain ends on the first
+stage of a synchronizer or on a ``ring_clk`` flop, since ``scan_out`` is
+timed against ``clk``. The kit's scan flop has only an inverted output, so
 the data inverts at every flop of a chain, and a chain of N flops returns
 its input inverted when N is odd. The SRAM wrappers hold the chip enable low
 while ``scan_en`` is high, and the delay-line wrapper holds both its read and
@@ -1126,14 +1130,12 @@ flag in the RTL as ordinary logic, places and routes it with the rest of the
 block and lays the spares out afresh; release 1.2 is rebuilt from its own
 commit. The scripts of the metal-only change (``flow/eco_plan.py``,
 ``flow/metal_eco.tcl``, ``flow/eco_paths.tcl`` and ``flow/eco_wires.py``)
-left the tree in release 4.0: they ran only on release 1.1's final routed
-database (run ``eco_peak_missed``), make has not run them since release 2.0,
-and the plan's gate recipe is written for this flag, so at the head they
-would stand untested against two layouts they never read. They stay at
-release 1.2's commit ``cadf8e9``, from which that release and its
-metal-only flow rebuild, as this section describes them; a later metal-only
-change starts from there. ``flow/liberty_change.py`` stays, since make
-views-change uses it.
+ran on release 1.1's final routed database (run ``eco_peak_missed``), and
+release 1.2 and its metal-only flow rebuild from its commit ``cadf8e9`` as
+this section describes them. They left the tree in release 4.0, because
+their gate recipe was written for this flag. Release 4.1 brought the flow
+back to the head as a stage that runs on either layout, with these scripts
+as its starting point and nothing of their recipe for bit 4 (section 8.2).
 
 The new logic came from the patched RTL's synthesis. Both netlists are
 simulated on random register states, with registers matched by name; the
@@ -1164,6 +1166,299 @@ removed, moved or resized, fill and taps as they were. Through the touched
 nets the worst slack is +303.3 ps of setup at SS and +22.5 ps of hold at FF,
 and the block's worst slacks stay at release 1.1's (run
 ``eco_peak_missed``).
+
+8.2 Release 4.1 change
+----------------------
+
+Release 4.1 adds the output-saturated flag (``STATUS`` bit 5, interface
+document, section 4.2) to both release 4.0 layouts, ``evansite_cfr`` and
+the derivative ``evansite_cfr_wide``, by a change of their metal layers
+with each layout's own spare cells. The RTL, testbench and scripts of
+release 4.0 stay as they are, so make still rebuilds and signs off release
+4.0. The RTL, model and bench changes stand as a patch in
+``eco/output_saturated/`` that make applies to a copy of the tree, and the
+patched RTL is synthesized once for both layouts (``make eco-synth``). The
+change starts from each layout's final routed database after its timing
+ECO. No cell is added, removed, resized or moved, and the base layers,
+pins, pin order and outline stay, so each layout keeps release 4.0's
+abstract.
+
+The metal-only flow is a stage of the flow again. ``make metal-eco`` runs
+it on the 2:1 layout and ``make metal-eco OUTLINE=evansite_cfr_wide`` on
+the derivative, and ``make eco-layout`` adds extraction, timing of both
+grades at every corner and mode, GDS and picture, in ``build/eco/flow/``
+and ``build/wide/eco/flow/``. Release 1.2's scripts were its starting
+point, and nothing of their recipe for bit 4 remains. The stage
+(``flow/metal_eco.tcl``) takes everything it changes from a gate plan: the
+spares by role, the nets tapped, the pin rewired, the scan link, the
+connection of every gate pin and the number of nets that may be routed
+again. A change brings its planner and one plan for each layout in its own
+folder under ``eco/``, and ``make eco-plan`` requires the plan of the
+current build to equal the committed one. After routing, the stage checks
+that every cell keeps its master, place and orientation, rewrites the scan
+report from the revised netlist (``flow/eco_netlist.py``) and lists every
+net whose wiring changed (``flow/eco_wires.py``). ``make eco-paths`` times
+each touched net before and after the change (``flow/eco_paths.tcl``). The
+used spares are held from repair, the flop included, so that no later step
+resizes them.
+
+The planner (``eco/output_saturated/plan.py``) reads the layout's final
+netlist, DEF and scan report and the patched synthesis. It finds each
+signal by its function, not by its name, simulating both netlists on 4,096
+random register states with registers matched by name. It first requires
+that the patch adds one register, ``u_config.output_saturated``, and
+changes the next state of no register of the configuration and output
+units other than the answer's bit 5 (``u_config.response_data[5]``). It then searches the fan-in of the
+output register for the saturation selects. Let valid be the pair's valid
+bit outside the output stage's reset, and high and low a component's
+difference above 32,767 and below -32,768. On both layouts the query finds,
+for each of the four components, a net carrying ``~(valid & high)`` and
+one carrying ``~valid | low``, and a net carrying valid. Synthesis
+therefore did not merge the selects into the output bits, and the detect
+is built on them in seven gates and a ``BUFx4f``, where a detect from the
+differences' top bits would take about 28 gates. In each lane a NOR2 of the
+two components' ``~valid | low`` nets and an AND2 of their
+``~(valid & high)`` nets feed a NAND2, whose output is high when the lane
+is clipped or the pair is not valid. An AO22 gates each lane with valid and
+joins them into the event, and the ``BUFx4f`` drives the event to the
+configuration unit.
+
+The flag's next state is
+
+    next  = ~rst_q & (event | flag & ~clear)
+    clear = execute & select & data5
+
+where ``execute`` is the write-execute term that bit 4's clear already
+computes, found in the fan-in of ``peak_missed``'s next state, ``select``
+is the ``STATUS`` register select and ``data5`` is bit 5 of the command
+data. The reset term is needed because neither the event nor the clear is
+active while the core is in reset, so without it a set flag would survive
+``rst_n`` and the spare flop would start unknown (Evansite-CFR design
+review, EC-1). One configuration cluster carries the flag in eight cells:
+the flag's ``SDFHx1``, a NOR2 (select and data5, from the two registers'
+inverted outputs), a NAND2 (the complement of clear), an ``INVx1`` (the
+flag read true), an AO21 (the flag held unless cleared, or the event), an
+AND2 (the reset term) and, for the read term, an OAI21 and an ``INVx1``. The read term enters the answer's read
+value at an existing gate pin as ``~(select & flag)``, as in release 1.2.
+Each tap is the nearest copy of its function, a register's output or a
+buffer behind it, so ``~rst_q`` comes from the register on the derivative
+and from a buffer behind it on the 2:1 layout. A plan is accepted only if
+the mapped gates give the synthesis's next state of the flag and of the
+answer's bit 5 on every vector, which both plans report. Sign-off's
+equivalence check compares each revised netlist with the patched RTL.
+
+Each lane's three gates are the free spares nearest the pins of its four
+select nets. The flag is the spare flop nearest the configuration unit's
+terms, and its seven gates are those nearest the flag. The event's AO22
+and ``BUFx4f`` are chosen together for the shortest estimated event delay,
+from Liberty figures and the wire estimate, with no x1 drive on a net over
+120 µm (Evansite-CFR design review, EC-2), and not for the shortest
+longest net. On the derivative a ``BUFx4f`` halfway along the event's
+route shortens the longest net, but it left the AO22, an x1 drive, an
+84 µm net and the event path 11 ps of budgeted slack, against 44.3 ps
+with the pair chosen. The estimated delay from the lanes' NAND2 inputs to
+the AO21 is 154.3 ps on the 2:1 layout and 240.4 ps on the derivative (run
+``eco_output_saturated``).
+
+Table 24 gives the spares used, 16 cells on each layout. On the 2:1 layout
+they come from four clusters, the lanes' gates from two generator clusters
+that lie nearer the selects than any output-stage cluster. On the
+derivative they come from five, the lanes' gates from two output-stage
+clusters. An instance name joins ``spare_``, the cluster and the cell
+(``spare_configuration_2_sdfhx1_0``).
+
+==================  ===========  =======================  =======================
+Role                Cell         2:1 layout cluster       Derivative cluster
+==================  ===========  =======================  =======================
+Lane 0, not low     ``NOR2x1``   ``generator_1_9``        ``output_2``
+Lane 0, not high    ``AND2x2``   ``generator_1_9``        ``output_2``
+Lane 0, clipped     ``NAND2x1``  ``generator_1_9``        ``output_2``
+Lane 1, not low     ``NOR2x1``   ``generator_0_8``        ``output_1``
+Lane 1, not high    ``AND2x2``   ``generator_0_8``        ``output_1``
+Lane 1, clipped     ``NAND2x1``  ``generator_0_8``        ``output_1``
+Event               ``AO22x1``   ``generator_2_5``        ``generator_2_5``
+Event driver        ``BUFx4f``   ``generator_2_5``        ``generator_2_2``
+Flag                ``SDFHx1``   ``configuration_2``      ``configuration_2``
+Select and data5    ``NOR2x1``   ``configuration_2``      ``configuration_2``
+Clear, inverted     ``NAND2x1``  ``configuration_2``      ``configuration_2``
+Flag, true          ``INVx1``    ``configuration_2``      ``configuration_2``
+Hold or event       ``AO21x1``   ``configuration_2``      ``configuration_2``
+Reset term          ``AND2x2``   ``configuration_2``      ``configuration_2``
+Read gate           ``OAI21x1``  ``configuration_2``      ``configuration_2``
+Read inverter       ``INVx1``    ``configuration_2``      ``configuration_2``
+==================  ===========  =======================  =======================
+
+The stage routes again only the nets whose pins changed: the 16 new nets,
+the 16 existing nets that gain a pin (13 taps, the net of the rewired pin
+and the scan input and enable of the flag's link) and the tie nets of the
+clusters used. That is 36 nets on the 2:1 layout and 37 on the
+derivative, the plans' counts, and the router keeps what serves of their
+old wires. The stage routes them first with every other net free and,
+when that route has changed any net outside the plan, takes it back and
+routes the plan's nets again with every other net held as special wiring.
+It then checks the result against the design rules. The 2:1 layout
+needed the held route, because its free route also moved two
+neighbouring nets (``net2000`` by 0.9 µm and ``u_config._0696_`` by
+0.2 µm). On the derivative the free route changed no other net and was
+kept. The wiring changed on exactly the plans' 36 and 37 nets, and the
+rule check found no violation on either layout (``metal_eco.rpt``). The
+router drew 348.7 µm of wire and removed 121.0 µm on the 2:1 layout, and
+drew 447.2 µm and removed 55.5 µm on the derivative. The longest new net
+is the event, driven by the ``BUFx4f``, at 99.0 µm on the 2:1 layout
+(``spare_generator_2_5_bufx4f_0``) and 147.0 µm on the derivative
+(``spare_generator_2_2_bufx4f_0``), against 97.8 and 145.0 µm in the
+plans. Every other new net is shorter than 10 µm on the 2:1 layout and
+30 µm on the derivative.
+
+The changed wires lie on M2 to M7 and the changed vias are ``VIA12`` to
+``VIA67`` (the cut layers V1 to V6), on both layouts. M1, M8, M9 and every
+base layer are unchanged, so a release 4.1 part takes release 4.0's base
+masks with new masks for M2 to M7 and V1 to V6 (``metal_eco_wires.rpt`` of
+each layout, run ``eco_output_saturated``).
+
+Each new path is budgeted at SS and 833.333 ps from Liberty figures before
+it is routed (Evansite-CFR design review, EC-2). It starts at the arrival
+of its tapped net in release 4.0's routed timing, or at the flag's clock
+arrival (288.6 ps on the 2:1 layout, 285.7 ps on the derivative), and adds
+the new cells' Liberty delays with the wire estimate (32.3 Ω and 0.173 fF
+a µm over the half perimeter of the pins' cells), derated by 5%. It is
+held against the period, the flag's clock arrival, 28 ps of uncertainty
+and the flop's setup, and the read path against the required time of the
+rewired pin. The high and low paths are named by component (I and Q of
+lanes 0 and 1). Table 25 gives the 2:1 layout's paths. Its last column is
+the routed slack of the revised layout at SS and 833.333 ps on the flow's
+extraction, in functional mode (``metal_eco_paths.rpt``). It is the worst
+setup through the last of the path's nets that no path of less slack
+shares, so that the figure is the path's own.
+
+================  ==========  ========  ===============  ===============
+Path, 2:1 layout  Start (ps)  New (ps)  Budgeted         Routed
+                                        slack (ps)       slack (ps)
+================  ==========  ========  ===============  ===============
+High, lane 0 I    665.0       249.2     +156.5           +160.7
+Low, lane 0 I     552.3       241.5     +276.9           +291.7
+High, lane 0 Q    536.6       245.2     +288.9           +302.0
+Low, lane 0 Q     508.2       236.1     +326.4           +332.4
+High, lane 1 I    539.5       245.3     +285.9           +297.0
+Low, lane 1 I     509.8       235.0     +325.9           +329.6
+High, lane 1 Q    533.6       241.0     +296.1           +311.6
+Low, lane 1 Q     510.1       231.9     +328.8           +333.9
+Valid             490.8       188.4     +391.5           +389.9
+Register select   403.2       108.2     +559.3           +522.7
+Data bit 5        374.3       97.3      +599.1           +579.9
+Write execute     624.6       96.7      +349.4           +353.1
+Reset             479.5       42.8      +548.0
+Flag loop         288.6       167.0     +615.1           +622.4
+Read term         288.6       132.0     +502.6
+================  ==========  ========  ===============  ===============
+
+The reset and read paths share each of their nets with paths of less
+slack, so their own routed slack is not separated. The routed slacks lie
+within 16 ps of the budgets, except on the register select and data paths,
+which came out 36.6 and 19.2 ps below. On the 2:1 layout the worst setup
+through any touched net is +160.7 ps at 833.333 ps and +268.6 ps at the
+base part, on the event from lane 0 I. Two existing paths lose setup slack
+at the grade: the answer's bit 5, whose read value now passes the OAI21
+and the inverter, reads +308.7 ps against +378.3 ps, and the paths
+through the register select's inverted output, which gains two pins,
++231.7 ps against +247.8 ps. Hold at FF through every touched net is at
+least +20.4 ps at both grades, on an existing path through the inverted
+output of ``command_data[5]`` (+17.2 ps before). On the new nets it is at
+least +22.6 ps, on the flag's link to its successor's scan input, and the
+flag's loop holds +58.9 ps (run ``eco_output_saturated``).
+
+Table 26 gives the derivative's paths. Its longer event net and the 28 µm
+net of lane 0's NAND2 leave the least budget, +44.3 ps, on the high path of
+lane 0 I. Its last column is read as Table 25's, from the derivative's
+``metal_eco_paths.rpt``.
+
+======================  ==========  ========  ===============  ===============
+Path, derivative        Start (ps)  New (ps)  Budgeted         Routed
+                                              slack (ps)       slack (ps)
+======================  ==========  ========  ===============  ===============
+High, lane 0 I          669.1       354.5     +44.3            +85.8
+Low, lane 0 I           568.0       344.2     +155.7           +208.6
+High, lane 0 Q          553.7       351.1     +163.1           +214.4
+Low, lane 0 Q           522.8       339.5     +205.6           +246.0
+High, lane 1 I          555.8       333.3     +178.8           +223.8
+Low, lane 1 I           525.8       323.8     +218.3           +252.2
+High, lane 1 Q          490.5       307.8     +269.6           +297.9
+Low, lane 1 Q           527.9       321.3     +218.7           +253.4
+Valid                   511.8       264.9     +291.2           +309.8
+Register select         404.7       104.6     +558.6           +530.1
+Data bit 5              393.4       99.9      +574.6           +554.7
+Write execute           560.3       93.1      +414.5           +427.2
+Reset                   359.1       30.5      +678.1
+Flag loop               285.7       179.8     +602.4           +613.9
+Read term               285.7       158.4     +522.8
+======================  ==========  ========  ===============  ===============
+
+The reset and read paths are left empty, as in Table 25, because each of
+their nets is shared with paths of less slack. The lanes' routed slacks
+lie 28 to 53 ps above their budgets, 41.5 ps on the event from lane 0 I,
+and the valid, write-execute and loop paths lie 11 to 19 ps above. The register select and data paths came out 28.5 and 19.9 ps
+below, as on the 2:1 layout. The worst setup through any touched net of
+the derivative is +54.9 ps at 833.333 ps and +162.8 ps at the base part,
+on an existing detector path through ``u_detect._00209_`` (+73.3 and
++181.1 ps before). That net is the output of the flag's predecessor on
+chain 3 and now also reaches the flag's scan input, about 25 µm west, so
+it grew from 14.5 to 33.6 µm. At the grade the answer's bit 5 reads
++315.8 ps against +397.0 ps, the paths through the register select's
+inverted output +317.4 ps against +329.6 ps, and the paths through the
+tapped reset +246.0 ps against +264.5 ps. Hold at FF through every touched
+net is at least +24.6 ps at both grades, on the flag's link to its
+successor's scan input, and the flag's loop holds +62.4 ps (run
+``eco_output_saturated``).
+
+Table 28 gives the block's worst slacks and power against release 4.0's,
+on the flow's extraction (``final/timing_*.rpt`` of each layout) and in
+sign-off of the base part at 941.176 ps, whose whole runs give SIGNOFF
+PASS on both layouts (run ``eco_output_saturated``). Release 4.0's flow figures come
+from the same build and its sign-off figures from run ``release_4_0``. Two
+figures of the flow move, both on port paths whose data delays and capture
+clock are unchanged. The worst setup of the 2:1 layout at the base part
+(``scan_in[5]``) gains 1.5 ps, and the worst hold of the derivative
+(``in_data[25]`` into its input register) loses 1.2 ps, because the port
+budgets' reference register arrives 1.5 and 1.2 ps earlier (section 11.1).
+The sign-off of the 1.2 GHz grade and of the IR configurations of release
+4.1 is not finished, so their figures are not given.
+
+===========================================  ==========  ==========  ==========  ==========
+Item                                         2:1, 4.0    2:1, 4.1    3:1, 4.0    3:1, 4.1
+===========================================  ==========  ==========  ==========  ==========
+Flow, setup at SS, base part (ps)            +98.8       +100.3      +119.3      +119.3
+Flow, setup at SS, 1.2 GHz grade (ps)        +27.6       +27.6       +29.9       +29.9
+Flow, hold at FF, both grades (ps)           +11.2       +11.2       +6.2        +5.0
+Sign-off, setup at SS, base part (ps)        +98.8       +98.772     +119.0      +119.0
+Sign-off, hold at FF, base part (ps)         +11.2       +11.182     +5.9        +4.954
+Sign-off, power at TT, base part (mW)        24.89       24.89       24.87       24.873
+===========================================  ==========  ==========  ==========  ==========
+
+The flag's flop joins chain 3 on each layout (Evansite-CFR design review,
+EC-5). The planner takes, among the chains of 978 flops, the link between
+two ``clk`` flops outside the synchronizers whose ends lie nearest the
+flag. The flag takes the successor's scan input and scan enable nets, and
+the successor takes the flag's output. Because ``SDFHx1`` has only an
+inverted output, every flop after the flag sees the data one shift later
+and inverted, and chain 3, now 979 flops, returns its input inverted where
+release 4.0's chain returned it as shifted in. The other seven chains are
+unchanged, so the chains stay within one flop. Table 27 gives the link.
+The stage's scan report of each layout (``build/eco/flow/scan_chains.txt``
+and ``build/wide/eco/flow/scan_chains.txt``) gives the new order, and the
+scan shift simulation reads it.
+
+=================================  ==================================  ==================================
+Item                               2:1 layout                          Derivative
+=================================  ==================================  ==================================
+Chain, flops                       3, 978 to 979                       3, 978 to 979
+Flag's position (first flop 0)     602                                 409
+Previous flop                      ``u_config.peaks_cancelled[12]``    ``u_detect.error_high[0][6]``
+Successor                          ``u_config.peaks_cancelled[8]``     ``u_detect.gain_s6[10]``
+Distance of both ends, summed      4.3 µm                              44.1 µm
+Flag sees ``scan_in[3]``           as shifted in                       inverted
+Flops after the flag               376, one shift later and inverted   569, one shift later and inverted
+``scan_out[3]``                    inverted (4.0: as shifted in)       inverted (4.0: as shifted in)
+=================================  ==================================  ==================================
 
 9. Size
 =======
@@ -1242,6 +1537,23 @@ Each figure names the run or report that gave it.
   (``make hold-gap``, run ``release_4_0``). The near-margin gap exceeds the
   7.3 ps that the hold margin's derivation allows for (run ``release_1_1``).
   Sign-off still reads every end positive.
+* The port budgets count from the register whose clock arrival lies
+  nearest the mean, which the constraints choose, and a small change of
+  the parasitics can move that choice. On the derivative the metal-only
+  change of release 4.1 moved it. With every other net held in the route,
+  the port paths' slacks shifted by up to 1.8 ps, and sign-off's timing
+  read +117.3 ps of setup at SS and +4.8 ps of hold at FF, both more than
+  the change's 1 ps below release 4.0's +119.0 and +5.9 ps. The derivative
+  therefore keeps the free route (section 8.2). Its hold at FF in
+  sign-off is +4.954 ps against the change's goal of +4.9 ps, a margin of
+  0.05 ps, on ``in_data[25]``, a path that the change does not touch (run
+  ``eco_output_saturated``).
+* On the derivative the flag's scan link taps the output of
+  ``u_detect.error_high[0][6]`` (``u_detect._00209_``), which now also
+  runs to the flag's scan input and grew from 14.5 to 33.6 µm. A detector
+  path through that net loses 18 ps of setup at the 1.2 GHz grade, from
+  +73.3 to +54.9 ps on the flow's extraction, the least slack through any
+  net that the change touches (run ``eco_output_saturated``).
 * The hold margins rest on the estimate-to-sign-off gaps of earlier layouts
   (runs ``timing_correlation`` and ``release_1_1``), and a later netlist may
   put a larger gap on an end at the margin. Release 3.0's worst SRAM input
@@ -1353,13 +1665,24 @@ Each figure names the run or report that gave it.
   the keep-out.
 * Spare clusters cover every unit's strays, 60 clusters on the 2:1 layout
   where the tile rule alone gives 47, and the spare cells are 1.9% of the
-  placed cells (run ``release_3_0``). One
-  metal-only change has been made with spares (release 1.2, configuration
-  unit). Other units' reach is untried, and the spare flops are fixed but
-  not held from resizing. The metal-only flow (``flow/eco_plan.py``,
-  ``flow/metal_eco.tcl``, ``flow/eco_paths.tcl``, ``flow/eco_wires.py``)
-  left the tree in release 4.0 and stays at release 1.2's commit
-  ``cadf8e9``. It last ran on release 1.1's final routed database (run
-  ``eco_peak_missed``), make had not run it since release 2.0, and its gate
-  recipe is written for the peak-missed flag. No metal-only change has been
-  tried on release 3.0's or 4.0's layouts.
+  placed cells (run ``release_3_0``). Two metal-only changes have been
+  made with spares: release 1.2 in the configuration unit of release 1.1's
+  layout, and release 4.1 on both release 4.0 layouts, with a
+  configuration cluster and, for the detect, generator and output-stage
+  clusters (section 8.2). The reach of the other units' clusters is
+  untried, and unused spare flops are fixed but not held from resizing.
+  The metal-only stage has run for this change alone (run
+  ``eco_output_saturated``). Its planner stands in the change's folder and
+  is written for the output-saturated flag, so a later change brings its
+  own.
+* The gate plan budgets each new path with the kit's average wire estimate
+  (32.3 Ω and 0.173 fF a µm). The event path's budget came out 4 ps below
+  its routed slack at the grade on the 2:1 layout and 41 ps below on the
+  derivative, whose event net is longer, while the register select path
+  came out 36.6 and 28.5 ps above its routed slack (section 8.2, Tables 25
+  and 26, run ``eco_output_saturated``). The budgets are estimates, not
+  bounds.
+* The stage holds every other net in the route only where the free route
+  moves a net outside the plan, so the two layouts of release 4.1 were
+  routed differently: the 2:1 layout with every other net held, the
+  derivative free (section 8.2, run ``eco_output_saturated``).
