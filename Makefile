@@ -378,7 +378,8 @@ eco_checks = RTL_FILES="$(eco_rtl)" CHECKS_DIR=$(OUTLINE_BUILD)/eco/checks CHECK
 eco-checks-final:
 	$(eco_make) -k checks-rtl checks-layout check-spares-final $(eco_checks)
 	$(eco_make) check-faults-own $(eco_checks)
-	$(MAKE) --no-print-directory eco-check-reset-netlist ECO_RESET_NETLIST=$(ECO_FINAL)/$(TOP).v ECO_RESET_NAME=$(ECO_VIEW)
+	$(MAKE) --no-print-directory eco-check-reset-netlist ECO_RESET_NETLIST=$(ECO_FINAL)/$(TOP).v ECO_RESET_NAME=$(ECO_VIEW) \
+	  ECO_RESET_ARGS=+stitched
 	$(MAKE) --no-print-directory eco-spares-fault eco-plan-fault eco-budget-fault eco-stage-fault
 
 # Without the list of used spares, the spare check must fail on their inputs.

@@ -6,6 +6,7 @@ ECO_CHECKS_DIR    ?= build/eco/checks
 ECO_TREE          ?= build/eco/tree
 ECO_RESET_NETLIST ?= build/eco/synth/$(TOP).v
 ECO_RESET_NAME    ?= synth
+ECO_RESET_ARGS    ?=
 
 eco_reset_tb  = eco/output_saturated/reset_flag_tb.sv
 eco_reset_dir = $(ECO_CHECKS_DIR)/reset
@@ -36,7 +37,7 @@ eco-check-reset-netlist: $(cell_models) $(eco_reset_tb)
 	@mkdir -p $(eco_reset_dir)
 	@test -f $(ECO_RESET_NETLIST) || { echo "FAIL reset_flag_$(ECO_RESET_NAME): $(ECO_RESET_NETLIST) is missing" \
 	  | tee $(ECO_CHECKS_DIR)/reset_flag_$(ECO_RESET_NAME).rpt; exit 1; }
-	@$(call eco_reset_sim,$(ECO_RESET_NAME),$(ECO_RESET_NETLIST),$(eco_reset_dir)/$(ECO_RESET_NAME).log); status=$$?; \
+	@$(call eco_reset_sim,$(ECO_RESET_NAME),$(ECO_RESET_ARGS) $(ECO_RESET_NETLIST),$(eco_reset_dir)/$(ECO_RESET_NAME).log); status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(eco_reset_dir)/$(ECO_RESET_NAME).log > $(ECO_CHECKS_DIR)/reset_flag_$(ECO_RESET_NAME).rpt; \
 	$(call verdict,reset_flag_$(ECO_RESET_NAME),$(ECO_CHECKS_DIR)/reset_flag_$(ECO_RESET_NAME).rpt)
 

@@ -119,6 +119,11 @@ module reset_flag_tb;
   int errors  = 0;
   int samples = 0;
 
+  // A layout netlist's scan outputs follow the chains' last flops, which
+  // hold data and have no reset, so they are checked only where the chains
+  // are not stitched (+stitched leaves them out).
+  bit stitched = $test$plusargs("stitched");
+
   task automatic flag(input string text);
     if (errors < 20) $display("%t: %s", $realtime, text);
     errors++;
@@ -128,7 +133,7 @@ module reset_flag_tb;
     if (core_ready) begin
       samples++;
       if ($isunknown(out_valid)) flag("out_valid is unknown");
-      if ($isunknown(scan_out))  flag($sformatf("scan_out is %b", scan_out));
+      if (!stitched && $isunknown(scan_out)) flag($sformatf("scan_out is %b", scan_out));
       if (out_valid !== 1'b1 && out_data !== 64'd0) flag($sformatf("out_data is %h while out_valid is %b", out_data, out_valid));
     end
   end
