@@ -439,7 +439,8 @@ eco-equiv:
 
 # The README's picture of the revised block, its used spares ringed
 eco-doc-picture:
-	$(eco_make) doc-picture PICTURE_MARK=$(ECO_FLOW)/metal_eco.rpt PICTURE_TITLE="$(OUTLINE) 4.1, routed"
+	$(eco_make) doc-picture PICTURE_MARK=$(ECO_FLOW)/metal_eco.rpt PICTURE_MARK_LABEL="spare used by release 4.1" \
+	  PICTURE_TITLE="$(OUTLINE) 4.1, routed"
 
 # Sign-off of the revised layout at both grades and at the macros' IR figures
 eco-signoff-run:
