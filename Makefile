@@ -293,16 +293,25 @@ eco-plan-commit: $(eco_plan_dir)/plan.rpt
 	cp $(eco_plan_dir)/plan.tcl $(ECO_PLAN).tcl
 	cp $(eco_plan_dir)/plan.rpt $(ECO_PLAN).rpt
 
-# The stage. The release's spares and floorplan reports serve the checks of
-# the revised block; its chain report is traced from the revised netlist.
+# The stage, in a second session with every other net held where the first
+# one's route moved one (status 3). The release's spares and floorplan
+# reports serve the checks of the revised block; its chain report is traced
+# from the revised netlist.
+metal_eco = ECO_START_DB=$(ECO_START) ECO_START_DEF=$(FLOW_DIR)/final/$(TOP).def ECO_DIR=$(ECO_FLOW) \
+  ECO_PLAN=$(ECO_PLAN).tcl PYTHON_EXE=$(PYTHON_EXE)
+
 $(ECO_FLOW)/final.odb: $(ECO_PLAN).tcl $(ECO_START) flow/settings.tcl $(OUTLINE_FILE) flow/metal_eco.tcl \
                        flow/eco_netlist.py flow/eco_wires.py
 	@mkdir -p $(@D)
 	@echo "metal ECO: rewiring and routing $(OUTLINE)"
-	@start=$$(date +%s); \
-	ECO_START_DB=$(ECO_START) ECO_START_DEF=$(FLOW_DIR)/final/$(TOP).def ECO_DIR=$(ECO_FLOW) ECO_PLAN=$(ECO_PLAN).tcl \
-	  PYTHON_EXE=$(PYTHON_EXE) $(LAYOUT) flow/metal_eco.tcl \
-	  > $(ECO_FLOW)/metal_eco.log 2>&1 || { tail -30 $(ECO_FLOW)/metal_eco.log; exit 1; }; \
+	@start=$$(date +%s); status=0; \
+	$(metal_eco) ECO_HOLD=0 $(LAYOUT) flow/metal_eco.tcl > $(ECO_FLOW)/metal_eco.log 2>&1 || status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	  grep '^metal ECO: the free route' $(ECO_FLOW)/metal_eco.log; \
+	  mv $(ECO_FLOW)/metal_eco.log $(ECO_FLOW)/metal_eco_free.log; \
+	  $(metal_eco) ECO_HOLD=1 $(LAYOUT) flow/metal_eco.tcl > $(ECO_FLOW)/metal_eco.log 2>&1 \
+	    || { tail -30 $(ECO_FLOW)/metal_eco.log; exit 1; }; \
+	elif [ $$status -ne 0 ]; then tail -30 $(ECO_FLOW)/metal_eco.log; exit 1; fi; \
 	echo $$(( $$(date +%s) - start )) > $(ECO_FLOW)/metal_eco.seconds
 	cp $(FLOW_DIR)/spares.def $(FLOW_DIR)/floorplan.rpt $(FLOW_DIR)/scan_swap.def $(ECO_FLOW)/
 	$(PYTHON_EXE) flow/eco_netlist.py --chains $(ECO_FINAL)/$(TOP).v $(FLOW_DIR)/scan_chains.txt \

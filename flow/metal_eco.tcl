@@ -150,16 +150,16 @@ global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # The router may move a neighbour's wire to make way (two nets of the 2:1
-# layout in run eco_output_saturated). The route is tried with the rest
-# free first, and the DEF's nets are compared with the start's; if any
-# other net changed, the try is taken back and the route is repeated with
-# every other net held: made special for the route, with its wire's shapes
-# copied as special wires, and set back afterwards.
-proc route_touched {drc} {
-  detailed_route -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -output_drc $drc -verbose 1
-}
-
+# layout in run eco_output_saturated). The route runs first with the rest
+# free, and the DEF's nets are compared with the start's. If any other net
+# changed, the session names them and stops with status 3, and make runs
+# the stage again with ECO_HOLD=1, in which every other net is held for the
+# route: made special, with its wire's shapes copied as special wires, and
+# set back afterwards.
+set hold_others [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "1"}]
+set moved_file $eco_dir/metal_eco_moved.txt
 set wires_script [file join [file dirname [info script]] eco_wires.py]
+
 proc others_changed {} {
   write_def $::eco_dir/free_route.def
   exec $::env(PYTHON_EXE) $::wires_script $::env(ECO_START_DEF) \
@@ -177,16 +177,8 @@ proc others_changed {} {
   return $others
 }
 
-begin_trial
-route_touched $eco_dir/metal_eco_drc.rpt
-set moved [others_changed]
 set held {}
-if {![llength $moved]} {
-  end_trial -keep
-  puts "metal ECO: the free route changed no other net"
-} else {
-  end_trial -undo
-  puts "metal ECO: the free route moved [llength $moved] other nets ([join $moved {, }]); routing again with them held"
+if {$hold_others} {
   set shape [odb::new_dbShape]
   set shapes [odb::new_dbWireShapeItr]
   foreach net [$block getNets] {
@@ -208,12 +200,37 @@ if {![llength $moved]} {
     $net setSpecial
     lappend held $net
   }
-  route_touched $eco_dir/metal_eco_drc.rpt
-  foreach net $held {
-    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-    $net clearSpecial
-  }
+  puts "metal ECO: [llength $held] other nets held for the route"
 }
+
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $eco_dir/metal_eco_drc.rpt -verbose 1
+
+foreach net $held {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+}
+
+if {$hold_others} {
+  set moved {}
+  if {[file exists $moved_file]} {
+    set channel [open $moved_file]
+    set moved [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+} else {
+  file delete $moved_file
+  set moved [others_changed]
+  if {[llength $moved]} {
+    set channel [open $moved_file w]
+    puts $channel [join $moved "\n"]
+    close $channel
+    puts "metal ECO: the free route moved [llength $moved] other nets ([join $moved {, }]); to be routed again with them held"
+    exit 3
+  }
+  puts "metal ECO: the free route changed no other net"
+}
+
 set opens [check_wiring]
 
 # The route's own last count sees each held shape twice, so the rules are
