@@ -32,3 +32,7 @@ wide_floorplan,global_route,18.2,0,15.0,2,,
 wide_floorplan,detailed_route,29.9,0,6.2,0,0,
 release_4_0,signoff,27.7,0,11.2,0,0,15271
 release_4_0,signoff,29.9,0,5.9,0,0,15166
+eco_output_saturated,metal_eco,27.7,0,11.2,,0,15271
+eco_output_saturated,metal_eco,29.9,0,5.0,,0,15166
+release_4_1,signoff,27.7,0,11.2,,0,15271
+release_4_1,signoff,29.9,0,5.0,,0,15166
