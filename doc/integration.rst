@@ -336,8 +336,7 @@ Sample outputs, inside      518.2 ps (423 ps outside)       410.3 ps (423 ps out
 Setup slack, SS             +98.8 ps                        +27.7 ps
 Power, workload at TT       24.9 mW, 35.6 mA                27.3 mW, 39.0 mA
 Static drop, workload       1.40%                           1.58%
-Static drop, requirements'  within the grade's figure       2.52%, 0.48% left to the chip
-figures
+Static drop, macro figures  within the grade's figure       2.52%, 0.48% left to the chip
 Constraints                 ``evansite_cfr.*.sdc``          ``evansite_cfr_1200.*.sdc``
 Liberty                     ``evansite_cfr_*.lib``          ``evansite_cfr_1200_*.lib``
 Regeneration, workload      2,973 cycles                    3,012 cycles
@@ -591,7 +590,7 @@ Against release 4.0, for the chip:
 * Liberty: the same ports and arcs on both layouts, with numbers that move
   by at most 2.08 ps on the 2:1 layout and 0.66 ps on the derivative
   (Table 9).
-* Timing and power of the base part on sign-off's parasitics: Table 10.
+* Timing, power and static drop on sign-off's parasitics: Table 10.
 
 Table 9 compares the timing views of release 4.1 with release 4.0's
 committed views, corner by corner, on each layout (``liberty_change*.rpt``
@@ -621,23 +620,27 @@ Largest change (ps), ``in_data`` setup and hold   0.01    0.01    0.01    0.02  
 Largest change (ps), any other table              0.01    0.01    0.01    0.27    0.17    0.14
 ================================================  ======  ======  ======  ======  ======  ======
 
-Table 10 gives the base part's worst slacks and power of release 4.1 on
-sign-off's parasitics, where the whole runs of both layouts give SIGNOFF
-PASS (run ``eco_output_saturated``), with release 4.0's figures of Table 6
-in parentheses. The derivative's worst hold is still the sample input
-``in_data[25]`` into its input register, 0.9 ps lower than in release 4.0.
-The change does not touch that path, but the register from which the port
-budgets count moved with the new wiring (Evansite-CFR specification,
-section 11.1). The sign-off of the 1.2 GHz grade of release 4.1 is not
-finished, and its figures are not given.
+Table 10 gives release 4.1's worst slacks, power and static drop on
+sign-off's parasitics, where the whole runs of all six configurations give
+SIGNOFF PASS (runs ``eco_output_saturated`` and ``release_4_1``), with
+release 4.0's figures in parentheses. The derivative's worst hold is still
+the sample input ``in_data[25]`` into its input register, 0.9 ps lower
+than in release 4.0. The change does not touch that path, but the register
+from which the port budgets count moved with the new wiring (Evansite-CFR
+specification, section 11.1).
 
 ====================================  ========================  ================================
-Item, base part                       2:1 layout                3:1 derivative
+Item                                  2:1 layout                3:1 derivative
 ====================================  ========================  ================================
-Setup slack at SS                     +98.772 ps (+98.8 ps)     +119.0 ps (+119.0 ps)
-Hold slack at FF                      +11.182 ps (+11.2 ps)     +4.954 ps (+5.9 ps),
+Setup slack at SS, base part          +98.8 ps (+98.8 ps)       +119.0 ps (+119.0 ps)
+Setup slack at SS, 1.2 GHz grade      +27.7 ps (+27.7 ps)       +29.9 ps (+29.9 ps)
+Hold slack at FF, both grades         +11.2 ps (+11.2 ps)       +4.95 ps (+5.9 ps),
                                                                 ``in_data[25]``
-Power, workload at TT                 24.89 mW (24.9 mW)        24.873 mW (24.9 mW)
+Power, workload at TT, base part      24.89 mW (24.89 mW)       24.87 mW (24.87 mW)
+Power, workload at TT, grade          27.30 mW (27.30 mW)       27.28 mW (27.28 mW)
+Static drop, grade, workload          1.58% (1.58%)             1.14% (1.14%)
+Static drop, grade, requirements'     2.52% (2.52%)             1.82% (1.82%)
+macro figures
 ====================================  ========================  ================================
 
 Appendix A. Pin positions

@@ -319,8 +319,7 @@ around it. A window pass copies the command set into its pass set when it
 starts and uses only that.
 
 =========  ==================================================================
-Command    Effect
-in state
+State      Effect of a command that executes in it
 =========  ==================================================================
 IDLE       start a full run (IFFT, WAIT, WINDOW)
 READY      clear kernel-ready and start a full run, so that tables loaded
@@ -1294,8 +1293,8 @@ and the scan input and enable of the flag's link) and the tie nets of the
 clusters used. That is 36 nets on the 2:1 layout and 37 on the
 derivative, the plans' counts, and the router keeps what serves of their
 old wires. The stage routes them first with every other net free and,
-when that route has changed any net outside the plan, takes it back and
-routes the plan's nets again with every other net held as special wiring.
+when that route has changed any net outside the plan, runs again and
+routes the plan's nets with every other net held as special wiring.
 It then checks the result against the design rules. The 2:1 layout
 needed the held route, because its free route also moved two
 neighbouring nets (``net2000`` by 0.9 µm and ``u_config._0696_`` by
@@ -1412,16 +1411,14 @@ successor's scan input, and the flag's loop holds +62.4 ps (run
 
 Table 28 gives the block's worst slacks and power against release 4.0's,
 on the flow's extraction (``final/timing_*.rpt`` of each layout) and in
-sign-off of the base part at 941.176 ps, whose whole runs give SIGNOFF
-PASS on both layouts (run ``eco_output_saturated``). Release 4.0's flow figures come
+sign-off, whose whole runs give SIGNOFF PASS in all six configurations on
+both layouts (runs ``eco_output_saturated`` and ``release_4_1``). Release 4.0's flow figures come
 from the same build and its sign-off figures from run ``release_4_0``. Two
 figures of the flow move, both on port paths whose data delays and capture
 clock are unchanged. The worst setup of the 2:1 layout at the base part
 (``scan_in[5]``) gains 1.5 ps, and the worst hold of the derivative
 (``in_data[25]`` into its input register) loses 1.2 ps, because the port
 budgets' reference register arrives 1.5 and 1.2 ps earlier (section 11.1).
-The sign-off of the 1.2 GHz grade and of the IR configurations of release
-4.1 is not finished, so their figures are not given.
 
 ===========================================  ==========  ==========  ==========  ==========
 Item                                         2:1, 4.0    2:1, 4.1    3:1, 4.0    3:1, 4.1
@@ -1430,8 +1427,11 @@ Flow, setup at SS, base part (ps)            +98.8       +100.3      +119.3     
 Flow, setup at SS, 1.2 GHz grade (ps)        +27.6       +27.6       +29.9       +29.9
 Flow, hold at FF, both grades (ps)           +11.2       +11.2       +6.2        +5.0
 Sign-off, setup at SS, base part (ps)        +98.8       +98.772     +119.0      +119.0
-Sign-off, hold at FF, base part (ps)         +11.2       +11.182     +5.9        +4.954
+Sign-off, setup at SS, 1.2 GHz grade (ps)    +27.7       +27.705     +29.9       +29.905
+Sign-off, hold at FF, both grades (ps)       +11.2       +11.182     +5.9        +4.954
 Sign-off, power at TT, base part (mW)        24.89       24.89       24.87       24.873
+Sign-off, power at TT, grade (mW)            27.30       27.30       27.28       27.28
+Sign-off, drop at the macros' figures (%)    2.52        2.52        1.82        1.82
 ===========================================  ==========  ==========  ==========  ==========
 
 The flag's flop joins chain 3 on each layout (Evansite-CFR design review,
