@@ -75,7 +75,7 @@
       "+test=engine_swap",
       "+test=engine_access",
       "+test=reset_tables",
-      "+test=peak_missed"
+      "+test=status_flags"
     ]
   },
   "spec": "doc/specification.rst",

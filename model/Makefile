@@ -10,10 +10,12 @@ export PYTHONDONTWRITEBYTECODE = 1
 
 .PHONY: check fault cases cases-check
 
-# Fixed point against floating point, and the table access rules
+# Fixed point against floating point, the table access rules and the
+# output saturated flag
 check:
 	$(PYTHON) check_float.py
 	$(PYTHON) check_access.py
+	$(PYTHON) check_flag.py
 
 # Each known wrong rule must make its check fail
 fault:
@@ -29,6 +31,13 @@ fault:
 	else \
 	  echo "PASS  access check fails with the open_port fault"; \
 	fi
+	@for rule in boundary clear_wins; do \
+	  if $(PYTHON) check_flag.py --fault $$rule > /dev/null; then \
+	    echo "FAIL  flag check passed with the $$rule fault"; exit 1; \
+	  else \
+	    echo "PASS  flag check fails with the $$rule fault"; \
+	  fi; \
+	done
 
 # Test case files
 cases:

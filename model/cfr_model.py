@@ -165,13 +165,17 @@ def product(error, tap):
 
 
 def run_samples(pairs, threshold, gain_words, swaps, generators,
-                gain_accesses=None):
+                gain_accesses=None, saturations=None, differences=None):
     """Output pairs, counters and the peak log for one stream.
 
     pairs          list of (in_valid, in_data)
     swaps          list of (pair, kernel words), kernel in service from pair on
     gain_accesses  dict pair -> (index, word or None), ring access in that
                    pair's lookup cycle (None reads)
+    saturations    list that takes each pair's saturation_mask(), zero for a
+                   pair with in_valid low
+    differences    list that takes each pair's four exact differences, of
+                   pairs with in_valid low as well
     """
     gain_accesses = gain_accesses or {}
     samples = samples_of(pairs)
@@ -225,27 +229,92 @@ def run_samples(pairs, threshold, gain_words, swaps, generators,
 
     outputs = []
     for pair, (valid, _) in enumerate(pairs):
+        exact = []
+        for s in (2 * pair, 2 * pair + 1):
+            x_i, x_q = samples[s]
+            exact += [x_i - correction[s][0], x_q - correction[s][1]]
+        if differences is not None:
+            differences.append(exact)
+        if saturations is not None:
+            saturations.append(saturation_mask(exact) if valid else 0)
         if not valid:
             outputs.append((0, 0))
             continue
-        lanes = []
-        for s in (2 * pair, 2 * pair + 1):
-            x_i, x_q = samples[s]
-            lanes.append((sat16(x_i - correction[s][0]),
-                          sat16(x_q - correction[s][1])))
+        lanes = [(sat16(exact[0]), sat16(exact[1])), (sat16(exact[2]), sat16(exact[3]))]
         outputs.append((1, pack_pair(*lanes)))
     return outputs, counters, log
 
 
 def run_ports(pairs, threshold, gain_words, swaps, generators,
-              gain_accesses=None):
+              gain_accesses=None, saturations=None):
     """Port values after each rising edge, input pair n sampled at edge n.
 
     Returns a list of (out_valid, out_data) for edges 0 to len(pairs) + 79.
+    saturations takes the saturation mask of the pair that out_data takes
+    at each of those edges.
     """
+    masks = []
     outputs, counters, log = run_samples(pairs, threshold, gain_words, swaps,
-                                         generators, gain_accesses)
+                                         generators, gain_accesses, masks)
+    if saturations is not None:
+        saturations.extend([0] * LATENCY + masks)
     return [(0, 0)] * LATENCY + outputs, counters, log
+
+
+# ============================================================================
+# Output saturated flag (STATUS bit 5)
+# ============================================================================
+
+FULL_SCALE_HIGH = 32767
+FULL_SCALE_LOW = -32768
+
+
+def saturation_mask(components, fault=None):
+    """Bit c for a component above 32,767, bit 4 + c for one below -32,768.
+
+    components are a pair's exact differences: lane 0 I and Q, then lane 1
+    I and Q. fault "boundary" counts a difference of exactly 32,767 or
+    -32,768 as well.
+    """
+    edge = 1 if fault == "boundary" else 0
+    mask = 0
+    for c, value in enumerate(components):
+        if value > FULL_SCALE_HIGH - edge:
+            mask |= 1 << c
+        if value < FULL_SCALE_LOW + edge:
+            mask |= 1 << (4 + c)
+    return mask
+
+
+def output_saturated_flag(events, clears, resets, fault=None):
+    """STATUS bit 5 at each clk edge.
+
+    events[k]  out_data takes a pair with out_valid high and a saturation
+               mask other than zero at edge k
+    clears[k]  a STATUS write with data bit 5 ends its execute cycle at edge
+               k and is not cancelled
+    resets[k]  the core is in reset at edge k
+    Returns (reads, flags): what a STATUS read executed at edge k returns,
+    which is the flag before the edge, and the flag after edge k. The flag
+    starts cleared, as rst_n leaves it. A ring reset is no input, because it
+    only decides whether a write is cancelled. fault "clear_wins" lets a
+    clear override an event at the same edge.
+    """
+    flag = 0
+    reads = []
+    flags = []
+    for event, clear, reset in zip(events, clears, resets):
+        reads.append(flag)
+        if reset:
+            flag = 0
+        elif fault == "clear_wins" and clear:
+            flag = 0
+        elif event:
+            flag = 1
+        elif clear:
+            flag = 0
+        flags.append(flag)
+    return reads, flags
 
 
 # ============================================================================

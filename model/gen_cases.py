@@ -188,6 +188,100 @@ def build_stream(kernel, gain, threshold, generators, planned):
 
 
 # ============================================================================
+# Saturating stream and overdriven kernel
+# ============================================================================
+
+# Each case puts a lane's peak on the sample just ahead of another and sets
+# that sample so that one component's exact difference, once the pulse is
+# subtracted, is the target. The cases take one component at a time, in the
+# order lane 0 I, lane 0 Q, lane 1 I, lane 1 Q, each at every target, on a
+# zero background with the a_hann kernel in service.
+SATURATING_STREAM = "a_hann_saturating"
+SATURATING_KERNEL = "a_hann"
+SATURATING_TARGETS = (32767, 32768, -32768, -32769)
+SATURATING_FIRST = 200
+SATURATING_SPACING = 400
+SATURATING_CASES = 4 * len(SATURATING_TARGETS)
+SATURATING_PAIRS = SATURATING_FIRST + SATURATING_SPACING * SATURATING_CASES
+SATURATING_PEAK = 30000
+
+# The a_hann spectrum and window with OUT_SHIFT 3, whose three centre taps
+# clip at full scale, so two pulses can overdrive a pair on their own
+OVERDRIVE_CASE = "a_hann_overdrive"
+OVERDRIVE_SHIFT = 3
+
+
+def saturating_stream(kernel, gain, threshold, generators):
+    taps = model.kernel_taps(kernel)
+    samples = [(0, 0)] * (2 * SATURATING_PAIRS)
+    plan = []
+    for case in range(SATURATING_CASES):
+        component = case // len(SATURATING_TARGETS)
+        target = SATURATING_TARGETS[case % len(SATURATING_TARGETS)]
+        pair = SATURATING_FIRST + SATURATING_SPACING * case
+        lane, part = component >> 1, component & 1
+
+        # The peak's sign makes its pulse push the component outwards
+        s = 2 * pair + lane
+        sign = -1 if target > 0 else 1
+        peak = (sign * SATURATING_PEAK, sign * SATURATING_PEAK)
+        entry = gain[model.gain_index(model.magnitude(peak))] & 0xFFFF
+        contribution = model.product(model.complex_error(entry, peak), taps[129])
+        value = [0, 0]
+        value[part] = target + contribution[part]
+        if not -32768 <= value[part] <= 32767:
+            raise SystemExit(f"{SATURATING_STREAM}: case {case} needs sample value {value[part]}")
+        samples[s - 1] = peak
+        samples[s] = tuple(value)
+        plan.append((pair, component, target))
+
+    pairs = []
+    for pair in range(SATURATING_PAIRS):
+        pairs.append((1, model.pack_pair(samples[2 * pair], samples[2 * pair + 1])))
+
+    # Every planned peak is the only one, and every case meets its target on
+    # its own component and nowhere else
+    peaks, _ = model.detect(model.samples_of(pairs), threshold)
+    expected = {pair - (1 - (component >> 1)): 2 * pair + (component >> 1) - 1
+                for pair, component, _ in plan}
+    if peaks != expected:
+        raise SystemExit(f"{SATURATING_STREAM}: peaks differ from the plan")
+    masks = []
+    differences = []
+    outputs, counters, log = model.run_samples(pairs, threshold, gain, [(0, kernel)],
+                                               generators, saturations=masks,
+                                               differences=differences)
+    for pair, component, target in plan:
+        if differences[pair][component] != target:
+            raise SystemExit(f"{SATURATING_STREAM}: pair {pair} component {component} "
+                             f"differs by {differences[pair][component]}, not {target}")
+    planned = {pair: model.saturation_mask([target if c == component else 0 for c in range(4)])
+               for pair, component, target in plan}
+    for pair, mask in enumerate(masks):
+        if mask != planned.get(pair, 0):
+            raise SystemExit(f"{SATURATING_STREAM}: pair {pair} has saturation mask {mask:02X}")
+    if counters["cancelled"] != SATURATING_CASES or counters["dropped"] != 0:
+        raise SystemExit(f"{SATURATING_STREAM}: {counters} peaks")
+    return pairs, outputs, masks, counters, plan
+
+
+def build_overdrive(twiddles):
+    settings = SPECTRA["a"]
+    a0, a1 = WINDOWS["hann"]
+    window = (a1 << 16) | a0
+    spectrum = spectrum_words(settings["bands"], settings["level"])
+    taps = model.window_pass(model.ifft(spectrum, twiddles), twiddles, window, OVERDRIVE_SHIFT)
+    clipped = [t for t in range(model.TAPS) if model.FULL_SCALE_HIGH in taps[t]]
+    if clipped != [127, 128, 129]:
+        raise SystemExit(f"{OVERDRIVE_CASE}: taps {clipped} clip, expected 127 to 129")
+    return {
+        "settings": [settings["threshold"], window, OVERDRIVE_SHIFT],
+        "gain": model.gain_table(settings["threshold"]),
+        "kernel": model.kernel_words(taps),
+    }
+
+
+# ============================================================================
 # Files
 # ============================================================================
 
@@ -220,6 +314,11 @@ def generate(folder, generators, verbose):
             if verbose:
                 print(f"{case:12s}  centre tap {cases[case]['centre']:.3f} of full scale")
 
+    overdrive = build_overdrive(twiddles)
+    names.append(write_words(folder, f"{OVERDRIVE_CASE}.settings.hex", overdrive["settings"], 8))
+    names.append(write_words(folder, f"{OVERDRIVE_CASE}.gain.hex", overdrive["gain"], 8))
+    names.append(write_words(folder, f"{OVERDRIVE_CASE}.kernel.hex", overdrive["kernel"], 16))
+
     for case in STREAM_CASES:
         stream = cases[case]
         pairs, outputs, counters, log = build_stream(
@@ -236,6 +335,24 @@ def generate(folder, generators, verbose):
             print(f"{case:12s}  stream of {len(log)} peaks ({lanes[0]} lane 0, "
                   f"{lanes[1]} lane 1), {counters['cancelled']} cancelled, "
                   f"{counters['dropped']} dropped with {generators} generators")
+
+    # Saturating stream: its plan as pair, component and target (two's
+    # complement) for each case, and each pair's saturation mask
+    case = cases[SATURATING_KERNEL]
+    pairs, outputs, masks, counters, plan = saturating_stream(
+        case["kernel"], case["gain"], case["settings"][0], generators)
+    names.append(write_words(folder, f"{SATURATING_STREAM}.stream_in.hex",
+                             [word for _, word in pairs], 16))
+    names.append(write_words(folder, f"{SATURATING_STREAM}.stream_out.hex",
+                             [word for _, word in outputs], 16))
+    names.append(write_words(folder, f"{SATURATING_STREAM}.stream_saturated.hex", masks, 2))
+    names.append(write_words(folder, f"{SATURATING_STREAM}.stream_counts.hex",
+                             [counters["cancelled"], counters["dropped"]], 8))
+    names.append(write_words(folder, f"{SATURATING_STREAM}.stream_plan.hex",
+                             [field & 0xFFFFFFFF for entry in plan for field in entry], 8))
+    if verbose:
+        print(f"{SATURATING_STREAM:12s}  {len(plan)} cases over {len(pairs)} pairs, "
+              f"{sum(1 for mask in masks if mask)} pairs saturated")
     return names
 
 

@@ -41,7 +41,8 @@ module cfr_config #(
   input  logic        kernel_ready,
   input  logic        kernel_valid,
   input  logic [7:0]  swap_count,
-  input  logic        regen_done
+  input  logic        regen_done,
+  input  logic        out_saturated
 );
 
   localparam logic [3:0]  OPCODE_WRITE    = 4'h1;
@@ -95,6 +96,7 @@ module cfr_config #(
 
   logic                      table_refused;
   logic                      peak_missed;
+  logic                      output_saturated;
   logic [31:0]               status_value;
   logic                      peak_cancelled_q;
   logic                      peak_dropped_q;
@@ -298,6 +300,19 @@ module cfr_config #(
     end
   end
 
+  // Output saturated (STATUS bit 5, added in release 4.1): set at each edge
+  // at which the output stage registers a clipped component, cleared by a
+  // STATUS write with bit 5 set; an event in the clearing write's cycle wins.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      output_saturated <= 1'b0;
+    end else if (out_saturated) begin
+      output_saturated <= 1'b1;
+    end else if ((state == STATE_EXECUTE) & command_write & register_select[STATUS] & command_data[5] & ~cancel) begin
+      output_saturated <= 1'b0;
+    end
+  end
+
   // The flag is checked here against the counters it reports on, because the
   // ports can't place a clearing write and an event in one cycle. The check
   // arms as table_port_opens_with_ready does.
@@ -329,6 +344,34 @@ module cfr_config #(
   peak_missed_follows_rule : assert property (
     @(posedge clk) disable iff (!reset_applied || rst_q !== 1'b0 || rst_seen !== 1'b0)
       peak_missed == missed_expected
+  );
+`endif
+
+  // The output saturated flag against its event and its clear at every
+  // edge. The ports meet a clear with an event only while a gain read holds
+  // the command crossing.
+`ifndef SYNTHESIS
+  logic saturated_seen;
+  logic saturated_event_seen;
+  logic saturated_clear_seen;
+  logic saturated_expected;
+
+  always @(posedge clk) begin
+    saturated_seen       <= output_saturated;
+    saturated_event_seen <= out_saturated;
+    saturated_clear_seen <= (state == STATE_EXECUTE) & command_write & register_select[STATUS] & command_data[5] & ~cancel;
+  end
+
+  assign saturated_expected = saturated_event_seen | (saturated_seen & ~saturated_clear_seen);
+
+  output_saturated_event_wins : assert property (
+    @(posedge clk) disable iff (!reset_applied || rst_q !== 1'b0 || rst_seen !== 1'b0)
+      !(saturated_event_seen && saturated_clear_seen) || output_saturated
+  );
+
+  output_saturated_follows_rule : assert property (
+    @(posedge clk) disable iff (!reset_applied || rst_q !== 1'b0 || rst_seen !== 1'b0)
+      output_saturated == saturated_expected
   );
 `endif
 
@@ -398,7 +441,7 @@ module cfr_config #(
   // Register read
   // ==========================================================================
 
-  assign status_value = {16'd0, swap_count, 3'd0, peak_missed, table_refused, engine_busy, kernel_ready, kernel_valid};
+  assign status_value = {16'd0, swap_count, 2'd0, output_saturated, peak_missed, table_refused, engine_busy, kernel_ready, kernel_valid};
 
   always_comb begin
     read_value = '0;

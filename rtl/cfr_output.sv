@@ -14,7 +14,8 @@ module cfr_output #(
   input  logic [NUM_GENERATORS-1:0]       contribution_valid,
 
   output logic                            out_valid,
-  output logic [63:0]                     out_data
+  output logic [63:0]                     out_data,
+  output logic                            out_saturated
 );
 
   // ==========================================================================
@@ -93,6 +94,22 @@ module cfr_output #(
       out_valid <= difference_valid;
     end
   end
+
+  // ==========================================================================
+  // Saturation event
+  // ==========================================================================
+
+  // High at the edge at which out_data takes a valid pair with any of its
+  // four components clipped
+  logic [3:0] clipped;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      clipped[c] = (difference[c] > MAXIMUM) | (difference[c] < MINIMUM);
+    end
+  end
+
+  assign out_saturated = difference_valid & ~rst_q & (|clipped);
 
   // out_data is zero whenever out_valid is low, in reset as well.
   always_ff @(posedge clk) begin

@@ -161,6 +161,7 @@ module evansite_cfr #(
   logic        kernel_valid;
   logic [7:0]  swap_count;
   logic        regen_done;
+  logic        out_saturated;
 
   cfr_config #(
     .NUM_GENERATORS (NUM_GENERATORS)
@@ -199,7 +200,8 @@ module evansite_cfr #(
     .kernel_ready   (kernel_ready),
     .kernel_valid   (kernel_valid),
     .swap_count     (swap_count),
-    .regen_done     (regen_done)
+    .regen_done     (regen_done),
+    .out_saturated  (out_saturated)
   );
 
   // ==========================================================================
@@ -334,7 +336,8 @@ module evansite_cfr #(
     .contribution       (contribution),
     .contribution_valid (contribution_valid),
     .out_valid          (out_valid),
-    .out_data           (out_data)
+    .out_data           (out_data),
+    .out_saturated      (out_saturated)
   );
 
   // ==========================================================================

@@ -9,7 +9,11 @@ RTL_DIR   ?= $(ROOT)/rtl
 THREADS   ?= 4
 SEEDS     ?= 1 2 3
 RUNS      ?= workload peaks gain ring reset_core reset_ring reset_both engine_states engine_swap \
-             engine_access reset_tables peak_missed
+             engine_access reset_tables peak_missed output_saturated
+# Build that the runs from zero use, and a clk period other than the bench's
+RUN_BUILD ?= plain
+PERIOD_NS ?=
+period    = $(if $(PERIOD_NS),+period_ns=$(PERIOD_NS))
 
 rtl_names   = cfr_sync cfr_reset_sync cfr_clock_gate cfr_sram_256x32 cfr_sram_128x64 cfr_sram_2clk_128x64 \
               cfr_async_fifo cfr_ring_if cfr_config cfr_engine_bank cfr_engine_group cfr_engine_sequencer \
@@ -77,19 +81,19 @@ bench_run = cd $(ROOT) && timeout 300 $(1)/obj/sim +test=$(2) $(4) > $(1)/$(2).$
   else echo "FAIL $(2) $(3): status $$status"; grep -m 5 -E 'ERROR|Error|Assertion' $(1)/$(2).$(3).log; exit 1; fi
 
 # Every run once, from zero, as sign-off runs them
-runs: $(BENCH_DIR)/plain/obj/sim
+runs: $(BENCH_DIR)/$(RUN_BUILD)/obj/sim
 	@failed=0; for run in $(RUNS); do \
-	  ( $(call bench_run,$(BENCH_DIR)/plain,$$run,zero,+verilator+seed+1) ) || failed=$$((failed + 1)); \
+	  ( $(call bench_run,$(BENCH_DIR)/$(RUN_BUILD),$$run,zero,+verilator+seed+1 $(period)) ) || failed=$$((failed + 1)); \
 	done; echo "runs: $$failed failed"; test $$failed -eq 0
 
 # Every run with the assertions, from random starts and from all ones
 random-start: $(BENCH_DIR)/assert/obj/sim
 	@failed=0; for run in $(RUNS); do \
 	  for seed in $(SEEDS); do \
-	    ( $(call bench_run,$(BENCH_DIR)/assert,$$run,seed$$seed,+verilator+rand+reset+2 +verilator+seed+$$seed) ) \
+	    ( $(call bench_run,$(BENCH_DIR)/assert,$$run,seed$$seed,+verilator+rand+reset+2 +verilator+seed+$$seed $(period)) ) \
 	      || failed=$$((failed + 1)); \
 	  done; \
-	  ( $(call bench_run,$(BENCH_DIR)/assert,$$run,ones,+verilator+rand+reset+1) ) || failed=$$((failed + 1)); \
+	  ( $(call bench_run,$(BENCH_DIR)/assert,$$run,ones,+verilator+rand+reset+1 $(period)) ) || failed=$$((failed + 1)); \
 	done; echo "random-start: $$failed failed"; test $$failed -eq 0
 
 # ----------------------------------------------------------------------------

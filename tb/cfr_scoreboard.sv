@@ -81,6 +81,29 @@ package cfr_scoreboard_pkg;
     int     missed_reads = 0;
     int     missed_reads_set = 0;
 
+    // =========================================================================
+    // Output saturation
+    // =========================================================================
+    // Every pair whose exact difference reaches full scale on a component,
+    // with out_valid high or low: bit c of mask for component c above 32,767
+    // and bit 4 + c below -32,768, the same bits of boundary for exactly
+    // 32,767 and -32,768
+    typedef struct {
+      longint      pair;
+      bit          valid;
+      logic [7:0]  mask;
+      logic [7:0]  boundary;
+      longint      difference [4];
+    } saturation_note_t;
+
+    localparam int NOTES_KEPT = 256;
+
+    saturation_note_t saturation_notes [$];
+    int     next_saturated = 0;
+    longint saturated_pairs = 0;
+    int     saturated_reads = 0;
+    int     saturated_reads_set = 0;
+
     function new();
       for (int i = 0; i < 8; i++) rst_sampled[i] = 0;
       for (int i = 0; i < 256; i++) begin
@@ -317,6 +340,18 @@ package cfr_scoreboard_pkg;
               if (next_hyps[n].clear_count_high > hyps[kept].clear_count_high) begin
                 hyps[kept].clear_count_high = next_hyps[n].clear_count_high;
               end
+              foreach (next_hyps[n].saturated_snapshot[id]) begin
+                if (hyps[kept].saturated_snapshot.exists(id) &&
+                    next_hyps[n].saturated_snapshot[id] < hyps[kept].saturated_snapshot[id]) begin
+                  hyps[kept].saturated_snapshot[id] = next_hyps[n].saturated_snapshot[id];
+                end
+              end
+              if (next_hyps[n].saturated_clear_low < hyps[kept].saturated_clear_low) begin
+                hyps[kept].saturated_clear_low = next_hyps[n].saturated_clear_low;
+              end
+              if (next_hyps[n].saturated_clear_high > hyps[kept].saturated_clear_high) begin
+                hyps[kept].saturated_clear_high = next_hyps[n].saturated_clear_high;
+              end
             end
           end
         end
@@ -336,6 +371,12 @@ package cfr_scoreboard_pkg;
     // Expected output of one pair under one hypothesis
     // =========================================================================
     function logic [63:0] expected_output(cfr_hypothesis h, longint q);
+      longint difference [4];
+      return expected_output_exact(h, q, difference);
+    endfunction
+
+    // The output word and the four exact differences before saturation
+    function logic [63:0] expected_output_exact(cfr_hypothesis h, longint q, output longint difference [4]);
       logic [63:0] word;
       int          slot;
       longint      sample;
@@ -358,10 +399,55 @@ package cfr_scoreboard_pkg;
             sum_q += product_q(h.pulses[p].ei, h.pulses[p].eq, tap_i, tap_q);
           end
         end
-        word[32*l +: 16]      = 16'(sat16(longint'(pair_i[slot][l]) - sum_i));
-        word[32*l + 16 +: 16] = 16'(sat16(longint'(pair_q[slot][l]) - sum_q));
+        difference[2*l]       = longint'(pair_i[slot][l]) - sum_i;
+        difference[2*l + 1]   = longint'(pair_q[slot][l]) - sum_q;
+        word[32*l +: 16]      = 16'(sat16(difference[2*l]));
+        word[32*l + 16 +: 16] = 16'(sat16(difference[2*l + 1]));
       end
       return word;
+    endfunction
+
+    function logic [7:0] saturation_mask(longint difference [4]);
+      logic [7:0] mask;
+      mask = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (difference[c] > 32767) mask[c] = 1;
+        if (difference[c] < -32768) mask[4 + c] = 1;
+      end
+      return mask;
+    endfunction
+
+    function logic [7:0] boundary_mask(longint difference [4]);
+      logic [7:0] mask;
+      mask = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (difference[c] == 32767) mask[c] = 1;
+        if (difference[c] == -32768) mask[4 + c] = 1;
+      end
+      return mask;
+    endfunction
+
+    function void note_saturation(longint q, bit valid, longint difference [4]);
+      saturation_note_t note;
+      note.pair     = q;
+      note.valid    = valid;
+      note.mask     = saturation_mask(difference);
+      note.boundary = boundary_mask(difference);
+      note.difference = difference;
+      if (note.mask == 0 && note.boundary == 0) return;
+      saturation_notes.push_back(note);
+      if (saturation_notes.size() > NOTES_KEPT) void'(saturation_notes.pop_front());
+    endfunction
+
+    // The note of the pair sampled at edge q, if it reached full scale
+    function bit saturation_note_of(longint q, output saturation_note_t note);
+      foreach (saturation_notes[n]) begin
+        if (saturation_notes[n].pair == q) begin
+          note = saturation_notes[n];
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function void retire_pulses(longint q);
@@ -379,6 +465,7 @@ package cfr_scoreboard_pkg;
       logic [63:0] expected;
       logic [63:0] first_expected;
       logic [63:0] cache [longint unsigned];
+      logic [7:0]  mask_cache [longint unsigned];
       cfr_hypothesis matching [$];
       q = n - 1 - LATENCY;
       if (q < 1) return;
@@ -406,6 +493,11 @@ package cfr_scoreboard_pkg;
           fail($sformatf("output after edge %0d: expected out_valid low and out_data zero (pair %0d), saw valid %b data %016h",
                          n - 1, q, out_valid, out_data));
         end
+        if (hyps.size() > 0 && hyps[0].pulses.size() > 0 && last_reset_edge < q) begin
+          longint difference [4];
+          void'(expected_output_exact(hyps[0], q, difference));
+          note_saturation(q, 0, difference);
+        end
         retire_pulses(q);
         return;
       end
@@ -419,15 +511,28 @@ package cfr_scoreboard_pkg;
 
       foreach (hyps[h]) begin
         longint unsigned pulse_key;
+        longint difference [4];
+        logic [7:0] mask;
         pulse_key = hyps[h].pulse_signature();
         if (hyps.size() > 1 && cache.exists(pulse_key)) begin
           expected = cache[pulse_key];
+          mask = mask_cache[pulse_key];
         end else begin
-          expected = expected_output(hyps[h], q);
-          if (hyps.size() > 1) cache[pulse_key] = expected;
+          expected = expected_output_exact(hyps[h], q, difference);
+          mask = saturation_mask(difference);
+          if (hyps.size() > 1) begin
+            cache[pulse_key] = expected;
+            mask_cache[pulse_key] = mask;
+          end
+          if (h == 0) note_saturation(q, 1, difference);
         end
         if (h == 0) first_expected = expected;
-        if (expected === out_data) matching.push_back(hyps[h]);
+        if (expected === out_data) begin
+          // out_data takes a saturated pair: the flag's event
+          if (mask != 0) hyps[h].saturated++;
+          if (mask != 0 && matching.size() == 0) saturated_pairs++;
+          matching.push_back(hyps[h]);
+        end
       end
       if (matching.size() == 0) begin
         fail($sformatf("output after edge %0d, pair %0d: expected %016h, saw %016h (%0d hypotheses, %0d pulses in the first)",
@@ -437,9 +542,20 @@ package cfr_scoreboard_pkg;
       end
 
       if (stream_edge >= 0 && q >= stream_edge && q < stream_edge + stream_length) begin
-        if (out_data !== stream_out[stream_which][q - stream_edge]) begin
+        logic [63:0] file_word;
+        file_word = (stream_which == 2) ? saturating_out[q - stream_edge] : stream_out[stream_which][q - stream_edge];
+        if (out_data !== file_word) begin
           fail($sformatf("reference stream %0d pair %0d: file expects %016h, saw %016h", stream_which,
-                         q - stream_edge, stream_out[stream_which][q - stream_edge], out_data));
+                         q - stream_edge, file_word, out_data));
+        end
+        if (stream_which == 2) begin
+          saturation_note_t note;
+          logic [7:0] mask;
+          mask = saturation_note_of(q, note) ? note.mask : 8'h00;
+          if (mask !== saturating_mask[q - stream_edge]) begin
+            fail($sformatf("reference stream 2 pair %0d: file gives saturation mask %02h, the bench %02h",
+                           q - stream_edge, saturating_mask[q - stream_edge], mask));
+          end
         end
       end
 
@@ -694,7 +810,7 @@ package cfr_scoreboard_pkg;
       string seen;
       seen = "";
       if (value[1] && value[2]) fail($sformatf("STATUS %08h shows kernel-ready and busy together", value));
-      if (value[7:5] != 0 || value[31:16] != 0) fail($sformatf("STATUS %08h has unused bits set", value));
+      if (value[7:6] != 0 || value[31:16] != 0) fail($sformatf("STATUS %08h has unused bits set", value));
       foreach (hyps[h]) begin
         ok = (value[0] == hyps[h].kernel_valid) && (value[15:8] == 8'(hyps[h].swaps));
         if (hyps[h].ready) begin
@@ -797,6 +913,83 @@ package cfr_scoreboard_pkg;
       foreach (hyps[h]) begin
         if (hyps[h].missed_snapshot.exists(id)) hyps[h].missed_snapshot.delete(id);
       end
+    endfunction
+
+    // =========================================================================
+    // Output saturated flag
+    // =========================================================================
+    // As for the peak-missed flag: the flag read at edge s is set exactly when
+    // the saturated pairs taken by out_data before s outnumber those taken
+    // before the last clearing edge, an event at that edge included. The
+    // model counts a pair one edge after out_data takes it, which is still
+    // before any command queued later can execute.
+    function int saturated_begin();
+      int id;
+      id = next_saturated;
+      next_saturated++;
+      foreach (hyps[h]) hyps[h].saturated_snapshot[id] = hyps[h].saturated;
+      return id;
+    endfunction
+
+    function void saturated_read_end(int id, logic [31:0] value);
+      cfr_hypothesis kept [$];
+      longint low;
+      longint high;
+      bit ok;
+      string seen;
+      seen = "";
+      saturated_reads++;
+      if (value[5]) saturated_reads_set++;
+      foreach (hyps[h]) begin
+        if (!hyps[h].saturated_snapshot.exists(id)) begin
+          kept.push_back(hyps[h]);
+          continue;
+        end
+        low  = hyps[h].saturated_snapshot[id];
+        high = hyps[h].saturated;
+        hyps[h].saturated_snapshot.delete(id);
+        if (value[5]) begin
+          ok = high > hyps[h].saturated_clear_low;
+          if (ok && high - 1 < hyps[h].saturated_clear_high) hyps[h].saturated_clear_high = high - 1;
+        end else begin
+          ok = hyps[h].saturated_clear_high >= low;
+          if (ok && low > hyps[h].saturated_clear_low) hyps[h].saturated_clear_low = low;
+        end
+        if (ok) kept.push_back(hyps[h]);
+        else if (seen.len() < 160) seen = {seen, $sformatf(" [saturated %0d..%0d, before the clear %0d..%0d]", low, high,
+                                                      hyps[h].saturated_clear_low, hyps[h].saturated_clear_high)};
+      end
+      if (kept.size() == 0) begin
+        fail($sformatf("STATUS read %08h: output-saturated bit %0d, the model allows%s", value, value[5], seen));
+      end else begin
+        hyps = kept;
+      end
+    endfunction
+
+    function void saturated_clear_end(int id, bit acknowledged);
+      longint low;
+      foreach (hyps[h]) begin
+        low = hyps[h].saturated_snapshot.exists(id) ? hyps[h].saturated_snapshot[id] : 0;
+        hyps[h].saturated_snapshot.delete(id);
+        if (acknowledged) begin
+          hyps[h].saturated_clear_low  = low;
+          hyps[h].saturated_clear_high = hyps[h].saturated;
+        end else begin
+          if (low < hyps[h].saturated_clear_low) hyps[h].saturated_clear_low = low;
+          hyps[h].saturated_clear_high = MISSED_UNBOUNDED;
+        end
+      end
+    endfunction
+
+    function void saturated_cancel(int id);
+      foreach (hyps[h]) begin
+        if (hyps[h].saturated_snapshot.exists(id)) hyps[h].saturated_snapshot.delete(id);
+      end
+    endfunction
+
+    // Saturated pairs taken by out_data since rst_n, in the first account
+    function longint saturated_count();
+      return hyps[0].saturated;
     endfunction
 
     function void stream_begin(longint edge_of_first, int length, int which);

@@ -20,10 +20,14 @@ package cfr_stimulus_pkg;
     stim_mode_t mode_after_stream = MODE_PEAKY;
     int     noise_amplitude = 1000;
     int     peak_floor = 20000;
+    int     peak_ceiling = 32767;
     int     peak_rate = 20;
     int     valid_percent = 100;
     bit     garbage_when_invalid = 0;
     int     stream_position = 0;
+    bit     stream_saturating = 0;
+    int     dense_i = 0;
+    int     dense_q = 0;
     int     sync_cycles = 0;
     longint edge_index = 0;
     peak_t  scheduled [longint];
@@ -53,7 +57,7 @@ package cfr_stimulus_pkg;
     function void big_sample(output int i, output int q);
       real radius;
       real angle;
-      radius = real'(peak_floor) + real'($urandom_range(32767 - peak_floor));
+      radius = real'(peak_floor) + real'($urandom_range(peak_ceiling - peak_floor));
       angle  = real'($urandom_range(36000)) * 3.14159265358979 / 18000.0;
       i = int'(radius * $cos(angle));
       q = int'(radius * $sin(angle));
@@ -132,14 +136,21 @@ package cfr_stimulus_pkg;
           if (dense_gap_period == 0 || (target % dense_gap_period) != 0) big_sample(i0, q0);
         end
         MODE_STREAM: begin
+          logic [63:0] word;
           valid = 1;
           if (stream_position == 0) stream_first_edge = target;
-          {q1, i1, q0, i0} = {32'($signed(stream_in[stream_position][63:48])),
-                              32'($signed(stream_in[stream_position][47:32])),
-                              32'($signed(stream_in[stream_position][31:16])),
-                              32'($signed(stream_in[stream_position][15:0]))};
+          word = stream_saturating ? saturating_in[stream_position] : stream_in[stream_position];
+          {q1, i1, q0, i0} = {32'($signed(word[63:48])), 32'($signed(word[47:32])),
+                              32'($signed(word[31:16])), 32'($signed(word[15:0]))};
           stream_position++;
-          if (stream_position >= 4000) mode = mode_after_stream;
+          if (stream_position >= (stream_saturating ? SATURATING_PAIRS : 4000)) mode = mode_after_stream;
+        end
+        MODE_DENSE_FIXED: begin
+          valid = 1;
+          i0 = 0;
+          q0 = 0;
+          i1 = dense_i;
+          q1 = dense_q;
         end
         default: ;
       endcase

@@ -41,7 +41,8 @@ package cfr_tb_pkg;
     MODE_PEAKY,
     MODE_DENSE_LANE1,
     MODE_DENSE_LANE0,
-    MODE_STREAM
+    MODE_STREAM,
+    MODE_DENSE_FIXED
   } stim_mode_t;
 
   // Counter indices
@@ -85,12 +86,15 @@ package cfr_tb_pkg;
   // ===========================================================================
   // Case data
   // ===========================================================================
-  // Kernels are numbered by case: 0 a_hann, 1 a_hamming, 2 b_hann, 3 b_hamming
-  localparam int NUM_CASES = 4;
+  // Kernels are numbered by case: 0 a_hann, 1 a_hamming, 2 b_hann, 3 b_hamming,
+  // 4 a_hann_overdrive (a_hann with OUT_SHIFT 3, its centre taps clipped)
+  localparam int NUM_CASES = 5;
   localparam int KERNEL_NONE = -1;
   localparam int KERNEL_UNKNOWN = -2;
+  localparam int KERNEL_OVERDRIVE = 4;
 
-  string case_name [NUM_CASES] = '{"a_hann", "a_hamming", "b_hann", "b_hamming"};
+  string case_name [NUM_CASES] = '{"a_hann", "a_hamming", "b_hann", "b_hamming", "a_hann_overdrive"};
+  int    case_spectrum [NUM_CASES] = '{0, 0, 1, 1, 0};
 
   int          kernel_i [NUM_CASES][257];
   int          kernel_q [NUM_CASES][257];
@@ -105,6 +109,31 @@ package cfr_tb_pkg;
   logic [63:0] stream_in [4000];
   logic [63:0] stream_out [2][4000];
   logic [31:0] stream_counts [2][2];
+  // Saturating stream on the a_hann kernel: one case for each component and
+  // target, as pair, component and target
+  localparam int SATURATING_PAIRS = 6600;
+  localparam int SATURATING_CASES = 16;
+  logic [63:0] saturating_in [SATURATING_PAIRS];
+  logic [63:0] saturating_out [SATURATING_PAIRS];
+  logic [7:0]  saturating_mask [SATURATING_PAIRS];
+  logic [31:0] saturating_counts [2];
+  logic [31:0] saturating_plan [3 * SATURATING_CASES];
+
+  // Case files sit in the tree that holds this bench, so a patched copy of
+  // the tree reads its own cases from wherever it is run.
+  function automatic string case_folder();
+    string here;
+    int    slashes;
+    int    cut;
+    here = `__FILE__;
+    slashes = 0;
+    cut = 0;
+    for (int i = here.len() - 1; i >= 0 && cut == 0; i--) begin
+      if (here[i] == "/") slashes++;
+      if (slashes == 2) cut = i + 1;
+    end
+    return {here.substr(0, cut - 1), "tests/cases/"};
+  endfunction
 
   function automatic bit file_exists(string path);
     int handle;
@@ -122,8 +151,10 @@ package cfr_tb_pkg;
     logic [31:0] table_words [256];
     string base;
     string path;
+    string folder;
+    folder = case_folder();
     for (int c = 0; c < NUM_CASES; c++) begin
-      base = {"tests/cases/", case_name[c]};
+      base = {folder, case_name[c]};
       path = {base, ".kernel.hex"};
       if (!file_exists(path)) begin
         fail({"missing case file ", path});
@@ -155,18 +186,18 @@ package cfr_tb_pkg;
       $readmemh(path, table_words);
       case_gain[c] = table_words;
     end
-    path = "tests/cases/a_hann.spectrum.hex";
+    path = {folder, "a_hann.spectrum.hex"};
     if (file_exists(path)) $readmemh(path, spectrum_a);
     else fail({"missing case file ", path});
-    path = "tests/cases/b_hann.spectrum.hex";
+    path = {folder, "b_hann.spectrum.hex"};
     if (file_exists(path)) $readmemh(path, spectrum_b);
     else fail({"missing case file ", path});
-    path = "tests/cases/twiddles.hex";
+    path = {folder, "twiddles.hex"};
     if (file_exists(path)) $readmemh(path, twiddles);
     else fail({"missing case file ", path});
-    for (int c = 0; c < NUM_CASES; c += 2) begin
+    for (int c = 0; c + 1 < KERNEL_OVERDRIVE; c += 2) begin
       logic [31:0] other [1024];
-      path = {"tests/cases/", case_name[c + 1], ".spectrum.hex"};
+      path = {folder, case_name[c + 1], ".spectrum.hex"};
       if (file_exists(path)) begin
         $readmemh(path, other);
         if ((c == 0 && other != spectrum_a) || (c == 2 && other != spectrum_b)) begin
@@ -180,20 +211,35 @@ package cfr_tb_pkg;
       logic [31:0] counts [2];
       string name;
       name = (r == 0) ? "a_hann" : "b_hamming";
-      path = {"tests/cases/", name, ".stream_in.hex"};
+      path = {folder, name, ".stream_in.hex"};
       if (file_exists(path)) $readmemh(path, input_words);
       else fail({"missing case file ", path});
       if (r == 0) stream_in = input_words;
       else if (input_words != stream_in) fail("the two reference streams have different inputs");
-      path = {"tests/cases/", name, ".stream_out.hex"};
+      path = {folder, name, ".stream_out.hex"};
       if (file_exists(path)) $readmemh(path, output_words);
       else fail({"missing case file ", path});
       stream_out[r] = output_words;
-      path = {"tests/cases/", name, ".stream_counts.hex"};
+      path = {folder, name, ".stream_counts.hex"};
       if (file_exists(path)) $readmemh(path, counts);
       else fail({"missing case file ", path});
       stream_counts[r] = counts;
     end
+    path = {folder, "a_hann_saturating.stream_in.hex"};
+    if (file_exists(path)) $readmemh(path, saturating_in);
+    else fail({"missing case file ", path});
+    path = {folder, "a_hann_saturating.stream_out.hex"};
+    if (file_exists(path)) $readmemh(path, saturating_out);
+    else fail({"missing case file ", path});
+    path = {folder, "a_hann_saturating.stream_saturated.hex"};
+    if (file_exists(path)) $readmemh(path, saturating_mask);
+    else fail({"missing case file ", path});
+    path = {folder, "a_hann_saturating.stream_counts.hex"};
+    if (file_exists(path)) $readmemh(path, saturating_counts);
+    else fail({"missing case file ", path});
+    path = {folder, "a_hann_saturating.stream_plan.hex"};
+    if (file_exists(path)) $readmemh(path, saturating_plan);
+    else fail({"missing case file ", path});
   endfunction
 
   // ===========================================================================
@@ -279,6 +325,10 @@ package cfr_tb_pkg;
     longint clear_count_low;
     longint clear_count_high;
     longint missed_snapshot [int];
+    longint saturated;
+    longint saturated_clear_low;
+    longint saturated_clear_high;
+    longint saturated_snapshot [int];
 
     function new();
       kernel       = KERNEL_NONE;
@@ -295,6 +345,9 @@ package cfr_tb_pkg;
       waited       = 0;
       clear_count_low  = 0;
       clear_count_high = 0;
+      saturated            = 0;
+      saturated_clear_low  = 0;
+      saturated_clear_high = 0;
     endfunction
 
     function cfr_hypothesis copy();
@@ -317,6 +370,10 @@ package cfr_tb_pkg;
       other.clear_count_low  = clear_count_low;
       other.clear_count_high = clear_count_high;
       foreach (missed_snapshot[id]) other.missed_snapshot[id] = missed_snapshot[id];
+      other.saturated            = saturated;
+      other.saturated_clear_low  = saturated_clear_low;
+      other.saturated_clear_high = saturated_clear_high;
+      foreach (saturated_snapshot[id]) other.saturated_snapshot[id] = saturated_snapshot[id];
       return other;
     endfunction
 
@@ -343,6 +400,7 @@ package cfr_tb_pkg;
       value = mix(value, done_upto);
       value = mix(value, waited);
       for (int c = 0; c < 3; c++) value = mix(value, count[c]);
+      value = mix(value, saturated);
       for (int g = 0; g < MAX_GENERATORS; g++) value = mix(value, free_at[g]);
       foreach (pulses[p]) begin
         value = mix(value, pulses[p].pair * 2 + pulses[p].lane);
@@ -373,6 +431,7 @@ package cfr_tb_pkg;
       if (pending != other.pending || swaps != other.swaps || done_upto != other.done_upto) return 0;
       if (arrived != other.arrived || waited != other.waited) return 0;
       if (count != other.count || free_at != other.free_at) return 0;
+      if (saturated != other.saturated) return 0;
       if (pulses.size() != other.pulses.size()) return 0;
       foreach (pulses[p]) begin
         if (pulses[p] != other.pulses[p]) return 0;

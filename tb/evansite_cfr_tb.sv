@@ -38,6 +38,7 @@ package cfr_tests_pkg;
     int          states_hit [string];
     string       test_name = "workload";
     int          missed_watch [int];
+    int          saturated_watch [int];
 
     cfr_scoreboard model;
     cfr_stimulus   stim;
@@ -69,6 +70,12 @@ package cfr_tests_pkg;
         else model.missed_cancel(missed_watch[id]);
         missed_watch.delete(id);
       end
+      if (saturated_watch.exists(id)) begin
+        if (ring.commands[id].write) model.saturated_clear_end(saturated_watch[id], !dropped && op == OP_ACK);
+        else if (!dropped && op == OP_RDATA) model.saturated_read_end(saturated_watch[id], rdata);
+        else model.saturated_cancel(saturated_watch[id]);
+        saturated_watch.delete(id);
+      end
       case (kind)
         KIND_GAIN: begin
           if (dropped) model.gain_access_dropped(aux);
@@ -95,11 +102,13 @@ package cfr_tests_pkg;
       endcase
     endfunction
 
-    // Every STATUS read, and every STATUS write with data bit 4 set, is
-    // placed against the model's missed peaks from the time it is queued
+    // Every STATUS read, and every STATUS write with data bit 4 or 5 set, is
+    // placed against the model's missed peaks and saturated pairs from the
+    // time it is queued
     function void note_queued(int id);
       if (ring.commands[id].addr != ADDR_STATUS) return;
       if (!ring.commands[id].write || ring.commands[id].wdata[4]) missed_watch[id] = model.missed_begin();
+      if (!ring.commands[id].write || ring.commands[id].wdata[5]) saturated_watch[id] = model.saturated_begin();
     endfunction
 
     function void dispatch_pending();
@@ -166,10 +175,14 @@ package cfr_tests_pkg;
       command(0, addr, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, op, value, id);
     endtask
 
+    // STATUS bit 5 is judged against the model's saturated pairs in every
+    // read, so a fixed STATUS value leaves it out.
     task expect_reg(input logic [15:0] addr, input logic [31:0] expected, input string name);
       logic [31:0] value;
+      logic [31:0] compared;
       read_reg(addr, value);
-      if (value !== expected) fail($sformatf("%s read %08h, expected %08h", name, value, expected));
+      compared = (addr == ADDR_STATUS) ? 32'hFFFF_FFDF : 32'hFFFF_FFFF;
+      if ((value & compared) !== (expected & compared)) fail($sformatf("%s read %08h, expected %08h", name, value, expected));
     endtask
 
     task expect_refused(input bit write, input logic [15:0] addr, input logic [31:0] data);
@@ -345,7 +358,7 @@ package cfr_tests_pkg;
     function int expected_kernel();
       if (!twiddles_loaded || spectrum_loaded < 0) return KERNEL_UNKNOWN;
       for (int c = 0; c < NUM_CASES; c++) begin
-        if (c / 2 == spectrum_loaded && case_window[c] == window_reg && case_shift[c] == shift_reg) return c;
+        if (case_spectrum[c] == spectrum_loaded && case_window[c] == window_reg && case_shift[c] == shift_reg) return c;
       end
       return KERNEL_UNKNOWN;
     endfunction
@@ -483,6 +496,8 @@ package cfr_tests_pkg;
                model.count_of(CNT_CANCELLED), model.count_of(CNT_DROPPED), model.count_of(CNT_BLOCKED),
                model.most_hypotheses);
       $display("peak missed: %0d STATUS reads judged, %0d with the flag set", model.missed_reads, model.missed_reads_set);
+      $display("output saturated: %0d STATUS reads judged, %0d with the flag set, %0d saturated pairs taken by out_data",
+               model.saturated_reads, model.saturated_reads_set, model.saturated_pairs);
       foreach (states_hit[s]) $display("engine state %s reached by %0d commands", s, states_hit[s]);
       if (error_count == 0) $display("BENCH PASS");
       else $display("BENCH FAIL");
@@ -1955,6 +1970,11 @@ package cfr_tests_pkg;
 
     task test_peak_missed();
       start_run();
+      peak_missed_steps();
+      finish_run();
+    endtask
+
+    task peak_missed_steps();
       load_case(0);
       expect_missed(0, "after rst_n");
 
@@ -2005,7 +2025,565 @@ package cfr_tests_pkg;
       ring_cycles(8);
       expect_missed(0, "after rst_n");
       expect_core_defaults();
+    endtask
+
+    // =========================================================================
+    // Run: output saturated
+    // =========================================================================
+    localparam int SATURATING_PEAK = 30000;
+    localparam int SWEEP_PEAK      = 20000;
+    localparam int SWEEP_GAIN      = 3277;
+    localparam int DENSE_LEVEL     = 32000;
+    localparam int OVERDRIVE_PEAK  = 32000;
+
+    string component_name [4] = '{"lane 0 I", "lane 0 Q", "lane 1 I", "lane 1 Q"};
+
+    task expect_saturated(input bit expected, input string when);
+      logic [31:0] value;
+      read_reg(ADDR_STATUS, value);
+      if (value[5] !== expected) fail($sformatf("STATUS %08h %s: output-saturated bit should be %0d", value, when, expected));
+    endtask
+
+    // Bits 5, 4 and 3 after a write of one of them
+    task expect_sticky(input logic [2:0] expected, input string when);
+      logic [31:0] value;
+      read_reg(ADDR_STATUS, value);
+      if (value[5] !== expected[2]) fail($sformatf("STATUS %08h %s: output-saturated bit should be %0d", value, when, expected[2]));
+      if (value[4:3] !== expected[1:0]) fail($sformatf("STATUS %08h %s: bits 4 and 3 should be %02b", value, when, expected[1:0]));
+    endtask
+
+    task clear_saturated();
+      write_reg(ADDR_STATUS, 32'h0000_0020);
+    endtask
+
+    // The I component of the pulse that a peak on the kernel in service adds
+    // at a sample this many samples after it, as the scoreboard computes it
+    function int pulse_i(int peak_i, int peak_q, int offset);
+      int          kernel;
+      logic [31:0] entry;
+      int          ei;
+      int          eq;
+      kernel = model.kernel_in_service();
+      if (kernel < 0 || offset < -127 || offset > 127) begin
+        fail($sformatf("testbench: no pulse of kernel %s at offset %0d", kernel_name(kernel), offset));
+        return 0;
+      end
+      entry = model.gain_base[gain_index(magnitude(peak_i, peak_q))];
+      ei = peak_error(entry, peak_i);
+      eq = peak_error(entry, peak_q);
+      return product_i(ei, eq, kernel_i[kernel][128 + offset], kernel_q[kernel][128 + offset]);
+    endfunction
+
+    // A value of the given lane 0 I sample that takes its exact difference
+    // just past full scale once a pulse of the given size is subtracted
+    function int past_full_scale(int pulse);
+      if (pulse == 0) fail("testbench: a pulse of zero cannot saturate a sample");
+      return (pulse < 0) ? 32768 + pulse : -32769 + pulse;
+    endfunction
+
+    // A lane-1 peak and, right after it, a lane 0 I sample whose exact
+    // difference passes full scale: out_data takes that pair at the given
+    // edge. The peak needs a free generator and no other pulse nearby.
+    task saturate_at(input longint event_edge);
+      longint pair;
+      int     value;
+      pair = event_edge - LATENCY;
+      value = past_full_scale(pulse_i(-SATURATING_PEAK, -SATURATING_PEAK, 1));
+      stim.schedule_sample(pair - 1, 1, -SATURATING_PEAK, -SATURATING_PEAK);
+      stim.schedule_sample(pair, 0, value, 0);
+    endtask
+
+    task saturate_now();
+      longint event_edge;
+      longint earlier;
+      earlier = model.saturated_count();
+      event_edge = stim.next_edge() + 4 + LATENCY;
+      saturate_at(event_edge);
+      until_cycle(event_edge + 4);
+      if (model.saturated_count() != earlier + 1) begin
+        fail($sformatf("testbench: %0d saturated pairs where one was built", model.saturated_count() - earlier));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Each component and sign, at and past full scale
+    // -------------------------------------------------------------------------
+    task saturating_cases();
+      longint first;
+      longint start_cancelled;
+      longint start_dropped;
+      stim.mode = MODE_ZERO;
+      cycles(150);
+      start_cancelled = model.count_of(CNT_CANCELLED);
+      start_dropped = model.count_of(CNT_DROPPED);
+      stim.stream_saturating = 1;
+      stim.mode_after_stream = MODE_ZERO;
+      stim.start_stream();
+      cycles(4);
+      first = stim.stream_first_edge;
+      model.stream_begin(first, SATURATING_PAIRS, 2);
+      for (int k = 0; k < SATURATING_CASES; k++) begin
+        longint pair;
+        int     component;
+        int     target;
+        bit     past;
+        string  when;
+        cfr_scoreboard::saturation_note_t note;
+        pair      = first + longint'(saturating_plan[3 * k]);
+        component = int'(saturating_plan[3 * k + 1]);
+        target    = int'(saturating_plan[3 * k + 2]);
+        past      = (target > 32767) || (target < -32768);
+        until_cycle(pair + LATENCY + 2);
+        if (!model.saturation_note_of(pair, note) || note.difference[component] != target) begin
+          fail($sformatf("testbench: case %0d does not reach %0d on %s", k, target, component_name[component]));
+        end
+        when = $sformatf("after %s at %0d", component_name[component], target);
+        expect_saturated(past, when);
+        if (past) begin
+          if (k == 1) expect_saturated(1, "read a second time");
+          clear_saturated();
+          expect_saturated(0, "after its own clear");
+        end
+        if (k + 1 < SATURATING_CASES && clk_cycle >= first + longint'(saturating_plan[3 * k + 3]) + LATENCY) begin
+          fail($sformatf("testbench: the commands of case %0d ran into the next case", k));
+        end
+      end
+      until_cycle(first + SATURATING_PAIRS + LATENCY + 10);
+      stim.stream_saturating = 0;
+      if (model.count_of(CNT_CANCELLED) - start_cancelled != saturating_counts[0] ||
+          model.count_of(CNT_DROPPED) - start_dropped != saturating_counts[1]) begin
+        fail($sformatf("saturating stream: %0d cancelled and %0d dropped, the case file gives %0d and %0d",
+                       model.count_of(CNT_CANCELLED) - start_cancelled, model.count_of(CNT_DROPPED) - start_dropped,
+                       saturating_counts[0], saturating_counts[1]));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Clearing writes behind a gain read
+    // -------------------------------------------------------------------------
+    // A gain read waits while a lane-1 peak arrives in every pair, and the
+    // commands behind it wait in the command crossing, so they execute at
+    // clk edges fixed by the last peak pair. The peaks take a gain entry of
+    // zero, so their pulses are zero, and a small earlier peak's pulse lifts
+    // one lane 0 I sample among them past full scale.
+    function longint sweep_event_value(longint peak_pair, longint event_pair);
+      return longint'(past_full_scale(pulse_i(SWEEP_PEAK, 0, int'(2 * (event_pair - peak_pair) - 1))));
+    endfunction
+
+    // Peak at d0 - 2, dense peaks from d0 and the event in pair event_pair
+    task sweep_start(input longint d0, input longint event_pair);
+      stim.schedule_sample(d0 - 2, 1, SWEEP_PEAK, 0);
+      stim.schedule_sample(event_pair, 0, int'(sweep_event_value(d0 - 2, event_pair)), 0);
+      stim.dense_i = DENSE_LEVEL;
+      stim.dense_q = DENSE_LEVEL;
+      while (stim.next_edge() < d0) @(clk_tick);
+      stim.mode = MODE_DENSE_FIXED;
+    endtask
+
+    // The dense peaks end with pair last; false if a command had not yet
+    // crossed, so the trial proves nothing
+    task sweep_release(input longint last, input int last_id, output bit arrived);
+      while (stim.next_edge() <= last) @(clk_tick);
+      stim.mode = MODE_ZERO;
+      arrived = (ring_cycle >= ring.commands[last_id].send_edge + 2);
+    endtask
+
+    // A write of 0x20 and a read right behind it wait behind the gain read.
+    // The read executes four clk edges after the write (interface section
+    // 2.3), so it reads 1 exactly when the event falls at the clearing edge
+    // or in the three edges after it.
+    task set_clear_trial(input int offset, output bit used, output bit read_set, output bit flag_set);
+      longint d0;
+      longint event_pair;
+      longint earlier;
+      int     gain_id;
+      int     clear_id;
+      int     read_id;
+      int     seq;
+      logic [31:0] value;
+      stim.mode = MODE_ZERO;
+      cycles(200);
+      earlier = model.saturated_count();
+      d0 = stim.next_edge() + 20;
+      event_pair = d0 + 24;
+      while (stim.next_edge() < d0 - 8) @(clk_tick);
+      seq = model.gain_access_begin(0, 255, 0);
+      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      ring.send(1, ADDR_STATUS, 32'h0000_0020, EXPECT_ACCEPT, KIND_PLAIN, 0, clear_id);
+      ring.send(0, ADDR_STATUS, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, read_id);
+      sweep_start(d0, event_pair);
+      sweep_release(event_pair + offset, read_id, used);
+      ring.wait_done(gain_id);
+      ring.wait_done(clear_id);
+      ring.wait_done(read_id);
+      dispatch_pending();
+      until_cycle(event_pair + LATENCY + 10);
+      read_reg(ADDR_STATUS, value);
+      read_set = ring.commands[read_id].rdata[5];
+      flag_set = value[5];
+      if (model.saturated_count() != earlier + 1) begin
+        fail($sformatf("testbench: %0d saturated pairs in a clearing trial, one was built", model.saturated_count() - earlier));
+      end
+    endtask
+
+    // As the last peak pair moves later, the clearing edge moves past the
+    // event: the flag ends set while the event is at or after the clearing
+    // edge, and the read behind reads 1 in exactly the last four of those.
+    task set_and_clear_sweep();
+      int offsets [$];
+      bit reads [$];
+      bit flags [$];
+      int first_clear;
+      int read_count;
+      int misplaced;
+      int offset;
+      offset = 48;
+      first_clear = -1;
+      for (int trial = 0; trial < 60; trial++) begin
+        bit used;
+        bit read_set;
+        bit flag_set;
+        set_clear_trial(offset, used, read_set, flag_set);
+        if (used) begin
+          offsets.push_back(offset);
+          reads.push_back(read_set);
+          flags.push_back(flag_set);
+          if (!flag_set && first_clear < 0) first_clear = flags.size() - 1;
+          if (first_clear >= 0 && flags.size() - 1 >= first_clear + 2) break;
+        end
+        offset++;
+      end
+      foreach (offsets[t]) $display("output saturated: last peak pair %0d after the event's, read behind the clear %0d, flag %0d",
+                                    offsets[t], reads[t], flags[t]);
+      if (first_clear < 0) begin
+        fail("testbench: no clearing trial left the flag clear");
+        return;
+      end
+      read_count = 0;
+      misplaced = 0;
+      foreach (offsets[t]) begin
+        if (t >= first_clear && flags[t]) fail("output saturated: a clear that came later than another one left the flag set");
+        if (reads[t] && !flags[t]) fail("output saturated: the read behind a clear saw bit 5 set, a later read clear");
+        if (reads[t]) begin
+          read_count++;
+          if (t < first_clear - 4) misplaced++;
+        end
+      end
+      if (first_clear < 6 || !(reads[0] == 0 && flags[0] == 1)) begin
+        fail("testbench: the clearing trials started too late to see a read before the event");
+      end
+      if (misplaced != 0) begin
+        fail($sformatf("read in the cycle of an event: the read behind a clear saw bit 5 set in %0d trials before the last four", misplaced));
+      end
+      if (read_count < 4) begin
+        fail($sformatf("set and clear in one cycle: the read four edges behind a clearing write saw bit 5 set in %0d trials, the rules give 4",
+                       read_count));
+      end
+      if (read_count > 4) begin
+        fail($sformatf("read in the cycle of an event: the read four edges behind a clearing write saw bit 5 set in %0d trials, the rules give 4",
+                       read_count));
+      end
+    endtask
+
+    // A write of 0x30 clears bits 4 and 5 together or neither. A ring reset
+    // cancels it at a clk edge that the bench does not know, so the last peak
+    // pair is moved one edge at a time across that edge, and then again
+    // around it from other clk phases.
+    task cancel_trial(input int offset, input int phase, output bit used, output bit cleared);
+      longint d0;
+      longint start;
+      longint earlier;
+      int     gain_id;
+      int     clear_id;
+      int     seq;
+      logic [31:0] value;
+      stim.mode = MODE_ZERO;
+      cycles(200 + phase);
+      earlier = model.saturated_count();
+      d0 = stim.next_edge() + 12;
+      sweep_start(d0, d0);
+      while (stim.next_edge() < d0 + 44) @(clk_tick);
+      seq = model.gain_access_begin(0, 255, 0);
+      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      ring.send(1, ADDR_STATUS, 32'h0000_0030, EXPECT_ACCEPT, KIND_PLAIN, 0, clear_id);
+      while (ring_cycle < ring.commands[clear_id].send_edge + 1) @(ring_tick);
+      ring.ring_reset(RING_RESET_MIN);
+      start = clk_cycle;
+      sweep_release(start + offset, clear_id, used);
+
+      // the event and every missed peak come before the last pair's lookup
+      used = used && (d0 + LATENCY < start + offset + 4);
+      while (ring.in_reset()) @(ring_tick);
+      ring_cycles(4);
+      ring.wait_done(gain_id);
+      ring.wait_done(clear_id);
+      dispatch_pending();
+      cycles(20);
+      read_reg(ADDR_STATUS, value);
+      cleared = !value[5];
+      if (used && value[5] !== value[4]) begin
+        fail($sformatf("STATUS %08h after a write of 0x30 cut by a ring reset: bits 4 and 5 should be cleared together or kept together",
+                       value));
+      end
+      if (model.saturated_count() != earlier + 1) begin
+        fail($sformatf("testbench: %0d saturated pairs in a cancel trial, one was built", model.saturated_count() - earlier));
+      end
+    endtask
+
+    task cancel_sweep();
+      int cleared_count;
+      int kept_count;
+      int first_kept;
+      int kept_after;
+      first_kept = -1;
+      cleared_count = 0;
+      kept_count = 0;
+      kept_after = 0;
+      for (int offset = 6; offset < 60 && kept_after < 3; offset++) begin
+        bit used;
+        bit cleared;
+        cancel_trial(offset, 0, used, cleared);
+        if (!used) continue;
+        if (cleared) cleared_count++;
+        else kept_count++;
+        if (!cleared && cleared_count > 0 && first_kept < 0) first_kept = offset;
+        if (first_kept >= 0) kept_after++;
+      end
+      if (first_kept < 0) begin
+        fail("testbench: the ring reset never met a clearing write between its execution and its drop");
+        return;
+      end
+      for (int round = 0; round < 3; round++) begin
+        for (int offset = first_kept - 2; offset <= first_kept + 1; offset++) begin
+          bit used;
+          bit cleared;
+          cancel_trial(offset, $urandom_range(1, 16), used, cleared);
+          if (!used) continue;
+          if (cleared) cleared_count++;
+          else kept_count++;
+        end
+      end
+      $display("output saturated: writes of 0x30 cut by a ring reset, %0d cleared both bits and %0d kept both, first kept %0d edges after the reset",
+               cleared_count, kept_count, first_kept);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Ring reset in each ring cycle of a clearing write (EC-3)
+    // -------------------------------------------------------------------------
+    // From four ring cycles before the slice samples the write's header
+    task ring_reset_clear_sweep();
+      int outcomes [string];
+      for (int d = -4; d < 14; d++) begin
+        int          id;
+        logic [31:0] value;
+        string       outcome;
+        stim.mode = MODE_ZERO;
+        cycles(150);
+        drop_one_peak();
+        cycles(150);
+        saturate_now();
+        cycles(20);
+        ring.queue_idle(4);
+        ring.send(1, ADDR_STATUS, 32'h0000_0030, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+        while (ring.commands[id].send_edge + d > ring_cycle) @(ring_tick);
+        ring_reset_now(RING_RESET_MIN);
+        ring_cycles(4);
+        ring.wait_done(id);
+        dispatch_pending();
+        read_reg(ADDR_STATUS, value);
+        if (!ring.commands[id].dropped && ring.commands[id].op == OP_ACK) begin
+          outcome = "acknowledged";
+          if (value[5] !== 1'b0) fail($sformatf("STATUS %08h after an acknowledged write of 0x30: output-saturated bit should be 0", value));
+        end else begin
+          outcome = value[5] ? "no answer, kept" : "no answer, cleared";
+          if (value[5] !== value[4]) begin
+            fail($sformatf("STATUS %08h after a write of 0x30 cut by a ring reset: bits 4 and 5 should be cleared together or kept together",
+                           value));
+          end
+        end
+        if (outcomes.exists(outcome)) outcomes[outcome]++;
+        else outcomes[outcome] = 1;
+        clear_saturated();
+        clear_missed();
+      end
+      foreach (outcomes[o]) $display("output saturated: write of 0x30 around a ring reset, %s in %0d cases", o, outcomes[o]);
+      if (!outcomes.exists("no answer, cleared")) fail("testbench: no ring reset cut a clearing write after it executed");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Overdriven kernel
+    // -------------------------------------------------------------------------
+    // Peaks in lane 1 of one pair and lane 0 of the pair after next, of
+    // opposite signs: the clipped centre taps add their pulses past full
+    // scale in the pair between, which leaves with out_valid high or low.
+    task overdrive_pair(input bit between_valid);
+      longint base;
+      longint earlier;
+      cfr_scoreboard::saturation_note_t note;
+      stim.mode = between_valid ? MODE_ZERO : MODE_IDLE;
+      cycles(200);
+      earlier = model.saturated_count();
+      base = stim.next_edge() + 20;
+      stim.schedule_sample(base, 1, OVERDRIVE_PEAK, OVERDRIVE_PEAK);
+      stim.schedule_sample(base + 2, 0, -OVERDRIVE_PEAK, -OVERDRIVE_PEAK);
+      until_cycle(base + 2 + LATENCY + 10);
+      if (!model.saturation_note_of(base + 1, note) || note.mask == 0 || note.valid != between_valid) begin
+        fail("testbench: the overdriven pulses did not take the pair between them past full scale");
+      end
+      if (model.saturated_count() - earlier != longint'(between_valid)) begin
+        fail($sformatf("testbench: %0d saturated pairs with out_valid high around the overdriven pair", model.saturated_count() - earlier));
+      end
+      stim.mode = MODE_ZERO;
+    endtask
+
+    task test_output_saturated();
+      start_run();
+      output_saturated_steps();
       finish_run();
+    endtask
+
+    // Both sticky flags in one run, so that the design file keeps twelve runs
+    task test_status_flags();
+      start_run();
+      peak_missed_steps();
+      output_saturated_steps();
+      finish_run();
+    endtask
+
+    task output_saturated_steps();
+      longint upper;
+      longint lower;
+      int     id;
+      logic [31:0] saved [2];
+      int     gain_entries [2];
+      expect_saturated(0, "after power-up and rst_n");
+      load_case(0);
+      build_and_swap(upper);
+      stim.peak_ceiling = 24000;
+
+      // one component at a time, at and past full scale
+      saturating_cases();
+
+      // sticky, and cleared by its own bit alone
+      saturate_now();
+      expect_saturated(1, "after a saturated pair");
+      plan_change(id);
+      expect_refused(1, ADDR_SPECTRUM + 16'd5, spectrum_a[5]);
+      refused_sticky = 1;
+      wait_ready(id, upper, lower);
+      swap_kernel();
+      drop_one_peak();
+      expect_sticky(3'b111, "with bits 3, 4 and 5 set");
+      write_reg(ADDR_STATUS, 32'h0000_0020);
+      expect_sticky(3'b011, "after a write of 0x20");
+      saturate_now();
+      write_reg(ADDR_STATUS, 32'h0000_0010);
+      expect_sticky(3'b101, "after a write of 0x10");
+      write_reg(ADDR_STATUS, 32'h0000_0008);
+      refused_sticky = 0;
+      expect_sticky(3'b100, "after a write of 0x08");
+      write_reg(ADDR_PEAKS_DROPPED, 32'hFFFF_FFFF);
+      expect_saturated(1, "after a write of all ones to PEAKS_DROPPED");
+      write_reg(ADDR_STATUS, 32'hFFFF_FFDF);
+      expect_saturated(1, "after a write of all bits but bit 5");
+      clear_saturated();
+      expect_saturated(0, "after its own clear");
+
+      // an event right behind a clear, with no command between
+      clear_saturated();
+      saturate_now();
+      expect_saturated(1, "after an event right behind its clear");
+      clear_saturated();
+
+      // a workload whose outputs never reach full scale
+      begin
+        longint earlier;
+        earlier = model.saturated_count();
+        stim.peak_ceiling = 16000;
+        stim.mode = MODE_PEAKY;
+        stim.peak_rate = 30;
+        for (int k = 0; k < 4; k++) begin
+          cycles(600);
+          expect_saturated(0, "during a workload that never saturates");
+        end
+        stim.mode = MODE_ZERO;
+        cycles(300);
+        stim.peak_ceiling = 24000;
+        if (model.saturated_count() != earlier) begin
+          fail($sformatf("testbench: the workload meant never to saturate saturated %0d pairs", model.saturated_count() - earlier));
+        end
+      end
+
+      // clears behind a gain read: an event at the clearing edge and a read
+      // at the event's edge, then a ring reset on the clearing write
+      gain_entries[0] = gain_index(magnitude(SWEEP_PEAK, 0));
+      gain_entries[1] = gain_index(magnitude(DENSE_LEVEL, DENSE_LEVEL));
+      saved[0] = model.gain_base[gain_entries[0]];
+      saved[1] = model.gain_base[gain_entries[1]];
+      stim.mode = MODE_ZERO;
+      cycles(150);
+      gain_write(gain_entries[0], SWEEP_GAIN);
+      gain_write(gain_entries[1], 32'h0);
+      set_and_clear_sweep();
+      cancel_sweep();
+      stim.mode = MODE_ZERO;
+      cycles(200);
+      gain_write(gain_entries[0], saved[0]);
+      gain_write(gain_entries[1], saved[1]);
+      clear_saturated();
+      clear_missed();
+
+      // a ring reset in each ring cycle of a clearing write
+      ring_reset_clear_sweep();
+
+      // kept through a ring reset alone, and set by an event during one
+      saturate_now();
+      ring_reset_now(RING_RESET_MIN);
+      ring_cycles(8);
+      expect_saturated(1, "after a ring reset");
+      clear_saturated();
+      expect_saturated(0, "after its own clear");
+      begin
+        longint event_edge;
+        event_edge = stim.next_edge() + 20 + LATENCY;
+        saturate_at(event_edge);
+        until_cycle(event_edge - 60);
+        ring.ring_reset(RING_RESET_MIN);
+        while (ring.in_reset()) @(ring_tick);
+        if (clk_cycle < event_edge) fail("testbench: the ring reset ended before the event");
+        ring_cycles(8);
+        expect_saturated(1, "after an event during a ring reset");
+      end
+      clear_saturated();
+
+      // an overdriven kernel: a saturated difference in a pair with out_valid
+      // low is no event
+      set_case_settings(KERNEL_OVERDRIVE);
+      build_and_swap(upper);
+      overdrive_pair(0);
+      expect_saturated(0, "after a pair with out_valid low and a difference past full scale");
+      overdrive_pair(1);
+      expect_saturated(1, "after an overdriven pair");
+
+      // cleared by rst_n in mid-traffic, read in the first ring cycle after it
+      stim.mode = MODE_NOISE;
+      cycles(200);
+      stim.core_reset(CORE_RESET_MIN);
+      window_reg = 32'h4000_4000;
+      shift_reg = 32'h0;
+      refused_sticky = 0;
+      stim.set_threshold(32'hFFFF_FFFF);
+      while (stim.in_reset()) @(ring_tick);
+      ring.send(0, ADDR_STATUS, 0, EXPECT_EITHER, KIND_PLAIN, 0, id);
+      ring.wait_done(id);
+      dispatch_pending();
+      $display("output saturated: STATUS read in the first ring cycle after rst_n answered %h", ring.commands[id].op);
+      if (!ring.commands[id].dropped && ring.commands[id].op == OP_RDATA && ring.commands[id].rdata[5] !== 1'b0) begin
+        fail($sformatf("STATUS %08h in the first ring cycle after rst_n: output-saturated bit should be 0", ring.commands[id].rdata));
+      end
+      ring_cycles(8);
+      expect_saturated(0, "after rst_n");
+      expect_core_defaults();
     endtask
 
     // =========================================================================
@@ -2026,6 +2604,8 @@ package cfr_tests_pkg;
         "engine_access": test_engine_access();
         "reset_tables":  test_reset_tables();
         "peak_missed":   test_peak_missed();
+        "output_saturated": test_output_saturated();
+        "status_flags":  test_status_flags();
         default: begin
           fail({"unknown run ", name});
           $display("BENCH FAIL");
