@@ -10,12 +10,17 @@ export PYTHONDONTWRITEBYTECODE = 1
 
 .PHONY: check fault cases cases-check
 
-# Fixed point against floating point, the table access rules and the
-# output saturated flag
+PARITY_FAULTS = code inject_low inject_high enable enable_edge held_word write_word \
+                capture_order clear_wins capture_held own_bit failed_swap regen_written \
+                repeat_pass no_restart port_closed
+
+# Fixed point against floating point, the table access rules, the output
+# saturated flag and table parity
 check:
 	$(PYTHON) check_float.py
 	$(PYTHON) check_access.py
 	$(PYTHON) check_flag.py
+	$(PYTHON) check_parity.py
 
 # Each known wrong rule must make its check fail
 fault:
@@ -36,6 +41,13 @@ fault:
 	    echo "FAIL  flag check passed with the $$rule fault"; exit 1; \
 	  else \
 	    echo "PASS  flag check fails with the $$rule fault"; \
+	  fi; \
+	done
+	@for rule in $(PARITY_FAULTS); do \
+	  if $(PYTHON) check_parity.py --fault $$rule | grep -q "^FAIL  table parity"; then \
+	    echo "PASS  parity check fails with the $$rule fault"; \
+	  else \
+	    echo "FAIL  parity check does not fail with the $$rule fault"; exit 1; \
 	  fi; \
 	done
 

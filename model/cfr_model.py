@@ -165,7 +165,8 @@ def product(error, tap):
 
 
 def run_samples(pairs, threshold, gain_words, swaps, generators,
-                gain_accesses=None, saturations=None, differences=None):
+                gain_accesses=None, saturations=None, differences=None,
+                lookups=None):
     """Output pairs, counters and the peak log for one stream.
 
     pairs          list of (in_valid, in_data)
@@ -176,6 +177,9 @@ def run_samples(pairs, threshold, gain_words, swaps, generators,
                    pair with in_valid low
     differences    list that takes each pair's four exact differences, of
                    pairs with in_valid low as well
+    lookups        list that takes (pair, index) of each gain-table read by
+                   the detector, one for every qualified peak whose lookup
+                   cycle no ring access takes, with or without a kernel
     """
     gain_accesses = gain_accesses or {}
     samples = samples_of(pairs)
@@ -196,6 +200,8 @@ def run_samples(pairs, threshold, gain_words, swaps, generators,
         # Lookup cycle
         access = gain_accesses.get(pair)
         s0 = peaks.get(pair)
+        if s0 is not None and access is None and lookups is not None:
+            lookups.append((pair, gain_index(m[s0])))
         if s0 is not None and kernel is not None:
             free = [g for g in range(generators) if free_from[g] <= pair]
 
@@ -426,6 +432,10 @@ ENGINE_IDLE = "IDLE"
 ENGINE_BUSY = "BUSY"
 ENGINE_READY = "READY"
 
+PHASE_IFFT = "IFFT"
+PHASE_WAIT = "WAIT"
+PHASE_WINDOW = "WINDOW"
+
 SPECTRUM_BASE = 0x1000
 TWIDDLE_BASE = 0x1400
 
@@ -433,37 +443,150 @@ TWIDDLE_BASE = 0x1400
 class EngineCommands:
     """Answers and STATUS of ring commands, one command at a time in order.
 
-    BUSY stands for IFFT, WAIT and WINDOW. A plan-change command makes the
-    engine busy before the next command executes, whatever state it finds,
-    and only run_complete() (kernel-ready) ends a run.
+    BUSY stands for IFFT, WAIT and WINDOW, which phase keeps. A plan-change
+    command makes the engine busy before the next command executes,
+    whatever state it finds. run_complete() stands for the cycle that sets
+    kernel-ready. ifft_done(), pass_start() and pass_end() step a run
+    through its phases by the command table, and engine_failure() marks a
+    counted parity failure of an engine read.
+
+    The tables are kept as stored 34-bit words (ParityTables), so a table
+    write forms parity under parity_control and a ring read counts a
+    failure in ring_failures while parity_control bit 0 is set.
 
     fault "open_port" lets the first table access behind a plan-change
-    command through, as if busy rose after it.
+    command through, as if busy rose after it. Faults of the failed run:
+    "failed_swap" lets a failed pass set kernel-ready, "regen_written" lets
+    it record REGEN_CYCLES, "repeat_pass" completes a pending command by a
+    repeat of the window pass marked per pass, "no_restart" drops a pending
+    command, and "port_closed" keeps the engine busy after a failed run
+    with none pending.
     """
 
-    def __init__(self, spectrum_words, twiddle_words, fault=None):
-        self.spectrum = list(spectrum_words)
-        self.twiddles = list(twiddle_words)
+    def __init__(self, spectrum_words, twiddle_words, fault=None, gain_words=None):
+        self.tables = ParityTables(spectrum_words, twiddle_words,
+                                   gain_words if gain_words is not None else [0] * 256,
+                                   fault)
+        self.fault = fault
+        self.core_reset()
+
+    def core_reset(self):
+        """rst_n alone: registers and engine restart, the tables keep their words."""
+        self.parity_control = 0
+        self.ring_failures = []
         self.state = ENGINE_IDLE
+        self.phase = None
         self.kernel_valid = False
         self.swaps = 0
         self.refused = False
-        self.fault = fault
         self.port_open_once = False
 
-    def plan_change(self):
+        # Run
+        self.joined = False
+        self.repeat = False
+        self.buffer_failed = False
+        self.pass_failed = False
+        self.buffer_corrupt = False
+        self.pass_corrupt = False
+        self.command_cycle = None
+        self.regen_cycles = 0
+        self.shadow_writes = []
+        self.ready_corrupt = False
+        self.swapped = []
+
+    @property
+    def spectrum(self):
+        return [self.tables.data(SPECTRUM_BASE + f) for f in range(POINTS)]
+
+    @property
+    def twiddles(self):
+        return [self.tables.data(TWIDDLE_BASE + k) for k in range(256)]
+
+    def start_run(self):
         self.state = ENGINE_BUSY
+        self.phase = PHASE_IFFT
+        self.joined = False
+        self.repeat = False
+        self.buffer_failed = False
+        self.pass_failed = False
+        self.buffer_corrupt = False
+
+    def plan_change(self, cycle=None):
+        if self.state == ENGINE_BUSY:
+            self.joined = True
+            if self.phase == PHASE_WINDOW:
+                self.repeat = True
+        else:
+            self.start_run()
+        self.command_cycle = cycle
         self.port_open_once = self.fault == "open_port"
 
     def run_complete(self):
         if self.state == ENGINE_BUSY:
             self.state = ENGINE_READY
+            self.phase = None
+            self.ready_corrupt = False
+
+    def ifft_done(self):
+        self.phase = PHASE_WAIT
+
+    def pass_start(self):
+        self.phase = PHASE_WINDOW
+        self.repeat = False
+        self.pass_failed = self.buffer_failed
+        self.pass_corrupt = False
+
+    def engine_failure(self, read):
+        """A counted failure of a "spectrum", "ifft_twiddle" or "window_twiddle" read."""
+        if read in ("spectrum", "ifft_twiddle") and self.phase == PHASE_IFFT:
+            self.buffer_failed = True
+            self.buffer_corrupt = True
+        elif read == "window_twiddle" and self.phase == PHASE_WINDOW:
+            self.pass_failed = True
+            self.pass_corrupt = True
+        else:
+            raise ValueError("no %s read in phase %s" % (read, self.phase))
+
+    def pass_end(self, cycle=None):
+        """The last cycle of a window pass, which writes the shadow kernels."""
+        failed = self.pass_failed or self.buffer_failed
+        corrupt = self.pass_corrupt or self.buffer_corrupt
+        if self.fault == "failed_swap":
+            failed = False
+        self.shadow_writes.append((cycle, corrupt))
+
+        if not failed and self.repeat:
+            self.phase = PHASE_WAIT
+        elif not failed:
+            self.state = ENGINE_READY
+            self.phase = None
+            self.ready_corrupt = corrupt
+            if cycle is not None and self.command_cycle is not None:
+                self.regen_cycles = cycle - self.command_cycle
+        elif self.fault == "regen_written" and self.command_cycle is not None:
+            self.regen_cycles = cycle - self.command_cycle
+
+        # A failed pass: a command pending since the run started gets a
+        # full run, and without one the port opens with kernel-ready clear.
+        if failed and self.joined and self.fault == "repeat_pass":
+            self.phase = PHASE_WAIT
+            self.buffer_failed = False
+        elif failed and self.joined and self.fault != "no_restart":
+            self.start_run()
+        elif failed and self.fault != "port_closed":
+            self.state = ENGINE_IDLE
+            self.phase = None
+        elif failed:
+            self.phase = None
 
     def frame_sync(self):
         if self.state == ENGINE_READY:
             self.state = ENGINE_IDLE
             self.kernel_valid = True
             self.swaps = (self.swaps + 1) % 256
+            self.swapped.append(self.ready_corrupt)
+            return True
+        return False
 
     def status(self):
         return ((self.swaps << 8) | (int(self.refused) << 3)
@@ -474,22 +597,26 @@ class EngineCommands:
         if data & 0x8:
             self.refused = False
 
+    def write_parity_control(self, data):
+        self.parity_control = data & PARITY_CONTROL_MASK
+
     def table_access(self, write, address, data=0):
         """(opcode, answer data) of a spectrum or twiddle access."""
-        if address >> 10 == SPECTRUM_BASE >> 10:
-            words, index = self.spectrum, address - SPECTRUM_BASE
-        elif address >> 8 == TWIDDLE_BASE >> 8:
-            words, index = self.twiddles, address - TWIDDLE_BASE
-        else:
+        if not (address >> 10 == SPECTRUM_BASE >> 10 or address >> 8 == TWIDDLE_BASE >> 8):
             raise ValueError("0x%04X is not a spectrum or twiddle address" % address)
         open_once, self.port_open_once = self.port_open_once, False
         if self.state == ENGINE_BUSY and not open_once:
             self.refused = True
             return OPCODE_REFUSED, 0
         if write:
-            words[index] = data & 0xFFFFFFFF
+            self.tables.write(address, data, self.parity_control)
             return OPCODE_ACK, 0
-        return OPCODE_READ_DATA, words[index]
+
+        # A failing read answers the data bits as stored
+        failure = self.tables.check(address, READER_RING)
+        if failure and self.parity_control & PARITY_ENABLE:
+            self.ring_failures.append(failure)
+        return OPCODE_READ_DATA, self.tables.data(address)
 
 
 def table_access_near_end(commands, write, address, data=0):
@@ -507,3 +634,371 @@ def table_access_near_end(commands, write, address, data=0):
         opcode, word = trial.table_access(write, address, data)
         outcomes.append((opcode, word, trial.status(), trial))
     return outcomes
+
+
+# ============================================================================
+# Table parity (release 5.0)
+# ============================================================================
+
+GAIN_BASE = 0x1800
+
+PARITY_ENABLE = 0x1
+PARITY_INVERT_LOW = 0x2
+PARITY_INVERT_HIGH = 0x4
+PARITY_CONTROL_MASK = 0x7
+PARITY_ERROR_MASK = 0xFFFFF
+STATUS_PARITY = 0x40
+
+READER_RING = 0
+READER_DETECTOR = 1
+READER_ENGINE = 2
+
+# Edges from a macro's read edge to the edge that loads its check result,
+# and from there to the edge that sets STATUS bit 6, equal for every reader
+CHECK_LATENCY = 1
+FLAG_DELAY = 1
+
+
+def config_word(generators):
+    """CONFIG: generators, table parity present (bit 4), latency."""
+    return (LATENCY << 8) | (1 << 4) | (generators & 0xF)
+
+
+def xor_bits(value):
+    return bin(value).count("1") & 1
+
+
+def parity_code(word, control=0, fault=None):
+    """34-bit stored word of a table write under PARITY_CONTROL control.
+
+    Bit 32 is the even parity of bits 15:0 and bit 33 that of bits 31:16,
+    each inverted while control bit 1 or 2 is set. fault "code" forms each
+    parity bit from the other half, "inject_low" ignores control bit 1 and
+    "inject_high" lets control bit 2 invert bit 32.
+    """
+    word &= 0xFFFFFFFF
+    low = xor_bits(word & 0xFFFF)
+    high = xor_bits(word >> 16)
+    if fault == "code":
+        low, high = high, low
+    if control & PARITY_INVERT_LOW and fault != "inject_low":
+        low ^= 1
+    if control & PARITY_INVERT_HIGH:
+        if fault == "inject_high":
+            low ^= 1
+        else:
+            high ^= 1
+    return (high << 33) | (low << 32) | word
+
+
+def parity_halves(stored):
+    """(low half failed, high half failed) of a stored 34-bit word.
+
+    A word never written since power-up (None) is unknown and fails both.
+    """
+    if stored is None:
+        return 1, 1
+    low = xor_bits(stored & 0xFFFF) ^ ((stored >> 32) & 1)
+    high = xor_bits((stored >> 16) & 0xFFFF) ^ ((stored >> 33) & 1)
+    return low, high
+
+
+def parity_error_word(failure):
+    """PARITY_ERROR of a failure (ring address, low, high, reader)."""
+    address, low, high, reader = failure
+    word = (reader << 18) | (high << 17) | (low << 16) | (address & 0xFFFF)
+    return word & PARITY_ERROR_MASK
+
+
+def table_location(address):
+    """(macro, row) that holds the word at a ring address.
+
+    Spectrum word f is point f, in bank (sum of its base-4 digits) mod 4 at
+    row f >> 2.
+    """
+    if SPECTRUM_BASE <= address < SPECTRUM_BASE + POINTS:
+        f = address - SPECTRUM_BASE
+        bank = sum((f >> shift) & 3 for shift in range(0, 10, 2)) % 4
+        return "spectrum_%d" % bank, f >> 2
+    if TWIDDLE_BASE <= address < TWIDDLE_BASE + 256:
+        return "twiddle", address - TWIDDLE_BASE
+    if GAIN_BASE <= address < GAIN_BASE + 256:
+        return "gain", address - GAIN_BASE
+    raise ValueError("0x%04X is not a table address" % address)
+
+
+class ParityTables:
+    """Stored 34-bit words of the spectrum, twiddle and gain tables.
+
+    A word never written holds None (unknown after power-up).
+    """
+
+    def __init__(self, spectrum_words=None, twiddle_words=None, gain_words=None,
+                 fault=None):
+        self.fault = fault
+        self.words = {}
+        for base, count, words in ((SPECTRUM_BASE, POINTS, spectrum_words),
+                                   (TWIDDLE_BASE, 256, twiddle_words),
+                                   (GAIN_BASE, 256, gain_words)):
+            for index in range(count):
+                value = None if words is None else parity_code(words[index], 0, fault)
+                self.words[base + index] = value
+
+    def write(self, address, data, control=0):
+        if address not in self.words:
+            raise ValueError("0x%04X is not a table address" % address)
+        self.words[address] = parity_code(data, control, self.fault)
+
+    def flip(self, address, bit):
+        """Invert stored bit 0 to 33 of one word, as an upset does."""
+        self.words[address] ^= 1 << bit
+
+    def data(self, address):
+        """The 32 data bits as stored."""
+        stored = self.words[address]
+        return None if stored is None else stored & 0xFFFFFFFF
+
+    def check(self, address, reader):
+        """The failure of a real read of the word, or None."""
+        low, high = parity_halves(self.words[address])
+        if low or high:
+            return address, low, high, reader
+        return None
+
+
+class ParityMacro:
+    """One 256x34 table macro, edge by edge, with its read-valid bit.
+
+    The read data are registered, hold while the macro is idle, and a write
+    returns the old word. Only a read (chip enable with write low) makes
+    its word valid for the check.
+    """
+
+    def __init__(self, base, words=None):
+        self.base = base
+        self.words = list(words) if words is not None else [None] * 256
+        self.rdata = None
+        self.address = None
+
+    def edge(self, enable, write, row=0, wdata=0):
+        """(read data, read valid, ring address of the data) after the edge."""
+        if not enable:
+            return self.rdata, False, self.address
+        old = self.words[row]
+        self.rdata = old
+        self.address = self.base + row
+        if write:
+            self.words[row] = wdata
+            return old, False, self.address
+        return old, True, self.address
+
+
+def read_checks(macro, accesses, enables, resets, reader, latency=CHECK_LATENCY,
+                fault=None):
+    """Counted failures of one macro by the edge that loads their result.
+
+    accesses[k]  None (idle) or (write, row, stored word) at edge k
+    enables[k]   PARITY_CONTROL bit 0 in the cycle ending at edge k
+    resets[k]    the core is in reset at edge k
+    Returns a list with, for each edge, the failure whose check result is
+    loaded at that edge, or None. A read at edge k is counted at edge
+    k + latency only if bit 0 is set and the core is out of reset there.
+    fault "held_word" checks the held word of an idle macro as well,
+    "write_word" the word that a write returns, "enable" ignores bit 0 and
+    "enable_edge" takes bit 0 at the read edge instead.
+    """
+    results = [None] * len(accesses)
+    for k, access in enumerate(accesses):
+        if access is None:
+            stored, valid, address = macro.edge(False, False)
+            valid = valid or (fault == "held_word" and address is not None)
+        else:
+            write, row, wdata = access
+            stored, valid, address = macro.edge(True, write, row, wdata)
+            valid = valid or (fault == "write_word" and write)
+        result = k + latency
+        if not valid or result >= len(accesses):
+            continue
+        enabled = enables[k] if fault == "enable_edge" else enables[result]
+        if fault == "enable":
+            enabled = True
+        if not enabled or resets[result]:
+            continue
+        low, high = parity_halves(stored)
+        if low or high:
+            results[result] = (address, low, high, reader)
+    return results
+
+
+def capture_order(failures, fault=None):
+    """The failure that PARITY_ERROR takes when several arrive at one edge.
+
+    The lowest ring address wins (spectrum before twiddle before gain).
+    fault "capture_order" takes the highest.
+    """
+    if fault == "capture_order":
+        return max(failures, key=lambda failure: failure[0])
+    return min(failures, key=lambda failure: failure[0])
+
+
+def parity_error_flag(failures, writes, resets, fault=None):
+    """STATUS bit 6 and PARITY_ERROR at each clk edge.
+
+    failures[k]  counted failures that act at edge k, each (ring address,
+                 low, high, reader), an empty list for none
+    writes[k]    data of a STATUS write that ends its execute cycle at edge
+                 k and is not cancelled, or None
+    resets[k]    the core is in reset at edge k
+    Returns (reads, flags, error_reads, errors): what a STATUS bit 6 and a
+    PARITY_ERROR read executed at edge k return, which are the values
+    before the edge, and both values after edge k. PARITY_ERROR takes a
+    failure when bit 6 is set from clear and when a clearing write meets a
+    new failure, and holds otherwise. fault "clear_wins" lets a clear
+    override a failure at the same edge, "capture_held" keeps the old
+    capture when a clearing write meets a new failure, "own_bit" lets any
+    STATUS write with a flag bit (3 to 6) clear bit 6, and "capture_order"
+    captures the highest address of an edge.
+    """
+    flag = 0
+    error = 0
+    reads, flags, error_reads, errors = [], [], [], []
+    own = 0x78 if fault == "own_bit" else STATUS_PARITY
+    for failing, data, reset in zip(failures, writes, resets):
+        reads.append(flag)
+        error_reads.append(error)
+        clear = data is not None and bool(data & own)
+        if reset:
+            flag = 0
+            error = 0
+        elif fault == "clear_wins" and clear:
+            flag = 0
+        elif failing:
+            if not flag or (clear and fault != "capture_held"):
+                error = parity_error_word(capture_order(failing, fault))
+            flag = 1
+        elif clear:
+            flag = 0
+        flags.append(flag)
+        errors.append(error)
+    return reads, flags, error_reads, errors
+
+
+# ============================================================================
+# Engine runs in time
+# ============================================================================
+
+# Phase lengths of the regeneration budget (Evansite-CFR specification,
+# section 3.4). They stand for the RTL's cycle counts, which differ by a few.
+IFFT_CYCLES = 2680
+GUARD_CYCLES = 130
+PASS_CYCLES = 260
+PASS_TAPS = 255
+
+
+def engine_reads(phase, offset):
+    """(read, ring address) of each table word read at a cycle of a phase.
+
+    Cycle a of stage 0 reads X[a], X[a + 256], X[a + 512], X[a + 768] and
+    T_a, the four points of its two butterflies, and cycle t - 1 of a window
+    pass reads T at 4t mod 256. The RTL may order a stage otherwise. The
+    twiddle reads of stages 1 to 9 are left out, since a failing twiddle
+    has already failed the run in stage 0.
+    """
+    if phase == PHASE_IFFT and offset < 256:
+        reads = [("spectrum", SPECTRUM_BASE + offset + 256 * j) for j in range(4)]
+        reads.append(("ifft_twiddle", TWIDDLE_BASE + offset))
+        return reads
+    if phase == PHASE_WINDOW and offset < PASS_TAPS:
+        return [("window_twiddle", TWIDDLE_BASE + (4 * (offset + 1)) % 256)]
+    return []
+
+
+def engine_run(commands, length, command_cycles=(), frame_syncs=(), enabled=None,
+               latency=CHECK_LATENCY, last_swap=None):
+    """Runs of an EngineCommands, cycle by cycle, with the budget's phases.
+
+    A command executes at its cycle and a run it starts begins its IFFT in
+    the next. A frame_sync acts before a command in the same cycle.
+    enabled(cycle) gives PARITY_CONTROL bit 0 in a cycle, by default the
+    model's parity_control throughout; a read counts when bit 0 is set in
+    the cycle its result is loaded, latency cycles after it.
+    Returns (events, failures): events as (cycle, name, pass start) with
+    names "run", "pass", "ready", "repeat", "failed", "restart", "idle" and
+    "swap", and failures as {result cycle: [failure, ...]}.
+    """
+    if enabled is None:
+        enabled = lambda cycle: commands.parity_control & PARITY_ENABLE
+    commands_at = set(command_cycles)
+    syncs = set(frame_syncs)
+    last = -GUARD_CYCLES if last_swap is None else last_swap
+    events = []
+    failures = {}
+    start = None
+    pass_start = None
+
+    for cycle in range(length):
+        if cycle in syncs and commands.frame_sync():
+            last = cycle
+            events.append((cycle, "swap", None))
+
+        # Command
+        command = cycle in commands_at
+        if command:
+            running = commands.state == ENGINE_BUSY
+            commands.plan_change(cycle)
+            if not running:
+                start = cycle + 1
+                events.append((cycle, "run", None))
+        if commands.state != ENGINE_BUSY or commands.phase is None:
+            continue
+        if start is None or cycle < start:
+            continue
+
+        # A command in the cycle a pass would start delays it by one
+        if commands.phase == PHASE_WAIT and cycle >= last + GUARD_CYCLES and not command:
+            commands.pass_start()
+            start = pass_start = cycle
+            events.append((cycle, "pass", pass_start))
+
+        # Reads
+        phase = commands.phase
+        offset = cycle - start
+        for read, address in engine_reads(phase, offset):
+            failure = commands.tables.check(address, READER_ENGINE)
+            if failure and enabled(cycle + latency):
+                commands.engine_failure(read)
+                failures.setdefault(cycle + latency, []).append(failure)
+
+        # Phase ends
+        if phase == PHASE_IFFT and offset == IFFT_CYCLES - 1:
+            commands.ifft_done()
+            start = cycle + 1
+        elif phase == PHASE_WINDOW and offset == PASS_CYCLES - 1:
+            failed = commands.pass_failed or commands.buffer_failed
+            commands.pass_end(cycle)
+            start = cycle + 1
+            if commands.state == ENGINE_READY:
+                events.append((cycle, "ready", pass_start))
+            elif commands.phase == PHASE_WAIT:
+                events.append((cycle, "repeat", pass_start))
+            if failed:
+                events.append((cycle, "failed", pass_start))
+            if failed and commands.phase == PHASE_IFFT:
+                events.append((cycle, "restart", pass_start))
+            if commands.state == ENGINE_IDLE:
+                events.append((cycle, "idle", pass_start))
+    return events, failures
+
+
+def command_completions(events, command_cycles):
+    """Cycle of the kernel-ready that completes each command, or None.
+
+    A command is complete when kernel-ready is set by a pass that started
+    after it executed.
+    """
+    ready = [(cycle, start) for cycle, name, start in events if name == "ready"]
+    completions = []
+    for command in command_cycles:
+        done = [cycle for cycle, start in ready if start > command]
+        completions.append(done[0] if done else None)
+    return completions
