@@ -217,6 +217,36 @@ foreach bterm [$block getBTerms] {
   if {!$ok} { fail "port $name at ([format %.2f $x], [format %.2f $y]) is outside its stretch of the $want edge" }
 }
 
+# Each port's one rectangle equals the committed abstract's
+set abstract [file join [file dirname [info script]] .. $pin_abstract]
+if {![file exists $abstract]} {
+  fail "the abstract $pin_abstract that holds the pins is missing"
+} else {
+  set abstract_shapes [abstract_pins $abstract]
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_ports
+    set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        lappend shapes [list [[$shape getTechLayer] getName] {*}[box_of $shape]]
+      }
+    }
+    if {![dict exists $abstract_shapes $name]} { fail "port $name is not in $pin_abstract"; continue }
+    set want [dict get $abstract_shapes $name]
+    set same [expr {[llength $shapes] == 1 && [lindex $shapes 0 0] eq [lindex $want 0]}]
+    foreach have [lrange [lindex $shapes 0] 1 4] value [lrange $want 1 4] {
+      if {$have eq "" || abs($have - $value) > 0.0005} { set same 0 }
+    }
+    if {!$same} { fail "port $name is [join $shapes {, }], not $want as in $pin_abstract" }
+  }
+  if {[dict size $abstract_shapes] != $signal_ports} {
+    fail "$pin_abstract has [dict size $abstract_shapes] signal pins, the layout $signal_ports"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

@@ -11,7 +11,7 @@ set lef_dir      $platform_dir/lef
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {L SL} { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach macro {fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64} { read_lef $lef_dir/$macro.lef }
+foreach macro {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeregfile_128x64} { read_lef $lef_dir/$macro.lef }
 read_def $::env(EXTRACT_DEF)
 
 # The technology LEF gives the cuts no resistance. The platform's RC

@@ -132,14 +132,40 @@ cut_rows_in [list $keepout_lx [expr {$keepout_ly - $row_height}] $keepout_ux $ke
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-proc macros_of {master_name pattern} {
+# Macros of any of the masters whose instance names match the pattern, in
+# name order
+proc macros_of {masters pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName]]} {
+    if {[[$inst getMaster] getName] in $masters && [regexp $pattern [$inst getName]]} {
       lappend found [list [$inst getName] $inst]
     }
   }
   lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
+}
+
+proc width_of  {inst} { expr {[[$inst getMaster] getWidth] / double($::dbu)} }
+proc height_of {inst} { expr {[[$inst getMaster] getHeight] / double($::dbu)} }
+
+# Stacks of up to per_column macros in list order. A macro joins the first
+# stack still open for its master, so a stack holds one master and its
+# macros' pins and backs line up.
+proc columns_of {insts per_column} {
+  set columns {}
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    set joined 0
+    for {set index 0} {$index < [llength $columns]} {incr index} {
+      set column [lindex $columns $index]
+      if {[llength $column] < $per_column && [[[lindex $column 0] getMaster] getName] eq $master} {
+        lset columns $index [concat $column [list $inst]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} { lappend columns [list $inst] }
+  }
+  return $columns
 }
 
 proc place_at {inst x y orient} {
@@ -148,8 +174,8 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Columns of macros stacked two high, eastmost column facing west. Going west,
-# a column faces its eastern neighbour across a channel, and the next one
+# Columns of stacked macros, eastmost column facing west. Going west, a
+# column faces its eastern neighbour across a channel, and the next one
 # stands back to back with it. A channel wide enough for tapped rows takes
 # cells, a narrower one is blocked to cells and carries routes only.
 set cell_channel [expr {14.0 + 2 * $macro_halo}]
@@ -159,16 +185,15 @@ set least_channel 4.0
 # one's metal, which the router could not space. A gap of ten M4 tracks
 # keeps the pins on track.
 set stack_gap [expr {10 * $pin_pitch}]
-# lead east: the eastmost column faces west and pairs go west from it; lead
-# west: the westmost column faces east and pairs go east from it.
-proc place_columns {insts per_column west east anchor top {lead east}} {
+
+proc place_columns {insts per_column west east anchor top} {
   global cell_channel least_channel core_ly core_uy pin_pitch stack_gap
-  set master  [[lindex $insts 0] getMaster]
-  set width   [expr {[$master getWidth] / double($::dbu)}]
-  set height  [expr {[$master getHeight] / double($::dbu)}]
-  set columns [expr {([llength $insts] + $per_column - 1) / $per_column}]
+  set stacks  [columns_of $insts $per_column]
+  set columns [llength $stacks]
+  set widths  [lmap stack $stacks { tcl::mathfunc::max {*}[lmap inst $stack { width_of $inst }] }]
+  set heights [lmap stack $stacks { tcl::mathfunc::max {*}[lmap inst $stack { height_of $inst }] }]
   set channels [expr {$columns / 2}]
-  set spare [expr {$east - $west - $columns * $width}]
+  set spare [expr {$east - $west - [tcl::mathop::+ {*}$widths]}]
   set blocked 0
   set channel 0.0
   if {$channels > 0} {
@@ -180,27 +205,27 @@ proc place_columns {insts per_column west east anchor top {lead east}} {
     }
     if {$channel < $least_channel} { error "no room for [llength $insts] macros between $west and $east" }
   }
-  set span [expr {$columns * $width + $channels * $channel}]
+  set span [expr {[tcl::mathop::+ {*}$widths] + $channels * $channel}]
   set x [expr {$anchor eq "west" ? $west : $east - $span}]
   for {set column 0} {$column < $columns} {incr column} {
-    if {$lead eq "east"} {
-      set orient [expr {($columns - 1 - $column) % 2 == 0 ? "R0" : "MY"}]
-    } else {
-      set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
-    }
-    for {set level 0} {$level < $per_column} {incr level} {
-      set index [expr {$column * $per_column + $level}]
-      if {$index >= [llength $insts]} break
+    set orient [expr {($columns - 1 - $column) % 2 == 0 ? "R0" : "MY"}]
+    set width  [lindex $widths $column]
+    set height [lindex $heights $column]
+    # A narrower macro in a wider stack keeps its pins on the stack's pin
+    # edge, since the facing channel is sized from that edge.
+    set level 0
+    foreach inst [lindex $stacks $column] {
       if {$top} {
         set y [expr {floor(($core_uy - ($level + 1) * $height - $level * $stack_gap) / $pin_pitch) * $pin_pitch}]
       } else {
         set y [expr {$core_ly + $level * ($height + $stack_gap)}]
       }
-      place_at [lindex $insts $index] $x $y $orient
+      set inst_x [expr {$orient eq "MY" ? $x + $width - [width_of $inst] : $x}]
+      place_at $inst $inst_x $y $orient
+      incr level
     }
     set x [expr {$x + $width}]
-    set faces_next [expr {$lead eq "east" ? $orient eq "MY" : $column % 2 == 0}]
-    if {$faces_next && $column < $columns - 1} {
+    if {$orient eq "MY" && $column < $columns - 1} {
       if {$blocked} {
         set channel_box [list $x $core_ly [expr {$x + $channel}] $core_uy]
         set stack [expr {$per_column * $height + ($per_column - 1) * $stack_gap}]
@@ -215,8 +240,11 @@ proc place_columns {insts per_column west east anchor top {lead east}} {
   return $x
 }
 
-set engine_macros [macros_of fakeram7_256x32 {^u_engine\.}]
-set gain_macros   [macros_of fakeram7_256x32 {^u_detect\.}]
+# The ring-loaded tables are 256x34 in the parity part, the IFFT buffers
+# 256x32; the widths come from the masters.
+set table_masters {fakeram7_256x32 fakeram7_256x34}
+set engine_macros [macros_of $table_masters {^u_engine\.}]
+set gain_macros   [macros_of $table_masters {^u_detect\.}]
 set kernel_macros [macros_of fakeram7_128x64 {^gen_pulse}]
 set delay_macros  [macros_of fakeregfile_128x64 {^u_delay\.}]
 
@@ -239,43 +267,17 @@ proc engine_order {inst} {
 }
 set engine_macros [lsort -command {apply {{a b} {expr {[engine_order $a] - [engine_order $b]}}}} $engine_macros]
 
-# The arrangement comes from the outline's settings. West extents stand on
-# the site grid from the core's west edge.
+# The engine's west extent stands on the site grid from the core's west
+# edge. The detector reads the gain table, and the configuration unit and
+# ring interface write it. All three are placed east of the engine on the
+# south side, so the table stands back to back with the engine's east
+# column, its pins facing them.
 lassign $engine_extent engine_west_fraction engine_east_fraction
 set engine_west [expr {max($core_lx, [snap_down [expr {$engine_west_fraction * $die_w}] $core_lx $site_width])}]
-set engine_east_limit [expr {$engine_east_fraction * $die_w}]
-set kernel_west_x [expr {$kernel_west * $die_w}]
-set gain [lindex $gain_macros 0]
-switch -- $arrangement {
-  two_high_gain_east {
-    # The detector reads the gain table, and the configuration unit and
-    # ring interface write it. All three are placed east of the engine on
-    # the south side, so the table stands back to back with the engine's
-    # east column, its pins facing them.
-    set engine_east [place_columns $engine_macros $engine_levels $engine_west $engine_east_limit west 0]
-    place_at $gain $engine_east $core_ly MY
-  }
-  two_high_gain_west {
-    # The detector and the gain table stand west of the engine: the table on
-    # the core's west edge, its pins facing east across the detector's cells
-    # to the engine's west column, whose pins face west.
-    place_columns $engine_macros $engine_levels $engine_west $engine_east_limit west 0
-    place_at $gain $core_lx $core_ly MY
-  }
-  one_row {
-    # One row along the south edge from the core's west edge, the westmost
-    # column facing east, so that no pins face the core's edge. The gain
-    # table stands on the core's west edge north of the row, its pins facing
-    # east to the detector.
-    place_columns $engine_macros $engine_levels $engine_west $engine_east_limit west 0 west
-    set row_top 0.0
-    foreach inst $engine_macros { set row_top [expr {max($row_top, [[$inst getBBox] yMax] / double($dbu))}] }
-    set gain_y [expr {ceil(($row_top + $stack_gap) / $pin_pitch) * $pin_pitch}]
-    place_at $gain $core_lx $gain_y MY
-  }
-  default { error "arrangement $arrangement is unknown to the floorplan" }
-}
-place_columns $kernel_macros 2 $kernel_west_x $keepout_lx east 1
+set engine_east [place_columns $engine_macros $engine_levels $engine_west [expr {$engine_east_fraction * $die_w}] west 0]
+place_at [lindex $gain_macros 0] $engine_east $core_ly MY
+
+place_columns $kernel_macros 2 [expr {$kernel_west * $die_w}] $keepout_lx east 1
 
 # Delay line in the south-east corner, pins west towards the output stage.
 # Flush with the core its pins stood 4 nm past an M5 track, and the router
@@ -320,48 +322,29 @@ place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
 # to the rectangle that the layout's committed abstract gives it, so that a
 # new netlist, which place_pins would weigh afresh, leaves them where they
 # were. place_pins above chose them once from the data flow. PINS_FROM_PLACER
-# set to 1 keeps the placer's pins: for a layout whose abstract is not yet
-# committed, and for the derivative's arrangements, whose pin stretches
-# differ (make arrangements).
+# set to 1 keeps the placer's pins, for a layout whose abstract is not yet
+# committed.
 set abstract [file join [file dirname [info script]] .. $pin_abstract]
 if {[info exists ::env(PINS_FROM_PLACER)] && $::env(PINS_FROM_PLACER) eq "1"} {
   puts "pins: chosen by the pin placer (PINS_FROM_PLACER)"
 } elseif {![file exists $abstract]} {
   error "the abstract $pin_abstract that holds the pins is missing"
 } else {
-set pin_shapes {}
-set channel [open $abstract]
-set pin_name ""
-while {[gets $channel line] >= 0} {
-  set fields [regexp -all -inline {\S+} $line]
-  switch -- [lindex $fields 0] {
-    PIN   { set pin_name [lindex $fields 1] }
-    USE   { if {[lindex $fields 1] in {POWER GROUND}} { set pin_name "" } }
-    LAYER { set pin_layer [lindex $fields 1] }
-    RECT  {
-      if {$pin_name eq ""} continue
-      if {[dict exists $pin_shapes $pin_name]} { error "pin $pin_name has more than one rectangle in $abstract" }
-      dict set pin_shapes $pin_name [list $pin_layer {*}[lrange $fields 1 4]]
-    }
-    END   { if {[lindex $fields 1] eq $pin_name} { set pin_name "" } }
-    OBS   { break }
+  set pin_shapes [abstract_pins $abstract]
+  set tech [$db getTech]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![dict exists $pin_shapes $name]} { error "pin $name has no rectangle in $abstract" }
+    lassign [dict get $pin_shapes $name] layer_name low_x low_y high_x high_y
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] [um $low_x] [um $low_y] [um $high_x] [um $high_y]
+    $bpin setPlacementStatus PLACED
   }
-}
-close $channel
-set tech [$db getTech]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![dict exists $pin_shapes $name]} { error "pin $name has no rectangle in $abstract" }
-  lassign [dict get $pin_shapes $name] layer_name low_x low_y high_x high_y
-  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [$tech findLayer $layer_name] [um $low_x] [um $low_y] [um $high_x] [um $high_y]
-  $bpin setPlacementStatus PLACED
-}
-if {[dict size $pin_shapes] != [llength [$block getBTerms]]} {
-  error "the abstract has [dict size $pin_shapes] pins, the netlist [llength [$block getBTerms]]"
-}
-puts "pins: held to $pin_abstract"
+  if {[dict size $pin_shapes] != [llength [$block getBTerms]]} {
+    error "the abstract has [dict size $pin_shapes] pins, the netlist [llength [$block getBTerms]]"
+  }
+  puts "pins: held to $pin_abstract"
 }
 
 # ----------------------------------------------------------------------------
@@ -375,7 +358,6 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # ----------------------------------------------------------------------------
 set record [open $flow_dir/floorplan.rpt w]
 puts $record [format "outline               %s" $outline]
-puts $record [format "arrangement           %s" $arrangement]
 puts $record [format "cell_area_um2         %.1f" $cell_area]
 puts $record [format "macro_area_um2        %.1f" $macro_area]
 puts $record [format "starting_utilization  %.4f" $utilization]

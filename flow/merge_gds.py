@@ -8,7 +8,7 @@ import sys
 
 import klayout.db as db
 
-MACROS = ["fakeram7_256x32", "fakeram7_128x64", "fakeregfile_128x64"]
+MACROS = ["fakeram7_256x32", "fakeram7_256x34", "fakeram7_128x64", "fakeregfile_128x64"]
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
 CELL_GDS = ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"]
 

@@ -99,6 +99,7 @@ lef_files = [os.path.join(lef_dir, name) for name in
               "asap7sc7p5t_28_L_1x_220121a.lef",
               "asap7sc7p5t_28_SL_1x_220121a.lef",
               "fakeram7_256x32.lef",
+              "fakeram7_256x34.lef",
               "fakeram7_128x64.lef",
               "fakeregfile_128x64.lef"]]
 for path in lef_files:

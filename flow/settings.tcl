@@ -16,7 +16,7 @@ set_thread_count $::env(THREADS)
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
-set macro_cells {fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64}
+set macro_cells {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeregfile_128x64}
 
 set lef_files [list \
   $lef_dir/asap7_tech_1x_201209.lef \
@@ -45,13 +45,13 @@ set fast_lib_files [lmap file $lib_files { string map {_SS_ _FF_} $file }]
 # ----------------------------------------------------------------------------
 set site               asap7sc7p5t
 # Starting utilization: cells after scan plus macros, over the core less the
-# keep-out. The floorplan check holds each outline's to the target.
+# keep-out. The floorplan check holds the outline's to the target.
 set target_utilization 0.52
 set utilization_margin 0.005
 
-# What differs between the 2:1 layout and the 3:1 derivative (outline,
-# keep-out, macro arrangement, pin stretches, the abstract that holds the
-# pins, view names) stands in one file for each, named by OUTLINE.
+# What belongs to one outline (die and core, keep-out, macro arrangement,
+# pin stretches, the abstract that holds the pins, view names) stands in a
+# file of its own, named by OUTLINE.
 if {![info exists ::env(OUTLINE)] || $::env(OUTLINE) eq ""} { error "OUTLINE names no layout" }
 set outline      $::env(OUTLINE)
 set outline_file [file join [file dirname [info script]] outline_$outline.tcl]
@@ -203,6 +203,30 @@ proc set_sram_hold_margin {} {
     }
   }
   set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $pins
+}
+
+# Signal pin rectangles of a LEF abstract: name to {layer lx ly ux uy} in um
+proc abstract_pins {path} {
+  set pins {}
+  set channel [open $path]
+  set pin_name ""
+  while {[gets $channel line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+      PIN   { set pin_name [lindex $fields 1] }
+      USE   { if {[lindex $fields 1] in {POWER GROUND}} { set pin_name "" } }
+      LAYER { set pin_layer [lindex $fields 1] }
+      RECT  {
+        if {$pin_name eq ""} continue
+        if {[dict exists $pins $pin_name]} { error "pin $pin_name has more than one rectangle in $path" }
+        dict set pins $pin_name [list $pin_layer {*}[lrange $fields 1 4]]
+      }
+      END   { if {[lindex $fields 1] eq $pin_name} { set pin_name "" } }
+      OBS   { break }
+    }
+  }
+  close $channel
+  return $pins
 }
 
 proc write_stage {stage} {
