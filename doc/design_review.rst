@@ -290,3 +290,75 @@ EC-5   The kit's scan flop has only an inverted      minor     The metal-only st
        fails a shift simulation that reads release
        4.0's scan report
 =====  ============================================  ========  ===============================================  ====================================
+
+8. Release 5.0
+==============
+
+Release 5.0 stores two parity bits with every word of the spectrum, twiddle
+and gain tables and checks them at every read. Its plan was reviewed before
+design work against the requirements, the plan with the parity part, the
+earlier review tables and the released specification, interface
+description, configuration unit, detector, engine and macro wrapper, with
+the kit's views of both 256-word macros. The free register bits and
+addresses, a ``PARITY_CONTROL`` write against a table write in flight, the
+ring's answer bounds with up to three added cycles, the depth of the parity
+trees, the 256x34 macro's timing, clock pin and energy, the engine columns
+and the gain table's place with the wider macros, the keep-out, the macro
+count and the scan balance held. Table 7 lists the faults it showed, marked
+PR, with the fix now in the specification (section 12), the interface
+description or the sign-off set-up, and the test or run that covers each.
+
+=====  ============================================  ========  ===============================================  ====================================
+ID     Failing case                                  Severity  Fix                                              Covered by
+=====  ============================================  ========  ===============================================  ====================================
+PR-1   The plan checked the gain table in every      serious   A check counts only in the cycle in which the    bench ``parity``: the check enabled
+       cycle. Since release 2.0 the macro is                   word of a real read is registered. A             after a full load with no peaks, a
+       clocked only at a lookup or a ring access,              read-valid bit (chip enable high, write low)     clearing write 10 cycles after one
+       and the detector registers its held output              travels beside the read address, so held         failing lookup, ``rst_n`` followed
+       again in every cycle. After a full load                 words, writes and the words that writes return   by the check enabled and a plan
+       and ``PARITY_CONTROL`` = 1 the held word is             are never checked. ``rst_n`` leaves the tables   change with no reload
+       the one the last write returned, undefined              and their parity, so the check may be enabled
+       after power-up, so bit 6 set at once for an             again without reloading (specification,
+       address never read, again in every cycle,               sections 12.2 and 12.3)
+       and won over every clearing write until a
+       peak reloaded the register, which with
+       ``THRESHOLD`` at reset never happens
+PR-2   A run started by command C1 fails on a        serious   A stage-0 or IFFT failure fails buffer B's       bench ``parity_engine``: a planted
+       spectrum word in stage 0, and a second                  result until the next IFFT, and a window-pass    spectrum failure with a second
+       command C2 arrives in the window pass. The              failure fails its pass. A failed pass sets no    command in the IFFT before and
+       repeat reads buffer B, which holds the                  kernel-ready. A command that executed after      after the failing read, in WAIT and
+       corrupted result, through good twiddles.                the failing run started is completed by a full   in WINDOW, each timed at both
+       Marked per pass, the repeat sets                        run from the end of the failed pass, about       grades, and a planted window-pass
+       kernel-ready and the corrupted kernel is                3,500 cycles after it at worst under the         twiddle failure with a repeat
+       swapped in. Marked per run, C2 is never                 host's spacing and 5,916 for a command right     pending
+       completed. A command that joins in the                  behind the first (reference model). With none
+       IFFT after the failing read fails alike                 the port opens with kernel-ready clear and the
+                                                               host polls bit 2. The access rules and the
+                                                               port-opening assertion change with it
+                                                               (specification, section 12.5, and interface,
+                                                               section 5.1)
+PR-3   The die estimate took the macros' Liberty     minor     The estimate counts LEF boxes from 52%: about    the floorplan check and the die
+       areas (365.5 and 344.0 µm²), where the                  458 rows, a die near 256.0 to 256.5 by 128.0     area goal that join the part's
+       floorplan and its check count LEF boxes                 to 128.25 µm, 700 to 830 µm² over release        locked limits at its RTL freeze
+       (375.1 against 351.1 µm², 143.6 µm² more                4.0's. The outline is fixed from the
+       for the six). It also scaled release 4.0's              synthesized netlist at the part's RTL freeze
+       die as if it held 52%, where it holds                   (specification, section 12.7)
+       52.50%, so the planned 254.8 x 127.4 µm die
+       would read about 52.57%, outside the check,
+       and off the row grid
+PR-4   Four spectrum words a cycle need eight        minor     About 550 cells and 100 µm², with about 150      the cell count of the part's first
+       17-bit trees, not four, and capturing the               flops (specification, section 12.7)              synthesis against the estimate, run
+       address needs each read's address carried                                                                ``first_synthesis_parity``
+       to its registered result, about 96 flops.
+       The planned 25 register bits and 400 cells
+       undercount
+PR-5   The testbench, locked since release 2.0,      minor     The lock is lifted for this functional           the bench's whole regression at
+       rejects the new part: it expects ``CONFIG``             release. The bench changes with the function,    both grades, with its runs for the
+       0x00005003 (now 0x00005013) and 0x000A                  written from the specification, and keeps        new registers
+       refused, fails any ``STATUS`` read with                 every earlier run. The project writes its own
+       bits 7:5 set, and has no 256x34 model                   256x34 model, with a way to flip a stored bit
+PR-6   The requirements give the spectrum, twiddle   minor     The specification and the integration notes      the specification's memory table
+       and gain tables as 256x32 macros, and the               record that the parity part holds these three    (section 12.6, Table 31) and the
+       plan changed them without recording the                 tables in 256x34 macros to carry the parity      integration notes, section 15
+       departure, the fault of WD-4                            bits, and every other memory as required
+=====  ============================================  ========  ===============================================  ====================================

@@ -9,15 +9,24 @@ Evansite-CFR integration notes
 1. Block
 ========
 
-Evansite-CFR is delivered as one hard macro, ``evansite_cfr``, of
-253.26 x 126.63 µm in ASAP7, or, since release 4.0, as a 3:1 derivative of
-315.09 x 105.03 µm with the same ports and function (section 13); a chip
-takes one of the two. Sections 1 to 12 describe the 2:1 layout. It has one supply pair (``VDD``, ``VSS``) on M9
-straps, signal pins on M4 and M5 at the die edge, and a keep-out in its
-north-east corner that is left to the chip for the DAC's sample-clock PLL.
-Signals inside the block use M1 to M7, and M8 and M9 carry the supply mesh.
-Each layout comes in two speed grades: the base part with ``clk`` at
-1.0625 GHz and the 1.2 GHz grade (section 12).
+Evansite-CFR is delivered as one hard macro, ``evansite_cfr``, in ASAP7.
+The head of the tree builds release 5.0, the parity part
+``evansite_cfr_parity``, which checks parity on the three tables that the
+ring loads (section 15). It is a new base-layer part on its own 2:1
+outline, which is fixed at the part's RTL freeze. Earlier releases are
+rebuilt by ``make release`` in a clone of their own commits. Release 4.1's
+commit ``4d3dd72`` rebuilds release 4.0, a 2:1 layout of 253.26 x
+126.63 µm and a 3:1 derivative of 315.09 x 105.03 µm with the same ports
+and function (section 13), and release 4.1, a metal-only change of both
+(section 14). A chip takes one of these parts.
+
+Sections 1 to 12 describe release 4.0's 2:1 layout, and their rules hold
+for the parity part except where section 15 says otherwise. The block has
+one supply pair (``VDD``, ``VSS``) on M9 straps, signal pins on M4 and M5 at
+the die edge, and a keep-out in its north-east corner that is left to the
+chip for the DAC's sample-clock PLL. Signals inside the block use M1 to M7,
+and M8 and M9 carry the supply mesh. Each layout comes in two speed grades:
+the base part with ``clk`` at 1.0625 GHz and the 1.2 GHz grade (section 12).
 
 The 2:1 layout of release 4.0 is release 3.0's, rebuilt by the same
 scripts to the same layout, and its figures below come from run
@@ -25,7 +34,8 @@ scripts to the same layout, and its figures below come from run
 run ``release_4_0`` repeated. The derivative's come from run
 ``release_4_0``, the release rebuild of commit 5bb0fbb (section 13). The pin
 and clock tables of the appendices are generated from each final database
-and are renewed with every release.
+and are renewed with every release. Until the parity part's release,
+appendices A and B give release 4.0's 2:1 layout.
 Every figure that involves the SRAMs (their timing arcs, the arrival at
 their clock pins and their power) rests on the kit's abstract, typical-only
 SRAM views and is an estimate.
@@ -33,13 +43,14 @@ SRAM views and is an estimate.
 2. Views
 ========
 
-``make views`` writes the 2:1 layout's views into ``build/flow/views/``
-(``make views OUTLINE=evansite_cfr_wide`` the derivative's into
-``build/wide/flow/views/``), and ``make views-commit`` copies the LEF
-abstract and the timing views into ``views/``, where they are committed and
-compared with each rebuild. The 2:1 abstract is the file of releases 1.1
-to 3.0. Table 1 lists the 2:1 layout's views, section 13 the
-derivative's and section 14 those of release 4.1.
+At release 4.1's commit, ``make views`` writes the 2:1 layout's views into
+``build/flow/views/`` (``make views OUTLINE=evansite_cfr_wide`` the
+derivative's into ``build/wide/flow/views/``), and ``make views-commit``
+copies the LEF abstract and the timing views into ``views/``, where they
+are committed and compared with each rebuild. The 2:1 abstract is the file
+of releases 1.1 to 3.0. Table 1 lists the 2:1 layout's views, section 13
+the derivative's, section 14 those of release 4.1 and section 15 those of
+the parity part, which the head of the tree builds.
 
 ==========================  ==========================================  ==============================================
 View                        File                                        Notes
@@ -201,7 +212,9 @@ After a core reset no kernel is in service and the output equals the
 delayed input. The host loads the twiddle table, the spectrum, the gain
 table, ``THRESHOLD``, ``WINDOW`` and ``OUT_SHIFT`` over the ring, writes
 ``PLAN_CHANGE``, waits for ``STATUS`` bit 1 (kernel-ready) and raises
-``frame_sync`` at a frame boundary. The host keeps at most four ring commands
+``frame_sync`` at a frame boundary. On the parity part the host waits for
+``STATUS`` bit 2 (engine busy) to clear instead, since a failed run ends
+without kernel-ready (section 15). The host keeps at most four ring commands
 outstanding for the slice and leaves at least 3,000 ``clk`` cycles between
 plan-change commands, or the 6,000-cycle regeneration bound does not hold.
 
@@ -370,6 +383,10 @@ Against release 2.0, for the chip:
 13. Release 4.0: the 3:1 derivative
 ===================================
 
+The derivative and its files stay at release 4.1's commit ``4d3dd72``,
+which rebuilds releases 4.0 and 4.1. The head of the tree does not build
+it.
+
 Release 4.0 adds a second layout of the same block for a chip that stacks
 its slices in a column: ``evansite_cfr`` on a 3:1 outline, from the same
 netlist, with the same ports on the same edges, the same budgets, layers,
@@ -471,6 +488,10 @@ corner deserves the same care as in the 2:1 layout.
 
 14. Release 4.1
 ===============
+
+Release 4.1, its change folder and its views stay at release 4.1's commit
+``4d3dd72``. The parity part carries bit 5 in its RTL, unchanged in
+function.
 
 Release 4.1 adds one register field to both release 4.0 layouts:
 ``STATUS`` bit 5, output saturated, sticky and cleared by a write of 1
@@ -639,9 +660,129 @@ Hold slack at FF, both grades         +11.2 ps (+11.2 ps)       +4.95 ps (+5.9 p
 Power, workload at TT, base part      24.89 mW (24.89 mW)       24.87 mW (24.87 mW)
 Power, workload at TT, grade          27.30 mW (27.30 mW)       27.28 mW (27.28 mW)
 Static drop, grade, workload          1.58% (1.58%)             1.14% (1.14%)
-Static drop, grade, requirements'     2.52% (2.52%)             1.82% (1.82%)
-macro figures
+Static drop, grade, macro figures     2.52% (2.52%)             1.82% (1.82%)
 ====================================  ========================  ================================
+
+15. Release 5.0: the parity part
+================================
+
+Release 5.0 is the parity part, ``evansite_cfr_parity``, for nodes that must
+detect upsets in their configuration memories. Every word of the spectrum,
+twiddle and gain tables carries two parity bits, which the block checks at
+every read and reports to the host (Evansite-CFR specification, section
+12). It is a new base-layer part with its own RTL, outline and layout at
+both grades. The cell is ``evansite_cfr``, as before. The ports, their
+edges and budgets, the latency of 80 cycles, the throughput, the ring's
+answer bounds and release 4.1's ``STATUS`` bit 5 are unchanged.
+
+Memories
+--------
+
+The parity part holds the three tables that the ring loads in
+``fakeram7_256x34`` macros, where the requirements give 256x32 macros. It
+departs from the requirements for its own part only, to store the parity
+bits, and holds every other memory as required. Table 11 gives the macros,
+21 with three generators as before.
+
+=========================  =====  ======================  =====================
+Memory                     Count  Macro                   LEF box (µm)
+=========================  =====  ======================  =====================
+Spectrum                   4      ``fakeram7_256x34``     8.93 x 42.00
+Twiddles                   1      ``fakeram7_256x34``     8.93 x 42.00
+Gain table                 1      ``fakeram7_256x34``     8.93 x 42.00
+IFFT ping-pong             8      ``fakeram7_256x32``     8.36 x 42.00
+Active and shadow kernels  6      ``fakeram7_128x64``     16.72 x 21.60
+Delay line                 1      ``fakeregfile_128x64``  8.36 x 33.60
+=========================  =====  ======================  =====================
+
+In the kit's views the 256x34 macro has the timing, clock pin and energy of
+the 256x32, so the chip's supply plan keeps the requirements' 2.5 mW for
+each single-port macro and 4 mW for the delay line. The kernel macros and
+the IFFT buffers are not protected, so an upset in an active kernel lasts
+until the next plan change (Evansite-CFR specification, section 11.6).
+
+Registers and operation
+-----------------------
+
+The parity part adds ``STATUS`` bit 6 (table parity error, sticky, write 1
+to clear), ``PARITY_CONTROL`` at 0x000A and ``PARITY_ERROR`` at 0x000B, and
+``CONFIG`` bit 4 reads 1, so ``CONFIG`` reads 0x00005013 with three
+generators (Evansite-CFR interface, sections 4 and 4.3). The host software
+differs from that of earlier parts as follows:
+
+* After power-up it writes every word of the three tables before it sets
+  ``PARITY_CONTROL`` bit 0, since the tables start undefined.
+* ``rst_n`` turns the check off. After a core reset the host sets bit 0
+  again, and need not reload the tables, which keep their words and parity.
+* When bit 6 is set, the host clears it, reads ``PARITY_ERROR`` for the
+  failing word and reads ``STATUS`` again, repeating while bit 6 is set. It
+  rewrites the failing word before the next plan-change command, because a
+  stored upset fails every run that reads it.
+* After a plan-change command the host waits for ``STATUS`` bit 2 (engine
+  busy) to clear, not for bit 1. A run whose engine reads fail ends without
+  kernel-ready, keeps the kernel in service and opens the table port with
+  bit 1 clear (Evansite-CFR interface, section 5.1). Bit 1 then tells the
+  host whether a new kernel waits for ``frame_sync``.
+
+Outline and pins
+----------------
+
+The outline is the requirements' 2:1 rectangle, sized from the synthesized
+netlist at the part's RTL freeze by 52% starting utilization, with the
+keep-out of a quarter of the width by a third of the height at the
+north-east corner and release 3.0's core margins. The estimate is about 458
+rows, a die near 256.0 to 256.5 by 128.0 to 128.25 µm, 700 to 830 µm²
+larger than release 4.0's 2:1 die (Evansite-CFR specification, section
+12.7). The die, the keep-out's corner and the pin positions are set at the
+freeze and given here then (outline: set at freeze). Every port keeps its
+edge and layer, and the pins, chosen afresh once, are then held to the
+part's committed abstract (``views/evansite_cfr_parity.lef``).
+
+Views
+-----
+
+``make views`` at the head writes the parity part's views into
+``build/parity/flow/views/``, and ``make views-commit`` copies the abstract
+and the timing views into ``views/``. Table 12 lists them. The cell is
+``evansite_cfr`` in every view, and the libraries are named after their
+files (``evansite_cfr_parity_SS`` and so on). The views' checks of section
+2 run on them as on release 4.0's.
+
+==========================  ============================================  ==============================
+View                        File                                          Notes
+==========================  ============================================  ==============================
+GDS                         ``evansite_cfr_parity.gds``                   as in section 2
+Netlist                     ``evansite_cfr_parity.v``                     scan-inserted
+Parasitics                  ``evansite_cfr_parity.spef``                  one for every corner
+Constraints, base part      ``evansite_cfr_parity.func.sdc``,             one file a mode
+                            ``evansite_cfr_parity.scan_shift.sdc``
+Constraints, 1.2 GHz grade  ``evansite_cfr_parity_1200.func.sdc``,        the same for the grade
+                            ``evansite_cfr_parity_1200.scan_shift.sdc``
+LEF abstract                ``evansite_cfr_parity.lef``, also in          pins as placed, no M1 to M7
+                            ``views/``                                    obstruction in the keep-out
+Liberty, base part          ``evansite_cfr_parity_SS.lib``, ``_TT.lib``,  functional mode
+                            ``_FF.lib``, also in ``views/``
+Liberty, 1.2 GHz grade      ``evansite_cfr_parity_1200_SS.lib``,          the grade's constraints
+                            ``_TT.lib``, ``_FF.lib``, also in ``views/``
+Clock report                ``evansite_cfr_parity.clock.rpt``             every macro clock pin and gate
+==========================  ============================================  ==============================
+
+Figures that differ
+-------------------
+
+Against release 4.0's 2:1 layout, for the chip:
+
+* Outline, keep-out, pins and abstract: new, set at the freeze (above).
+* Function: ``STATUS`` bit 6, ``PARITY_CONTROL``, ``PARITY_ERROR``,
+  ``CONFIG`` bit 4 and release 4.1's bit 5. A failed run opens the table
+  port with kernel-ready clear.
+* Macros: six ``fakeram7_256x34`` in place of six 256x32 (Table 11).
+* Cells: about 550 more for the check (Evansite-CFR specification, section
+  12.7).
+* Scan chains, spare clusters, clock tree, timing, power, static drop,
+  Liberty and constraints: built afresh for the part's placement, and given
+  in sections 3 to 10 and the appendices at the part's release (figures at
+  release).
 
 Appendix A. Pin positions
 =========================
@@ -656,9 +797,11 @@ Appendix B. Clock arrivals
 Appendix C. Derivative's pin positions
 ======================================
 
-.. include:: ports_wide.rst
+The derivative's pin table stays at release 4.1's commit ``4d3dd72``, in
+the appendix of that commit's integration notes.
 
 Appendix D. Derivative's clock arrivals
 =======================================
 
-.. include:: clocks_wide.rst
+The derivative's clock table stays at release 4.1's commit ``4d3dd72``, in
+the appendix of that commit's integration notes.

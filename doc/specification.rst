@@ -18,10 +18,19 @@ entered. A kernel engine rebuilds the kernel from a stored spectrum when the
 carrier plan changes, and a 125 MHz configuration ring loads the tables and
 reads status. The node carries four slices, one per downstream port.
 
+The head of the tree is release 5.0, the parity part ``evansite_cfr_parity``.
+It stores two parity bits with every word of the three tables that the
+ring loads (the kernel spectrum, the twiddles and the gain table), checks
+them at every read and reports a failure to the host (section 12). It is a
+base-layer part with its own RTL, outline and layout, and it carries
+release 4.1's ``STATUS`` bit 5 in the RTL. The earlier releases are rebuilt
+by ``make release`` in a clone of their own commits. Releases 4.0 and 4.1,
+the 3:1 derivative (section 7.3) and the metal-only change of both layouts
+(section 8.2), are rebuilt from release 4.1's commit ``4d3dd72``, where
+their settings, views and pictures stay.
+
 The block is sold in two speed grades, made from one RTL and one layout and
-sorted by test. Since release 4.0 the same netlist has a second layout, a
-3:1 derivative for chips that stack their slices in a column (section 7.3);
-each layout serves both grades. The base part runs ``clk`` at 1.0625 GHz. The 1.2 GHz grade
+sorted by test. The base part runs ``clk`` at 1.0625 GHz. The 1.2 GHz grade
 (833.333 ps, 2.4 GS/s) is the same block cycle for cycle on the sample path,
 in the register map and in the ring's answer bounds. Only the cycles that a
 ring transfer takes, and with them the regeneration count, differ between
@@ -42,19 +51,21 @@ Unit                    Clock       Function                                    
 ``cfr_ring_if``         ring_clk    receive, forward and answer ring packets
 ``cfr_async_fifo`` (2)  both        command and response crossings
 ``cfr_config``          clk         registers, counters, table access, commands
-``cfr_peak_detect``     clk         magnitude, qualification, gain, error         gain table, 256x32
+``cfr_peak_detect``     clk         magnitude, qualification, gain, error         gain table, 256x34
 ``cfr_allocator``       clk         generator allocation in the qualifying cycle
 ``cfr_pulse_gen`` (G)   clk, gated  kernel read, lane alignment, products         active and shadow kernel,
                                                                                   2 x 128x64
 ``cfr_delay_line``      clk         circular buffer at a fixed offset             delay line, 128x64
                                                                                   two-port
 ``cfr_output``          clk         sum of pulses, subtract, saturate
-``cfr_kernel_engine``   clk, gated  IFFT, window, shadow write, swap              spectrum 4, ping-pong 8,
-                                                                                  twiddles 1, all 256x32
+``cfr_kernel_engine``   clk, gated  IFFT, window, shadow write, swap              spectrum 4 and twiddles 1,
+                                                                                  256x34, ping-pong 8, 256x32
 ======================  ==========  ============================================  =========================
 
 G is the parameter ``NUM_GENERATORS`` (1 to 3). It is 3 in this release,
 the count that brings the first synthesis nearest 50,000 cells (section 9).
+Before release 5.0 the spectrum, twiddle and gain tables were 256x32
+macros, as the requirements give them (section 12.6).
 
 2. Sample path
 ==============
@@ -226,11 +237,12 @@ swaps an incomplete kernel.
 3.1 Tables
 ----------
 
-The engine holds the 1,024-point kernel spectrum X[f] in four 256x32 banks,
-two 1,024-point ping-pong buffers A and B of four banks each, and the
+The engine holds the 1,024-point kernel spectrum X[f] in four banks of 256
+words, two 1,024-point ping-pong buffers A and B of four banks each, and the
 256-entry twiddle table. Spectrum, buffer and twiddle words hold the real
 part in bits 15:0 and the imaginary part in bits 31:16 (two's complement,
-1.15).
+1.15). Each spectrum and twiddle word also carries two parity bits, which
+the engine checks at every read and does not use otherwise (section 12).
 
 A point p (0 to 1,023) lies in bank (p[1:0] + p[3:2] + p[5:4] + p[7:6] +
 p[9:8]) mod 4, at row p[9:2]. The host writes spectrum word f at ring
@@ -330,23 +342,28 @@ WAIT       as for IFFT
 WINDOW     the pass continues with its own set, then repeats (WAIT, WINDOW)
            with the new command set. Kernel-ready is not set between the
            two passes.
+failing    IFFT, WAIT or WINDOW of a run that fails its parity check
+           (section 12.5). The run continues to the end of its pass, which
+           sets no kernel-ready, and a full run (IFFT, WAIT, WINDOW) with the
+           new command set follows at once, in place of any repeat.
 =========  ==================================================================
 
 A command in the cycle in which a pass would start counts as a command in
 WAIT, and the pass starts one cycle later with the new set. A command in the
 last cycle of a pass counts as a command in WINDOW.
 
-When a window pass ends with no repeat pending, kernel-ready is set, the
-engine enters READY and ``REGEN_CYCLES`` records the cycles from the
-execution of the most recent command (the engine's start pulse) to that
-moment. ``frame_sync`` in READY swaps (section 2.7)
+When a window pass that has not failed ends with no repeat pending,
+kernel-ready is set, the engine enters READY and ``REGEN_CYCLES`` records
+the cycles from the execution of the most recent command (the engine's
+start pulse) to that moment. A failed pass with no command pending returns
+the engine to IDLE with kernel-ready clear (section 12.5). ``frame_sync`` in READY swaps (section 2.7)
 and returns the engine to IDLE. A command is complete when kernel-ready is
 set by a pass that started after it executed.
 
 Spectrum and twiddle accesses are refused while the engine is in IFFT, WAIT
-or WINDOW (interface document, section on access rules). The engine keeps no
-copy of the tables between runs, so every run uses the tables as they stand
-when it starts.
+or WINDOW (Evansite-CFR interface, section 5). The engine keeps no copy of
+the tables between runs, so every run uses the tables as they stand when it
+starts.
 
 WAIT is a guard. Under the rules above a swap is always followed by a full
 IFFT before the next window pass, so WAIT lasts one cycle in every sequence
@@ -368,6 +385,7 @@ wait for pulses still reading the shadow macros        130
 window pass and shadow write                           260
 total for a command that finds the engine idle         3,110
 worst case, a command just after a window pass starts  3,110 + 260 + 130
+a command just after a failing run's pass starts       260 + 130 + 3,110
 =====================================================  ========
 
 The command's crossing counts ``ring_clk`` edges, which are 8.5 ``clk``
@@ -394,8 +412,9 @@ Reset           Effect
 ==============  ================================================================
 ``rst_n``       ``out_valid`` low, ``in_data`` ignored, peaks not cancelled,
                 every pulse ended, registers and counters at their reset
-                values (the sticky ``STATUS`` bits 3, 4 and 5 clear), engine
-                IDLE with no kernel in service. The ring side answers every
+                values (the sticky ``STATUS`` bits 3 to 6 clear, and with
+                ``PARITY_CONTROL`` the parity check off), engine IDLE with
+                no kernel in service. The ring side answers every
                 command of this slice not yet answered as not accepted, and
                 answers new ones so until the core is out of reset. Both
                 crossings are emptied.
@@ -404,18 +423,22 @@ Reset           Effect
                 cancels a command in progress, whose answer is discarded
                 (a write so cancelled may have taken effect). The core's
                 registers and counters keep their values, the sticky
-                ``STATUS`` bits 3, 4 and 5 included.
+                ``STATUS`` bits 3 to 6, ``PARITY_CONTROL`` and
+                ``PARITY_ERROR`` included.
 ==============  ================================================================
 
-``STATUS`` bit 5 (output saturated) exists from release 4.1. An event while
-the ring alone is in reset still sets it (interface document, section 4.2).
+``STATUS`` bit 5 (output saturated) exists from release 4.1 and bit 6
+(table parity error) from release 5.0. An event while the ring alone is in
+reset still sets either (Evansite-CFR interface, sections 4.2 and 4.3).
 
 After ``rst_n`` is sampled high at an edge of ``clk`` (edge 0), the pair
 sampled at edge 4 is the first one accepted. Pairs sampled at edges 1 to 3
 are ignored. Likewise after ``ring_rst_n``, the ring word sampled at edge 4
 of ``ring_clk`` is the first one taken. A kernel must be built and swapped in
 again after a core reset before any peak is cancelled. The table memories
-keep their contents, so a plan-change command alone rebuilds it.
+keep their contents and parity bits, so a plan-change command alone
+rebuilds it, and the parity check may be enabled again without a reload
+(section 12.3).
 
 The minimum lengths follow from the paths each reset must clear.
 
@@ -896,12 +919,21 @@ constraints and workload, since the faster clock draws the larger current,
 and adds those figures to each macro's own power, an upper bound on the
 stated case. It is signed off whole and carries no power goal, because
 sign-off adds the macro figures into the block's power (design review, GR-4
-and SG-1). The derivative has the same three, named ``evansite_cfr_wide``,
-``evansite_cfr_wide_1200`` and ``evansite_cfr_wide_1200_ir``. The IR
-figures rest on the abstract SRAM views and are estimates.
+and SG-1). The derivative has the same three at release 4.1's commit,
+named ``evansite_cfr_wide``, ``evansite_cfr_wide_1200`` and
+``evansite_cfr_wide_1200_ir``. The parity part has its own three,
+``evansite_cfr_parity``, ``evansite_cfr_parity_1200`` and
+``evansite_cfr_parity_1200_ir``, and each of its six 256x34 macros takes
+the single-port figure of 2.5 mW. The IR figures rest on the abstract SRAM
+views and are estimates.
 
 7.3 The 3:1 derivative
 ----------------------
+
+The head of the tree no longer builds the derivative. Its outline settings,
+sign-off configurations, views and pictures stay at release 4.1's commit
+``4d3dd72``, from which ``make release`` in a clone rebuilds releases 4.0
+and 4.1. This section describes the derivative as that commit builds it.
 
 Release 4.0 adds a second layout of the same netlist for a node ASIC that
 stacks its four slices in a column and needs each in a 3:1 outline. The RTL
@@ -1009,13 +1041,9 @@ placement by the same scripts and must meet every clock target of section 6
 on their own. The grid keeps the 2:1 layout's layers, widths and pitches
 over the new outline, with the supply pins on M9.
 
-Figure 2 shows the derivative placed, tinted as Figure 1.
-
-.. figure:: floorplan_wide.png
-   :width: 100%
-   :alt: placed evansite_cfr_wide with its engine macro row, keep-out, blocked channels, pins and cells tinted by unit
-
-   Figure 2. Placed 3:1 derivative, run ``release_4_0``
+Figure 2 of release 4.1's commit ``4d3dd72`` shows the derivative placed,
+tinted as Figure 1 (run ``release_4_0``). The picture stays at that commit
+with the derivative's settings and views.
 
 Figures expected to differ from the 2:1 layout: the die area
 (33,093.9 µm² against 32,070.3 µm²), the pin places of Table 23, the input
@@ -1173,14 +1201,20 @@ Release 4.1 adds the output-saturated flag (``STATUS`` bit 5, interface
 document, section 4.2) to both release 4.0 layouts, ``evansite_cfr`` and
 the derivative ``evansite_cfr_wide``, by a change of their metal layers
 with each layout's own spare cells. The RTL, testbench and scripts of
-release 4.0 stay as they are, so make still rebuilds and signs off release
-4.0. The RTL, model and bench changes stand as a patch in
+release 4.0 stay as they are, so make at that commit still rebuilds and
+signs off release 4.0. The RTL, model and bench changes stand as a patch in
 ``eco/output_saturated/`` that make applies to a copy of the tree, and the
 patched RTL is synthesized once for both layouts (``make eco-synth``). The
 change starts from each layout's final routed database after its timing
 ECO. No cell is added, removed, resized or moved, and the base layers,
 pins, pin order and outline stay, so each layout keeps release 4.0's
 abstract.
+
+Release 5.0 carries the flag in its RTL, unchanged in function. The change
+folder ``eco/output_saturated/`` and the configurations of releases 4.0 and
+4.1 stay at release 4.1's commit ``4d3dd72``, which this section describes.
+The metal-only stage itself stays in the flow for a later change of the
+release 5.0 layout.
 
 The metal-only flow is a stage of the flow again. ``make metal-eco`` runs
 it on the 2:1 layout and ``make metal-eco OUTLINE=evansite_cfr_wide`` on
@@ -1474,7 +1508,8 @@ cells with two generators and 43,161 with three, a generator taking about
 3 and the block holds 21 macros. Table 12 gives that count by unit.
 Synthesized at the 1.2 GHz grade's period since release 3.0, the block
 counts 44,720 cells, against 43,420 at the base part's (run
-``speed_grade``).
+``speed_grade``). The parity check of release 5.0 adds about 550 cells
+(section 12.7).
 
 =======================================  =========  ========
 Unit                                     Planned    Synthesis
@@ -1513,6 +1548,14 @@ carries a live plan change and prints ``FIGURE samples_per_cycle``,
 ``FIGURE latency_cycles``, which must be 80 in all of them. The bench takes
 the ``clk`` period as an argument, and sign-off runs all of it at each
 grade's period, from each grade's design file.
+
+The testbench of release 5.0 is no longer locked. It changes with the
+function, is written from this specification and the interface document,
+and keeps every earlier run. It plants parity failures from the ports with
+``PARITY_CONTROL`` bits 1 and 2, and flips stored bits through its own model
+of the 256x34 macro, which works on the RTL and on flat netlists. Its runs
+``parity`` and ``parity_engine`` cover the registers, the read-valid rule,
+the capture order and the engine's reactions of section 12.
 
 11. Known weaknesses
 ====================
@@ -1686,3 +1729,287 @@ Each figure names the run or report that gave it.
   moves a net outside the plan, so the two layouts of release 4.1 were
   routed differently: the 2:1 layout with every other net held, the
   derivative free (section 8.2, run ``eco_output_saturated``).
+
+11.6 Table parity
+-----------------
+
+* The kernel macros and the IFFT buffers are not protected (section 12.6).
+  The kit has no 128-word macro wider than 64 bits, and the buffers are
+  rewritten in every run. An upset in an active kernel therefore distorts
+  every pulse until the next plan change swaps in a new kernel, and no
+  register shows it. An upset in a buffer during a run spoils that run's
+  kernel alone.
+* Each parity bit covers 16 data bits, so an even number of flipped bits
+  in one half passes unseen. The code holds no address, so a read from a wrong row whose word
+  matches its parity passes too.
+* ``PARITY_ERROR`` holds one failure. Failures counted while bit 6 is set
+  are not recorded, and nothing counts them.
+* The detector uses a failed gain and the ring returns a failed word as
+  stored (section 12.5). The ports never show the parity bits themselves,
+  so the failing half is known only from ``PARITY_ERROR``.
+* The check rests on the host. It is off after power-up and after every
+  ``rst_n`` until the host sets ``PARITY_CONTROL`` bit 0, and set before
+  all three tables are loaded it reports the unknown words left from
+  power-up.
+* A stored upset fails every run that reads the word until the host
+  rewrites it, so a command that joins such a run is not completed by the
+  full run that follows. A command that joins a failing run during its
+  IFFT, closer than the host's 3,000 cycles to the command before, is
+  completed 5,916 cycles after it at the base part in the reference model,
+  and about 5,980 at the grade, with little margin under 6,000
+  (section 12.5).
+* A ring read cut by ``ring_rst_n`` after it has read the table is still
+  checked, so bit 6 may be set by a read that is never answered.
+* The outline, the die area and the cell count of the parity part are
+  estimates until its first synthesis and RTL freeze (section 12.7). The
+  256x34 macro's timing, clock pin and energy rest on the kit's abstract,
+  typical-only views.
+
+12. Table parity (release 5.0)
+==============================
+
+The spectrum, twiddle and gain tables are loaded once by the host and then
+read for hours, so a flipped bit in one of them would corrupt every kernel
+or every gain that uses it with no sign at the ports. Release 5.0 stores two
+parity bits with every word of these six macros, checks them at every read
+and reports a failure in ``STATUS`` bit 6, with the failing word in
+``PARITY_ERROR`` (Evansite-CFR interface, section 4.3). A run without a
+failure behaves as in release 4.1, cycle for cycle. The latency of 80
+cycles, the throughput, the ring's answer bounds and every other register
+are unchanged.
+
+12.1 Stored code and writer
+---------------------------
+
+Bit 32 of a stored word is the even parity of data bits 15:0 and bit 33
+that of bits 31:16, so the 17 bits of each half XOR to zero. The tables have
+one writer, the table write of a ring command, which the configuration unit
+passes to the engine's table port (spectrum and twiddles) or to the
+detector's gain-table port. The engine writes only the ping-pong buffers and
+the shadow kernels. Both parity bits are formed from the registered write
+word and stored with it at one edge, so a word and its parity never
+disagree because of a reset or a cancelled command.
+
+``PARITY_CONTROL`` holds three fields, all zero after ``rst_n``. Bit 0
+enables the check. Bit 1 inverts bit 32 and bit 2 inverts bit 33 of every
+table write whose macro write takes place while the bit is set, so the host
+and the testbench can plant a failure from the ports. A planted word fails
+at every read until it is written again with the bit clear.
+
+12.2 Readers and the read-valid rule
+------------------------------------
+
+Since release 2.0 each macro is clocked only in the cycles in which it is
+accessed (section 5.1), and between accesses its output holds the last word.
+The detector registers that held word again in every cycle. A check is
+therefore counted only for a real read, one in which the macro's chip
+enable is high and its write enable low. A read-valid bit, set from those
+two enables, travels beside the read address to the check, so a held word,
+a write and the word that the macro returns during a write are never
+checked. Table 29 gives the readers and when each really reads.
+
+==================  ===========  ===================================================  ====
+Reader              Table        Real reads                                           Code
+==================  ===========  ===================================================  ====
+Engine, IFFT        spectrum     stage 0, four words a cycle, each word once a run    2
+Engine, IFFT        twiddles     the butterfly cycles of the ten stages               2
+Engine, window      twiddles     one entry a cycle for taps 1 to 255 (section 3.3)    2
+Detector            gain table   the lookup of a qualified peak that finds the port   1
+                                 free
+Ring                any of the   a ring read command, of the spectrum or twiddles     0
+                    three        only in IDLE or READY, of the gain table in a
+                                 lookup cycle left free (section 2.6)
+==================  ===========  ===================================================  ====
+
+Each check's parity trees take the macro's read data, which the data path
+registers directly (section 6). They add at most one gate input to an
+existing net and no gate to an existing path. The result of each half is
+registered with the read-valid bit and the read address, and the
+registered result sets bit 6 and loads ``PARITY_ERROR``. A read is counted
+only if ``PARITY_CONTROL`` bit 0 is set in the cycle in which its result is
+registered and the core is not in reset. The macro reads at edge M, the result is registered at M + 1, and
+bit 6 and ``PARITY_ERROR`` change at M + 2. The interface document gives
+these edges for each reader in terms of the ports (Evansite-CFR interface,
+section 4.3).
+
+12.3 Enabling the check
+-----------------------
+
+The tables hold no defined value after power-up (unknown in four-state
+simulation), so after power-up the host sets ``PARITY_CONTROL`` bit 0 only
+once it has written every word of the three tables: 1,024 spectrum words,
+256 twiddles and 256 gains. Gain-table entries that no peak reaches are
+read by no one but the host, yet they must be written too, since a ring
+read of them is checked.
+
+``rst_n`` clears ``PARITY_CONTROL``, ``PARITY_ERROR`` and ``STATUS`` bit 6,
+so the check is off after a core reset. It leaves the tables and their
+parity bits as they were (section 4), so the host may set bit 0 again
+without reloading. ``ring_rst_n`` alone leaves all three registers, and the
+engine's and detector's reads are still checked while the ring is in reset.
+In scan shift the wrappers hold every chip enable low, so the tables keep
+their words and parity bits through a scan test.
+
+12.4 Failures and capture
+-------------------------
+
+A half whose 17 bits XOR to one fails. A read fails when either half fails,
+and a counted failure sets bit 6. In the cycle in which bit 6 is set from
+clear, or in which a clearing write of bit 6 meets a new failure,
+``PARITY_ERROR`` takes the new failure: the ring address of the failing
+word (0x1000 + f for spectrum word f, 0x1400 + k for twiddle k, 0x1800 + i
+for gain entry i), one bit for each half that failed, and the reader's code
+of Table 29. Otherwise it holds, also after a clearing write with no new
+failure.
+
+The results of several reads can be registered in one cycle. The engine's
+stage 0 reads four spectrum words and a twiddle a cycle, and a detector
+lookup can meet the engine's reads or a ring read of the spectrum or
+twiddles. A ring read never meets an engine read, since the table port is
+refused while the engine runs, and a ring read of the gain table never
+meets a detector lookup, since a ring gain-table access takes a lookup
+cycle. Of the failures registered in one cycle, ``PARITY_ERROR`` takes the
+one with the lowest ring address: the spectrum before the twiddles before
+the gain table, and among spectrum words the lowest f. Both half bits are
+those of the captured word.
+
+12.5 Reactions
+--------------
+
+Table 30 gives what a counted failure does besides setting bit 6.
+
+=========================  =====================================================================
+Failing read               Outcome
+=========================  =====================================================================
+Engine, stage 0 or IFFT    buffer B's result is failed until the next IFFT starts, so every
+                           pass that reads it fails
+Engine, window pass        that pass is failed
+Detector                   the gain is used as read. Any 16-bit gain is below one, so the pulse
+                           removes at most the peak's own amplitude and the output stage
+                           saturates. Withholding the grant would lengthen the one-cycle
+                           qualification and allocation path (section 2.3).
+Ring                       the answer carries the 32 data bits as stored
+=========================  =====================================================================
+
+A pass that ends failed writes the shadow kernels but does not set
+kernel-ready. It ends at the edge at which it would otherwise have set
+kernel-ready, 2,902 edges after the command's execute edge for a run that a
+command starts in IDLE or READY (Evansite-CFR interface, section 4.3). No
+swap follows, the kernel in service stays, ``STATUS`` bit 0 and the swap
+count are unchanged, and ``REGEN_CYCLES`` keeps its value. What
+follows depends on the commands that executed after the failing run started,
+those that section 3.4 would complete by a repeat of the window pass or by
+the pass in progress:
+
+* With such a command, a full run (IFFT, WAIT, WINDOW) with the latest
+  command set starts when the failed pass ends, in place of any repeat.
+  Engine busy stays set and the table port stays closed. A repeat of the
+  pass alone would read buffer B, which holds the failed result, and set
+  kernel-ready on a corrupted kernel.
+* With none, the engine returns to IDLE, engine busy clears and the table
+  port opens with kernel-ready clear. The host therefore waits for
+  ``STATUS`` bit 2 to clear, not for bit 1 (Evansite-CFR interface,
+  section 5.1). The simulation-only assertion on the cycle in which the port
+  opens takes this case as well.
+
+A command in the last cycle of a failed pass counts as a command in WINDOW,
+so a full run follows. A command that executes during the failed pass is
+completed by the full run about 260 + 130 + 3,110 cycles after it at worst
+(Table 3). Under the host's spacing of 3,000 cycles a command joins a run
+only in its WAIT or window pass, so this is the worst case within the
+6,000-cycle bound. A command right behind the one before it can join
+during the IFFT, and then waits for the rest of the failing run and a full
+run. The reference model's parity check (``model/check_parity.py``) gives
+5,916 cycles from the ring at the base part for that case, and about 5,980
+are expected at the grade, within 6,000 but with little margin. The
+testbench times it at both grades.
+
+A stored upset fails every run that reads its word, so the full run fails
+too unless the host has rewritten the word in the meantime. The engine then
+returns to IDLE with kernel-ready clear, and no further run is started for
+the commands that the full run served. The host reads ``PARITY_ERROR``,
+rewrites the failing word and sends a new plan-change command.
+
+12.6 Memories
+-------------
+
+Table 31 gives the memories of the parity part with G = 3, 21 macros.
+
+=========================  =====  ======================  ========================  ====================
+Memory                     Count  Macro                   Wrapper                   Requirements
+=========================  =====  ======================  ========================  ====================
+Kernel spectrum            4      ``fakeram7_256x34``     ``cfr_sram_256x34``       4 x 256x32
+Twiddles                   1      ``fakeram7_256x34``     ``cfr_sram_256x34``       1 x 256x32
+Gain table                 1      ``fakeram7_256x34``     ``cfr_sram_256x34``       1 x 256x32
+IFFT ping-pong             8      ``fakeram7_256x32``     ``cfr_sram_256x32``       8 x 256x32
+Active and shadow kernels  6      ``fakeram7_128x64``     ``cfr_sram_128x64``       2 x 128x64 a
+                                                                                    generator
+Delay line                 1      ``fakeregfile_128x64``  ``cfr_sram_2clk_128x64``  1 x 128x64, two-clock
+=========================  =====  ======================  ========================  ====================
+
+The requirements give the spectrum, twiddle and gain tables as 256x32
+macros. The parity part departs from them for its own part only, and holds
+these three tables in ``fakeram7_256x34`` macros to carry the two parity
+bits. Every other memory is as the requirements give it, and releases 1.0
+to 4.1 keep 256x32 tables. The wrapper ``cfr_sram_256x34`` is built as
+``cfr_sram_256x32``, with its own ``cfr_clock_gate`` (``MACRO_LEAF``) and
+``ce & ~scan_en`` on the macro's chip enable, and 34-bit write and read
+data. In the kit's views the 256x34 macro has the timing, clock pin and
+energy of the 256x32, so sections 6 and 7.1 hold for it, and its LEF box is
+8.93 x 42.00 µm against 8.36 x 42.00 µm. The testbench has its own model of
+the macro, which holds and returns words as the 256x32 model does and lets
+the bench flip one stored bit of a given macro, address and bit.
+
+The kernel macros and the IFFT buffers are not protected. The kit has no
+128-word macro wider than 64 bits, and the buffers are rewritten in every
+run (section 11.6).
+
+12.7 Size and outline
+---------------------
+
+The check is estimated at about 550 cells and 100 µm², with about 150
+flops. It holds twelve 17-bit read trees (four spectrum words, one twiddle
+and one gain word, two halves each) and two 16-bit trees for the write. The
+flops hold the read-valid bits, the parity bits read, the read addresses
+carried to the registered results, the 20-bit capture register and the
+three control fields. The first synthesis of the part counts the cells
+against this estimate (run ``first_synthesis_parity``, figures at first
+synthesis).
+
+The outline is the 2:1 rectangle of the requirements, sized from the
+synthesized netlist at this part's RTL freeze by 52% starting utilization
+over the core less the keep-out, a quarter of the width by a third of the
+height at the north-east corner, with release 3.0's core margins of
+4.32 µm east and west and 2.16 µm north and south. The floorplan and its
+check count each macro by its LEF box: a ``fakeram7_256x34`` takes
+375.1 µm² against 351.1 µm², so the six add 143.6 µm² and the 21 macros
+take 7,507.1 µm². Release 4.0's 2:1 die holds 52.50%, not 52%, so with about
+100 µm² of new cells the part needs about 458 rows. Table 32 gives the
+estimate and the outline fixed at freeze.
+
+=============================  ===================================  ======================
+Item                           Estimate                             At RTL freeze
+=============================  ===================================  ======================
+Macros, by LEF box             7,507.1 µm², 21 macros               7,507.1 µm²
+Cells after scan               release 4.0's and about 100 µm²      (set at freeze)
+Rows                           about 458                            (set at freeze)
+Die                            256.0 to 256.5 x 128.0 to 128.25 µm  (set at freeze)
+Die area over release 4.0's    700 to 830 µm² (32,070.3 µm²)        (set at freeze)
+Keep-out                       a quarter of W by a third of H       (set at freeze)
+Starting utilization           52%                                  (set at freeze)
+=============================  ===================================  ======================
+
+The die area joins the part's locked limits at the freeze, and the
+floorplan check holds the starting utilization to it. The pins keep their
+edges. The floorplan keeps release 4.0's 2:1 arrangement (section 7), which
+the floorplan script derives from the macro list with the wider macros: the
+engine's columns in the south-west, each stack of one master, the gain
+table at the engine's east end beside its readers, the kernel macros in
+facing columns north of the generators and the delay line in the
+south-east corner. Macro pins, pin placement and the abstract are chosen
+afresh and then held. The six macros' clocks are gated by their own access,
+as in release 2.0, and the tree, the SRAM branch and its lead aim are built
+for this placement and must meet every clock target of section 6 on their
+own. Spares, eight scan chains within one flop, the grid on M8 and M9 and
+the hand-off views follow the flow of release 4.0, with views named
+``evansite_cfr_parity.*`` (Evansite-CFR integration notes, section 15).
