@@ -42,7 +42,16 @@ module cfr_config #(
   input  logic        kernel_valid,
   input  logic [7:0]  swap_count,
   input  logic        regen_done,
-  input  logic        out_saturated
+  input  logic        out_saturated,
+
+  output logic [1:0]  write_parity,
+  output logic        parity_enable,
+  output logic [1:0]  parity_invert,
+  input  logic [1:0]  engine_check_fail,
+  input  logic [10:0] engine_check_address,
+  input  logic        engine_check_ring,
+  input  logic [1:0]  gain_check_fail,
+  input  logic [7:0]  gain_check_address
 );
 
   localparam logic [3:0]  OPCODE_WRITE    = 4'h1;
@@ -51,7 +60,7 @@ module cfr_config #(
   localparam logic [1:0]  KIND_READ_DATA  = 2'd1;
   localparam logic [1:0]  KIND_REFUSED    = 2'd2;
 
-  localparam int          REGISTER_COUNT  = 10;
+  localparam int          REGISTER_COUNT  = 12;
   localparam int          PLAN_CHANGE     = 0;
   localparam int          THRESHOLD       = 1;
   localparam int          WINDOW          = 2;
@@ -62,8 +71,14 @@ module cfr_config #(
   localparam int          PEAKS_BLOCKED   = 7;
   localparam int          REGEN_CYCLES    = 8;
   localparam int          CONFIG          = 9;
+  localparam int          PARITY_CONTROL  = 10;
+  localparam int          PARITY_ERROR    = 11;
 
-  localparam logic [31:0] CONFIG_VALUE    = {16'd0, 8'd80, 4'd0, 4'(NUM_GENERATORS)};
+  localparam logic [31:0] CONFIG_VALUE    = {16'd0, 8'd80, 4'd1, 4'(NUM_GENERATORS)};
+
+  localparam logic [1:0]  READER_RING     = 2'd0;
+  localparam logic [1:0]  READER_DETECTOR = 2'd1;
+  localparam logic [1:0]  READER_ENGINE   = 2'd2;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -97,6 +112,9 @@ module cfr_config #(
   logic                      table_refused;
   logic                      peak_missed;
   logic                      output_saturated;
+  logic                      table_parity_error;
+  logic [2:0]                parity_control;
+  logic [19:0]               parity_error;
   logic [31:0]               status_value;
   logic                      peak_cancelled_q;
   logic                      peak_dropped_q;
@@ -184,6 +202,9 @@ module cfr_config #(
   assign gain_addr   = command_address[7:0];
   assign gain_wdata  = command_data;
 
+  // Even parity of each half of a table write, ahead of the table registers
+  assign write_parity = {^command_data[31:16], ^command_data[15:0]};
+
   // ==========================================================================
   // Table and gain requests
   // ==========================================================================
@@ -198,14 +219,18 @@ module cfr_config #(
 
   // The table port is open outside a run: from the cycle in which the run
   // sets kernel-ready, with engine busy clearing in that cycle, until two
-  // cycles after the next plan-change command executes. The check arms as
-  // the pulse generator's does, at the fifth edge in a row with rst_q high.
+  // cycles after the next plan-change command executes. A run that fails on
+  // a counted engine read may instead open it with kernel-ready clear, in
+  // the cycle in which engine busy clears. The check arms as the pulse
+  // generator's does, at the fifth edge in a row with rst_q high.
 `ifndef SYNTHESIS
   int unsigned reset_edges   = 0;
   bit          reset_applied = 1'b0;
   bit          plan_change_seen;
   bit          kernel_ready_seen;
   bit          port_open_q;
+  bit          engine_busy_seen;
+  bit          engine_failure_seen;
   logic        port_open;
   logic        port_decision;
 
@@ -220,13 +245,20 @@ module cfr_config #(
     end
   end
 
-  assign port_open     = (port_open_q | (kernel_ready & ~kernel_ready_seen)) & ~plan_change_seen;
+  assign port_open     = (port_open_q | (kernel_ready & ~kernel_ready_seen) | (engine_failure_seen & engine_busy_seen & ~engine_busy))
+                         & ~plan_change_seen;
   assign port_decision = (state == STATE_EXECUTE) & table_access & ~cancel;
 
   always @(posedge clk) begin
     plan_change_seen  <= plan_change;
     kernel_ready_seen <= kernel_ready;
     port_open_q       <= (rst_q === 1'b1) | port_open;
+    engine_busy_seen  <= engine_busy;
+    if (rst_q === 1'b1 || port_open) begin
+      engine_failure_seen <= 1'b0;
+    end else if (engine_check_fail != 2'b00 && !engine_check_ring) begin
+      engine_failure_seen <= 1'b1;
+    end
   end
 
   table_port_opens_with_ready : assert property (
@@ -259,10 +291,11 @@ module cfr_config #(
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      threshold <= 32'hFFFF_FFFF;
-      window_a0 <= 16'h4000;
-      window_a1 <= 16'h4000;
-      out_shift <= 4'd0;
+      threshold      <= 32'hFFFF_FFFF;
+      window_a0      <= 16'h4000;
+      window_a1      <= 16'h4000;
+      out_shift      <= 4'd0;
+      parity_control <= 3'd0;
     end else if ((state == STATE_EXECUTE) & command_write & ~cancel) begin
       if (register_select[THRESHOLD]) begin
         threshold <= command_data;
@@ -274,8 +307,14 @@ module cfr_config #(
       if (register_select[OUT_SHIFT]) begin
         out_shift <= command_data[3:0];
       end
+      if (register_select[PARITY_CONTROL]) begin
+        parity_control <= command_data[2:0];
+      end
     end
   end
+
+  assign parity_enable = parity_control[0];
+  assign parity_invert = parity_control[2:1];
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -376,6 +415,57 @@ module cfr_config #(
 `endif
 
   // ==========================================================================
+  // Table parity
+  // ==========================================================================
+
+  // The engine's failures lie below the gain table in the ring address map,
+  // so the engine's record wins when both arrive in one cycle.
+  logic        parity_failure;
+  logic        parity_clear;
+  logic [1:0]  parity_reader;
+  logic [1:0]  parity_halves;
+  logic [15:0] parity_address;
+
+  assign parity_failure = (engine_check_fail != 2'b00) | (gain_check_fail != 2'b00);
+  assign parity_clear   = (state == STATE_EXECUTE) & command_write & register_select[STATUS] & command_data[6] & ~cancel;
+
+  // A ring access's word reaches the gain check in the cycle of gain_done
+  always_comb begin
+    if (engine_check_fail != 2'b00) begin
+      parity_reader  = engine_check_ring ? READER_RING : READER_ENGINE;
+      parity_halves  = engine_check_fail;
+      parity_address = 16'h1000 | 16'(engine_check_address);
+    end else begin
+      parity_reader  = gain_done ? READER_RING : READER_DETECTOR;
+      parity_halves  = gain_check_fail;
+      parity_address = {8'h18, gain_check_address};
+    end
+  end
+
+  // Table parity error (STATUS bit 6): set by every counted failure and
+  // cleared by a STATUS write with bit 6 set; a failure in the clearing
+  // write's cycle wins.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      table_parity_error <= 1'b0;
+    end else if (parity_failure) begin
+      table_parity_error <= 1'b1;
+    end else if (parity_clear) begin
+      table_parity_error <= 1'b0;
+    end
+  end
+
+  // PARITY_ERROR holds the failure that set the flag, or the one that met
+  // the clearing write, until the next of these.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      parity_error <= '0;
+    end else if (parity_failure & (~table_parity_error | parity_clear)) begin
+      parity_error <= {parity_reader, parity_halves, parity_address};
+    end
+  end
+
+  // ==========================================================================
   // Counters
   // ==========================================================================
 
@@ -441,7 +531,8 @@ module cfr_config #(
   // Register read
   // ==========================================================================
 
-  assign status_value = {16'd0, swap_count, 2'd0, output_saturated, peak_missed, table_refused, engine_busy, kernel_ready, kernel_valid};
+  assign status_value = {16'd0, swap_count, 1'd0, table_parity_error, output_saturated, peak_missed, table_refused, engine_busy,
+                         kernel_ready, kernel_valid};
 
   always_comb begin
     read_value = '0;
@@ -471,6 +562,12 @@ module cfr_config #(
     end
     if (register_select[CONFIG]) begin
       read_value = read_value | CONFIG_VALUE;
+    end
+    if (register_select[PARITY_CONTROL]) begin
+      read_value = read_value | {29'd0, parity_control};
+    end
+    if (register_select[PARITY_ERROR]) begin
+      read_value = read_value | {12'd0, parity_error};
     end
   end
 

@@ -20,12 +20,18 @@ module cfr_kernel_engine (
   input  logic        table_twiddle,
   input  logic [9:0]  table_addr,
   input  logic [31:0] table_wdata,
+  input  logic [1:0]  table_write_parity,
   output logic        table_done,
   output logic [31:0] table_rdata,
   output logic        engine_busy,
   output logic        kernel_ready,
   output logic [7:0]  swap_count,
-  output logic        regen_done
+  output logic        regen_done,
+  input  logic        parity_enable,
+  input  logic [1:0]  parity_invert,
+  output logic [1:0]  check_fail,
+  output logic [10:0] check_address,
+  output logic        check_ring
 );
 
   localparam logic [1:0] SOURCE_SPECTRUM = 2'd0;
@@ -108,6 +114,15 @@ module cfr_kernel_engine (
   logic          repeat_q;
   logic          ifft_done;
   logic          window_done;
+  logic          read_failed;
+  logic          buffer_failed_q;
+  logic          window_failed_q;
+  logic          restart_q;
+  logic          pass_failed;
+
+  // The results of a pass's last reads arrive several cycles before its end,
+  // and one arriving with window_done still fails the pass.
+  assign pass_failed = buffer_failed_q | window_failed_q | read_failed;
 
   // A pass does not start in the cycle of a command, so every pass that
   // starts after a command uses its settings.
@@ -130,7 +145,11 @@ module cfr_kernel_engine (
         end
       end
       WINDOW: begin
-        if (window_done && (repeat_q || plan_change)) begin
+        if (window_done && pass_failed && (restart_q || plan_change)) begin
+          state_next = IFFT;
+        end else if (window_done && pass_failed) begin
+          state_next = IDLE;
+        end else if (window_done && (repeat_q || plan_change)) begin
           state_next = WAIT;
         end else if (window_done) begin
           state_next = READY;
@@ -181,6 +200,40 @@ module cfr_kernel_engine (
   assign kernel_ready = kernel_ready_q;
   assign regen_done   = regen_done_q;
 
+  // Failed run: a failed stage-0 or IFFT read fails buffer B's result until
+  // the next IFFT starts, a failed twiddle read fails its window pass. Every
+  // command that joins a run is completed by a full run if the run fails.
+  // Ring reads never fall in a run, so the state tells the reader.
+  logic run_start;
+  logic pass_start;
+
+  assign run_start  = (state_q != IFFT) & (state_next == IFFT);
+  assign pass_start = (state_q != WINDOW) & (state_next == WINDOW);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      buffer_failed_q <= 1'b0;
+      window_failed_q <= 1'b0;
+      restart_q       <= 1'b0;
+    end else begin
+      if (run_start) begin
+        buffer_failed_q <= 1'b0;
+      end else if (read_failed && state_q == IFFT) begin
+        buffer_failed_q <= 1'b1;
+      end
+      if (pass_start) begin
+        window_failed_q <= 1'b0;
+      end else if (read_failed && state_q == WINDOW) begin
+        window_failed_q <= 1'b1;
+      end
+      if (run_start) begin
+        restart_q <= 1'b0;
+      end else if (plan_change && engine_busy_q) begin
+        restart_q <= 1'b1;
+      end
+    end
+  end
+
   // Command set, copied at every command
   logic [15:0] command_a0_q;
   logic [15:0] command_a1_q;
@@ -216,6 +269,7 @@ module cfr_kernel_engine (
   logic [1:0]  table_bank_q;
   logic [7:0]  table_row_q;
   logic [31:0] table_wdata_q;
+  logic [1:0]  table_write_parity_q;
   logic [1:0]  table_bank;
 
   cfr_engine_bank u_table_bank (
@@ -233,10 +287,11 @@ module cfr_kernel_engine (
 
   always_ff @(posedge clk) begin
     if (table_req) begin
-      table_write_q   <= table_write;
-      table_twiddle_q <= table_twiddle;
-      table_bank_q    <= table_bank;
-      table_wdata_q   <= table_wdata;
+      table_write_q        <= table_write;
+      table_twiddle_q      <= table_twiddle;
+      table_bank_q         <= table_bank;
+      table_wdata_q        <= table_wdata;
+      table_write_parity_q <= table_write_parity;
       if (table_twiddle) begin
         table_row_q <= table_addr[7:0];
       end else begin
@@ -354,6 +409,7 @@ module cfr_kernel_engine (
   logic [3:0]       spectrum_we_q;
   logic [3:0][7:0]  spectrum_addr_q;
   logic [31:0]      spectrum_wdata_q;
+  logic [1:0]       spectrum_write_parity_q;
   logic [3:0]       buffer_a_ce_q;
   logic [3:0]       buffer_a_we_q;
   logic [3:0][7:0]  buffer_a_addr_q;
@@ -365,6 +421,7 @@ module cfr_kernel_engine (
   logic             twiddle_we_q;
   logic [7:0]       twiddle_addr_q;
   logic [31:0]      twiddle_wdata_q;
+  logic [1:0]       twiddle_write_parity_q;
 
   logic [3:0] spectrum_engine_read;
   logic [3:0] spectrum_table_access;
@@ -433,8 +490,10 @@ module cfr_kernel_engine (
       buffer_wdata_q <= bank_write_data;
     end
     if (table_valid_q) begin
-      spectrum_wdata_q <= table_wdata_q;
-      twiddle_wdata_q  <= table_wdata_q;
+      spectrum_wdata_q        <= table_wdata_q;
+      spectrum_write_parity_q <= table_write_parity_q;
+      twiddle_wdata_q         <= table_wdata_q;
+      twiddle_write_parity_q  <= table_write_parity_q;
     end
     if (twiddle_valid) begin
       twiddle_addr_q <= twiddle_addr;
@@ -446,49 +505,64 @@ module cfr_kernel_engine (
   // ==========================================================================
   // Macros
   // ==========================================================================
+  // The spectrum and twiddle tables store two parity bits above the data,
+  // inverted on request so that a failure can be planted from the ring.
+  logic [33:0]      spectrum_wword;
+  logic [33:0]      twiddle_wword;
+  logic [3:0][33:0] spectrum_rword;
+  logic [33:0]      twiddle_rword;
   logic [3:0][31:0] spectrum_rdata;
   logic [3:0][31:0] buffer_a_rdata;
   logic [3:0][31:0] buffer_b_rdata;
   logic [31:0]      twiddle_rdata;
 
-  cfr_sram_256x32 u_spectrum_0 (
+  assign spectrum_wword = {spectrum_write_parity_q ^ parity_invert, spectrum_wdata_q};
+  assign twiddle_wword  = {twiddle_write_parity_q ^ parity_invert, twiddle_wdata_q};
+
+  for (genvar j = 0; j < 4; j++) begin : gen_spectrum_data
+    assign spectrum_rdata[j] = spectrum_rword[j][31:0];
+  end
+
+  assign twiddle_rdata = twiddle_rword[31:0];
+
+  cfr_sram_256x34 u_spectrum_0 (
     .clk     (clk),
     .scan_en (scan_en),
     .ce      (spectrum_ce_q[0]),
     .we      (spectrum_we_q[0]),
     .addr    (spectrum_addr_q[0]),
-    .wdata   (spectrum_wdata_q),
-    .rdata   (spectrum_rdata[0])
+    .wdata   (spectrum_wword),
+    .rdata   (spectrum_rword[0])
   );
 
-  cfr_sram_256x32 u_spectrum_1 (
+  cfr_sram_256x34 u_spectrum_1 (
     .clk     (clk),
     .scan_en (scan_en),
     .ce      (spectrum_ce_q[1]),
     .we      (spectrum_we_q[1]),
     .addr    (spectrum_addr_q[1]),
-    .wdata   (spectrum_wdata_q),
-    .rdata   (spectrum_rdata[1])
+    .wdata   (spectrum_wword),
+    .rdata   (spectrum_rword[1])
   );
 
-  cfr_sram_256x32 u_spectrum_2 (
+  cfr_sram_256x34 u_spectrum_2 (
     .clk     (clk),
     .scan_en (scan_en),
     .ce      (spectrum_ce_q[2]),
     .we      (spectrum_we_q[2]),
     .addr    (spectrum_addr_q[2]),
-    .wdata   (spectrum_wdata_q),
-    .rdata   (spectrum_rdata[2])
+    .wdata   (spectrum_wword),
+    .rdata   (spectrum_rword[2])
   );
 
-  cfr_sram_256x32 u_spectrum_3 (
+  cfr_sram_256x34 u_spectrum_3 (
     .clk     (clk),
     .scan_en (scan_en),
     .ce      (spectrum_ce_q[3]),
     .we      (spectrum_we_q[3]),
     .addr    (spectrum_addr_q[3]),
-    .wdata   (spectrum_wdata_q),
-    .rdata   (spectrum_rdata[3])
+    .wdata   (spectrum_wword),
+    .rdata   (spectrum_rword[3])
   );
 
   cfr_sram_256x32 u_buffer_a_0 (
@@ -571,14 +645,14 @@ module cfr_kernel_engine (
     .rdata   (buffer_b_rdata[3])
   );
 
-  cfr_sram_256x32 u_twiddle (
+  cfr_sram_256x34 u_twiddle (
     .clk     (clk),
     .scan_en (scan_en),
     .ce      (twiddle_ce_q),
     .we      (twiddle_we_q),
     .addr    (twiddle_addr_q),
-    .wdata   (twiddle_wdata_q),
-    .rdata   (twiddle_rdata)
+    .wdata   (twiddle_wword),
+    .rdata   (twiddle_rword)
   );
 
   // ==========================================================================
@@ -625,6 +699,148 @@ module cfr_kernel_engine (
 
   assign table_done  = table_done_q;
   assign table_rdata = table_rdata_q;
+
+  // ==========================================================================
+  // Parity checks
+  // ==========================================================================
+  // A real read is a chip enable with write low. Held words, writes and the
+  // words that writes return are never checked.
+  logic [3:0]      spectrum_read;
+  logic [3:0][1:0] spectrum_fail;
+  logic [3:0][7:0] spectrum_fail_row;
+  logic            twiddle_read;
+  logic [1:0]      twiddle_fail;
+  logic [7:0]      twiddle_fail_address;
+
+  assign spectrum_read = spectrum_ce_q & ~spectrum_we_q;
+  assign twiddle_read  = twiddle_ce_q & ~twiddle_we_q;
+
+  for (genvar j = 0; j < 4; j++) begin : gen_spectrum_check
+    cfr_parity_check u_spectrum_check (
+      .clk          (clk),
+      .rst          (rst_q),
+      .enable       (parity_enable),
+      .read         (spectrum_read[j]),
+      .read_address (spectrum_addr_q[j]),
+      .word         (spectrum_rword[j]),
+      .fail         (spectrum_fail[j]),
+      .fail_address (spectrum_fail_row[j])
+    );
+  end
+
+  cfr_parity_check u_twiddle_check (
+    .clk          (clk),
+    .rst          (rst_q),
+    .enable       (parity_enable),
+    .read         (twiddle_read),
+    .read_address (twiddle_addr_q),
+    .word         (twiddle_rword),
+    .fail         (twiddle_fail),
+    .fail_address (twiddle_fail_address)
+  );
+
+  // The lowest failing word of the four banks. A stage-0 group reads points
+  // 256 apart, whose rows differ in bits 7:6 alone, and a ring read takes
+  // one bank, so those two bits order the words of one cycle.
+  logic [3:0][3:0] row_below;
+  logic [3:0]      spectrum_first;
+
+  always_comb begin
+    row_below = '0;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = j + 1; k < 4; k++) begin
+        row_below[j][k] = spectrum_fail_row[j][7:6] < spectrum_fail_row[k][7:6];
+        row_below[k][j] = ~row_below[j][k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      spectrum_first[j] = spectrum_fail[j] != 2'b00;
+      for (int k = 0; k < 4; k++) begin
+        if (k != j && spectrum_fail[k] != 2'b00 && !row_below[j][k]) begin
+          spectrum_first[j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Row and bank of the first failure, and its point: the low digit is the
+  // one that gives the point its bank's digit sum.
+  logic [1:0] first_fail;
+  logic [7:0] first_row;
+  logic [1:0] first_bank;
+  logic [9:0] first_point;
+
+  always_comb begin
+    first_fail = '0;
+    first_row  = '0;
+    first_bank = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (spectrum_first[j]) begin
+        first_fail = spectrum_fail[j];
+        first_row  = spectrum_fail_row[j];
+        first_bank = 2'(j);
+      end
+    end
+  end
+
+  assign first_point = {first_row, first_bank - first_row[1:0] - first_row[3:2] - first_row[5:4] - first_row[7:6]};
+
+  // Failure record, spectrum before twiddles as in the ring address map.
+  // Ring reads never meet the engine's, so the ring's pending read marks the
+  // reader.
+  always_comb begin
+    if (first_fail != 2'b00) begin
+      check_fail    = first_fail;
+      check_address = {1'b0, first_point};
+    end else begin
+      check_fail    = twiddle_fail;
+      check_address = {3'b100, twiddle_fail_address};
+    end
+  end
+
+  // Rows read in one cycle differ in bits 7:6 and agree in bits 5:0, which
+  // the order of the failure record relies on. The check arms as the pulse
+  // generator's does, at the fifth edge in a row with rst_q high.
+`ifndef SYNTHESIS
+  int unsigned reset_edges   = 0;
+  bit          reset_applied = 1'b0;
+  logic        spectrum_rows_ordered;
+
+  always @(posedge clk) begin
+    if (rst_q === 1'b1) begin
+      reset_edges <= (reset_edges < 5) ? reset_edges + 1 : reset_edges;
+      if (reset_edges >= 4) begin
+        reset_applied <= 1'b1;
+      end
+    end else begin
+      reset_edges <= 0;
+    end
+  end
+
+  always_comb begin
+    spectrum_rows_ordered = 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = j + 1; k < 4; k++) begin
+        if (spectrum_read[j] && spectrum_read[k] && (spectrum_addr_q[j][7:6] == spectrum_addr_q[k][7:6]
+            || spectrum_addr_q[j][5:0] != spectrum_addr_q[k][5:0])) begin
+          spectrum_rows_ordered = 1'b0;
+        end
+      end
+    end
+  end
+
+  spectrum_rows_of_one_cycle : assert property (
+    @(posedge clk) disable iff (!reset_applied || rst_q !== 1'b0)
+      spectrum_rows_ordered
+  );
+`endif
+
+  assign check_ring = table_pending_q[2];
+
+  assign read_failed = (spectrum_fail != '0) | (twiddle_fail != 2'b00);
 
   // ==========================================================================
   // Butterflies

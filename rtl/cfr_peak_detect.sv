@@ -17,6 +17,7 @@ module cfr_peak_detect (
   input  logic        gain_write,
   input  logic [7:0]  gain_addr,
   input  logic [31:0] gain_wdata,
+  input  logic [1:0]  gain_write_parity,
   output logic        gain_done,
   output logic [31:0] gain_rdata,
 
@@ -27,7 +28,12 @@ module cfr_peak_detect (
   output logic        input_valid,
   output logic [63:0] input_pair,
 
-  output logic [31:0] peak_error
+  output logic [31:0] peak_error,
+
+  input  logic        parity_enable,
+  input  logic [1:0]  parity_invert,
+  output logic [1:0]  gain_check_fail,
+  output logic [7:0]  gain_check_address
 );
 
   // ==========================================================================
@@ -241,6 +247,8 @@ module cfr_peak_detect (
   logic        table_write;
   logic [7:0]  table_address;
   logic [31:0] table_wdata;
+  logic [1:0]  table_write_parity;
+  logic [33:0] table_rword;
   logic [31:0] table_rdata;
 
   always_ff @(posedge clk) begin
@@ -254,8 +262,9 @@ module cfr_peak_detect (
   end
 
   always_ff @(posedge clk) begin
-    table_address <= access_commit ? gain_addr : gain_index[peak_lane];
-    table_wdata   <= gain_wdata;
+    table_address      <= access_commit ? gain_addr : gain_index[peak_lane];
+    table_wdata        <= gain_wdata;
+    table_write_parity <= gain_write_parity;
   end
 
   // Peak sample
@@ -273,14 +282,37 @@ module cfr_peak_detect (
   // Stages 5 and 6: gain table
   // ==========================================================================
 
-  cfr_sram_256x32 u_gain_table (
+  // Two parity bits above the gain, inverted on request from the ring
+  logic [33:0] table_wword;
+
+  assign table_wword = {table_write_parity ^ parity_invert, table_wdata};
+
+  cfr_sram_256x34 u_gain_table (
     .clk     (clk),
     .scan_en (scan_en),
     .ce      (table_enable),
     .we      (table_write),
     .addr    (table_address),
-    .wdata   (table_wdata),
-    .rdata   (table_rdata)
+    .wdata   (table_wword),
+    .rdata   (table_rword)
+  );
+
+  assign table_rdata = table_rword[31:0];
+
+  // Only a lookup or a ring read is checked, never a held word or a write
+  logic table_read;
+
+  assign table_read = table_enable & ~table_write;
+
+  cfr_parity_check u_gain_check (
+    .clk          (clk),
+    .rst          (rst_q),
+    .enable       (parity_enable),
+    .read         (table_read),
+    .read_address (table_address),
+    .word         (table_rword),
+    .fail         (gain_check_fail),
+    .fail_address (gain_check_address)
   );
 
   logic [31:0] gain_s6;

@@ -11,6 +11,10 @@
 // pulse of rst, then runs clean after a full reset, and must pass.
 // +fault=clean runs the clean sequence alone, which passes on cfr_config and
 // must fail on a copy whose port opens early.
+// +fault=failed_run ends the run with engine busy clearing and kernel-ready
+// clear after a failed engine read, which must pass.
+// +fault=ready_missing does the same without the failed read, which the
+// assertion must catch.
 module table_port_fault_tb;
 
   localparam int RUN_CYCLES = 40;
@@ -34,6 +38,9 @@ module table_port_fault_tb;
   logic        engine_busy = 1'b0;
   logic        kernel_ready = 1'b0;
   logic        busy_late = 1'b0;
+  logic        fail_run = 1'b0;
+  logic        fail_reported = 1'b1;
+  logic [1:0]  check_fail = 2'b00;
   int          run_left = 0;
   int          executed = 0;
   int          refused = 0;
@@ -46,41 +53,50 @@ module table_port_fault_tb;
   cfr_config #(
     .NUM_GENERATORS (3)
   ) u_config (
-    .clk            (clk),
-    .rst            (rst),
-    .ring_in_reset  (1'b0),
-    .cmd_pop        (cmd_pop),
-    .cmd_data       (cmd_data),
-    .cmd_empty      (cmd_empty),
-    .rsp_push       (rsp_push),
-    .rsp_data       (rsp_data),
-    .rsp_full       (1'b0),
-    .threshold      (),
-    .gain_req       (),
-    .gain_write     (),
-    .gain_addr      (),
-    .gain_wdata     (),
-    .gain_done      (1'b0),
-    .gain_rdata     (32'h0),
-    .peak_cancelled (1'b0),
-    .peak_dropped   (1'b0),
-    .peak_blocked   (1'b0),
-    .plan_change    (plan_change),
-    .window_a0      (),
-    .window_a1      (),
-    .out_shift      (),
-    .table_req      (table_req),
-    .table_write    (),
-    .table_twiddle  (),
-    .table_addr     (),
-    .table_wdata    (),
-    .table_done     (table_pending[3]),
-    .table_rdata    (32'h0),
-    .engine_busy    (engine_busy),
-    .kernel_ready   (kernel_ready),
-    .kernel_valid   (1'b0),
-    .swap_count     (8'h0),
-    .regen_done     (1'b0)
+    .clk                  (clk),
+    .rst                  (rst),
+    .ring_in_reset        (1'b0),
+    .cmd_pop              (cmd_pop),
+    .cmd_data             (cmd_data),
+    .cmd_empty            (cmd_empty),
+    .rsp_push             (rsp_push),
+    .rsp_data             (rsp_data),
+    .rsp_full             (1'b0),
+    .threshold            (),
+    .gain_req             (),
+    .gain_write           (),
+    .gain_addr            (),
+    .gain_wdata           (),
+    .gain_done            (1'b0),
+    .gain_rdata           (32'h0),
+    .peak_cancelled       (1'b0),
+    .peak_dropped         (1'b0),
+    .peak_blocked         (1'b0),
+    .plan_change          (plan_change),
+    .window_a0            (),
+    .window_a1            (),
+    .out_shift            (),
+    .table_req            (table_req),
+    .table_write          (),
+    .table_twiddle        (),
+    .table_addr           (),
+    .table_wdata          (),
+    .table_done           (table_pending[3]),
+    .table_rdata          (32'h0),
+    .engine_busy          (engine_busy),
+    .kernel_ready         (kernel_ready),
+    .kernel_valid         (1'b0),
+    .swap_count           (8'h0),
+    .regen_done           (1'b0),
+    .out_saturated        (1'b0),
+    .write_parity         (),
+    .parity_enable        (),
+    .parity_invert        (),
+    .engine_check_fail    (check_fail),
+    .engine_check_address (11'h201),
+    .engine_check_ring    (1'b0),
+    .gain_check_fail      (2'b00),
+    .gain_check_address   (8'h00)
   );
 
   // Command crossing
@@ -92,6 +108,7 @@ module table_port_fault_tb;
   always @(posedge clk) begin
     rst_q         <= rst;
     table_pending <= {table_pending[2:0], table_req};
+    check_fail    <= (fail_run && fail_reported && run_left == RUN_CYCLES / 2) ? 2'b01 : 2'b00;
     if (rst_q) begin
       engine_busy  <= 1'b0;
       kernel_ready <= 1'b0;
@@ -103,7 +120,7 @@ module table_port_fault_tb;
     end else if (run_left > 1) begin
       run_left <= run_left - 1;
     end else if (run_left == 1) begin
-      kernel_ready <= 1'b1;
+      kernel_ready <= ~fail_run;
       engine_busy  <= busy_late;
       run_left     <= 0;
     end else begin
@@ -161,6 +178,18 @@ module table_port_fault_tb;
       "clean": begin
         reset_for(64);
         plan_and_access();
+      end
+      "failed_run", "ready_missing": begin
+        reset_for(64);
+        executed      = 0;
+        refused       = 0;
+        fail_run      = 1'b1;
+        fail_reported = fault == "failed_run";
+        plan_and_access();
+        if (executed != 2 || refused != 1) begin
+          $display("table port fault %s: %0d executed and %0d refused, expected 2 and 1", fault, executed, refused);
+          $stop;
+        end
       end
       default: begin
         busy_late = 1'b1;
