@@ -19,7 +19,7 @@ foreach vt {LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
-foreach macro {fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64} {
+foreach macro {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeregfile_128x64} {
   read_liberty $lib_dir/$macro.lib
 }
 
