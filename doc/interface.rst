@@ -322,7 +322,8 @@ engine      2     stage 0, group g (0 to 255): spectrum words g,       X + 7 + g
                   g + 256, g + 512 and g + 768
 engine      2     IFFT stage s (0 to 9), group g: twiddle              X + 8 + 263 s + g
                   (g mod 2^(8 - s))·2^s, 0 in stage 9
-engine      2     window pass, tap t (1 to 255): twiddle 4t mod 256    X + 2640 + t
+engine      2     window pass, cycle t (0 to 255): twiddle 4t mod 256  X + 2640 + t
+                  (tap t; the word of t = 0 is read but not used)
 ==========  ====  ===================================================  ===========================
 
 A ring gain-table access takes the lookup cycle of the first pair, from the

@@ -1813,7 +1813,8 @@ Reader              Table        Real reads                                     
 ==================  ===========  ===================================================  ====
 Engine, IFFT        spectrum     stage 0, four words a cycle, each word once a run    2
 Engine, IFFT        twiddles     the butterfly cycles of the ten stages               2
-Engine, window      twiddles     one entry a cycle for taps 1 to 255 (section 3.3)    2
+Engine, window      twiddles     one entry a cycle for taps 0 to 255, the word of     2
+                                 tap 0 read but not used (section 3.3)
 Detector            gain table   the lookup of a qualified peak that finds the port   1
                                  free
 Ring                any of the   a ring read command, of the spectrum or twiddles     0
