@@ -5,7 +5,7 @@
 TOP            ?= evansite_cfr
 NUM_GENERATORS ?= 3
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
-FLOW_DIR       ?= build/flow
+FLOW_DIR       ?= build/parity/flow
 SYNTH_DIR      ?= $(FLOW_DIR)/synth
 SDC_FUNC       ?= constraints/$(TOP)_1200.func.sdc
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
@@ -55,7 +55,7 @@ equiv_lib_dir    = $(PLATFORM_DIR)/lib/NLDM
 equiv_cell_kinds = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
                    SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
 equiv_cell_libs  = $(foreach vt,LVT SLVT,$(addprefix $(equiv_lib_dir)/asap7sc7p5t_,$(subst %,$(vt),$(equiv_cell_kinds))))
-equiv_macro_libs = $(addprefix $(equiv_lib_dir)/,fakeram7_256x32.lib fakeram7_128x64.lib fakeregfile_128x64.lib)
+equiv_macro_libs = $(addprefix $(equiv_lib_dir)/,fakeram7_256x32.lib fakeram7_256x34.lib fakeram7_128x64.lib fakeregfile_128x64.lib)
 equiv_libs       = $(equiv_cell_libs) $(equiv_macro_libs)
 
 # The layout job reads its scan flops from copies in its in/ folder.
