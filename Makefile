@@ -7,29 +7,28 @@ NUM_GENERATORS ?= 3
 THREADS        ?= 8
 PLATFORM_DIR   ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
-# Two layouts of the one netlist: the 2:1 layout (OUTLINE=evansite_cfr, the
-# default) and the 3:1 derivative (OUTLINE=evansite_cfr_wide). The same
-# stage scripts build both; flow/outline_$(OUTLINE).tcl holds what differs.
-# Each layout has its own build folder; synthesis is shared.
-OUTLINES       := $(TOP) $(TOP)_wide
-OUTLINE        ?= $(TOP)
+# One part, the parity part (OUTLINE=evansite_cfr_parity). The stage
+# scripts read what belongs to its outline from flow/outline_$(OUTLINE).tcl;
+# the layout, its synthesis and its checks share one build folder.
+OUTLINES       := $(TOP)_parity
+OUTLINE        ?= $(TOP)_parity
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE=$(OUTLINE) is none of $(OUTLINES))
 endif
 OUTLINE_FILE   := flow/outline_$(OUTLINE).tcl
-OUTLINE_BUILD  := $(if $(filter $(TOP),$(OUTLINE)),build,build/$(patsubst $(TOP)_%,%,$(OUTLINE)))
-# Set here, not taken from the environment, so that a make for the other
-# layout started from this one gets its own folder.
+OUTLINE_BUILD  := build/$(patsubst $(TOP)_%,%,$(OUTLINE))
+# Set here, not taken from the environment, so that a make started from
+# another build keeps this part's folders.
 FLOW_DIR       := $(OUTLINE_BUILD)/flow
-# A metal-only change's revised layout (release 4.1), where the release's
-# rules run again from its final database
+# A later metal-only change's revised layout, where the part's rules run
+# again from its final database
 ECO_FLOW       := $(OUTLINE_BUILD)/eco/flow
-SYNTH_DIR      := build/flow/synth
+SYNTH_DIR      := $(OUTLINE_BUILD)/flow/synth
 EQUIV_DIR      := $(OUTLINE_BUILD)/equiv
 CHECKS_DIR     := $(OUTLINE_BUILD)/checks
 PICTURE_DIR    := $(OUTLINE_BUILD)/picture
-# The layout's own name in its view and document files: "" or "_wide"
-OUTLINE_SUFFIX := $(patsubst $(TOP)%,%,$(OUTLINE))
+# The head builds one part, so its document files carry no suffix.
+OUTLINE_SUFFIX :=
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 
 # The layout is built with the 1.2 GHz grade's constraints, which bind it
@@ -52,13 +51,13 @@ all: place
 # ----------------------------------------------------------------------------
 # A stamp holds the hashes of a stage's inputs and settings, and is written
 # again only when they change, so stages redo on content and not on dates.
-# Synthesis is shared by the layouts, so its stamp leaves the outline out.
+# Synthesis does not depend on the outline, so its stamp leaves it out.
 synth_settings = generators=$(NUM_GENERATORS) threads=$(THREADS) platform=$(PLATFORM_DIR) rtl=$(RTL_FILES)
 settings       = $(synth_settings) outline=$(OUTLINE) arrangement=$(ARRANGEMENT) pins_from_placer=$(PINS_FROM_PLACER)
 
 # $(call stamp,INPUTS[,SETTINGS])
-# The scratch file carries the shell's process number, since both layouts'
-# makes check the shared synthesis stamp at once in make signoff.
+# The scratch file carries the shell's process number, since two makes can
+# check one stamp at once in make signoff.
 define stamp
 	@mkdir -p $(@D)
 	@scratch=$@.$$$$; { sha256sum $(1); echo '$(or $(2),$(settings))'; } > $$scratch; \
@@ -121,35 +120,6 @@ placement-nets: $(FLOW_DIR)/$(NETS_STAGE).odb flow/placement_nets.tcl
 	  $(LAYOUT) flow/placement_nets.tcl > $(FLOW_DIR)/placement_nets.$(NETS_STAGE).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/placement_nets.$(NETS_STAGE).log; exit 1; }
 	@cat $(FLOW_DIR)/placement_nets.$(NETS_STAGE).rpt
-
-# ----------------------------------------------------------------------------
-# Engine arrangements of the derivative (run wide_floorplan)
-# ----------------------------------------------------------------------------
-# Both arrangements of the 3:1 outline through global route, each in its own
-# folder with the pin placer's pins, their bus lengths and estimates, and a
-# picture of each: placed cells by unit, and the density at global placement
-# with the global route's overflowing gcell edges.
-ARRANGEMENTS_DIR ?= build/wide/arrangements
-arrangements     = A:two_high_gain_west B:one_row
-
-.PHONY: arrangements
-arrangements:
-	@mkdir -p $(ARRANGEMENTS_DIR)
-	@for entry in $(arrangements); do label=$${entry%%:*}; name=$${entry#*:}; dir=$(ARRANGEMENTS_DIR)/$$label; \
-	  echo "arrangement $$label ($$name)"; \
-	  $(MAKE) --no-print-directory global_route placement-nets OUTLINE=$(TOP)_wide ARRANGEMENT=$$name PINS_FROM_PLACER=1 \
-	    FLOW_DIR=$$dir NETS_STAGE=global_place > $(ARRANGEMENTS_DIR).$$label.log 2>&1 \
-	    || { tail -20 $(ARRANGEMENTS_DIR).$$label.log; exit 1; }; \
-	  $(PYTHON_EXE) flow/picture.py --width 1400 --labels --title "$(TOP)_wide, arrangement $$label, globally placed" \
-	    $$dir/global_place.def doc/wide_arrangement_$$label.png > $$dir/picture.log 2>&1 \
-	    || { tail -5 $$dir/picture.log; exit 1; }; \
-	  $(PYTHON_EXE) flow/picture.py --width 1400 --labels --density 10 --congestion $$dir/global_route_congestion.rpt \
-	    --title "arrangement $$label: density at global placement, overflow at global route" \
-	    $$dir/global_place.def doc/wide_density_$$label.png > $$dir/density.log 2>&1 \
-	    || { tail -5 $$dir/density.log; exit 1; }; \
-	  grep -E 'bus|design|overflow|all_signals' $$dir/placement_nets.global_place.rpt; \
-	  grep -h '^global_route slow' $$dir/global_route.rpt; \
-	done
 
 # ----------------------------------------------------------------------------
 # Final timing, GDS and picture
@@ -222,81 +192,55 @@ eco: $(FLOW_DIR)/eco.odb
 include tb/peak_missed.mk
 
 # ----------------------------------------------------------------------------
-# Release 4.1: metal-only change of each layout
+# Metal-only change of the final layout
 # ----------------------------------------------------------------------------
-# The change's patch gives a patched tree and its synthesis, shared by the
-# layouts. The change's gate plan for each layout, generated by its planner
-# from that layout's final database (after its timing ECO) and the patched
-# synthesis, is committed in the change's folder. The metal-only stage reads
-# it and writes the revised layout into the layout's own ECO folder, where
-# the release's rules then give timing, GDS, picture and views.
-ECO_CHANGE  ?= eco/output_saturated
-ECO_TREE    ?= build/eco/tree
-ECO_SYNTH   ?= build/eco/synth
+# A change stands in its own folder (ECO_CHANGE=eco/NAME): the patch of the
+# RTL, model and bench, a design file for each grade, its fault patches and
+# mutants, and the gate plan for this layout, plan_$(OUTLINE).tcl, written
+# by the change's own planner from the final database (after its timing
+# ECO) and the patched synthesis. The metal-only stage reads the plan and
+# writes the revised layout into the layout's ECO folder, where the part's
+# rules then give timing, GDS, picture and views. No change is pending, so
+# ECO_CHANGE has no default.
+ECO_CHANGE  ?=
+ECO_BUILD   ?= $(OUTLINE_BUILD)/eco
+ECO_TREE    ?= $(ECO_BUILD)/tree
+ECO_SYNTH   ?= $(ECO_BUILD)/synth
 ECO_FINAL   := $(ECO_FLOW)/final
 ECO_START   := $(FLOW_DIR)/final/$(TOP).odb
 ECO_VIEW    := $(OUTLINE)_eco
 ECO_PLAN    := $(ECO_CHANGE)/plan_$(OUTLINE)
 ECO_SIGNOFF := build/signoff/$(ECO_VIEW)
 
-eco_rtl  = $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(RTL_FILES))
-eco_libs = $(foreach vt,LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
-           $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-eco_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FINAL_DIR=$(ECO_FINAL) \
-           PICTURE_DIR=$(OUTLINE_BUILD)/eco/picture VIEW_NAME=$(ECO_VIEW)
+eco_rtl    = $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(RTL_FILES))
+eco_macros = fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeregfile_128x64
+eco_libs   = $(foreach vt,LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
+             $(foreach macro,$(eco_macros),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+eco_make   = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FINAL_DIR=$(ECO_FINAL) \
+             PICTURE_DIR=$(ECO_BUILD)/picture VIEW_NAME=$(ECO_VIEW)
 
 include eco/eco.mk
-include $(ECO_CHANGE)/checks.mk
 
-eco-check-reset-rtl: eco-tree
+.PHONY: eco-change eco-synth metal-eco eco-layout eco-paths eco-views eco-checks-final \
+        eco-signoff-run eco-signoff-run-grade eco-signoff-run-ir eco-signoff-layout eco-spares-fault \
+        eco-views-commit eco-doc-picture eco-equiv eco-build eco-judge
 
-.PHONY: eco-synth eco-plan eco-plan-commit metal-eco eco-layout eco-paths eco-views eco-checks-final \
-        eco-signoff-run eco-signoff-run-grade eco-signoff-run-ir eco-signoff-layout eco-plan-fault eco-spares-fault \
-        eco-budget-fault eco-stage-fault eco-views-commit eco-doc-picture eco-equiv eco-build eco-judge
+# Every target of a change first names it and finds its plan.
+eco-change:
+	@test -n "$(ECO_CHANGE)" || { echo "eco: no change is pending; name one with ECO_CHANGE=eco/NAME"; exit 1; }
+	@test -f $(ECO_PLAN).tcl || { echo "eco: $(ECO_CHANGE) has no gate plan $(ECO_PLAN).tcl"; exit 1; }
 
 eco-synth: eco-tree
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(eco_rtl)"
 
-# The release's rules run again in the ECO's folder, where the stage rule
+# The part's rules run again in the ECO's folder, where the stage rule
 # below must stand aside.
 ifneq ($(FLOW_DIR),$(ECO_FLOW))
 
-# The plan from this build: the planner's gates, the routed timing at the
-# pins they read, and each new path's budget. It must equal the committed
-# plan, which the stage reads.
-eco_plan_dir = $(ECO_FLOW)/plan
-
-$(eco_plan_dir)/plan.rpt: $(ECO_START) $(ECO_SYNTH)/$(TOP).v $(FLOW_DIR)/final/$(TOP).spef $(FLOW_DIR)/scan_chains.txt \
-                          $(ECO_CHANGE)/plan.py \
-                          flow/eco_netlist.py flow/eco_taps.tcl
-	@mkdir -p $(@D)
-	@echo "metal ECO: plan for $(OUTLINE)"
-	@$(PYTHON_EXE) $(ECO_CHANGE)/plan.py gates $(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/final/$(TOP).def \
-	  $(FLOW_DIR)/scan_chains.txt $(ECO_SYNTH)/$(TOP).v $(@D)/plan.tcl $(@D)/plan.json $(@D)/gates.rpt $(eco_libs) > $(@D)/gates.log 2>&1 \
-	  || { tail -20 $(@D)/gates.log; exit 1; }
-	@TAPS_DB=$(ECO_START) TAPS_SPEF=$(FLOW_DIR)/final/$(TOP).spef TAPS_SDC=$(SDC_FUNC) TAPS_PINS=$(@D)/plan.pins \
-	  TAPS_OUT=$(@D)/plan.arrivals $(LAYOUT) flow/eco_taps.tcl > $(@D)/taps.log 2>&1 || { tail -20 $(@D)/taps.log; exit 1; }
-	@cp $(@D)/gates.rpt $(@D)/plan.rpt.part
-	@$(PYTHON_EXE) $(ECO_CHANGE)/plan.py budget $(@D)/plan.json $(@D)/plan.arrivals $(@D)/plan.rpt.part $(eco_libs) \
-	  > $(@D)/budget.log 2>&1 || { cat $(@D)/budget.log; exit 1; }
-	@{ echo "# Generated by $(ECO_CHANGE)/plan.py for $(OUTLINE) from its final database and the patched synthesis"; \
-	  cat $(@D)/plan.rpt.part; } > $@ && rm -f $(@D)/plan.rpt.part
-
-eco-plan: $(eco_plan_dir)/plan.rpt
-	@cat $<
-	cmp $(eco_plan_dir)/plan.tcl $(ECO_PLAN).tcl
-	cmp $(eco_plan_dir)/plan.rpt $(ECO_PLAN).rpt
-	@echo "eco-plan: the plan of this build equals the committed $(ECO_PLAN).tcl and .rpt"
-
-# After a change of the planner or of the layout it reads
-eco-plan-commit: $(eco_plan_dir)/plan.rpt
-	cp $(eco_plan_dir)/plan.tcl $(ECO_PLAN).tcl
-	cp $(eco_plan_dir)/plan.rpt $(ECO_PLAN).rpt
-
 # The stage, in a second session with every other net held where the first
-# one's route moved one (status 3). The release's spares and floorplan
-# reports serve the checks of the revised block; its chain report is traced
-# from the revised netlist.
+# one's route moved one (status 3). The part's spares and floorplan reports
+# serve the checks of the revised block; its chain report is traced from
+# the revised netlist.
 metal_eco = ECO_START_DB=$(ECO_START) ECO_START_DEF=$(FLOW_DIR)/final/$(TOP).def ECO_DIR=$(ECO_FLOW) \
   ECO_PLAN=$(ECO_PLAN).tcl PYTHON_EXE=$(PYTHON_EXE)
 
@@ -321,10 +265,9 @@ $(ECO_FLOW)/final.odb: $(ECO_PLAN).tcl $(ECO_START) flow/settings.tcl $(OUTLINE_
 
 endif
 
-# The patched synthesis comes first (make eco-synth), once for both layouts.
-metal-eco:
+# The patched synthesis comes first (make eco-synth).
+metal-eco: eco-change
 	@test -f $(ECO_SYNTH)/$(TOP).v || { echo "metal-eco: no patched synthesis in $(ECO_SYNTH); run make eco-synth"; exit 1; }
-	$(MAKE) --no-print-directory eco-plan
 	$(MAKE) --no-print-directory $(ECO_FLOW)/final.odb
 
 # Extraction, timing of each grade at every corner and mode, GDS and picture
@@ -332,7 +275,7 @@ eco-layout: metal-eco
 	$(eco_make) layout
 
 # Worst setup and hold slack through each touched net, before the change on
-# the release's layout and after it, each grade's mode at SS and FF in a
+# the part's layout and after it, each grade's mode at SS and FF in a
 # session of its own
 eco_path_dir         = $(ECO_FLOW)/paths
 eco_path_db_before   = $(FLOW_DIR)/final/$(TOP).odb
@@ -360,7 +303,7 @@ eco-paths: $(ECO_FLOW)/metal_eco_paths.rpt
 	@cat $<
 
 # Hand-off views of the revised block under its own name; its abstract must
-# equal the release's byte for byte.
+# equal the part's byte for byte.
 eco-views:
 	$(eco_make) views
 	cmp $(ECO_FLOW)/views/$(ECO_VIEW).lef views/$(OUTLINE).lef
@@ -378,7 +321,7 @@ eco-views-commit:
 # rewritten chain report, reset state of the patched RTL, its synthesis and
 # the revised netlist, clock tree, macro power, the spares left unused, and
 # their fault tests
-eco_checks = RTL_FILES="$(eco_rtl)" CHECKS_DIR=$(OUTLINE_BUILD)/eco/checks CHECK_SYNTH=$(ECO_SYNTH)/$(TOP).v \
+eco_checks = RTL_FILES="$(eco_rtl)" CHECKS_DIR=$(ECO_BUILD)/checks CHECK_SYNTH=$(ECO_SYNTH)/$(TOP).v \
   CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v CHECK_DEF=$(ECO_FINAL)/$(TOP).def CHECK_CHAINS=$(ECO_FLOW)/scan_chains.txt \
   CHECK_SPEF_SS=$(ECO_SIGNOFF)/parasitics/SS.spef CHECK_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef \
   CHECK_POWER=$(ECO_SIGNOFF)/power/instances.tsv CHECK_POWER_1200=$(ECO_SIGNOFF)_1200/power/instances.tsv \
@@ -387,9 +330,7 @@ eco_checks = RTL_FILES="$(eco_rtl)" CHECKS_DIR=$(OUTLINE_BUILD)/eco/checks CHECK
 eco-checks-final:
 	$(eco_make) -k checks-rtl checks-layout check-spares-final $(eco_checks)
 	$(eco_make) check-faults-own $(eco_checks)
-	$(MAKE) --no-print-directory eco-check-reset-netlist ECO_RESET_NETLIST=$(ECO_FINAL)/$(TOP).v ECO_RESET_NAME=$(ECO_VIEW) \
-	  ECO_RESET_ARGS=+stitched
-	$(MAKE) --no-print-directory eco-spares-fault eco-plan-fault eco-budget-fault eco-stage-fault
+	$(MAKE) --no-print-directory eco-spares-fault
 
 # Without the list of used spares, the spare check must fail on their inputs.
 eco-spares-fault:
@@ -398,60 +339,18 @@ eco-spares-fault:
 	grep -q 'input .* is not tied' $(ECO_FLOW)/spares_fault.log
 	@echo "eco-spares-fault: the spare check failed on the used spares when they were not listed"
 
-# The planner must refuse a patched synthesis whose flag the mapped gates do
-# not give: here a flag cleared by data bit 4.
-eco_plan_fault_dir = $(ECO_FLOW)/plan_fault
-
-eco-plan-fault:
-	@rm -rf $(eco_plan_fault_dir) && mkdir -p $(eco_plan_fault_dir)/tree
-	cp -r $(ECO_TREE)/rtl $(eco_plan_fault_dir)/tree/
-	sed -i 's/register_select\[STATUS\] & command_data\[5\]/register_select[STATUS] \& command_data[4]/' \
-	  $(eco_plan_fault_dir)/tree/rtl/cfr_config.sv
-	test "$$(diff $(ECO_TREE)/rtl/cfr_config.sv $(eco_plan_fault_dir)/tree/rtl/cfr_config.sv | grep -c '^>')" -ge 1
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(eco_plan_fault_dir)/synth \
-	  RTL_FILES="$(patsubst rtl/%,$(eco_plan_fault_dir)/tree/rtl/%,$(RTL_FILES))" > $(eco_plan_fault_dir)/synth.log
-	! $(PYTHON_EXE) $(ECO_CHANGE)/plan.py gates $(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/final/$(TOP).def \
-	  $(FLOW_DIR)/scan_chains.txt $(eco_plan_fault_dir)/synth/$(TOP).v $(eco_plan_fault_dir)/plan.tcl $(eco_plan_fault_dir)/plan.json \
-	  $(eco_plan_fault_dir)/plan.rpt $(eco_libs) > $(eco_plan_fault_dir)/plan.log 2>&1
-	grep -q 'no net of the STATUS clear of bit 4 gives the flag' $(eco_plan_fault_dir)/plan.log
-	@echo "eco-plan-fault: the planner refused the synthesis of a flag cleared by data bit 4"
-
-# The budget must fail when a tapped net arrives 400 ps later, and the stage
-# must stop on a plan that allows fewer rerouted nets than it touches.
-eco_stage_fault_dir = $(ECO_FLOW)/stage_fault
-
-eco-budget-fault: $(eco_plan_dir)/plan.rpt
-	@mkdir -p $(eco_stage_fault_dir)
-	awk '$$1 == "tap" && $$2 == "high_n0" { $$4 = $$4 + 400 } { print }' $(eco_plan_dir)/plan.arrivals \
-	  > $(eco_stage_fault_dir)/plan.arrivals
-	test "$$(diff $(eco_plan_dir)/plan.arrivals $(eco_stage_fault_dir)/plan.arrivals | grep -c '^>')" -eq 1
-	cp $(eco_plan_dir)/gates.rpt $(eco_stage_fault_dir)/budget.rpt
-	! $(PYTHON_EXE) $(ECO_CHANGE)/plan.py budget $(eco_plan_dir)/plan.json $(eco_stage_fault_dir)/plan.arrivals \
-	  $(eco_stage_fault_dir)/budget.rpt $(eco_libs) > $(eco_stage_fault_dir)/budget.log 2>&1
-	grep -q 'a new path misses its budget' $(eco_stage_fault_dir)/budget.log
-	@echo "eco-budget-fault: the budget failed with a tapped net 400 ps late"
-
-eco-stage-fault:
-	@mkdir -p $(eco_stage_fault_dir)
-	sed 's/^set eco_nets_rerouted .*/set eco_nets_rerouted 20/' $(ECO_PLAN).tcl > $(eco_stage_fault_dir)/plan.tcl
-	! ECO_START_DB=$(ECO_START) ECO_START_DEF=$(FLOW_DIR)/final/$(TOP).def ECO_DIR=$(eco_stage_fault_dir) \
-	  ECO_PLAN=$(eco_stage_fault_dir)/plan.tcl PYTHON_EXE=$(PYTHON_EXE) \
-	  $(LAYOUT) flow/metal_eco.tcl > $(eco_stage_fault_dir)/metal_eco.log 2>&1
-	grep -q 'nets touched, the plan allows 20' $(eco_stage_fault_dir)/metal_eco.log
-	test ! -e $(eco_stage_fault_dir)/final.odb
-	@echo "eco-stage-fault: the stage stopped on a plan that allows 20 rerouted nets"
-
 # The revised netlist against the patched RTL
-eco-equiv:
-	$(MAKE) --no-print-directory equiv-place FLOW_DIR=$(ECO_FLOW) EQUIV_STAGE=final EQUIV_DIR=$(OUTLINE_BUILD)/eco/equiv \
+eco-equiv: eco-change
+	$(MAKE) --no-print-directory equiv-place FLOW_DIR=$(ECO_FLOW) EQUIV_STAGE=final EQUIV_DIR=$(ECO_BUILD)/equiv \
 	  EQUIV_DESIGN=$(ECO_CHANGE)/design.json
 
 # The README's picture of the revised block, its used spares ringed
 eco-doc-picture:
-	$(eco_make) doc-picture PICTURE_MARK=$(ECO_FLOW)/metal_eco.rpt PICTURE_MARK_LABEL="spare used by release 4.1" \
-	  PICTURE_TITLE="$(OUTLINE) 4.1, routed"
+	$(eco_make) doc-picture PICTURE_MARK=$(ECO_FLOW)/metal_eco.rpt PICTURE_MARK_LABEL="spare used by the change" \
+	  PICTURE_TITLE="$(OUTLINE), metal-only change, routed"
 
-# Sign-off of the revised layout at both grades and at the macros' IR figures
+# Sign-off of the revised layout at both grades and at the macros' IR
+# figures, in the change's own configurations
 eco-signoff-run:
 	signoff run signoff/$(ECO_VIEW).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
@@ -461,15 +360,13 @@ eco-signoff-run-grade:
 eco-signoff-run-ir:
 	signoff run signoff/$(ECO_VIEW)_1200_ir.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The change on one layout after the release's sign-off: stage, layout,
-# paths, views, the three sign-off runs and the own checks
-eco_status = $(OUTLINE_BUILD)/eco/signoff$(1).status
+# The change after the part's sign-off: stage, layout, paths, views, the
+# three sign-off runs and the own checks
+eco_status = $(ECO_BUILD)/signoff$(1).status
 
 eco-signoff-layout: eco-build
 	$(MAKE) --no-print-directory eco-judge
 
-# The revised layout with its paths, views and equivalence; then its three
-# sign-off runs and the own checks
 eco-build: eco-layout
 	$(MAKE) --no-print-directory eco-paths
 	$(MAKE) --no-print-directory eco-views
@@ -484,6 +381,79 @@ eco-judge:
 	test "$$(cat $(call eco_status,))" = 0
 	test "$$(cat $(call eco_status,_grade))" = 0
 	test "$$(cat $(call eco_status,_ir))" = 0
+
+# ----------------------------------------------------------------------------
+# Metal-only stage: fault tests without a pending change
+# ----------------------------------------------------------------------------
+# The stage must refuse a plan whose spare is a working flop of the layout
+# or names no cell, and write no database. ECO_FAULT_DB is the placed
+# database in CI and the final one in make signoff.
+ECO_FAULT_DB     ?= $(FLOW_DIR)/spares.odb
+eco_stage_faults  = $(ECO_BUILD)/stage_faults
+
+.PHONY: eco-stage-faults eco-chains eco-chains-fault eco-path-faults
+
+# $(call eco_fault_plan,FILE,SPARE)
+eco_fault_plan = printf '%s\n' 'set eco_name stage_fault' 'set eco_flag_register {}' 'set eco_nets_rerouted 0' \
+  "set eco_spares [dict create flag {$(2)}]" 'set eco_taps [dict create]' 'set eco_insertion {}' \
+  'set eco_rewire {}' 'set eco_scan [dict create]' 'set eco_gates {}' > $(1)
+
+# $(call eco_fault_stage,NAME)
+eco_fault_stage = ECO_START_DB=$(ECO_FAULT_DB) ECO_START_DEF=$(ECO_FAULT_DB:.odb=.def) ECO_DIR=$(eco_stage_faults)/$(1) \
+  ECO_PLAN=$(eco_stage_faults)/$(1).tcl PYTHON_EXE=$(PYTHON_EXE) $(LAYOUT) flow/metal_eco.tcl \
+  > $(eco_stage_faults)/$(1).log 2>&1
+
+eco-stage-faults: $(ECO_FAULT_DB) $(FLOW_DIR)/scan_chains.txt flow/metal_eco.tcl
+	@rm -rf $(eco_stage_faults) && mkdir -p $(eco_stage_faults)/working_flop/final $(eco_stage_faults)/missing_spare/final
+	@flop=$$(awk '!/^#/ { gsub(/\\/, "", $$3); print $$3; exit }' $(FLOW_DIR)/scan_chains.txt); \
+	test -n "$$flop" || { echo "eco-stage-faults: no flop in $(FLOW_DIR)/scan_chains.txt"; exit 1; }; \
+	$(call eco_fault_plan,$(eco_stage_faults)/working_flop.tcl,$$flop)
+	@$(call eco_fault_plan,$(eco_stage_faults)/missing_spare.tcl,spare_missing_sdfhx1_0)
+	! $(call eco_fault_stage,working_flop)
+	grep -Eq 'metal ECO: spare .* for flag (drives a net|has input .* off its tie net)' $(eco_stage_faults)/working_flop.log
+	! $(call eco_fault_stage,missing_spare)
+	grep -q 'metal ECO: no instance spare_missing_sdfhx1_0' $(eco_stage_faults)/missing_spare.log
+	test -z "$$(find $(eco_stage_faults) -name '*.odb')"
+	@echo "eco-stage-faults: the stage refused a working flop and a missing cell as spares, and wrote no database"
+
+# The stage's chain tracing must give the final layout's own scan report,
+# and must stop at a cut link (the cut and swap of the scan shift check's
+# fault test).
+eco_chain_dir = $(ECO_BUILD)/chains
+
+eco-chains: $(FINAL_DIR)/$(TOP).v $(FLOW_DIR)/scan_chains.txt flow/eco_netlist.py
+	@mkdir -p $(eco_chain_dir)
+	$(PYTHON_EXE) flow/eco_netlist.py --chains $(FINAL_DIR)/$(TOP).v $(FLOW_DIR)/scan_chains.txt \
+	  $(eco_chain_dir)/scan_chains.txt $(eco_libs)
+	grep -v '^#' $(FLOW_DIR)/scan_chains.txt > $(eco_chain_dir)/layout.txt
+	grep -v '^#' $(eco_chain_dir)/scan_chains.txt > $(eco_chain_dir)/traced.txt
+	diff $(eco_chain_dir)/layout.txt $(eco_chain_dir)/traced.txt > $(eco_chain_dir)/chains.diff
+	@echo "eco-chains: the chains traced from the final netlist equal the layout's scan report"
+
+eco-chains-fault: $(FINAL_DIR)/$(TOP).v $(FLOW_DIR)/scan_chains.txt flow/eco_netlist.py checks/scan_fault.tcl
+	@mkdir -p $(eco_chain_dir)
+	tclsh checks/scan_fault.tcl $(FINAL_DIR)/$(TOP).v $(FLOW_DIR)/scan_chains.txt $(eco_chain_dir)/cut.v \
+	  > $(eco_chain_dir)/cut.log
+	! $(PYTHON_EXE) flow/eco_netlist.py --chains $(eco_chain_dir)/cut.v $(FLOW_DIR)/scan_chains.txt \
+	  $(eco_chain_dir)/cut_chains.txt $(eco_libs) > $(eco_chain_dir)/cut_chains.log 2>&1
+	grep -q 'chain 1 forks or stops after 500 elements' $(eco_chain_dir)/cut_chains.log
+	@echo "eco-chains-fault: the chain tracing stopped at the cut link of chain 1"
+
+# The plan's timing at a pin that the layout lacks, and the paths of a
+# change that touched no net, must stop the stage's timing scripts.
+eco-path-faults: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef flow/eco_taps.tcl flow/eco_paths.tcl
+	@rm -rf $(eco_stage_faults)/paths && mkdir -p $(eco_stage_faults)/paths
+	printf '%s\n' 'tap missing u_missing/A' > $(eco_stage_faults)/paths/plan.pins
+	! TAPS_DB=$(FINAL_DIR)/$(TOP).odb TAPS_SPEF=$(FINAL_DIR)/$(TOP).spef TAPS_SDC=$(SDC_FUNC) \
+	  TAPS_PINS=$(eco_stage_faults)/paths/plan.pins TAPS_OUT=$(eco_stage_faults)/paths/plan.arrivals \
+	  $(LAYOUT) flow/eco_taps.tcl > $(eco_stage_faults)/paths/taps.log 2>&1
+	grep -q 'eco taps: no pin u_missing/A' $(eco_stage_faults)/paths/taps.log
+	printf '%s\n' 'nets_rerouted 0' > $(eco_stage_faults)/paths/metal_eco.rpt
+	! PATHS_MODE=func PATHS_CORNER=SS PATHS_SDC=$(SDC_FUNC) PATHS_DB=$(FINAL_DIR)/$(TOP).odb \
+	  PATHS_SPEF=$(FINAL_DIR)/$(TOP).spef PATHS_NETS=$(eco_stage_faults)/paths/metal_eco.rpt \
+	  PATHS_OUT=$(eco_stage_faults)/paths/paths.txt $(LAYOUT) flow/eco_paths.tcl > $(eco_stage_faults)/paths/paths.log 2>&1
+	grep -q 'no nets in' $(eco_stage_faults)/paths/paths.log
+	@echo "eco-path-faults: the tap timing stopped at a missing pin, the path timing at a change without nets"
 
 # ----------------------------------------------------------------------------
 # Worst path of each class on sign-off's parasitics
@@ -633,18 +603,16 @@ ci-flow: $(FLOW_DIR)/spares.odb
 # ----------------------------------------------------------------------------
 # CI and sign-off
 # ----------------------------------------------------------------------------
-# Three configurations judge each layout: the base part, the 1.2 GHz grade,
+# Three configurations judge the part: the base part, the 1.2 GHz grade,
 # and the grade with the requirements' IR figures added to every macro.
 SIGNOFF_CONFIG       ?= signoff/$(OUTLINE).toml
 SIGNOFF_GRADE_CONFIG ?= signoff/$(OUTLINE)_1200.toml
 SIGNOFF_IR_CONFIG    ?= signoff/$(OUTLINE)_1200_ir.toml
 SIGNOFF_JOBS         ?= 8
 CI_DIR               ?= build/ci
-WIDE                 := $(TOP)_wide
 
 .PHONY: ci signoff release signoff-layout signoff-layout-build signoff-layout-judge release-function \
-        $(addprefix release-layout-,$(OUTLINES)) signoff-timing signoff-run signoff-run-grade signoff-run-ir checks-final \
-        design-grade check-design-grade $(addprefix signoff-layout-,$(OUTLINES))
+        signoff-timing signoff-run signoff-run-grade signoff-run-ir checks-final design-grade check-design-grade
 
 # The grade's design file is design.json with clk at 833.333 ps.
 design-grade: design.json flow/grade_design.py
@@ -658,44 +626,43 @@ check-design-grade: design.json design_1200.json flow/grade_design.py
 	@grep -q 'is not design file design.json' $(CI_DIR)/design_grade_fault.log
 	@echo "check-design-grade: failed on a grade file that differs beyond the period"
 
-# The test command: design, bench, mutants and coverage, the grade's design
-# file and bench, the model's checks, the bench from random starts with its
-# fault tests, the peak-missed flag's fault tests, release 4.1's patch on a
-# copy with its bench at the grade, the output-saturated flag's fault tests
-# and the four-state read of its bit with that check's fault, and for each
-# layout the flow through global placement, stitching and spares on the
-# grade's constraints with its checks and their fault tests, the equivalence
-# of that netlist with the RTL, and the grade's constraints on the placed DEF.
+# The test command: design, bench, mutants and coverage of the base part,
+# the grade's design file, bench and coverage, the model's checks, the
+# bench from random starts with its fault tests, the peak-missed flag's
+# fault tests, the four-state reset check of the RTL with its fault tests,
+# then the flow through global placement, stitching and spares on the
+# grade's constraints with its checks and their fault tests, the metal-only
+# stage's fault tests, the equivalence of the placed netlist with the RTL
+# and its fault test, and the grade's constraints on the placed DEF.
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 	$(MAKE) --no-print-directory check-design-grade
-	signoff run signoff/$(TOP)_1200.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_1200
+	signoff run $(SIGNOFF_GRADE_CONFIG) --only design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_1200
 	$(MAKE) --no-print-directory -C model check fault cases-check
 	$(MAKE) --no-print-directory -C tb random-start assert-fault bench-fault
 	$(MAKE) --no-print-directory peak-missed-faults
-	$(MAKE) --no-print-directory eco-tree
-	signoff run signoff/$(TOP)_eco_1200.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_eco_1200
-	$(MAKE) --no-print-directory eco-faults eco-check-reset-rtl eco-fault-reset
-	$(MAKE) --no-print-directory ci-flow OUTLINE=$(TOP)
-	$(MAKE) --no-print-directory equiv-place equiv-fault OUTLINE=$(TOP)
-	signoff run signoff/$(TOP)_1200.toml --early build/flow/spares.def --out $(CI_DIR)/early
-	$(MAKE) --no-print-directory ci-flow OUTLINE=$(WIDE)
-	$(MAKE) --no-print-directory equiv-place OUTLINE=$(WIDE)
-	signoff run signoff/$(WIDE)_1200.toml --early build/wide/flow/spares.def --out $(CI_DIR)/early_wide
-	@echo "ci: 15 passed, 0 failed"
+	$(MAKE) --no-print-directory check-reset-rtl fault-reset-state fault-reset-parity fault-reset-held
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory eco-stage-faults eco-tree-faults
+	$(MAKE) --no-print-directory equiv-place equiv-fault
+	signoff run $(SIGNOFF_GRADE_CONFIG) --early $(FLOW_DIR)/spares.def --out $(CI_DIR)/early
+	@echo "ci: 11 passed, 0 failed"
 
 # Timing groups alone, at the grade, whose parasitics the ECO reads
 signoff-timing: layout
 	-signoff run $(SIGNOFF_GRADE_CONFIG) --only slack,clocks,electrical,parasitics,corners,sdc,constrained,exceptions \
 	  -j $(SIGNOFF_JOBS) --out $(OUTLINE_BUILD)/signoff_timing
 
-# Own checks on the final layout and its netlist, and their fault tests
+# Own checks on the final layout and its netlist, and their fault tests,
+# with the metal-only stage's fault tests on the final layout
 final_checks = CHECK_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(TOP).def \
   CHECK_SPEF_SS=build/signoff/$(OUTLINE)/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/$(OUTLINE)/parasitics/FF.spef
 
 checks-final:
 	$(MAKE) --no-print-directory -k checks check-spares-final $(final_checks)
 	$(MAKE) --no-print-directory check-faults-own check-views-faults picture-fault $(final_checks)
+	$(MAKE) --no-print-directory eco-chains eco-chains-fault eco-path-faults
+	$(MAKE) --no-print-directory eco-stage-faults ECO_FAULT_DB=$(FINAL_DIR)/$(TOP).odb
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
@@ -708,7 +675,7 @@ signoff-run-grade:
 signoff-run-ir:
 	signoff run $(SIGNOFF_IR_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# One layout's whole rebuild: layout, ECO on sign-off's parasitics, views,
+# The part's whole rebuild: layout, ECO on sign-off's parasitics, views,
 # its three sign-off runs, then the project's own checks on it.
 signoff_status = $(OUTLINE_BUILD)/signoff$(1).status
 
@@ -730,26 +697,14 @@ signoff-layout-judge:
 	test "$$(cat $(call signoff_status,_grade))" = 0
 	test "$$(cat $(call signoff_status,_ir))" = 0
 
-$(addprefix signoff-layout-,$(OUTLINES)): signoff-layout-%:
-	$(MAKE) --no-print-directory signoff-layout OUTLINE=$*
-
-# Both layouts side by side from the one synthesized netlist, each with
-# release 4.0's sign-off and release 4.1's metal-only change, which is made
-# while release 4.0's sign-off runs and is signed off after it, so that a
-# layout has one sign-off run at a time. Beside them the flags' benches,
-# fault tests and mutants, which the RTL and the patch alone decide.
-$(addprefix release-layout-,$(OUTLINES)): release-layout-%:
-	$(MAKE) --no-print-directory signoff-layout-build OUTLINE=$*
-	$(MAKE) --no-print-directory -j 2 signoff-layout-judge eco-build OUTLINE=$*
-	$(MAKE) --no-print-directory eco-judge OUTLINE=$*
-
+# The function checks that the RTL alone decides, beside the layout: the
+# peak-missed flag's fault tests and mutants
 release-function:
 	$(MAKE) --no-print-directory peak-missed-faults peak-missed-mutants
-	$(MAKE) --no-print-directory eco-bench eco-bench-grade eco-faults eco-mutants eco-check-reset-rtl eco-fault-reset
 
+# The layout with its sign-off beside the function checks
 signoff: synth
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory -j 3 $(addprefix release-layout-,$(OUTLINES)) release-function
+	$(MAKE) --no-print-directory -j 2 signoff-layout release-function
 
 # Release: the whole rebuild under the release bars, with nothing open
 release:

@@ -14,18 +14,18 @@ CHECK_JOBS    ?= 3
 include tools/checks_sim.mk
 
 .PHONY: checks checks-rtl checks-layout check-faults-own \
-        check-scan-shift check-reset-rtl check-reset-synth check-clock-tree check-macro-power check-macro-power-1200 \
-        fault-scan-shift fault-reset-state fault-clock-tree fault-macro-power
+        check-scan-shift check-reset-rtl check-reset-synth check-reset-netlist check-clock-tree check-macro-power check-macro-power-1200 \
+        fault-scan-shift fault-reset-state fault-reset-parity fault-reset-held fault-clock-tree fault-macro-power
 
 checks: checks-rtl checks-layout check-floorplan
 
-checks-rtl: check-scan-shift check-reset-rtl check-reset-synth
+checks-rtl: check-scan-shift check-reset-rtl check-reset-synth check-reset-netlist
 
 checks-layout: check-clock-tree check-macro-power check-macro-power-1200
 
 # A check passes only when its tool ended cleanly and printed its PASS line.
 # $(call verdict,NAME,REPORT), after status=$$? in the same shell
-verdict = if [ $$status -eq 0 ] && grep -q '^PASS $(1):' $(2); then grep '^PASS $(1):' $(2); \
+verdict = if [ $$status -eq 0 ] && grep -q "^PASS $(1):" $(2); then grep "^PASS $(1):" $(2); \
   else grep '^FAIL ' $(2) || echo "FAIL $(1): ended with status $$status and no verdict" | tee -a $(2); exit 1; fi
 
 # ----------------------------------------------------------------------------
@@ -86,21 +86,36 @@ check-scan-shift: $(scan_dir)/obj/scan_shift_sim $(CHECK_CHAINS)
 # ----------------------------------------------------------------------------
 # Reset state in four states
 # ----------------------------------------------------------------------------
-reset_dir = $(CHECKS_DIR)/reset
+# Each design runs twice, with the table parity check disabled and with
+# PARITY_CONTROL written to 7 through the ring (check enabled, both inverts
+# set). Each run has its own report, and the check's report joins them.
+reset_dir      = $(CHECKS_DIR)/reset
+reset_controls = disabled:0 enabled:7
+
+# $(call reset_state,NAME,DESIGN_FILES[,PLUSARGS])
+reset_state = result=0; \
+  for control in $(reset_controls); do label=$$(echo $$control | cut -d: -f1); value=$$(echo $$control | cut -d: -f2); \
+    $(call four_state_sim,reset_state_tb,+name=reset_state_$(1)_$$label +parity_control=$$value $(3) \
+      checks/reset_state_tb.sv $(2) $(macro_models) $(cell_models),$(reset_dir)/$(1)_$$label.log); status=$$?; \
+    grep -E '^(PASS|FAIL) ' $(reset_dir)/$(1)_$$label.log > $(reset_dir)/$(1)_$$label.rpt; \
+    ( $(call verdict,reset_state_$(1)_$$label,$(reset_dir)/$(1)_$$label.rpt) ) || result=1; \
+  done; cat $(reset_dir)/$(1)_*.rpt > $(CHECKS_DIR)/reset_state_$(1).rpt; exit $$result
 
 check-reset-rtl: $(cell_models)
 	@mkdir -p $(reset_dir)
-	@$(call four_state_sim,reset_state_tb,+name=reset_state_rtl checks/reset_state_tb.sv \
-	  $(RTL_FILES) $(macro_models) $(cell_models),$(reset_dir)/rtl.log); status=$$?; \
-	grep -E '^(PASS|FAIL) ' $(reset_dir)/rtl.log > $(CHECKS_DIR)/reset_state_rtl.rpt; \
-	$(call verdict,reset_state_rtl,$(CHECKS_DIR)/reset_state_rtl.rpt)
+	@$(call reset_state,rtl,$(RTL_FILES))
 
 check-reset-synth: $(cell_models) $(CHECK_SYNTH)
 	@mkdir -p $(reset_dir)
-	@$(call four_state_sim,reset_state_tb,+name=reset_state_synth checks/reset_state_tb.sv \
-	  $(CHECK_SYNTH) $(macro_models) $(cell_models),$(reset_dir)/synth.log); status=$$?; \
-	grep -E '^(PASS|FAIL) ' $(reset_dir)/synth.log > $(CHECKS_DIR)/reset_state_synth.rpt; \
-	$(call verdict,reset_state_synth,$(CHECKS_DIR)/reset_state_synth.rpt)
+	@$(call reset_state,synth,$(CHECK_SYNTH))
+
+# The final netlist is not a prerequisite, so that the check never starts a
+# layout. A missing file fails it.
+check-reset-netlist: $(cell_models)
+	@mkdir -p $(reset_dir)
+	@test -f $(CHECK_NETLIST) || { echo "FAIL reset_state_netlist: $(CHECK_NETLIST) is missing" \
+	  | tee $(CHECKS_DIR)/reset_state_netlist.rpt; exit 1; }
+	@$(call reset_state,netlist,$(CHECK_NETLIST),+stitched)
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -160,7 +175,7 @@ check-macro-power-1200: checks/power_report.py
 # for that fault's reason.
 fault_dir = $(CHECKS_DIR)/faults
 
-check-faults-own: fault-scan-shift fault-reset-state fault-clock-tree fault-macro-power
+check-faults-own: fault-scan-shift fault-reset-state fault-reset-parity fault-reset-held fault-clock-tree fault-macro-power
 	@echo "check-faults-own: every own check failed on its faulty input"
 
 fault-scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS) checks/scan_fault.tcl checks/scan_shift_tb.sv $(cell_models)
@@ -175,18 +190,62 @@ fault-scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS) checks/scan_fault.tcl checks/
 	@echo "fault scan_shift: failed on the cut link of chain 1 and the swapped links of chain 5"
 
 # The 78-stage valid delay of the delay line loses its reset. Unknown bits
-# then still leave it ten cycles after the resets.
+# then still leave it ten cycles after the resets, with the parity check
+# enabled.
 fault-reset-state: $(cell_models) checks/reset_state_tb.sv
 	@rm -rf $(fault_dir)/rtl
 	@mkdir -p $(fault_dir)/rtl
 	@cp $(RTL_FILES) $(fault_dir)/rtl/
 	@sed -i "/^ *valid_delay <= '0;$$/d" $(fault_dir)/rtl/cfr_delay_line.sv
 	@test "$$(diff rtl/cfr_delay_line.sv $(fault_dir)/rtl/cfr_delay_line.sv | grep -c '^<')" -eq 1
-	@! $(call four_state_sim,reset_state_tb,+name=reset_state_rtl checks/reset_state_tb.sv \
+	@! $(call four_state_sim,reset_state_tb,+name=reset_state_rtl_enabled +parity_control=7 checks/reset_state_tb.sv \
 	  $(addprefix $(fault_dir)/rtl/,$(notdir $(RTL_FILES))) $(macro_models) $(cell_models),$(fault_dir)/reset.log)
-	@grep -q '^FAIL reset_state_rtl:' $(fault_dir)/reset.log
+	@grep -q '^FAIL reset_state_rtl_enabled:' $(fault_dir)/reset.log
 	@grep -q 'out_valid is' $(fault_dir)/reset.log
 	@echo "fault reset_state: failed on the delay line without its valid reset"
+
+# PARITY_CONTROL ignores its writes and keeps its reset value, so the
+# check is never enabled: the enabled run must fail on its read-back, and
+# the disabled run must pass.
+fault-reset-parity: $(cell_models) checks/reset_state_tb.sv
+	@rm -rf $(fault_dir)/parity
+	@mkdir -p $(fault_dir)/parity/rtl
+	@cp $(RTL_FILES) $(fault_dir)/parity/rtl/
+	@sed -i 's/parity_control <= command_data\[2:0\];/parity_control <= 3'"'"'d0;/' $(fault_dir)/parity/rtl/cfr_config.sv
+	@test "$$(diff rtl/cfr_config.sv $(fault_dir)/parity/rtl/cfr_config.sv | grep -c '^<')" -eq 1
+	@! $(call four_state_sim,reset_state_tb,+name=reset_state_rtl_enabled +parity_control=7 checks/reset_state_tb.sv \
+	  $(addprefix $(fault_dir)/parity/rtl/,$(notdir $(RTL_FILES))) $(macro_models) $(cell_models),$(fault_dir)/parity/enabled.log)
+	@grep -q '^FAIL reset_state_rtl_enabled:' $(fault_dir)/parity/enabled.log
+	@grep -q 'PARITY_CONTROL reads 00000000 after a write of 00000007' $(fault_dir)/parity/enabled.log
+	@$(call four_state_sim,reset_state_tb,+name=reset_state_rtl_disabled +parity_control=0 checks/reset_state_tb.sv \
+	  $(addprefix $(fault_dir)/parity/rtl/,$(notdir $(RTL_FILES))) $(macro_models) $(cell_models),$(fault_dir)/parity/disabled.log) \
+	  || { tail -5 $(fault_dir)/parity/disabled.log; echo "fault reset_parity: the run with the check disabled failed"; exit 1; }
+	@echo "fault reset_parity: the enabled run failed on PARITY_CONTROL without its write, the disabled run passed"
+
+# The parity check counts the word that the macro holds in every cycle, not
+# only a read's. The tables start unknown, so on the synthesized netlist,
+# where an unknown condition is not taken as false, STATUS bit 6 and
+# PARITY_ERROR turn unknown once the check is enabled, while the disabled
+# run passes.
+held_dir   = $(fault_dir)/held
+held_files = $(addprefix $(held_dir)/rtl/,$(notdir $(RTL_FILES)))
+
+fault-reset-held: $(cell_models) checks/reset_state_tb.sv
+	@rm -rf $(held_dir)
+	@mkdir -p $(held_dir)/rtl
+	@cp $(RTL_FILES) $(held_dir)/rtl/
+	@sed -i 's/{2{read_q & enable}}/{2{enable}}/' $(held_dir)/rtl/cfr_parity_check.sv
+	@test "$$(diff rtl/cfr_parity_check.sv $(held_dir)/rtl/cfr_parity_check.sv | grep -c '^<')" -eq 1
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth SYNTH_DIR=$(held_dir)/synth RTL_FILES="$(held_files)" \
+	  > $(held_dir)/synth.log 2>&1 || { tail -20 $(held_dir)/synth.log; exit 1; }
+	@! $(call four_state_sim,reset_state_tb,+name=reset_state_synth_enabled +parity_control=7 checks/reset_state_tb.sv \
+	  $(held_dir)/synth/$(TOP).v $(macro_models) $(cell_models),$(held_dir)/enabled.log)
+	@grep -q '^FAIL reset_state_synth_enabled:' $(held_dir)/enabled.log
+	@grep -q 'STATUS bits 6:5 are x0' $(held_dir)/enabled.log
+	@$(call four_state_sim,reset_state_tb,+name=reset_state_synth_disabled +parity_control=0 checks/reset_state_tb.sv \
+	  $(held_dir)/synth/$(TOP).v $(macro_models) $(cell_models),$(held_dir)/disabled.log) \
+	  || { tail -5 $(held_dir)/disabled.log; echo "fault reset_held: the run with the check disabled failed"; exit 1; }
+	@echo "fault reset_held: the enabled run of the netlist failed on a check of held words, with STATUS bit 6 unknown; the disabled run passed"
 
 fault_clock_dir = $(fault_dir)/clock
 

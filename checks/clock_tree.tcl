@@ -41,7 +41,7 @@ proc ::set_max_transition {args} { uplevel 1 [list ::sta::set_max_transition {*}
 # ----------------------------------------------------------------------------
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
-set macro_cells {fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64}
+set macro_cells {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeregfile_128x64}
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }

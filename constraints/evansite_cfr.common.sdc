@@ -43,7 +43,7 @@ set_timing_derate -late  1.05 -net_delay
 
 # The SRAM views are typical only, so their delays carry twice the derate
 # of the cells.
-set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64 */fakeregfile_128x64}]
+set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeram7_256x34 */fakeram7_128x64 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 

@@ -1,11 +1,14 @@
 # ============================================================================
 # eco.mk : patched tree, bench, faults and mutants of an ECO
 # ============================================================================
-# Included by the top Makefile and run from the repository root.
+# Included by the top Makefile and run from the repository root. The
+# change's folder holds its patch NAME.patch, design.json and
+# design_1200.json, faults/ with faults.mk (the table of its fault tests),
+# and mutants.sh with mutants.txt.
 
-ECO_CHANGE  ?= eco/output_saturated
-ECO_TREE    ?= build/eco/tree
+ECO_CHANGE  ?=
 ECO_BUILD   ?= build/eco
+ECO_TREE    ?= $(ECO_BUILD)/tree
 ECO_THREADS ?= 4
 ECO_JOBS    ?= 4
 
@@ -16,8 +19,9 @@ eco_out         = $(abspath $(ECO_BUILD))
 eco_job_threads = $(shell echo $$(( $(ECO_THREADS) / $(ECO_JOBS) > 0 ? $(ECO_THREADS) / $(ECO_JOBS) : 1 )))
 eco_runs        = $(shell sed -n 's/.*"+test=\([a-z_]*\)".*/\1/p' $(eco_change)/design.json)
 eco_grade_ns    = $(shell sed -n '0,/"period_ns"/s/.*"period_ns": *\([0-9.]*\).*/\1/p' $(eco_change)/design_1200.json)
-eco_short_runs  = output_saturated workload
-eco_mutant_runs = output_saturated $(filter-out output_saturated,$(eco_runs))
+eco_own_run     = $(notdir $(eco_change))
+eco_short_runs  = $(eco_own_run) workload
+eco_mutant_runs = $(eco_own_run) $(filter-out $(eco_own_run),$(eco_runs))
 eco_self        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # The tree's own tb/Makefile, which holds every simulator call
@@ -35,6 +39,7 @@ eco_unclean = offset|fuzz|FAILED|reject|Reversed|malformed|Only garbage
 # Files whose content is unchanged keep their dates, so the bench builds
 # redo only on a real change.
 eco-tree:
+	@test -n "$(eco_change)" || { echo "FAIL eco-tree: no change is pending; name one with ECO_CHANGE=eco/NAME"; exit 1; }
 	@test -f $(eco_patch) || { echo "FAIL eco-tree: no patch $(eco_patch)"; exit 1; }
 	@rm -rf $(eco_out)/stage && mkdir -p $(eco_out)/stage
 	@git archive HEAD rtl tb model tests/cases | tar -x -C $(eco_out)/stage
@@ -67,46 +72,14 @@ eco-bench-short: eco-tree
 # Fault tests
 # ----------------------------------------------------------------------------
 # Each check fault is a patch in $(eco_change)/faults applied on a copy of
-# the patched RTL: PATCH BUILD FAILING_RUN PASSING_RUN, and the message the
-# failing run must print. A bench build leaves the RTL's assertions out, so
-# only the bench's checks can fail, and runs from zero. An assert build
-# runs from a random start and must fail its assertion exactly once.
-eco_faults = lane1_q set_at_full_scale invalid_sets clear_wins read_after_event read_clears bit4_clears \
-             clear_ignores_cancel clear_never ring_reset_clears ring_reset_loses_event reset_keeps model \
-             event_wins follows_rule cancel_rule
-
-eco_fault_lane1_q               = lane1_q_not_set bench output_saturated ring
-eco_expect_lane1_q              = after lane 1 Q at 32768: output-saturated bit should be 1
-eco_fault_set_at_full_scale     = set_at_full_scale bench output_saturated ring
-eco_expect_set_at_full_scale    = after lane 0 I at 32767: output-saturated bit should be 0
-eco_fault_invalid_sets          = invalid_sets bench output_saturated ring
-eco_expect_invalid_sets         = after a pair with out_valid low and a difference past full scale: output-saturated bit should be 0
-eco_fault_clear_wins            = clear_wins bench output_saturated ring
-eco_expect_clear_wins           = set and clear in one cycle:
-eco_fault_read_after_event      = read_after_event bench output_saturated ring
-eco_expect_read_after_event     = read in the cycle of an event:
-eco_fault_read_clears           = read_clears bench output_saturated reset_both
-eco_expect_read_clears          = read a second time: output-saturated bit should be 1
-eco_fault_bit4_clears           = bit4_clears bench output_saturated ring
-eco_expect_bit4_clears          = after a write of 0x10: output-saturated bit should be 1
-eco_fault_clear_ignores_cancel  = clear_ignores_cancel bench output_saturated ring
-eco_expect_clear_ignores_cancel = cut by a ring reset: bits 4 and 5 should be cleared together or kept together
-eco_fault_clear_never           = clear_never bench output_saturated ring
-eco_expect_clear_never          = after its own clear: output-saturated bit should be 0
-eco_fault_ring_reset_clears     = ring_reset_clears bench output_saturated peaks
-eco_expect_ring_reset_clears    = after a ring reset: output-saturated bit should be 1
-eco_fault_ring_reset_loses_event  = ring_reset_loses_event bench output_saturated peaks
-eco_expect_ring_reset_loses_event = after an event during a ring reset: output-saturated bit should be 1
-eco_fault_reset_keeps           = reset_keeps bench output_saturated ring
-eco_expect_reset_keeps          = after rst_n: output-saturated bit should be 0
-eco_fault_model                 = never_set bench workload ring
-eco_expect_model                = output-saturated bit 0, the model allows
-eco_fault_event_wins            = clear_wins assert output_saturated ring
-eco_expect_event_wins           = output_saturated_event_wins
-eco_fault_follows_rule          = read_clears assert output_saturated ring
-eco_expect_follows_rule         = output_saturated_follows_rule
-eco_fault_cancel_rule           = clear_ignores_cancel assert output_saturated ring
-eco_expect_cancel_rule          = output_saturated_follows_rule
+# the patched RTL. The change's faults/faults.mk lists them in eco_faults,
+# each as eco_fault_NAME = PATCH BUILD FAILING_RUN PASSING_RUN with the
+# message eco_expect_NAME that the failing run must print. A bench build
+# leaves the RTL's assertions out, so only the bench's checks can fail, and
+# runs from zero. An assert build runs from a random start and must fail
+# its assertion exactly once.
+eco_faults ?=
+-include $(if $(eco_change),$(eco_change)/faults/faults.mk)
 
 eco_fault_builds = $(sort $(foreach fault,$(eco_faults),$(word 1,$(eco_fault_$(fault))).$(word 2,$(eco_fault_$(fault)))))
 eco_fault_part   = $(word $(2),$(eco_fault_$(1)))
@@ -155,6 +128,7 @@ $(foreach f,$(eco_faults),$(eval $(call eco_make_fault,$(f),$(call eco_fault_par
 .PHONY: $(addprefix eco-fault-,$(eco_faults)) $(addprefix eco-fault-build-,$(eco_fault_builds))
 
 eco-faults: eco-tree
+	@test -n "$(strip $(eco_faults))" || { echo "FAIL eco-faults: $(eco_change)/faults/faults.mk lists no fault"; exit 1; }
 	@$(eco_self) -j$(ECO_JOBS) $(addprefix eco-fault-,$(eco_faults))
 	@echo "eco-faults: $(words $(eco_faults)) faults, each failed with its message"
 
@@ -167,3 +141,28 @@ eco-faults: eco-tree
 eco-mutants: eco-tree
 	@$(eco_change)/mutants.sh $(eco_change)/mutants.txt $(eco_root) $(eco_out)/mutants $(ECO_JOBS) \
 	  $(eco_job_threads) $(eco_mutant_runs)
+
+# ----------------------------------------------------------------------------
+# Fault tests without a pending change
+# ----------------------------------------------------------------------------
+# The tree must refuse a missing change and a patch that does not apply
+# cleanly: here one whose context names a line that rtl/evansite_cfr.sv
+# lacks.
+eco_tree_faults = $(ECO_BUILD)/tree_faults
+eco_bad_change  = $(eco_tree_faults)/bad_context
+
+.PHONY: eco-tree-faults
+
+eco-tree-faults:
+	@rm -rf $(eco_tree_faults) && mkdir -p $(eco_bad_change)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-tree ECO_CHANGE= \
+	  ECO_BUILD=$(eco_tree_faults) > $(eco_tree_faults)/none.log 2>&1
+	grep -q 'no change is pending' $(eco_tree_faults)/none.log
+	printf '%s\n' '--- a/rtl/evansite_cfr.sv' '+++ b/rtl/evansite_cfr.sv' '@@ -1,3 +1,3 @@' \
+	  ' // no such line' '-// nor this one' '+// changed' ' // nor the last' > $(eco_bad_change)/bad_context.patch
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-tree ECO_CHANGE=$(eco_bad_change) \
+	  ECO_BUILD=$(eco_tree_faults) > $(eco_tree_faults)/bad_context.log 2>&1
+	grep -q 'Hunk #1 FAILED' $(eco_tree_faults)/bad_context.log
+	grep -q 'bad_context.patch does not apply cleanly' $(eco_tree_faults)/bad_context.log
+	test ! -e $(eco_tree_faults)/tree
+	@echo "eco-tree-faults: the tree refused a missing change and a patch that does not apply"

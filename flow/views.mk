@@ -7,9 +7,8 @@ VIEWS_COMMITTED ?= views
 VIEWS_RUN       ?= clean_rebuild_signoff
 
 # Each grade, the base part and the 1.2 GHz grade, gets its own constraints
-# and timing views of each layout, named after its constraint files with
-# the layout's name in front: evansite_cfr_1200_SS.lib for the 2:1 layout,
-# evansite_cfr_wide_1200_SS.lib for the derivative.
+# and timing views, named after its constraint files with the part's name
+# in front, such as evansite_cfr_parity_1200_SS.lib.
 OUTLINE         ?= $(TOP)
 OUTLINE_SUFFIX  ?= $(patsubst $(TOP)%,%,$(OUTLINE))
 # The views' own name: the layout's, or a metal-only change's of it

@@ -1,10 +1,9 @@
 # ============================================================================
 # evansite_cfr.common.toml : sign-off settings shared by every configuration
 # ============================================================================
-# Nothing here follows an outline: each layout's build files and committed
-# views stand in its own file (evansite_cfr.layout.toml for the 2:1 layout,
-# evansite_cfr_wide.layout.toml for the 3:1 derivative), since included
-# files cannot override one another.
+# Nothing here follows an outline: the part's build files and committed
+# views stand in evansite_cfr_parity.layout.toml, since included files
+# cannot override one another.
 patience = 3
 
 # ----------------------------------------------------------------------------
@@ -13,6 +12,10 @@ patience = 3
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.v"]
 
 [[macro]]
 name  = "fakeram7_128x64"

@@ -1,8 +1,8 @@
 # ============================================================================
-# evansite_cfr_wide.toml : the 3:1 derivative of the 1.0625 GHz base part
+# evansite_cfr_parity.toml : sign-off of the parity part at 1.0625 GHz
 # ============================================================================
-include = ["signoff/evansite_cfr_wide.limits.toml", "signoff/evansite_cfr.common.toml",
-           "signoff/evansite_cfr_wide.layout.toml"]
+include = ["signoff/evansite_cfr_parity.limits.toml", "signoff/evansite_cfr.common.toml",
+           "signoff/evansite_cfr_parity.layout.toml"]
 design  = "design.json"
 
 [[mode]]

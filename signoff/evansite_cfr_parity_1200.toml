@@ -1,10 +1,10 @@
 # ============================================================================
-# evansite_cfr_1200.toml : sign-off of the 1.2 GHz speed grade
+# evansite_cfr_parity_1200.toml : sign-off of the parity part at 1.2 GHz
 # ============================================================================
 # The grade's design file differs from design.json only in the period of
 # clk, so that the bench and the power workload run at 833.333 ps.
-include = ["signoff/evansite_cfr_1200.limits.toml", "signoff/evansite_cfr.common.toml",
-           "signoff/evansite_cfr.layout.toml"]
+include = ["signoff/evansite_cfr_parity_1200.limits.toml", "signoff/evansite_cfr.common.toml",
+           "signoff/evansite_cfr_parity.layout.toml"]
 design  = "design_1200.json"
 
 [[mode]]
