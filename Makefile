@@ -510,6 +510,20 @@ grade-classes: flow/grade_classes.tcl
 	  echo "$$1 $$2 $$3: $$(grep "ends under" $(grade_dir)/$(GRADE_NAME).$$1.$$2.$$3.log)"; done
 
 # ----------------------------------------------------------------------------
+# Placed timing at both grades
+# ----------------------------------------------------------------------------
+# Setup at SS on the placed database, with each grade's functional
+# constraints in a session of its own (ideal clocks, placement wires).
+placed_grades = base:constraints/$(TOP).func.sdc grade:constraints/$(TOP)_1200.func.sdc
+
+.PHONY: placed-timing
+placed-timing: $(FLOW_DIR)/place.odb flow/placed_timing.tcl
+	@for entry in $(placed_grades); do grade=$${entry%%:*}; sdc=$${entry#*:}; \
+	  PLACED_SDC=$$sdc PLACED_OUT=$(FLOW_DIR)/placed_timing_$$grade.rpt $(LAYOUT) flow/placed_timing.tcl \
+	    > $(FLOW_DIR)/placed_timing_$$grade.log 2>&1 || { tail -20 $(FLOW_DIR)/placed_timing_$$grade.log; exit 1; }; \
+	  echo "placed-timing $$grade: $$(grep -h '^setup' $(FLOW_DIR)/placed_timing_$$grade.rpt | tr '\n' ' ')"; done
+
+# ----------------------------------------------------------------------------
 # Hold estimates at global route against sign-off
 # ----------------------------------------------------------------------------
 # Each end's hold slack at FF in the repair session's view, against
