@@ -5,6 +5,8 @@
     "rtl/cfr_reset_sync.sv",
     "rtl/cfr_clock_gate.sv",
     "rtl/cfr_sram_256x32.sv",
+    "rtl/cfr_sram_256x34.sv",
+    "rtl/cfr_parity_check.sv",
     "rtl/cfr_sram_128x64.sv",
     "rtl/cfr_sram_2clk_128x64.sv",
     "rtl/cfr_async_fifo.sv",
@@ -69,19 +71,20 @@
       "+test=gain",
       "+test=ring",
       "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=engine_states",
+      "+test=reset_ring_both",
+      "+test=engine_states_access",
       "+test=engine_swap",
-      "+test=engine_access",
       "+test=reset_tables",
-      "+test=status_flags"
+      "+test=status_flags",
+      "+test=parity",
+      "+test=parity_engine"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cfr_model.py",
   "macros": [
     "fakeram7_256x32",
+    "fakeram7_256x34",
     "fakeram7_128x64",
     "fakeregfile_128x64"
   ],

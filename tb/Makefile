@@ -8,16 +8,16 @@ BENCH_DIR ?= $(ROOT)/build/bench
 RTL_DIR   ?= $(ROOT)/rtl
 THREADS   ?= 4
 SEEDS     ?= 1 2 3
-RUNS      ?= workload peaks gain ring reset_core reset_ring reset_both engine_states engine_swap \
-             engine_access reset_tables peak_missed output_saturated
+RUNS      ?= workload peaks gain ring reset_core reset_ring_both engine_states_access engine_swap reset_tables \
+             status_flags parity parity_engine
 # Build that the runs from zero use, and a clk period other than the bench's
 RUN_BUILD ?= plain
 PERIOD_NS ?=
 period    = $(if $(PERIOD_NS),+period_ns=$(PERIOD_NS))
 
-rtl_names   = cfr_sync cfr_reset_sync cfr_clock_gate cfr_sram_256x32 cfr_sram_128x64 cfr_sram_2clk_128x64 \
-              cfr_async_fifo cfr_ring_if cfr_config cfr_engine_bank cfr_engine_group cfr_engine_sequencer \
-              cfr_engine_butterfly cfr_engine_window cfr_kernel_engine cfr_peak_detect cfr_allocator \
+rtl_names   = cfr_sync cfr_reset_sync cfr_clock_gate cfr_sram_256x32 cfr_sram_256x34 cfr_parity_check cfr_sram_128x64 \
+              cfr_sram_2clk_128x64 cfr_async_fifo cfr_ring_if cfr_config cfr_engine_bank cfr_engine_group \
+              cfr_engine_sequencer cfr_engine_butterfly cfr_engine_window cfr_kernel_engine cfr_peak_detect cfr_allocator \
               cfr_pulse_gen cfr_delay_line cfr_output evansite_cfr
 rtl_files   = $(foreach name,$(rtl_names),$(RTL_DIR)/$(name).sv)
 model_files = $(sort $(wildcard $(ROOT)/tb/macros/*.v)) $(ROOT)/tb/cfr_icg_model.sv $(ROOT)/tb/cfr_icg_macro_model.sv
@@ -122,7 +122,9 @@ assert-fault-shadow: $(fault_dir)/obj/sim
 	@echo "assert-fault: shadow_write_apart quiet before the first reset, failed once on the overlap after it"
 
 # table_port_opens_with_ready on engine busy clearing a cycle after
-# kernel-ready, and on a copy of cfr_config whose port opens early
+# kernel-ready, on a copy of cfr_config whose port opens early, and on a
+# port opening with kernel-ready clear without a failed engine read; the
+# same opening after a failed read must pass (release 5.0)
 port_fault_dir = $(BENCH_DIR)/port_fault
 port_assertion = table_port_opens_with_ready
 
@@ -133,7 +135,11 @@ assert-fault-port: $(port_fault_dir)/obj/sim $(port_fault_dir)_early/obj/sim
 	  assert-fault,engine busy clearing late)
 	@$(call fails_once,$(port_fault_dir)_early/obj/sim,+fault=clean,$(port_fault_dir)_early/clean.log,$(port_assertion),\
 	  assert-fault,the port opening early)
-	@echo "assert-fault: table_port_opens_with_ready quiet before the first reset, failed once on late busy and once on the early port"
+	@$(call passes,$(port_fault_dir)/obj/sim,+fault=failed_run,$(port_fault_dir)/failed_run.log,assert-fault,\
+	  the port opening with kernel-ready clear after a failed engine read)
+	@$(call fails_once,$(port_fault_dir)/obj/sim,+fault=ready_missing,$(port_fault_dir)/ready_missing.log,$(port_assertion),\
+	  assert-fault,the port opening with kernel-ready clear and no failed read)
+	@echo "assert-fault: table_port_opens_with_ready quiet before the first reset and after a failed run, failed once on late busy, once on the early port and once on a missing kernel-ready"
 
 # ----------------------------------------------------------------------------
 # Bench faults

@@ -803,6 +803,17 @@ package cfr_scoreboard_pkg;
       end
     endfunction
 
+    // A run that failed its parity check ended with no command pending: the
+    // engine is back in IDLE with kernel-ready clear
+    function void plan_run_failed();
+      foreach (hyps[h]) begin
+        hyps[h].pending = 0;
+        hyps[h].ready = 0;
+        hyps[h].ready_maybe = 0;
+      end
+      next_kernel = KERNEL_NONE;
+    endfunction
+
     // A STATUS read answered while no frame_sync or command was in flight
     function void status_observed(logic [31:0] value);
       cfr_hypothesis kept [$];
@@ -810,7 +821,7 @@ package cfr_scoreboard_pkg;
       string seen;
       seen = "";
       if (value[1] && value[2]) fail($sformatf("STATUS %08h shows kernel-ready and busy together", value));
-      if (value[7:6] != 0 || value[31:16] != 0) fail($sformatf("STATUS %08h has unused bits set", value));
+      if (value[7] != 0 || value[31:16] != 0) fail($sformatf("STATUS %08h has unused bits set", value));
       foreach (hyps[h]) begin
         ok = (value[0] == hyps[h].kernel_valid) && (value[15:8] == 8'(hyps[h].swaps));
         if (hyps[h].ready) begin

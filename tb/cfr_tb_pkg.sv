@@ -24,6 +24,8 @@ package cfr_tb_pkg;
   localparam logic [15:0] ADDR_PEAKS_BLOCKED   = 16'h0007;
   localparam logic [15:0] ADDR_REGEN_CYCLES    = 16'h0008;
   localparam logic [15:0] ADDR_CONFIG          = 16'h0009;
+  localparam logic [15:0] ADDR_PARITY_CONTROL  = 16'h000A;
+  localparam logic [15:0] ADDR_PARITY_ERROR    = 16'h000B;
   localparam logic [15:0] ADDR_SPECTRUM        = 16'h1000;
   localparam logic [15:0] ADDR_TWIDDLE         = 16'h1400;
   localparam logic [15:0] ADDR_GAIN            = 16'h1800;
@@ -61,7 +63,8 @@ package cfr_tb_pkg;
   localparam int RING_RESET_MIN = 8;
   localparam int MAX_GENERATORS = 3;
   localparam int RELEASE_GENERATORS = 3;
-  localparam logic [31:0] CONFIG_VALUE = {16'h0, 8'd80, 4'h0, 4'(RELEASE_GENERATORS)};
+  // bit 4: table parity present (release 5.0)
+  localparam logic [31:0] CONFIG_VALUE = {16'h0, 8'd80, 4'h1, 4'(RELEASE_GENERATORS)};
   localparam int PLAN_SPACING = 3000;
 
   // ===========================================================================
@@ -72,6 +75,10 @@ package cfr_tb_pkg;
   int unsigned error_count = 0;
   longint      clk_cycle   = 0;
   longint      ring_cycle  = 0;
+  realtime     clk_edge_time = 0.0;
+  // clk edge of each edge time in ps, kept while the macro read log runs
+  bit          edge_map_on = 0;
+  longint      edge_map [longint];
 
   function automatic void fail(string message);
     error_count++;

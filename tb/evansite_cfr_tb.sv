@@ -39,6 +39,17 @@ package cfr_tests_pkg;
     string       test_name = "workload";
     int          missed_watch [int];
     int          saturated_watch [int];
+    // STATUS bit 6, the table parity flag: the bench's account of it. While
+    // parity_known is set the flag is parity_flag; each change of the account
+    // advances parity_epoch, and a read is judged only if the account stayed
+    // the same from its queueing to its answer.
+    bit          parity_flag = 0;
+    bit          parity_known = 1;
+    int          parity_epoch = 0;
+    int          parity_watch [int];
+    int          parity_reads = 0;
+    int          parity_reads_set = 0;
+    int          parity_reads_free = 0;
 
     cfr_scoreboard model;
     cfr_stimulus   stim;
@@ -76,6 +87,20 @@ package cfr_tests_pkg;
         else model.saturated_cancel(saturated_watch[id]);
         saturated_watch.delete(id);
       end
+      if (parity_watch.exists(id)) begin
+        if (!dropped && op == OP_RDATA) begin
+          if (parity_watch[id] == parity_epoch && parity_known) begin
+            parity_reads++;
+            if (rdata[6]) parity_reads_set++;
+            if (rdata[6] !== parity_flag) begin
+              fail($sformatf("STATUS %08h: table parity bit 6 should be %0d", rdata, parity_flag));
+            end
+          end else begin
+            parity_reads_free++;
+          end
+        end
+        parity_watch.delete(id);
+      end
       case (kind)
         KIND_GAIN: begin
           if (dropped) model.gain_access_dropped(aux);
@@ -109,6 +134,14 @@ package cfr_tests_pkg;
       if (ring.commands[id].addr != ADDR_STATUS) return;
       if (!ring.commands[id].write || ring.commands[id].wdata[4]) missed_watch[id] = model.missed_begin();
       if (!ring.commands[id].write || ring.commands[id].wdata[5]) saturated_watch[id] = model.saturated_begin();
+      if (!ring.commands[id].write) parity_watch[id] = parity_epoch;
+    endfunction
+
+    // Sets the bench's account of STATUS bit 6: known and its value, or free
+    function void parity_account(bit known, bit value);
+      parity_known = known;
+      parity_flag  = value;
+      parity_epoch++;
     endfunction
 
     function void dispatch_pending();
@@ -396,7 +429,7 @@ package cfr_tests_pkg;
     // Polls STATUS until kernel-ready. The bound from above runs from the
     // command's send to the answer that shows ready, the bound from below from
     // the command's answer to the send of the last poll that did not.
-    task wait_ready(input int plan_id, output longint upper, output longint lower);
+    task wait_ready(input int plan_id, output longint upper, output longint lower, input bit check_limit = 1);
       logic [31:0] value;
       longint      sent;
       longint      answered;
@@ -425,7 +458,7 @@ package cfr_tests_pkg;
           break;
         end
       end
-      if (upper > REGEN_LIMIT) begin
+      if (check_limit && upper > REGEN_LIMIT) begin
         fail($sformatf("regeneration took up to %0d cycles from the command, limit %0d", upper, REGEN_LIMIT));
       end
       read_reg(ADDR_REGEN_CYCLES, value);
@@ -466,7 +499,7 @@ package cfr_tests_pkg;
 
       read_reg(ADDR_CONFIG, value);
       if (value !== CONFIG_VALUE) begin
-        fail($sformatf("CONFIG read %08h, expected NUM_GENERATORS %0d and latency 80", value, RELEASE_GENERATORS));
+        fail($sformatf("CONFIG read %08h, expected NUM_GENERATORS %0d, table parity and latency 80", value, RELEASE_GENERATORS));
       end
       if (value[3:0] >= 1 && value[3:0] <= 3) model.set_generators(int'(value[3:0]));
 
@@ -498,6 +531,9 @@ package cfr_tests_pkg;
       $display("peak missed: %0d STATUS reads judged, %0d with the flag set", model.missed_reads, model.missed_reads_set);
       $display("output saturated: %0d STATUS reads judged, %0d with the flag set, %0d saturated pairs taken by out_data",
                model.saturated_reads, model.saturated_reads_set, model.saturated_pairs);
+      $display("table parity: %0d STATUS reads judged, %0d with bit 6 set, %0d read while either value was allowed",
+               parity_reads, parity_reads_set, parity_reads_free);
+      if (parity_checks > 0) $display("table parity: %0d checks of bit 6 and PARITY_ERROR, %0d with bit 6 set", parity_checks, parity_checks_set);
       foreach (states_hit[s]) $display("engine state %s reached by %0d commands", s, states_hit[s]);
       if (error_count == 0) $display("BENCH PASS");
       else $display("BENCH FAIL");
@@ -553,6 +589,10 @@ package cfr_tests_pkg;
       logic [31:0] value;
       start_run();
       load_case(0);
+      // every table word written, then the parity check enabled for the
+      // rest of the run (release 5.0)
+      load_low_gains(0);
+      set_parity_control(3'b001);
       build_and_swap(upper);
       cycles(200);
 
@@ -587,6 +627,8 @@ package cfr_tests_pkg;
       cycles(300);
       check_counters();
       read_status(value);
+      expect_parity(0, 32'h0, "after the workload with the check enabled");
+      expect_reg(ADDR_PARITY_CONTROL, 32'h1, "PARITY_CONTROL after the workload");
       finish_run();
     endtask
 
@@ -861,6 +903,8 @@ package cfr_tests_pkg;
       expect_reg(ADDR_PEAKS_BLOCKED, 32'h0, "PEAKS_BLOCKED");
       expect_reg(ADDR_REGEN_CYCLES, 32'h0, "REGEN_CYCLES");
       expect_reg(ADDR_PLAN_CHANGE, 32'h0, "PLAN_CHANGE");
+      expect_reg(ADDR_PARITY_CONTROL, 32'h0, "PARITY_CONTROL");
+      expect_reg(ADDR_PARITY_ERROR, 32'h0, "PARITY_ERROR");
       cycles(100);
       expect_reg(ADDR_STATUS, 32'h0, "STATUS after a read of PLAN_CHANGE");
 
@@ -884,6 +928,21 @@ package cfr_tests_pkg;
         dispatch_pending();
         if (ring.commands[id].rdata !== data) fail($sformatf("THRESHOLD read %08h right after writing %08h", ring.commands[id].rdata, data));
       end
+      // PARITY_CONTROL keeps bits 2:0, each value with a read right behind;
+      // with the tables unloaded and no table read, enabling the check sets
+      // nothing
+      for (int k = 0; k < 8; k++) begin
+        data = ($urandom() & 32'hFFFF_FFF8) | 32'(k ^ 3);
+        ring.send(1, ADDR_PARITY_CONTROL, data, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+        ring.send(0, ADDR_PARITY_CONTROL, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+        ring.wait_done(id);
+        if (ring.commands[id].rdata !== {29'h0, data[2:0]}) begin
+          fail($sformatf("PARITY_CONTROL read %08h right after writing %08h", ring.commands[id].rdata, data));
+        end
+      end
+      expect_reg(ADDR_STATUS, 32'h0, "STATUS after PARITY_CONTROL writes");
+      expect_reg(ADDR_PARITY_ERROR, 32'h0, "PARITY_ERROR after PARITY_CONTROL writes");
+      write_reg(ADDR_PARITY_CONTROL, 32'h0);
       write_window(32'h4000_4000);
       write_shift(32'h0);
       write_threshold(32'hFFFF_FFFF);
@@ -895,6 +954,8 @@ package cfr_tests_pkg;
       write_reg(ADDR_REGEN_CYCLES, 32'h1234_5678);
       write_reg(ADDR_CONFIG, 32'h1234_5678);
       write_reg(ADDR_STATUS, 32'hFFFF_FFF7);
+      write_reg(ADDR_PARITY_ERROR, 32'h1234_5678);
+      expect_reg(ADDR_PARITY_ERROR, 32'h0, "PARITY_ERROR after a write");
       expect_reg(ADDR_PEAKS_CANCELLED, 32'h0, "PEAKS_CANCELLED after a write");
       expect_reg(ADDR_PEAKS_DROPPED, 32'h0, "PEAKS_DROPPED after a write");
       expect_reg(ADDR_PEAKS_BLOCKED, 32'h0, "PEAKS_BLOCKED after a write");
@@ -946,7 +1007,7 @@ package cfr_tests_pkg;
       // unmapped addresses
       begin
         logic [15:0] unmapped [11];
-        unmapped = '{16'h000A, 16'h000F, 16'h0010, 16'h0FFF, 16'h1500, 16'h17FF,
+        unmapped = '{16'h000C, 16'h000F, 16'h0010, 16'h0FFF, 16'h1500, 16'h17FF,
                      16'h1900, 16'h1FFF, 16'h2000, 16'h8004, 16'hFFFF};
         foreach (unmapped[a]) begin
           expect_refused(0, unmapped[a], 0);
@@ -1193,7 +1254,7 @@ package cfr_tests_pkg;
       ring.foreign_after_reset(4'h5, OP_READ, $urandom());
     endtask
 
-    task test_reset_ring();
+    task reset_ring_steps();
       logic [31:0] value;
       int          id;
       int          ids [$];
@@ -1201,7 +1262,6 @@ package cfr_tests_pkg;
       logic [31:0] old_value;
       logic [31:0] new_value;
       int          seq;
-      start_run();
       write_threshold(32'hF000_0000);
 
       // mid-traffic on both sides, at the minimum length
@@ -1269,16 +1329,20 @@ package cfr_tests_pkg;
           fail($sformatf("gain entry %0d read %08h after an acknowledged write", index, value));
         end
       end
+    endtask
+
+    task test_reset_ring();
+      start_run();
+      reset_ring_steps();
       finish_run();
     endtask
 
     // =========================================================================
     // Run: both resets
     // =========================================================================
-    task test_reset_both();
+    task reset_both_steps();
       int id;
       int ids [$];
-      start_run();
       stim.garbage_when_invalid = 1;
       for (int k = 0; k < 6; k++) begin
         write_window($urandom());
@@ -1317,6 +1381,11 @@ package cfr_tests_pkg;
         cycles(150);
         expect_core_defaults();
       end
+    endtask
+
+    task test_reset_both();
+      start_run();
+      reset_both_steps();
       finish_run();
     endtask
 
@@ -1378,14 +1447,13 @@ package cfr_tests_pkg;
       cycles(600);
     endtask
 
-    task test_engine_states();
+    task engine_states_steps();
       longint upper;
       longint lower;
       longint baseline;
       int     first_id;
       int     second_id;
       int     offsets [5];
-      start_run();
       load_case(0);
 
       // IDLE
@@ -1477,6 +1545,11 @@ package cfr_tests_pkg;
       timed_commands(PLAN_SPACING, 1);
       timed_commands(2500, 0);
       cycles(600);
+    endtask
+
+    task test_engine_states();
+      start_run();
+      engine_states_steps();
       finish_run();
     endtask
 
@@ -1666,7 +1739,7 @@ package cfr_tests_pkg;
       end
     endtask
 
-    task test_engine_access();
+    task engine_access_steps();
       logic [31:0] value;
       longint      upper;
       longint      lower;
@@ -1678,7 +1751,6 @@ package cfr_tests_pkg;
       int          touched [$];
       int          refused_count;
       int          accepted_count;
-      start_run();
       load_twiddles();
       load_spectrum(0);
       note_tables();
@@ -1778,6 +1850,11 @@ package cfr_tests_pkg;
       if (refused_count == 0 || accepted_count == 0) fail("the accesses near the end of a run did not meet both outcomes");
       check_tables_touched(touched);
       read_status(value);
+    endtask
+
+    task test_engine_access();
+      start_run();
+      engine_access_steps();
       finish_run();
     endtask
 
@@ -2442,6 +2519,22 @@ package cfr_tests_pkg;
       finish_run();
     endtask
 
+    // Runs folded together, so that the design file keeps twelve runs with
+    // the two of table parity
+    task test_reset_ring_both();
+      start_run();
+      reset_ring_steps();
+      reset_both_steps();
+      finish_run();
+    endtask
+
+    task test_engine_states_access();
+      start_run();
+      engine_access_steps();
+      engine_states_steps();
+      finish_run();
+    endtask
+
     // Both sticky flags in one run, so that the design file keeps twelve runs
     task test_status_flags();
       start_run();
@@ -2587,6 +2680,1733 @@ package cfr_tests_pkg;
     endtask
 
     // =========================================================================
+    // Table parity (release 5.0)
+    // =========================================================================
+    // Readers as PARITY_ERROR codes them, and the bench's copies of
+    // PARITY_CONTROL and of the capture that PARITY_ERROR must hold
+    localparam int READER_RING     = 0;
+    localparam int READER_DETECTOR = 1;
+    localparam int READER_ENGINE   = 2;
+    localparam logic [31:0] PARITY_CLEAR = 32'h0000_0040;
+    localparam logic [1:0]  HALF_LOW  = 2'b01;
+    localparam logic [1:0]  HALF_HIGH = 2'b10;
+    localparam logic [1:0]  HALF_BOTH = 2'b11;
+
+    logic [2:0]  parity_control = 3'b000;
+    logic [31:0] parity_capture = 32'h0;
+    int          parity_checks = 0;
+    int          parity_checks_set = 0;
+
+    function string half_name(logic [1:0] halves);
+      case (halves)
+        HALF_LOW:  return "low half";
+        HALF_HIGH: return "high half";
+        HALF_BOTH: return "both halves";
+        default:   return "no half";
+      endcase
+    endfunction
+
+    function string reader_name(int reader);
+      case (reader)
+        READER_RING:     return "ring";
+        READER_DETECTOR: return "detector";
+        READER_ENGINE:   return "engine";
+        default:         return "unknown reader";
+      endcase
+    endfunction
+
+    // Macro instance and row of a table word (Evansite-CFR specification,
+    // section 3.1: spectrum point f in bank (sum of its 2-bit digits) mod 4,
+    // row f[9:2])
+    function void table_place(logic [15:0] addr, output string name, output int row);
+      int f;
+      if (addr >= ADDR_GAIN) begin
+        name = "u_gain_table";
+        row  = int'(addr - ADDR_GAIN);
+      end else if (addr >= ADDR_TWIDDLE) begin
+        name = "u_twiddle";
+        row  = int'(addr - ADDR_TWIDDLE);
+      end else begin
+        f    = int'(addr - ADDR_SPECTRUM);
+        name = $sformatf("u_spectrum_%0d", spectrum_bank(f));
+        row  = f >> 2;
+      end
+    endfunction
+
+    function int spectrum_bank(int f);
+      return ((f & 3) + ((f >> 2) & 3) + ((f >> 4) & 3) + ((f >> 6) & 3) + ((f >> 8) & 3)) % 4;
+    endfunction
+
+    // The stored word of a table write: bit 32 the even parity of bits 15:0,
+    // bit 33 that of bits 31:16, each inverted by PARITY_CONTROL bit 1 or 2
+    function logic [33:0] stored_code(logic [31:0] data, logic [2:0] control);
+      return {(^data[31:16]) ^ control[2], (^data[15:0]) ^ control[1], data};
+    endfunction
+
+    function logic [31:0] capture_of(logic [15:0] addr, logic [1:0] halves, int reader);
+      return {12'h0, 2'(reader), halves, addr};
+    endfunction
+
+    // Flips one stored bit of a table word in the macro model. Exactly one
+    // macro must take the request.
+    task flip_stored(input logic [15:0] addr, input int bit_index);
+      string name;
+      int    row;
+      int    earlier;
+      table_place(addr, name, row);
+      earlier = fakeram7_256x34_flip::hits;
+      fakeram7_256x34_flip::name      = name;
+      fakeram7_256x34_flip::addr      = row;
+      fakeram7_256x34_flip::bit_index = bit_index;
+      fakeram7_256x34_flip::request++;
+      #0;
+      if (fakeram7_256x34_flip::hits != earlier + 1) begin
+        fail($sformatf("testbench: the flip of bit %0d of %s row %0d reached %0d macros", bit_index, name, row,
+                       fakeram7_256x34_flip::hits - earlier));
+      end
+    endtask
+
+    task peek_stored(input logic [15:0] addr, output logic [33:0] word);
+      string name;
+      int    row;
+      int    earlier;
+      table_place(addr, name, row);
+      earlier = fakeram7_256x34_flip::peek_hits;
+      fakeram7_256x34_flip::name = name;
+      fakeram7_256x34_flip::addr = row;
+      fakeram7_256x34_flip::peek_request++;
+      #0;
+      word = fakeram7_256x34_flip::peek_word;
+      if (fakeram7_256x34_flip::peek_hits != earlier + 1) begin
+        fail($sformatf("testbench: the stored word of %s row %0d was found in %0d macros", name, row,
+                       fakeram7_256x34_flip::peek_hits - earlier));
+      end
+    endtask
+
+    // A stored word whose halves both pass, made to fail in the given halves
+    // by flipping its parity bits
+    task spoil_stored(input logic [15:0] addr, input logic [1:0] halves);
+      logic [33:0] word;
+      peek_stored(addr, word);
+      if (((^word[15:0]) ^ word[32]) == halves[0]) flip_stored(addr, 32);
+      if (((^word[31:16]) ^ word[33]) == halves[1]) flip_stored(addr, 33);
+    endtask
+
+    task set_parity_control(input logic [2:0] value);
+      write_reg(ADDR_PARITY_CONTROL, {29'h0, value});
+      parity_control = value;
+    endtask
+
+    // A table write, and the stored word checked against the code
+    task table_write(input logic [15:0] addr, input logic [31:0] data);
+      logic [33:0] word;
+      if (addr >= ADDR_GAIN) gain_write(int'(addr - ADDR_GAIN), data);
+      else write_reg(addr, data);
+      peek_stored(addr, word);
+      if (word !== stored_code(data, parity_control)) begin
+        fail($sformatf("table address %04h written %08h with PARITY_CONTROL %0d stored %09h, expected %09h",
+                       addr, data, parity_control, word, stored_code(data, parity_control)));
+      end
+    endtask
+
+    task table_read(input logic [15:0] addr, output logic [31:0] value);
+      if (addr >= ADDR_GAIN) gain_read(int'(addr - ADDR_GAIN), value);
+      else read_reg(addr, value);
+    endtask
+
+    // The word of a table as the bench loaded it
+    function logic [31:0] original_word(logic [15:0] addr);
+      if (addr >= ADDR_GAIN) return model.gain_base[int'(addr - ADDR_GAIN)];
+      if (addr >= ADDR_TWIDDLE) return twiddles[int'(addr - ADDR_TWIDDLE)];
+      return (spectrum_loaded == 1) ? spectrum_b[int'(addr - ADDR_SPECTRUM)] : spectrum_a[int'(addr - ADDR_SPECTRUM)];
+    endfunction
+
+    // Plants a failure in the given halves of a table word, by PARITY_CONTROL
+    // bits 1 and 2 on its write or by flipping a stored bit of the macro (its
+    // parity bit, or a data bit of the half). Returns the word as stored.
+    task plant(input logic [15:0] addr, input logic [31:0] data, input logic [1:0] halves, input bit by_flip,
+               input bit data_bit, output logic [31:0] stored);
+      logic [2:0] saved;
+      stored = data;
+      saved  = parity_control;
+      if (!by_flip) begin
+        set_parity_control({halves, saved[0]});
+        table_write(addr, data);
+        set_parity_control({2'b00, saved[0]});
+      end else begin
+        table_write(addr, data);
+        if (halves[0]) begin
+          flip_stored(addr, data_bit ? 14 : 32);
+          if (data_bit) stored[14] = ~stored[14];
+        end
+        if (halves[1]) begin
+          flip_stored(addr, data_bit ? 29 : 33);
+          if (data_bit) stored[29] = ~stored[29];
+        end
+      end
+      if (addr >= ADDR_GAIN) model.set_gain(int'(addr - ADDR_GAIN), stored);
+    endtask
+
+    // STATUS bit 6 and PARITY_ERROR as expected; the account of bit 6 follows
+    task expect_parity(input bit flag, input logic [31:0] capture, input string when);
+      logic [31:0] value;
+      parity_account(0, 0);
+      read_reg(ADDR_STATUS, value);
+      if (value[6] !== flag) fail($sformatf("STATUS %08h %s: table parity bit 6 should be %0d", value, when, flag));
+      read_reg(ADDR_PARITY_ERROR, value);
+      if (value !== capture) begin
+        fail($sformatf("PARITY_ERROR %08h %s, expected %08h (%s, %s %s)", value, when, capture,
+                       reader_name(int'(capture[19:18])), half_name(capture[17:16]), capture[15:0] == 0 ? "none" :
+                       $sformatf("address %04h", capture[15:0])));
+      end
+      parity_capture = capture;
+      parity_account(1, flag);
+      parity_checks++;
+      if (flag) parity_checks_set++;
+    endtask
+
+    task clear_parity();
+      write_reg(ADDR_STATUS, PARITY_CLEAR);
+      parity_account(1, 0);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Read log of the 256x34 macros
+    // -------------------------------------------------------------------------
+    function void log_start();
+      fakeram7_256x34_flip::log_path.delete();
+      fakeram7_256x34_flip::log_addr.delete();
+      fakeram7_256x34_flip::log_time.delete();
+      fakeram7_256x34_flip::log_on = 1;
+      edge_map.delete();
+      edge_map_on = 1;
+    endfunction
+
+    function void log_stop();
+      fakeram7_256x34_flip::log_on = 0;
+      edge_map_on = 0;
+    endfunction
+
+    // clk edge of a logged read, from the time of the edge
+    function longint log_edge(int n);
+      longint key;
+      key = longint'($rtoi(fakeram7_256x34_flip::log_time[n] * 1000.0 + 0.5));
+      if (!edge_map.exists(key)) begin
+        fail($sformatf("testbench: a macro read at %0.3f ns fell on no clk edge", fakeram7_256x34_flip::log_time[n]));
+        return -1;
+      end
+      return edge_map[key];
+    endfunction
+
+    function bit log_is(int n, string name, int row);
+      return fakeram7_256x34_flip::log_addr[n] == row && fakeram7_256x34_flip::path_has(fakeram7_256x34_flip::log_path[n], name);
+    endfunction
+
+    // First logged read of a table word at or after an edge, or -1
+    function longint log_find(logic [15:0] addr, longint from_edge);
+      string name;
+      int    row;
+      table_place(addr, name, row);
+      for (int n = 0; n < fakeram7_256x34_flip::log_addr.size(); n++) begin
+        if (log_is(n, name, row) && log_edge(n) >= from_edge) return log_edge(n);
+      end
+      return -1;
+    endfunction
+
+    // Waits for a read of a table word at or after an edge, searching the log
+    // from its start; at most limit cycles
+    task wait_logged_read(input logic [15:0] addr, input longint from_edge, input int limit, output longint read_edge);
+      string  name;
+      int     row;
+      int     scanned;
+      longint ends;
+      table_place(addr, name, row);
+      read_edge = -1;
+      scanned = 0;
+      ends = clk_cycle + limit;
+      forever begin
+        for (int n = scanned; n < fakeram7_256x34_flip::log_addr.size(); n++) begin
+          if (read_edge < 0 && log_is(n, name, row) && log_edge(n) >= from_edge) read_edge = log_edge(n);
+        end
+        scanned = fakeram7_256x34_flip::log_addr.size();
+        if (read_edge >= 0 || clk_cycle >= ends) break;
+        @(clk_tick);
+      end
+    endtask
+
+    // Edges of the reads of one macro in the log, in order
+    function void log_edges_of(string name, output longint edges [$], output int rows [$]);
+      edges.delete();
+      rows.delete();
+      for (int n = 0; n < fakeram7_256x34_flip::log_addr.size(); n++) begin
+        if (fakeram7_256x34_flip::path_has(fakeram7_256x34_flip::log_path[n], name)) begin
+          edges.push_back(log_edge(n));
+          rows.push_back(fakeram7_256x34_flip::log_addr[n]);
+        end
+      end
+    endfunction
+
+    // A lane-1 sample alone above the threshold whose gain index is the given
+    // one (Q = 0, so the magnitude is I squared)
+    function bit sample_for_index(int index, longint unsigned threshold, output int i);
+      for (int v = 32767; v > 0; v--) begin
+        if (gain_index(magnitude(v, 0)) == index && magnitude(v, 0) > threshold) begin
+          i = v;
+          return 1;
+        end
+      end
+      i = 0;
+      return 0;
+    endfunction
+
+    // Schedules a lane-1 peak that reads the given gain entry; returns its edge
+    task peak_at_index(input int index, input longint at, output longint pair_edge);
+      int i;
+      if (!sample_for_index(index, stim_threshold(), i)) fail($sformatf("testbench: no sample reads gain entry %0d", index));
+      pair_edge = (at > 0) ? at : stim.next_edge() + 6;
+      stim.schedule_sample(pair_edge, 1, ((pair_edge % 2) == 0) ? i : -i, 0);
+    endtask
+
+    longint unsigned threshold_now = 64'hFFFF_FFFF;
+
+    function longint unsigned stim_threshold();
+      return threshold_now;
+    endfunction
+
+    task write_threshold_parity(input logic [31:0] value);
+      write_threshold(value);
+      threshold_now = value;
+    endtask
+
+    // All three tables of a case, every gain entry included (entries below
+    // the threshold's index get zero), so that the check may be enabled
+    task load_all_tables(input int case_index);
+      load_low_gains(case_index);
+      load_gains(case_index);
+      load_twiddles();
+      load_spectrum(case_index / 2);
+    endtask
+
+    // Zero in the gain entries below the threshold's index, which no peak reads
+    task load_low_gains(input int case_index);
+      int ids [$];
+      int id;
+      int first;
+      first = gain_index(longint'(case_threshold[case_index]));
+      for (int i = 0; i < first; i++) begin
+        ring.send(1, ADDR_GAIN + 16'(i), 32'h0, EXPECT_ACCEPT, KIND_PLAIN, i, id);
+        ids.push_back(id);
+      end
+      foreach (ids[n]) begin
+        ring.wait_done(ids[n]);
+        if (ring.commands[ids[n]].op == OP_ACK) model.set_gain(ring.commands[ids[n]].aux, 32'h0);
+      end
+      dispatch_pending();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Power-up, the check off, and the check enabled on loaded tables (PR-1)
+    // -------------------------------------------------------------------------
+    task parity_power_up();
+      logic [31:0] value;
+      logic [15:0] spoiled [$];
+      longint      pair;
+      longint      upper;
+      longint      lower;
+      int          id;
+      int          peak_entry;
+      expect_parity(0, 32'h0, "after power-up");
+      expect_reg(ADDR_PARITY_CONTROL, 32'h0, "PARITY_CONTROL after power-up");
+
+      // The unloaded tables fail wherever the check could look: the words
+      // that the last write of each macro's load will return, and the words
+      // that the ring, a peak and the engine read below with the check off
+      peak_entry = 215;
+      spoiled = '{ADDR_SPECTRUM + 16'd1020, ADDR_SPECTRUM + 16'd1021, ADDR_SPECTRUM + 16'd1022, ADDR_SPECTRUM + 16'd1023,
+                  ADDR_TWIDDLE + 16'd255, ADDR_GAIN + 16'd255, ADDR_SPECTRUM + 16'd7, ADDR_TWIDDLE + 16'd3,
+                  ADDR_GAIN + 16'(peak_entry)};
+      foreach (spoiled[n]) spoil_stored(spoiled[n], HALF_BOTH);
+      table_read(ADDR_SPECTRUM + 16'd1021, value);
+      table_read(ADDR_TWIDDLE + 16'd255, value);
+      table_read(ADDR_GAIN + 16'd255, value);
+      write_threshold_parity(case_threshold[0]);
+      peak_at_index(peak_entry, 0, pair);
+      until_cycle(pair + 40);
+      plan_change(id);
+      wait_ready(id, upper, lower);
+      expect_parity(0, 32'h0, "after ring reads, a peak and a run on unloaded tables with the check off");
+
+      // every word loaded, the check enabled with no peak: the words that
+      // the last writes returned are held, and never checked
+      stim.mode = MODE_NOISE;
+      load_all_tables(0);
+      write_window(case_window[0]);
+      write_shift(case_shift[0]);
+      begin
+        logic [33:0] word;
+        int          points [6];
+        points = '{0, 5, 300, 1020, 1023, 777};
+        foreach (points[p]) begin
+          peek_stored(ADDR_SPECTRUM + 16'(points[p]), word);
+          if (word !== stored_code(spectrum_a[points[p]], 3'b000)) begin
+            fail($sformatf("spectrum word %0d stored as %09h, expected %09h", points[p], word, stored_code(spectrum_a[points[p]], 3'b000)));
+          end
+        end
+        for (int k = 0; k < 256; k += 85) begin
+          peek_stored(ADDR_TWIDDLE + 16'(k), word);
+          if (word !== stored_code(twiddles[k], 3'b000)) fail($sformatf("twiddle %0d stored as %09h", k, word));
+          peek_stored(ADDR_GAIN + 16'(k), word);
+          if (word !== stored_code(model.gain_base[k], 3'b000)) fail($sformatf("gain entry %0d stored as %09h", k, word));
+        end
+      end
+      set_parity_control(3'b001);
+      cycles(300);
+      expect_parity(0, 32'h0, "300 cycles after the check was enabled on loaded tables with no peak");
+
+      // a run from READY with every read checked, and the kernel swapped in
+      build_and_swap(upper);
+      expect_parity(0, 32'h0, "after a run with the check enabled");
+      expect_reg(ADDR_PARITY_CONTROL, 32'h1, "PARITY_CONTROL after a run");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Ring reads of each table, each half, planted both ways
+    // -------------------------------------------------------------------------
+    task parity_ring_reads();
+      logic [15:0] bases [3];
+      int          sizes [3];
+      logic [1:0]  patterns [3];
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [31:0] stored;
+      logic [31:0] capture;
+      logic [15:0] addr;
+      bases    = '{ADDR_SPECTRUM, ADDR_TWIDDLE, ADDR_GAIN};
+      sizes    = '{1024, 256, 256};
+      patterns = '{HALF_LOW, HALF_HIGH, HALF_BOTH};
+      stim.mode = MODE_NOISE;
+      for (int t = 0; t < 3; t++) begin
+        for (int by_flip = 0; by_flip < 2; by_flip++) begin
+          foreach (patterns[h]) begin
+            // gain entries below the threshold's index, so no peak reads them
+            addr = bases[t] + 16'($urandom_range(t == 2 ? 150 : sizes[t] - 1));
+            data = $urandom();
+            plant(addr, data, patterns[h], by_flip, by_flip && h == 1, stored);
+            cycles(10);
+            expect_parity(0, parity_capture, $sformatf("after the planting write of address %04h", addr));
+
+            // the word a write returns is not checked either
+            if (by_flip == 0 && h == 0) begin
+              table_write(addr, ~data);
+              cycles(10);
+              expect_parity(0, parity_capture, $sformatf("after a write on the failing word at %04h", addr));
+              plant(addr, data, patterns[h], 0, 0, stored);
+            end
+
+            parity_account(0, 0);
+            table_read(addr, value);
+            if (value !== stored) begin
+              fail($sformatf("ring read of the failing word at %04h answered %08h, the word as stored is %08h", addr, value, stored));
+            end
+            capture = capture_of(addr, patterns[h], READER_RING);
+            expect_parity(1, capture, $sformatf("after a ring read of %04h failing in the %s", addr, half_name(patterns[h])));
+
+            // a second failure while bit 6 is set leaves the capture
+            if (h == 2) begin
+              logic [15:0] other;
+              logic [31:0] other_stored;
+              other = bases[t] + 16'((int'(addr - bases[t]) + 1) % (t == 2 ? 150 : sizes[t]));
+              plant(other, $urandom(), HALF_LOW, by_flip, 0, other_stored);
+              table_read(other, value);
+              expect_parity(1, capture, $sformatf("after a second failing ring read, of %04h", other));
+              table_write(other, original_word(other));
+            end
+
+            // writes of the other sticky bits leave bit 6, its own clears it
+            // and PARITY_ERROR holds
+            if (t == 0 && h == 0) begin
+              write_reg(ADDR_STATUS, 32'h0000_0038);
+              expect_parity(1, capture, "after a write of 0x38 to STATUS");
+            end
+            clear_parity();
+            expect_parity(0, capture, "after its clear");
+
+            table_write(addr, data);
+            table_read(addr, value);
+            if (value !== data) fail($sformatf("table address %04h read %08h after its rewrite, expected %08h", addr, value, data));
+            cycles(10);
+            expect_parity(0, capture, $sformatf("after a read of the rewritten word at %04h", addr));
+            table_write(addr, original_word(addr));
+          end
+        end
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Detector lookups, each half, planted both ways (PR-1)
+    // -------------------------------------------------------------------------
+    task parity_detector_reads();
+      logic [1:0]  patterns [3];
+      logic [31:0] data;
+      logic [31:0] stored;
+      logic [31:0] capture;
+      longint      pair;
+      int          index;
+      patterns = '{HALF_LOW, HALF_HIGH, HALF_BOTH};
+      write_threshold_parity(case_threshold[0]);
+      stim.mode = MODE_ZERO;
+      cycles(50);
+      for (int k = 0; k < 6; k++) begin
+        index = 212 + 3 * k;
+        data  = model.gain_base[index];
+        plant(ADDR_GAIN + 16'(index), data, patterns[k % 3], k >= 3, k == 3, stored);
+        cycles(20);
+        parity_account(0, 0);
+        peak_at_index(index, 0, pair);
+        until_cycle(pair + 40);
+        capture = capture_of(ADDR_GAIN + 16'(index), patterns[k % 3], READER_DETECTOR);
+        expect_parity(1, capture, $sformatf("after a peak's lookup of gain entry %0d failing in the %s", index, half_name(patterns[k % 3])));
+
+        // the held word is not checked again after a clear
+        clear_parity();
+        cycles(300);
+        expect_parity(0, capture, "300 cycles after the clear that followed one failing lookup");
+        table_write(ADDR_GAIN + 16'(index), data);
+        model.set_gain(index, data);
+      end
+      check_counters();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // A clearing write and a failure around one edge
+    // -------------------------------------------------------------------------
+    // A gain read waits while a lane-1 peak arrives in every pair, with a
+    // write of 0x40 to STATUS, a STATUS read and a spectrum read behind it, so
+    // they execute at clk edges fixed by the last peak pair (as in the
+    // output-saturated sweep), four edges apart for the register commands
+    // (Evansite-CFR interface, section 2.3). The spectrum read's macro edge,
+    // three edges after its execute edge, is in the macro model's read log,
+    // which gives the clear's execute edge X. Bit 6 is set by failure A
+    // beforehand; failure B is the lookup of another failing gain entry by a
+    // peak at pair edge P, j pairs after the first free pair (before it, in
+    // place of a dense peak, for j below -1); its macro edge is
+    // P + 5 and it sets bit 6 at E = P + 7.
+    localparam int PARITY_DENSE = 32000;
+    localparam int EDGES_LOOKUP_READ = 5;
+    localparam int EDGES_READ_TO_FLAG = 2;
+    localparam int EDGES_RING_READ = 3;
+    // The first command held behind a gain read executes this many edges
+    // after the read's lookup edge (interface section 2.3: the gain access's
+    // response, then pop, decode and execute); the sweep checks it
+    localparam int EDGES_BEHIND_LOOKUP = 6;
+
+    task parity_clear_trial(input int j, input int entry_a, input int entry_b, input logic [31:0] capture_a,
+                            output bit used, output bit read_set, output bit flag_set, output logic [31:0] capture,
+                            output longint flag_edge, output longint clear_edge);
+      longint d0;
+      longint last;
+      longint pair;
+      longint lookup;
+      longint spectrum_read;
+      longint held_lookup;
+      int     gain_id;
+      int     clear_id;
+      int     read_id;
+      int     spectrum_id;
+      int     seq;
+      logic [31:0] value;
+      stim.mode = MODE_ZERO;
+      cycles(100);
+      // failure A sets bit 6
+      parity_account(0, 0);
+      peak_at_index(entry_a, 0, pair);
+      until_cycle(pair + 40);
+      expect_parity(1, capture_a, "after failure A of a clearing trial");
+      parity_account(0, 0);
+      d0 = stim.next_edge() + 20;
+      last = d0 + 100;
+      while (stim.next_edge() < d0 - 8) @(clk_tick);
+      seq = model.gain_access_begin(0, 255, 0);
+      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      ring.send(1, ADDR_STATUS, PARITY_CLEAR, EXPECT_ACCEPT, KIND_PLAIN, 0, clear_id);
+      ring.send(0, ADDR_STATUS, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, read_id);
+      ring.send(0, ADDR_SPECTRUM + 16'd100, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, spectrum_id);
+      stim.dense_i = PARITY_DENSE;
+      stim.dense_q = PARITY_DENSE;
+      while (stim.next_edge() < d0) @(clk_tick);
+      stim.mode = MODE_DENSE_FIXED;
+      log_start();
+      peak_at_index(entry_b, last + 2 + j, pair);
+      while (stim.next_edge() <= last) @(clk_tick);
+      stim.mode = MODE_ZERO;
+      used = (ring_cycle >= ring.commands[spectrum_id].send_edge + 2);
+      ring.wait_done(gain_id);
+      ring.wait_done(clear_id);
+      ring.wait_done(read_id);
+      ring.wait_done(spectrum_id);
+      dispatch_pending();
+      until_cycle(pair + 40);
+      log_stop();
+      lookup = log_find(ADDR_GAIN + 16'(entry_b), pair);
+      spectrum_read = log_find(ADDR_SPECTRUM + 16'd100, last);
+      held_lookup = log_find(ADDR_GAIN + 16'd255, last);
+      if (held_lookup != last + 1 + EDGES_LOOKUP_READ) begin
+        fail($sformatf("the gain read held by the peaks read the table at edge %0d, expected the lookup of the first free pair at %0d",
+                       held_lookup, last + 1 + EDGES_LOOKUP_READ));
+      end
+      if (spectrum_read - EDGES_RING_READ - 8 != held_lookup + EDGES_BEHIND_LOOKUP) begin
+        fail($sformatf("testbench: the clear behind the held gain read executed at edge %0d, %0d after its lookup, not %0d",
+                       spectrum_read - EDGES_RING_READ - 8, spectrum_read - EDGES_RING_READ - 8 - held_lookup, EDGES_BEHIND_LOOKUP));
+      end
+      if (lookup != pair + EDGES_LOOKUP_READ) begin
+        fail($sformatf("the lookup of the peak at edge %0d read the gain table at edge %0d, expected %0d", pair, lookup,
+                       pair + EDGES_LOOKUP_READ));
+      end
+      if (spectrum_read < 0) fail("testbench: the spectrum read behind the clear is not in the read log");
+      if (ring.commands[spectrum_id].rdata !== spectrum_a[100]) fail("spectrum word 100 read wrong behind a clearing write");
+      flag_edge  = pair + EDGES_LOOKUP_READ + EDGES_READ_TO_FLAG;
+      clear_edge = spectrum_read - EDGES_RING_READ - 8;
+      read_set = ring.commands[read_id].rdata[6];
+      read_reg(ADDR_STATUS, value);
+      flag_set = value[6];
+      read_reg(ADDR_PARITY_ERROR, capture);
+    endtask
+
+    // Failure B moves from before the clearing edge to after it: bit 6 ends
+    // set exactly when B sets it at or after the clearing edge (set wins over
+    // a clear in one cycle), PARITY_ERROR then holds B, else A, and the read
+    // four edges behind the clear sees bit 6 set exactly when B falls at the
+    // clearing edge or in the three edges after it.
+    task parity_clear_sweep();
+      int          entry_a;
+      int          entry_b;
+      logic [31:0] capture_a;
+      logic [31:0] capture_b;
+      logic [31:0] stored;
+      int          trials;
+      int          same_edge;
+      int          ten_before;
+      bit          after_seen;
+      entry_a = 220;
+      entry_b = 226;
+      write_threshold_parity(case_threshold[0]);
+      plant(ADDR_GAIN + 16'(entry_a), model.gain_base[entry_a], HALF_LOW, 0, 0, stored);
+      plant(ADDR_GAIN + 16'(entry_b), model.gain_base[entry_b], HALF_HIGH, 1, 0, stored);
+      capture_a = capture_of(ADDR_GAIN + 16'(entry_a), HALF_LOW, READER_DETECTOR);
+      capture_b = capture_of(ADDR_GAIN + 16'(entry_b), HALF_HIGH, READER_DETECTOR);
+      clear_parity();
+      trials = 0;
+      same_edge = 0;
+      ten_before = 0;
+      after_seen = 0;
+      for (int j = -14; j < 40 && !(after_seen && same_edge > 0 && ten_before > 0); j++) begin
+        bit          used;
+        bit          read_set;
+        bit          flag_set;
+        logic [31:0] capture;
+        longint      flag_edge;
+        longint      clear_edge;
+        bit          want_flag;
+        bit          want_read;
+        // the pair after the last peak pair must stay free for the gain read
+        if (j == -1) continue;
+        parity_clear_trial(j, entry_a, entry_b, capture_a, used, read_set, flag_set, capture, flag_edge, clear_edge);
+        if (used) begin
+          trials++;
+          want_flag = (flag_edge >= clear_edge);
+          want_read = (flag_edge >= clear_edge) && (flag_edge < clear_edge + 4);
+          $display("table parity: failure B at edge %0d, the clear at %0d: read behind %0d, flag %0d, PARITY_ERROR %08h",
+                   flag_edge, clear_edge, read_set, flag_set, capture);
+          if (flag_set !== want_flag || read_set !== want_read || capture !== (want_flag ? capture_b : capture_a)) begin
+            fail($sformatf("failure B at edge %0d, a clearing write at %0d: read behind %0d, flag %0d, PARITY_ERROR %08h; the rules give %0d, %0d, %08h",
+                           flag_edge, clear_edge, read_set, flag_set, capture, want_read, want_flag, want_flag ? capture_b : capture_a));
+          end
+          if (flag_edge == clear_edge) same_edge++;
+          if (flag_edge > clear_edge + 4) after_seen = 1;
+          if (flag_edge == clear_edge - 10) begin
+            // one failing lookup, the clear ten cycles later: the held word
+            // is not checked again
+            ten_before++;
+            cycles(300);
+            expect_parity(0, capture_a, "300 cycles after a clear ten cycles behind one failing lookup");
+          end
+        end
+        clear_parity();
+      end
+      if (same_edge == 0) fail("testbench: no clearing trial put failure B at the clearing edge");
+      if (ten_before == 0) fail("testbench: no clearing trial put the clear ten cycles after failure B");
+      if (!after_seen) fail("testbench: no clearing trial put failure B after the read behind the clear");
+      table_write(ADDR_GAIN + 16'(entry_a), model.gain_base[entry_a]);
+      table_write(ADDR_GAIN + 16'(entry_b), model.gain_base[entry_b]);
+      parity_capture = capture_b;
+      parity_account(1, 0);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Commands at exact edges behind a held gain read
+    // -------------------------------------------------------------------------
+    // A gain read of entry 255 and one more command wait while a lane-1 peak
+    // fills every pair up to pair last; the command executes at the held
+    // read's lookup edge plus EDGES_BEHIND_LOOKUP. A peak reading gain entry
+    // entry_b comes at pair last + 2 + j (in place of a dense peak for j
+    // below -1). Returns the command's execute edge and the lookup edge of B.
+    task held_trial(input bit write, input logic [15:0] addr, input logic [31:0] data, input int j, input int entry_b,
+                    output longint executed, output longint lookup, output int id);
+      longint d0;
+      longint last;
+      longint pair;
+      int     gain_id;
+      int     seq;
+      stim.mode = MODE_ZERO;
+      cycles(60);
+      d0 = stim.next_edge() + 20;
+      last = d0 + 60;
+      while (stim.next_edge() < d0 - 8) @(clk_tick);
+      seq = model.gain_access_begin(0, 255, 0);
+      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      ring.send(write, addr, data, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+      stim.dense_i = PARITY_DENSE;
+      stim.dense_q = PARITY_DENSE;
+      while (stim.next_edge() < d0) @(clk_tick);
+      stim.mode = MODE_DENSE_FIXED;
+      log_start();
+      peak_at_index(entry_b, last + 2 + j, pair);
+      while (stim.next_edge() <= last) @(clk_tick);
+      stim.mode = MODE_ZERO;
+      if (ring_cycle < ring.commands[id].send_edge + 2) fail("testbench: the command behind the held gain read had not crossed when the peaks ended");
+      ring.wait_done(gain_id);
+      ring.wait_done(id);
+      dispatch_pending();
+      until_cycle(pair + 40);
+      log_stop();
+      executed = log_find(ADDR_GAIN + 16'd255, last) + EDGES_BEHIND_LOOKUP;
+      lookup = log_find(ADDR_GAIN + 16'(entry_b), pair);
+      if (lookup != pair + EDGES_LOOKUP_READ) fail($sformatf("the lookup of the peak at edge %0d read the gain table at edge %0d", pair, lookup));
+    endtask
+
+    // PARITY_CONTROL bit 0 decides a read by its value after the read's macro
+    // edge M: a write that executes at edge W enables every read with M >= W
+    // and disables every read with M >= W (Evansite-CFR interface, section
+    // 4.3). A failing lookup moves one edge a trial across the write.
+    task parity_enable_sweep();
+      int          entry_b;
+      logic [31:0] stored;
+      logic [31:0] value;
+      int          met [4];
+      entry_b = 228;
+      write_threshold_parity(case_threshold[0]);
+      plant(ADDR_GAIN + 16'(entry_b), model.gain_base[entry_b], HALF_LOW, 1, 0, stored);
+      foreach (met[m]) met[m] = 0;
+      for (int enable = 1; enable >= 0; enable--) begin
+        // the lookup's macro edge is at the write's execute edge plus j - 5
+        for (int j = 1; j <= 8; j++) begin
+          longint executed;
+          longint lookup;
+          int     id;
+          bit     want;
+          set_parity_control({2'b00, ~enable[0]});
+          clear_parity();
+          parity_account(0, 0);
+          held_trial(1, ADDR_PARITY_CONTROL, {31'h0, enable[0]}, j, entry_b, executed, lookup, id);
+          parity_control = {2'b00, enable[0]};
+          want = enable ? (lookup >= executed) : (lookup < executed);
+          read_reg(ADDR_STATUS, value);
+          $display("table parity: a failing lookup at edge %0d, a write of PARITY_CONTROL %0d at %0d: bit 6 %0d", lookup, enable, executed, value[6]);
+          if (value[6] !== want) begin
+            fail($sformatf("a failing lookup at edge %0d and a write of PARITY_CONTROL %0d executed at %0d: bit 6 %0d, expected %0d",
+                           lookup, enable, executed, value[6], want));
+          end
+          if (lookup == executed) met[2 * enable] = 1;
+          if (lookup == executed - 1) met[2 * enable + 1] = 1;
+        end
+      end
+      foreach (met[m]) if (!met[m]) fail($sformatf("testbench: the enable sweep missed case %0d (a lookup at or one edge before the write)", m));
+      set_parity_control(3'b001);
+      clear_parity();
+      table_write(ADDR_GAIN + 16'(entry_b), model.gain_base[entry_b]);
+    endtask
+
+    // A ring read of a spectrum word and a lookup can fail at one edge (the
+    // ring read's macro edge is its execute edge plus 3): the spectrum word,
+    // the lower address, is captured. One edge apart, the earlier is.
+    task parity_ring_lookup_sweep();
+      int          entry_b;
+      int          f;
+      logic [31:0] stored;
+      logic [31:0] capture;
+      logic [15:0] addrs [$];
+      logic [1:0]  halves [$];
+      int          readers [$];
+      longint      edges [$];
+      entry_b = 229;
+      f = 300;
+      write_threshold_parity(case_threshold[0]);
+      plant(ADDR_GAIN + 16'(entry_b), model.gain_base[entry_b], HALF_HIGH, 0, 0, stored);
+      plant(ADDR_SPECTRUM + 16'(f), original_word(ADDR_SPECTRUM + 16'(f)), HALF_LOW, 0, 0, stored);
+      for (int k = -1; k <= 1; k++) begin
+        longint executed;
+        longint lookup;
+        longint ring_read;
+        int     id;
+        clear_parity();
+        parity_account(0, 0);
+        // the lookup's macro edge is at the ring read's plus k
+        held_trial(0, ADDR_SPECTRUM + 16'(f), 0, EDGES_BEHIND_LOOKUP + EDGES_RING_READ - 1 + k, entry_b, executed, lookup, id);
+        ring_read = log_find(ADDR_SPECTRUM + 16'(f), executed);
+        if (ring_read != executed + EDGES_RING_READ) begin
+          fail($sformatf("a ring read of spectrum word %0d executed at edge %0d read the macro at edge %0d, expected %0d",
+                         f, executed, ring_read, executed + EDGES_RING_READ));
+        end
+        if (ring.commands[id].rdata !== original_word(ADDR_SPECTRUM + 16'(f))) fail("a failing ring read answered other than the word as stored");
+        addrs = '{ADDR_SPECTRUM + 16'(f), ADDR_GAIN + 16'(entry_b)};
+        halves = '{HALF_LOW, HALF_HIGH};
+        readers = '{READER_RING, READER_DETECTOR};
+        edges = '{ring_read, lookup};
+        $display("table parity: a failing ring read at edge %0d and a failing lookup at %0d", ring_read, lookup);
+        expect_parity(1, first_failure(addrs, halves, readers, edges),
+                      $sformatf("after a failing ring read at edge %0d and a failing lookup at %0d", ring_read, lookup));
+      end
+      clear_parity();
+      table_write(ADDR_GAIN + 16'(entry_b), model.gain_base[entry_b]);
+      table_write(ADDR_SPECTRUM + 16'(f), original_word(ADDR_SPECTRUM + 16'(f)));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Resets
+    // -------------------------------------------------------------------------
+    function bit parity_flag_known_set();
+      return parity_known && parity_flag;
+    endfunction
+
+    // Bit 6 set by one failing lookup of the given entry
+    task parity_set_by_lookup(input int entry, output logic [31:0] capture);
+      longint pair;
+      logic [31:0] stored;
+      plant(ADDR_GAIN + 16'(entry), model.gain_base[entry], HALF_BOTH, 1, 0, stored);
+      parity_account(0, 0);
+      peak_at_index(entry, 0, pair);
+      until_cycle(pair + 40);
+      capture = capture_of(ADDR_GAIN + 16'(entry), HALF_BOTH, READER_DETECTOR);
+      if (!parity_flag_known_set()) expect_parity(1, capture, $sformatf("after a failing lookup of gain entry %0d", entry));
+      else capture = parity_capture;
+      table_write(ADDR_GAIN + 16'(entry), model.gain_base[entry]);
+    endtask
+
+    // rst_n, and STATUS, PARITY_ERROR and PARITY_CONTROL read in the first ring
+    // cycle after it
+    task parity_core_reset(input string when);
+      int ids [3];
+      stim.mode = MODE_NOISE;
+      parity_account(0, 0);
+      stim.core_reset(CORE_RESET_MIN);
+      window_reg = 32'h4000_4000;
+      shift_reg = 32'h0;
+      refused_sticky = 0;
+      stim.set_threshold(32'hFFFF_FFFF);
+      threshold_now = 64'hFFFF_FFFF;
+      parity_control = 3'b000;
+      while (stim.in_reset()) @(ring_tick);
+      ring.send(0, ADDR_STATUS, 0, EXPECT_EITHER, KIND_PLAIN, 0, ids[0]);
+      ring.send(0, ADDR_PARITY_ERROR, 0, EXPECT_EITHER, KIND_PLAIN, 0, ids[1]);
+      ring.send(0, ADDR_PARITY_CONTROL, 0, EXPECT_EITHER, KIND_PLAIN, 0, ids[2]);
+      foreach (ids[n]) ring.wait_done(ids[n]);
+      dispatch_pending();
+      foreach (ids[n]) begin
+        if (!ring.commands[ids[n]].dropped && ring.commands[ids[n]].op == OP_RDATA &&
+            (n == 0 ? ring.commands[ids[n]].rdata[6] !== 1'b0 : ring.commands[ids[n]].rdata !== 32'h0)) begin
+          fail($sformatf("%s read %08h in the first ring cycle after rst_n %s", n == 0 ? "STATUS" : n == 1 ? "PARITY_ERROR" : "PARITY_CONTROL",
+                         ring.commands[ids[n]].rdata, when));
+        end
+      end
+      ring_cycles(8);
+      expect_parity(0, 32'h0, {"after rst_n ", when});
+      expect_reg(ADDR_PARITY_CONTROL, 32'h0, {"PARITY_CONTROL after rst_n ", when});
+    endtask
+
+    task parity_resets();
+      logic [31:0] capture;
+      logic [31:0] value;
+      longint      upper;
+      longint      pair;
+      int          ids [3];
+      int          outcomes [string];
+
+      // rst_n in mid-traffic with bit 6 set and every PARITY_CONTROL bit set
+      write_threshold_parity(case_threshold[0]);
+      parity_set_by_lookup(230, capture);
+      set_parity_control(3'b111);
+      stim.mode = MODE_NOISE;
+      cycles(100);
+      parity_core_reset("in mid-traffic with bit 6 set");
+
+      // the tables keep their contents and parity: the check enabled again,
+      // a plan change alone rebuilds the kernel with no failure (PR-1)
+      set_parity_control(3'b001);
+      set_case_settings(0);
+      build_and_swap(upper);
+      expect_parity(0, 32'h0, "after a plan change without a reload, following rst_n");
+
+      // ring_rst_n alone keeps bit 6, PARITY_ERROR and PARITY_CONTROL; all
+      // three read in the first slots the slice takes after it
+      write_threshold_parity(case_threshold[0]);
+      parity_set_by_lookup(231, capture);
+      set_parity_control(3'b101);
+      // in mid-traffic: samples, foreign packets and commands in flight
+      stim.mode = MODE_NOISE;
+      for (int p = 0; p < 4; p++) begin
+        int id;
+        ring.queue_foreign(4'($urandom_range(1, 15)), 4'($urandom_range(15)), $urandom());
+        ring.send(0, ADDR_WINDOW, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+      end
+      ring_cycles($urandom_range(4, 10));
+      // as after_ring_reset: the command in the first slot the slice takes
+      ring.idle_after_reset(4);
+      ids[0] = ring.queue_command_after_reset(0, ADDR_STATUS, 0, EXPECT_ACCEPT, KIND_PLAIN, 0);
+      ids[1] = ring.queue_command_after_reset(0, ADDR_PARITY_ERROR, 0, EXPECT_ACCEPT, KIND_PLAIN, 0);
+      ids[2] = ring.queue_command_after_reset(0, ADDR_PARITY_CONTROL, 0, EXPECT_ACCEPT, KIND_PLAIN, 0);
+      parity_account(1, 1);
+      ring_reset_now(RING_RESET_MIN);
+      foreach (ids[n]) ring.wait_done(ids[n]);
+      dispatch_pending();
+      foreach (ids[n]) if (ring.commands[ids[n]].dropped) fail("a command in the first slots after ring_rst_n was not taken");
+      if (ring.commands[ids[0]].rdata[6] !== 1'b1) fail($sformatf("STATUS %08h in the first slot after ring_rst_n: bit 6 should be 1", ring.commands[ids[0]].rdata));
+      if (ring.commands[ids[1]].rdata !== capture) fail($sformatf("PARITY_ERROR %08h in the first slots after ring_rst_n, expected %08h", ring.commands[ids[1]].rdata, capture));
+      if (ring.commands[ids[2]].rdata !== 32'h5) fail($sformatf("PARITY_CONTROL %08h in the first slots after ring_rst_n, expected 5", ring.commands[ids[2]].rdata));
+      set_parity_control(3'b001);
+      expect_parity(1, capture, "after ring_rst_n alone");
+      clear_parity();
+
+      // a failure counted while the ring is in reset still sets bit 6
+      begin
+        logic [31:0] stored;
+        plant(ADDR_GAIN + 16'd232, model.gain_base[232], HALF_LOW, 0, 0, stored);
+        parity_account(0, 0);
+        peak_at_index(232, stim.next_edge() + 30, pair);
+        ring.ring_reset(RING_RESET_MIN);
+        while (ring.in_reset()) @(ring_tick);
+        if (clk_cycle < pair + 20) fail("testbench: the ring reset ended before the failing lookup");
+        ring_cycles(6);
+        expect_parity(1, capture_of(ADDR_GAIN + 16'd232, HALF_LOW, READER_DETECTOR), "after a failing lookup during ring_rst_n");
+        table_write(ADDR_GAIN + 16'd232, model.gain_base[232]);
+        clear_parity();
+      end
+
+      // ring_rst_n in each ring cycle of a clearing write, from four ring
+      // cycles before the slice samples its header
+      for (int d = -4; d < 14; d++) begin
+        int    id;
+        string outcome;
+        parity_set_by_lookup(233 + (d & 1), capture);
+        ring.queue_idle(4);
+        ring.send(1, ADDR_STATUS, PARITY_CLEAR, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+        parity_account(0, 0);
+        while (ring.commands[id].send_edge + d > ring_cycle) @(ring_tick);
+        ring_reset_now(RING_RESET_MIN);
+        ring_cycles(4);
+        ring.wait_done(id);
+        dispatch_pending();
+        read_reg(ADDR_STATUS, value);
+        if (!ring.commands[id].dropped && ring.commands[id].op == OP_ACK) begin
+          outcome = "acknowledged";
+          if (value[6] !== 1'b0) fail($sformatf("STATUS %08h after an acknowledged write of 0x40: bit 6 should be 0", value));
+        end else begin
+          outcome = value[6] ? "no answer, kept" : "no answer, cleared";
+        end
+        expect_parity(value[6], capture, $sformatf("after ring_rst_n %0d ring cycles into a clearing write", d));
+        if (outcomes.exists(outcome)) outcomes[outcome]++;
+        else outcomes[outcome] = 1;
+        clear_parity();
+      end
+      foreach (outcomes[o]) $display("table parity: write of 0x40 around a ring reset, %s in %0d cases", o, outcomes[o]);
+      if (!outcomes.exists("no answer, cleared")) fail("testbench: no ring reset cut a clearing write of bit 6 after it executed");
+
+      // rst_n in each ring cycle of a clearing write clears bit 6 and
+      // PARITY_ERROR whatever the write did
+      for (int d = 0; d < 14; d++) begin
+        int id;
+        write_threshold_parity(case_threshold[0]);
+        set_parity_control(3'b001);
+        parity_set_by_lookup(235, capture);
+        ring.send(1, ADDR_STATUS, PARITY_CLEAR, EXPECT_EITHER, KIND_PLAIN, 0, id);
+        while (ring.commands[id].send_edge > ring_cycle) @(ring_tick);
+        ring_cycles(d);
+        cycles($urandom_range(7));
+        parity_core_reset($sformatf("%0d ring cycles into a clearing write", d));
+        ring.wait_done(id);
+        dispatch_pending();
+      end
+    endtask
+
+    // A run on extreme spectrum words with OUT_SHIFT 15: stage 0's
+    // butterflies at twiddle rows 128 to 131 (near 45 degrees) take
+    // differences of full scale, so each component saturates either way,
+    // and the window pass saturates its taps. The kernel is not checked and
+    // never swapped in; the run reaches the saturating arms of both units.
+    task extreme_run();
+      logic [31:0] words [4][2];
+      longint      upper;
+      longint      lower;
+      int          id;
+      words[0] = '{{16'h8000, 16'h7FFF}, {16'h7FFF, 16'h8000}};   // real above full scale
+      words[1] = '{{16'h7FFF, 16'h8000}, {16'h8000, 16'h7FFF}};   // real below
+      words[2] = '{{16'h7FFF, 16'h7FFF}, {16'h8000, 16'h8000}};   // imaginary above
+      words[3] = '{{16'h8000, 16'h8000}, {16'h7FFF, 16'h7FFF}};   // imaginary below
+      stim.mode = MODE_NOISE;
+      set_parity_control(3'b001);
+      for (int n = 0; n < 4; n++) begin
+        table_write(ADDR_SPECTRUM + 16'(128 + n), words[n][0]);
+        table_write(ADDR_SPECTRUM + 16'(640 + n), words[n][1]);
+      end
+      spectrum_loaded = -1;
+      write_window(32'h4000_4000);
+      write_shift(32'h0000_000F);
+      plan_change(id);
+      wait_ready(id, upper, lower);
+      expect_parity(0, parity_capture, "after a run on extreme spectrum words");
+    endtask
+
+    task test_parity();
+      start_run();
+      $display("table parity: step parity_power_up from clk cycle %0d", clk_cycle);
+      parity_power_up();
+      $display("table parity: step parity_ring_reads from clk cycle %0d", clk_cycle);
+      parity_ring_reads();
+      $display("table parity: step parity_detector_reads from clk cycle %0d", clk_cycle);
+      parity_detector_reads();
+      $display("table parity: step parity_clear_sweep from clk cycle %0d", clk_cycle);
+      parity_clear_sweep();
+      $display("table parity: step parity_enable_sweep from clk cycle %0d", clk_cycle);
+      parity_enable_sweep();
+      $display("table parity: step parity_ring_lookup_sweep from clk cycle %0d", clk_cycle);
+      parity_ring_lookup_sweep();
+      $display("table parity: step parity_resets from clk cycle %0d", clk_cycle);
+      parity_resets();
+      extreme_run();
+      finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Engine reads: a clean run's read log
+    // -------------------------------------------------------------------------
+    // Offsets from the first spectrum read of a run, which the engine's fixed
+    // sequence keeps from run to run: each spectrum word's read, each twiddle
+    // row's first read, the window pass's first twiddle read, and the last two
+    // reads of twiddle row 4 (the IFFT's last, stage 2, and the window pass's,
+    // tap 1).
+    longint cal_spectrum [1024];
+    longint cal_twiddle_first [256];
+    int     cal_first_f = 0;
+    longint cal_window_start = -1;
+    longint cal_tw4_ifft = -1;
+    longint cal_tw4_window = -1;
+
+    function int row_digits(int row);
+      return ((row & 3) + ((row >> 2) & 3) + ((row >> 4) & 3) + ((row >> 6) & 3)) % 4;
+    endfunction
+
+    task parity_calibrate(output longint baseline);
+      longint edges [$];
+      int     rows [$];
+      longint first;
+      longint tw_edges [$];
+      int     tw_rows [$];
+      int     n;
+      int     f;
+      for (int i = 0; i < 1024; i++) cal_spectrum[i] = -1;
+      for (int i = 0; i < 256; i++) cal_twiddle_first[i] = -1;
+      log_start();
+      build_and_swap(baseline);
+      log_stop();
+      first = -1;
+      for (int b = 0; b < 4; b++) begin
+        log_edges_of($sformatf("u_spectrum_%0d", b), edges, rows);
+        foreach (edges[e]) begin
+          f = 4 * rows[e] + ((b - row_digits(rows[e]) + 4) % 4);
+          if (cal_spectrum[f] >= 0) fail($sformatf("spectrum word %0d read twice in one run", f));
+          cal_spectrum[f] = edges[e];
+          if (first < 0 || edges[e] < first) first = edges[e];
+        end
+      end
+      for (int i = 0; i < 1024; i++) begin
+        if (cal_spectrum[i] < 0) begin
+          fail($sformatf("spectrum word %0d not read in a run", i));
+          cal_spectrum[i] = first;
+        end
+        cal_spectrum[i] -= first;
+      end
+      for (int i = 1023; i >= 0; i--) if (cal_spectrum[i] == 0) cal_first_f = i;
+      log_edges_of("u_twiddle", tw_edges, tw_rows);
+      n = tw_edges.size();
+      if (n < 256 + 2560) fail($sformatf("testbench: %0d twiddle reads in a run", n));
+      foreach (tw_edges[e]) if (cal_twiddle_first[tw_rows[e]] < 0) cal_twiddle_first[tw_rows[e]] = tw_edges[e] - first;
+      cal_window_start = tw_edges[n - 256] - first;
+      for (int e = 0; e < n; e++) begin
+        if (tw_rows[e] == 4) begin
+          if (tw_edges[e] - first >= cal_window_start) begin
+            if (cal_tw4_window < 0) cal_tw4_window = tw_edges[e] - first;
+          end else begin
+            cal_tw4_ifft = tw_edges[e] - first;
+          end
+        end
+      end
+      $display("table parity: the window pass's first twiddle read comes %0d cycles after a run's first spectrum read", cal_window_start);
+      $display("table parity: twiddle row 4 read last by the IFFT at offset %0d and by the window pass at %0d", cal_tw4_ifft, cal_tw4_window);
+      if (cal_tw4_ifft < 0 || cal_tw4_window < 0 || cal_tw4_window - cal_tw4_ifft < 200) begin
+        fail("testbench: no gap between the IFFT's and the window pass's reads of twiddle row 4");
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // The engine's reads against the interface's Table 9
+    // -------------------------------------------------------------------------
+    // A plan-change command held behind a gain read executes at a known edge
+    // X, and every read of the run it starts must come at the edge the
+    // interface gives (Evansite-CFR interface, section 4.3): spectrum words g,
+    // g + 256, g + 512 and g + 768 at X + 5 + g, the twiddle row
+    // (g mod 2^(8 - s))·2^s of IFFT stage s, group g at X + 6 + 263 s + g
+    // (row 0 in stage 9), and row 4t mod 256 in cycle t (0 to 255) of the
+    // window pass at X + 2638 + t, tap 0's word read but not used; the run
+    // ends at X + 2902.
+    localparam int EDGES_STAGE0_READ  = 5;
+    localparam int EDGES_IFFT_READ    = 6;
+    localparam int EDGES_STAGE        = 263;
+    localparam int EDGES_WINDOW_READ  = 2638;
+    localparam int EDGES_RUN          = 2902;
+
+    task parity_engine_schedule();
+      longint d0;
+      longint last;
+      longint executed;
+      longint upper;
+      longint lower;
+      longint edges [$];
+      int     rows [$];
+      int     expected_row [longint];
+      int     gain_id;
+      int     plan_id;
+      int     seq;
+      int     f;
+      int     bad;
+      int     count;
+      heartbeat_on = 0;
+      stim.mode = MODE_ZERO;
+      set_case_settings(1);
+      cycles(60);
+      d0 = stim.next_edge() + 20;
+      last = d0 + 60;
+      while (stim.next_edge() < d0 - 8) @(clk_tick);
+      seq = model.gain_access_begin(0, 255, 0);
+      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      plan_change_send(plan_id);
+      stim.dense_i = PARITY_DENSE;
+      stim.dense_q = PARITY_DENSE;
+      while (stim.next_edge() < d0) @(clk_tick);
+      stim.mode = MODE_DENSE_FIXED;
+      log_start();
+      while (stim.next_edge() <= last) @(clk_tick);
+      stim.mode = MODE_ZERO;
+      if (ring_cycle < ring.commands[plan_id].send_edge + 2) fail("testbench: the plan-change command had not crossed when the peaks ended");
+      ring.wait_done(gain_id);
+      ring.wait_done(plan_id);
+      dispatch_pending();
+      wait_ready(plan_id, upper, lower);
+      log_stop();
+      executed = log_find(ADDR_GAIN + 16'd255, last) + EDGES_BEHIND_LOOKUP;
+
+      bad = 0;
+      count = 0;
+      for (int b = 0; b < 4; b++) begin
+        log_edges_of($sformatf("u_spectrum_%0d", b), edges, rows);
+        foreach (edges[e]) begin
+          f = 4 * rows[e] + ((b - row_digits(rows[e]) + 4) % 4);
+          count++;
+          if (edges[e] != executed + EDGES_STAGE0_READ + (f % 256)) begin
+            if (bad < 4) fail($sformatf("spectrum word %0d read at edge X + %0d, the interface gives X + %0d", f, edges[e] - executed,
+                                        EDGES_STAGE0_READ + (f % 256)));
+            bad++;
+          end
+        end
+      end
+      if (count != 1024) fail($sformatf("%0d spectrum reads in a run, expected 1,024", count));
+      for (int st = 0; st < 10; st++) begin
+        for (int g = 0; g < 256; g++) begin
+          expected_row[executed + EDGES_IFFT_READ + EDGES_STAGE * st + g] = (st >= 9) ? 0 : ((g % (1 << (8 - st))) << st);
+        end
+      end
+      for (int t = 0; t < 256; t++) expected_row[executed + EDGES_WINDOW_READ + t] = (4 * t) % 256;
+      log_edges_of("u_twiddle", edges, rows);
+      foreach (edges[e]) begin
+        if (!expected_row.exists(edges[e]) || expected_row[edges[e]] != rows[e]) begin
+          if (bad < 8) fail($sformatf("twiddle row %0d read at edge X + %0d, where the interface gives %s", rows[e], edges[e] - executed,
+                                      expected_row.exists(edges[e]) ? $sformatf("row %0d", expected_row[edges[e]]) : "no read"));
+          bad++;
+        end
+      end
+      if (edges.size() != expected_row.size()) begin
+        fail($sformatf("%0d twiddle reads in a run, the interface gives %0d", edges.size(), expected_row.size()));
+      end
+      $display("table parity: a run from a command executed at edge X: %0d spectrum and %0d twiddle reads, %0d off the interface's edges",
+               count, edges.size(), bad);
+      begin
+        logic [31:0] regen;
+        // the run ends at X + 2902 (interface section 4.3), and REGEN_CYCLES
+        // counts from the command's execution to that edge (specification
+        // section 3.4)
+        read_reg(ADDR_REGEN_CYCLES, regen);
+        $display("table parity: REGEN_CYCLES %0d after the run from edge X", regen);
+        if (regen !== EDGES_RUN) fail($sformatf("REGEN_CYCLES %0d after a run from a command executed at edge X, the run ends at X + %0d", regen, EDGES_RUN));
+      end
+      swap_kernel();
+      if (model.kernel_in_service() != 1) fail("the kernel of the scheduled run is not in service");
+      stim.mode = MODE_NOISE;
+      heartbeat_on = 1;
+    endtask
+
+    // Waits for the first spectrum read of the run in progress; returns its edge
+    task run_first_read(output longint first);
+      wait_logged_read(ADDR_SPECTRUM + 16'(cal_first_f), 0, 400, first);
+      if (first < 0) fail("testbench: the run's first spectrum read did not come");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // A run that failed with no command pending
+    // -------------------------------------------------------------------------
+    // The host polls bit 2: engine busy clears with kernel-ready clear, the
+    // table port is open at once, REGEN_CYCLES and the swap count keep their
+    // values, and frame_sync swaps nothing
+    task parity_failed_run(input int plan_id, input logic [31:0] capture, input logic [31:0] regen_before,
+                           input logic [31:0] status_before, input string what);
+      logic [31:0] status;
+      logic [31:0] value;
+      ring.wait_done(plan_id);
+      dispatch_pending();
+      forever begin
+        read_reg(ADDR_STATUS, status);
+        if (status[1]) begin
+          fail($sformatf("STATUS %08h: kernel-ready set by a run that failed (%s)", status, what));
+          break;
+        end
+        if (!status[2]) break;
+        if (clk_cycle - ring.commands[plan_id].send_clk > 2 * REGEN_LIMIT) begin
+          fail($sformatf("engine busy still set %0d cycles after a run that failed (%s)", clk_cycle - ring.commands[plan_id].send_clk, what));
+          break;
+        end
+      end
+      if (clk_cycle - ring.commands[plan_id].answer_clk < cfr_scoreboard::REGEN_MINIMUM) begin
+        fail($sformatf("engine busy clear %0d cycles after the command of a run that failed, before its pass could end (%s)",
+                       clk_cycle - ring.commands[plan_id].answer_clk, what));
+      end
+      model.plan_run_failed();
+      read_reg(ADDR_TWIDDLE + 16'd9, value);
+      if (value !== twiddles[9]) fail($sformatf("twiddle 9 read %08h right after a failed run, expected %08h", value, twiddles[9]));
+      expect_parity(1, capture, what);
+      read_reg(ADDR_REGEN_CYCLES, value);
+      if (value !== regen_before) fail($sformatf("REGEN_CYCLES %0d after a run that failed, %0d before it (%s)", value, regen_before, what));
+      read_reg(ADDR_STATUS, status);
+      if (status[15:8] !== status_before[15:8] || status[0] !== status_before[0] || status[1] || status[2]) begin
+        fail($sformatf("STATUS %08h after a run that failed, %08h before it (%s)", status, status_before, what));
+      end
+      stim.pulse_sync(1);
+      cycles(20);
+      read_reg(ADDR_STATUS, status);
+      if (status[15:8] !== status_before[15:8] || status[1]) begin
+        fail($sformatf("STATUS %08h after frame_sync following a run that failed: a kernel was swapped (%s)", status, what));
+      end
+    endtask
+
+    // WINDOW and OUT_SHIFT of a case sent without waiting for their answers
+    task settings_send(input int case_index);
+      int id;
+      ring.send(1, ADDR_WINDOW, case_window[case_index], EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+      ring.send(1, ADDR_OUT_SHIFT, case_shift[case_index], EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+      window_reg = case_window[case_index];
+      shift_reg = case_shift[case_index];
+    endtask
+
+    task run_state(output logic [31:0] regen, output logic [31:0] status);
+      read_reg(ADDR_REGEN_CYCLES, regen);
+      read_reg(ADDR_STATUS, status);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Runs that fail with no command pending
+    // -------------------------------------------------------------------------
+    task parity_engine_alone();
+      logic [31:0] regen;
+      logic [31:0] status;
+      logic [31:0] stored;
+      logic [31:0] value;
+      longint      first;
+      int          id;
+      int          f;
+      int          k;
+
+      // a spectrum word planted by PARITY_CONTROL bit 1, and a table access
+      // refused while the run goes on: bit 3 set, and kept by a write of 0x40
+      f = $urandom_range(1023);
+      plant(ADDR_SPECTRUM + 16'(f), spectrum_a[f], HALF_LOW, 0, 0, stored);
+      run_state(regen, status);
+      parity_account(0, 0);
+      plan_change(id);
+      cycles(300);
+      expect_refused(0, ADDR_SPECTRUM + 16'd5, 0);
+      refused_sticky = 1;
+      parity_failed_run(id, capture_of(ADDR_SPECTRUM + 16'(f), HALF_LOW, READER_ENGINE), regen, status,
+                        $sformatf("spectrum word %0d failing in stage 0", f));
+      clear_parity();
+      read_status(value);
+      clear_refused();
+      table_write(ADDR_SPECTRUM + 16'(f), spectrum_a[f]);
+
+      // twiddle rows read only by the IFFT, a low parity bit flipped and a
+      // high one planted by PARITY_CONTROL bit 2
+      for (int m = 0; m < 2; m++) begin
+        k = 2 * $urandom_range(60, 120) + 1;
+        plant(ADDR_TWIDDLE + 16'(k), twiddles[k], m == 0 ? HALF_LOW : HALF_HIGH, m == 0, 0, stored);
+        run_state(regen, status);
+        parity_account(0, 0);
+        plan_change(id);
+        parity_failed_run(id, capture_of(ADDR_TWIDDLE + 16'(k), m == 0 ? HALF_LOW : HALF_HIGH, READER_ENGINE), regen, status,
+                          $sformatf("twiddle %0d failing in the IFFT", k));
+        clear_parity();
+        table_write(ADDR_TWIDDLE + 16'(k), twiddles[k]);
+      end
+
+      // twiddle row 4 spoilt between the IFFT's last read of it and the window
+      // pass's: the pass fails alone
+      run_state(regen, status);
+      parity_account(0, 0);
+      log_start();
+      plan_change(id);
+      run_first_read(first);
+      until_cycle(first + (cal_tw4_ifft + cal_tw4_window) / 2);
+      flip_stored(ADDR_TWIDDLE + 16'd4, 14);
+      parity_failed_run(id, capture_of(ADDR_TWIDDLE + 16'd4, HALF_LOW, READER_ENGINE), regen, status,
+                        "twiddle row 4 failing in the window pass");
+      log_stop();
+      flip_stored(ADDR_TWIDDLE + 16'd4, 14);
+      clear_parity();
+
+      // the check switched off in mid-run, before the window pass reads a
+      // spoilt word: no failure, and the kernel is built
+      begin
+        longint upper;
+        longint lower;
+        log_start();
+        plan_change(id);
+        run_first_read(first);
+        until_cycle(first + cal_tw4_ifft + 20);
+        flip_stored(ADDR_TWIDDLE + 16'd4, 33);
+        set_parity_control(3'b000);
+        if (clk_cycle >= first + cal_window_start) fail("testbench: the check was switched off after the window pass began");
+        wait_ready(id, upper, lower);
+        log_stop();
+        flip_stored(ADDR_TWIDDLE + 16'd4, 33);
+        set_parity_control(3'b001);
+        expect_parity(0, parity_capture, "after a run whose spoilt word was read with the check switched off in mid-run");
+        swap_kernel();
+      end
+
+      // the check switched on in mid-run: a spectrum word planted earlier is
+      // read before it and not counted, twiddle row 4 planted by
+      // PARITY_CONTROL bits 1 and 2 fails in the window pass after it
+      set_parity_control(3'b000);
+      f = $urandom_range(1023);
+      plant(ADDR_SPECTRUM + 16'(f), spectrum_a[f], HALF_BOTH, 0, 0, stored);
+      plant(ADDR_TWIDDLE + 16'd4, twiddles[4], HALF_BOTH, 0, 0, stored);
+      run_state(regen, status);
+      parity_account(0, 0);
+      log_start();
+      plan_change(id);
+      run_first_read(first);
+      until_cycle(first + cal_tw4_ifft + 20);
+      set_parity_control(3'b001);
+      if (clk_cycle >= first + cal_window_start) fail("testbench: the check was switched on after the window pass began");
+      parity_failed_run(id, capture_of(ADDR_TWIDDLE + 16'd4, HALF_BOTH, READER_ENGINE), regen, status,
+                        "twiddle row 4 failing in the window pass after the check was switched on");
+      log_stop();
+      clear_parity();
+      table_write(ADDR_SPECTRUM + 16'(f), spectrum_a[f]);
+      table_write(ADDR_TWIDDLE + 16'd4, twiddles[4]);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Runs that fail with a second command (PR-2)
+    // -------------------------------------------------------------------------
+    // The second command is complete when kernel-ready is set by a full run
+    // after the failed pass: never sooner than two runs after the first
+    // command, or one run after the second, and within 6,000 cycles of the
+    // second, for every command that joins a failing run, even one closer
+    // than 3,000 cycles to the first. The kernel of the second command's
+    // settings is swapped in and checked at the output.
+    task joined_result(input int first_id, input int second_id, input logic [31:0] capture, input int settings_case,
+                       input bit limit, input string what);
+      longint upper;
+      longint lower;
+      longint ready_at;
+      wait_ready(second_id, upper, lower, limit);
+      ready_at = ring.commands[second_id].send_clk + upper;
+      $display("table parity: %s: the second command complete %0d cycles after its send, %0d after the first's",
+               what, upper, ready_at - ring.commands[first_id].send_clk);
+      if (ready_at - ring.commands[first_id].answer_clk < 2 * cfr_scoreboard::REGEN_MINIMUM ||
+          ready_at - ring.commands[second_id].answer_clk < cfr_scoreboard::REGEN_MINIMUM) begin
+        fail($sformatf("%s: kernel-ready %0d cycles after the first command and %0d after the second, sooner than a full run after the failed pass",
+                       what, ready_at - ring.commands[first_id].answer_clk, ready_at - ring.commands[second_id].answer_clk));
+      end
+      expect_parity(1, capture, what);
+      clear_parity();
+      swap_kernel();
+      if (model.kernel_in_service() != settings_case) fail($sformatf("%s: kernel %s in service, expected %s", what,
+                                                                    kernel_name(model.kernel_in_service()), kernel_name(settings_case)));
+      cycles(300);
+    endtask
+
+    task parity_engine_joined();
+      int          first_id;
+      int          second_id;
+      int          f;
+      longint      first;
+      longint      read_edge;
+      logic [31:0] stored;
+
+      // in the IFFT before the failing read: the spectrum word read last in
+      // stage 0, a data bit flipped and flipped back once read
+      f = 0;
+      for (int i = 0; i < 1024; i++) if (cal_spectrum[i] > cal_spectrum[f]) f = i;
+      plant(ADDR_SPECTRUM + 16'(f), spectrum_a[f], HALF_LOW, 1, 1, stored);
+      set_case_settings(0);
+      parity_account(0, 0);
+      log_start();
+      plan_change_send(first_id);
+      settings_send(1);
+      plan_change_send(second_id);
+      wait_logged_read(ADDR_SPECTRUM + 16'(f), 0, 2000, read_edge);
+      flip_stored(ADDR_SPECTRUM + 16'(f), 14);
+      log_stop();
+      ring.wait_done(second_id);
+      dispatch_pending();
+      if (read_edge < 0 || ring.commands[second_id].answer_clk >= read_edge) begin
+        fail($sformatf("testbench: the second command was answered at %0d, not before the failing read at %0d",
+                       ring.commands[second_id].answer_clk, read_edge));
+      end
+      joined_result(first_id, second_id, capture_of(ADDR_SPECTRUM + 16'(f), HALF_LOW, READER_ENGINE), 1, 1,
+                    "a command in the IFFT before a failing spectrum read");
+
+      // in the IFFT after the failing read: a word read early in stage 0
+      f = cal_first_f;
+      plant(ADDR_SPECTRUM + 16'(f), spectrum_a[f], HALF_HIGH, 1, 1, stored);
+      parity_account(0, 0);
+      log_start();
+      plan_change(first_id);
+      wait_logged_read(ADDR_SPECTRUM + 16'(f), 0, 2000, read_edge);
+      flip_stored(ADDR_SPECTRUM + 16'(f), 29);
+      log_stop();
+      set_case_settings(0);
+      plan_change_send(second_id);
+      if (read_edge < 0 || ring.commands[second_id].send_clk <= read_edge) fail("testbench: the second command was sent before the failing read");
+      joined_result(first_id, second_id, capture_of(ADDR_SPECTRUM + 16'(f), HALF_HIGH, READER_ENGINE), 0, 1,
+                    "a command in the IFFT after a failing spectrum read");
+
+      // in WINDOW after a spectrum failure planted by PARITY_CONTROL bit 2:
+      // the check is switched off after the failing read, so the full run
+      // that follows reads the word without a failure
+      f = $urandom_range(1023);
+      plant(ADDR_SPECTRUM + 16'(f), spectrum_a[f], HALF_HIGH, 0, 0, stored);
+      set_case_settings(1);
+      parity_account(0, 0);
+      log_start();
+      plan_change(first_id);
+      run_first_read(first);
+      wait_logged_read(ADDR_SPECTRUM + 16'(f), 0, 2000, read_edge);
+      set_parity_control(3'b000);
+      settings_send(0);
+      until_cycle(first + cal_window_start + 10);
+      plan_change_send(second_id);
+      ring.wait_done(second_id);
+      dispatch_pending();
+      log_stop();
+      if (ring.commands[second_id].answer_clk >= first + cal_window_start + 250) begin
+        fail("testbench: the second command was answered after the window pass ended");
+      end
+      joined_result(first_id, second_id, capture_of(ADDR_SPECTRUM + 16'(f), HALF_HIGH, READER_ENGINE), 0, 1,
+                    "a command in WINDOW after a failing spectrum read");
+      set_parity_control(3'b001);
+      table_write(ADDR_SPECTRUM + 16'(f), spectrum_a[f]);
+
+      // a window-pass twiddle failure with a repeat pending: twiddle row 4
+      // spoilt after the IFFT's last read of it and mended after the pass's
+      set_case_settings(0);
+      parity_account(0, 0);
+      log_start();
+      plan_change(first_id);
+      run_first_read(first);
+      until_cycle(first + (cal_tw4_ifft + cal_tw4_window) / 2);
+      flip_stored(ADDR_TWIDDLE + 16'd4, 29);
+      wait_logged_read(ADDR_TWIDDLE + 16'd4, clk_cycle, 2000, read_edge);
+      flip_stored(ADDR_TWIDDLE + 16'd4, 29);
+      settings_send(1);
+      plan_change_send(second_id);
+      ring.wait_done(second_id);
+      dispatch_pending();
+      log_stop();
+      $display("table parity: the window pass read twiddle row 4 %0d cycles after the run's first spectrum read (%0d in the clean run)",
+               read_edge - first, cal_tw4_window);
+      if (read_edge < first + cal_window_start - 20 || read_edge > first + cal_tw4_window + 20) begin
+        fail($sformatf("testbench: twiddle row 4 read at edge %0d, the window pass reads it near %0d", read_edge, first + cal_tw4_window));
+      end
+      if (ring.commands[second_id].answer_clk >= first + cal_window_start + 250) fail("testbench: the second command was answered after the window pass ended");
+      joined_result(first_id, second_id, capture_of(ADDR_TWIDDLE + 16'd4, HALF_HIGH, READER_ENGINE), 1, 1,
+                    "a window-pass twiddle failure with a repeat pending");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // A second command at each edge around the start of a failed pass (WAIT)
+    // -------------------------------------------------------------------------
+    // WAIT lasts one cycle, the one in which the pass would start, so the
+    // second command is held behind a gain read while a lane-1 peak fills
+    // every pair and executes EDGES_BEHIND_LOOKUP edges after the read's
+    // lookup, which the read log gives. Its execute edge moves one edge a
+    // trial across the start of the window pass of a run whose stage 0 read
+    // a spoilt spectrum word; each trial must end as a command in IFFT or
+    // WINDOW does.
+    task wait_trial(input int offset, output longint executed, output longint window_read, output longint nominal);
+      int          first_id;
+      int          second_id;
+      int          gain_id;
+      int          seq;
+      int          f;
+      longint      first;
+      longint      read_edge;
+      longint      last;
+      longint      d0;
+      longint      held;
+      logic [31:0] stored;
+      f = $urandom_range(1023);
+      plant(ADDR_SPECTRUM + 16'(f), spectrum_a[f], HALF_HIGH, 1, 1, stored);
+      set_case_settings(0);
+      parity_account(0, 0);
+      log_start();
+      plan_change_send(first_id);
+      run_first_read(first);
+      wait_logged_read(ADDR_SPECTRUM + 16'(f), 0, 2000, read_edge);
+      flip_stored(ADDR_SPECTRUM + 16'(f), 29);
+      settings_send(1);
+      last = first + cal_window_start + offset - 1 - EDGES_LOOKUP_READ - EDGES_BEHIND_LOOKUP;
+      d0 = last - 50;
+      while (stim.next_edge() < d0 - 8) @(clk_tick);
+      seq = model.gain_access_begin(0, 255, 0);
+      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      plan_change_send(second_id);
+      stim.dense_i = PARITY_DENSE;
+      stim.dense_q = PARITY_DENSE;
+      while (stim.next_edge() < d0) @(clk_tick);
+      stim.mode = MODE_DENSE_FIXED;
+      while (stim.next_edge() <= last) @(clk_tick);
+      stim.mode = MODE_ZERO;
+      if (ring_cycle < ring.commands[second_id].send_edge + 2) fail("testbench: the second command had not crossed when the peaks ended");
+      ring.wait_done(gain_id);
+      ring.wait_done(second_id);
+      dispatch_pending();
+      until_cycle(first + cal_tw4_window + 20);
+      log_stop();
+      held = log_find(ADDR_GAIN + 16'd255, last);
+      executed = held + EDGES_BEHIND_LOOKUP;
+      window_read = log_find(ADDR_TWIDDLE + 16'd4, first + cal_tw4_ifft + 100) - (cal_tw4_window - cal_window_start);
+      nominal = first + cal_window_start;
+      joined_result(first_id, second_id, capture_of(ADDR_SPECTRUM + 16'(f), HALF_HIGH, READER_ENGINE), 1, 1,
+                    $sformatf("a command executed %0d edges from the failed pass's first twiddle read", executed - nominal));
+    endtask
+
+    // A command in the cycle in which the pass would start counts as a command
+    // in WAIT, and the pass starts one cycle later (Evansite-CFR specification,
+    // section 3.4), so exactly one of the edges delays the failed pass's first
+    // twiddle read by one cycle against the run's first spectrum read.
+    task parity_engine_wait();
+      int seen [int];
+      int delayed [$];
+      heartbeat_on = 0;
+      stim.mode = MODE_ZERO;
+      for (int offset = -7; offset <= 2; offset++) begin
+        longint executed;
+        longint window_read;
+        longint nominal;
+        wait_trial(offset, executed, window_read, nominal);
+        seen[int'(executed - nominal)] = 1;
+        if (window_read != nominal) begin
+          delayed.push_back(int'(executed - nominal));
+          $display("table parity: the command executed %0d edges from the pass's first read met WAIT: the pass started %0d cycles late",
+                   executed - nominal, window_read - nominal);
+          if (window_read != nominal + 1) fail($sformatf("a command in WAIT delayed the failed pass by %0d cycles, expected 1", window_read - nominal));
+        end
+      end
+      for (int d = -6; d <= 1; d++) begin
+        if (!seen.exists(d)) fail($sformatf("testbench: no second command executed %0d edges from the failed pass's first twiddle read", d));
+      end
+      if (delayed.size() != 1) fail($sformatf("%0d of the edges around the failed pass's start delayed it, the specification gives one (WAIT)", delayed.size()));
+      stim.mode = MODE_NOISE;
+      heartbeat_on = 1;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Several failures in one cycle
+    // -------------------------------------------------------------------------
+    // The expected capture of failures at the given macro read edges: the
+    // earliest edge, and at one edge the lowest ring address
+    function logic [31:0] first_failure(logic [15:0] addrs [$], logic [1:0] halves [$], int readers [$], longint edges [$]);
+      int best;
+      best = 0;
+      foreach (addrs[n]) begin
+        if (edges[n] < edges[best] || (edges[n] == edges[best] && addrs[n] < addrs[best])) best = n;
+      end
+      return capture_of(addrs[best], halves[best], readers[best]);
+    endfunction
+
+    // One failing run with the given words planted by PARITY_CONTROL, and
+    // optionally a peak whose lookup reads the given failing gain entry at the
+    // edge of a spectrum read plus delta
+    task order_trial(input logic [15:0] addrs [$], input logic [1:0] halves [$], input int gain_entry,
+                     input int aligned_f, input int delta, input string what);
+      logic [31:0] regen;
+      logic [31:0] status;
+      logic [31:0] stored;
+      logic [15:0] all_addrs [$];
+      logic [1:0]  all_halves [$];
+      int          readers [$];
+      longint      edges [$];
+      longint      first;
+      longint      pair;
+      int          id;
+      foreach (addrs[n]) begin
+        plant(addrs[n], addrs[n] >= ADDR_TWIDDLE ? twiddles[addrs[n] - ADDR_TWIDDLE] : spectrum_a[addrs[n] - ADDR_SPECTRUM],
+              halves[n], 0, 0, stored);
+      end
+      if (gain_entry >= 0) plant(ADDR_GAIN + 16'(gain_entry), model.gain_base[gain_entry], HALF_BOTH, 0, 0, stored);
+      run_state(regen, status);
+      parity_account(0, 0);
+      log_start();
+      plan_change_send(id);
+      run_first_read(first);
+      if (gain_entry >= 0) begin
+        pair = first + cal_spectrum[aligned_f] - EDGES_LOOKUP_READ + delta;
+        if (pair < stim.next_edge() + 1) fail("testbench: the aligned peak cannot be placed in time");
+        peak_at_index(gain_entry, pair, pair);
+      end
+      until_cycle(first + 300);
+      foreach (addrs[n]) begin
+        all_addrs.push_back(addrs[n]);
+        all_halves.push_back(halves[n]);
+        readers.push_back(READER_ENGINE);
+        edges.push_back(log_find(addrs[n], first));
+        if (edges[n] < 0) fail($sformatf("testbench: table address %04h not read in the first 300 cycles of the run", addrs[n]));
+      end
+      if (gain_entry >= 0) begin
+        all_addrs.push_back(ADDR_GAIN + 16'(gain_entry));
+        all_halves.push_back(HALF_BOTH);
+        readers.push_back(READER_DETECTOR);
+        edges.push_back(log_find(ADDR_GAIN + 16'(gain_entry), first - 20));
+        if (edges[edges.size() - 1] != first + cal_spectrum[aligned_f] + delta) begin
+          fail($sformatf("testbench: the peak's lookup read at edge %0d, aimed at %0d", edges[edges.size() - 1],
+                         first + cal_spectrum[aligned_f] + delta));
+        end
+      end
+      log_stop();
+      parity_failed_run(id, first_failure(all_addrs, all_halves, readers, edges), regen, status, what);
+      clear_parity();
+      foreach (addrs[n]) begin
+        table_write(addrs[n], addrs[n] >= ADDR_TWIDDLE ? twiddles[addrs[n] - ADDR_TWIDDLE] : spectrum_a[addrs[n] - ADDR_SPECTRUM]);
+      end
+      if (gain_entry >= 0) table_write(ADDR_GAIN + 16'(gain_entry), model.gain_base[gain_entry]);
+    endtask
+
+    task parity_engine_order();
+      logic [15:0] addrs [$];
+      logic [1:0]  halves [$];
+      int          f;
+      int          k;
+      int          entry;
+      heartbeat_on = 0;
+      stim.mode = MODE_ZERO;
+      write_threshold_parity(case_threshold[0]);
+      entry = 236;
+
+      // the four words of one stage-0 read, the lowest in bank 3
+      addrs = '{ADDR_SPECTRUM + 16'd3, ADDR_SPECTRUM + 16'd259, ADDR_SPECTRUM + 16'd515, ADDR_SPECTRUM + 16'd771};
+      halves = '{HALF_BOTH, HALF_LOW, HALF_HIGH, HALF_LOW};
+      order_trial(addrs, halves, -1, 0, 0, "four spectrum words failing in one read");
+
+      // a spectrum word read at least 60 cycles into stage 0 together with the
+      // first read of a twiddle row, and a peak's lookup at the same edge
+      f = -1;
+      k = -1;
+      for (int i = 0; i < 1024 && f < 0; i++) begin
+        if (cal_spectrum[i] >= 60) begin
+          for (int r = 0; r < 256 && f < 0; r++) begin
+            if (cal_twiddle_first[r] == cal_spectrum[i] && r != 4 && r != 9) begin
+              f = i;
+              k = r;
+            end
+          end
+        end
+      end
+      if (f < 0) begin
+        fail("testbench: no stage-0 edge reads a spectrum word and a twiddle row for the first time");
+        f = 100;
+        k = 10;
+      end
+      addrs = '{ADDR_SPECTRUM + 16'(f), ADDR_TWIDDLE + 16'(k)};
+      halves = '{HALF_LOW, HALF_HIGH};
+      order_trial(addrs, halves, entry, f, 0, "a spectrum word, a twiddle row and a lookup failing at one edge");
+      addrs = '{ADDR_TWIDDLE + 16'(k)};
+      halves = '{HALF_BOTH};
+      order_trial(addrs, halves, entry, f, 0, "a twiddle row and a lookup failing at one edge");
+      addrs = '{ADDR_SPECTRUM + 16'(f)};
+      halves = '{HALF_LOW};
+      order_trial(addrs, halves, entry, f, -1, "a lookup failing one edge before a spectrum word");
+
+      // each pair of the four words of one stage-0 read, in each of the four
+      // bank orders (the word g + 256 q lies in bank (digits of g + q) mod 4):
+      // the lower word is captured with its own half bits
+      for (int d = 0; d < 4; d++) begin
+        int g;
+        g = -1;
+        for (int c = 40; c < 256 && g < 0; c++) if (row_digits(c) == d) g = c;
+        for (int q1 = 0; q1 < 3; q1++) begin
+          for (int q2 = q1 + 1; q2 < 4; q2++) begin
+            addrs = '{ADDR_SPECTRUM + 16'(g + 256 * q2), ADDR_SPECTRUM + 16'(g + 256 * q1)};
+            halves = '{HALF_HIGH, HALF_LOW};
+            order_trial(addrs, halves, -1, 0, 0, $sformatf("spectrum words %0d and %0d failing in one read", g + 256 * q1, g + 256 * q2));
+          end
+        end
+      end
+      stim.mode = MODE_NOISE;
+    endtask
+
+    task test_parity_engine();
+      longint baseline;
+      start_run();
+      stim.mode = MODE_NOISE;
+      load_all_tables(0);
+      load_settings(0);
+      threshold_now = case_threshold[0];
+      set_parity_control(3'b001);
+      parity_calibrate(baseline);
+      $display("table parity: step parity_engine_schedule from clk cycle %0d", clk_cycle);
+      parity_engine_schedule();
+      stim.mode = MODE_NOISE;
+      heartbeat_period = 150;
+      heartbeat_on = 1;
+      $display("table parity: step parity_engine_alone from clk cycle %0d", clk_cycle);
+      parity_engine_alone();
+      $display("table parity: step parity_engine_joined from clk cycle %0d", clk_cycle);
+      parity_engine_joined();
+      $display("table parity: step parity_engine_wait from clk cycle %0d", clk_cycle);
+      parity_engine_wait();
+      $display("table parity: step parity_engine_order from clk cycle %0d", clk_cycle);
+      parity_engine_order();
+      finish_run();
+    endtask
+
+    // =========================================================================
     // Run selection
     // =========================================================================
     task run(string name);
@@ -2606,6 +4426,10 @@ package cfr_tests_pkg;
         "peak_missed":   test_peak_missed();
         "output_saturated": test_output_saturated();
         "status_flags":  test_status_flags();
+        "reset_ring_both": test_reset_ring_both();
+        "engine_states_access": test_engine_states_access();
+        "parity":        test_parity();
+        "parity_engine": test_parity_engine();
         default: begin
           fail({"unknown run ", name});
           $display("BENCH FAIL");
@@ -2709,6 +4533,8 @@ module evansite_cfr_tb;
     in_valid   <= stim.in_valid;
     in_data    <= stim.in_data;
     frame_sync <= stim.frame_sync;
+    clk_edge_time = $realtime;
+    if (edge_map_on) edge_map[longint'($rtoi(clk_edge_time * 1000.0 + 0.5))] = clk_cycle;
     -> clk_tick;
   end
 
