@@ -36,3 +36,7 @@ eco_output_saturated,metal_eco,27.7,0,11.2,,0,15271
 eco_output_saturated,metal_eco,29.9,0,5.0,,0,15166
 release_4_1,signoff,27.7,0,11.2,,0,15271
 release_4_1,signoff,29.9,0,5.0,,0,15166
+first_synthesis_parity,synth,-63.5,-9167.1,,,,13909
+trial_placement_parity,place,24.4,0,,,,15193
+first_full_pass_parity,signoff,22.1,0,11.7,11,0,15468
+first_full_pass_parity,signoff,128.1,0,11.7,11,0,15468

@@ -101,6 +101,57 @@ evansite_cfr_eco_1200_ir,setup_slack_ns,0.027705
 evansite_cfr_eco_1200_ir,synth_cells,44637
 evansite_cfr_eco_1200_ir,timed_endpoints,33762
 evansite_cfr_eco_1200_ir,wire_length_um,408355
+evansite_cfr_parity,bench_latency_cycles,80
+evansite_cfr_parity,bench_regen_cycles,2973
+evansite_cfr_parity,bench_samples_per_cycle,2
+evansite_cfr_parity,cell_area_um2,7960.59
+evansite_cfr_parity,core_area_um2,30717.3
+evansite_cfr_parity,die_area_um2,32896.1
+evansite_cfr_parity,excepted_endpoints,416
+evansite_cfr_parity,exceptions,9
+evansite_cfr_parity,hold_slack_ns,0.011667
+evansite_cfr_parity,latency_spread_cycles,0
+evansite_cfr_parity,max_delays_ns,18.9412
+evansite_cfr_parity,period_ns,0.941176
+evansite_cfr_parity,power_mw,24.6748
+evansite_cfr_parity,setup_slack_ns,0.128117
+evansite_cfr_parity,synth_cells,45094
+evansite_cfr_parity,timed_endpoints,34392
+evansite_cfr_parity,wire_length_um,400262
+evansite_cfr_parity_1200,bench_latency_cycles,80
+evansite_cfr_parity_1200,bench_regen_cycles,3012
+evansite_cfr_parity_1200,bench_samples_per_cycle,2
+evansite_cfr_parity_1200,cell_area_um2,7960.59
+evansite_cfr_parity_1200,core_area_um2,30717.3
+evansite_cfr_parity_1200,die_area_um2,32896.1
+evansite_cfr_parity_1200,excepted_endpoints,416
+evansite_cfr_parity_1200,exceptions,9
+evansite_cfr_parity_1200,hold_slack_ns,0.011667
+evansite_cfr_parity_1200,latency_spread_cycles,0
+evansite_cfr_parity_1200,max_delays_ns,18.8333
+evansite_cfr_parity_1200,period_ns,0.833333
+evansite_cfr_parity_1200,power_mw,27.0265
+evansite_cfr_parity_1200,setup_slack_ns,0.022136
+evansite_cfr_parity_1200,synth_cells,45094
+evansite_cfr_parity_1200,timed_endpoints,34392
+evansite_cfr_parity_1200,wire_length_um,400262
+evansite_cfr_parity_1200_ir,bench_latency_cycles,80
+evansite_cfr_parity_1200_ir,bench_regen_cycles,3012
+evansite_cfr_parity_1200_ir,bench_samples_per_cycle,2
+evansite_cfr_parity_1200_ir,cell_area_um2,7960.59
+evansite_cfr_parity_1200_ir,core_area_um2,30717.3
+evansite_cfr_parity_1200_ir,die_area_um2,32896.1
+evansite_cfr_parity_1200_ir,excepted_endpoints,416
+evansite_cfr_parity_1200_ir,exceptions,9
+evansite_cfr_parity_1200_ir,hold_slack_ns,0.011667
+evansite_cfr_parity_1200_ir,latency_spread_cycles,0
+evansite_cfr_parity_1200_ir,max_delays_ns,18.8333
+evansite_cfr_parity_1200_ir,period_ns,0.833333
+evansite_cfr_parity_1200_ir,power_mw,81.0265
+evansite_cfr_parity_1200_ir,setup_slack_ns,0.022136
+evansite_cfr_parity_1200_ir,synth_cells,45094
+evansite_cfr_parity_1200_ir,timed_endpoints,34392
+evansite_cfr_parity_1200_ir,wire_length_um,400262
 evansite_cfr_wide,bench_latency_cycles,80
 evansite_cfr_wide,bench_regen_cycles,2973
 evansite_cfr_wide,bench_samples_per_cycle,2

@@ -14,14 +14,14 @@ grade's functional constraints: scan flops, clock gates, 5% OCV, the
 SRAMs' 10% derate and the clock uncertainty in, ideal clocks and
 placement wires.
 
-======================  ===============  ===============
-Figure                  Base, 941.176 ps Grade, 833.333 ps
-======================  ===============  ===============
-Setup WNS, SS           +132.3 ps        +24.4 ps
-Setup TNS, SS           0                0
-Share of the period     +14.1%           +2.9%
-Worst parity path       +204.6 ps        +96.7 ps
-======================  ===============  ===============
+======================  ================  =================
+Figure                  Base, 941.176 ps  Grade, 833.333 ps
+======================  ================  =================
+Setup WNS, SS           +132.3 ps         +24.4 ps
+Setup TNS, SS           0                 0
+Share of the period     +14.1%            +2.9%
+Worst parity path       +204.6 ps         +96.7 ps
+======================  ================  =================
 
 Both grades meet timing at placement, so no path needed an RTL change. The
 worst ends are the pulse generators' partial products and the engine's
