@@ -733,17 +733,32 @@ keep-out of a quarter of the width by a third of the height at the
 north-east corner and release 3.0's core margins. The estimate is about 458
 rows, a die near 256.0 to 256.5 by 128.0 to 128.25 µm, 700 to 830 µm²
 larger than release 4.0's 2:1 die (Evansite-CFR specification, section
-12.7). The die, the keep-out's corner and the pin positions are set at the
-freeze and given here then (outline: set at freeze). Every port keeps its
-edge and layer, and the pins, chosen afresh once, are then held to the
-part's committed abstract (``views/evansite_cfr_parity.lef``).
+12.7). At the freeze (run ``rtl_freeze_parity``) the part took 459 rows:
+the die is 256.500 x 128.250 µm (32,896.125 µm²), the core 247.860 x
+123.930 µm, and the keep-out reaches the die's north-east corner from
+(192.348, 85.320) µm. Every port keeps its edge and layer, and the pins,
+chosen afresh once by the pin placer, are held to the part's committed
+abstract (``views/evansite_cfr_parity.lef``). Table 12 gives where they
+lie, in µm along each edge from the die's south-west corner.
+
+=====================  =====  =====  ===============
+Ports                  Edge   Layer  Place
+=====================  =====  =====  ===============
+``in_*`` (65)          west   M4     88.716 to 94.860
+``out_*`` (65)         east   M4     37.836 to 43.980
+``clk``                north  M5     187.404
+``scan_*`` (17)        north  M5     141.132 to 142.668
+``frame_sync``         south  M5     128.268
+``rst_n``              south  M5     139.596
+``ring_*`` (70)        south  M5     153.900 to 160.524
+=====================  =====  =====  ===============
 
 Views
 -----
 
 ``make views`` at the head writes the parity part's views into
 ``build/parity/flow/views/``, and ``make views-commit`` copies the abstract
-and the timing views into ``views/``. Table 12 lists them. The cell is
+and the timing views into ``views/``. Table 13 lists them. The cell is
 ``evansite_cfr`` in every view, and the libraries are named after their
 files (``evansite_cfr_parity_SS`` and so on). The views' checks of section
 2 run on them as on release 4.0's.

@@ -1755,15 +1755,33 @@ Each figure names the run or report that gave it.
   rewrites it, so a command that joins such a run is not completed by the
   full run that follows. A command that joins a failing run during its
   IFFT, closer than the host's 3,000 cycles to the command before, is
-  completed 5,916 cycles after it at the base part in the reference model,
-  and about 5,980 at the grade, with little margin under 6,000
-  (section 12.5).
+  completed 5,916 cycles after it at the base part in the reference model.
+  The bench measured at most 5,894 cycles at the base part and 5,842 at
+  the grade (run ``first_full_pass_parity``), so the margin under 6,000 is
+  about 100 cycles (section 12.5).
 * A ring read cut by ``ring_rst_n`` after it has read the table is still
   checked, so bit 6 may be set by a read that is never answered.
-* The outline, the die area and the cell count of the parity part are
-  estimates until its first synthesis and RTL freeze (section 12.7). The
-  256x34 macro's timing, clock pin and energy rest on the kit's abstract,
-  typical-only views.
+* The 256x34 macro's timing, clock pin and energy rest on the kit's
+  abstract, typical-only views.
+* Two existing paths gained logic for the function: the engine's
+  next-state logic of WINDOW takes the failed pass (+481 ps of slack at
+  the grade's ideal clocks), and the register read multiplexer takes the
+  two new registers. The check's own trees add only a load to each
+  macro's read data.
+* The capture order among the four spectrum banks compares row bits 7:6
+  alone, which holds because a stage-0 group reads points 256 apart and a
+  ring read touches one bank. A simulation-only assertion guards it. One
+  mutant of that comparison survives the bench; from the ports it behaves
+  as an equivalent, which is not proved. One branch of it cannot be
+  reached and stays uncovered.
+* The port-opening assertion accepts an opening with kernel-ready clear in
+  the cycle engine busy falls only after a counted engine failure; the
+  configuration unit cannot see the exact cycle the failed pass ends, so
+  that cycle is not checked there (the bench checks it from the ports).
+* The bench does not cover a failing ring read cut by ``ring_rst_n``, a
+  detector failure during a spectrum or twiddle write, or the bits 1 and 2
+  at the macro's write edge (only in command order). The core-in-reset
+  qualification of a read cannot be reached from the ports.
 
 12. Table parity (release 5.0)
 ==============================
@@ -1974,8 +1992,8 @@ and one gain word, two halves each) and two 16-bit trees for the write. The
 flops hold the read-valid bits, the parity bits read, the read addresses
 carried to the registered results, the 20-bit capture register and the
 three control fields. The first synthesis of the part counts the cells
-against this estimate (run ``first_synthesis_parity``, figures at first
-synthesis).
+against this estimate (run ``first_synthesis_parity``): the units that
+hold the check grew by 593 cells and 151 flops, 94.0 µm² of cells.
 
 The outline is the 2:1 rectangle of the requirements, sized from the
 synthesized netlist at this part's RTL freeze by 52% starting utilization
@@ -1986,19 +2004,24 @@ check count each macro by its LEF box: a ``fakeram7_256x34`` takes
 375.1 µm² against 351.1 µm², so the six add 143.6 µm² and the 21 macros
 take 7,507.1 µm². Release 4.0's 2:1 die holds 52.50%, not 52%, so with about
 100 µm² of new cells the part needs about 458 rows. Table 32 gives the
-estimate and the outline fixed at freeze.
+estimate and the outline fixed at freeze (run ``rtl_freeze_parity``). The
+cell area is counted as the floorplan counts it, each flop as its scan
+twin. The drawn keep-out is the requirements' rectangle from 0.75 W and
+2/3 H, snapped down onto the site and row grid, so it reaches the die's
+north-east corner from (192.348, 85.320) µm; the starting utilization is
+taken over the core less the unsnapped rectangle from (192.375, 85.500) µm.
 
-=============================  ===================================  ======================
+=============================  ===================================  =========================
 Item                           Estimate                             At RTL freeze
-=============================  ===================================  ======================
+=============================  ===================================  =========================
 Macros, by LEF box             7,507.1 µm², 21 macros               7,507.1 µm²
-Cells after scan               release 4.0's and about 100 µm²      (set at freeze)
-Rows                           about 458                            (set at freeze)
-Die                            256.0 to 256.5 x 128.0 to 128.25 µm  (set at freeze)
-Die area over release 4.0's    700 to 830 µm² (32,070.3 µm²)        (set at freeze)
-Keep-out                       a quarter of W by a third of H       (set at freeze)
-Starting utilization           52%                                  (set at freeze)
-=============================  ===================================  ======================
+Cells after scan               release 4.0's and about 100 µm²      7,207.3 µm² (+103.8)
+Rows                           about 458                            459
+Die                            256.0 to 256.5 x 128.0 to 128.25 µm  256.500 x 128.250 µm
+Die area over release 4.0's    700 to 830 µm² (32,070.3 µm²)        825.8 µm² (32,896.125)
+Keep-out                       a quarter of W by a third of H       64.152 x 42.930 µm
+Starting utilization           52%                                  52.01%
+=============================  ===================================  =========================
 
 The die area joins the part's locked limits at the freeze, and the
 floorplan check holds the starting utilization to it. The pins keep their
