@@ -641,7 +641,7 @@ check-design-grade: design.json design_1200.json flow/grade_design.py
 	@echo "check-design-grade: failed on a grade file that differs beyond the period"
 
 # The test command: design, bench, mutants and coverage of the base part,
-# the grade's design file, bench and coverage, the model's checks, the
+# the grade's design file, bench, mutants and coverage, the model's checks, the
 # bench from random starts with its fault tests, the peak-missed flag's
 # fault tests, the four-state reset check of the RTL with its fault tests,
 # then the flow through global placement, stitching and spares on the
@@ -651,7 +651,7 @@ check-design-grade: design.json design_1200.json flow/grade_design.py
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 	$(MAKE) --no-print-directory check-design-grade
-	signoff run $(SIGNOFF_GRADE_CONFIG) --only design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_1200
+	signoff run $(SIGNOFF_GRADE_CONFIG) --only design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_1200
 	$(MAKE) --no-print-directory -C model check fault cases-check
 	$(MAKE) --no-print-directory -C tb random-start assert-fault bench-fault
 	$(MAKE) --no-print-directory peak-missed-faults
