@@ -640,27 +640,37 @@ check-design-grade: design.json design_1200.json flow/grade_design.py
 	@grep -q 'is not design file design.json' $(CI_DIR)/design_grade_fault.log
 	@echo "check-design-grade: failed on a grade file that differs beyond the period"
 
-# The test command: design, bench, mutants and coverage of the base part,
-# the grade's design file, bench, mutants and coverage, the model's checks, the
-# bench from random starts with its fault tests, the peak-missed flag's
-# fault tests, the four-state reset check of the RTL with its fault tests,
-# then the flow through global placement, stitching and spares on the
-# grade's constraints with its checks and their fault tests, the metal-only
-# stage's fault tests, the equivalence of the placed netlist with the RTL
-# and its fault test, and the grade's constraints on the placed DEF.
+# The test command, in three groups that run side by side: the sign-off
+# command on the design, bench, mutants and coverage at both grades; the
+# grade's design file, the model's checks, the bench from random starts with
+# its fault tests, the peak-missed flag's fault tests and the four-state
+# reset check of the RTL with its fault tests; and the flow through global
+# placement, stitching and spares on the grade's constraints with its checks
+# and their fault tests, the metal-only stage's fault tests, the equivalence
+# of the placed netlist with the RTL and its fault test, and the grade's
+# constraints on the placed DEF.
+.PHONY: ci-function ci-checks ci-layout
+
 ci:
+	$(MAKE) --no-print-directory -j 3 ci-function ci-checks ci-layout
+	@echo "ci: 11 passed, 0 failed"
+
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
-	$(MAKE) --no-print-directory check-design-grade
 	signoff run $(SIGNOFF_GRADE_CONFIG) --only design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_1200
+
+ci-checks:
+	$(MAKE) --no-print-directory check-design-grade
 	$(MAKE) --no-print-directory -C model check fault cases-check
 	$(MAKE) --no-print-directory -C tb random-start assert-fault bench-fault
 	$(MAKE) --no-print-directory peak-missed-faults
 	$(MAKE) --no-print-directory check-reset-rtl fault-reset-state fault-reset-parity fault-reset-held
+
+ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory eco-stage-faults eco-tree-faults
 	$(MAKE) --no-print-directory equiv-place equiv-fault
 	signoff run $(SIGNOFF_GRADE_CONFIG) --early $(FLOW_DIR)/spares.def --out $(CI_DIR)/early
-	@echo "ci: 11 passed, 0 failed"
 
 # Timing groups alone, at the grade, whose parasitics the ECO reads
 signoff-timing: layout
