@@ -2362,10 +2362,13 @@ package cfr_tests_pkg;
       end
     endtask
 
-    // A write of 0x30 clears bits 4 and 5 together or neither. A ring reset
+    // A write of 0x70 clears bits 4, 5 and 6 together or none. A ring reset
     // cancels it at a clk edge that the bench does not know, so the last peak
     // pair is moved one edge at a time across that edge, and then again
-    // around it from other clk phases.
+    // around it from other clk phases. Bit 6 is set before each trial by a
+    // ring read of a spectrum word planted with a failing low half.
+    localparam logic [15:0] CANCEL_WORD = ADDR_SPECTRUM + 16'd5;
+
     task cancel_trial(input int offset, input int phase, output bit used, output bit cleared);
       longint d0;
       longint start;
@@ -2375,6 +2378,10 @@ package cfr_tests_pkg;
       int     seq;
       logic [31:0] value;
       stim.mode = MODE_ZERO;
+      parity_account(0, 0);
+      table_read(CANCEL_WORD, value);
+      read_reg(ADDR_STATUS, value);
+      if (value[6] !== 1'b1) fail($sformatf("STATUS %08h after a ring read of a failing spectrum word: table parity bit 6 should be 1", value));
       cycles(200 + phase);
       earlier = model.saturated_count();
       d0 = stim.next_edge() + 12;
@@ -2382,7 +2389,7 @@ package cfr_tests_pkg;
       while (stim.next_edge() < d0 + 44) @(clk_tick);
       seq = model.gain_access_begin(0, 255, 0);
       ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
-      ring.send(1, ADDR_STATUS, 32'h0000_0030, EXPECT_ACCEPT, KIND_PLAIN, 0, clear_id);
+      ring.send(1, ADDR_STATUS, 32'h0000_0070, EXPECT_ACCEPT, KIND_PLAIN, 0, clear_id);
       while (ring_cycle < ring.commands[clear_id].send_edge + 1) @(ring_tick);
       ring.ring_reset(RING_RESET_MIN);
       start = clk_cycle;
@@ -2399,7 +2406,11 @@ package cfr_tests_pkg;
       read_reg(ADDR_STATUS, value);
       cleared = !value[5];
       if (used && value[5] !== value[4]) begin
-        fail($sformatf("STATUS %08h after a write of 0x30 cut by a ring reset: bits 4 and 5 should be cleared together or kept together",
+        fail($sformatf("STATUS %08h after a write of 0x70 cut by a ring reset: bits 4 and 5 should be cleared together or kept together",
+                       value));
+      end
+      if (used && value[6] !== value[5]) begin
+        fail($sformatf("STATUS %08h after a write of 0x70 cut by a ring reset: bits 5 and 6 should be cleared together or kept together",
                        value));
       end
       if (model.saturated_count() != earlier + 1) begin
@@ -2412,6 +2423,13 @@ package cfr_tests_pkg;
       int kept_count;
       int first_kept;
       int kept_after;
+      logic [2:0]  control;
+      logic [31:0] word;
+      logic [31:0] stored;
+      control = parity_control;
+      set_parity_control(3'b001);
+      table_read(CANCEL_WORD, word);
+      plant(CANCEL_WORD, word, HALF_LOW, 0, 0, stored);
       first_kept = -1;
       cleared_count = 0;
       kept_count = 0;
@@ -2440,8 +2458,11 @@ package cfr_tests_pkg;
           else kept_count++;
         end
       end
-      $display("output saturated: writes of 0x30 cut by a ring reset, %0d cleared both bits and %0d kept both, first kept %0d edges after the reset",
+      $display("output saturated: writes of 0x70 cut by a ring reset, %0d cleared the bits and %0d kept them, first kept %0d edges after the reset",
                cleared_count, kept_count, first_kept);
+      table_write(CANCEL_WORD, word);
+      clear_parity();
+      set_parity_control(control);
     endtask
 
     // -------------------------------------------------------------------------
@@ -4039,6 +4060,9 @@ package cfr_tests_pkg;
     // second, for every command that joins a failing run, even one closer
     // than 3,000 cycles to the first. The kernel of the second command's
     // settings is swapped in and checked at the output.
+    // kernel-ready edge of the last joined run
+    longint joined_ready_at;
+
     task joined_result(input int first_id, input int second_id, input logic [31:0] capture, input int settings_case,
                        input bit limit, input string what);
       longint upper;
@@ -4046,6 +4070,7 @@ package cfr_tests_pkg;
       longint ready_at;
       wait_ready(second_id, upper, lower, limit);
       ready_at = ring.commands[second_id].send_clk + upper;
+      joined_ready_at = ready_at;
       $display("table parity: %s: the second command complete %0d cycles after its send, %0d after the first's",
                what, upper, ready_at - ring.commands[first_id].send_clk);
       if (ready_at - ring.commands[first_id].answer_clk < 2 * cfr_scoreboard::REGEN_MINIMUM ||
@@ -4247,6 +4272,85 @@ package cfr_tests_pkg;
       heartbeat_on = 1;
     endtask
 
+    // A command at the end of a failed pass, held behind a gain read as in
+    // wait_trial. A failed pass ends about 264 edges after its first twiddle
+    // read, and a command that executes in that cycle meets the pass's end
+    // directly, not through the pending-command flag, so the sweep puts the
+    // second command on each edge from well before that cycle to after it.
+    localparam int PASS_END = 264;
+
+    task end_trial(input int offset, output longint executed, output longint nominal, output longint completed);
+      int          first_id;
+      int          second_id;
+      int          gain_id;
+      int          seq;
+      int          f;
+      longint      first;
+      longint      read_edge;
+      longint      last;
+      longint      d0;
+      logic [31:0] stored;
+      f = $urandom_range(1023);
+      plant(ADDR_SPECTRUM + 16'(f), spectrum_a[f], HALF_LOW, 1, 1, stored);
+      set_case_settings(0);
+      parity_account(0, 0);
+      log_start();
+      plan_change_send(first_id);
+      run_first_read(first);
+      wait_logged_read(ADDR_SPECTRUM + 16'(f), 0, 2000, read_edge);
+      flip_stored(ADDR_SPECTRUM + 16'(f), 14);
+      settings_send(1);
+      nominal = first + cal_window_start + PASS_END;
+      last = nominal + offset - 1 - EDGES_LOOKUP_READ - EDGES_BEHIND_LOOKUP;
+      d0 = last - 50;
+      while (stim.next_edge() < d0 - 8) @(clk_tick);
+      seq = model.gain_access_begin(0, 255, 0);
+      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      plan_change_send(second_id);
+      stim.dense_i = PARITY_DENSE;
+      stim.dense_q = PARITY_DENSE;
+      while (stim.next_edge() < d0) @(clk_tick);
+      stim.mode = MODE_DENSE_FIXED;
+      while (stim.next_edge() <= last) @(clk_tick);
+      stim.mode = MODE_ZERO;
+      if (ring_cycle < ring.commands[second_id].send_edge + 2) fail("testbench: the second command had not crossed when the peaks ended");
+      ring.wait_done(gain_id);
+      ring.wait_done(second_id);
+      dispatch_pending();
+      until_cycle(nominal + 40);
+      log_stop();
+      executed = log_find(ADDR_GAIN + 16'd255, last) + EDGES_BEHIND_LOOKUP;
+      joined_result(first_id, second_id, capture_of(ADDR_SPECTRUM + 16'(f), HALF_LOW, READER_ENGINE), 1, 1,
+                    $sformatf("a command executed %0d edges from the end of a failed pass", executed - nominal));
+      completed = joined_ready_at - ring.commands[first_id].send_clk;
+    endtask
+
+    // Every command must be completed by a run, whether it executes before,
+    // in or after the cycle in which the failed pass ends.
+    task parity_engine_end();
+      int     seen [int];
+      longint earliest;
+      longint latest;
+      heartbeat_on = 0;
+      stim.mode = MODE_ZERO;
+      for (int offset = -3; offset <= 4; offset++) begin
+        longint executed;
+        longint nominal;
+        longint completed;
+        end_trial(offset, executed, nominal, completed);
+        seen[int'(executed - nominal)] = 1;
+        if (offset == -3) earliest = completed;
+        latest = completed;
+      end
+      // a command after the pass's end starts a run of its own, later
+      if (latest <= earliest) fail("testbench: no second command of the sweep executed after the end of the failed pass");
+      for (int d = -2; d <= 3; d++) begin
+        if (!seen.exists(d)) fail($sformatf("testbench: no second command executed %0d edges from the end of a failed pass", d));
+      end
+      stim.mode = MODE_NOISE;
+      heartbeat_on = 1;
+    endtask
+
     // -------------------------------------------------------------------------
     // Several failures in one cycle
     // -------------------------------------------------------------------------
@@ -4401,6 +4505,8 @@ package cfr_tests_pkg;
       parity_engine_joined();
       $display("table parity: step parity_engine_wait from clk cycle %0d", clk_cycle);
       parity_engine_wait();
+      $display("table parity: step parity_engine_end from clk cycle %0d", clk_cycle);
+      parity_engine_end();
       $display("table parity: step parity_engine_order from clk cycle %0d", clk_cycle);
       parity_engine_order();
       finish_run();
