@@ -190,6 +190,7 @@ eco: $(FLOW_DIR)/eco.odb
 # Peak-missed flag: fault tests and mutants
 # ----------------------------------------------------------------------------
 include tb/peak_missed.mk
+include tb/parity_mutants.mk
 
 # ----------------------------------------------------------------------------
 # Metal-only change of the final layout
@@ -643,8 +644,9 @@ check-design-grade: design.json design_1200.json flow/grade_design.py
 # The test command, in three groups that run side by side: the sign-off
 # command on the design, bench, mutants and coverage at both grades; the
 # grade's design file, the model's checks, the bench from random starts with
-# its fault tests, the peak-missed flag's fault tests and the four-state
-# reset check of the RTL with its fault tests; and the flow through global
+# its fault tests, the peak-missed flag's fault tests, the four-state
+# reset check of the RTL with its fault tests and the mutants of every new
+# line of the table parity with their fault tests; and the flow through global
 # placement, stitching and spares on the grade's constraints with its checks
 # and their fault tests, the metal-only stage's fault tests, the equivalence
 # of the placed netlist with the RTL and its fault test, and the grade's
@@ -653,7 +655,7 @@ check-design-grade: design.json design_1200.json flow/grade_design.py
 
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function ci-checks ci-layout
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
@@ -665,6 +667,7 @@ ci-checks:
 	$(MAKE) --no-print-directory -C tb random-start assert-fault bench-fault
 	$(MAKE) --no-print-directory peak-missed-faults
 	$(MAKE) --no-print-directory check-reset-rtl fault-reset-state fault-reset-parity fault-reset-held
+	$(MAKE) --no-print-directory parity-mutants parity-mutants-fault
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
@@ -722,9 +725,9 @@ signoff-layout-judge:
 	test "$$(cat $(call signoff_status,_ir))" = 0
 
 # The function checks that the RTL alone decides, beside the layout: the
-# peak-missed flag's fault tests and mutants
+# peak-missed flag's fault tests and mutants, and the table parity's mutants
 release-function:
-	$(MAKE) --no-print-directory peak-missed-faults peak-missed-mutants
+	$(MAKE) --no-print-directory peak-missed-faults peak-missed-mutants parity-mutants parity-mutants-fault
 
 # The layout with its sign-off beside the function checks
 signoff: synth
