@@ -1771,9 +1771,12 @@ Each figure names the run or report that gave it.
 * The capture order among the four spectrum banks compares row bits 7:6
   alone, which holds because a stage-0 group reads points 256 apart and a
   ring read touches one bank. A simulation-only assertion guards it. One
-  mutant of that comparison survives the bench; from the ports it behaves
-  as an equivalent, which is not proved. One branch of it cannot be
-  reached and stays uncovered.
+  branch of it cannot be reached and stays uncovered.
+* Of the 172 mutants of the new lines (``make parity-mutants``), 14 survive
+  and are listed: from the ports they behave as equivalents, as the
+  testbench plan argues for each, but none is proved. One of them
+  (``macro_scan_ignored``) changes only scan mode, which the bench never
+  enters.
 * The port-opening assertion accepts an opening with kernel-ready clear in
   the cycle engine busy falls only after a counted engine failure; the
   configuration unit cannot see the exact cycle the failed pass ends, so

@@ -70,6 +70,20 @@ The grade's run was stopped, the views of this build were committed
    SIGNOFF PASS evansite_cfr_parity_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS evansite_cfr_parity_1200_ir: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+Later, the mutants of the parity lines brought two better tests into the
+bench (commit 11ade20), which changes no input of the layout. The three
+whole sign-off runs were repeated on the same layout at commit 2de39ed,
+now comparing every recorded figure with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS evansite_cfr_parity: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS evansite_cfr_parity_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS evansite_cfr_parity_1200_ir: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check and fault test passed again after these runs, with the
+same figures.
+
 Table 2 gives the sign-off figures.
 
 ==========================  ================  ================
@@ -137,6 +151,4 @@ hold-gap). Sign-off's hold still ends at +11.7 ps; the gap is the open
 item carried from release 4.0 (specification, section 11.1).
 
 Not run here: ``make release`` from a clean checkout, which the release
-of the part does, and the gate-level simulation of the bench from random
-starts on the final netlist (sign-off's gate-level runs start from three
-seeds and all ones).
+of the part does.
