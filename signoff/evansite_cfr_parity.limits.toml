@@ -91,3 +91,9 @@ max    = 0
 [[goal]]
 figure = "bench_max_regen_cycles"
 max    = 6000
+
+# Outline fixed at RTL freeze by 52% starting utilization: die 256.500 x 128.250 um
+[[goal]]
+figure = "die_area_um2"
+min    = 32891
+max    = 32901
