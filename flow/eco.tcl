@@ -27,6 +27,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 write_slacks stdout before_eco
 set record [open $flow_dir/eco.rpt w]
 write_slacks $record before_eco
+write_class_hold $record before_eco fast
 
 # ----------------------------------------------------------------------------
 # Repair

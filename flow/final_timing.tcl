@@ -27,6 +27,7 @@ read_sdc $::env(TIMING_SDC)
 set record [open $report.rpt w]
 puts $record [format "%-16s %-3s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %8.1f hold_tns_ps %10.1f" \
   $::env(TIMING_NAME) $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+if {$corner eq "FF"} { write_class_hold $record $::env(TIMING_NAME) }
 close $record
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report.setup.rpt

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 set window 40.0
 
@@ -38,18 +39,11 @@ if {![dict size $signoff_slack]} { error "no hold slack in $::env(GAP_SIGNOFF)" 
 # ----------------------------------------------------------------------------
 # Gap of each end within the window
 # ----------------------------------------------------------------------------
-set block [ord::get_db_block]
-proc end_class {pin} {
-  if {[get_property $pin is_port]} { return output }
-  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {[[$inst getMaster] isBlock]} { return sram }
-  if {[string match ICG* [[$inst getMaster] getName]]} { return gate }
-  if {[get_property $pin lib_pin_name] in {SI SE}} { return scan }
-  return data
-}
 
 set gaps {}
 set near {}
+set stage_estimate {}
+set stage_signoff {}
 set worst_end {}
 set missing 0
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1] {
@@ -59,9 +53,14 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
     continue
   }
   set reference [dict get $signoff_slack $end]
-  if {$reference > $window} continue
   set estimate [get_property $path slack]
   set class [end_class [get_property $path endpoint]]
+  foreach {table value} [list stage_estimate $estimate stage_signoff $reference] {
+    if {![dict exists [set $table] $class] || $value < [dict get [set $table] $class]} {
+      dict set $table $class $value
+    }
+  }
+  if {$reference > $window} continue
   set gap [expr {$reference - $estimate}]
   dict lappend gaps $class $gap
   set margin [expr {$class eq "sram" ? $sram_hold_margin : $hold_margin}]
@@ -97,5 +96,57 @@ puts $record "ends the estimate times that sign-off does not: $missing"
 foreach class [dict keys $worst_end] {
   lassign [dict get $worst_end $class] gap end estimate reference
   puts $record [format "worst %-6s %s: estimate %.1f ps, sign-off %.1f ps" $class $end $estimate $reference]
+}
+
+# ----------------------------------------------------------------------------
+# Worst hold of each class by stage
+# ----------------------------------------------------------------------------
+# The flow's own class lines: the routed block on sign-off's parasitics as
+# the ECO reads it, and the final block on the flow's extraction after it
+proc class_lines {path label} {
+  if {![file exists $path]} { error "no file $path" }
+  set channel [open $path]
+  set lines {}
+  while {[gets $channel line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq $label && [lindex $fields 1] eq "class_hold"} {
+      dict set lines [lindex $fields 2] [lindex $fields 3]
+    }
+  }
+  close $channel
+  if {![dict size $lines]} { error "no class_hold line of $label in $path" }
+  return $lines
+}
+set before_eco [class_lines $flow_dir/eco.rpt before_eco]
+set after_eco  [class_lines $flow_dir/final/timing_1200_func_FF.rpt 1200_func]
+
+puts $record ""
+# covered_all: the margin covers the worst gap of every end within the
+# window; covered_near: of the ends that repair left within 10 ps of it
+puts $record "worst hold at FF by stage, ps"
+puts $record [format "%-8s %7s %10s %10s %10s %10s %9s %9s %12s %12s" \
+  class margin global_rt routed_so after_eco signoff worst_gap near_gap covered_all covered_near]
+foreach class {data scan sram gate output} {
+  if {![dict exists $stage_estimate $class]} continue
+  set margin [expr {$class eq "sram" ? $sram_hold_margin : $hold_margin}]
+  set gap -
+  set covered -
+  if {[dict exists $gaps $class]} {
+    set worst_gap [tcl::mathfunc::min {*}[dict get $gaps $class]]
+    set gap [format %+.1f $worst_gap]
+    set covered [expr {$margin + $worst_gap >= 0.0 ? "yes" : "no"}]
+  }
+  set near_gap -
+  set covered_near -
+  if {[dict exists $near $class]} {
+    set worst_near [tcl::mathfunc::min {*}[dict get $near $class]]
+    set near_gap [format %+.1f $worst_near]
+    set covered_near [expr {$margin + $worst_near >= 0.0 ? "yes" : "no"}]
+  }
+  set routed [expr {[dict exists $before_eco $class] ? [dict get $before_eco $class] : "-"}]
+  set final  [expr {[dict exists $after_eco $class] ? [dict get $after_eco $class] : "-"}]
+  puts $record [format "%-8s %7.1f %+10.1f %10s %10s %+10.1f %9s %9s %12s %12s" $class $margin \
+    [dict get $stage_estimate $class] $routed $final [dict get $stage_signoff $class] $gap $near_gap \
+    $covered $covered_near]
 }
 close $record

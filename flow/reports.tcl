@@ -106,3 +106,44 @@ proc write_slacks {channel {label ""}} {
       [dict get $figures hold_wns] [dict get $figures hold_tns]]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Hold by end class
+# ----------------------------------------------------------------------------
+proc end_class {pin} {
+  if {[get_property $pin is_port]} { return output }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} { return sram }
+  if {[string match ICG* [[$inst getMaster] getName]]} { return gate }
+  if {[get_property $pin lib_pin_name] in {SI SE}} { return scan }
+  return data
+}
+
+# Worst hold slack of each end class, in ps, with its end. A session with
+# one corner loaded passes no corner.
+proc class_hold {{corner ""}} {
+  set options {-path_delay min -slack_max 100 -group_path_count 1000000 -endpoint_path_count 1}
+  if {$corner ne ""} { lappend options -corner $corner }
+  set worst {}
+  foreach path [find_timing_paths {*}$options] {
+    set end   [get_property $path endpoint]
+    set class [end_class $end]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+      dict set worst $class [list $slack [get_full_name $end]]
+    }
+  }
+  return $worst
+}
+
+proc write_class_hold {channel label {corner ""}} {
+  set worst [class_hold $corner]
+  foreach class {data scan sram gate output} {
+    if {[dict exists $worst $class]} {
+      lassign [dict get $worst $class] slack end
+      puts $channel [format "%-12s class_hold %-6s %8.1f %s" $label $class $slack $end]
+    } else {
+      puts $channel [format "%-12s class_hold %-6s %8s -" $label $class none]
+    }
+  }
+}
