@@ -914,11 +914,14 @@ def engine_reads(phase, offset):
 
 
 def engine_run(commands, length, command_cycles=(), frame_syncs=(), enabled=None,
-               latency=CHECK_LATENCY, last_swap=None):
+               latency=CHECK_LATENCY, last_swap=None, ifft_cycles=IFFT_CYCLES,
+               pass_cycles=PASS_CYCLES):
     """Runs of an EngineCommands, cycle by cycle, with the budget's phases.
 
     A command executes at its cycle and a run it starts begins its IFFT in
     the next. A frame_sync acts before a command in the same cycle.
+    ifft_cycles and pass_cycles replace the budget's phase lengths, the
+    pass counting its WAIT cycle, so that a caller can run the RTL's.
     enabled(cycle) gives PARITY_CONTROL bit 0 in a cycle, by default the
     model's parity_control throughout; a read counts when bit 0 is set in
     the cycle its result is loaded, latency cycles after it.
@@ -970,10 +973,10 @@ def engine_run(commands, length, command_cycles=(), frame_syncs=(), enabled=None
                 failures.setdefault(cycle + latency, []).append(failure)
 
         # Phase ends
-        if phase == PHASE_IFFT and offset == IFFT_CYCLES - 1:
+        if phase == PHASE_IFFT and offset == ifft_cycles - 1:
             commands.ifft_done()
             start = cycle + 1
-        elif phase == PHASE_WINDOW and offset == PASS_CYCLES - 1:
+        elif phase == PHASE_WINDOW and offset == pass_cycles - 1:
             failed = commands.pass_failed or commands.buffer_failed
             commands.pass_end(cycle)
             start = cycle + 1

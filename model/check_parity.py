@@ -19,9 +19,6 @@ DETECTOR = model.READER_DETECTOR << 18
 LOW = 1 << 16
 HIGH = 1 << 17
 
-# Crossing and start of a command ahead of its execution (Evansite-CFR
-# specification, section 3.4)
-COMMAND_CROSSING = 40
 COMMAND_LIMIT = 6000
 
 
@@ -337,7 +334,6 @@ def second_command_runs(fault, errors):
              ("in WINDOW", pass_start + 100),
              ("early in WINDOW", pass_start + 1),
              ("in WINDOW's last cycle", pass_end))
-    worst = 0
     for case, second in cases:
         # The word stays failing: the full run fails as well
         commands = engine_model(fault)
@@ -361,12 +357,8 @@ def second_command_runs(fault, errors):
         if done[1] is None:
             errors.append("second command %s never completes" % case)
             continue
-        worst = max(worst, done[1] - second)
         expect(errors, "REGEN_CYCLES " + case, commands.regen_cycles, done[1] - second)
         expect(errors, "kernels swapped after the full run " + case, commands.swapped, [False])
-    if worst + COMMAND_CROSSING > COMMAND_LIMIT:
-        errors.append("a second command completes %d cycles after it" % (worst + COMMAND_CROSSING))
-    return worst
 
 
 def window_failures(fault, errors):
@@ -416,6 +408,215 @@ def unchanged_runs(fault, errors):
                model.command_completions(events, [0, second]), [first, completed])
         expect(errors, "no failure, REGEN_CYCLES " + case, commands.regen_cycles,
                completed - second)
+
+
+# ============================================================================
+# Worst case of a command joining a failing run
+# ============================================================================
+
+# Edges of a run from its command's execute edge X
+COMMAND_TO_IFFT = 1             # plan_change register (cfr_config)
+IFFT_ISSUE = 1                  # ifft_start_q to the first issue (cfr_engine_sequencer)
+IFFT_STAGES = 10 * (256 + 7)    # 256 groups and DRAIN_CYCLES a stage
+IFFT_DONE = 1                   # ifft_done_q, then WAIT
+WAIT_EDGES = 1                  # guard met, no command in the cycle
+# start, taps 1 to 255, read register, select, tap pipeline, done, state
+WINDOW_EDGES = 1 + 255 + 1 + 3 + 6 + 1 + 1
+RUN_EDGES = (COMMAND_TO_IFFT + IFFT_ISSUE + IFFT_STAGES + IFFT_DONE + WAIT_EDGES
+             + WINDOW_EDGES)
+
+# The failed pass's end puts the engine into IFFT itself, without the
+# command register, so the full run is one edge shorter.
+RESTART_EDGES = RUN_EDGES - COMMAND_TO_IFFT
+
+# Execute edges of two commands one behind the other (cfr_config: response,
+# pop, decode, execute)
+COMMAND_SPACING = 4
+
+# Crossing of a command, from the ring edge that drives its header
+# (Evansite-CFR interface, Table 3)
+RING_PERIOD_FS = 8000000
+CLOCK_PERIODS_FS = ((941176, "941.176 ps"), (833333, "833.333 ps"))
+RING_EDGES_TO_PUSH = 3
+SYNC_EDGES = 2
+SYNC_UNCERTAINTY = 1
+POP_TO_EXECUTE = 3
+
+# A gain-table access holds the next command: its response 5 edges after its
+# execute edge plus up to 128 for a free lookup, then pop, decode, execute
+GAIN_WAIT = 128
+GAIN_SPACING = 5 + 3
+
+PHASES = 61
+
+
+def crossing_bound(clock_fs, late):
+    return (-(-RING_EDGES_TO_PUSH * RING_PERIOD_FS // clock_fs) + SYNC_EDGES
+            + late * SYNC_UNCERTAINTY + POP_TO_EXECUTE)
+
+
+def derived_worst(clock_fs, late):
+    return crossing_bound(clock_fs, late) + RUN_EDGES - COMMAND_SPACING + RESTART_EDGES
+
+
+def derived_held(clock_fs, held):
+    """Upper bound with held gain-table accesses ahead, all sent back to back."""
+    behind = 2 * (held + 1) * RING_PERIOD_FS // clock_fs
+    return (crossing_bound(clock_fs, 1) + held * (GAIN_SPACING + GAIN_WAIT) + RUN_EDGES
+            + RESTART_EDGES - behind)
+
+
+def clock_count(time, clock_fs):
+    """clk edges at or before a time, edge k lying at k periods."""
+    return time // clock_fs
+
+
+def command_edges(sends, clock_fs, phase, late, spacings=None):
+    """Execute edge of each command, in order, from the ring edges that drive
+    the headers. spacings gives the edges from a command's execute edge to
+    the earliest execute edge of the next."""
+    spacings = spacings or [COMMAND_SPACING] * len(sends)
+    edges = []
+    free = 0
+    for send, spacing in zip(sends, spacings):
+        push = phase + (send + RING_EDGES_TO_PUSH) * RING_PERIOD_FS
+        first = clock_count(push, clock_fs) + late * SYNC_UNCERTAINTY
+        execute = max(first + SYNC_EDGES + POP_TO_EXECUTE, free)
+        edges.append(execute)
+        free = execute + spacing
+    return edges
+
+
+def joined_run_edges(fault, errors):
+    """Kernel-ready edge minus the second command's execute edge, by placement.
+
+    The first command executes at edge 0 and its run fails on a spectrum word
+    of stage 0. The check is cleared after the failed pass, so the full run
+    completes. The model's pass counts WAIT's cycle, and an event falls in the
+    last cycle of its phase, one edge before the state register shows it.
+    """
+    ifft = IFFT_ISSUE + IFFT_STAGES + IFFT_DONE
+    window = WAIT_EDGES + WINDOW_EDGES
+    commands = engine_model(fault)
+    events, _ = model.engine_run(commands, 3200, [0], ifft_cycles=ifft, pass_cycles=window)
+    ready = [cycle + 1 for cycle, name, _ in events if name == "ready"]
+    expect(errors, "kernel-ready edge of a run from execute edge 0", ready, [RUN_EDGES])
+
+    placements = sorted(set(list(range(COMMAND_SPACING, 24)) + list(range(24, RUN_EDGES, 97))
+                            + list(range(ifft - 4, ifft + 6))
+                            + list(range(RUN_EDGES - 8, RUN_EDGES))))
+    spans = {}
+    for second in placements:
+        commands = engine_model(fault)
+        plant(commands, 0x1000 + 200)
+        events, _ = model.engine_run(commands, 7000, [0, second], frame_syncs=[6900],
+                                     enabled=lambda cycle: cycle < RUN_EDGES,
+                                     ifft_cycles=ifft, pass_cycles=window)
+        names = [name for _, name, _ in events]
+        failed = [cycle + 1 for cycle, name, _ in events if name == "failed"]
+        done = model.command_completions(events, [0, second])
+        if names[:5] != ["run", "pass", "failed", "restart", "pass"] or done[1] is None:
+            errors.append("second command at edge %d: %s" % (second, names))
+            continue
+        waited = int(second == ifft + 1)
+        expect(errors, "failed pass's end, second command at edge %d" % second, failed,
+               [RUN_EDGES + waited])
+        expect(errors, "kernel-ready, second command at edge %d" % second, done[1] + 1,
+               RUN_EDGES + RESTART_EDGES + waited)
+        spans[second] = done[1] + 1 - second
+    return spans
+
+
+def repeated_full_run(fault, errors):
+    """Joining command's span when a third command repeats the full run's pass."""
+    ifft = IFFT_ISSUE + IFFT_STAGES + IFFT_DONE
+    window = WAIT_EDGES + WINDOW_EDGES
+    third = RUN_EDGES + ifft + window // 2
+    commands = engine_model(fault)
+    plant(commands, 0x1000 + 200)
+    events, _ = model.engine_run(commands, 9000, [0, COMMAND_SPACING, third], frame_syncs=[8900],
+                                 enabled=lambda cycle: cycle < RUN_EDGES,
+                                 ifft_cycles=ifft, pass_cycles=window)
+    done = model.command_completions(events, [0, COMMAND_SPACING, third])
+    if done[1] is None:
+        errors.append("a joining command with a third command in the full run never completes")
+        return 0
+    expect(errors, "repeat of the full run's pass", done[1] - done[0], 0)
+    return done[1] + 1 - COMMAND_SPACING
+
+
+def joining_worst(fault, errors):
+    """Worst completion of a joining command at each grade, from its send."""
+    spans = joined_run_edges(fault, errors)
+    engine_worst = max(spans.values(), default=0)
+    worst_span = spans.get(COMMAND_SPACING, 0)
+    repeated_span = repeated_full_run(fault, errors)
+    expect(errors, "a third command's repeat after the worst placement", repeated_span - worst_span,
+           WAIT_EDGES + WINDOW_EDGES)
+    first = min(spans, key=lambda second: (-spans[second], second), default=None)
+    expect(errors, "placement of the worst joining command", first, COMMAND_SPACING)
+    expect(errors, "kernel-ready after the worst placement", engine_worst,
+           RUN_EDGES - COMMAND_SPACING + RESTART_EDGES)
+
+    figures = []
+    for clock_fs, name in CLOCK_PERIODS_FS:
+        phases = [k * clock_fs // PHASES + 7 for k in range(PHASES)]
+        row = [name]
+        for late in (1, 0):
+            # C1 held behind a gain read just long enough that C2, driven at
+            # ring edge send, arrives as C1 executes and waits for nothing
+            worst = 0
+            for phase in phases:
+                gain = command_edges([0], clock_fs, phase, late)[0]
+                for send in range(4, 24):
+                    alone = command_edges([send], clock_fs, phase, late)[0]
+                    wait = alone - COMMAND_SPACING - GAIN_SPACING - gain
+                    if not 0 <= wait <= GAIN_WAIT:
+                        continue
+                    spacings = [GAIN_SPACING + wait, COMMAND_SPACING, COMMAND_SPACING]
+                    _, c1, c2 = command_edges([0, 2, send], clock_fs, phase, late, spacings)
+                    if c2 != c1 + COMMAND_SPACING or c2 != alone:
+                        errors.append("C2 at ring edge %d does not follow C1 by %d edges at %s"
+                                      % (send, COMMAND_SPACING, name))
+                        continue
+                    start = clock_count(phase + send * RING_PERIOD_FS, clock_fs)
+                    worst = max(worst, c2 - start + worst_span)
+            expect(errors, "simulated worst at %s, late synchronizer %d" % (name, late),
+                   worst, derived_worst(clock_fs, late))
+            row.append(worst)
+
+        # Outside the bound: a third command repeating the full run's pass,
+        # and gain reads held ahead of C1 with C2 right behind it
+        row.append(row[1] - worst_span + repeated_span)
+        for held in (1, 2):
+            sends = [2 * k for k in range(held + 2)]
+            spacings = [GAIN_SPACING + GAIN_WAIT] * held + [COMMAND_SPACING] * 2
+            worst = 0
+            for phase in phases:
+                edges = command_edges(sends, clock_fs, phase, 1, spacings)
+                start = clock_count(phase + sends[-1] * RING_PERIOD_FS, clock_fs)
+                worst = max(worst, edges[-2] + RUN_EDGES + RESTART_EDGES - start)
+            if worst > derived_held(clock_fs, held):
+                errors.append("%d held gain reads at %s: %d, above the bound %d"
+                              % (held, name, worst, derived_held(clock_fs, held)))
+            row.append(worst)
+        figures.append(row)
+
+    for row in figures:
+        if row[1] > COMMAND_LIMIT:
+            errors.append("a joining command completes %d cycles after its send at %s"
+                          % (row[1], row[0]))
+    return figures
+
+
+def print_joining(figures):
+    print("joining command, clk cycles from its send to kernel-ready")
+    print("  %-12s %8s %14s %12s %12s %12s" % ("clk", "worst", "no late sync", "repeat",
+                                                "1 gain held", "2 gain held"))
+    for row in figures:
+        print("  %-12s %8d %14d %12d %12d %12d" % tuple(row))
+    print("  worst = crossing + %d - %d + %d, limit %d; the last three columns lie outside "
+          "the bound" % (RUN_EDGES, COMMAND_SPACING, RESTART_EDGES, COMMAND_LIMIT))
 
 
 # ============================================================================
@@ -475,18 +676,21 @@ def main():
     flag_rules(args.fault, errors)
     capture_rules(args.fault, errors)
     failed_alone(args.fault, errors)
-    worst = second_command_runs(args.fault, errors)
+    second_command_runs(args.fault, errors)
+    figures = joining_worst(args.fault, errors)
     window_failures(args.fault, errors)
     unchanged_runs(args.fault, errors)
     detector_reads(args.fault, errors)
     registers(errors)
+    print_joining(figures)
     for error in errors[:10]:
         print("  " + error)
     if errors:
         print("FAIL  table parity: %d errors" % len(errors))
         return 1
     print("PASS  table parity: code, injection, read-valid rule, bit 6, capture, failed runs "
-          "(a second command completes within %d cycles)" % (worst + COMMAND_CROSSING))
+          "(a joining command completes %s after its send)"
+          % ", ".join("%d cycles at %s" % (row[1], row[0]) for row in figures))
     return 0
 
 
