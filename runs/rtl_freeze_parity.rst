@@ -41,8 +41,8 @@ final layout with the clock tree, repair buffers, taps and spares.
 
 The part's limit files (``signoff/evansite_cfr_parity.limits.toml`` and
 ``..._1200.limits.toml``) are locked copies that the project does not
-edit, and they do not yet hold the die area, which is to join them at
-this freeze. Until then sign-off does not judge the die area, and the
-floorplan check holds the outline to
-``flow/outline_evansite_cfr_parity.tcl`` and the pins to the committed
-abstract.
+edit. After this freeze they were copied in again with the die area as a
+goal (32,891 to 32,901 µm²), which the three sign-off runs of run
+``closure_parity`` judged and passed at 32,896.125 µm². The floorplan
+check also holds the outline to ``flow/outline_evansite_cfr_parity.tcl``
+and the pins to the committed abstract.

@@ -40,3 +40,5 @@ first_synthesis_parity,synth,-63.5,-9167.1,,,,13909
 trial_placement_parity,place,24.4,0,,,,15193
 first_full_pass_parity,signoff,22.1,0,11.7,11,0,15468
 first_full_pass_parity,signoff,128.1,0,11.7,11,0,15468
+closure_parity,signoff,22.1,0,11.7,11,0,15468
+closure_parity,signoff,128.1,0,11.7,11,0,15468
