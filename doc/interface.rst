@@ -428,6 +428,12 @@ Commands to this slice execute one at a time in their order of arrival.
 Table 7 gives the outcome wherever a command meets another request on one
 register, table or resource.
 
+A ring reset reaches the core at ``clk`` edge C, the third edge after the
+first ``clk`` edge that follows ring edge n + 2, where ring edge n is the
+first to sample ``ring_rst_n`` low. C comes one edge later when the
+synchronizer's first stage resolves late. A command executes only at an edge
+before C, and from C on the core cancels the command in progress.
+
 =====================================================  ===========================================================
 Case                                                   Outcome
 =====================================================  ===========================================================
@@ -480,9 +486,28 @@ Parity failure during a table write                    The write executes as it 
                                                        and ``PARITY_CONTROL`` bits 1 and 2, so a rewritten word
                                                        no longer fails unless a bit is set. The word that the
                                                        macro returns during the write is not checked.
+Lookup of a failing gain entry near a gain write       A lookup in a pair before the one whose lookup cycle the
+                                                       write takes reads the stored word and fails as any
+                                                       other. The write's own pair holds a peak only after
+                                                       128 pairs with peaks, and that peak is blocked and
+                                                       reads nothing. A later lookup reads the new word if
+                                                       the write was to the failing entry, which passes
+                                                       unless ``PARITY_CONTROL`` bit 1 or 2 was set for it,
+                                                       and fails as before if it was to another entry.
 ``PARITY_CONTROL`` written against a table write       In command order. A table write after the
                                                        ``PARITY_CONTROL`` write takes its bits 1 and 2, one
-                                                       before it the old ones.
+                                                       before it the old ones. Commands execute one at a
+                                                       time, so the ``PARITY_CONTROL`` write executes at
+                                                       least 7 edges (6 for the gain table) before or after
+                                                       the table write's macro edge, never in the cycle
+                                                       before, of or after it.
+``rst_n`` against a table write, bit 1 or 2 set        ``rst_n`` clears bits 1 and 2 at the edge R at which it
+                                                       reaches the registers, the fourth after the first edge
+                                                       that samples it low. A table write whose macro edge
+                                                       comes at R or before stores its parity bits inverted
+                                                       by the bits as they were. One whose macro edge would
+                                                       come after R is cut and leaves its entry as it was,
+                                                       so no write in flight takes the cleared bits.
 ``PARITY_CONTROL`` written while a run is in progress  The new bit 0 decides every engine read at or after the
                                                        write's edge W, the old one every earlier read
                                                        (section 4.3). A run already failed stays failed after
@@ -515,10 +540,18 @@ Plan change in the last cycle of a failed pass         Counts as a command in WI
                                                        that failure if bit 6 was clear.
 ``ring_rst_n`` alone, bit 6 set or check enabled       Bit 6, ``PARITY_CONTROL`` and ``PARITY_ERROR`` as they
                                                        were. Engine and detector failures during the ring
-                                                       reset are counted. A ring read cut by the reset after
-                                                       it read the table is still checked and may set bit 6
-                                                       with reader code 0, although it is never answered.
-                                                       Whether it read the table is free at the ports.
+                                                       reset are counted, and a ring read cut by the reset
+                                                       is checked as the next row gives.
+Ring read of a table cut by ``ring_rst_n``             No answer, unless the answer left before the reset
+                                                       reached the ring side. The read reads its word and is
+                                                       checked as in Table 9 exactly when it executed at an
+                                                       edge X before C and, for the gain table, its lookup
+                                                       cycle ends at C or earlier (macro read at X + 2 + d,
+                                                       at most C + 1). A failing word then sets bit 6 at its
+                                                       Table 9 edge with reader code 0, and
+                                                       ``PARITY_ERROR`` takes it if bit 6 was clear, also
+                                                       when C falls between X and the macro read. Any other
+                                                       cut read reads nothing and sets nothing.
 ``rst_n`` with bit 5 set                               Bit 5 clears. With ``rst_n`` sampled high at edge 0, no
                                                        pair leaves with ``out_valid`` high before edge 84
                                                        (specification, section 4), so a ``STATUS`` read that

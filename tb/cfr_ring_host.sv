@@ -69,6 +69,10 @@ package cfr_ring_pkg;
     slot_kind_t slot_kind [DEPTH];
     bit         reset_effect [DEPTH];
     bit         ring_rst_sampled [8];
+    // Time of the latest edge, and of the first edge of the latest ring
+    // reset that samples ring_rst_n low
+    realtime    edge_time = 0.0;
+    realtime    reset_time = 0.0;
     longint     edge_index = 0;
     longint     core_low_edge = -1000;
     bit         header_taken = 0;
@@ -343,9 +347,11 @@ package cfr_ring_pkg;
       rst_n          = core_rst_n;
       edge_index++;
       ring_cycle = edge_index;
+      edge_time = $realtime;
       slot = int'(edge_index % DEPTH);
 
       ring_rst_sampled[edge_index % 8] = ring_rst_n;
+      if (!ring_rst_n && ring_rst_sampled[(edge_index + 7) % 8]) reset_time = $realtime;
       reset_effect[slot] = (edge_index < 5) || !ring_rst_sampled[(edge_index - 4) % 8];
       if (!rst_n) core_low_edge = edge_index;
 

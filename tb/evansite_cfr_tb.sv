@@ -314,42 +314,84 @@ package cfr_tests_pkg;
       end
     endtask
 
+    // -------------------------------------------------------------------------
+    // Commands held behind a gain read
+    // -------------------------------------------------------------------------
+    // A read of gain entry 255 waits while a lane-1 peak arrives in every
+    // pair, and the commands sent behind it wait in the command crossing, so
+    // that they execute at clk edges fixed by the last peak pair.
+    task held_gain_read(output int gain_id);
+      int seq;
+      seq = model.gain_access_begin(0, 255, 0);
+      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+    endtask
+
+    // The gain read sent eight pairs before the dense peaks start at d0
+    task hold_before(input longint d0, output int gain_id);
+      while (stim.next_edge() < d0 - 8) @(clk_tick);
+      held_gain_read(gain_id);
+    endtask
+
+    task dense_from(input longint d0, input int level);
+      stim.dense_i = level;
+      stim.dense_q = level;
+      while (stim.next_edge() < d0) @(clk_tick);
+      stim.mode = MODE_DENSE_FIXED;
+    endtask
+
+    task dense_until(input longint last);
+      while (stim.next_edge() <= last) @(clk_tick);
+      stim.mode = MODE_ZERO;
+    endtask
+
+    function void expect_crossed(int id, string what);
+      if (ring_cycle < ring.commands[id].send_edge + 2) fail($sformatf("testbench: %s had not crossed when the peaks ended", what));
+    endfunction
+
+    task wait_both(input int first_id, input int second_id);
+      ring.wait_done(first_id);
+      ring.wait_done(second_id);
+      dispatch_pending();
+    endtask
+
     // =========================================================================
     // Table loading, four commands in flight
     // =========================================================================
+    // Waits for the table writes of ids; ok when every one was acknowledged.
+    // The model takes each acknowledged gain entry.
+    task wait_loaded(ref int ids [$], input bit gains, output bit ok);
+      ok = 1;
+      foreach (ids[n]) begin
+        ring.wait_done(ids[n]);
+        if (ring.commands[ids[n]].op != OP_ACK) ok = 0;
+        else if (gains) model.set_gain(ring.commands[ids[n]].aux, ring.commands[ids[n]].wdata);
+      end
+      dispatch_pending();
+    endtask
+
     task load_gains(input int case_index);
       int ids [$];
       int id;
       int first;
+      bit ok;
       if (model.kernel_in_service() != KERNEL_NONE) fail("testbench: bulk gain load with a kernel in service");
       first = gain_index(longint'(case_threshold[case_index]));
       for (int i = first; i < 256; i++) begin
         ring.send(1, ADDR_GAIN + 16'(i), case_gain[case_index][i], EXPECT_ACCEPT, KIND_PLAIN, i, id);
         ids.push_back(id);
       end
-      foreach (ids[n]) begin
-        ring.wait_done(ids[n]);
-        if (ring.commands[ids[n]].op == OP_ACK) begin
-          model.set_gain(ring.commands[ids[n]].aux, ring.commands[ids[n]].wdata);
-        end
-      end
-      dispatch_pending();
+      wait_loaded(ids, 1, ok);
     endtask
 
     task load_twiddles();
       int ids [$];
       int id;
       bit ok;
-      ok = 1;
       for (int k = 0; k < 256; k++) begin
         ring.send(1, ADDR_TWIDDLE + 16'(k), twiddles[k], EXPECT_ACCEPT, KIND_PLAIN, k, id);
         ids.push_back(id);
       end
-      foreach (ids[n]) begin
-        ring.wait_done(ids[n]);
-        if (ring.commands[ids[n]].op != OP_ACK) ok = 0;
-      end
-      dispatch_pending();
+      wait_loaded(ids, 0, ok);
       twiddles_loaded = ok;
     endtask
 
@@ -357,18 +399,13 @@ package cfr_tests_pkg;
       int ids [$];
       int id;
       bit ok;
-      ok = 1;
       spectrum_loaded = -1;
       for (int f = 0; f < 1024; f++) begin
         ring.send(1, ADDR_SPECTRUM + 16'(f), which == 0 ? spectrum_a[f] : spectrum_b[f],
                     EXPECT_ACCEPT, KIND_PLAIN, f, id);
         ids.push_back(id);
       end
-      foreach (ids[n]) begin
-        ring.wait_done(ids[n]);
-        if (ring.commands[ids[n]].op != OP_ACK) ok = 0;
-      end
-      dispatch_pending();
+      wait_loaded(ids, 0, ok);
       if (ok) spectrum_loaded = which;
     endtask
 
@@ -878,6 +915,17 @@ package cfr_tests_pkg;
     // =========================================================================
     // Run: ring
     // =========================================================================
+    // A random word written to a table entry and read right behind, the read
+    // and the word kept for the later check
+    task write_read_pair(input logic [15:0] addr, ref int ids [$], ref logic [31:0] expected [$], output logic [31:0] data);
+      int id;
+      data = $urandom();
+      ring.send(1, addr, data, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+      ring.send(0, addr, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+      ids.push_back(id);
+      expected.push_back(data);
+    endtask
+
     task test_ring();
       logic [31:0] value;
       logic [31:0] data;
@@ -969,11 +1017,7 @@ package cfr_tests_pkg;
         if (k < 8) index = k;
         else if (k < 16) index = 1016 + (k - 8);
         else index = $urandom_range(1023);
-        data = $urandom();
-        ring.send(1, ADDR_SPECTRUM + 16'(index), data, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
-        ring.send(0, ADDR_SPECTRUM + 16'(index), 0, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
-        ids.push_back(id);
-        expected.push_back(data);
+        write_read_pair(ADDR_SPECTRUM + 16'(index), ids, expected, data);
         if (k == 20) begin
           spectrum_addr = index;
           spectrum_value = data;
@@ -981,19 +1025,11 @@ package cfr_tests_pkg;
       end
       for (int k = 0; k < 24; k++) begin
         index = (k < 4) ? k : (k < 8) ? 248 + k : $urandom_range(255);
-        data = $urandom();
-        ring.send(1, ADDR_TWIDDLE + 16'(index), data, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
-        ring.send(0, ADDR_TWIDDLE + 16'(index), 0, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
-        ids.push_back(id);
-        expected.push_back(data);
+        write_read_pair(ADDR_TWIDDLE + 16'(index), ids, expected, data);
       end
       for (int k = 0; k < 24; k++) begin
         index = (k < 4) ? k : (k < 8) ? 248 + k : $urandom_range(255);
-        data = $urandom();
-        ring.send(1, ADDR_GAIN + 16'(index), data, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
-        ring.send(0, ADDR_GAIN + 16'(index), 0, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
-        ids.push_back(id);
-        expected.push_back(data);
+        write_read_pair(ADDR_GAIN + 16'(index), ids, expected, data);
         model.set_gain(index, data);
       end
       foreach (ids[n]) begin
@@ -1104,14 +1140,31 @@ package cfr_tests_pkg;
     // =========================================================================
     // Run: core reset
     // =========================================================================
-    task core_reset_now(input int length);
+    // rst_n, and the bench's copies of the registers at their reset values
+    function void core_reset_start(input int length);
       stim.core_reset(length);
       window_reg = 32'h4000_4000;
       shift_reg = 32'h0;
       refused_sticky = 0;
       stim.set_threshold(32'hFFFF_FFFF);
+    endfunction
+
+    task core_reset_now(input int length);
+      core_reset_start(length);
       while (stim.in_reset()) @(clk_tick);
       cycles(4);
+    endtask
+
+    // rst_n with a kernel waiting for frame_sync, then frame_sync pulses:
+    // STATUS stays zero, so no kernel is swapped in
+    task reset_kernel_waiting(input int sync_cycles, input int settle);
+      core_reset_now(CORE_RESET_MIN);
+      ring_cycles(8);
+      expect_reg(ADDR_STATUS, 32'h0, "STATUS after core reset with a kernel waiting");
+      stim.pulse_sync(sync_cycles);
+      cycles(settle);
+      expect_reg(ADDR_STATUS, 32'h0, "STATUS after frame_sync following core reset");
+      write_threshold(case_threshold[0]);
     endtask
 
     task expect_core_defaults();
@@ -1213,13 +1266,7 @@ package cfr_tests_pkg;
       // core reset while a swap is pending: nothing is swapped in afterwards
       plan_change(id);
       wait_ready(id, upper, lower);
-      core_reset_now(CORE_RESET_MIN);
-      ring_cycles(8);
-      expect_reg(ADDR_STATUS, 32'h0, "STATUS after core reset with a kernel waiting");
-      stim.pulse_sync(3);
-      cycles(20);
-      expect_reg(ADDR_STATUS, 32'h0, "STATUS after frame_sync following core reset");
-      write_threshold(case_threshold[0]);
+      reset_kernel_waiting(3, 20);
       stim.mode = MODE_PEAKY;
       stim.peak_rate = 30;
       cycles(800);
@@ -1581,13 +1628,7 @@ package cfr_tests_pkg;
       plan_change(id);
       wait_ready(id, upper, lower);
       heartbeat_on = 0;
-      core_reset_now(CORE_RESET_MIN);
-      ring_cycles(8);
-      expect_reg(ADDR_STATUS, 32'h0, "STATUS after core reset with a kernel waiting");
-      stim.pulse_sync(1);
-      cycles(12);
-      expect_reg(ADDR_STATUS, 32'h0, "STATUS after frame_sync following core reset");
-      write_threshold(case_threshold[0]);
+      reset_kernel_waiting(1, 12);
       heartbeat_on = 1;
       cycles(900);
       expect_reg(ADDR_PEAKS_CANCELLED, 32'h0, "PEAKS_CANCELLED with no kernel in service");
@@ -1990,7 +2031,6 @@ package cfr_tests_pkg;
     task blocked_peak_alone();
       int          plan_id;
       int          gain_id;
-      int          seq;
       int          offset;
       longint      upper;
       longint      lower;
@@ -2014,8 +2054,7 @@ package cfr_tests_pkg;
         stim.dense_gap_period = 0;
         stim.mode = MODE_DENSE_LANE1;
         cycles(20);
-        seq = model.gain_access_begin(0, 255, 0);
-        ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+        held_gain_read(gain_id);
         while (ring.commands[gain_id].send_edge > ring_cycle) @(ring_tick);
         swap_pair = ring.commands[gain_id].send_clk + offset;
         while (stim.next_edge() < swap_pair) @(clk_tick);
@@ -2251,17 +2290,13 @@ package cfr_tests_pkg;
     task sweep_start(input longint d0, input longint event_pair);
       stim.schedule_sample(d0 - 2, 1, SWEEP_PEAK, 0);
       stim.schedule_sample(event_pair, 0, int'(sweep_event_value(d0 - 2, event_pair)), 0);
-      stim.dense_i = DENSE_LEVEL;
-      stim.dense_q = DENSE_LEVEL;
-      while (stim.next_edge() < d0) @(clk_tick);
-      stim.mode = MODE_DENSE_FIXED;
+      dense_from(d0, DENSE_LEVEL);
     endtask
 
     // The dense peaks end with pair last; false if a command had not yet
     // crossed, so the trial proves nothing
     task sweep_release(input longint last, input int last_id, output bit arrived);
-      while (stim.next_edge() <= last) @(clk_tick);
-      stim.mode = MODE_ZERO;
+      dense_until(last);
       arrived = (ring_cycle >= ring.commands[last_id].send_edge + 2);
     endtask
 
@@ -2276,16 +2311,13 @@ package cfr_tests_pkg;
       int     gain_id;
       int     clear_id;
       int     read_id;
-      int     seq;
       logic [31:0] value;
       stim.mode = MODE_ZERO;
       cycles(200);
       earlier = model.saturated_count();
       d0 = stim.next_edge() + 20;
       event_pair = d0 + 24;
-      while (stim.next_edge() < d0 - 8) @(clk_tick);
-      seq = model.gain_access_begin(0, 255, 0);
-      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      hold_before(d0, gain_id);
       ring.send(1, ADDR_STATUS, 32'h0000_0020, EXPECT_ACCEPT, KIND_PLAIN, 0, clear_id);
       ring.send(0, ADDR_STATUS, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, read_id);
       sweep_start(d0, event_pair);
@@ -2375,7 +2407,6 @@ package cfr_tests_pkg;
       longint earlier;
       int     gain_id;
       int     clear_id;
-      int     seq;
       logic [31:0] value;
       stim.mode = MODE_ZERO;
       parity_account(0, 0);
@@ -2386,9 +2417,7 @@ package cfr_tests_pkg;
       earlier = model.saturated_count();
       d0 = stim.next_edge() + 12;
       sweep_start(d0, d0);
-      while (stim.next_edge() < d0 + 44) @(clk_tick);
-      seq = model.gain_access_begin(0, 255, 0);
-      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      hold_before(d0 + 52, gain_id);
       ring.send(1, ADDR_STATUS, 32'h0000_0070, EXPECT_ACCEPT, KIND_PLAIN, 0, clear_id);
       while (ring_cycle < ring.commands[clear_id].send_edge + 1) @(ring_tick);
       ring.ring_reset(RING_RESET_MIN);
@@ -2468,11 +2497,33 @@ package cfr_tests_pkg;
     // -------------------------------------------------------------------------
     // Ring reset in each ring cycle of a clearing write (EC-3)
     // -------------------------------------------------------------------------
+    // A write of data to STATUS, with ring_rst_n from d ring cycles after the
+    // slice samples its header; the write's outcome by the given STATUS bit
+    task clear_cut_by_ring_reset(input logic [31:0] data, input int d, input int flag_bit, input bit parity_free,
+                                 output logic [31:0] value, output string outcome);
+      int id;
+      ring.queue_idle(4);
+      ring.send(1, ADDR_STATUS, data, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+      if (parity_free) parity_account(0, 0);
+      while (ring.commands[id].send_edge + d > ring_cycle) @(ring_tick);
+      ring_reset_now(RING_RESET_MIN);
+      ring_cycles(4);
+      ring.wait_done(id);
+      dispatch_pending();
+      read_reg(ADDR_STATUS, value);
+      if (!ring.commands[id].dropped && ring.commands[id].op == OP_ACK) outcome = "acknowledged";
+      else outcome = value[flag_bit] ? "no answer, kept" : "no answer, cleared";
+    endtask
+
+    function void count_outcome(ref int outcomes [string], input string outcome);
+      if (outcomes.exists(outcome)) outcomes[outcome]++;
+      else outcomes[outcome] = 1;
+    endfunction
+
     // From four ring cycles before the slice samples the write's header
     task ring_reset_clear_sweep();
       int outcomes [string];
       for (int d = -4; d < 14; d++) begin
-        int          id;
         logic [31:0] value;
         string       outcome;
         stim.mode = MODE_ZERO;
@@ -2481,26 +2532,14 @@ package cfr_tests_pkg;
         cycles(150);
         saturate_now();
         cycles(20);
-        ring.queue_idle(4);
-        ring.send(1, ADDR_STATUS, 32'h0000_0030, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
-        while (ring.commands[id].send_edge + d > ring_cycle) @(ring_tick);
-        ring_reset_now(RING_RESET_MIN);
-        ring_cycles(4);
-        ring.wait_done(id);
-        dispatch_pending();
-        read_reg(ADDR_STATUS, value);
-        if (!ring.commands[id].dropped && ring.commands[id].op == OP_ACK) begin
-          outcome = "acknowledged";
+        clear_cut_by_ring_reset(32'h0000_0030, d, 5, 0, value, outcome);
+        if (outcome == "acknowledged") begin
           if (value[5] !== 1'b0) fail($sformatf("STATUS %08h after an acknowledged write of 0x30: output-saturated bit should be 0", value));
-        end else begin
-          outcome = value[5] ? "no answer, kept" : "no answer, cleared";
-          if (value[5] !== value[4]) begin
-            fail($sformatf("STATUS %08h after a write of 0x30 cut by a ring reset: bits 4 and 5 should be cleared together or kept together",
-                           value));
-          end
+        end else if (value[5] !== value[4]) begin
+          fail($sformatf("STATUS %08h after a write of 0x30 cut by a ring reset: bits 4 and 5 should be cleared together or kept together",
+                         value));
         end
-        if (outcomes.exists(outcome)) outcomes[outcome]++;
-        else outcomes[outcome] = 1;
+        count_outcome(outcomes, outcome);
         clear_saturated();
         clear_missed();
       end
@@ -2682,11 +2721,7 @@ package cfr_tests_pkg;
       // cleared by rst_n in mid-traffic, read in the first ring cycle after it
       stim.mode = MODE_NOISE;
       cycles(200);
-      stim.core_reset(CORE_RESET_MIN);
-      window_reg = 32'h4000_4000;
-      shift_reg = 32'h0;
-      refused_sticky = 0;
-      stim.set_threshold(32'hFFFF_FFFF);
+      core_reset_start(CORE_RESET_MIN);
       while (stim.in_reset()) @(ring_tick);
       ring.send(0, ADDR_STATUS, 0, EXPECT_EITHER, KIND_PLAIN, 0, id);
       ring.wait_done(id);
@@ -2770,14 +2805,18 @@ package cfr_tests_pkg;
 
     // Flips one stored bit of a table word in the macro model. Exactly one
     // macro must take the request.
+    function void macro_target(logic [15:0] addr, output string name, output int row);
+      table_place(addr, name, row);
+      fakeram7_256x34_flip::name = name;
+      fakeram7_256x34_flip::addr = row;
+    endfunction
+
     task flip_stored(input logic [15:0] addr, input int bit_index);
       string name;
       int    row;
       int    earlier;
-      table_place(addr, name, row);
       earlier = fakeram7_256x34_flip::hits;
-      fakeram7_256x34_flip::name      = name;
-      fakeram7_256x34_flip::addr      = row;
+      macro_target(addr, name, row);
       fakeram7_256x34_flip::bit_index = bit_index;
       fakeram7_256x34_flip::request++;
       #0;
@@ -2791,10 +2830,8 @@ package cfr_tests_pkg;
       string name;
       int    row;
       int    earlier;
-      table_place(addr, name, row);
       earlier = fakeram7_256x34_flip::peek_hits;
-      fakeram7_256x34_flip::name = name;
-      fakeram7_256x34_flip::addr = row;
+      macro_target(addr, name, row);
       fakeram7_256x34_flip::peek_request++;
       #0;
       word = fakeram7_256x34_flip::peek_word;
@@ -2804,13 +2841,13 @@ package cfr_tests_pkg;
       end
     endtask
 
-    // A stored word whose halves both pass, made to fail in the given halves
-    // by flipping its parity bits
+    // A stored word made to fail in the given halves, and to pass in the
+    // other, by flipping its parity bits
     task spoil_stored(input logic [15:0] addr, input logic [1:0] halves);
       logic [33:0] word;
       peek_stored(addr, word);
-      if (((^word[15:0]) ^ word[32]) == halves[0]) flip_stored(addr, 32);
-      if (((^word[31:16]) ^ word[33]) == halves[1]) flip_stored(addr, 33);
+      if (((^word[15:0]) ^ word[32]) !== halves[0]) flip_stored(addr, 32);
+      if (((^word[31:16]) ^ word[33]) !== halves[1]) flip_stored(addr, 33);
     endtask
 
     task set_parity_control(input logic [2:0] value);
@@ -3013,16 +3050,13 @@ package cfr_tests_pkg;
       int ids [$];
       int id;
       int first;
+      bit ok;
       first = gain_index(longint'(case_threshold[case_index]));
       for (int i = 0; i < first; i++) begin
         ring.send(1, ADDR_GAIN + 16'(i), 32'h0, EXPECT_ACCEPT, KIND_PLAIN, i, id);
         ids.push_back(id);
       end
-      foreach (ids[n]) begin
-        ring.wait_done(ids[n]);
-        if (ring.commands[ids[n]].op == OP_ACK) model.set_gain(ring.commands[ids[n]].aux, 32'h0);
-      end
-      dispatch_pending();
+      wait_loaded(ids, 1, ok);
     endtask
 
     // -------------------------------------------------------------------------
@@ -3221,6 +3255,11 @@ package cfr_tests_pkg;
     // response, then pop, decode and execute); the sweep checks it
     localparam int EDGES_BEHIND_LOOKUP = 6;
 
+    // Execute edge of the first command behind the gain read held to pair last
+    function longint held_execute(longint last);
+      return log_find(ADDR_GAIN + 16'd255, last) + EDGES_BEHIND_LOOKUP;
+    endfunction
+
     task parity_clear_trial(input int j, input int entry_a, input int entry_b, input logic [31:0] capture_a,
                             output bit used, output bit read_set, output bit flag_set, output logic [31:0] capture,
                             output longint flag_edge, output longint clear_edge);
@@ -3234,7 +3273,6 @@ package cfr_tests_pkg;
       int     clear_id;
       int     read_id;
       int     spectrum_id;
-      int     seq;
       logic [31:0] value;
       stim.mode = MODE_ZERO;
       cycles(100);
@@ -3246,20 +3284,14 @@ package cfr_tests_pkg;
       parity_account(0, 0);
       d0 = stim.next_edge() + 20;
       last = d0 + 100;
-      while (stim.next_edge() < d0 - 8) @(clk_tick);
-      seq = model.gain_access_begin(0, 255, 0);
-      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      hold_before(d0, gain_id);
       ring.send(1, ADDR_STATUS, PARITY_CLEAR, EXPECT_ACCEPT, KIND_PLAIN, 0, clear_id);
       ring.send(0, ADDR_STATUS, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, read_id);
       ring.send(0, ADDR_SPECTRUM + 16'd100, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, spectrum_id);
-      stim.dense_i = PARITY_DENSE;
-      stim.dense_q = PARITY_DENSE;
-      while (stim.next_edge() < d0) @(clk_tick);
-      stim.mode = MODE_DENSE_FIXED;
+      dense_from(d0, PARITY_DENSE);
       log_start();
       peak_at_index(entry_b, last + 2 + j, pair);
-      while (stim.next_edge() <= last) @(clk_tick);
-      stim.mode = MODE_ZERO;
+      dense_until(last);
       used = (ring_cycle >= ring.commands[spectrum_id].send_edge + 2);
       ring.wait_done(gain_id);
       ring.wait_done(clear_id);
@@ -3377,30 +3409,21 @@ package cfr_tests_pkg;
       longint last;
       longint pair;
       int     gain_id;
-      int     seq;
       stim.mode = MODE_ZERO;
       cycles(60);
       d0 = stim.next_edge() + 20;
       last = d0 + 60;
-      while (stim.next_edge() < d0 - 8) @(clk_tick);
-      seq = model.gain_access_begin(0, 255, 0);
-      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      hold_before(d0, gain_id);
       ring.send(write, addr, data, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
-      stim.dense_i = PARITY_DENSE;
-      stim.dense_q = PARITY_DENSE;
-      while (stim.next_edge() < d0) @(clk_tick);
-      stim.mode = MODE_DENSE_FIXED;
+      dense_from(d0, PARITY_DENSE);
       log_start();
       peak_at_index(entry_b, last + 2 + j, pair);
-      while (stim.next_edge() <= last) @(clk_tick);
-      stim.mode = MODE_ZERO;
-      if (ring_cycle < ring.commands[id].send_edge + 2) fail("testbench: the command behind the held gain read had not crossed when the peaks ended");
-      ring.wait_done(gain_id);
-      ring.wait_done(id);
-      dispatch_pending();
+      dense_until(last);
+      expect_crossed(id, "the command behind the held gain read");
+      wait_both(gain_id, id);
       until_cycle(pair + 40);
       log_stop();
-      executed = log_find(ADDR_GAIN + 16'd255, last) + EDGES_BEHIND_LOOKUP;
+      executed = held_execute(last);
       lookup = log_find(ADDR_GAIN + 16'(entry_b), pair);
       if (lookup != pair + EDGES_LOOKUP_READ) fail($sformatf("the lookup of the peak at edge %0d read the gain table at edge %0d", pair, lookup));
     endtask
@@ -3493,6 +3516,567 @@ package cfr_tests_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Ring reads cut by ring_rst_n
+    // -------------------------------------------------------------------------
+    // The core acts on a ring reset from clk edge C, three edges after the
+    // first clk edge that follows ring edge n + 2, n being the first ring edge
+    // that samples ring_rst_n low (Evansite-CFR interface, section 5). The
+    // read log maps times to clk edges, so it must run over ring edge n + 2.
+    localparam int  EDGES_RESET_TO_CORE = 3;
+    localparam real RING_PERIOD_NS = 8.0;
+    // A spectrum or twiddle read reads its word at X + 3, a gain-table read
+    // that finds the next lookup free at X + 2
+    localparam int  EDGES_GAIN_READ = 2;
+
+    longint clk_period_ps;
+    int     cut_outcomes [string];
+    int     cut_trials;
+    int     cut_answered;
+    int     cut_unanswered;
+
+    function longint core_reset_edge();
+      longint after;
+      after = longint'($rtoi((ring.reset_time + 2.0 * RING_PERIOD_NS) * 1000.0 + 0.5));
+      foreach (edge_map[key]) if (key > after) return edge_map[key] + EDGES_RESET_TO_CORE;
+      fail("testbench: no clk edge in the read log after the ring reset reached the ring side");
+      return -1;
+    endfunction
+
+    task measure_clk_period();
+      realtime earlier;
+      @(clk_tick);
+      earlier = clk_edge_time;
+      @(clk_tick);
+      clk_period_ps = longint'($rtoi((clk_edge_time - earlier) * 1000.0 + 0.5));
+    endtask
+
+    // clk edge C for a ring reset requested now: ring_rst_n is driven after
+    // the next ring edge and sampled low at the one after (n), so ring edge
+    // n + 2 comes four ring periods after the latest one. A clk edge at the
+    // same time samples the value from before.
+    function longint core_edge_ahead();
+      longint ring_ps;
+      longint clk_ps;
+      ring_ps = longint'($rtoi((ring.edge_time + 4.0 * RING_PERIOD_NS) * 1000.0 + 0.5));
+      clk_ps = longint'($rtoi(clk_edge_time * 1000.0 + 0.5));
+      return clk_cycle + (ring_ps - clk_ps) / clk_period_ps + 1 + EDGES_RESET_TO_CORE;
+    endfunction
+
+    // A ring read of addr behind the gain read held to pair last or, with
+    // alone set, held itself (a gain-table entry). ring_rst_n is sampled low
+    // from the second ring edge after the read's data word, and the peaks
+    // end so that C falls target edges after the read's execute edge (its
+    // macro edge when alone). With delay above 0 they end 14 cycles after
+    // the data word, and the reset follows delay ring cycles later. Returns
+    // C and pair last.
+    task cut_read_trial(input logic [15:0] addr, input bit alone, input int target, input int delay, output longint core_edge,
+                        output longint last, output int id);
+      longint d0;
+      longint ahead;
+      int     gain_id;
+      int     seq;
+      stim.mode = MODE_ZERO;
+      parity_account(0, 0);
+      cycles(60);
+      d0 = stim.next_edge() + 20;
+      while (stim.next_edge() < d0 - 8) @(clk_tick);
+      if (!alone) held_gain_read(gain_id);
+      if (addr >= ADDR_GAIN) begin
+        seq = model.gain_access_begin(0, int'(addr - ADDR_GAIN), 0);
+        ring.send(0, addr, 0, EXPECT_ACCEPT, KIND_GAIN, seq, id);
+      end else begin
+        ring.send(0, addr, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
+      end
+      if (alone) gain_id = id;
+      dense_from(d0, PARITY_DENSE);
+      log_start();
+      while (ring_cycle < ring.commands[id].send_edge + 1) @(ring_tick);
+      if (delay == 0) begin
+        ahead = core_edge_ahead();
+        ring.ring_reset(RING_RESET_MIN);
+        last = ahead - target - 1 - EDGES_LOOKUP_READ - (alone ? 0 : EDGES_BEHIND_LOOKUP);
+        dense_until(last);
+      end else begin
+        last = clk_cycle + 14;
+        dense_until(last);
+        while (ring_cycle < ring.commands[id].send_edge + 1 + delay) @(ring_tick);
+        ahead = core_edge_ahead();
+        ring.ring_reset(RING_RESET_MIN);
+      end
+      while (ring.in_reset()) @(ring_tick);
+      ring_cycles(4);
+      wait_both(gain_id, id);
+      cycles(10);
+      log_stop();
+      core_edge = core_reset_edge();
+      if (core_edge != ahead) fail($sformatf("testbench: a ring reset reached the core at edge %0d, foreseen at %0d", core_edge, ahead));
+    endtask
+
+    // A failing word of a table cut in each cycle around its execute edge X
+    // (or, alone, around the macro edge M of a gain read waiting for a free
+    // lookup), then with the reset a ring cycle later at a time until the
+    // answer gets out. A spectrum or twiddle read that executed before C, or
+    // a gain-table read whose lookup cycle ends at C or before (M <= C + 1),
+    // reads its word at its Table 9 edge and sets bit 6 with reader code 0;
+    // any later one reads nothing and sets nothing. A read cut before its
+    // answer left is never answered.
+    task cut_read_sweep(input logic [15:0] words [2], input logic [1:0] halves [2], input bit alone, input int low,
+                        input int high, input int delays);
+      bit     covered [int];
+      string  reference;
+      int     word;
+      reference = alone ? "M" : "X";
+      word = 0;
+      cut_trials = 0;
+      cut_answered = 0;
+      cut_unanswered = 0;
+      for (int target = low; target <= high + delays; target++) begin
+        longint core_edge;
+        longint last;
+        longint aimed;
+        longint got;
+        longint expected;
+        longint delta;
+        bit     late;
+        bit     read;
+        int     id;
+        string  what;
+        late = (target > high);
+        cut_trials++;
+        cut_read_trial(words[word], alone, target, late ? target - high : 0, core_edge, last, id);
+        if (alone) begin
+          aimed = last + 1 + EDGES_LOOKUP_READ;
+          delta = core_edge - aimed;
+          read = (aimed <= core_edge + 1);
+        end else begin
+          aimed = held_execute(last);
+          if (aimed < EDGES_BEHIND_LOOKUP) fail("testbench: the gain read held before a cut read was not logged");
+          delta = core_edge - aimed;
+          read = (aimed < core_edge);
+          aimed += (words[word] >= ADDR_GAIN) ? EDGES_GAIN_READ : EDGES_RING_READ;
+        end
+        got = log_find(words[word], last);
+        expected = read ? aimed : -1;
+        what = $sformatf("a ring read of %04h cut by ring_rst_n at C = %s %s %0d", words[word], reference, delta < 0 ? "-" : "+",
+                         delta < 0 ? -delta : delta);
+        $display("table parity: %s: macro read at %0d, expected %0d, %0s", what, got, expected,
+                 ring.commands[id].dropped ? "no answer" : "answered");
+        if (got != expected) fail($sformatf("%s: the table was read at edge %0d, the rule gives %0d", what, got, expected));
+        if (!ring.commands[id].dropped) begin
+          if (!late) fail($sformatf("%s: answered, though cut before its answer", what));
+          if (ring.commands[id].op != OP_RDATA || ring.commands[id].rdata !== original_word(words[word])) begin
+            fail($sformatf("%s: answered %h with %08h, expected read data %08h as stored", what, ring.commands[id].op,
+                           ring.commands[id].rdata, original_word(words[word])));
+          end
+        end
+        if (late && ring.commands[id].dropped) cut_unanswered++;
+        if (late && !ring.commands[id].dropped) cut_answered++;
+        expect_parity(read, read ? capture_of(words[word], halves[word], READER_RING) : parity_capture, what);
+        if (read) clear_parity();
+        count_outcome(cut_outcomes, !read ? "not read" : ring.commands[id].dropped ? "read, no answer" : "read, answered");
+        if (!late) covered[int'(delta)] = 1;
+        word ^= 1;
+      end
+      cut_sweep_end(words[0], covered, low, high, delays > 0);
+    endtask
+
+    // Read after the sweep's loop in the same task, the counters gave their
+    // values from before the loop in the simulator, so they are judged here.
+    function void cut_sweep_end(logic [15:0] word, bit covered [int], int low, int high, bit later);
+      for (int d = low; d <= high; d++) begin
+        if (!covered.exists(d)) fail($sformatf("testbench: no cut read of %04h had C %0d edges from its execute or macro edge", word, d));
+      end
+      if (later && (cut_answered == 0 || cut_unanswered == 0)) begin
+        fail($sformatf("testbench: the later resets left %0d cut reads of %04h answered and %0d not", cut_answered, word, cut_unanswered));
+      end
+      $display("table parity: %0d trials for cut reads of %04h, %0d of them with a later reset answered and %0d not", cut_trials, word,
+               cut_answered, cut_unanswered);
+    endfunction
+
+    task parity_ring_reset_reads();
+      logic [15:0] words [2];
+      logic [1:0]  halves [2];
+      logic [31:0] stored;
+      logic [15:0] bases [3];
+      halves = '{HALF_LOW, HALF_HIGH};
+      bases = '{ADDR_SPECTRUM + 16'd200, ADDR_TWIDDLE + 16'd30, ADDR_GAIN + 16'd100};
+      measure_clk_period();
+      for (int t = 0; t < 4; t++) begin
+        words[0] = bases[t == 3 ? 2 : t] + 16'(t == 3 ? 2 : 0);
+        words[1] = words[0] + 16'd1;
+        foreach (words[w]) plant(words[w], original_word(words[w]), halves[w], 1, 0, stored);
+        if (t < 3) cut_read_sweep(words, halves, 0, -2, 7, 4);
+        else cut_read_sweep(words, halves, 1, -3, 3, 0);
+        foreach (words[w]) table_write(words[w], original_word(words[w]));
+      end
+      foreach (cut_outcomes[o]) $display("table parity: ring reads cut by ring_rst_n, %s in %0d cases", o, cut_outcomes[o]);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Failing lookups around a ring write of the gain table
+    // -------------------------------------------------------------------------
+    // A write of entry target, held by a lane-1 peak in every pair up to pair
+    // last, takes the lookup cycle of pair last + 1, and a peak that reads
+    // the failing entry comes at pair last + 1 + k (in place of a dense peak
+    // for k below 0). For k = 0 the write waits behind a held gain read and
+    // then behind 128 more pairs with peaks, so that it takes the lookup
+    // cycle of the pair after them and blocks the failing entry's peak there.
+    task write_lookup_trial(input int target, input int entry, input int k, output longint pair, output longint lookup,
+                            output logic [31:0] blocked);
+      longint      d0;
+      longint      last;
+      longint      forced;
+      logic [31:0] blocked_before;
+      int          gain_id;
+      int          id;
+      int          seq;
+      stim.mode = MODE_ZERO;
+      parity_account(0, 0);
+      if (k == 0) read_counter(CNT_BLOCKED, blocked_before);
+      cycles(60);
+      d0 = stim.next_edge() + 20;
+      last = d0 + 60;
+      while (stim.next_edge() < d0 - 8) @(clk_tick);
+      if (k == 0) held_gain_read(gain_id);
+      seq = model.gain_access_begin(1, target, model.gain_base[target]);
+      ring.send(1, ADDR_GAIN + 16'(target), model.gain_base[target], EXPECT_ACCEPT, KIND_GAIN, seq, id);
+      if (k != 0) gain_id = id;
+      dense_from(d0, PARITY_DENSE);
+      log_start();
+      if (k != 0) begin
+        peak_at_index(entry, last + 1 + k, pair);
+        dense_until(last);
+        expect_crossed(id, "the gain write");
+      end else begin
+        dense_until(last);
+        expect_crossed(id, "the gain write behind the held gain read");
+        forced = last + 1 + EDGES_LOOKUP_READ + EDGES_BEHIND_LOOKUP - 3 + GAIN_WAIT;
+        dense_from(last + 2, PARITY_DENSE);
+        peak_at_index(entry, forced, pair);
+        dense_until(forced);
+      end
+      wait_both(gain_id, id);
+      until_cycle(pair + 40);
+      log_stop();
+      lookup = log_find(ADDR_GAIN + 16'(entry), pair);
+      blocked = 0;
+      if (k == 0) begin
+        if (held_execute(last) - 3 + GAIN_WAIT != forced) fail("testbench: the gain write behind the held read did not execute where aimed");
+        read_counter(CNT_BLOCKED, blocked);
+        blocked -= blocked_before;
+      end
+    endtask
+
+    // A lookup of the failing entry fails when it reads the stored word: in
+    // a pair before the write's, or in a later pair when the write is to
+    // another entry. The write's own pair reads nothing (its peak is blocked),
+    // and a later lookup of the rewritten entry reads the new word, which
+    // passes.
+    task parity_write_lookups();
+      int          entry;
+      int          other;
+      logic [31:0] capture;
+      logic [31:0] blocked;
+      int          failed;
+      entry = 237;
+      other = 238;
+      write_threshold_parity(case_threshold[0]);
+      capture = capture_of(ADDR_GAIN + 16'(entry), HALF_LOW, READER_DETECTOR);
+      failed = 0;
+      for (int same = 1; same >= 0; same--) begin
+        for (int k = -3; k <= 3; k++) begin
+          longint      pair;
+          longint      lookup;
+          logic [33:0] word;
+          bit          fails;
+          string       blocked_text;
+          string       what;
+          spoil_stored(ADDR_GAIN + 16'(entry), HALF_LOW);
+          write_lookup_trial(same ? entry : other, entry, k, pair, lookup, blocked);
+          what = $sformatf("a lookup of failing gain entry %0d %0d pairs from the lookup cycle of a ring write of entry %0d", entry, k,
+                           same ? entry : other);
+          blocked_text = (k == 0) ? $sformatf(", %0d peak blocked", blocked) : "";
+          $display("table parity: %s: lookup read at %0d%s", what, lookup, blocked_text);
+          if (lookup != ((k == 0) ? -1 : pair + EDGES_LOOKUP_READ)) begin
+            fail($sformatf("%s: the lookup read the gain table at edge %0d, expected %s", what, lookup,
+                           k == 0 ? "none (the peak is blocked)" : $sformatf("%0d", pair + EDGES_LOOKUP_READ)));
+          end
+          if (k == 0 && blocked != 1) fail($sformatf("%s: PEAKS_BLOCKED advanced by %0d, expected 1", what, blocked));
+          peek_stored(ADDR_GAIN + 16'(same ? entry : other), word);
+          if (same && word !== stored_code(model.gain_base[entry], 3'b000)) begin
+            fail($sformatf("%s: the written entry stored as %09h, expected %09h", what, word, stored_code(model.gain_base[entry], 3'b000)));
+          end
+          fails = (k < 0) || (k > 0 && !same);
+          expect_parity(fails, fails ? capture : parity_capture, what);
+          if (fails) begin
+            failed++;
+            clear_parity();
+          end
+        end
+      end
+      table_write(ADDR_GAIN + 16'(entry), model.gain_base[entry]);
+      $display("table parity: %0d of 14 lookups around a gain write failed", failed);
+    endtask
+
+    // A failing lookup whose macro read falls one edge before, at or one edge
+    // after the macro edge of a spectrum or twiddle write held behind a gain
+    // read: the write stores its word as without the failure, and the
+    // failure is captured as any other
+    task parity_lookup_table_writes();
+      logic [15:0] addrs [2];
+      int          entry;
+      entry = 239;
+      addrs = '{ADDR_SPECTRUM + 16'd230, ADDR_TWIDDLE + 16'd60};
+      foreach (addrs[a]) begin
+        logic [31:0] original;
+        original = original_word(addrs[a]);
+        for (int j = -1; j <= 1; j++) begin
+          longint      last;
+          longint      pair;
+          longint      lookup;
+          longint      macro_edge;
+          logic [33:0] old_word;
+          logic [33:0] word;
+          logic [31:0] data;
+          int          gain_id;
+          int          write_id;
+          string       what;
+          data = original ^ 32'h0101_0101;
+          spoil_stored(ADDR_GAIN + 16'(entry), HALF_HIGH);
+          peek_stored(addrs[a], old_word);
+          parity_account(0, 0);
+          held_write(addrs[a], data, EXPECT_ACCEPT, 60, gain_id, write_id, last);
+          dense_from(last - 60, PARITY_DENSE);
+          log_start();
+          peak_at_index(entry, last + 1 + EDGES_BEHIND_LOOKUP + EDGES_RING_READ + j, pair);
+          dense_until(last);
+          expect_crossed(write_id, "the table write behind the held gain read");
+          macro_write_edge(addrs[a], old_word, 40, macro_edge);
+          wait_both(gain_id, write_id);
+          until_cycle(pair + 40);
+          log_stop();
+          lookup = log_find(ADDR_GAIN + 16'(entry), pair);
+          what = $sformatf("a failing lookup of gain entry %0d %0d edges from the macro edge of a write of %04h", entry,
+                           lookup - macro_edge, addrs[a]);
+          $display("table parity: %s: lookup read at %0d, macro written at %0d", what, lookup, macro_edge);
+          if (macro_edge < 0 || lookup - macro_edge != j) fail($sformatf("testbench: %s, aimed at %0d edges", what, j));
+          peek_stored(addrs[a], word);
+          if (word !== stored_code(data, 3'b001)) fail($sformatf("%s: stored as %09h, expected %09h", what, word, stored_code(data, 3'b001)));
+          expect_parity(1, capture_of(ADDR_GAIN + 16'(entry), HALF_HIGH, READER_DETECTOR), what);
+          clear_parity();
+          table_write(addrs[a], original);
+        end
+      end
+      table_write(ADDR_GAIN + 16'(entry), model.gain_base[entry]);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // PARITY_CONTROL bits 1 and 2 next to a table write
+    // -------------------------------------------------------------------------
+    // Commands execute one at a time, so a write of PARITY_CONTROL comes no
+    // nearer a table write's macro edge than the commands' own spacing. Both
+    // wait behind a held gain read and execute back to back: the write of
+    // PARITY_CONTROL first, at the edge that the held read gives, or the table
+    // write first and a table read behind the write of PARITY_CONTROL, whose
+    // macro edge gives that write's edge. The table write's macro edge is the
+    // first edge after which the stored word has changed.
+    localparam int EDGES_BEHIND_REGISTER = 4;
+    localparam int EDGES_CONTROL_APART   = 7;
+    localparam int EDGES_CONTROL_GAIN    = 6;
+
+    // A write held behind a gain read to pair last, which executes at
+    // last + 12
+    task held_write(input logic [15:0] addr, input logic [31:0] data, input int expect_answer, input int pairs, output int gain_id,
+                    output int write_id, output longint last);
+      longint d0;
+      int     seq;
+      stim.mode = MODE_ZERO;
+      cycles(60);
+      d0 = stim.next_edge() + 20;
+      last = d0 + pairs;
+      while (stim.next_edge() < d0 - 8) @(clk_tick);
+      seq = model.gain_access_begin(0, 255, 0);
+      ring.send(0, ADDR_GAIN + 16'd255, 0, expect_answer, KIND_GAIN, seq, gain_id);
+      if (addr >= ADDR_GAIN) begin
+        seq = model.gain_access_begin(1, int'(addr - ADDR_GAIN), data);
+        ring.send(1, addr, data, expect_answer, KIND_GAIN, seq, write_id);
+      end else begin
+        ring.send(1, addr, data, expect_answer, KIND_PLAIN, 0, write_id);
+      end
+    endtask
+
+    // The first edge after which the stored word differs from old_word
+    task macro_write_edge(input logic [15:0] addr, input logic [33:0] old_word, input int limit, output longint macro_edge);
+      logic [33:0] word;
+      macro_edge = -1;
+      for (int c = 0; c < limit && macro_edge < 0; c++) begin
+        @(clk_tick);
+        #0.2;
+        peek_stored(addr, word);
+        if (word !== old_word) macro_edge = clk_cycle;
+      end
+    endtask
+
+    task control_trial(input logic [15:0] addr, input logic [31:0] data, input bit control_first, output longint control_edge,
+                       output longint macro_edge);
+      longint      last;
+      logic [33:0] old_word;
+      logic [15:0] probe;
+      int          gain_id;
+      int          control_id;
+      int          write_id;
+      int          read_id;
+      probe = ADDR_SPECTRUM + 16'd100;
+      peek_stored(addr, old_word);
+      if (control_first) begin
+        held_write(ADDR_PARITY_CONTROL, 32'h7, EXPECT_ACCEPT, 110, gain_id, control_id, last);
+        if (addr >= ADDR_GAIN) begin
+          int seq;
+          seq = model.gain_access_begin(1, int'(addr - ADDR_GAIN), data);
+          ring.send(1, addr, data, EXPECT_ACCEPT, KIND_GAIN, seq, write_id);
+        end else begin
+          ring.send(1, addr, data, EXPECT_ACCEPT, KIND_PLAIN, 0, write_id);
+        end
+      end else begin
+        held_write(addr, data, EXPECT_ACCEPT, 110, gain_id, write_id, last);
+        ring.send(1, ADDR_PARITY_CONTROL, 32'h7, EXPECT_ACCEPT, KIND_PLAIN, 0, control_id);
+        ring.send(0, probe, 0, EXPECT_ACCEPT, KIND_PLAIN, 0, read_id);
+      end
+      dense_from(last - 110, PARITY_DENSE);
+      log_start();
+      dense_until(last);
+      expect_crossed(control_first ? write_id : read_id, "the last command behind the held gain read");
+      macro_write_edge(addr, old_word, 60, macro_edge);
+      wait_both(gain_id, write_id);
+      ring.wait_done(control_id);
+      if (!control_first) ring.wait_done(read_id);
+      dispatch_pending();
+      cycles(20);
+      log_stop();
+      parity_control = 3'b111;
+      if (control_first) control_edge = held_execute(last);
+      else control_edge = log_find(probe, last) - EDGES_RING_READ - EDGES_BEHIND_REGISTER;
+    endtask
+
+    // The nearest a write of PARITY_CONTROL can come to a table write's macro
+    // edge, on either side: bits 1 and 2 set right before the table write
+    // invert its parity, set right behind it leave it, and a ring read of
+    // the word then fails or passes
+    task parity_control_writes();
+      logic [15:0] addrs [3];
+      addrs = '{ADDR_SPECTRUM + 16'd210, ADDR_TWIDDLE + 16'd40, ADDR_GAIN + 16'd110};
+      foreach (addrs[a]) begin
+        logic [31:0] original;
+        original = original_word(addrs[a]);
+        for (int first = 1; first >= 0; first--) begin
+          longint      control_edge;
+          longint      macro_edge;
+          logic [31:0] data;
+          logic [31:0] value;
+          logic [33:0] word;
+          int          apart;
+          string       side;
+          string       what;
+          side = first ? "behind" : "ahead of";
+          data = ~original;
+          parity_account(0, 0);
+          control_trial(addrs[a], data, first, control_edge, macro_edge);
+          apart = first ? int'(macro_edge - control_edge) : int'(control_edge - macro_edge);
+          what = $sformatf("a write of %04h %s a write of PARITY_CONTROL 7, %0d edges apart", addrs[a], side, apart);
+          $display("table parity: %s: PARITY_CONTROL written at edge %0d, the macro at %0d", what, control_edge, macro_edge);
+          if (macro_edge < 0 || apart != (addrs[a] >= ADDR_GAIN ? EDGES_CONTROL_GAIN : EDGES_CONTROL_APART)) begin
+            fail($sformatf("%s: the interface gives %0d", what, addrs[a] >= ADDR_GAIN ? EDGES_CONTROL_GAIN : EDGES_CONTROL_APART));
+          end
+          peek_stored(addrs[a], word);
+          if (word !== stored_code(data, first ? 3'b111 : 3'b001)) begin
+            fail($sformatf("%s: stored as %09h, expected %09h", what, word, stored_code(data, first ? 3'b111 : 3'b001)));
+          end
+          set_parity_control(3'b001);
+          table_read(addrs[a], value);
+          if (value !== data) fail($sformatf("%s: read back %08h, written %08h", what, value, data));
+          expect_parity(first, first ? capture_of(addrs[a], HALF_BOTH, READER_RING) : parity_capture, $sformatf("after the read back of %s", what));
+          if (first) clear_parity();
+          table_write(addrs[a], original);
+        end
+      end
+    endtask
+
+    // rst_n clears bits 1 and 2 at the edge R at which it reaches the
+    // registers, four edges after the first edge that samples it low
+    // (Evansite-CFR specification, section 4), and cuts a table write whose
+    // macro edge M would come later. With bits 1 and 2 set, R moves across M
+    // of a write held behind a gain read: the entry keeps its old word for R
+    // before M, and takes the new one with both parity bits inverted for R at
+    // M or after. A ring read with the check enabled again shows which.
+    localparam int EDGES_RESET_REACH = 4;
+
+    task parity_reset_writes();
+      logic [15:0] addrs [3];
+      int          outcomes [string];
+      addrs = '{ADDR_SPECTRUM + 16'd220, ADDR_TWIDDLE + 16'd50, ADDR_GAIN + 16'd120};
+      foreach (addrs[a]) begin
+        logic [31:0] original;
+        original = original_word(addrs[a]);
+        for (int offset = -2; offset <= 1; offset++) begin
+          longint      last;
+          longint      macro_edge;
+          longint      reach;
+          logic [33:0] old_word;
+          logic [33:0] word;
+          logic [31:0] value;
+          logic [31:0] data;
+          int          gain_id;
+          int          write_id;
+          bit          stored;
+          string       answer;
+          string       what;
+          data = ~original;
+          write_threshold_parity(case_threshold[0]);
+          set_parity_control(3'b111);
+          parity_account(0, 0);
+          peek_stored(addrs[a], old_word);
+          held_write(addrs[a], data, EXPECT_EITHER, 60, gain_id, write_id, last);
+          dense_from(last - 60, PARITY_DENSE);
+          log_start();
+          macro_edge = last + 1 + EDGES_LOOKUP_READ + EDGES_BEHIND_LOOKUP + (addrs[a] >= ADDR_GAIN ? EDGES_GAIN_READ : EDGES_RING_READ);
+          reach = macro_edge + offset;
+          dense_until(last);
+          until_cycle(reach - EDGES_RESET_REACH - 2);
+          core_reset_start(CORE_RESET_MIN);
+          threshold_now = 64'hFFFF_FFFF;
+          parity_control = 3'b000;
+          while (stim.in_reset()) @(clk_tick);
+          log_stop();
+          if (log_find(ADDR_GAIN + 16'd255, last) != last + 1 + EDGES_LOOKUP_READ) begin
+            fail("testbench: the gain read held before a table write cut by rst_n did not read where aimed");
+          end
+          wait_both(gain_id, write_id);
+          ring_cycles(8);
+          peek_stored(addrs[a], word);
+          stored = (offset >= 0);
+          what = $sformatf("a write of %04h with PARITY_CONTROL 7, rst_n reaching the registers %0d edges from its macro edge",
+                           addrs[a], offset);
+          answer = ring.commands[write_id].dropped ? "no answer" : ring.commands[write_id].op == OP_ACK ? "acknowledged" : "not accepted";
+          $display("table parity: %s: stored %09h, %s", what, word, answer);
+          if (word !== (stored ? stored_code(data, 3'b110) : old_word)) begin
+            fail($sformatf("%s: stored as %09h, expected %09h", what, word, stored ? stored_code(data, 3'b110) : old_word));
+          end
+          expect_parity(0, 32'h0, {"after ", what});
+          set_parity_control(3'b001);
+          if (addrs[a] >= ADDR_GAIN) model.set_gain(int'(addrs[a] - ADDR_GAIN), stored ? data : original);
+          table_read(addrs[a], value);
+          if (value !== (stored ? data : original)) fail($sformatf("%s: read back %08h", what, value));
+          expect_parity(stored, stored ? capture_of(addrs[a], HALF_BOTH, READER_RING) : 32'h0, {"after the read back of ", what});
+          if (stored) clear_parity();
+          count_outcome(outcomes, stored ? "stored with both parity bits inverted" : "cut, the old word kept");
+          table_write(addrs[a], original);
+        end
+      end
+      foreach (outcomes[o]) $display("table parity: table writes cut by rst_n near their macro edge, %s in %0d cases", o, outcomes[o]);
+      write_threshold_parity(case_threshold[0]);
+    endtask
+
+    // -------------------------------------------------------------------------
     // Resets
     // -------------------------------------------------------------------------
     function bit parity_flag_known_set();
@@ -3519,11 +4103,7 @@ package cfr_tests_pkg;
       int ids [3];
       stim.mode = MODE_NOISE;
       parity_account(0, 0);
-      stim.core_reset(CORE_RESET_MIN);
-      window_reg = 32'h4000_4000;
-      shift_reg = 32'h0;
-      refused_sticky = 0;
-      stim.set_threshold(32'hFFFF_FFFF);
+      core_reset_start(CORE_RESET_MIN);
       threshold_now = 64'hFFFF_FFFF;
       parity_control = 3'b000;
       while (stim.in_reset()) @(ring_tick);
@@ -3615,27 +4195,14 @@ package cfr_tests_pkg;
       // ring_rst_n in each ring cycle of a clearing write, from four ring
       // cycles before the slice samples its header
       for (int d = -4; d < 14; d++) begin
-        int    id;
         string outcome;
         parity_set_by_lookup(233 + (d & 1), capture);
-        ring.queue_idle(4);
-        ring.send(1, ADDR_STATUS, PARITY_CLEAR, EXPECT_ACCEPT, KIND_PLAIN, 0, id);
-        parity_account(0, 0);
-        while (ring.commands[id].send_edge + d > ring_cycle) @(ring_tick);
-        ring_reset_now(RING_RESET_MIN);
-        ring_cycles(4);
-        ring.wait_done(id);
-        dispatch_pending();
-        read_reg(ADDR_STATUS, value);
-        if (!ring.commands[id].dropped && ring.commands[id].op == OP_ACK) begin
-          outcome = "acknowledged";
-          if (value[6] !== 1'b0) fail($sformatf("STATUS %08h after an acknowledged write of 0x40: bit 6 should be 0", value));
-        end else begin
-          outcome = value[6] ? "no answer, kept" : "no answer, cleared";
+        clear_cut_by_ring_reset(PARITY_CLEAR, d, 6, 1, value, outcome);
+        if (outcome == "acknowledged" && value[6] !== 1'b0) begin
+          fail($sformatf("STATUS %08h after an acknowledged write of 0x40: bit 6 should be 0", value));
         end
         expect_parity(value[6], capture, $sformatf("after ring_rst_n %0d ring cycles into a clearing write", d));
-        if (outcomes.exists(outcome)) outcomes[outcome]++;
-        else outcomes[outcome] = 1;
+        count_outcome(outcomes, outcome);
         clear_parity();
       end
       foreach (outcomes[o]) $display("table parity: write of 0x40 around a ring reset, %s in %0d cases", o, outcomes[o]);
@@ -3700,6 +4267,16 @@ package cfr_tests_pkg;
       parity_enable_sweep();
       $display("table parity: step parity_ring_lookup_sweep from clk cycle %0d", clk_cycle);
       parity_ring_lookup_sweep();
+      $display("table parity: step parity_ring_reset_reads from clk cycle %0d", clk_cycle);
+      parity_ring_reset_reads();
+      $display("table parity: step parity_write_lookups from clk cycle %0d", clk_cycle);
+      parity_write_lookups();
+      $display("table parity: step parity_lookup_table_writes from clk cycle %0d", clk_cycle);
+      parity_lookup_table_writes();
+      $display("table parity: step parity_control_writes from clk cycle %0d", clk_cycle);
+      parity_control_writes();
+      $display("table parity: step parity_reset_writes from clk cycle %0d", clk_cycle);
+      parity_reset_writes();
       $display("table parity: step parity_resets from clk cycle %0d", clk_cycle);
       parity_resets();
       extreme_run();
@@ -3805,7 +4382,6 @@ package cfr_tests_pkg;
       int     expected_row [longint];
       int     gain_id;
       int     plan_id;
-      int     seq;
       int     f;
       int     bad;
       int     count;
@@ -3815,24 +4391,16 @@ package cfr_tests_pkg;
       cycles(60);
       d0 = stim.next_edge() + 20;
       last = d0 + 60;
-      while (stim.next_edge() < d0 - 8) @(clk_tick);
-      seq = model.gain_access_begin(0, 255, 0);
-      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
+      hold_before(d0, gain_id);
       plan_change_send(plan_id);
-      stim.dense_i = PARITY_DENSE;
-      stim.dense_q = PARITY_DENSE;
-      while (stim.next_edge() < d0) @(clk_tick);
-      stim.mode = MODE_DENSE_FIXED;
+      dense_from(d0, PARITY_DENSE);
       log_start();
-      while (stim.next_edge() <= last) @(clk_tick);
-      stim.mode = MODE_ZERO;
-      if (ring_cycle < ring.commands[plan_id].send_edge + 2) fail("testbench: the plan-change command had not crossed when the peaks ended");
-      ring.wait_done(gain_id);
-      ring.wait_done(plan_id);
-      dispatch_pending();
+      dense_until(last);
+      expect_crossed(plan_id, "the plan-change command");
+      wait_both(gain_id, plan_id);
       wait_ready(plan_id, upper, lower);
       log_stop();
-      executed = log_find(ADDR_GAIN + 16'd255, last) + EDGES_BEHIND_LOOKUP;
+      executed = held_execute(last);
 
       bad = 0;
       count = 0;
@@ -3887,6 +4455,21 @@ package cfr_tests_pkg;
     task run_first_read(output longint first);
       wait_logged_read(ADDR_SPECTRUM + 16'(cal_first_f), 0, 400, first);
       if (first < 0) fail("testbench: the run's first spectrum read did not come");
+    endtask
+
+    // A data bit flipped back once the word has been read
+    task mend_when_read(input logic [15:0] addr, input int bit_index, output longint read_edge);
+      wait_logged_read(addr, 0, 2000, read_edge);
+      flip_stored(addr, bit_index);
+    endtask
+
+    // A logged run from a plan change, up to a cycle given from its first
+    // spectrum read
+    task logged_run_to(input longint offset, output int id, output longint first);
+      log_start();
+      plan_change(id);
+      run_first_read(first);
+      until_cycle(first + offset);
     endtask
 
     // -------------------------------------------------------------------------
@@ -3997,10 +4580,7 @@ package cfr_tests_pkg;
       // pass's: the pass fails alone
       run_state(regen, status);
       parity_account(0, 0);
-      log_start();
-      plan_change(id);
-      run_first_read(first);
-      until_cycle(first + (cal_tw4_ifft + cal_tw4_window) / 2);
+      logged_run_to((cal_tw4_ifft + cal_tw4_window) / 2, id, first);
       flip_stored(ADDR_TWIDDLE + 16'd4, 14);
       parity_failed_run(id, capture_of(ADDR_TWIDDLE + 16'd4, HALF_LOW, READER_ENGINE), regen, status,
                         "twiddle row 4 failing in the window pass");
@@ -4013,10 +4593,7 @@ package cfr_tests_pkg;
       begin
         longint upper;
         longint lower;
-        log_start();
-        plan_change(id);
-        run_first_read(first);
-        until_cycle(first + cal_tw4_ifft + 20);
+        logged_run_to(cal_tw4_ifft + 20, id, first);
         flip_stored(ADDR_TWIDDLE + 16'd4, 33);
         set_parity_control(3'b000);
         if (clk_cycle >= first + cal_window_start) fail("testbench: the check was switched off after the window pass began");
@@ -4037,10 +4614,7 @@ package cfr_tests_pkg;
       plant(ADDR_TWIDDLE + 16'd4, twiddles[4], HALF_BOTH, 0, 0, stored);
       run_state(regen, status);
       parity_account(0, 0);
-      log_start();
-      plan_change(id);
-      run_first_read(first);
-      until_cycle(first + cal_tw4_ifft + 20);
+      logged_run_to(cal_tw4_ifft + 20, id, first);
       set_parity_control(3'b001);
       if (clk_cycle >= first + cal_window_start) fail("testbench: the check was switched on after the window pass began");
       parity_failed_run(id, capture_of(ADDR_TWIDDLE + 16'd4, HALF_BOTH, READER_ENGINE), regen, status,
@@ -4086,12 +4660,86 @@ package cfr_tests_pkg;
       cycles(300);
     endtask
 
+    // The worst command to join a failing run: the second command executes
+    // four edges after the first (the earliest, interface section 5.1) with
+    // nothing ahead of it in the crossing, so it waits for the rest of the
+    // failing run and a full run. The first command is held behind a gain
+    // read and released so that it executes as the second arrives. Its run
+    // fails on a spectrum word in stage 0, mended once read. The second
+    // command's completion is its kernel-ready edge (X1 + 4 + REGEN_CYCLES,
+    // and the full run's last window read plus 9) less its send.
+    localparam int EDGES_JOIN_BEHIND = 4;
+    localparam int EDGES_WINDOW_END  = 9;
+
+    task joined_behind_held(output longint completion);
+      int          first_id;
+      int          second_id;
+      int          gain_id;
+      int          f;
+      longint      d0;
+      longint      last;
+      longint      read_edge;
+      longint      executed;
+      longint      full_first;
+      longint      last_read;
+      longint      crossing;
+      logic [31:0] stored;
+      logic [31:0] regen;
+      f = $urandom_range(1023);
+      plant(ADDR_SPECTRUM + 16'(f), spectrum_a[f], HALF_LOW, 1, 1, stored);
+      set_case_settings(1);
+      parity_account(0, 0);
+      measure_clk_period();
+      d0 = stim.next_edge() + 20;
+      hold_before(d0, gain_id);
+      log_start();
+      plan_change_send(first_id);
+      dense_from(d0, PARITY_DENSE);
+
+      // the header is driven at the ring edge after the send, which sets
+      // send_clk, and the second command's crossing is 24 ns plus five edges
+      while (stim.next_edge() < d0 + 40) @(clk_tick);
+      @(ring_tick);
+      plan_change_send(second_id);
+      ring_cycles(2);
+      crossing = (longint'(24000) + clk_period_ps - 1) / clk_period_ps + 1;
+      last = ring.commands[second_id].send_clk + crossing - (1 + EDGES_LOOKUP_READ + EDGES_BEHIND_LOOKUP);
+      if (last <= stim.next_edge()) fail("testbench: the first command cannot be held until the second arrives");
+      dense_until(last);
+      ring.wait_done(gain_id);
+      ring.wait_done(first_id);
+      ring.wait_done(second_id);
+      dispatch_pending();
+      mend_when_read(ADDR_SPECTRUM + 16'(f), 14, read_edge);
+      executed = held_execute(last);
+      if (executed != last + 1 + EDGES_LOOKUP_READ + EDGES_BEHIND_LOOKUP) fail("testbench: the held first command did not execute where aimed");
+      joined_result(first_id, second_id, capture_of(ADDR_SPECTRUM + 16'(f), HALF_LOW, READER_ENGINE), 1, 1,
+                    "a command four edges behind a held first command");
+      read_reg(ADDR_REGEN_CYCLES, regen);
+      full_first = log_find(ADDR_SPECTRUM + 16'(cal_first_f), executed + EDGES_RUN);
+      // row 252 is read for taps 63, 127, 191 and 255, the pass's last read
+      last_read = log_find(ADDR_TWIDDLE + 16'd252, full_first + cal_window_start + 192);
+      log_stop();
+      completion = executed + EDGES_JOIN_BEHIND + longint'(regen) - ring.commands[second_id].send_clk;
+      $display("table parity: a command %0d edges behind a held first command: complete %0d cycles after its send, REGEN_CYCLES %0d",
+               EDGES_JOIN_BEHIND, completion, regen);
+      if (full_first < 0 || last_read + EDGES_WINDOW_END != executed + EDGES_JOIN_BEHIND + longint'(regen)) begin
+        fail($sformatf("a command joining a failing run: kernel-ready at edge %0d by REGEN_CYCLES, the full run's last window read at %0d",
+                       executed + EDGES_JOIN_BEHIND + longint'(regen), last_read));
+      end
+      if (completion > REGEN_LIMIT) begin
+        fail($sformatf("a command joining a failing run at X1 + %0d completed %0d cycles after its send, limit %0d", EDGES_JOIN_BEHIND,
+                       completion, REGEN_LIMIT));
+      end
+    endtask
+
     task parity_engine_joined();
       int          first_id;
       int          second_id;
       int          f;
       longint      first;
       longint      read_edge;
+      longint      completion;
       logic [31:0] stored;
 
       // in the IFFT before the failing read: the spectrum word read last in
@@ -4105,8 +4753,7 @@ package cfr_tests_pkg;
       plan_change_send(first_id);
       settings_send(1);
       plan_change_send(second_id);
-      wait_logged_read(ADDR_SPECTRUM + 16'(f), 0, 2000, read_edge);
-      flip_stored(ADDR_SPECTRUM + 16'(f), 14);
+      mend_when_read(ADDR_SPECTRUM + 16'(f), 14, read_edge);
       log_stop();
       ring.wait_done(second_id);
       dispatch_pending();
@@ -4123,8 +4770,7 @@ package cfr_tests_pkg;
       parity_account(0, 0);
       log_start();
       plan_change(first_id);
-      wait_logged_read(ADDR_SPECTRUM + 16'(f), 0, 2000, read_edge);
-      flip_stored(ADDR_SPECTRUM + 16'(f), 29);
+      mend_when_read(ADDR_SPECTRUM + 16'(f), 29, read_edge);
       log_stop();
       set_case_settings(0);
       plan_change_send(second_id);
@@ -4162,10 +4808,7 @@ package cfr_tests_pkg;
       // spoilt after the IFFT's last read of it and mended after the pass's
       set_case_settings(0);
       parity_account(0, 0);
-      log_start();
-      plan_change(first_id);
-      run_first_read(first);
-      until_cycle(first + (cal_tw4_ifft + cal_tw4_window) / 2);
+      logged_run_to((cal_tw4_ifft + cal_tw4_window) / 2, first_id, first);
       flip_stored(ADDR_TWIDDLE + 16'd4, 29);
       wait_logged_read(ADDR_TWIDDLE + 16'd4, clk_cycle, 2000, read_edge);
       flip_stored(ADDR_TWIDDLE + 16'd4, 29);
@@ -4182,6 +4825,39 @@ package cfr_tests_pkg;
       if (ring.commands[second_id].answer_clk >= first + cal_window_start + 250) fail("testbench: the second command was answered after the window pass ended");
       joined_result(first_id, second_id, capture_of(ADDR_TWIDDLE + 16'd4, HALF_HIGH, READER_ENGINE), 1, 1,
                     "a window-pass twiddle failure with a repeat pending");
+
+      // in the IFFT four edges behind a held first command, the latest
+      joined_behind_held(completion);
+    endtask
+
+    // A run of the first command that reads a spectrum word spoilt in the
+    // given half by a flipped data bit, mended once read, and new settings
+    // for the second command
+    task failing_run_start(input logic [1:0] halves, output int f, output int first_id, output longint first);
+      longint      read_edge;
+      logic [31:0] stored;
+      f = $urandom_range(1023);
+      plant(ADDR_SPECTRUM + 16'(f), spectrum_a[f], halves, 1, 1, stored);
+      set_case_settings(0);
+      parity_account(0, 0);
+      log_start();
+      plan_change_send(first_id);
+      run_first_read(first);
+      mend_when_read(ADDR_SPECTRUM + 16'(f), halves[1] ? 29 : 14, read_edge);
+      settings_send(1);
+    endtask
+
+    // The second command held to pair last
+    task second_held(input longint last, output int second_id);
+      int     gain_id;
+      longint d0;
+      d0 = last - 50;
+      hold_before(d0, gain_id);
+      plan_change_send(second_id);
+      dense_from(d0, PARITY_DENSE);
+      dense_until(last);
+      expect_crossed(second_id, "the second command");
+      wait_both(gain_id, second_id);
     endtask
 
     // -------------------------------------------------------------------------
@@ -4197,45 +4873,15 @@ package cfr_tests_pkg;
     task wait_trial(input int offset, output longint executed, output longint window_read, output longint nominal);
       int          first_id;
       int          second_id;
-      int          gain_id;
-      int          seq;
       int          f;
       longint      first;
-      longint      read_edge;
       longint      last;
-      longint      d0;
-      longint      held;
-      logic [31:0] stored;
-      f = $urandom_range(1023);
-      plant(ADDR_SPECTRUM + 16'(f), spectrum_a[f], HALF_HIGH, 1, 1, stored);
-      set_case_settings(0);
-      parity_account(0, 0);
-      log_start();
-      plan_change_send(first_id);
-      run_first_read(first);
-      wait_logged_read(ADDR_SPECTRUM + 16'(f), 0, 2000, read_edge);
-      flip_stored(ADDR_SPECTRUM + 16'(f), 29);
-      settings_send(1);
+      failing_run_start(HALF_HIGH, f, first_id, first);
       last = first + cal_window_start + offset - 1 - EDGES_LOOKUP_READ - EDGES_BEHIND_LOOKUP;
-      d0 = last - 50;
-      while (stim.next_edge() < d0 - 8) @(clk_tick);
-      seq = model.gain_access_begin(0, 255, 0);
-      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
-      plan_change_send(second_id);
-      stim.dense_i = PARITY_DENSE;
-      stim.dense_q = PARITY_DENSE;
-      while (stim.next_edge() < d0) @(clk_tick);
-      stim.mode = MODE_DENSE_FIXED;
-      while (stim.next_edge() <= last) @(clk_tick);
-      stim.mode = MODE_ZERO;
-      if (ring_cycle < ring.commands[second_id].send_edge + 2) fail("testbench: the second command had not crossed when the peaks ended");
-      ring.wait_done(gain_id);
-      ring.wait_done(second_id);
-      dispatch_pending();
+      second_held(last, second_id);
       until_cycle(first + cal_tw4_window + 20);
       log_stop();
-      held = log_find(ADDR_GAIN + 16'd255, last);
-      executed = held + EDGES_BEHIND_LOOKUP;
+      executed = held_execute(last);
       window_read = log_find(ADDR_TWIDDLE + 16'd4, first + cal_tw4_ifft + 100) - (cal_tw4_window - cal_window_start);
       nominal = first + cal_window_start;
       joined_result(first_id, second_id, capture_of(ADDR_SPECTRUM + 16'(f), HALF_HIGH, READER_ENGINE), 1, 1,
@@ -4282,44 +4928,16 @@ package cfr_tests_pkg;
     task end_trial(input int offset, output longint executed, output longint nominal, output longint completed);
       int          first_id;
       int          second_id;
-      int          gain_id;
-      int          seq;
       int          f;
       longint      first;
-      longint      read_edge;
       longint      last;
-      longint      d0;
-      logic [31:0] stored;
-      f = $urandom_range(1023);
-      plant(ADDR_SPECTRUM + 16'(f), spectrum_a[f], HALF_LOW, 1, 1, stored);
-      set_case_settings(0);
-      parity_account(0, 0);
-      log_start();
-      plan_change_send(first_id);
-      run_first_read(first);
-      wait_logged_read(ADDR_SPECTRUM + 16'(f), 0, 2000, read_edge);
-      flip_stored(ADDR_SPECTRUM + 16'(f), 14);
-      settings_send(1);
+      failing_run_start(HALF_LOW, f, first_id, first);
       nominal = first + cal_window_start + PASS_END;
       last = nominal + offset - 1 - EDGES_LOOKUP_READ - EDGES_BEHIND_LOOKUP;
-      d0 = last - 50;
-      while (stim.next_edge() < d0 - 8) @(clk_tick);
-      seq = model.gain_access_begin(0, 255, 0);
-      ring.send(0, ADDR_GAIN + 16'd255, 0, EXPECT_ACCEPT, KIND_GAIN, seq, gain_id);
-      plan_change_send(second_id);
-      stim.dense_i = PARITY_DENSE;
-      stim.dense_q = PARITY_DENSE;
-      while (stim.next_edge() < d0) @(clk_tick);
-      stim.mode = MODE_DENSE_FIXED;
-      while (stim.next_edge() <= last) @(clk_tick);
-      stim.mode = MODE_ZERO;
-      if (ring_cycle < ring.commands[second_id].send_edge + 2) fail("testbench: the second command had not crossed when the peaks ended");
-      ring.wait_done(gain_id);
-      ring.wait_done(second_id);
-      dispatch_pending();
+      second_held(last, second_id);
       until_cycle(nominal + 40);
       log_stop();
-      executed = log_find(ADDR_GAIN + 16'd255, last) + EDGES_BEHIND_LOOKUP;
+      executed = held_execute(last);
       joined_result(first_id, second_id, capture_of(ADDR_SPECTRUM + 16'(f), HALF_LOW, READER_ENGINE), 1, 1,
                     $sformatf("a command executed %0d edges from the end of a failed pass", executed - nominal));
       completed = joined_ready_at - ring.commands[first_id].send_clk;
