@@ -307,6 +307,7 @@ and the gain table's place with the wider macros, the keep-out, the macro
 count and the scan balance held. Table 7 lists the faults it showed, marked
 PR, with the fix now in the specification (section 12), the interface
 description or the sign-off set-up, and the test or run that covers each.
+The rows marked R5-1 and R5-2 were found later, while the part was verified.
 
 =====  ============================================  ========  ===============================================  ====================================
 ID     Failing case                                  Severity  Fix                                              Covered by
@@ -361,4 +362,28 @@ PR-6   The requirements give the spectrum, twiddle   minor     The specification
        and gain tables as 256x32 macros, and the               record that the parity part holds these three    (section 12.6, Table 31) and the
        plan changed them without recording the                 tables in 256x34 macros to carry the parity      integration notes, section 15
        departure, the fault of WD-4                            bits, and every other memory as required
+R5-1   The interface left free whether a ring read   minor     The interface states the ring reset's core edge  bench ``parity``: a failing word of
+       cut by ``ring_rst_n`` read its word, and                C and that a read which executed before C is     each table read with the reset at
+       gave no outcome for a failing gain lookup               checked, sets bit 6 and is not answered, and     every edge from X - 2 to X + 7, a
+       next to a gain write or for                             any other cut read sets nothing (Table 7). It    waiting gain read cut around its
+       ``PARITY_CONTROL`` bits 1 and 2 near a table            gives the lookup near a gain write, and states   macro read, failing lookups from 3
+       write's macro edge. The bench covered none              that bits 1 and 2 change at least 6 edges from   pairs before to 3 after a gain write
+       of the three                                            a macro write edge by command, and closer only   to the same and another entry, bits
+                                                               by ``rst_n`` (Table 7)                           1 and 2 at the nearest spacing and
+                                                                                                                ``rst_n`` around the write edge
+R5-2   The plan put the worst completion of a        minor     The specification derives the worst case from    the model's parity check at both
+       command that joins a failing run at about               the RTL's run lengths and the interface's        grades; bench ``parity_engine``: a
+       260 + 130 + 3,110 cycles. PR-2's fix added              crossing, 5,831 cycles from the send at the      second command four edges behind a
+       5,916 from the reference model for a command            base part and 5,834 at the grade, 169 and 166    first command held behind a gain
+       right behind the first, and the                         under 6,000, and lists the cases beyond it,      read, its completion asserted at
+       specification expected about 5,980 at the               each with two commands closer than the host's    most 6,000 at both grades
+       grade. A command can execute four edges                 3,000 cycles (sections 12.5 and 11.6). The
+       behind the first and then waits for the                 model simulates the crossing and the engine at
+       whole failing run and the full run, 2,902 -             both grades and fails above 6,000 or off the
+       4 + 2,901 edges plus its crossing. The model            derivation
+       had run the budget's phase lengths (2,680
+       and 260) with a 40-cycle crossing, and the
+       testbench's 5,894 and 5,842 were polled
+       figures of a command executed about 51 and
+       58 edges behind the first
 =====  ============================================  ========  ===============================================  ====================================

@@ -714,15 +714,29 @@ differs from that of earlier parts as follows:
   ``PARITY_CONTROL`` bit 0, since the tables start undefined.
 * ``rst_n`` turns the check off. After a core reset the host sets bit 0
   again, and need not reload the tables, which keep their words and parity.
-* When bit 6 is set, the host clears it, reads ``PARITY_ERROR`` for the
-  failing word and reads ``STATUS`` again, repeating while bit 6 is set. It
-  rewrites the failing word before the next plan-change command, because a
-  stored upset fails every run that reads it.
 * After a plan-change command the host waits for ``STATUS`` bit 2 (engine
   busy) to clear, not for bit 1. A run whose engine reads fail ends without
   kernel-ready, keeps the kernel in service and opens the table port with
   bit 1 clear (Evansite-CFR interface, section 5.1). Bit 1 then tells the
   host whether a new kernel waits for ``frame_sync``.
+
+When ``STATUS`` bit 6 is found set, the host recovers as follows
+(Evansite-CFR interface, section 4.3):
+
+1. Read ``PARITY_ERROR``: the failing word's ring address, the failing
+   halves and the reader.
+2. Write 0x40 to ``STATUS`` to clear bit 6, then read ``PARITY_ERROR`` and
+   ``STATUS`` again. While bit 6 reads set, a later failure has been
+   captured: note its word and repeat this step.
+3. Rewrite each noted word from the host's own copy of its table. A stored
+   upset fails every read of the word until it is written again.
+4. Send a new plan-change command, so that a full run builds the kernel
+   from the repaired tables. A failed run keeps the old kernel in service.
+   For failing gain-table words alone the command can be left out, since
+   the detector reads the new word at its next lookup.
+5. Wait for ``STATUS`` bit 2 to clear, then read bits 1 and 6. With bit 1
+   set, the new kernel waits for ``frame_sync``. With bit 1 clear and bit 6
+   set, the run has failed again: repeat from step 1.
 
 Outline and pins
 ----------------
@@ -766,7 +780,9 @@ files (``evansite_cfr_parity_SS`` and so on). The views' checks of section
 ==========================  ============================================  ==============================
 View                        File                                          Notes
 ==========================  ============================================  ==============================
-GDS                         ``evansite_cfr_parity.gds``                   as in section 2
+GDS                         ``evansite_cfr_parity.gds``                   each SRAM the kit's abstract
+                                                                          block, an empty cell with its
+                                                                          LEF pins (section 2)
 Netlist                     ``evansite_cfr_parity.v``                     scan-inserted
 Parasitics                  ``evansite_cfr_parity.spef``                  one for every corner
 Constraints, base part      ``evansite_cfr_parity.func.sdc``,             one file a mode
@@ -780,24 +796,82 @@ Liberty, base part          ``evansite_cfr_parity_SS.lib``, ``_TT.lib``,  functi
 Liberty, 1.2 GHz grade      ``evansite_cfr_parity_1200_SS.lib``,          the grade's constraints
                             ``_TT.lib``, ``_FF.lib``, also in ``views/``
 Clock report                ``evansite_cfr_parity.clock.rpt``             every macro clock pin and gate
+                                                                          at SS and FF, the flop mean
+                                                                          and each lead (estimates)
 ==========================  ============================================  ==============================
+
+Clocks
+------
+
+The ``clk`` tree of the parity part reaches 7,519 flops and the 22 clock
+pins of the 21 macros. Table 14 gives its figures from the final database
+at both corners (run ``release_5_0``); the macro figures rest on the SRAMs'
+typical views and are estimates. The tree and the figures are the same at
+both grades. Appendix B gives both trees at SS and FF and every macro clock
+pin with its lead, and the hand-off clock report adds each macro's gate.
+
+=================================  ===============  ===============  ================
+Figure                             SS               FF               Bound
+=================================  ===============  ===============  ================
+Insertion delay, ``clk``           300.4 ps         176.0 ps         350 ps at SS
+Skew, flops and macro clock pins   58.6 ps          32.9 ps          80 ps
+Macro clock pins' lead over the    32.8 to 52.4 ps  13.7 to 27.8 ps  25 to 70 ps (SS),
+flop mean                                                            10 to 60 ps (FF)
+Budget mean of ``clk``             272.9 ps         159.3 ps
+Worst clock pin transition         60.9 ps          45.6 ps          75 ps
+=================================  ===============  ===============  ================
+
+The port budgets count from the budget mean, as in section 5, and the
+hand-off constraints name each corner's reference register.
+
+Power and supply drop
+---------------------
+
+Table 15 gives the parity part's power on the testbench's workload at TT
+and its static drop, with ideal sources on every ``VDD`` and ``VSS`` strap
+of M9 (run ``release_5_0``). The SRAM power rests on the kit's
+typical views, in which the 256x34 macro draws as the 256x32, and is an
+estimate.
+
+=====================================  ===============  ================
+Figure                                 Base part        1.2 GHz grade
+=====================================  ===============  ================
+Block power, workload at TT            24.67 mW         27.03 mW
+Supply current at 0.7 V                35.2 mA          38.6 mA
+Of which the 21 SRAMs                  12.56 mW         13.57 mW
+Static drop, workload, VDD / VSS       0.96 / 1.10%     1.08 / 1.24%
+Static drop, requirements' macro       as the grade     1.44 / 1.79%
+figures, VDD / VSS
+=====================================  ===============  ================
+
+With the requirements' figures for IR analysis added to each macro (2.5 mW
+a single-port macro, 4 mW the delay line, 81.0 mW for the block at the
+grade), the worse rail, ``VSS``, drops 1.79% inside the block, at the delay
+line. Of the 3% that each rail may drop, the chip's bumps, package and grid
+down to the block's M9 straps must therefore stay within the remaining
+1.21% (8.5 mV at 0.7 V), at the same sources. The workload leaves more.
 
 Figures that differ
 -------------------
 
 Against release 4.0's 2:1 layout, for the chip:
 
-* Outline, keep-out, pins and abstract: new, set at the freeze (above).
+* Outline, keep-out, pins and abstract: new, set at the freeze (above and
+  appendix A).
 * Function: ``STATUS`` bit 6, ``PARITY_CONTROL``, ``PARITY_ERROR``,
   ``CONFIG`` bit 4 and release 4.1's bit 5. A failed run opens the table
   port with kernel-ready clear.
 * Macros: six ``fakeram7_256x34`` in place of six 256x32 (Table 11).
-* Cells: about 550 more for the check (Evansite-CFR specification, section
-  12.7).
-* Scan chains, spare clusters, clock tree, timing, power, static drop,
-  Liberty and constraints: built afresh for the part's placement, and given
-  in sections 3 to 10 and the appendices at the part's release (figures at
-  release).
+* Cells: 45,087 synthesized in the units, 450 more than the same RTL
+  without the check, and 53,056 placed (Evansite-CFR specification,
+  section 12.7).
+* Scan: eight chains of 997 to 998 flops. Spares: 1,139 cells in 67
+  clusters, none in use.
+* Clock tree, power and static drop: Tables 14 and 15. Timing at sign-off:
+  setup +128.1 ps at the base part and +22.1 ps at the grade at SS, hold
+  +11.7 ps at FF.
+* Liberty and constraints: written afresh from the part's final database
+  for both grades (Table 13).
 
 Appendix A. Pin positions
 =========================

@@ -1753,14 +1753,25 @@ Each figure names the run or report that gave it.
   power-up.
 * A stored upset fails every run that reads the word until the host
   rewrites it, so a command that joins such a run is not completed by the
-  full run that follows. A command that joins a failing run during its
-  IFFT, closer than the host's 3,000 cycles to the command before, is
-  completed 5,916 cycles after it at the base part in the reference model.
-  The bench measured at most 5,894 cycles at the base part and 5,842 at
-  the grade (run ``first_full_pass_parity``), so the margin under 6,000 is
-  about 100 cycles (section 12.5).
-* A ring read cut by ``ring_rst_n`` after it has read the table is still
-  checked, so bit 6 may be set by a read that is never answered.
+  full run that follows.
+* A command that joins a failing run four edges behind the command that
+  started it completes 5,831 cycles after its send at the base part and
+  5,834 at the grade, 169 and 166 under the bound (section 12.5, Table 33).
+  That holds only while the joining command waits in the command crossing
+  for no other command and no further command executes in the full run's
+  window pass. Sent right behind a first command that waits behind held
+  gain-table accesses, it waits as long as they do, and the reference model
+  gives 5,937 cycles at the base part and 5,936 at the grade behind one
+  access held for its 128 pairs, and 6,056 and 6,053 behind two, over the
+  bound. A further command in the full run's window pass repeats that pass
+  and adds 269 cycles (6,100 and 6,103), even when it keeps the host's
+  spacing from the joining command. Each case needs two plan-change
+  commands closer than the host's 3,000 cycles, and the testbench runs none
+  of them.
+* A ring read that has executed before ``ring_rst_n`` reaches the core is
+  still checked, even when the reset arrives before its macro read, so bit
+  6 may be set by a read that is never answered (Evansite-CFR interface,
+  Table 7).
 * The 256x34 macro's timing, clock pin and energy rest on the kit's
   abstract, typical-only views.
 * Two existing paths gained logic for the function: the engine's
@@ -1781,10 +1792,13 @@ Each figure names the run or report that gave it.
   the cycle engine busy falls only after a counted engine failure; the
   configuration unit cannot see the exact cycle the failed pass ends, so
   that cycle is not checked there (the bench checks it from the ports).
-* The bench does not cover a failing ring read cut by ``ring_rst_n``, a
-  detector failure during a spectrum or twiddle write, or the bits 1 and 2
-  at the macro's write edge (only in command order). The core-in-reset
-  qualification of a read cannot be reached from the ports.
+* ``PARITY_CONTROL`` bits 1 and 2 cannot change in the cycle before, of or
+  after a table write's macro edge from the ring, since commands execute
+  at least 6 edges apart. The bench covers the nearest spacing on both
+  sides and ``rst_n`` in those cycles. The bench checks the ring reset's
+  edge C only at its nominal edge, since the simulator's synchronizers
+  never resolve late. The core-in-reset qualification of a read cannot be
+  reached from the ports.
 
 12. Table parity (release 5.0)
 ==============================
@@ -1935,16 +1949,72 @@ the pass in progress:
   opens takes this case as well.
 
 A command in the last cycle of a failed pass counts as a command in WINDOW,
-so a full run follows. A command that executes during the failed pass is
-completed by the full run about 260 + 130 + 3,110 cycles after it at worst
-(Table 3). Under the host's spacing of 3,000 cycles a command joins a run
-only in its WAIT or window pass, so this is the worst case within the
-6,000-cycle bound. A command right behind the one before it can join
-during the IFFT, and then waits for the rest of the failing run and a full
-run. The reference model's parity check (``model/check_parity.py``) gives
-5,916 cycles from the ring at the base part for that case, and about 5,980
-are expected at the grade, within 6,000 but with little margin. The
-testbench times it at both grades.
+so a full run follows. Every command that joins a failing run is completed
+by the same kernel-ready. With X1 the execute edge of the command that
+started the run, the failed pass ends at X1 + 2,902 (Evansite-CFR interface,
+section 4.3), one edge later if a command executed in the cycle in which
+the pass would have started, and the full run sets kernel-ready 2,901 edges
+after that. The full run is one edge shorter than a run that a command
+starts, because the engine enters IFFT at the pass's end directly and not
+through the command register. A run's 2,902 edges are the command register
+(1), the first butterfly issue (1), ten stages of 256 groups and 7 drain
+cycles (2,630), the end of the IFFT (1), WAIT (1) and the window pass (268,
+which is 256 taps followed by the read, select, tap pipeline, done and state
+registers).
+
+A joining command therefore waits longest when it executes as early as it
+can, four edges after the first command (Evansite-CFR interface, section
+5.1), which is far closer than the host's spacing of 3,000 cycles allows.
+Under that spacing a command joins a failing run only when the command
+before it has waited in the command crossing behind gain-table accesses,
+and it then completes within 3,192 cycles of its send at the base part and
+3,189 at the grade, or 269 cycles later if a further command repeats the
+full run's window pass. A command that executes in the failing run's WAIT
+or window pass is completed at most 3,171 edges after its execute edge.
+
+The requirement counts ``clk`` cycles of the part's own clock. For a
+command the count runs from the ``ring_clk`` edge after which the host
+drives the command's header onto the ring (its send) to the ``clk`` edge at
+which kernel-ready (``STATUS`` bit 1) is set. Table 33 gives the worst case,
+a command that executes four edges behind the first and waits in the
+command crossing for no other command. Its crossing follows the
+interface's Table 3, with the synchronizer's late edge counted.
+
+=====================================================  ==========  ==========  =============================
+Term, in ``clk`` edges                                 941.176 ps  833.333 ps  Source
+=====================================================  ==========  ==========  =============================
+send to the push into the crossing, three 8 ns         26          29          interface, Table 3
+``ring_clk`` periods (25.5 and 28.8 ``clk`` periods)
+write pointer synchronized, with its late edge         3           3           interface, Table 3
+pop, decode and execute                                3           3           interface, Table 3
+first command's execute edge to the failed pass's end  2,902       2,902       interface, section 4.3
+less the distance of the two execute edges             -4          -4          interface, section 5.1
+full run after the failed pass                         2,901       2,901       this section
+send to kernel-ready                                   5,831       5,834
+margin under 6,000                                     169         166
+=====================================================  ==========  ==========  =============================
+
+The reference model's parity check simulates the crossing at 61 phases of
+the two clocks and the engine with the second command at 68 edges of the
+failing run, every edge of its first 24 and of the ends of its IFFT and its
+pass among them, and gives the same 5,831 and 5,834 cycles, or 5,830 and 5,833 with
+synchronizers that resolve at once, as they do in simulation. It fails if
+either figure exceeds 6,000 or departs from Table 33. The testbench places
+the second command four edges behind a first command held behind a
+gain-table read, and measured 5,830 cycles at the base part and 5,833 at
+the grade (run ``release_5_0``), with synchronizers that resolve at once,
+and asserts at most 6,000. A command
+that itself waits in the crossing, or a further command in the full run's
+window pass, lengthens the figure, and section 11.6 lists those cases.
+
+A host sees kernel-ready on the ring only in the answer to a ``STATUS``
+read that executes after the edge that sets it. The answer enters the
+response crossing one edge later and leaves in the first free pair of slots
+once its pointer has crossed (Evansite-CFR interface, section 2.3), so a
+polling host sees completion up to one poll and that crossing later, about
+60 to 150 cycles. The testbench's polled figure, from the send to the
+answer that first shows kernel-ready, is therefore an upper bound and not
+the figure of Table 33.
 
 A stored upset fails every run that reads its word, so the full run fails
 too unless the host has rewritten the word in the meantime. The engine then
@@ -2026,7 +2096,8 @@ Keep-out                       a quarter of W by a third of H       64.152 x 42.
 Starting utilization           52%                                  52.01%
 =============================  ===================================  =========================
 
-The die area joins the part's locked limits at the freeze, and the
+The die area is a goal of the part's locked limits from the freeze on
+(32,891 to 32,901 µm², judged in run ``closure_parity``), and the
 floorplan check holds the starting utilization to it. The pins keep their
 edges. The floorplan keeps release 4.0's 2:1 arrangement (section 7), which
 the floorplan script derives from the macro list with the wider macros: the
