@@ -34,8 +34,9 @@ scripts to the same layout, and its figures below come from run
 run ``release_4_0`` repeated. The derivative's come from run
 ``release_4_0``, the release rebuild of commit 5bb0fbb (section 13). The pin
 and clock tables of the appendices are generated from each final database
-and are renewed with every release. Until the parity part's release,
-appendices A and B give release 4.0's 2:1 layout.
+and are renewed with every release. Appendices A and B give the parity
+part, from run ``release_5_0``; release 4.0's tables stay in the
+integration notes of commit ``4d3dd72``.
 Every figure that involves the SRAMs (their timing arcs, the arrival at
 their clock pins and their power) rests on the kit's abstract, typical-only
 SRAM views and is an estimate.
@@ -165,7 +166,7 @@ The port budgets of the interface description (Evansite-CFR interface,
 section 1) count from the mean clock arrival at the block's registers. The
 constraints take that arrival at the register nearest the mean, which is
 the budget mean of Table B.1 (about 269 ps at SS and 159 ps at FF for
-``clk``). The budgets are the same in time at both grades, so at the
+``clk`` in release 4.0, 272.9 and 159.3 ps in the parity part). The budgets are the same in time at both grades, so at the
 1.2 GHz grade the block keeps less of each period (section 12). The top must
 therefore deliver
 
@@ -233,7 +234,7 @@ requirements' per-macro figures below rather than with the workload's mean.
 
 The static drop on the workload is 1.40% on ``VDD``, the worse rail, at the
 base part and 1.58% at the grade, with ideal sources on all 22 ``VDD`` and
-23 ``VSS`` straps of M9 at the positions of Table A.2 (``VSS`` reads 0.88%
+23 ``VSS`` straps of M9 at the positions of release 4.0's Table A.2 (``VSS`` reads 0.88%
 and 0.99%). Its worst point lies at the delay line, whose clocks still run
 every cycle. With the requirements' figures for IR analysis added to each
 macro's own power at the grade's clock (2.5 mW a single-port macro, 4 mW
@@ -767,6 +768,10 @@ Ports                  Edge   Layer  Place
 ``ring_*`` (70)        south  M5     153.900 to 160.524
 =====================  =====  =====  ===============
 
+The supply pins are 23 ``VDD`` and 23 ``VSS`` straps on M9, 1.6 µm wide and
+10.8 µm apart within a net, running from y = 2.151 to 126.099 µm (Table
+A.2). Appendix A gives every pin of the part.
+
 Views
 -----
 
@@ -821,8 +826,12 @@ Budget mean of ``clk``             272.9 ps         159.3 ps
 Worst clock pin transition         60.9 ps          45.6 ps          75 ps
 =================================  ===============  ===============  ================
 
-The port budgets count from the budget mean, as in section 5, and the
-hand-off constraints name each corner's reference register.
+Table 14 gives the clock-tree check's figures, on sign-off's parasitics,
+and the insertion at FF and the budget mean from the hand-off clock report,
+on the flow's own extraction, which reads the skew as 58.5 and 33.0 ps
+(appendix B). The port budgets count from the budget
+mean, as in section 5, and the hand-off constraints name each corner's
+reference register.
 
 Power and supply drop
 ---------------------

@@ -829,7 +829,7 @@ the north edge, ``clk`` beside the keep-out.
    :width: 100%
    :alt: placed evansite_cfr with its macros, keep-out, blocked channels, pins and cells tinted by unit
 
-   Figure 1. Placed block, run ``release_3_0``
+   Figure 1. Placed block of the parity part, run ``release_5_0``
 
 The grid has M1 and M2 followpins, M5 and M6 straps (M5 also over the macros,
 down to their M4 supply pins), via stacks through M7, and an M8 and M9 mesh,
