@@ -42,3 +42,5 @@ first_full_pass_parity,signoff,22.1,0,11.7,11,0,15468
 first_full_pass_parity,signoff,128.1,0,11.7,11,0,15468
 closure_parity,signoff,22.1,0,11.7,11,0,15468
 closure_parity,signoff,128.1,0,11.7,11,0,15468
+release_5_0,signoff,22.1,0,11.7,11,0,15468
+release_5_0,signoff,128.1,0,11.7,11,0,15468
