@@ -1580,6 +1580,13 @@ Each figure names the run or report that gave it.
   (``make hold-gap``, run ``release_4_0``). The near-margin gap exceeds the
   7.3 ps that the hold margin's derivation allows for (run ``release_1_1``).
   Sign-off still reads every end positive.
+* On the parity part the hold margins of global route (15 ps, 26 ps at SRAM
+  inputs) cover the gaps of the ends that repair leaves near them (6.2 ps
+  at flop, 12.3 ps at scan and 10.6 ps at SRAM inputs), but not the largest
+  gap of any flop or scan input (18.2 and 18.9 ps, on ends estimated at
+  53.8 and 46.6 ps). A margin of 20 ps stopped the clock-tree stage's hold
+  repair at its cap of buffers. The ECO added no cell, and sign-off reads
+  +11.7 ps (run ``closure_parity``).
 * The port budgets count from the register whose clock arrival lies
   nearest the mean, which the constraints choose, and a small change of
   the parasitics can move that choice. On the derivative the metal-only
