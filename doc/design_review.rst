@@ -387,3 +387,66 @@ R5-2   The plan put the worst completion of a        minor     The specification
        figures of a command executed about 51 and
        58 edges behind the first
 =====  ============================================  ========  ===============================================  ====================================
+
+9. Release 6.0
+==============
+
+Release 6.0 lays release 5.0's netlist out on a smaller 2:1 outline to
+recover die area, beside release 5.0's layout, which stays. Table 8 lists
+the faults found in its plan, marked AR, with the fix now in the
+specification (section 13) or the outline settings, and the test or run
+that covers each.
+
+=====  ============================================  ========  ===============================================  ====================================
+ID     Failing case                                  Severity  Fix                                              Covered by
+=====  ============================================  ========  ===============================================  ====================================
+AR-1   The plan fixed 414 rows (65% starting         serious   The aim is 422 rows, a die of 27,970.9 µm²       run ``compact_floorplan``: trial
+       utilization) and locked the die before any              (15.0% below release 5.0) with the cells at      placement and global route with
+       trial. Outside the keep-out, the macros,                about 58% of the rows at global placement, and   density and overflow maps; the
+       their halos and the blocked channels (three             the layout has its own placement density         floorplan check; the die goal once
+       engine channels, the third beside the                   (0.70). The aim is judged at global placement    the outline is fixed
+       twiddle column, at most 8.4 µm each) about              and global route, and the layout steps to 430
+       11,700 µm² of rows remain. The synthesized              rows (29,002.0 µm²) only where the record shows
+       cells fill 62% of them at global placement,             that more rows cure the cause. The locked
+       above the placement density of 0.62, and                limits hold a die ceiling of 29,010 µm², and
+       about 68% after repair, against 42.7 and 47%            the exact die joins them when the outline is
+       in release 5.0. A single added row would                fixed after its first full pass (specification,
+       then have needed a change of the lock                   section 13.2)
+AR-2   The requirements fix 52% starting             serious   Release 5.0's layout, which meets 52%, stays in  the six whole sign-off runs of the
+       utilization and the compact layout stands at            the project and is built and signed off in       release; the floorplan check of each
+       62.4%. Unlike the 256x34 macros (PR-6), the             every release run. The compact layout is a       layout against its own starting
+       departure is not forced by the function,                derivative for chips that take a smaller die,    utilization
+       since it is the whole purpose of the release            and the specification, the integration notes
+                                                               and the README record its departure and give
+                                                               both layouts' utilization side by side. No
+                                                               requirement is changed (specification, sections
+                                                               13.1 and 13.4)
+AR-3   Arrangement B, the kernel macros one high     minor     B is dropped. Release 5.0's arrangement is       run ``compact_floorplan``: channel
+       along the north edge over the engine, needs             kept, with its extents derived again for this    demand against capacity in the
+       the kernel row to start by x = 56.5 µm.                 die. Each blocked channel is made just wide      floorplan report, and the overflow
+       Generator 0's macros then stand over engine             enough that the pin nets leaving it take at      map
+       macros with about 60 µm² of rows south of               most 63.4% of the tracks across it, the share
+       them for about 1,000 µm² of logic, and the              of release 5.0's kernel channel. The kernel
+       engine's logic loses its strip north of the             channel then needs 13.9 µm, not the plan's
+       macros                                                  4.8 µm, so the kernel row moves west over the
+                                                               one-high twiddle column and gain table
+                                                               (specification, section 13.5)
+AR-4   The plan let detailed routing start only      minor     The gate is the one release 5.0 passed. The      global route's overflow report and
+       with no global-route overflow anywhere, a               router's capacity is never exceeded, no          map in run ``compact_floorplan``;
+       gate that no layout of the project has met.             macro-channel edge is over its adjusted          detailed route's violation count in
+       Release 5.0 ends repair with 11 edges one               capacity, and at most 11 other edges are one     run ``first_full_pass_compact``
+       track over, release 4.0's derivative with 2             track over, each with free tracks beside it
+       and release 1.x with about 45, and detailed             (specification, section 13.6)
+       routing cleared each of them
+AR-5   The kit's scan flop drives the chain from an  minor     The integration notes give the compact layout's  scan shift simulation through every
+       inverted output, so a chain's length sets               own chain table, with each chain's length and    chain of the compact layout; the
+       its polarity. Chains stitched afresh may                polarity (specification, section 13.6)           integration notes' chain table
+       differ in length from release 5.0's, and a
+       test program built from release 5.0's chain
+       table would then fail on the compact part
+=====  ============================================  ========  ===============================================  ====================================
+
+The specification also gives the starting utilization on both bases, over
+the drawn keep-out and over the unsnapped quarter by third (section 13.4),
+and the static drop at the requirements' macro figures is judged on the
+first full pass before the outline is fixed (section 13.6).

@@ -2118,3 +2118,202 @@ for this placement and must meet every clock target of section 6 on their
 own. Spares, eight scan chains within one flop, the grid on M8 and M9 and
 the hand-off views follow the flow of release 4.0, with views named
 ``evansite_cfr_parity.*`` (Evansite-CFR integration notes, section 15).
+
+13. Compact layout (release 6.0)
+================================
+
+Release 6.0 lays release 5.0's netlist out a second time, on a 2:1 outline
+15% smaller in area, for chips that take the smaller die. This section
+describes the compact layout as the floorplan script sets it up (run
+``compact_floorplan``), before its layout is built. Figures of its trial
+placement and global route are recorded in run ``compact_floorplan``, and
+those of its first full pass in run ``first_full_pass_compact``.
+
+13.1 Purpose and departure
+--------------------------
+
+A node carries four slices and pays for the die of each. The parity part's
+layout places its cells at 42.7% of the rows' area at global placement and
+47% after repair, so the same cells fit a smaller die. The RTL stays frozen
+at ``987fcbe``, and the synthesized netlist is release 5.0's, byte for byte.
+The function, the ports, both grades, the port budgets, the layers and every
+clock, cell, power and IR target are those of release 5.0.
+
+The requirements fix 52% starting utilization. The compact layout departs
+from that figure on purpose, for its own outline only, since recovering area
+is its purpose. Release 5.0's layout, the parity part's 2:1 outline of
+256.500 x 128.250 µm at 52.01% (section 12.7), stays in the project. It is
+built and signed off in every release run, keeps its abstract byte for byte
+and still meets 52%. A chip takes one of the two outlines. Every other
+floorplan requirement holds on the compact layout: the 2:1 outline, the
+keep-out at the north-east corner, the pins' edges, signals on M1 to M7 and
+power on M8 and M9.
+
+The compact layout is built with ``OUTLINE=evansite_cfr_compact`` in
+``build/compact``, its cell is ``evansite_cfr`` and its views are named
+``evansite_cfr_compact.*``. It is signed off in three configurations, as the
+parity part is: ``evansite_cfr_compact`` (base part),
+``evansite_cfr_compact_1200`` (1.2 GHz grade) and
+``evansite_cfr_compact_1200_ir`` (the grade at the requirements' macro IR
+figures, section 7.2).
+
+13.2 Outline and aim
+--------------------
+
+The aim is 422 rows with release 3.0's margins of 4.32 µm east and west and
+2.16 µm north and south. Table 34 gives the outline beside that of release
+5.0.
+
+=========================  ===============================  ===============================
+Item                       Release 5.0 layout               Compact layout
+=========================  ===============================  ===============================
+Rows                       459                              422
+Die                        256.500 x 128.250 µm             236.520 x 118.260 µm
+Die area                   32,896.1 µm²                     27,970.9 µm², 15.0% less
+Core                       247.860 x 123.930 µm             227.880 x 113.940 µm
+Keep-out                   64.152 x 42.930 µm               63.342 x 42.390 µm
+                           from (192.348, 85.320)           from (173.178, 75.870)
+Global placement density   0.62                             0.70
+=========================  ===============================  ===============================
+
+Density, not the fit of the macros, sets the outline (Evansite-CFR design
+review, AR-1). Cells can only be placed in the rows left outside the
+keep-out, the macros, their 2 µm halos and the blocked channels, which come
+to about 12,450 µm² at the aim. The synthesized cells take about 58% of them
+at global placement and about 64% after repair, against 42.7% and 47% in
+release 5.0. At 414 rows (65% starting utilization) they would take 62% and
+68%, above the placement density of 0.62 that release 5.0 uses, which is why
+65% is not the aim. The compact layout sets its own global placement density
+of 0.70 in its outline settings.
+
+The layout steps to 430 rows (a die of 240.840 x 120.420 µm, 29,002.0 µm²,
+with the cells at about 55% of the rows at global placement) only if the
+trial shows that the aim fails the routing gate of section 13.6 for a cause
+that more rows cure. The locked limits hold a ceiling of 29,010 µm² on the
+die now, the least recovery accepted (11.8%). The chosen outline's exact die
+joins them as a goal when the outline is fixed, after its first full pass
+routes clean in all three configurations.
+
+13.3 Keep-out
+-------------
+
+The keep-out must hold two rectangles at the north-east corner of the die:
+the requirements' quarter of the width by a third of the height of this die
+(59.13 x 39.42 µm), and the 63.342 x 42.390 µm that the sample-clock PLL was
+given in releases 1.1 to 3.0, which does not shrink with the block (release
+4.0's rule, section 7.3). The PLL's rectangle contains the other, so the
+union is the PLL's rectangle, from x = 173.178 µm and y = 75.870 µm to the
+die's north-east corner. Its edges fall on the site grid (0.054 µm) and the
+row grid (0.270 µm). It holds no cell, no macro and no shape on M1 to M7.
+
+13.4 Starting utilization
+-------------------------
+
+Starting utilization is given on two bases, over the core less the keep-out
+as drawn and over the core less the requirements' unsnapped quarter by
+third, the basis on which release 5.0's outline was fixed at RTL freeze
+(section 12.7). The floorplan script counts 7,206.0 µm² of cells after scan,
+each DFFHQN as the SDFH that replaces it, and 7,507.1 µm² for the 21 macros
+by their LEF boxes. Table 35 gives both layouts' figures on both bases (run
+``compact_floorplan``).
+
+=========================================  ===================  ===================
+Basis                                      Release 5.0 layout   Compact layout
+=========================================  ===================  ===================
+Core less the keep-out as drawn            52.03%               62.37%, checked
+Core less the unsnapped quarter by third   52.01%, checked      61.50%
+Floorplan check's target                   0.52                 0.6237
+=========================================  ===================  ===================
+
+The floorplan check holds each layout to its own figure, marked checked in
+the table, within 0.005 of its target.
+
+13.5 Arrangement, extents and channels
+--------------------------------------
+
+The compact layout keeps release 5.0's arrangement (Table 6 and section
+12.7). The engine macros stand two high in the south from 0.15 W, the gain
+table back to back with the engine's east column, the kernel macros two high
+in the north against the keep-out and the delay line in the south-east
+corner. Arrangement B, with the kernel macros one high along the north edge
+over the engine, was dropped, since its kernel row would have to start by
+x = 56.5 µm and would leave the engine's logic no strip north of its macros
+(Evansite-CFR design review, AR-3). The floorplan script derives the extents
+again for this die from the macro list, taking each macro's size from the
+database.
+
+A blocked channel is made as wide as the routes through it need. Every
+signal net on the pins of the macros that face a channel leaves it along its
+length, on M3, M5 and M7 (pitches of 36, 48 and 64 nm). The tracks of those
+layers across the channel, less the router's adjustment of a quarter, are
+its capacity. Each channel is made, in steps of 0.1 µm, just wide enough
+that its pin nets take at most 63.4% of its capacity. That is the share with
+which the fullest channel of release 5.0, the kernel channel with 424 nets
+on 669 tracks of capacity, routed clean. Table 36 gives the channels of both
+layouts, with widths in µm and capacity in tracks (run
+``compact_floorplan``).
+
+==========================  ====  =======  ========  =====  =======  ========  =======
+Channel                     Pin   5.0      5.0       5.0    Compact  Compact   Compact
+                            nets  width    capacity  fill   width    capacity  fill
+==========================  ====  =======  ========  =====  =======  ========  =======
+Engine 1                    236   9.80     471.8     0.500  7.80     374.2     0.631
+Engine 2                    242   9.80     471.8     0.513  8.00     384.8     0.629
+Engine 3, by the twiddles   197   9.80     471.8     0.418  6.50     312.0     0.631
+Kernel                      424   13.90    669.0     0.634  13.90    669.0     0.634
+==========================  ====  =======  ========  =====  =======  ========  =======
+
+Table 37 gives the resulting macro extents at the aim. The engine's west
+edge is 0.15 W on the site grid.
+
+===========================  ======================  ======================
+Macros                       x (µm)                  y (µm)
+===========================  ======================  ======================
+Engine, two high             35.478 to 102.578       2.160 to 86.640
+Twiddle column, one high     109.078 to 118.008      2.160 to 44.160
+Gain table                   118.008 to 126.938      2.160 to 44.160
+Kernel row, two high         109.118 to 173.178      72.384 to 116.064
+===========================  ======================  ======================
+
+The engine's two-high columns reach y = 86.64 µm, above the kernel row's
+south edge, so the kernel row must start east of them. It stands over the
+twiddle column and the gain table, which are one high. The plan's figures of
+about 7.5 µm for each engine channel and 4.8 µm for the kernel channel kept
+release 5.0's fractions, with the kernel row from 0.5 W (Evansite-CFR
+architecture, section 18). The count shows that the kernel channel needs
+13.9 µm, so the kernel row moves west over the twiddle column and the gain
+table, and its west end is limited to 0.45 W.
+
+13.6 Expected figures and routing gate
+--------------------------------------
+
+The smaller die shortens the sample path and the shadow-write bus by about
+20 µm. The ``clk`` root beside the keep-out lies about 291 µm in x plus y
+from the south-west corner, against about 320 µm in release 5.0, where
+insertion delay was 300.4 ps and skew 58.6 ps at SS (run ``release_5_0``).
+In the same run release 5.0 had +22.1 ps of setup slack at SS at the
+grade. Congestion detours and the denser placement, not wire length, are
+therefore the timing risk.
+
+The static IR drop at the requirements' macro figures was 1.79% in release
+5.0 (run ``release_5_0``), and release 3.0's 2:1 layout gave 2.52% (run
+``release_3_0``). The higher current density may raise it towards the 3%
+limit, so it is judged on the first full pass before the outline is fixed.
+
+The clock tree, its SRAM branch and lead aim, the spare cells (about 2% of
+cells), eight scan chains balanced within one flop and the grid on M8 and M9
+at release 5.0's pitches are laid out afresh on the compact placement, and
+must meet the targets of sections 5, 6 and 8 on their own. The kit's scan
+flop drives the chain from an inverted output, so a chain's length sets its
+polarity, and the compact layout's chains may differ from release 5.0's in
+both (Evansite-CFR design review, AR-5). The integration notes give the
+compact layout's own chain table.
+
+Detailed routing starts only when global route meets the gate that release
+5.0 passed (run ``first_full_pass_parity``, and Evansite-CFR design review,
+AR-4):
+
+* the router's capacity is never exceeded,
+* no gcell edge in a macro channel is over its adjusted capacity,
+* at most 11 other gcell edges are one track over, each with free tracks
+  beside it.
