@@ -7,10 +7,12 @@ NUM_GENERATORS ?= 3
 THREADS        ?= 8
 PLATFORM_DIR   ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
-# One part, the parity part (OUTLINE=evansite_cfr_parity). The stage
-# scripts read what belongs to its outline from flow/outline_$(OUTLINE).tcl;
-# the layout, its synthesis and its checks share one build folder.
-OUTLINES       := $(TOP)_parity
+# Two layouts of the parity part's netlist: its own 2:1 outline
+# (OUTLINE=evansite_cfr_parity, the default) and the smaller compact one
+# (OUTLINE=evansite_cfr_compact). The same stage scripts build both; they
+# read what belongs to an outline from flow/outline_$(OUTLINE).tcl. Each
+# layout has a build folder of its own, which holds its synthesis too.
+OUTLINES       := $(TOP)_parity $(TOP)_compact
 OUTLINE        ?= $(TOP)_parity
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE=$(OUTLINE) is none of $(OUTLINES))
@@ -27,8 +29,9 @@ SYNTH_DIR      := $(OUTLINE_BUILD)/flow/synth
 EQUIV_DIR      := $(OUTLINE_BUILD)/equiv
 CHECKS_DIR     := $(OUTLINE_BUILD)/checks
 PICTURE_DIR    := $(OUTLINE_BUILD)/picture
-# The head builds one part, so its document files carry no suffix.
-OUTLINE_SUFFIX :=
+# The parity part's document files carry no suffix, the compact layout's
+# end in _compact.
+OUTLINE_SUFFIX := $(if $(filter $(TOP)_parity,$(OUTLINE)),,$(patsubst $(TOP)%,%,$(OUTLINE)))
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 
 # The layout is built with the 1.2 GHz grade's constraints, which bind it
@@ -650,12 +653,15 @@ check-design-grade: design.json design_1200.json flow/grade_design.py
 # placement, stitching and spares on the grade's constraints with its checks
 # and their fault tests, the metal-only stage's fault tests, the equivalence
 # of the placed netlist with the RTL and its fault test, and the grade's
-# constraints on the placed DEF.
-.PHONY: ci-function ci-checks ci-layout
+# constraints on the placed DEF. The compact layout's flow, floorplan check
+# with its fault tests, equivalence and early sign-off form a fourth group.
+COMPACT := $(TOP)_compact
+
+.PHONY: ci-function ci-checks ci-layout ci-layout-compact
 
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function ci-checks ci-layout
-	@echo "ci: 12 passed, 0 failed"
+	$(MAKE) --no-print-directory -j 4 ci-function ci-checks ci-layout ci-layout-compact
+	@echo "ci: 15 passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
@@ -674,6 +680,11 @@ ci-layout:
 	$(MAKE) --no-print-directory eco-stage-faults eco-tree-faults
 	$(MAKE) --no-print-directory equiv-place equiv-fault
 	signoff run $(SIGNOFF_GRADE_CONFIG) --early $(FLOW_DIR)/spares.def --out $(CI_DIR)/early
+
+ci-layout-compact:
+	$(MAKE) --no-print-directory ci-flow OUTLINE=$(COMPACT)
+	$(MAKE) --no-print-directory equiv-place OUTLINE=$(COMPACT)
+	signoff run signoff/$(COMPACT)_1200.toml --early build/compact/flow/spares.def --out $(CI_DIR)/early_compact
 
 # Timing groups alone, at the grade, whose parasitics the ECO reads
 signoff-timing: layout
@@ -729,9 +740,14 @@ signoff-layout-judge:
 release-function:
 	$(MAKE) --no-print-directory peak-missed-faults peak-missed-mutants parity-mutants parity-mutants-fault
 
-# The layout with its sign-off beside the function checks
-signoff: synth
-	$(MAKE) --no-print-directory -j 2 signoff-layout release-function
+# Each layout's whole rebuild and sign-off
+.PHONY: $(addprefix signoff-layout-,$(OUTLINES))
+$(addprefix signoff-layout-,$(OUTLINES)): signoff-layout-%:
+	$(MAKE) --no-print-directory signoff-layout OUTLINE=$*
+
+# Both layouts with their sign-off beside the function checks
+signoff:
+	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-layout-,$(OUTLINES)) release-function
 
 # Release: the whole rebuild under the release bars, with nothing open
 release:

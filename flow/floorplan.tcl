@@ -75,6 +75,14 @@ set free      [expr {$core_w * $core_h - ($core_ux - $utilization_keepout_x) * (
 set utilization [expr {($cell_area + $macro_area) / $free}]
 puts [format "starting utilization %.4f on the %s outline" $utilization $outline]
 
+# The same over the core less the keep-out as drawn, and less the
+# requirements' quarter of the width by a third of the height, unsnapped
+set bases {}
+foreach {basis origin_x origin_y} [list drawn {*}$keepout_origin quarter [expr {0.75 * $die_w}] [expr {2.0 * $die_h / 3.0}]] {
+  set cut [expr {max(0.0, $core_ux - $origin_x) * max(0.0, $core_uy - $origin_y)}]
+  lappend bases $basis [expr {($cell_area + $macro_area) / ($core_w * $core_h - $cut)}]
+}
+
 initialize_floorplan -site $site -rows $rows -sites $sites \
   -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
 source $platform_dir/openRoad/make_tracks.tcl
@@ -186,8 +194,63 @@ set least_channel 4.0
 # keeps the pins on track.
 set stack_gap [expr {10 * $pin_pitch}]
 
-proc place_columns {insts per_column west east anchor top} {
-  global cell_channel least_channel core_ly core_uy pin_pitch stack_gap
+# ----------------------------------------------------------------------------
+# Channel demand
+# ----------------------------------------------------------------------------
+# Every pin net of the macros facing a blocked channel leaves it along its
+# length, on the vertical layers M3, M5 and M7. Their tracks across the
+# channel, less the router's adjustment, are its capacity.
+proc layer_adjustment {name} {
+  set index [string range $name 1 end]
+  foreach {layers value} $::route_adjustments {
+    lassign [split $layers -] low high
+    if {$high eq ""} { set high $low }
+    if {$index >= [string range $low 1 end] && $index <= [string range $high 1 end]} { return $value }
+  }
+  return 0.0
+}
+
+set channel_layers {M3 M5 M7}
+proc channel_tracks {width} {
+  set tracks 0
+  set capacity 0.0
+  foreach name $::channel_layers {
+    set pitch [expr {[[[[ord::get_db] getTech] findLayer $name] getPitch] / double($::dbu)}]
+    set count [expr {int(floor($width / $pitch + 1e-9))}]
+    incr tracks $count
+    set capacity [expr {$capacity + $count * (1.0 - [layer_adjustment $name])}]
+  }
+  list $tracks $capacity
+}
+
+proc stack_nets {stacks} {
+  set nets {}
+  foreach stack $stacks {
+    foreach inst $stack {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  dict size $nets
+}
+
+# With channel_fill set, a channel is made just wide enough that its pin
+# nets take at most that share of its capacity, in steps of 0.1 um.
+proc demand_width {nets} {
+  for {set tenths [expr {int(round(10 * $::least_channel))}]} {$tenths < 1000} {incr tenths} {
+    set width [expr {$tenths / 10.0}]
+    if {$nets <= $::channel_fill * [lindex [channel_tracks $width] 1]} { return $width }
+  }
+  error "no channel width carries $nets nets"
+}
+
+set channel_records {}
+
+proc place_columns {name insts per_column west east anchor top} {
+  global cell_channel least_channel core_ly core_uy pin_pitch stack_gap channel_records
   set stacks  [columns_of $insts $per_column]
   set columns [llength $stacks]
   set widths  [lmap stack $stacks { tcl::mathfunc::max {*}[lmap inst $stack { width_of $inst }] }]
@@ -205,7 +268,24 @@ proc place_columns {insts per_column west east anchor top} {
     }
     if {$channel < $least_channel} { error "no room for [llength $insts] macros between $west and $east" }
   }
-  set span [expr {[tcl::mathop::+ {*}$widths] + $channels * $channel}]
+
+  # A channel follows each column that faces east.
+  set channel_widths {}
+  set channel_nets {}
+  set channel_index 0
+  for {set column 0} {$column < $columns - 1} {incr column} {
+    if {($columns - 1 - $column) % 2 == 0} continue
+    set nets [stack_nets [lrange $stacks $column [expr {$column + 1}]]]
+    lappend channel_nets $nets
+    lappend channel_widths [expr {[info exists ::channel_fill] ? [demand_width $nets] : $channel}]
+  }
+  if {[info exists ::channel_fill] && $channels > 0} {
+    set blocked 1
+    if {[tcl::mathop::+ {*}$channel_widths] > $spare + 1e-6} {
+      error "$name channels of $channel_widths um do not fit between $west and $east"
+    }
+  }
+  set span [expr {[tcl::mathop::+ {*}$widths] + [tcl::mathop::+ 0.0 {*}$channel_widths]}]
   set x [expr {$anchor eq "west" ? $west : $east - $span}]
   for {set column 0} {$column < $columns} {incr column} {
     set orient [expr {($columns - 1 - $column) % 2 == 0 ? "R0" : "MY"}]
@@ -226,6 +306,12 @@ proc place_columns {insts per_column west east anchor top} {
     }
     set x [expr {$x + $width}]
     if {$orient eq "MY" && $column < $columns - 1} {
+      set channel [lindex $channel_widths 0]
+      set nets    [lindex $channel_nets 0]
+      set channel_widths [lrange $channel_widths 1 end]
+      set channel_nets   [lrange $channel_nets 1 end]
+      lassign [channel_tracks $channel] tracks capacity
+      lappend channel_records [list $name [incr channel_index] $x $channel $nets $tracks $capacity $blocked]
       if {$blocked} {
         set channel_box [list $x $core_ly [expr {$x + $channel}] $core_uy]
         set stack [expr {$per_column * $height + ($per_column - 1) * $stack_gap}]
@@ -274,10 +360,10 @@ set engine_macros [lsort -command {apply {{a b} {expr {[engine_order $a] - [engi
 # column, its pins facing them.
 lassign $engine_extent engine_west_fraction engine_east_fraction
 set engine_west [expr {max($core_lx, [snap_down [expr {$engine_west_fraction * $die_w}] $core_lx $site_width])}]
-set engine_east [place_columns $engine_macros $engine_levels $engine_west [expr {$engine_east_fraction * $die_w}] west 0]
+set engine_east [place_columns engine $engine_macros $engine_levels $engine_west [expr {$engine_east_fraction * $die_w}] west 0]
 place_at [lindex $gain_macros 0] $engine_east $core_ly MY
 
-place_columns $kernel_macros 2 [expr {$kernel_west * $die_w}] $keepout_lx east 1
+place_columns kernel $kernel_macros 2 [expr {$kernel_west * $die_w}] $keepout_lx east 1
 
 # Delay line in the south-east corner, pins west towards the output stage.
 # Flush with the core its pins stood 4 nm past an M5 track, and the router
@@ -364,6 +450,14 @@ puts $record [format "starting_utilization  %.4f" $utilization]
 puts $record [format "die_um                %.3f x %.3f" $die_w $die_h]
 puts $record [format "core_um               %.3f x %.3f" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 puts $record [format "keepout_um            %.3f %.3f %.3f %.3f" {*}$keepout]
+puts $record [format "utilization_drawn     %.4f" [dict get $bases drawn]]
+puts $record [format "utilization_quarter   %.4f" [dict get $bases quarter]]
+puts $record [format "rows                  %d" $rows]
+foreach entry $channel_records {
+  lassign $entry name index x width nets tracks capacity blocked
+  puts $record [format "channel %-6s %d  x %8.3f  width %5.2f um  pin nets %4d  tracks %4d  capacity %6.1f  fill %.3f%s" \
+    $name $index $x $width $nets $tracks $capacity [expr {$nets / $capacity}] [expr {$blocked ? "" : "  open to cells"}]]
+}
 close $record
 
 write_stage floorplan

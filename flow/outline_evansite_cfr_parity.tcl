@@ -19,6 +19,7 @@ set die_size    {256.500 128.250}
 set core_size   {247.860 123.930}
 set die_ratio   2.0
 set core_ratio  2.0
+set target_utilization 0.52
 
 # Keep-out for the sample-clock PLL: the requirements' quarter of the width
 # by a third of the height, its lower left corner snapped down onto the
@@ -41,6 +42,9 @@ set utilization_keepout_origin {192.375 85.500}
 set engine_extent  {0.15 0.5}
 set engine_levels  2
 set kernel_west    0.5
+
+# Global placement density
+set place_density  0.62
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -45,13 +45,13 @@ set fast_lib_files [lmap file $lib_files { string map {_SS_ _FF_} $file }]
 # ----------------------------------------------------------------------------
 set site               asap7sc7p5t
 # Starting utilization: cells after scan plus macros, over the core less the
-# keep-out. The floorplan check holds the outline's to the target.
-set target_utilization 0.52
+# keep-out. The floorplan check holds each outline's to its own target.
 set utilization_margin 0.005
 
 # What belongs to one outline (die and core, keep-out, macro arrangement,
-# pin stretches, the abstract that holds the pins, view names) stands in a
-# file of its own, named by OUTLINE.
+# pin stretches, the abstract that holds the pins, view names, starting
+# utilization and placement density) stands in a file of its own, named by
+# OUTLINE.
 if {![info exists ::env(OUTLINE)] || $::env(OUTLINE) eq ""} { error "OUTLINE names no layout" }
 set outline      $::env(OUTLINE)
 set outline_file [file join [file dirname [info script]] outline_$outline.tcl]
@@ -117,7 +117,6 @@ set spare_reach      40.0
 # ----------------------------------------------------------------------------
 # Routing and repair
 # ----------------------------------------------------------------------------
-set place_density      0.62
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set max_signal_layer   M7

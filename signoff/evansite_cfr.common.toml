@@ -1,9 +1,9 @@
 # ============================================================================
 # evansite_cfr.common.toml : sign-off settings shared by every configuration
 # ============================================================================
-# Nothing here follows an outline: the part's build files and committed
-# views stand in evansite_cfr_parity.layout.toml, since included files
-# cannot override one another.
+# Nothing here follows an outline: each layout's build files and committed
+# views stand in its own .layout.toml (evansite_cfr_parity and
+# evansite_cfr_compact), since included files cannot override one another.
 patience = 3
 
 # ----------------------------------------------------------------------------
