@@ -25,7 +25,7 @@ mark_options    = $(if $(PICTURE_MARK),--mark $(PICTURE_MARK) --mark-label "$(PI
 routed_options  = --width 1000 --wires --title "$(PICTURE_TITLE)" $(mark_options)
 detail_options  = --width 1600 --wires --labels --title "$(OUTLINE), routed"
 
-.PHONY: picture doc-picture doc-floorplan picture-fault
+.PHONY: picture doc-picture doc-floorplan picture-fault trial-pictures
 
 # ----------------------------------------------------------------------------
 # Drawing
@@ -62,6 +62,22 @@ doc-picture:
 
 doc-floorplan:
 	$(call draw,$(FLOW_DIR)/place.def,$(DOC_FLOORPLAN),$(PICTURE_DIR)/floorplan.log,$(placed_options))
+
+# A layout's trial pictures for its floorplan record: the placed block, the
+# cell density at global placement in 5 um bins, and the gcell edges left
+# over their adjusted capacity after global route's repair
+TRIAL_PICTURES ?= runs/$(patsubst $(TOP)_%,%,$(OUTLINE))_floorplan
+trial_title     = $(OUTLINE), trial at $(shell sed -n 's/^rows *//p' $(FLOW_DIR)/floorplan.rpt) rows
+
+trial_placed   = --width 1400 --labels --title "$(trial_title), placed"
+trial_density  = --width 1400 --density 5 --title "$(trial_title), cell density at global placement"
+trial_overflow = --width 1400 --congestion $(FLOW_DIR)/global_route_congestion_final.rpt \
+                 --title "$(trial_title), global route after repair"
+
+trial-pictures:
+	$(call draw,$(FLOW_DIR)/place.def,$(TRIAL_PICTURES)_placed.png,$(PICTURE_DIR)/trial_placed.log,$(trial_placed))
+	$(call draw,$(FLOW_DIR)/global_place.def,$(TRIAL_PICTURES)_density.png,$(PICTURE_DIR)/trial_density.log,$(trial_density))
+	$(call draw,$(FLOW_DIR)/global_route.def,$(TRIAL_PICTURES)_overflow.png,$(PICTURE_DIR)/trial_overflow.log,$(trial_overflow))
 
 # ----------------------------------------------------------------------------
 # Fault test

@@ -221,6 +221,26 @@ net_group shadow_bus $shadow_bus
 worst_setup shadow_bus -from [get_cells {u_engine.u_window.shadow_*}]
 
 # ----------------------------------------------------------------------------
+# Kernel read buses
+# ----------------------------------------------------------------------------
+# Each kernel macro's read data, from its output pins on through buffers and
+# inverters to the generator's multipliers
+set kernel_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} { lappend kernel_macros [list [$inst getName] $inst] }
+}
+if {![llength $kernel_macros]} { error "no kernel macro found" }
+foreach entry [lsort -dictionary -index 0 $kernel_macros] {
+  lassign $entry name inst
+  if {![regexp {gen_pulse\\?\[(\d)\\?\]\.u_pulse_gen\.u_kernel_(\d)} $name -> generator half]} { error "kernel macro $name" }
+  set read_bus {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend read_bus {*}[nets_ahead [$iterm getNet] 0] }
+  }
+  net_group kernel_${generator}_$half [lsort -unique $read_bus]
+}
+
+# ----------------------------------------------------------------------------
 # All signal nets
 # ----------------------------------------------------------------------------
 set signal_nets {}
@@ -239,9 +259,13 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $::env(NETS_REPORT).congestion
 
-set congestion [open $::env(NETS_REPORT).congestion]
-set overflow [regexp -all -line {^violation type} [read $congestion]]
-close $congestion
+# The router writes no congestion report when no gcell edge is left over.
+set overflow 0
+if {[file exists $::env(NETS_REPORT).congestion]} {
+  set congestion [open $::env(NETS_REPORT).congestion]
+  set overflow [regexp -all -line {^violation type} [read $congestion]]
+  close $congestion
+}
 puts $record [format "global_route   overflowing_gcell_edges %d" $overflow]
 
 set channels {}

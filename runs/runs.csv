@@ -44,3 +44,4 @@ closure_parity,signoff,22.1,0,11.7,11,0,15468
 closure_parity,signoff,128.1,0,11.7,11,0,15468
 release_5_0,signoff,22.1,0,11.7,11,0,15468
 release_5_0,signoff,128.1,0,11.7,11,0,15468
+compact_floorplan,global_route,9.1,0,15.0,3,,15150
