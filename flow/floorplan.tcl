@@ -367,13 +367,22 @@ place_columns kernel $kernel_macros 2 [expr {$kernel_west * $die_w}] $keepout_lx
 
 # Delay line in the south-east corner, pins west towards the output stage.
 # Flush with the core its pins stood 4 nm past an M5 track, and the router
-# left 251 violations at them. The other macros' pins stand 34 nm past one
-# and route clean, so the delay line takes that phase too.
+# left 251 violations at them. On the parity part they stand 34 nm past a
+# multiple of the M5 pitch and route clean, which is 22 nm past an M5 track
+# and 13 nm past an M3 track. At 22 nm past M5 but 25 nm past M3, on the
+# compact outline, the router left 64 violations at them, 5 of them shorts
+# to the macro's supply pins, so the delay line keeps both phases.
 set delay [lindex $delay_macros 0]
-set m5_pitch  [expr {[[[$db getTech] findLayer M5] getPitch] / double($dbu)}]
-set delay_x   [expr {$core_ux - [[$delay getMaster] getWidth] / double($dbu)}]
-set delay_x   [expr {floor(($delay_x - 0.034) / $m5_pitch) * $m5_pitch + 0.034}]
-place_at $delay $delay_x $core_ly R0
+proc track_phase {layer x} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  lassign [$grid getGridPatternX 0] origin count step
+  expr {($x - $origin) % $step}
+}
+set delay_x [expr {[um $core_ux] - [[$delay getMaster] getWidth]}]
+while {[track_phase M5 $delay_x] != [um 0.022] || [track_phase M3 $delay_x] != [um 0.013]} {
+  incr delay_x -1
+}
+place_at $delay [expr {$delay_x / double($dbu)}] $core_ly R0
 
 # ----------------------------------------------------------------------------
 # Pins
