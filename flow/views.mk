@@ -139,7 +139,7 @@ views: $(addprefix $(VIEWS_DIR)/,$(view_files)) check-views
 # The slack check must fail on a hand-off file with one budget changed by a
 # picosecond and on a table with one port missing; the abstract check on an
 # abstract with a pin on another layer, a pin missing, an M3 obstruction in
-# the keep-out (a rectangle inside both outlines' keep-outs) and no M6
+# the keep-out (a rectangle inside both layouts' keep-outs) and no M6
 # obstruction.
 fault_view_dir = $(view_work)/faults
 
@@ -162,7 +162,7 @@ check-views-faults: $(foreach corner,SS FF,$(slack_dir)/$(VIEW_NAME).func.$(corn
 	  func/SS $(slack_dir)/$(VIEW_NAME).func.SS.committed.txt $(fault_view_dir)/missing_port.txt > $(fault_view_dir)/missing_port.log
 	@grep -q 'port scan_en is missing with the hand-off constraints' $(fault_view_dir)/missing_port.rpt
 	@sed -e '/^  PIN clk$$/,/^  END clk$$/ s/LAYER M5/LAYER M4/' -e '/^  PIN scan_en$$/,/^  END scan_en$$/d' \
-	  -e '/^    LAYER M3 ;$$/a\      RECT  240 90 250 100 ;' -e '/^    LAYER M6 ;$$/,/^    LAYER M7 ;$$/{/RECT/d}' \
+	  -e '/^    LAYER M3 ;$$/a\      RECT  200 90 210 100 ;' -e '/^    LAYER M6 ;$$/,/^    LAYER M7 ;$$/{/RECT/d}' \
 	  $(VIEWS_DIR)/$(VIEW_NAME).lef > $(fault_view_dir)/$(VIEW_NAME).lef
 	@! $(PYTHON_EXE) flow/check_abstract.py $(fault_view_dir)/$(VIEW_NAME).lef $(FINAL_DIR)/$(TOP).def $(FLOW_DIR)/floorplan.rpt \
 	  $(fault_view_dir)/abstract.rpt > $(fault_view_dir)/abstract.log
