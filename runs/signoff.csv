@@ -50,6 +50,57 @@ evansite_cfr_1200_ir,setup_slack_ns,0.027705
 evansite_cfr_1200_ir,synth_cells,44720
 evansite_cfr_1200_ir,timed_endpoints,33758
 evansite_cfr_1200_ir,wire_length_um,408127
+evansite_cfr_compact,bench_latency_cycles,80
+evansite_cfr_compact,bench_regen_cycles,2973
+evansite_cfr_compact,bench_samples_per_cycle,2
+evansite_cfr_compact,cell_area_um2,7968.25
+evansite_cfr_compact,core_area_um2,25964.6
+evansite_cfr_compact,die_area_um2,27970.9
+evansite_cfr_compact,excepted_endpoints,416
+evansite_cfr_compact,exceptions,9
+evansite_cfr_compact,hold_slack_ns,0.010946
+evansite_cfr_compact,latency_spread_cycles,0
+evansite_cfr_compact,max_delays_ns,18.9412
+evansite_cfr_compact,period_ns,0.941176
+evansite_cfr_compact,power_mw,24.6519
+evansite_cfr_compact,setup_slack_ns,0.12961
+evansite_cfr_compact,synth_cells,45094
+evansite_cfr_compact,timed_endpoints,34392
+evansite_cfr_compact,wire_length_um,386960
+evansite_cfr_compact_1200,bench_latency_cycles,80
+evansite_cfr_compact_1200,bench_regen_cycles,3012
+evansite_cfr_compact_1200,bench_samples_per_cycle,2
+evansite_cfr_compact_1200,cell_area_um2,7968.25
+evansite_cfr_compact_1200,core_area_um2,25964.6
+evansite_cfr_compact_1200,die_area_um2,27970.9
+evansite_cfr_compact_1200,excepted_endpoints,416
+evansite_cfr_compact_1200,exceptions,9
+evansite_cfr_compact_1200,hold_slack_ns,0.010946
+evansite_cfr_compact_1200,latency_spread_cycles,0
+evansite_cfr_compact_1200,max_delays_ns,18.8333
+evansite_cfr_compact_1200,period_ns,0.833333
+evansite_cfr_compact_1200,power_mw,26.9973
+evansite_cfr_compact_1200,setup_slack_ns,0.021767
+evansite_cfr_compact_1200,synth_cells,45094
+evansite_cfr_compact_1200,timed_endpoints,34392
+evansite_cfr_compact_1200,wire_length_um,386960
+evansite_cfr_compact_1200_ir,bench_latency_cycles,80
+evansite_cfr_compact_1200_ir,bench_regen_cycles,3012
+evansite_cfr_compact_1200_ir,bench_samples_per_cycle,2
+evansite_cfr_compact_1200_ir,cell_area_um2,7968.25
+evansite_cfr_compact_1200_ir,core_area_um2,25964.6
+evansite_cfr_compact_1200_ir,die_area_um2,27970.9
+evansite_cfr_compact_1200_ir,excepted_endpoints,416
+evansite_cfr_compact_1200_ir,exceptions,9
+evansite_cfr_compact_1200_ir,hold_slack_ns,0.010946
+evansite_cfr_compact_1200_ir,latency_spread_cycles,0
+evansite_cfr_compact_1200_ir,max_delays_ns,18.8333
+evansite_cfr_compact_1200_ir,period_ns,0.833333
+evansite_cfr_compact_1200_ir,power_mw,80.9973
+evansite_cfr_compact_1200_ir,setup_slack_ns,0.021767
+evansite_cfr_compact_1200_ir,synth_cells,45094
+evansite_cfr_compact_1200_ir,timed_endpoints,34392
+evansite_cfr_compact_1200_ir,wire_length_um,386960
 evansite_cfr_eco,bench_latency_cycles,80
 evansite_cfr_eco,bench_regen_cycles,2973
 evansite_cfr_eco,bench_samples_per_cycle,2
