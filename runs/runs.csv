@@ -45,3 +45,8 @@ closure_parity,signoff,128.1,0,11.7,11,0,15468
 release_5_0,signoff,22.1,0,11.7,11,0,15468
 release_5_0,signoff,128.1,0,11.7,11,0,15468
 compact_floorplan,global_route,9.1,0,15.0,3,,15150
+first_full_pass_compact,signoff,128.2,0,12.5,3,64,15484
+compact_density_065,global_route,9.5,0,15.0,31,,
+compact_west_strip,global_route,9.2,0,15.0,323,,15212
+first_full_pass_compact,signoff,21.8,0,10.9,71,0,15475
+first_full_pass_compact,signoff,129.6,0,10.9,71,0,15475
