@@ -882,6 +882,94 @@ Against release 4.0's 2:1 layout, for the chip:
 * Liberty and constraints: written afresh from the part's final database
   for both grades (Table 13).
 
+16. Release 6.0: the compact layout
+===================================
+
+Release 6.0 adds a second layout of the parity part, ``evansite_cfr_compact``,
+for chips that take a smaller die. Its netlist, function, ports and their
+edges, budgets, both grades and every clock, power and IR target are
+release 5.0's (Evansite-CFR specification, section 13). The cell is
+``evansite_cfr`` and the views are named ``evansite_cfr_compact.*``. A chip
+takes one of the two layouts. This section gives what differs for the chip
+at the compact layout's first full pass (run ``first_full_pass_compact``).
+Its clock and power tables and its pin and clock appendices follow at its
+closure.
+
+Outline and keep-out
+--------------------
+
+The compact layout departs from the requirements' 52% starting utilization
+on purpose, for its own outline only. Release 5.0's layout, which meets it,
+stays in the project and is signed off in every release run. Table 16 gives
+both outlines.
+
+==========================================  =====================  =====================
+Figure                                      Release 5.0 layout     Compact layout
+==========================================  =====================  =====================
+Rows                                        459                    422
+Die                                         256.500 x 128.250 µm   236.520 x 118.260 µm
+Die area                                    32,896.125 µm²         27,970.855 µm²
+Core                                        247.860 x 123.930 µm   227.880 x 113.940 µm
+Keep-out, to the north-east corner, from    (192.348, 85.320) µm   (173.178, 75.870) µm
+Keep-out size                               64.152 x 42.930 µm     63.342 x 42.390 µm
+Starting utilization, keep-out as drawn     52.03%                 62.37%
+Starting utilization, quarter by third      52.01%                 61.50%
+==========================================  =====================  =====================
+
+The compact keep-out is the PLL's 63.342 x 42.390 µm, which holds the
+requirements' quarter of the width by a third of the height of this die
+(59.13 x 39.42 µm). It holds no cell and no shape on M1 to M7, and the
+abstract obstructs nothing there.
+
+Pins
+----
+
+Every port keeps its edge and layer. The pins were chosen once by the pin
+placer on the compact outline and are held to the layout's committed
+abstract (``views/evansite_cfr_compact.lef``). Table 17 gives where they
+lie, in µm along each edge from the die's south-west corner.
+
+=====================  =====  =====  ===============
+Ports                  Edge   Layer  Place
+=====================  =====  =====  ===============
+``in_*`` (65)          west   M4     88.716 to 94.860
+``out_*`` (65)         east   M4     37.836 to 43.980
+``clk``                north  M5     168.204
+``scan_*`` (17)        north  M5     130.092 to 131.628
+``frame_sync``         south  M5     118.284
+``rst_n``              south  M5     118.380
+``ring_*`` (70)        south  M5     141.996 to 148.620
+=====================  =====  =====  ===============
+
+The supply pins are 21 ``VDD`` and 21 ``VSS`` straps on M9, 1.6 µm wide and
+10.8 µm apart within a net, running from y = 2.151 to 116.109 µm.
+
+Scan chains
+-----------
+
+The chains are stitched afresh on the compact placement. Each scan flop
+has only an inverted output, so a chain of odd length returns its input
+inverted. Table 18 gives both layouts' chains. The chain that crosses
+between the trees passes through two lockup latches, ``DLLx1``, one at each
+change of tree.
+
+=========  =====================  ======  ================  =====================  ======  ================
+Chain      Release 5.0 trees      Flops   Output            Compact trees          Flops   Output
+=========  =====================  ======  ================  =====================  ======  ================
+0, 1, 2    ``clk``                998     as shifted in     ``clk``                998     as shifted in
+3          ``clk``                997     inverted          ``clk``                997     inverted
+4          ``clk``, ``ring_clk``  997     inverted          ``clk``                997     inverted
+5          ``clk``                997     inverted          ``clk``, ``ring_clk``  997     inverted
+6, 7       ``clk``                997     inverted          ``clk``                997     inverted
+=========  =====================  ======  ================  =====================  ======  ================
+
+In release 5.0 chain 4 holds the 588 ``ring_clk`` flops between two
+stretches of ``clk`` flops (409 in all), through ``scan_lockup_4_0`` and
+``scan_lockup_4_1``. On the compact layout chain 5 does, through
+``scan_lockup_5_0`` and ``scan_lockup_5_1``. A test program must use the
+chain table and the scan report of the layout that the chip takes
+(``build/compact/flow/scan_chains.txt`` for the compact layout).
+
 Appendix A. Pin positions
 =========================
 

@@ -1652,6 +1652,20 @@ Each figure names the run or report that gave it.
   (Table 7). The ring interface now sits by its pins on the south edge. The
   floorplan was compared with others on one netlist and one placement seed
   (run ``gain_table_place``), not on release 3.0's.
+* The compact layout's global route leaves 71 gcell edges one track over
+  in its first full pass, against the gate of 11 that release 5.0 passed
+  (Evansite-CFR design review, AR-4). The router's capacity holds, no
+  macro-channel edge is over, each edge has free tracks beside it, and
+  detailed routing cleared them all. Every edge is horizontal, at the
+  spectrum column's west face or over its macros, where only M6 runs
+  across and the east banks' read data cross to registers in the west
+  strip. The trial build, with the delay line 48 nm further east, left 3,
+  a density of 0.65 left 31 and a wider west strip 323, so the count rests
+  on placement detail (run ``first_full_pass_compact``).
+* On the compact layout the SRAM inputs' largest hold gap between global
+  route's estimate and sign-off is 29.2 ps, over their 26 ps margin, so
+  their +10.9 ps at FF rests on the margin covering the ends near it (run
+  ``first_full_pass_compact``).
 
 11.3 Power and supply drop
 --------------------------
@@ -2317,3 +2331,42 @@ AR-4):
 * no gcell edge in a macro channel is over its adjusted capacity,
 * at most 11 other gcell edges are one track over, each with free tracks
   beside it.
+
+13.7 Trial, first full pass and outline
+---------------------------------------
+
+The trial at the aim (run ``compact_floorplan``) placed the cells at 56.5%
+of the rows at global placement and 62.7% after repair, measured as the
+placer counts the rows left for cells (12,726 µm²), against 42.9% and 47.5%
+on release 5.0's outline. No 5 µm bin reached 85%. Global route met the
+gate of section 13.6 with 3 edges one track over, outside the channels,
+and the setup estimate at SS was +26.1 ps at the grade after placement and
++9.1 ps at global route. The layout therefore stayed at 422 rows.
+
+The first full pass (run ``first_full_pass_compact``) routed clean in all
+three configurations and gave SIGNOFF PASS in each, with setup at SS of
++129.6 ps at the base part and +21.8 ps at the grade, hold at FF of +10.9
+ps, and static drop of 1.21% and 1.36% on the workload and 2.18% at the
+requirements' macro figures. Its global route left 71 edges one track over
+at the spectrum column's west face, over the gate's 11, which detailed
+routing cleared (section 11.2). Table 38 gives the outline, fixed on that
+pass.
+
+=========================================  ============================
+Figure                                     Compact layout
+=========================================  ============================
+Rows                                       422
+Die                                        236.520 x 118.260 µm
+Die area                                   27,970.855 µm², 15.0% below
+                                           release 5.0's 32,896.125 µm²
+Core                                       227.880 x 113.940 µm
+Keep-out                                   x from 173.178 µm, y from
+                                           75.870 µm to the die's
+                                           north-east corner
+                                           (63.342 x 42.390 µm)
+Starting utilization, keep-out as drawn    62.37%
+Starting utilization, quarter by third     61.50%
+=========================================  ============================
+
+The exact die is to join the locked limits of the compact configurations
+as a goal. Closure, the hand-off views' notes and the release follow.
