@@ -105,6 +105,25 @@ estimates. The static drop at the requirements' macro figures rose from
 under release 3.0's 2.52% on its 2:1 layout. Sign-off's DRC ran its deck on
 58 of the die's 288 windows.
 
+Own checks
+----------
+
+Every own check passed on the final block of the second attempt: scan
+shift of 15,968 bits through 8 chains of 997 to 998 flops, the four-state
+reset check of the RTL, the synthesized and the final netlist with the
+parity check disabled and enabled, the clock tree (Table 2), hold buffers,
+SLVT share, macro power (12.56 mW against the 12.84 mW estimate, -2.2%),
+the abstract (222 pins, no M1 to M7 obstruction in the keep-out), the
+hand-off constraints' port slacks, the floorplan check on the placed block,
+the spares (1,071 cells in 63 clusters, none in use, every unit covered)
+and the chains traced from the final netlist. Each fault test failed as it
+must, and the floorplan check's fault test on the compact layout's DEF
+with a cell moved into the keep-out reports:
+
+.. code-block:: text
+
+   FAIL _2539_ lies in the keep-out
+
 Routing gate
 ------------
 
