@@ -48,8 +48,10 @@ SIGNOFF PASS in all three configurations, 29 passed each (not applicable:
 frozen, antenna, levels, faults and record, whose rows that run wrote).
 The abstract check's fault test then failed on the compact layout, since
 it planted its M3 obstruction outside the compact die; it was moved inside
-both keep-outs (commit 0f99ce3), and every own check and fault test
-passed.
+both keep-outs (commit 0f99ce3). ``make signoff-layout-judge`` on the same
+layout at commit d3ff8b2, with the record rows committed, then gave
+SIGNOFF PASS in all three configurations, 30 passed each with the record
+compared, and every own check and fault test passed.
 
 Table 1 gives the figures of each stage at the grade's clock (833.333 ps),
 from the flow's reports and, for the final block, from sign-off.
