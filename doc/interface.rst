@@ -92,12 +92,14 @@ into two consecutive output slots whose input words two cycles earlier were
 both idle (or taken off the ring), so an answer never collides with a
 forwarded packet, and it leaves at the first such pair of slots.
 
-The host keeps at most four commands outstanding for one slice. A command
-that finds four outstanding is answered as not accepted. The slice holds the
-headers of eight commands. A host more than four over its limit loses the
-commands that find eight held: they are taken off and never answered. While
-the core is in reset every command for this slice is answered as not
-accepted.
+The host keeps at most four commands outstanding for one slice. The slice
+holds the headers of eight commands, and an answer frees its command's
+header at the ring edge after which the answer's header is driven. A command
+whose data word is sampled at edge n is answered as not accepted if four
+headers are held after edge n. It is taken off and never answered if eight
+are held after edge n and no answer frees one at edge n + 1, which happens
+only to a host more than four over its limit. While the core is in reset
+every command for this slice is answered as not accepted.
 
 2.3 Answer timing
 -----------------
@@ -232,11 +234,13 @@ releases 1.0 to 4.1 addresses 0x000A and 0x000B answer not accepted and
 ``STATUS`` bit 4 shows in a single poll that a peak has escaped
 cancellation. A missed peak, one counted in ``PEAKS_DROPPED`` or
 ``PEAKS_BLOCKED``, sets the flag at the ``clk`` edge at which the counter
-advances, and the flag stays set until it is cleared. A read does not clear
-it. A write to ``STATUS`` clears bit 3 if its data bit 3 is one and bit 4 if
-its data bit 4 is one, and of the other fields it can clear only bits 5 and
-6 (sections 4.2 and 4.3), so a write of 0x8 leaves bit 4 set and a write of
-0x10 leaves bit 3 set.
+advances, and the flag stays set until it is cleared. A peak of the pair
+sampled at edge P is counted in ``PEAKS_CANCELLED``, ``PEAKS_DROPPED`` or
+``PEAKS_BLOCKED`` at edge P + 6, and a missed peak sets bit 4 at that edge.
+A read does not clear the flag. A write to ``STATUS`` clears bit 3 if its
+data bit 3 is one and bit 4 if its data bit 4 is one, and of the other
+fields it can clear only bits 5 and 6 (sections 4.2 and 4.3), so a write of
+0x8 leaves bit 4 set and a write of 0x10 leaves bit 3 set.
 
 A register command takes effect at the ``clk`` edge that ends its execute
 cycle. A write changes the register at that edge, and the word a read
@@ -450,6 +454,8 @@ Gain-table access against peak lookups                 Waits for a pair with no 
                                                        pairs, then takes the next lookup cycle. A peak in that
                                                        pair is not cancelled and is counted in PEAKS_BLOCKED.
 Gain-table write against a peak in the same cycle      The peak whose lookup follows the write uses the new entry
+``THRESHOLD`` written at execute edge X                The pairs sampled at X - 2 and later are compared with the
+                                                       new value, earlier pairs with the old
 Plan change in each engine state                       As the specification's command table (section 3.4)
 ``WINDOW`` or ``OUT_SHIFT`` written during a run       Used only by a later command. The run in progress keeps the
                                                        settings copied when its command executed.

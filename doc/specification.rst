@@ -350,7 +350,12 @@ failing    IFFT, WAIT or WINDOW of a run that fails its parity check
 
 A command in the cycle in which a pass would start counts as a command in
 WAIT, and the pass starts one cycle later with the new set. A command in the
-last cycle of a pass counts as a command in WINDOW.
+last cycle of a pass counts as a command in WINDOW. The engine takes a
+command in the cycle after its execute edge. With X1 the execute edge of
+the command that started the run in IDLE or READY, a command that executes
+at X1 + 2,633 delays the pass, one at X1 + 2,634 to X1 + 2,901 repeats it,
+and one at X1 + 2,902 finds READY, after X1's run has set kernel-ready,
+which ``REGEN_CYCLES`` records from X1.
 
 When a window pass that has not failed ends with no repeat pending,
 kernel-ready is set, the engine enters READY and ``REGEN_CYCLES`` records
@@ -369,32 +374,54 @@ WAIT is a guard. Under the rules above a swap is always followed by a full
 IFFT before the next window pass, so WAIT lasts one cycle in every sequence
 the commands can make.
 
-Table 3 budgets one regeneration at the base part. Every command completes within 6,000 cycles
-of its execution, provided the host leaves at least 3,000 cycles between
-plan-change commands. Commands closer together are each completed, but only
-once no command has arrived for the length of one window pass, because each
-one repeats the pass in progress.
+Table 3 gives a command's regeneration at both grades, in ``clk`` cycles
+from its send (the ``ring_clk`` edge after which the host drives its
+header) to the ``clk`` edge that sets kernel-ready. Every command completes
+within 6,000 cycles of its send, provided the host keeps at most four
+commands outstanding, leaves at least 3,000 cycles between the sends of
+plan-change commands, and no run fails its parity check (section 12.5 gives
+that case). Commands closer together are each completed, but only once no
+command has arrived for the length of one window pass, because each one
+repeats the pass in progress.
 
-=====================================================  ========
-Step                                                   Cycles
-=====================================================  ========
-command crossing and start                             40
-butterflies, 10 x 256                                  2,560
-pipeline drain between stages, 10 x 12                 120
-wait for pulses still reading the shadow macros        130
-window pass and shadow write                           260
-total for a command that finds the engine idle         3,110
-worst case, a command just after a window pass starts  3,110 + 260 + 130
-a command just after a failing run's pass starts       260 + 130 + 3,110
-=====================================================  ========
+=====================================================  ==========  ==========  =============================
+Step, in ``clk`` edges                                 941.176 ps  833.333 ps  Source
+=====================================================  ==========  ==========  =============================
+send to the push into the crossing, three 8 ns         26          29          interface, Table 3
+``ring_clk`` periods (25.5 and 28.8 ``clk`` periods)
+write pointer synchronized, with its late edge         3           3           interface, Table 3
+pop, decode and execute                                3           3           interface, Table 3
+command register and first butterfly issue             2           2           RTL
+ten IFFT stages of 256 groups and 7 drain cycles       2,630       2,630       RTL
+end of the IFFT, and WAIT                              2           2           RTL
+window pass and shadow write (256 taps and 12 edges    268         268         RTL
+of read, select, tap pipeline, done and state)
+a command that finds the engine idle                   2,934       2,937
+wait behind three held gain-table accesses,            357         351         interface, Table 3
+3 x (5 + 128 + 3), less the six ring periods by
+which the first is sent ahead (51 and 57.6)
+repeat of the pass (WAIT, window pass)                 269         269         RTL
+worst case                                             3,560       3,557
+margin under 6,000                                     2,440       2,443
+=====================================================  ==========  ==========  =============================
 
-The command's crossing counts ``ring_clk`` edges, which are 8.5 ``clk``
-cycles apart at the base part and 9.6 at the 1.2 GHz grade, so a command
-takes a few more ``clk`` cycles at the grade. The engine's own steps are the
-same in both. The testbench counts from the command on the ring to
-kernel-ready. It measured 2,973 cycles on the workload and at most 3,125
-(``engine_states``) at the base part, and 3,012 and at most 3,185 at the
-grade, each within 6,000.
+The worst case is a command that waits behind three gain-table accesses,
+which with the command are the host's four outstanding. A qualified peak in
+every pair holds each access for its 128 pairs, so the command executes up
+to 389 cycles after its send (386 at the grade). A second command sent 3,000
+cycles after the first then executes in the first run's window pass and
+repeats it, and only the repeated pass completes the first command. Under
+the host's spacing a pass is repeated only when the command that started the
+run has waited behind held gain-table accesses. With synchronizers that
+resolve at once, as in simulation, each total of Table 3 is one cycle lower.
+
+The engine's steps are the same at both grades. The crossing counts
+``ring_clk`` edges, which are 8.5 ``clk`` cycles apart at the base part and
+9.6 at the grade. The testbench polls ``STATUS`` and measures from the send
+to the answer that first shows kernel-ready, which comes up to one poll and
+the answer's crossing after the edge that sets it (section 12.5). On the
+workload it measured 2,973 cycles at the base part and 3,012 at the grade
+(run ``release_5_0``).
 
 4. Resets
 =========
@@ -433,12 +460,16 @@ reset still sets either (Evansite-CFR interface, sections 4.2 and 4.3).
 
 After ``rst_n`` is sampled high at an edge of ``clk`` (edge 0), the pair
 sampled at edge 4 is the first one accepted. Pairs sampled at edges 1 to 3
-are ignored. Likewise after ``ring_rst_n``, the ring word sampled at edge 4
-of ``ring_clk`` is the first one taken. A kernel must be built and swapped in
-again after a core reset before any peak is cancelled. The table memories
-keep their contents and parity bits, so a plan-change command alone
-rebuilds it, and the parity check may be enabled again without a reload
-(section 12.3).
+are ignored. The ring side accepts a command whose data word is sampled at
+the second ``ring_clk`` edge after r or later, r being the first
+``ring_clk`` edge after ``clk`` edge 2 (one edge later when a synchronizer
+resolves late), and answers earlier ones as not accepted. After
+``ring_rst_n`` is sampled high at an edge of ``ring_clk`` (its edge 0), the
+ring word sampled at its edge 4 is the first one taken. A kernel must be
+built and swapped in again after a core reset before any peak is cancelled.
+The table memories keep their contents and parity bits, so a plan-change
+command alone rebuilds it, and the parity check may be enabled again without
+a reload (section 12.3).
 
 The minimum lengths follow from the paths each reset must clear.
 
@@ -1717,6 +1748,11 @@ Each figure names the run or report that gave it.
   a simulation-only assertion, not at the ports.
 * Sign-off's DRC samples 68 of the 2:1 die's 338 windows and 71 of the
   derivative's 352 (run ``release_4_0``).
+* The regeneration worst case of Table 3 (section 3.4), a command behind
+  three held gain-table accesses whose pass a second command repeats, is
+  derived and not run by the testbench, whose longest polled regeneration
+  is 3,125 cycles at the base part and 3,185 at the grade
+  (test ``engine_states`` in run ``release_5_0``).
 
 11.5 Hand-off and spare cells
 -----------------------------
@@ -1977,11 +2013,8 @@ section 4.3), one edge later if a command executed in the cycle in which
 the pass would have started, and the full run sets kernel-ready 2,901 edges
 after that. The full run is one edge shorter than a run that a command
 starts, because the engine enters IFFT at the pass's end directly and not
-through the command register. A run's 2,902 edges are the command register
-(1), the first butterfly issue (1), ten stages of 256 groups and 7 drain
-cycles (2,630), the end of the IFFT (1), WAIT (1) and the window pass (268,
-which is 256 taps followed by the read, select, tap pipeline, done and state
-registers).
+through the command register. Table 3 (section 3.4) gives a run's 2,902
+edges.
 
 A joining command therefore waits longest when it executes as early as it
 can, four edges after the first command (Evansite-CFR interface, section
@@ -1993,21 +2026,16 @@ and it then completes within 3,192 cycles of its send at the base part and
 full run's window pass. A command that executes in the failing run's WAIT
 or window pass is completed at most 3,171 edges after its execute edge.
 
-The requirement counts ``clk`` cycles of the part's own clock. For a
-command the count runs from the ``ring_clk`` edge after which the host
-drives the command's header onto the ring (its send) to the ``clk`` edge at
-which kernel-ready (``STATUS`` bit 1) is set. Table 33 gives the worst case,
-a command that executes four edges behind the first and waits in the
-command crossing for no other command. Its crossing follows the
-interface's Table 3, with the synchronizer's late edge counted.
+The requirement counts ``clk`` cycles of the part's own clock, from a
+command's send to the edge that sets kernel-ready (section 3.4). Table 33
+gives the worst case, a command that executes four edges behind the first
+and waits in the command crossing for no other command. Its crossing is that
+of Table 3.
 
 =====================================================  ==========  ==========  =============================
 Term, in ``clk`` edges                                 941.176 ps  833.333 ps  Source
 =====================================================  ==========  ==========  =============================
-send to the push into the crossing, three 8 ns         26          29          interface, Table 3
-``ring_clk`` periods (25.5 and 28.8 ``clk`` periods)
-write pointer synchronized, with its late edge         3           3           interface, Table 3
-pop, decode and execute                                3           3           interface, Table 3
+send to the execute edge, with the late edge           32          35          section 3.4, Table 3
 first command's execute edge to the failed pass's end  2,902       2,902       interface, section 4.3
 less the distance of the two execute edges             -4          -4          interface, section 5.1
 full run after the failed pass                         2,901       2,901       this section
