@@ -887,8 +887,8 @@ def parity_error_flag(failures, writes, resets, fault=None):
 # Engine runs in time
 # ============================================================================
 
-# Phase lengths of the regeneration budget (Evansite-CFR specification,
-# section 3.4). They stand for the RTL's cycle counts, which differ by a few.
+# Round phase lengths of a run. They stand for the RTL's cycle counts
+# (Evansite-CFR specification, section 3.4, Table 3), which differ by a few.
 IFFT_CYCLES = 2680
 GUARD_CYCLES = 130
 PASS_CYCLES = 260
@@ -916,11 +916,11 @@ def engine_reads(phase, offset):
 def engine_run(commands, length, command_cycles=(), frame_syncs=(), enabled=None,
                latency=CHECK_LATENCY, last_swap=None, ifft_cycles=IFFT_CYCLES,
                pass_cycles=PASS_CYCLES):
-    """Runs of an EngineCommands, cycle by cycle, with the budget's phases.
+    """Runs of an EngineCommands, cycle by cycle, with round phase lengths.
 
     A command executes at its cycle and a run it starts begins its IFFT in
     the next. A frame_sync acts before a command in the same cycle.
-    ifft_cycles and pass_cycles replace the budget's phase lengths, the
+    ifft_cycles and pass_cycles replace the round phase lengths, the
     pass counting its WAIT cycle, so that a caller can run the RTL's.
     enabled(cycle) gives PARITY_CONTROL bit 0 in a cycle, by default the
     model's parity_control throughout; a read counts when bit 0 is set in
